@@ -1,0 +1,42 @@
+// ==========================================================================
+// roc_sram_tag.sv : tag array macro with BIST access
+// ==========================================================================
+
+module roc_sram_tag (
+  input  logic         clk,
+  input  logic         bist_en,
+
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+
+  input  logic         bist_enable,
+  input  logic         bist_write,
+  input  logic [7:0]   bist_address,
+  input  logic         bist_data,
+
+  output logic [127:0] read_data
+);
+
+  logic         macro_enable;
+  logic         macro_write;
+  logic [7:0]   macro_address;
+  logic [127:0] macro_write_data;
+
+  // BIST port select
+  assign macro_enable     = bist_en ? bist_enable  : enable;
+  assign macro_write      = bist_en ? bist_write   : write_enable;
+  assign macro_address    = bist_en ? bist_address : address;
+  assign macro_write_data = bist_en ? {128{bist_data}} : write_data;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_enable),
+    .we_in   (macro_write),
+    .addr_in (macro_address),
+    .wd_in   (macro_write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

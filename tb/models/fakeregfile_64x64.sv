@@ -1,0 +1,52 @@
+// ==========================================================================
+// fakeregfile_64x64.sv : two-port 64x64 register file model
+// ==========================================================================
+
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  output logic [63:0] rdata_out,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  input  logic [5:0]  raddr_in,
+  input  logic [5:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  // Write port, bit mask active high
+  always @(posedge wclk) begin
+    if (wen_in === 1'b1) begin
+      if ($isunknown(waddr_in)) begin
+        for (int word = 0; word < 64; word++) begin
+          memory[word] <= 'x;
+        end
+      end else begin
+        memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      end
+    end else if (wen_in !== 1'b0) begin
+      for (int word = 0; word < 64; word++) begin
+        memory[word] <= 'x;
+      end
+    end
+  end
+
+  // Read port
+  // The output is unknown after a cycle without a read, and after a read of
+  // the word written at the same edge, so a design that relies on either is
+  // caught in simulation.
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) begin
+      if (wen_in === 1'b1 && raddr_in == waddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end else begin
+      rdata_out <= 'x;
+    end
+  end
+
+endmodule
