@@ -1,0 +1,670 @@
+.. ==========================================================================
+.. plan.rst : Malachite-ROC structure, floorplan and budgets
+.. ==========================================================================
+
+===========================
+Malachite-ROC specification
+===========================
+
+1. Design
+=========
+
+Malachite-ROC is the region ownership cache of one x16 CXL port. It records
+which 4 KB regions of host memory the attached accelerator owns, so a DMA line
+into an owned region is granted without a home-agent lookup. The link layer
+sends up to two requests per cycle on two request ports, and every request is
+answered on the grant port of the same number.
+
+A router in the top hashes the region of each command onto one of eight
+identical slices. A slice looks up its region tags, checks the line against
+the lines in flight, and grants the line, parks the command, starts an
+acquisition or answers retry. It acquires a region from the home agent on a
+miss and recalls a region when the home agent snoops it. The top gathers the
+slices' answers onto the grant ports, merges their back-invalidate snoops onto
+the snoop port, and contains the credited home-agent port, the AXI4-Lite
+registers, per-slice idle control and the memory BIST controller. A 576-bit
+bus of a neighbouring block passes through the top in two flop stages.
+
+The levels and their fixed names are listed below.
+
+========================= ==================================================
+Item                      Name or value
+========================= ==================================================
+Top level                 ``roc_top``, about 14,000 cells of its own
+Hardened partition        ``roc_slice``, instances ``u_slice0`` to
+                          ``u_slice7``
+Slice content             about 24,000 cells and six SRAM macros
+Sizing parameter          ``TRACKER_ENTRIES`` of ``roc_slice``, 32 planned,
+                          24 to 48 accepted
+Modes                     ``func``, ``shift`` (scan shift), ``bist``
+                          (memory BIST at speed)
+Sign-off corner           SS, 0.63 V, 100 C, 5% OCV, hold also at FF
+========================= ==================================================
+
+The ports, transfers and registers, and the outcome wherever two requests meet,
+are defined in the Malachite-ROC interface specification. This document gives
+the structure behind them, the floorplan, the power grid and the budgets.
+
+Every size, power and wire count in this document is an estimate. The figures
+are derived from the planned cell counts, the rates of section 7 and
+the ASAP7 kit files that were read (the technology LEF, the track settings,
+the tap cell and the three SRAM macro LEFs). No synthesis, floorplan, power
+or IR run has produced any of them yet. They are replaced by measured figures
+at RTL freeze, when the outline is fixed from the measured cell area.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+All clocks come from the port ``clk``, so none is asynchronous to another.
+They are listed below. Every clock has 30 ps setup and 8 ps hold
+uncertainty.
+
+================ ====================================== ======== ===========
+Clock            Source                                 Period   Modes
+================ ====================================== ======== ===========
+``clk``          port ``clk``                           1.0 ns   func, bist
+``axil_clk``     clock-gate output in                   2.0 ns   func, bist
+                 ``roc_clock_divider``
+``axil_clk_out`` output port of that name               2.0 ns   func, bist
+``scan_clk``     port ``clk``                           10 ns    shift
+================ ====================================== ======== ===========
+
+The AXI clock is ``clk`` passed by an ICG on every second cycle. It is
+forwarded on ``axil_clk_out`` beside the register port, and the register
+master uses it. Paths between ``clk`` and ``axil_clk`` are timed as
+synchronous paths. ``test_mode`` opens the divider's gate in scan shift. The
+core reset never opens it, so ``axil_clk`` never runs at the core frequency.
+
+Each slice has one root ICG at its clock input. Its enable is the OR of the
+terms below:
+
+* a busy register on the ungated clock, which samples every incoming valid
+  and the slice's own queues, pipeline, recall and initialization;
+* the wake from the top;
+* ``bist_en`` and ``test_mode``;
+* the synchronized core reset;
+* the inverse of the slice's ``IDLE_EN`` bit.
+
+The router registers the wake one cycle before the command reaches the slice
+input register, and the home-agent port does the same for its messages. The
+root gate is clocked ahead of the slice's insertion delay, so the wake path
+from the top register is timed against the gate's own clock arrival. Behind the root gate,
+fine-grained ICGs gate the queue, pipeline and tracker registers. The
+synchronized core reset is ORed into every clock-gate enable, so that gated
+flops see their reset edges.
+
+2.2 Resets
+----------
+
+Both reset pins are asynchronous, and each passes through a two-flop
+synchronizer on ``clk``. Flops are reset synchronously, because the kit's scan
+flops have no reset. The interface specification, section 8, gives what each
+reset does at the ports. The mechanisms behind it are listed below.
+
+===================== =======================================================
+Event                 Mechanism
+===================== =======================================================
+Core reset ends       each slice writes its 256 tag sets invalid, then
+                      ``lnk_active`` and ``ha_active`` wait for
+                      ``lnk_flush_done``
+AXI reset ends        a counter on ``clk`` holds the AXI-domain reset for
+                      8 more core cycles (4 ``axil_clk`` edges)
+Both resets asserted  the divider is held and ``axil_clk`` stops
+Either reset ends     the divider restarts, and the same counter holds the
+                      AXI domain in reset for 8 core cycles from the restart
+===================== =======================================================
+
+The divider is held by the AND of the two synchronized resets. Both
+synchronizers are clocked by ``clk``, because a synchronizer on the divided
+clock would see no edge while the divider is held.
+
+2.3 Modes
+---------
+
+The three modes are shown below.
+
+=========== ============================= ===================================
+Mode        Selected by                   Operation
+=========== ============================= ===================================
+``func``    ``test_mode``, ``scan_en``    traffic at 1.0 GHz, registers at
+            and ``bist_en`` low           500 MHz
+``shift``   ``test_mode`` and             ten scan chains shift at 100 MHz,
+            ``scan_en`` high              one per slice and two in the top
+``bist``    ``bist_en`` high              March C- on all 48 SRAMs at 1.0 GHz
+=========== ============================= ===================================
+
+Scan uses muxed scan flops (SDFH), swapped in and stitched by the project's
+scripts, and no chain crosses a level. ``test_mode`` holds every clock gate
+open.
+
+3. Slice
+========
+
+3.1 Units
+---------
+
+A slice does one lookup per cycle. Its units and their storage are listed
+below.
+
+======================== ======================== ===============================
+Unit                     Module                   Storage
+======================== ======================== ===============================
+Input queues, arbiter    ``roc_slice_input``      4 commands per port in flops
+Lookup pipeline          ``roc_lookup``           tag array in one
+                                                  ``fakeram_256x128`` (4 ways of
+                                                  32 bits), presence vectors in
+                                                  one ``fakeram_256x64`` per way
+In-flight tracker        ``roc_tracker``          ``TRACKER_ENTRIES`` line
+                                                  entries in flops
+Pending list             ``roc_pending``          64 parked commands in one
+                                                  ``fakeregfile_64x64``, linked
+                                                  per region
+Recall engine            ``roc_recall``           one running recall and a queue
+                                                  of waiting snoops
+Acquire table            ``roc_acquire``          4 regions being acquired
+Presence write queue     ``roc_presence_wq``      4 entries of set, way and
+                                                  64-bit mask
+Response queue           ``roc_slice_output``     4 answers in flops
+Memory BIST engine       ``roc_slice_mbist``      none
+SRAM wrappers            ``roc_sram_tag``,        none
+                         ``roc_sram_presence``,
+                         ``roc_sram_pending``
+======================== ======================== ===============================
+
+A tag entry holds the 26-bit stored tag, the region state and parity. Each
+tracker entry is gated by its own write enable.
+
+3.2 Pipeline and latency
+------------------------
+
+An uncontended hit to an owned region passes the stages below. The request is
+valid and ready on its port in cycle 0, and edge *k* ends cycle *k*.
+
+====== ====== ====== ==========================================================
+Cycle  Level  Edge   Result registered at the edge
+====== ====== ====== ==========================================================
+0      top    0      port register (skid buffer of two words)
+1      top    1      hash and steering onto the row, wake register of the slice
+2      slice  2      slice input register, clocked because the wake opened the
+                     root gate
+3      slice  3      arbiter choice, tag SRAM address, tracker match of the line
+4      slice  4      4-way tag compare, presence SRAM address of the hit way
+5      slice  5      decision, tracker entry, answer into the response queue
+6      top    6      gather, grant port register
+7      top    none   grant valid on ``lnk_gnt0`` or ``lnk_gnt1``
+====== ====== ====== ==========================================================
+
+Seven register stages (edges 0 to 6) give a grant in cycle 7, which is 7
+cycles by the counting rule of the interface specification, section 11. At
+most two register stages may be added for wire pipelining in the channels,
+which gives the specification's limit of 9 cycles. None is planned.
+
+3.3 Lookup rules
+----------------
+
+The arbiter chooses among the two input queues, replays from the pending list
+and recall steps. It starts a lookup only when both conditions below hold:
+
+* a response queue entry is free, and the lookup reserves it at once;
+* the presence write queue has more free entries than there are lookups
+  selected and not yet decided.
+
+The tracker compares the 40-bit line address against every entry in one
+cycle, and also against the grants still in cycles 4 and 5, so two commands
+for one line are never both granted. The recall engine's region match uses the
+same entries.
+
+While a region has parked commands, a new command for that region is appended
+to its list instead of being looked up. Parked commands are replayed in
+arrival order when the acquisition or recall ends.
+
+A miss allocates a way and sends an acquire, and the command is parked until
+the response. An owned victim is recalled and released first. The victim
+choice leaves out every way that the acquire table or the recall engine holds,
+and every way that a decision of the previous two cycles allocated in the same
+set, because the tag read at edge 3 does not yet show them.
+
+A recall runs in the steps below.
+
+1. The engine marks the region. From that cycle the decision at edge 5 blocks
+   grants in the region, because it compares against the recall engine's
+   region in the same cycle.
+2. The engine waits until no tracker entry of the region is valid, so every
+   granted line has had its line done.
+3. It sends a back-invalidate for every line present, queued presence writes
+   included.
+4. It waits until the presence vector, queued writes included, is zero and
+   every back-invalidate is answered.
+5. It writes the way invalid and keeps the region blocked until every lookup
+   that read the tag before that write has been decided. Those lookups park.
+6. It answers the home agent, or sends the release of a victim, and the
+   region's parked commands are replayed.
+
+A snoop for a region in the acquire table waits there until the acquire
+response and then runs as a recall before any parked command is replayed.
+Every snoop id carries the slice's 7-bit recall serial, so a late answer
+cannot match the next recall.
+
+Presence bits are set when a line is granted and cleared by back-invalidate
+responses. They are written through the presence write queue in cycles when
+that way's SRAM has no read, and a lookup takes queued bits by bypass.
+Entries merge by set and way, so a stream into one region uses one entry.
+
+3.4 Response queue
+------------------
+
+A response queue entry is reserved when a lookup is selected (edge 3) and
+freed when the gather takes the answer (edge 6). It is therefore held for
+three cycles, or four if a freed entry can only be reserved one edge later.
+The table below gives the lookup rate that each depth sustains.
+
+======== ================================ ================================
+Entries  Reused at the edge it is freed   Reused one edge later
+======== ================================ ================================
+2        2 lookups in 3 cycles            1 lookup in 2 cycles
+3        1 lookup per cycle               3 lookups in 4 cycles
+4        1 lookup per cycle, 1 spare      1 lookup per cycle
+======== ================================ ================================
+
+Four entries hold one lookup per cycle under either reuse. Because every
+lookup owns its entry from selection, an answer is never dropped when the
+gather is slow. The arbiter stops instead.
+
+3.5 Tracker size
+----------------
+
+With traffic spread over regions, each slice takes a quarter of the two
+requests per cycle, so grants arrive at a rate of 0.25 per cycle. An entry is
+held from its grant to its line done, for the line completion time *T*. By
+Little's law the mean number of valid entries is 0.25 *T*. A command that
+finds every entry valid is answered retry. Treating those commands as lost,
+the retry fraction for *N* entries is the Erlang loss formula, which depends
+only on the mean of *T*:
+
+.. math::
+
+   B(N, A) = \frac{A^N / N!}{\sum_{k=0}^{N} A^k / k!}, \qquad A = 0.25\,T
+
+The table below gives the offered load at which *B* reaches 1%, and the mean
+completion time that this allows, across the accepted range.
+
+==================== ================= ================================
+``TRACKER_ENTRIES``  *A* at 1% retry   Mean *T* allowed (cycles)
+==================== ================= ================================
+24                   15.3              61
+28                   18.6              75
+32                   22.0              88
+36                   25.5              102
+40                   29.0              116
+48                   36.1              144
+==================== ================= ================================
+
+At 32 entries and *T* = 128 cycles, *A* = 32 and *B* = 12.9%. Synthesis sets
+``TRACKER_ENTRIES`` to the value within 24 to 48 that brings the slice nearest
+24,000 cells. The workload run must then show a mean line completion time
+below the bound in this table for that value.
+
+4. Top
+======
+
+The top contains the units below.
+
+====================================== ========================
+Unit                                   Module
+====================================== ========================
+Port registers, hash, steering, wake   ``roc_router``
+Answer gather, two grant ports         ``roc_gather``
+Back-invalidate merge to ``lnk_snp``   ``roc_snoop_merge``
+Credited home-agent port               ``roc_ha_port``
+AXI4-Lite registers                    ``roc_regs``
+Per-slice idle control                 ``roc_idle_ctrl``
+Memory BIST controller                 ``roc_mbist_ctrl``
+Clock divider, AXI clock forwarding    ``roc_clock_divider``
+Reset synchronizers and AXI stretch    ``roc_reset_sync``
+Pass-through, two stages               ``roc_passthrough``
+====================================== ========================
+
+The router holds a two-word skid buffer per request port and a count of free
+input queue entries per slice and port. It drives each row's command buses
+with a select and a wake per slice. The gather takes up to two answers per
+grant port per cycle, keeps the answers of one slice in order, and adds the
+slice number to every grant id and snoop id. The home-agent port arbitrates
+the slices of each row on shared request and snoop-response buses and
+broadcasts responses and snoops with a valid per slice. The pass-through has
+577 flops per stage, and its data flops are gated by the valid of the stage
+before. Shared wrappers are ``roc_clock_gate`` (ASAP7 ICG), ``roc_sync``
+(two-flop synchronizer) and the SRAM wrappers.
+
+5. Floorplan
+============
+
+5.1 Slice outline
+-----------------
+
+A slice is sized at 53% utilization, counted as cells, taps and macros over
+the slice area. Flops are counted at the size of their scan twin. The macro
+sizes are those of the kit's LEF files. The area at the planned 24,000 cells
+of about 0.12 um\ :sup:`2` is derived below.
+
+======================== ======= ====================== ===========
+Item                     Count   Size (um)              Area (um2)
+======================== ======= ====================== ===========
+Standard cells           24,000  0.12 um2 each          2,880
+Tap and end-cap cells    4,430   0.108 x 0.27           129
+``fakeram_256x128``      1       16.72 x 84.0           1,404
+``fakeram_256x64``       4       16.72 x 42.0           2,809
+``fakeregfile_64x64``    1       8.36 x 28.0            234
+Placed total                                            7,457
+Slice at 53%                                            14,067
+======================== ======= ====================== ===========
+
+The die holds the slices in four columns and two rows, with 12 um channels
+between them and round the edge, and is 1.6 times as wide as high. Its width
+is 4 *w* + 60 um and its height 2 *h* + 36 um, so the slice shape follows
+*w* = 0.8 *h* - 0.6 um. With *w* *h* = 14,067 um2 this gives *h* = 133.0 um
+and *w* = 105.8 um. Rounded to the placement grid (0.54 um, two rows, in
+height and 0.432 um, eight sites and nine M5 tracks, in width), the outline
+is as follows.
+
+===================== ======================= ================
+Item                  Size (um)               Note
+===================== ======================= ================
+Slice                 105.84 x 132.84         53.0% utilized
+Die                   483.36 x 301.68         aspect 1.602
+Top area in channels  33,340 um2              die less slices
+===================== ======================= ================
+
+The table below shows how the outline moves with the slice cell count.
+
+============= ================= ================= ===============
+Slice cells   Slice (um)        Die (um)          Macro columns
+============= ================= ================= ===============
+21,600        103.68 x 130.14   474.72 x 296.28   just fit
+24,000        105.84 x 132.84   483.36 x 301.68   fit
+28,000        109.30 x 137.16   497.18 x 310.32   fit
+32,000        112.75 x 141.48   511.01 x 318.96   fit
+============= ================= ================= ===============
+
+These are estimates. The outline is fixed at RTL freeze from the measured cell
+area and then joins the specification's limits.
+
+5.2 Macros
+----------
+
+In a slice the tag SRAM and presence way 0 stand in a column on the west side,
+and presence ways 1 to 3 in a column on the east side. The kit macros have all
+pins on one long edge, so the west column is mirrored and both columns face
+the logic in the middle. The pending SRAM stands beside the east column near
+the outer edge. Every macro has a 2 um halo. The columns set the minimum slice
+height as shown below.
+
+============================== =========================== ==========
+Column                         Content                     Height (um)
+============================== =========================== ==========
+West                           84.0 + 42.0                 126.0
+East                           3 x 42.0                    126.0
+Minimum slice height           126.0 + 2 x 2.0 halo        130.0
+============================== =========================== ==========
+
+A slice 130 um high is 103.4 um wide and 13,442 um2 in area, which holds
+about 21,300 cells at 53%. Below that count the fallback arrangement is used.
+The tag SRAM stands alone on the west side, presence ways 0 and 1 form the
+east column, and ways 2 and 3 stand back to back between the columns. No
+column is then taller than 84 um, so the slice needs 88 um. The outer edge
+takes 348 pins (commands, completions and home-agent channels), which need
+about 34 um of edge at two M5 tracks apart. The back-to-back pair therefore
+stands at mid-height, away from the outer edge, which keeps about 50 um of
+that edge free of macros.
+
+5.3 Slice placement and data flow
+---------------------------------
+
+The south row of slices is placed R0 and the north row MX. Each slice has its
+outer edge on the north or south channel and its inner edge on the central
+horizontal channel (the spine). Commands, completions and home-agent traffic
+enter on the outer edge, and answers, snoops, wakes, status, scan and BIST use
+the inner edge. Pins sit between the macro columns, facing the logic.
+
+The router sits in the west channel beside the request pins, and the
+home-agent port in the east channel. The gather and the snoop merge take their
+inputs at the west end of the spine, between the inner edges of the first
+column. The registers and the divider sit at the west end of the north
+channel. The top routes on M1 to M7 and the slices on M1 to M6, so the top
+can cross a slice only vertically on M7.
+
+5.4 Channel wire budget
+-----------------------
+
+Horizontal top wiring runs in the three horizontal channels on M2, M4 and M6.
+The tracks in a 12 um channel follow from the kit's track settings, as shown
+below. M4 and M6 are derated by a quarter for the via stacks that feed the
+channel rows from M7, pin access at the slice edges and detours. M2 is derated
+by half, because the channel's own cells need it for pin access.
+
+======= =========== ============================ ======== ======== ========
+Layer   Direction   Pitch                        Tracks   Derate   Usable
+======= =========== ============================ ======== ======== ========
+M2      horizontal  7 per 0.27 um row, 1 under   266      50%      133
+                    the followpin
+M4      horizontal  0.048 um                     250      75%      187
+M6      horizontal  0.064 um                     187      75%      140
+Total                                            703               460
+======= =========== ============================ ======== ======== ========
+
+The north and south channels each carry the traffic of one row of four slices.
+The wire count, with the widths of the interface specification, section 10,
+is listed below.
+
+================================================= =======
+Traffic                                           Wires
+================================================= =======
+Commands, 2 ports x 58 bits                       116
+Completion slots, 2 ports x 2 slots x 15 bits     60
+Command valids and credits, per slice and port    16
+Completion valids, per slice, port and slot       16
+Home-agent request and snoop-response buses,      79
+shared by the row (36 + 43)
+Home-agent response and snoop buses, broadcast    78
+to the row (36 + 42)
+Home-agent valids and readies, 7 per slice        28
+Total                                             393
+================================================= =======
+
+The spine carries the traffic of all eight slices towards the west. The table
+below counts it for all eight slices and for the cut between the first and
+second columns, which the six slices of columns 2 to 4 cross.
+
+================================================= ======= ===========
+Traffic                                           All 8   Columns
+                                                  slices  2 to 4
+================================================= ======= ===========
+Answer buses, 26 bits with valid and ready        224     168
+Snoop buses, one per row, 47 bits                 94      94
+Snoop valids and readies                          16      12
+Wakes                                             8       6
+Events, 6 per slice                               48      36
+Idle enable, clock stopped, init done             24      18
+BIST done and fail, 7 per slice, and ``bist_en``  57      43
+Scan in and out, ``scan_en``, ``test_mode``       18      14
+Core reset                                        1       1
+Total                                             490     392
+================================================= ======= ===========
+
+The budget per channel is summarized below.
+
+================ ============ ============ ========= =========================
+Channel          Busiest cut  Usable       Load      M2 needed
+================ ============ ============ ========= =========================
+North, south     393          460          85%       65 wires
+Spine            392          460          85%       64 wires
+================ ============ ============ ========= =========================
+
+Every channel exceeds the 328 usable tracks of M4 and M6, so M2 carries the
+quasi-static wires (idle, BIST, scan, status) and the shortest runs. The 490
+wires of all eight slices never meet in one cut of the spine, because the
+first column's answer and snoop wires end in the gather and the snoop merge
+at the spine's west end. The counts are checked at the first top floorplan and
+against the global-route congestion map, and traffic is moved or narrowed
+where a channel runs over.
+
+5.5 Pass-through
+----------------
+
+The pass-through bus runs in the vertical channel between the second and
+third columns, from pins at the middle of the south edge to pins at the same
+x on the north edge. Stage 1 sits in the south half of that channel and
+stage 2 in the north half, which keeps its 1,154 flops out of the horizontal
+channels. The channel's vertical tracks are listed below.
+
+======= ========= ======== ======== ========
+Layer   Pitch     Tracks   Derate   Usable
+======= ========= ======== ======== ========
+M3      0.036 um  333      75%      250
+M5      0.048 um  250      75%      187
+M7      0.064 um  187      75%      140
+Total             770               577
+======= ========= ======== ======== ========
+
+The 577 wires between the stages fill the channel's usable tracks, so M3 is
+needed as well as M5 and M7. M7 over the slices of the second and third
+columns is the reserve. A wire on that reserve joins the channel through a
+jog in the north or south channel, where about 67 tracks are free at the
+busiest cut, so the reserve takes at most about 65 wires on each side.
+
+6. Power grid and IR drop
+=========================
+
+The power grid uses the layers below.
+
+=========== ======= ========================================================
+Layer       Level   Use
+=========== ======= ========================================================
+M1, M2      both    followpins on every row, slices and channel rows
+M5          slice   vertical straps
+M6          slice   horizontal straps and the slice supply pins
+M7          top     vertical straps that land on the slices' M6 straps, and
+                    via stacks into the channel rows
+M8, M9      top     mesh fed from bumps at a 50 um pitch over the whole block
+=========== ======= ========================================================
+
+The channels carry no M5 or M6 straps. At least 54 bump sites of the 50 um
+grid lie over the 483 x 302 um die, whatever its alignment.
+
+Static drop scales with current, so the specification's limit of 3% per rail
+at 1.25 times full-load power is 2.4% at full-load power. A cell in a slice
+sees the top's drop to the slice's M6 pins plus the slice's own drop, so the
+two shares add. The split below gives the top the larger share, because it
+carries the current of all eight slices from the bumps.
+
+=========== =========================== ============================
+Level       At full load (of 0.63 V)    At 1.25 times full load
+=========== =========================== ============================
+Slice       0.6%, 3.78 mV               0.75%, 4.73 mV
+Top         1.8%, 11.34 mV              2.25%, 14.18 mV
+Sum         2.4%, 15.12 mV              3.0%, 18.90 mV
+=========== =========================== ============================
+
+The SRAM power used for IR is listed below for one access per cycle. The
+analysis scales each instance by the enable duty that the workload run
+measures.
+
+======================= =============== ========== ============ ============
+Macro                   Per access      Per slice  Slice at     Block at
+                        per cycle                  duty 1       duty 1
+======================= =============== ========== ============ ============
+``fakeram_256x128``     8 mW            1          8 mW         64 mW
+``fakeram_256x64``      5 mW            4          20 mW        160 mW
+``fakeregfile_64x64``   4 mW            1          4 mW         32 mW
+Total                                              32 mW        256 mW
+======================= =============== ========== ============ ============
+
+7. Budgets
+==========
+
+7.1 Throughput
+--------------
+
+The two request ports take two requests per cycle, which at 1.0 GHz and
+64 bytes a line is 128 GB/s, for traffic spread over regions. The load on
+each shared resource at that rate is estimated below.
+
+======================= =================== ==================== =========
+Resource                Capacity            Load at full rate    Use
+======================= =================== ==================== =========
+Request ports           2 words per cycle   2 words per cycle    100%
+Slice lookups           1 per cycle         0.25 per cycle       25%
+Grant slots             4 per cycle         2 per cycle          50%
+Completion slots        4 per cycle         about 2.06 per cycle 52%
+Tracker, 32 entries     32                  22 at *T* = 88       69%
+Response queue          4 entries           0.75 at 0.25 lookups 19%
+======================= =================== ==================== =========
+
+Replays and recall steps add lookups above 0.25 per cycle. The lines of one
+region all map to one slice, so one region takes at most one line per cycle,
+and no more than ``TRACKER_ENTRIES`` / *T* lines per cycle (0.36 at 32 entries
+and 88 cycles).
+
+7.2 Power
+---------
+
+Standard-cell power is measured at SS on the routed netlist with testbench
+activity and the pass-through idle. Idle must be at most 15% of full load and
+quarter load at most 40%. If idle power is a fixed floor and the rest scales
+with load, 15% idle gives 15% + 0.25 x 85% = 36% at quarter load, so the
+quarter-load limit holds only as far as clock power scales with work.
+
+The root gates alone do not make it scale. At quarter load a slice sees about
+0.0625 commands and 0.0625 line dones per cycle. At about four clocked cycles
+for each, the root gate is open about 39% of cycles, against about 86% at full
+load, a ratio of 45%. The fine-grained gates must therefore carry the
+quarter-load budget. These rates are estimates that assume arrivals spread at
+random.
+
+In idle every root gate is closed, and what remains is leakage, the top's
+clock tree and ungated registers, and each slice's busy register and root
+gate. No SRAM is enabled in an idle cycle.
+
+7.3 Clock gating and SRAM enables
+---------------------------------
+
+Every slice has a root gate, and at least 90% of all flops sit behind a gate
+other than a root gate. The SRAM enables follow the rules below.
+
+===================== ========================================================
+SRAM                  Enabled for
+===================== ========================================================
+Tag array             a selected lookup, a tag write (acquire response, end of
+                      recall, initialization), BIST
+Presence way          the hit way of a lookup, a queued write in a cycle with
+                      no read of that way, BIST
+Pending list          a park, a replay, BIST
+===================== ========================================================
+
+No SRAM is enabled in an idle cycle, and at most one presence way is read per
+lookup.
+
+7.4 Threshold voltage
+---------------------
+
+At most 35% of cells may be SLVT. Flops and clock buffers and gates are kept
+off SLVT, and SLVT is used only on paths that need it. An SLVT flop leaks
+about 130 nW at SS 100 C, so every 1,000 SLVT flops add about 0.13 mW that
+does not fall with load and counts in full against the idle budget.
+
+7.5 Size
+--------
+
+The size budgets are listed below.
+
+=================== ================================= ======================
+Item                Estimate                          Limit
+=================== ================================= ======================
+Slice cells         24,000 at 32 tracker entries      48,000
+Top cells           14,000, with 1,154 pass-through   28,000
+                    flops
+Macros              48, six per slice                 48
+Slice outline       105.84 x 132.84 um                fixed at RTL freeze
+=================== ================================= ======================
