@@ -2,9 +2,9 @@
 .. design_review.rst : design review findings and their fixes
 .. ==========================================================================
 
-==============================
+===========================
 Malachite-ROC design review
-==============================
+===========================
 
 1. Review of the plan
 =====================
