@@ -82,19 +82,19 @@ Each slice has one root ICG at its clock input. Its enable is the OR of the
 terms below:
 
 * a busy register on the ungated clock, which samples every incoming valid
-  and the slice's own queues, pipeline, recall and initialization;
-* the wake from the top;
-* ``bist_en`` and ``test_mode``;
-* the synchronized core reset;
-* the inverse of the slice's ``IDLE_EN`` bit.
+  and the slice's own queues, pipeline, recall and initialization
+* the wake from the top
+* ``bist_en`` and ``test_mode``
+* the synchronized core reset
+* the inverse of the slice's ``IDLE_EN`` bit
 
 The router registers the wake one cycle before the command reaches the slice
 input register, and the home-agent port does the same for its messages. The
 root gate is clocked ahead of the slice's insertion delay, so the wake path
-from the top register is timed against the gate's own clock arrival. Behind the root gate,
-fine-grained ICGs gate the queue, pipeline and tracker registers. The
-synchronized core reset is ORed into every clock-gate enable, so that gated
-flops see their reset edges.
+from the top register is timed against the gate's own clock arrival. Behind
+the root gate, fine-grained ICGs gate the queue, pipeline and tracker
+registers. The synchronized core reset is ORed into every clock-gate enable,
+so that gated flops see their reset edges.
 
 2.2 Resets
 ----------
@@ -117,7 +117,7 @@ Either reset ends     the divider restarts, and the same counter holds the
                       AXI domain in reset for 8 core cycles from the restart
 ===================== =======================================================
 
-The divider is held by the AND of the two synchronized resets. Both
+The divider is held only while both synchronized resets are asserted. Both
 synchronizers are clocked by ``clk``, because a synchronizer on the divided
 clock would see no edge while the divider is held.
 
@@ -208,7 +208,7 @@ which gives the specification's limit of 9 cycles. None is planned.
 The arbiter chooses among the two input queues, replays from the pending list
 and recall steps. It starts a lookup only when both conditions below hold:
 
-* a response queue entry is free, and the lookup reserves it at once;
+* a response queue entry is free, and the lookup reserves it at once
 * the presence write queue has more free entries than there are lookups
   selected and not yet decided.
 
@@ -358,16 +358,15 @@ Tap and end-cap cells    4,430   0.108 x 0.27           129
 ``fakeram_256x64``       4       16.72 x 42.0           2,809
 ``fakeregfile_64x64``    1       8.36 x 28.0            234
 Placed total                                            7,457
-Slice at 53%                                            14,067
+Slice at 53%                                            14,069
 ======================== ======= ====================== ===========
 
 The die holds the slices in four columns and two rows, with 12 um channels
 between them and round the edge, and is 1.6 times as wide as high. Its width
 is 4 *w* + 60 um and its height 2 *h* + 36 um, so the slice shape follows
-*w* = 0.8 *h* - 0.6 um. With *w* *h* = 14,067 um2 this gives *h* = 133.0 um
-and *w* = 105.8 um. Rounded to the placement grid (0.54 um, two rows, in
-height and 0.432 um, eight sites and nine M5 tracks, in width), the outline
-is as follows.
+*w* = 0.8 *h* - 0.6 um. With *w* *h* = 14,069 um2 this gives *h* = 133.0 um
+and *w* = 105.8 um. The height is rounded to 0.54 um (two rows) and the width
+to 0.432 um (eight sites or nine M5 tracks), which gives the outline below.
 
 ===================== ======================= ================
 Item                  Size (um)               Note
@@ -456,7 +455,8 @@ Total                                            703               460
 
 The north and south channels each carry the traffic of one row of four slices.
 The wire count, with the widths of the interface specification, section 10,
-is listed below.
+is listed below. The home-agent request and snoop-answer buses are shared by
+the row, and the response and snoop buses are broadcast to it.
 
 ================================================= =======
 Traffic                                           Wires
@@ -465,10 +465,8 @@ Commands, 2 ports x 58 bits                       116
 Completion slots, 2 ports x 2 slots x 15 bits     60
 Command valids and credits, per slice and port    16
 Completion valids, per slice, port and slot       16
-Home-agent request and snoop-response buses,      79
-shared by the row (36 + 43)
-Home-agent response and snoop buses, broadcast    78
-to the row (36 + 42)
+Home-agent requests, snoop answers (36 + 43)      79
+Home-agent responses, snoops (36 + 42)            78
 Home-agent valids and readies, 7 per slice        28
 Total                                             393
 ================================================= =======
@@ -502,8 +500,11 @@ North, south     393          460          85%       65 wires
 Spine            392          460          85%       64 wires
 ================ ============ ============ ========= =========================
 
-Every channel exceeds the 328 usable tracks of M4 and M6, so M2 carries the
-quasi-static wires (idle, BIST, scan, status) and the shortest runs. The 490
+Every channel's load exceeds the 328 usable tracks of M4 and M6. In the spine
+the 75 quasi-static wires of the cut (idle, status, BIST, scan) go on M2. In the
+north and south channels about 65 full-speed wires need M2, with repeaters in
+the channel rows, and these are the first to move if the congestion map
+shows overflow. The 490
 wires of all eight slices never meet in one cut of the spine, because the
 first column's answer and snoop wires end in the gather and the snoop merge
 at the spine's west end. The counts are checked at the first top floorplan and
@@ -532,7 +533,8 @@ The 577 wires between the stages fill the channel's usable tracks, so M3 is
 needed as well as M5 and M7. M7 over the slices of the second and third
 columns is the reserve. A wire on that reserve joins the channel through a
 jog in the north or south channel, where about 67 tracks are free at the
-busiest cut, so the reserve takes at most about 65 wires on each side.
+busiest cut. The reserve therefore takes at most about 130 wires, and the
+central channel itself carries at least about 440.
 
 6. Power grid and IR drop
 =========================
