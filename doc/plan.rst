@@ -500,16 +500,15 @@ North, south     393          460          85%       65 wires
 Spine            392          460          85%       64 wires
 ================ ============ ============ ========= =========================
 
-Every channel's load exceeds the 328 usable tracks of M4 and M6. In the spine
-the 75 quasi-static wires of the cut (idle, status, BIST, scan) go on M2. In the
-north and south channels about 65 full-speed wires need M2, with repeaters in
-the channel rows, and these are the first to move if the congestion map
-shows overflow. The 490
-wires of all eight slices never meet in one cut of the spine, because the
-first column's answer and snoop wires end in the gather and the snoop merge
-at the spine's west end. The counts are checked at the first top floorplan and
-against the global-route congestion map, and traffic is moved or narrowed
-where a channel runs over.
+Every channel's load exceeds the 328 usable tracks of M4 and M6. In the
+spine the 75 quasi-static wires of the cut (idle, status, BIST, scan) go on
+M2. In the north and south channels about 65 full-speed wires need M2, with
+repeaters in the channel rows, and these are the first to move if the
+congestion map shows overflow. The 490 wires of all eight slices never meet
+in one cut of the spine, because the first column's answer and snoop wires
+end in the gather and the snoop merge at the spine's west end. The counts
+are checked at the first top floorplan and against the global-route
+congestion map, and traffic is moved or narrowed where a channel runs over.
 
 5.5 Pass-through
 ----------------
