@@ -178,7 +178,9 @@ line             [5:0]      6      line in region of the completed line
 ================ ========== ====== ===================================================
 
 A line done ends the accelerator's transaction on a granted line and frees its
-tracker entry. The accelerator still holds the line afterwards, until a
+tracker entry. The accelerator must send the line done of every grant, and
+the answer to every back-invalidate, within a bounded time that never depends
+on the answer to another command, because a recall waits for both. The accelerator still holds the line afterwards, until a
 back-invalidate for it is answered. A back-invalidate done tells that the
 accelerator no longer holds the line and that any data has reached memory.
 
@@ -245,18 +247,21 @@ mutual order.
 --------------------
 
 ``lnk_active`` is low while the core domain is in reset, during the
-initialization that follows, and until ``lnk_flush_done`` is high. While it is
+initialization that follows, and until the flush handshake below is complete. While it is
 low, ``lnk_req0_ready`` and ``lnk_req1_ready`` are low, no grant or snoop is
 sent, and the link layer must drop every grant, snoop and completion that is
-outstanding with this block. The link layer must then write back and
-invalidate every line that the accelerator holds under this block's grants,
-and raise ``lnk_flush_done`` when that is complete. It may lower
-``lnk_flush_done`` at any time after ``lnk_active`` has risen. The block reads
-``lnk_flush_done`` only while ``lnk_active`` is low.
+outstanding with this block. The link layer must then lower ``lnk_flush_done``, write back
+and invalidate every line that the accelerator holds under this block's
+grants, and raise ``lnk_flush_done`` when that is complete. The block takes
+the flush as complete only when it has seen ``lnk_flush_done`` low and then
+high, both while ``lnk_active`` was low, so a level left high from an earlier
+flush is never taken for a new one. The block reads ``lnk_flush_done`` only
+while ``lnk_active`` is low.
 
 ``lnk_active`` and ``ha_active`` rise in the same cycle, once every slice has
-written its tag array invalid (256 cycles after the synchronized reset ends)
-and ``lnk_flush_done`` is high. The request ports can accept a word in that
+written its tag array invalid and its presence vectors zero (256 cycles after
+the synchronized reset ends) and the flush is complete. After a BIST run they
+stay low until the next core reset. The request ports can accept a word in that
 first cycle.
 
 4. Home-agent interface
@@ -267,7 +272,8 @@ first cycle.
 
 Four credited channels connect the block to the home agent. They are separate
 message classes with separate credits, so a snoop is never blocked behind a
-request. Each channel keeps its own order.
+request. Each channel keeps its own order. No ``ha_srsp`` word ever waits for
+an ``ha_req`` credit or for an ``ha_req`` word to leave.
 
 =========== ===== ============================================== ===============
 Channel     Dir   Data                                           Credits held by
@@ -282,7 +288,8 @@ Channel     Dir   Data                                           Credits held by
 =========== ===== ============================================== ===============
 
 An ``ha_rsp`` word with op 0 or 3, or for a region that no slice is
-acquiring, is dropped and counted as a protocol error. The home agent may grant
+acquiring, is dropped and counted as a protocol error. The home agent must
+return outbound credits without waiting for any snoop answer. The home agent may grant
 up to 31 credits on each outbound channel.
 
 4.2 Credits and activity
@@ -298,19 +305,26 @@ that it recorded as owned by this block as released. This is safe because
 ``ha_active`` rises only after ``lnk_flush_done``, when the accelerator holds
 no line of this block.
 
-4.3 Snoops and releases
------------------------
+4.3 Snoops, acquires and releases
+---------------------------------
 
 A snoop asks the block to give up a region. The block answers each snoop
 exactly once on ``ha_srsp`` with its snoop tag and region. ``held`` is 1 if
 the region was owned and has been recalled, and 0 if it was not owned. The
 home agent sends at most one snoop per region until it has the answer.
 
+The block sends an acquire only for a region that it does not own and of
+which the accelerator holds no line. An acquire therefore also ends any
+snoop of that region to this block that the home agent has not yet seen
+answered: the home agent must take the acquire as the answer to that snoop,
+and ignore the ``ha_srsp`` word that still follows for it. The home agent
+sends an acquire response without waiting for any snoop answer.
+
 A release is sent after a victim region has been recalled, when its way is
 taken for a new region. The acquire for the new region follows the release on
-``ha_req``, so the home agent sees them in that order. The block sends an
-acquire without waiting for any snoop, and the home agent sends an acquire
-response without waiting for any snoop response.
+``ha_req``, so the home agent sees them in that order. The home agent must
+take ``held`` = 0 for a region whose release it has not yet received, and
+treat the release that follows as the end of ownership.
 
 5. AXI4-Lite registers
 ======================
@@ -341,10 +355,12 @@ Address   Name           Type  Reset      Content
 0x028     ``DENIALS``    RO    0x00000000 commands answered denied
 0x02C     ``ACQUIRES``   RO    0x00000000 acquires sent to the home agent
 0x030     ``RECALLS``    RO    0x00000000 recalls started (snoops and victims)
-0x034     ``ERRORS``     RO    0x00000000 protocol errors (sections 3.1, 4.1)
+0x034     ``ERRORS``     RO    0x00000000 protocol errors (sections 3.1, 4.1, 9.9)
 ========= ============== ===== ========== ==================================================
 
-SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
+``ERRORS`` rises by at least one for each word or message that carries a
+protocol error, and by at most one per unit per cycle, so two bad slots of
+one word may count once. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
 presence ways 0 to 3, 5 the pending list. A write to ``IDLE_EN`` uses byte
 strobe 0 only. ``STATUS``, the BIST results and the counters read their
 reset values while the core domain is in reset.
@@ -407,8 +423,12 @@ The AXI4-Lite domain keeps its clock and its registers (``IDLE_EN`` keeps its
 value), and it keeps answering accesses. After the reset the slices write
 their tag arrays invalid, and the ports open as section 3.4 states. Lines
 that the accelerator held before the reset are written back by the link
-layer, and the home agent forgets this block's regions, before
-``lnk_active`` rises.
+layer before ``lnk_active`` rises, and the home agent takes this block's
+regions as released when ``ha_active`` rises. Snoops that the home agent
+dropped while ``ha_active`` was low must not be completed before it rises.
+``lnk_req0_ready`` and ``lnk_req1_ready`` are low from the third ``clk`` edge
+after ``rst_n`` falls; words taken before then are lost with the rest of the
+state, as the link layer drops everything when ``lnk_active`` falls.
 
 8.2 AXI4-Lite reset alone
 -------------------------
@@ -418,8 +438,9 @@ While the AXI reset is applied, ``s_axil_awready``, ``s_axil_wready`` and
 and ``IDLE_EN`` returns to its reset value. The core domain and its traffic
 are not affected, and ``axil_clk`` keeps running. The reset applied to the AXI
 domain is the synchronized ``axil_rst_n`` held for 8 further core cycles (4
-``axil_clk`` edges), so a transfer can be accepted from the fifth
-``axil_clk`` edge after the synchronized reset ends.
+``axil_clk`` edges). A transfer that is offered from the first ``axil_clk``
+edge after ``axil_rst_n`` is released is held until the ready outputs rise,
+at most 8 ``axil_clk`` edges later, and is then accepted.
 
 8.3 Both resets
 ---------------
@@ -429,7 +450,10 @@ While both synchronized resets are low, the clock divider is held and
 stays in reset for 8 core cycles (4 ``axil_clk`` edges) after the restart, so
 its registers are reset by clock edges even if both pins were released
 together. The divider's clock gate is not opened by the core reset, so
-``axil_clk`` never runs at the core frequency.
+``axil_clk`` never runs at the core frequency. While ``axil_clk`` is stopped
+the AXI4-Lite outputs keep their values, which are unknown at power-up, so
+power-up must assert both resets and the register master must not start a
+transfer before ``axil_rst_n`` is released.
 
 9. Outcomes where requests meet
 ===============================
@@ -466,8 +490,11 @@ granted from that stale tag.
 A command for a region that is not owned starts an acquisition: a way of its
 set is allocated, an acquire is sent, and the command is parked. When the
 acquire is granted the way becomes owned and the parked commands are
-replayed. When it is refused, every command parked for the region at that
-time is answered ``denied``.
+replayed. When it is refused, every command on the region's list, including
+any appended while the refusal is handled, is answered ``denied``, and the
+next command for the region starts a new acquisition. A replayed command
+that must park again keeps its place at the head of the list, and the replay
+stops until the region is free again.
 
 9.3 One set
 -----------
@@ -477,7 +504,7 @@ recall holds and that no decision of the two cycles before allocated. An
 invalid way is taken first, else an owned way, which is then recalled and
 released before its new region is acquired. Two misses to one set therefore
 never take the same way. If no way is available, the command is answered
-``retry``.
+``retry``. Which of several eligible owned ways is taken is free.
 
 9.4 Resources full
 ------------------
@@ -503,32 +530,49 @@ Up to two answers leave each grant port per cycle. Answers of one slice leave
 in the order that slice decided them. Answers of different slices leave in a
 free order.
 
-9.7 Snoop against acquire response
-----------------------------------
+9.7 Snoop against acquire
+-------------------------
 
-A snoop for a region that a slice is acquiring waits until the acquire
-response. If the acquire was granted, the region is recalled, and the snoop is
-answered ``held`` = 1, before any parked command is replayed. The replayed
-commands then find the region not owned and start a new acquisition. If the
-acquire was refused, the snoop is answered ``held`` = 0 and the parked
-commands are denied.
+A snoop for a region whose acquire has been sent and not yet answered waits
+until the acquire response, because the home agent may have granted the
+region and snooped it again before the response arrives. If the acquire was
+granted, the commands parked before the response are replayed first, and the
+region is then recalled and the snoop answered ``held`` = 1. A snoop for a
+region whose acquire has not yet been sent (its victim is still being
+recalled) is answered ``held`` = 0 at once. If the acquire was refused, the
+snoop is answered ``held`` = 0 and the parked commands are denied.
+
+Every write to a way's tag blocks its region, for commands and snoops alike,
+until every lookup that read the tag before the write has been decided. A
+lookup is therefore never decided from a tag that a later write has changed.
 
 9.8 Snoop against release
 -------------------------
 
-A snoop for a region whose recall is running waits until that recall ends.
-If the region was a victim, the release is then already on ``ha_req``, the
-snoop finds the region not owned, and it is answered ``held`` = 0. The home
-agent must accept ``held`` = 0 for a region whose release it has not yet
-received, and must treat the release that follows as the end of ownership.
+A snoop for a victim region whose recall is running waits until the recall
+has freed the way, and is then answered ``held`` = 0 without waiting for the
+release to leave on ``ha_req``. A snoop for a region under a snoop-started
+recall cannot arrive, because the home agent sends one snoop per region at a
+time.
+
+9.9 Protocol errors
+-------------------
+
+A reserved opcode, a reserved completion kind, a completion that names no
+valid entry or running recall, and an ``ha_rsp`` word with op 0 or 3 or for a
+region that no slice is acquiring are protocol errors. Each is counted in
+``ERRORS`` and otherwise has no effect, except that a reserved opcode is
+answered ``denied``. A tag parity error found by a lookup is counted in
+``ERRORS``, and the command is answered ``retry``.
 
 10. Ports of roc_slice
 ======================
 
 The slice is hardened once and placed eight times. Its ports are listed
-below. Commands, completions and home-agent traffic enter on its outer edge;
-answers, snoops, clock, reset, test, BIST and idle control use its inner
-edge. The slice number is not an input: the top adds it to every grant id and
+below. Commands, completions, wakes, answers and home-agent traffic use its
+outer edge, which faces the north or south channel. Back-invalidate snoops,
+clock, reset, test, BIST, idle control and status use its inner edge, which
+faces the spine between the rows. The slice number is not an input: the top adds it to every grant id and
 snoop id that leaves the slice.
 
 =================== ===== ===== ===== ==========================================
@@ -546,23 +590,23 @@ Port                Dir   Width Edge  Description
 ``bist_fail``       out   6     inner per SRAM: [0] tag, [4:1] presence ways,
                                       [5] pending list
 ``idle_en``         in    1     inner root gate may close when idle
-``wake``            in    1     inner registered wake, one cycle ahead of any
+``wake``            in    1     outer registered wake, one cycle ahead of any
                                       word for this slice
 ``clock_stopped``   out   1     inner root gate closed in the last cycle
-``init_done``       out   1     inner tag array written invalid after reset
+``init_done``       out   1     inner tags invalid and presence zero after reset
 ``cmd0_valid``      in    1     outer command from request port 0
-``cmd0_data``       in    58    outer opcode, tag and line ([57:0] of the word)
+``cmd0_data``       in    58    outer opcode, tag and line (word [95:38])
 ``cmd1_valid``      in    1     outer command from request port 1
 ``cmd1_data``       in    58    outer as ``cmd0_data``
 ``cmd_credit``      out   2     outer one input queue entry freed, per port
 ``cpl0_valid``      in    2     outer completion slots of port 0 for this slice
 ``cpl0_data``       in    30    outer slot k at [15k+14:15k]: [14:13] kind,
-                                      [12:6] id without slice, [5:0] line
+                                      [12:6] id without slice ({phase, entry} or the recall serial), [5:0] line
 ``cpl1_valid``      in    2     outer completion slots of port 1
 ``cpl1_data``       in    30    outer as ``cpl0_data``
-``rsp_valid``       out   1     inner answer valid
-``rsp_ready``       in    1     inner answer taken by the gather
-``rsp_data``        out   26    inner [25] port, [24:9] tag, [8:7] status,
+``rsp_valid``       out   1     outer answer valid
+``rsp_ready``       in    1     outer answer taken by the gather
+``rsp_data``        out   26    outer [25] port, [24:9] tag, [8:7] status,
                                       [6:0] grant id without slice
 ``snp_valid``       out   1     inner back-invalidate valid
 ``snp_ready``       in    1     inner back-invalidate taken
@@ -597,7 +641,18 @@ any of its queues, pipeline stages, recall or initialization is busy.
 Latency is counted in cycles from the cycle in which a request is valid and
 ready on its port to the first cycle in which its answer is valid on the grant
 port. A command to an owned region that meets no other command, recall or
-full resource is granted in 7 cycles, and never in more than 9. The two
+full resource is granted in 7 cycles, and never in more than 9. No stage
+may be added to the loops of the command credits (4 per port) or of the
+response queue (4 entries), which are sized for their 4-cycle round trips. The two
 request ports together take two words per cycle, 128 GB/s of 64-byte lines,
 for traffic spread over regions. The lines of one region all map to one
 slice, which does one lookup per cycle.
+
+The rate holds while recalls stay within what the snoop port and the
+completion slots carry. ``lnk_snp`` carries one back-invalidate per cycle for
+the whole block, and each back-invalidate answer takes a completion slot
+beside the two line dones per cycle. A stream that keeps evicting regions
+whose lines are all present needs one back-invalidate per line granted, so
+the rate falls to half once the working set exceeds the 32 MB that the eight
+slices track (8 slices, 256 sets, 4 ways, 4 KB). The sustained workload
+keeps its working set within that capacity, with recalls mixed in.
