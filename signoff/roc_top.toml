@@ -1,0 +1,27 @@
+# ==========================================================================
+# roc_top.toml : roc_top sign-off configuration
+# ==========================================================================
+
+include = ["signoff/roc_top.limits.toml"]
+design = "designs/roc_top.json"
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_64x64"
+
+# ---------------------------------------------------------------------------
+# Power over the workload run's steady-state window
+# ---------------------------------------------------------------------------
+
+[power]
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

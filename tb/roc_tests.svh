@@ -1,0 +1,903 @@
+// ==========================================================================
+// roc_tests.svh : runs of the roc_top testbench
+// ==========================================================================
+
+  function automatic logic [REGION_W-1:0] fresh(int slice, int set);
+    return region_in({$urandom(), $urandom()}, slice, set);
+  endfunction
+
+  function automatic real now_ns();
+    return $realtime;
+  endfunction
+
+  // ========================================================================
+  // Workload, quarter load and idle
+  // ========================================================================
+
+  task automatic measure(int warmup, int window, string what);
+    real start_ns;
+    traffic.start();
+    cycles(warmup);
+    start_ns = now_ns();
+    link.window_start = model.cycle;
+    link.window_end = model.cycle + window;
+    count_stalls = 1;
+    cycles(window);
+    count_stalls = 0;
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", now_ns());
+    final_checks(what);
+    $display("%s: %0d lines granted from the window, %0d retries, %0d stalled port cycles, %0d snoops, %0d victims, %0d regions",
+             what, link.window_lines, link.window_retries, stall_cycles[0] + stall_cycles[1],
+             traffic.snoops_started, traffic.victims_started, traffic.regions_opened);
+  endtask
+
+  task automatic run_workload();
+    int window;
+    real throughput;
+    window = 3000;
+    traffic.percent = 100;
+    traffic.streams_per_slice = 3;
+    traffic.snoop_every = 150;
+    traffic.victim_every = 1200;
+    link.line_done_min = 8;
+    link.line_done_max = 32;
+    measure(1200, window, "workload");
+    throughput = link.window_lines * 64.0 / (window * period_ns);
+    $display("FIGURE throughput_gbps %0.2f", throughput);
+    $display("FIGURE workload_retries %0d", link.retried);
+    $display("FIGURE line_completion_cycles %0.1f", real'(model.completion_sum) / model.completion_count);
+    if (link.window_lines < 2 * window)
+      fail($sformatf("workload: %0d lines of %0d granted from the window; both ports must take a word every cycle (11)",
+                     link.window_lines, 2 * window));
+    if (traffic.snoops_started == 0 || traffic.victims_started == 0)
+      fail("workload: no snoop or no victim recall was mixed in");
+  endtask
+
+  task automatic run_quarter();
+    traffic.percent = 25;
+    traffic.streams_per_slice = 3;
+    traffic.snoop_every = 600;
+    traffic.victim_every = 2500;
+    measure(800, 3000, "quarter");
+  endtask
+
+  task automatic run_idle();
+    real start_ns;
+    wait_idle_clocks(1000, "idle");
+    start_ns = now_ns();
+    cycles(3000);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", now_ns());
+    wait_idle_clocks(100, "idle, at the end");
+    final_checks("idle");
+  endtask
+
+  // ========================================================================
+  // Latency, with commands, completions and home-agent words to idle slices
+  // ========================================================================
+
+  task automatic run_latency();
+    logic [REGION_W-1:0] regions[8];
+    int handles[8];
+    int largest;
+    int handle;
+    int latency;
+    int tag;
+
+    // Slow acquire responses reach slices that have stopped their clocks meanwhile.
+    home.response_min = 150;
+    home.response_max = 160;
+    for (int slice = 0; slice < 8; slice++) begin
+      regions[slice] = fresh(slice, 20 + slice);
+      handles[slice] = link.send(slice % 2, OP_WRITE, {regions[slice], 6'd63}, 0, 0);
+    end
+    foreach (handles[slice]) begin
+      wait_answer(handles[slice], 800, "latency, acquire");
+      expect_status(handles[slice], int'(STATUS_GRANTED), "latency, acquire");
+    end
+    home.response_min = 8;
+    home.response_max = 30;
+    wait_quiet(400, "latency, warm");
+    wait_idle_clocks(600, "latency, before the hits");
+
+    // Single hits, each alone in the block; every second one after a long gap.
+    largest = 0;
+    for (int index = 0; index < 48; index++) begin
+      int slice;
+      int port;
+      slice = index % 8;
+      port = (index / 8) % 2;
+      handle = link.send(port, (index % 3 == 0) ? OP_READ : OP_WRITE, {regions[slice], 6'(index / 8)}, 0, 0);
+      wait_answer(handle, 100, "latency");
+      expect_status(handle, int'(STATUS_GRANTED), "latency");
+      latency = int'(link.answered_at[handle] - link.accepted_at[handle]);
+      if (latency > largest)
+        largest = latency;
+      if (latency > 9)
+        fail($sformatf("latency: owned-region hit on port %0d to slice %0d took %0d cycles, over 9 (11)", port, slice, latency));
+      cycles((index % 2 == 0) ? 80 : 3);
+    end
+    $display("FIGURE hit_latency_cycles %0d", largest);
+
+    // A line done alone to an idle slice: the line must be granted again afterwards.
+    wait_quiet(200, "latency, hits");
+    handle = link.send(0, OP_WRITE, {regions[2], 6'd40}, 0, 0, 1);
+    wait_answer(handle, 100, "latency, held grant");
+    cycles(150);
+    link.release_line_done(handle);
+    cycles(150);
+    handle = link.send(1, OP_WRITE, {regions[2], 6'd40}, 0, 0);
+    wait_answer(handle, 100, "latency, after a lone line done");
+    expect_status(handle, int'(STATUS_GRANTED), "latency, after a lone line done");
+
+    // A snoop alone to an idle slice
+    wait_quiet(200, "latency, lone line done");
+    cycles(150);
+    tag = home.snoop(regions[5]);
+    wait_quiet(600, "latency, lone snoop");
+    if (!home.answered_tag.exists(tag) || home.answered_held[tag] != 1)
+      fail("latency: snoop of an owned region in an idle slice was not answered held = 1");
+    final_checks("latency");
+  endtask
+
+  // ========================================================================
+  // Core reset alone, in mid-traffic
+  // ========================================================================
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    int edges;
+
+    check_write(REG_IDLE_EN, 32'h0000_005A, 4'b0001, 0, RESP_OKAY, "core reset, IDLE_EN");
+    model.idle_en = 8'h5A;
+    pt_enable = 1;
+    traffic.percent = 100;
+    traffic.snoop_every = 200;
+    traffic.start();
+    cycles(1000);
+
+    // The link layer finishes its flush well after the tag arrays are written.
+    link.flush_cycles = 420;
+    edges = axil_edges;
+    fork
+      apply_core_reset(60);
+      begin
+        cycles(20);
+        check_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "STATUS during the core reset");
+        check_read(REG_GRANTS, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "GRANTS during the core reset");
+      end
+    join
+    if (axil_edges - edges < 20)
+      fail("axil_clk_out stopped during a core reset alone (8.1)");
+    wait_active(700, "core reset");
+    if (lnk_active_rose - core_release_at < 256)
+      fail("lnk_active rose before the tag arrays were written after the core reset (3.4)");
+    if (lnk_active_rose < link.flush_rose || lnk_active_rose > link.flush_rose + 4)
+      fail($sformatf("lnk_active rose %0d cycles after lnk_flush_done, not within 4 (3.4)", lnk_active_rose - link.flush_rose));
+    if (first_access_ports == 2'b00)
+      fail("core reset: no request word was waiting when lnk_active rose");
+    $display("core reset: lnk_active rose %0d cycles after the reset ended, words waiting on ports %b",
+             lnk_active_rose - core_release_at, first_access_ports);
+
+    cycles(1500);
+    pt_enable = 0;
+    final_checks("core reset");
+  endtask
+
+  // ========================================================================
+  // AXI reset alone, in mid-traffic, and both resets together
+  // ========================================================================
+
+  task automatic run_axil_reset();
+    int edge_count;
+    bit taken;
+
+    pt_enable = 1;
+    traffic.percent = 40;
+    traffic.snoop_every = 300;
+    traffic.start();
+    check_write(REG_IDLE_EN, 32'h0000_0033, 4'b0001, 1, RESP_OKAY, "AXI reset, IDLE_EN");
+    model.idle_en = 8'h33;
+    check_read(REG_IDLE_EN, 32'h33, 32'hFFFF_FFFF, RESP_OKAY, "AXI reset, IDLE_EN before");
+
+    // Reset lands while a read address waits.
+    @(negedge axil_clk_out);
+    s_axil_arvalid = 1;
+    s_axil_araddr = REG_ID;
+    #(period_ns * 0.3);
+    axil_rst_n = 0;
+    axil_in_reset = 1;
+    axil_reset_at = model.cycle;
+    @(negedge axil_clk_out);
+    s_axil_arvalid = 0;
+    repeat (12) @(negedge axil_clk_out);
+
+    // The first access is waiting when the reset ends.
+    @(posedge clk);
+    #(period_ns * 0.3);
+    axil_rst_n = 1;
+    axil_release_at = model.cycle;
+    edge_count = 0;
+    taken = 0;
+    @(negedge axil_clk_out);
+    axil_in_reset = 0;
+    s_axil_arvalid = 1;
+    s_axil_araddr = REG_IDLE_EN;
+    s_axil_rready = 1;
+    while (!taken && edge_count < 12) begin
+      edge_count++;
+      taken = (s_axil_arready === 1'b1);
+      @(negedge axil_clk_out);
+    end
+    s_axil_arvalid = 0;
+    while (s_axil_rvalid !== 1'b1 && edge_count < 20) begin
+      edge_count++;
+      @(negedge axil_clk_out);
+    end
+    if (!taken || s_axil_rvalid !== 1'b1)
+      fail("AXI reset: the first read after the reset was not answered");
+    else if (s_axil_rdata !== IDLE_EN_RESET || s_axil_rresp !== RESP_OKAY)
+      fail($sformatf("AXI reset: IDLE_EN reads %h %b after the AXI reset, not its reset value (8.2)", s_axil_rdata, s_axil_rresp));
+    @(negedge axil_clk_out);
+    s_axil_rready = 0;
+    model.idle_en = 8'hFF;
+    $display("AXI reset: first read taken %0d axil_clk edges after the reset pin rose", edge_count);
+
+    // Both resets together, released in one instant
+    check_write(REG_IDLE_EN, 32'h0000_0011, 4'b0001, 2, RESP_OKAY, "both resets, IDLE_EN");
+    model.idle_en = 8'h11;
+    cycles(300);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    axil_rst_n = 0;
+    core_in_reset = 1;
+    axil_in_reset = 1;
+    core_reset_at = model.cycle;
+    axil_reset_at = model.cycle;
+    core_release_at = 64'h7FFF_FFFF_FFFF;
+    cycles(6);
+    axil_watch_stopped = 1;
+    cycles(40);
+    axil_watch_stopped = 0;
+    #(period_ns * 0.3);
+    rst_n = 1;
+    axil_rst_n = 1;
+    core_release_at = model.cycle;
+    axil_release_at = model.cycle;
+    pt_quiet_until = model.cycle + 3;
+    @(posedge clk);
+    core_in_reset = 0;
+    axil_in_reset = 0;
+    model.idle_en = 8'hFF;
+    check_read(REG_IDLE_EN, IDLE_EN_RESET, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN after both resets released together");
+    wait_active(700, "both resets");
+    cycles(800);
+    pt_enable = 0;
+    final_checks("AXI reset");
+  endtask
+
+  // ========================================================================
+  // Registers
+  // ========================================================================
+
+  task automatic run_registers();
+    logic [11:0] read_only[10];
+    logic [11:0] unlisted[8];
+    logic [31:0] value;
+    logic [1:0] response;
+
+    pt_enable = 1;
+    check_registers("reset values");
+
+    // Address bits [1:0] are ignored.
+    check_read(12'h001, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID at 0x001");
+    check_read(12'h003, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID at 0x003");
+    check_read(12'h00A, IDLE_EN_RESET, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN at 0x00A");
+
+    // Unlisted addresses
+    unlisted = '{12'h00C, 12'h018, 12'h01C, 12'h038, 12'h03C, 12'h040, 12'h400, 12'hFFC};
+    foreach (unlisted[index]) begin
+      check_read(unlisted[index], 32'h0, 32'hFFFF_FFFF, RESP_SLVERR, "unlisted read");
+      check_write(unlisted[index], 32'hFFFF_FFFF, 4'hF, index % 3, RESP_SLVERR, "unlisted write");
+    end
+
+    // Read-only registers refuse writes and keep their values.
+    read_only = '{REG_ID, REG_STATUS, REG_BIST_FAIL0, REG_BIST_FAIL1, REG_GRANTS, REG_RETRIES,
+                  REG_DENIALS, REG_ACQUIRES, REG_RECALLS, REG_ERRORS};
+    foreach (read_only[index])
+      check_write(read_only[index], 32'h5555_AAAA, 4'hF, index % 3, RESP_SLVERR, "read-only write");
+    check_registers("after writes to read-only registers");
+
+    // IDLE_EN and its byte strobes
+    check_write(REG_IDLE_EN, 32'hFFFF_FF00, 4'hF, 0, RESP_OKAY, "IDLE_EN all strobes");
+    check_read(REG_IDLE_EN, 32'h0000_0000, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN upper bits");
+    check_write(REG_IDLE_EN, 32'h0000_00A5, 4'b1110, 1, RESP_OKAY, "IDLE_EN without strobe 0");
+    check_read(REG_IDLE_EN, 32'h0000_0000, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN without strobe 0");
+    check_write(REG_IDLE_EN, 32'h0000_00A5, 4'b0001, 2, RESP_OKAY, "IDLE_EN strobe 0");
+    check_read(REG_IDLE_EN, 32'h0000_00A5, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN strobe 0");
+    check_write(REG_IDLE_EN, 32'h0000_005A, 4'b0000, 0, RESP_OKAY, "IDLE_EN no strobe");
+    check_read(REG_IDLE_EN, 32'h0000_00A5, 32'hFFFF_FFFF, RESP_OKAY, "IDLE_EN no strobe");
+    model.idle_en = 8'hA5;
+
+    // A read and a write at once
+    fork
+      check_write(REG_IDLE_EN, 32'h0000_0000, 4'b0001, 1, RESP_OKAY, "IDLE_EN beside a read");
+      check_read(REG_ID, ID_VALUE, 32'hFFFF_FFFF, RESP_OKAY, "ID beside a write");
+    join
+    model.idle_en = 8'h00;
+
+    // With idle enables clear, no slice stops its clock.
+    cycles(200);
+    check_read(REG_STATUS, 32'h00FF_0003, 32'hFFFF_FFFF, RESP_OKAY, "STATUS with idle enables clear");
+    check_write(REG_IDLE_EN, 32'h0000_00FF, 4'b0001, 0, RESP_OKAY, "IDLE_EN set");
+    model.idle_en = 8'hFF;
+    wait_idle_clocks(600, "registers");
+
+    // Counters after traffic of every kind
+    traffic.percent = 30;
+    traffic.snoop_every = 200;
+    traffic.victim_every = 600;
+    traffic.start();
+    begin
+      logic [REGION_W-1:0] refused;
+      int handle;
+      refused = fresh(3, 250);
+      model.region_state(refused).refuse = 1;
+      handle = link.send(0, OP_READ, {refused, 6'd1}, 0, 0);
+      handle = link.send(1, 2'd3, {refused, 6'd2}, 0, 0);
+    end
+    cycles(1500);
+    traffic.enabled = 0;
+    pt_enable = 0;
+    final_checks("registers");
+  endtask
+
+  // ========================================================================
+  // Message crossings, misses and recalls
+  // ========================================================================
+
+  // Snoop ahead of a granting acquire response: parked commands first, then the recall
+  task automatic snoop_ahead_of_grant();
+    logic [REGION_W-1:0] region;
+    int first;
+    int second;
+    int third;
+    int acquires;
+    int held;
+    region = fresh(2, 30);
+    home.snoop_ahead[longint'(region)] = 1;
+    acquires = home.acquires_seen;
+    held = home.held_answers;
+    first = link.send(0, OP_WRITE, {region, 6'd0}, 0, 0);
+    second = link.send(1, OP_READ, {region, 6'd1}, 2, 0);
+    wait_answer(first, 400, "snoop ahead of grant");
+    wait_answer(second, 400, "snoop ahead of grant");
+    expect_status(first, int'(STATUS_GRANTED), "snoop ahead of grant, parked");
+    expect_status(second, int'(STATUS_GRANTED), "snoop ahead of grant, parked");
+
+    // A command long after the response meets the recall and waits for a new acquisition.
+    cycles(30);
+    third = link.send(0, OP_WRITE, {region, 6'd2}, 0, 0);
+    while (!link.answered(third) && home.held_answers == held && model.cycle - link.answered_at[second] < 800)
+      @(posedge clk);
+    if (link.answered(third) && home.held_answers == held)
+      fail("snoop ahead of grant: a command after the response was answered before the recall ended (9.7)");
+    wait_answer(third, 800, "snoop ahead of grant, later");
+    expect_status(third, int'(STATUS_GRANTED), "snoop ahead of grant, later");
+    if (home.held_answers - held != 1)
+      fail("snoop ahead of grant: the snoop was not answered held = 1 (9.7)");
+    if (home.acquires_seen - acquires != 2)
+      fail($sformatf("snoop ahead of grant: %0d acquires, expected 2 (9.7)", home.acquires_seen - acquires));
+    wait_quiet(600, "snoop ahead of grant");
+  endtask
+
+  // Snoop ahead of a refusing acquire response
+  task automatic snoop_ahead_of_refusal();
+    logic [REGION_W-1:0] region;
+    int handles[3];
+    int unheld;
+    region = fresh(6, 31);
+    model.region_state(region).refuse = 1;
+    home.snoop_ahead[longint'(region)] = 1;
+    unheld = home.unheld_answers;
+    handles[0] = link.send(0, OP_WRITE, {region, 6'd0}, 0, 0);
+    handles[1] = link.send(1, OP_READ, {region, 6'd1}, 1, 0);
+    handles[2] = link.send(0, OP_WRITE, {region, 6'd2}, 3, 0);
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 800, "snoop ahead of refusal");
+      expect_status(handles[index], int'(STATUS_DENIED), "snoop ahead of refusal");
+    end
+    wait_quiet(400, "snoop ahead of refusal");
+    if (home.unheld_answers - unheld != 1)
+      fail("snoop ahead of refusal: the snoop was not answered held = 0 (9.7)");
+    model.region_state(region).refuse = 0;
+  endtask
+
+  // Victim recall, with a snoop for the victim while its recall runs
+  task automatic victim_and_release();
+    logic [REGION_W-1:0] regions[5];
+    int handle;
+    int acquire_index;
+    int releases;
+    bit release_first;
+    for (int index = 0; index < 4; index++) begin
+      regions[index] = fresh(5, 40);
+      own_region(index % 2, regions[index], "victim, fill");
+      for (int offset = 0; offset < 6; offset++)
+        handle = link.send(offset % 2, OP_WRITE, {regions[index], 6'(offset * 7)}, offset, 0);
+    end
+    wait_quiet(400, "victim, lines held");
+
+    home.snoop_on_first_invalidate = 1;
+    releases = home.releases_seen;
+    regions[4] = fresh(5, 40);
+    handle = link.send(0, OP_WRITE, {regions[4], 6'd3}, 0, 0);
+    wait_answer(handle, 1200, "victim");
+    expect_status(handle, int'(STATUS_GRANTED), "victim");
+    if (home.releases_seen - releases != 1)
+      fail("victim: no release for the victim region (4.3)");
+
+    // The release reaches the home agent ahead of the new acquire.
+    acquire_index = -1;
+    release_first = 0;
+    foreach (home.requests_seen[index]) begin
+      if (home.requests_seen[index] == regions[4] && acquire_index < 0)
+        acquire_index = index;
+    end
+    for (int index = 0; index < acquire_index; index++)
+      for (int other = 0; other < 4; other++)
+        if (home.requests_seen[index] == regions[other])
+          release_first = 1;
+    if (!release_first)
+      fail("victim: the acquire of the new region did not follow the release of the victim (4.3)");
+    wait_quiet(800, "victim");
+    home.snoop_on_first_invalidate = 0;
+
+    // The three regions left must still hit.
+    for (int index = 0; index < 5; index++) begin
+      if (model.region_state(regions[index]).owner == BLOCK_OWNS) begin
+        int acquires;
+        acquires = home.acquires_seen;
+        handle = link.send(1, OP_READ, {regions[index], 6'd60}, 0, 0);
+        wait_answer(handle, 300, "victim, survivors");
+        expect_status(handle, int'(STATUS_GRANTED), "victim, survivors");
+        if (home.acquires_seen != acquires)
+          fail("victim: a region that stayed owned was acquired again");
+      end
+    end
+    wait_quiet(400, "victim, survivors");
+  endtask
+
+  // Acquire refused: every parked command is denied.
+  task automatic acquire_refused();
+    logic [REGION_W-1:0] region;
+    int handles[5];
+    region = fresh(1, 32);
+    model.region_state(region).refuse = 1;
+    for (int index = 0; index < 4; index++)
+      handles[index] = link.send(index % 2, OP_WRITE, {region, 6'(index)}, index, 0);
+    foreach (handles[index]) begin
+      if (index == 4)
+        continue;
+      wait_answer(handles[index], 600, "acquire refused");
+      expect_status(handles[index], int'(STATUS_DENIED), "acquire refused");
+    end
+    handles[4] = link.send(0, OP_READ, {region, 6'd9}, 0, 0);
+    wait_answer(handles[4], 600, "acquire refused, again");
+    expect_status(handles[4], int'(STATUS_DENIED), "acquire refused, again");
+    model.region_state(region).refuse = 0;
+    wait_quiet(300, "acquire refused");
+  endtask
+
+  // Two misses to one set on both ports in consecutive cycles, into an empty and then a full set
+  task automatic misses_one_set();
+    logic [REGION_W-1:0] regions[8];
+    int handles[8];
+    int acquires;
+    foreach (regions[index])
+      regions[index] = fresh(1, 50);
+    for (int index = 0; index < 4; index++)
+      handles[index] = link.send(index % 2, OP_WRITE, {regions[index], 6'd0}, index / 2, 0);
+    for (int index = 0; index < 4; index++) begin
+      wait_answer(handles[index], 800, "misses to one set");
+      expect_status(handles[index], int'(STATUS_GRANTED), "misses to one set");
+    end
+    wait_quiet(300, "misses to one set");
+
+    // Full set: victims are recalled one at a time, the rest retry.
+    for (int index = 4; index < 8; index++)
+      handles[index] = link.send(index % 2, OP_WRITE, {regions[index], 6'd0}, (index - 4) / 2, 1);
+    for (int index = 4; index < 8; index++) begin
+      wait_answer(handles[index], 3000, "misses to a full set");
+      expect_status(handles[index], int'(STATUS_GRANTED), "misses to a full set");
+    end
+    wait_quiet(800, "misses to a full set");
+
+    // Every region the home agent holds as the block's must hit without a new acquire.
+    acquires = home.acquires_seen;
+    foreach (regions[index]) begin
+      if (model.region_state(regions[index]).owner == BLOCK_OWNS) begin
+        handles[index] = link.send(index % 2, OP_READ, {regions[index], 6'd1}, 0, 0);
+        wait_answer(handles[index], 300, "misses to one set, hits");
+        expect_status(handles[index], int'(STATUS_GRANTED), "misses to one set, hits");
+      end
+    end
+    if (home.acquires_seen != acquires)
+      fail("misses to one set: an owned region was acquired again, so two misses took one way (9.3)");
+    wait_quiet(300, "misses to one set, hits");
+  endtask
+
+  // A later command for a parked line, timed around the end of the acquisition
+  task automatic later_command_parked();
+    for (int offset = -4; offset <= 6; offset++) begin
+      logic [REGION_W-1:0] region;
+      int first;
+      int second;
+      longint response_at;
+      region = fresh(3, 60 + offset + 4);
+      response_at = model.cycle + 60;
+      home.hold_response_until[longint'(region)] = response_at;
+      first = link.send(0, OP_WRITE, {region, 6'd5}, 0, 0);
+      second = link.send(1, OP_WRITE, {region, 6'd5}, int'(response_at - model.cycle) + offset, 0);
+      wait_answer(first, 400, "later command");
+      wait_answer(second, 400, "later command");
+      expect_status(first, int'(STATUS_GRANTED), "later command, first");
+      if (link.status[second] == int'(STATUS_GRANTED) && link.answered_at[second] <= link.answered_at[first])
+        fail($sformatf("later command: the later write to a parked line was granted first (9.2), offset %0d", offset));
+      wait_quiet(300, "later command");
+    end
+  endtask
+
+  // A stream into one region at one line per cycle, then a recall that must find every line
+  task automatic stream_then_recall();
+    logic [REGION_W-1:0] region;
+    int handles[64];
+    longint first_accept;
+    longint last_answer;
+    int tag;
+    int invalidates;
+    region = fresh(6, 70);
+    own_region(0, region, "stream");
+    wait_quiet(200, "stream, owned");
+    link.line_done_min = 2;
+    link.line_done_max = 6;
+    for (int offset = 0; offset < 63; offset++)
+      handles[offset] = link.send(offset % 2, offset % 3 == 0 ? OP_READ : OP_WRITE, {region, 6'(offset)}, offset, 0);
+    first_accept = 64'h7FFF_FFFF_FFFF;
+    last_answer = 0;
+    for (int offset = 0; offset < 63; offset++) begin
+      wait_answer(handles[offset], 300, "stream");
+      expect_status(handles[offset], int'(STATUS_GRANTED), "stream");
+      if (link.accepted_at[handles[offset]] < first_accept)
+        first_accept = link.accepted_at[handles[offset]];
+      if (link.answered_at[handles[offset]] > last_answer)
+        last_answer = link.answered_at[handles[offset]];
+    end
+    if (last_answer - first_accept > 63 + 12)
+      fail($sformatf("stream: 63 lines into one slice took %0d cycles; a slice looks up one command per cycle (11)",
+                     last_answer - first_accept));
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    wait_quiet(300, "stream, done");
+    invalidates = invalidates_sent;
+    tag = home.snoop(region);
+    wait_quiet(800, "stream, recall");
+    if (invalidates_sent - invalidates != 64)
+      fail($sformatf("stream: the recall sent %0d back-invalidates for 64 held lines (3.3)", invalidates_sent - invalidates));
+    if (!home.answered_held.exists(tag) || home.answered_held[tag] != 1)
+      fail("stream: the recall did not answer held = 1");
+  endtask
+
+  // Delayed back-invalidate responses, a late one from the first recall, and a second recall in that way
+  task automatic delayed_invalidates();
+    logic [REGION_W-1:0] first_region;
+    logic [REGION_W-1:0] second_region;
+    logic [ID_W-1:0] old_id;
+    int handle;
+    int tag;
+    first_region = fresh(4, 80);
+    own_region(1, first_region, "delayed, first");
+    for (int offset = 0; offset < 16; offset++)
+      handle = link.send(offset % 2, OP_WRITE, {first_region, 6'(offset)}, offset, 0);
+    wait_quiet(300, "delayed, first lines");
+    link.invalidate_min = 150;
+    link.invalidate_max = 200;
+    tag = home.snoop(first_region);
+    wait_quiet(1000, "delayed, first recall");
+    old_id = model.last_snoop_id;
+    link.invalidate_min = 4;
+    link.invalidate_max = 20;
+
+    second_region = fresh(4, 80);
+    cycles(40);
+    own_region(0, second_region, "delayed, second");
+    for (int offset = 0; offset < 16; offset++)
+      handle = link.send(offset % 2, OP_WRITE, {second_region, 6'(offset)}, offset, 0);
+    wait_quiet(300, "delayed, second lines");
+
+    // Back-invalidate dones of the second recall wait; a late one of the first arrives meanwhile.
+    link.hold_invalidates = 1;
+    tag = home.snoop(second_region);
+    while (link.held_invalidates.size() == 0)
+      @(posedge clk);
+    link.complete(CPL_BI_DIRTY, old_id, 6'd3);
+    link.complete(CPL_BI_CLEAN, old_id, 6'd4, 1);
+    cycles(100);
+    link.hold_invalidates = 0;
+    link.release_invalidates(5);
+    wait_quiet(800, "delayed, second recall");
+  endtask
+
+  // Commands timed around the end of a recall must never be granted from the stale tag.
+  task automatic stale_tag();
+    for (int offset = -3; offset <= 6; offset++) begin
+      logic [REGION_W-1:0] region;
+      int first;
+      int second;
+      int handle;
+      region = fresh(7, 90 + offset + 3);
+      own_region(0, region, "stale tag");
+      handle = link.send(1, OP_WRITE, {region, 6'd1}, 0, 0);
+      wait_quiet(200, "stale tag, lines");
+      link.hold_invalidates = 1;
+      void'(home.snoop(region));
+      while (link.held_invalidates.size() < 2)
+        @(posedge clk);
+      cycles(10);
+      link.hold_invalidates = 0;
+      link.release_invalidates(0);
+      first = link.send(0, OP_WRITE, {region, 6'd2}, 2 + offset, 0);
+      second = link.send(1, OP_READ, {region, 6'd3}, 3 + offset, 0);
+      wait_answer(first, 600, "stale tag");
+      wait_answer(second, 600, "stale tag");
+      expect_status(first, int'(STATUS_GRANTED), "stale tag");
+      expect_status(second, int'(STATUS_GRANTED), "stale tag");
+      wait_quiet(400, "stale tag");
+    end
+  endtask
+
+  // A recall waits for the line done of a granted line before its back-invalidate.
+  task automatic invalidate_after_line_done();
+    logic [REGION_W-1:0] region;
+    int held;
+    int later;
+    int tag;
+    longint snoop_cycle;
+    region = fresh(0, 100);
+    own_region(0, region, "invalidate order");
+    wait_quiet(200, "invalidate order, owned");
+    held = link.send(0, OP_WRITE, {region, 6'd7}, 0, 0, 1);
+    wait_answer(held, 100, "invalidate order, held");
+    tag = home.snoop(region);
+    snoop_cycle = model.cycle;
+    cycles(30);
+    later = link.send(1, OP_WRITE, {region, 6'd8}, 0, 0);
+    cycles(60);
+    if (home.answered_tag.exists(tag))
+      fail("invalidate order: the recall ended while a line of the region was granted (3.3)");
+    if (link.answered(later))
+      fail("invalidate order: a command for a region under recall was answered before the recall ended (9.2)");
+    link.release_line_done(held, 0);
+    wait_answer(later, 800, "invalidate order, later");
+    expect_status(later, int'(STATUS_GRANTED), "invalidate order, later");
+    if (!home.answered_tag.exists(tag) || home.answered_held[tag] != 1)
+      fail("invalidate order: the recall did not end with held = 1");
+    wait_quiet(400, "invalidate order");
+  endtask
+
+  // Hits to way 0 of eight sets, one per cycle, then a recall of each that must find every line
+  task automatic presence_queue();
+    logic [REGION_W-1:0] regions[8];
+    int handle;
+    for (int index = 0; index < 8; index++) begin
+      regions[index] = fresh(2, 110 + index);
+      own_region(index % 2, regions[index], "presence queue");
+    end
+    wait_quiet(300, "presence queue, owned");
+    link.line_done_min = 2;
+    link.line_done_max = 8;
+    for (int step = 0; step < 96; step++)
+      handle = link.send(step % 2, OP_WRITE, {regions[step % 8], 6'(step / 8)}, step);
+    wait_quiet(600, "presence queue, hits");
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    foreach (regions[index]) begin
+      int tag;
+      tag = home.snoop(regions[index]);
+      wait_quiet(600, "presence queue, recall");
+      if (!home.answered_held.exists(tag) || home.answered_held[tag] != 1)
+        fail("presence queue: a recall did not answer held = 1");
+    end
+  endtask
+
+  task automatic run_crossings();
+    snoop_ahead_of_grant();
+    snoop_ahead_of_refusal();
+    victim_and_release();
+    acquire_refused();
+    misses_one_set();
+    later_command_parked();
+    stream_then_recall();
+    delayed_invalidates();
+    stale_tag();
+    invalidate_after_line_done();
+    presence_queue();
+    final_checks("crossings");
+  endtask
+
+  // ========================================================================
+  // Gather: eight slices answering one grant port at once
+  // ========================================================================
+
+  task automatic replay_burst(bit refuse, string what);
+    logic [REGION_W-1:0] regions[8];
+    int handles[$];
+    longint release_at;
+    release_at = model.cycle + 120;
+    for (int slice = 0; slice < 8; slice++) begin
+      regions[slice] = fresh(slice, 120 + int'(refuse));
+      home.hold_response_until[longint'(regions[slice])] = release_at;
+      model.region_state(regions[slice]).refuse = refuse;
+    end
+    // Six commands per slice on port 0 and two on port 1 park behind the acquisitions.
+    for (int index = 0; index < 48; index++)
+      handles.push_back(link.send(0, OP_WRITE, {regions[index % 8], 6'(index / 8)}, index, 0));
+    for (int index = 0; index < 16; index++)
+      handles.push_back(link.send(1, OP_READ, {regions[index % 8], 6'(32 + index / 8)}, 2 * index, 0));
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 1000, what);
+      expect_status(handles[index], refuse ? int'(STATUS_DENIED) : int'(STATUS_GRANTED), what);
+    end
+    for (int slice = 0; slice < 8; slice++)
+      model.region_state(regions[slice]).refuse = 0;
+    wait_quiet(600, what);
+  endtask
+
+  task automatic run_gather();
+    logic [REGION_W-1:0] regions[8];
+    int handles[$];
+    home.response_min = 2;
+    home.response_max = 4;
+    replay_burst(0, "replay burst");
+    replay_burst(1, "denial burst");
+
+    // Hits from both ports to every slice while a replay burst drains
+    for (int slice = 0; slice < 8; slice++) begin
+      regions[slice] = fresh(slice, 130);
+      own_region(slice % 2, regions[slice], "gather, owned");
+    end
+    wait_quiet(300, "gather, owned");
+    fork
+      replay_burst(0, "replay burst beside hits");
+      begin
+        cycles(115);
+        for (int index = 0; index < 64; index++) begin
+          handles.push_back(link.send(0, OP_WRITE, {regions[index % 8], 6'(index / 8)}, index / 2, 0));
+          handles.push_back(link.send(1, OP_READ, {regions[(index + 4) % 8], 6'(8 + index / 8)}, index / 2, 0));
+        end
+        foreach (handles[index])
+          wait_answer(handles[index], 800, "gather, hits");
+      end
+    join
+    final_checks("gather");
+  endtask
+
+  // ========================================================================
+  // Memory BIST
+  // ========================================================================
+
+  task automatic run_bist();
+    longint start;
+    traffic.percent = 30;
+    traffic.start();
+    cycles(400);
+    traffic.enabled = 0;
+    wait_quiet(2000, "BIST, before");
+
+    bist_en = 1;
+    start = model.cycle;
+    cycles(12);
+    if (lnk_active_seen || ha_active === 1'b1)
+      fail("BIST: lnk_active and ha_active did not fall when bist_en rose (7)");
+    while (bist_done !== 1'b1 && model.cycle - start < 40000)
+      @(posedge clk);
+    if (bist_done !== 1'b1)
+      fail("BIST: bist_done did not rise");
+    else
+      $display("BIST: done after %0d cycles", model.cycle - start);
+    if (bist_fail !== 1'b0)
+      fail("BIST: bist_fail is high with fault-free SRAMs");
+    model.bist_done_seen = 1;
+    check_read(REG_STATUS, 32'h0000_0004, 32'h0000_000F, RESP_OKAY, "STATUS after BIST");
+    check_read(REG_BIST_FAIL0, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "BIST_FAIL0 after BIST");
+    check_read(REG_BIST_FAIL1, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "BIST_FAIL1 after BIST");
+    cycles(20);
+    if (bist_done !== 1'b1)
+      fail("BIST: bist_done fell while bist_en is high (7)");
+    bist_en = 0;
+    cycles(20);
+    if (bist_done !== 1'b0)
+      fail("BIST: bist_done did not fall after bist_en (7)");
+
+    // A core reset must follow before functional traffic.
+    apply_core_reset(10);
+    wait_active(700, "BIST, reset");
+    traffic.start();
+    cycles(600);
+    final_checks("BIST");
+  endtask
+
+  // ========================================================================
+  // Protocol errors and unexpected messages
+  // ========================================================================
+
+  task automatic run_errors();
+    logic [REGION_W-1:0] region;
+    logic [REGION_W-1:0] stranger;
+    int handles[8];
+    int acquires;
+
+    region = fresh(4, 140);
+    own_region(0, region, "errors");
+    wait_quiet(200, "errors, owned");
+
+    // Reserved opcode and reserved completion kind
+    handles[0] = link.send(1, 2'd3, {region, 6'd4}, 0, 0);
+    wait_answer(handles[0], 100, "reserved opcode");
+    expect_status(handles[0], int'(STATUS_DENIED), "reserved opcode");
+    link.complete(2'd3, 10'h155, 6'd4);
+
+    // Stale and duplicate line dones; the outstanding grant must survive them.
+    handles[1] = link.send(0, OP_WRITE, {region, 6'd10}, 0, 0);
+    wait_answer(handles[1], 100, "errors, first grant");
+    cycles(80);
+    handles[2] = link.send(0, OP_WRITE, {region, 6'd11}, 0, 0, 1);
+    wait_answer(handles[2], 100, "errors, held grant");
+    link.complete(CPL_LINE_DONE, link.grant_id[handles[1]], 6'd10);
+    link.complete(CPL_LINE_DONE, link.grant_id[handles[1]] ^ 10'h200, 6'd10, 1);
+    link.complete(CPL_LINE_DONE, link.grant_id[handles[2]] ^ 10'h200, 6'd11, 2);
+    link.complete(CPL_LINE_DONE, link.grant_id[handles[2]], 6'd12, 3);
+    cycles(20);
+    handles[3] = link.send(1, OP_WRITE, {region, 6'd11}, 0, 0);
+    wait_answer(handles[3], 100, "errors, line still granted");
+    expect_status(handles[3], int'(STATUS_RETRY), "errors, line still granted");
+    link.release_line_done(handles[2]);
+    wait_quiet(200, "errors, line dones");
+
+    // Back-invalidate dones with a wrong serial, and for a line without a snoop
+    link.hold_invalidates = 1;
+    void'(home.snoop(region));
+    while (link.held_invalidates.size() == 0)
+      @(posedge clk);
+    cycles(10);
+    link.complete(CPL_BI_CLEAN, {model.last_snoop_id[9:3] + 7'd1, model.last_snoop_id[2:0]}, model.last_snoop_id[5:0] ^ 6'd0);
+    link.complete(CPL_BI_CLEAN, {model.last_snoop_id[9:3] + 7'd1, model.last_snoop_id[2:0]}, 6'd10, 1);
+    link.complete(CPL_BI_CLEAN, model.last_snoop_id, 6'd33, 2);
+    cycles(60);
+    link.hold_invalidates = 0;
+    link.release_invalidates(0);
+    wait_quiet(400, "errors, recall");
+
+    // Home-agent responses with op 0 or 3, and for a region nobody acquires
+    stranger = fresh(5, 141);
+    home.raw_response({2'd0, region});
+    home.raw_response({2'd3, region}, 1);
+    home.raw_response({HA_GRANTED, stranger}, 2);
+    home.raw_response({HA_REFUSED, stranger}, 3);
+    cycles(40);
+    acquires = home.acquires_seen;
+    handles[4] = link.send(0, OP_WRITE, {stranger, 6'd0}, 0, 0);
+    wait_answer(handles[4], 400, "errors, stranger");
+    expect_status(handles[4], int'(STATUS_GRANTED), "errors, stranger");
+    if (home.acquires_seen == acquires)
+      fail("errors: a region was granted from an unrequested acquire response (4.1)");
+
+    // Traffic goes on correctly beside all of it.
+    traffic.percent = 30;
+    traffic.snoop_every = 250;
+    traffic.start();
+    cycles(800);
+    final_checks("errors");
+  endtask
