@@ -11,6 +11,13 @@ source /opt/signoff/sdc.tcl
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
 
+# The slices' SRAMs have typical views only and take 10% each way. They
+# count where the top is timed flat, with the slices' netlists.
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+  set_timing_derate -cell_delay -late  1.10 [get_lib_cells */$macro]
+}
+
 # --------------------------------------------------------------------------
 # Output loads
 # --------------------------------------------------------------------------

@@ -51,8 +51,7 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
-modes = ["func", "bist"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer on clk"
+reason = "asynchronous reset pins, each into its own two-flop synchronizer on clk; no mode bypasses them"
 
 [[crossing]]
 scheme = "static"
