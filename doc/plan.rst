@@ -107,9 +107,11 @@ reset does at the ports. The mechanisms behind it are listed below.
 ===================== =======================================================
 Event                 Mechanism
 ===================== =======================================================
-Core reset ends       each slice writes its 256 tag sets invalid, then
-                      ``lnk_active`` and ``ha_active`` wait for
-                      ``lnk_flush_done``
+Core reset ends       each slice writes its 256 tag sets invalid and its
+                      presence rows zero, then ``lnk_active`` and
+                      ``ha_active`` wait for the flush handshake
+BIST run ends         ``lnk_active`` and ``ha_active`` stay low until the
+                      next core reset
 AXI reset ends        a counter on ``clk`` holds the AXI-domain reset for
                       8 more core cycles (4 ``axil_clk`` edges)
 Both resets asserted  the divider is held and ``axil_clk`` stops
@@ -199,8 +201,11 @@ Cycle  Level  Edge   Result registered at the edge
 
 Seven register stages (edges 0 to 6) give a grant in cycle 7, which is 7
 cycles by the counting rule of the interface specification, section 11. At
-most two register stages may be added for wire pipelining in the channels,
-which gives the specification's limit of 9 cycles. None is planned.
+most two register stages may be added for wire pipelining, which gives the
+specification's limit of 9 cycles. None is planned. Such a stage must stay
+outside the command-credit and response-queue loops (section 3.4), so it can
+only go between the port register and the steering or after the gather has
+taken the answer.
 
 3.3 Lookup rules
 ----------------
@@ -210,7 +215,7 @@ and recall steps. It starts a lookup only when both conditions below hold:
 
 * a response queue entry is free, and the lookup reserves it at once
 * the presence write queue has more free entries than there are lookups
-  selected and not yet decided.
+  selected and not yet decided
 
 The tracker compares the 40-bit line address against every entry in one
 cycle, and also against the grants still in cycles 4 and 5, so two commands
@@ -234,24 +239,32 @@ A recall runs in the steps below.
    region in the same cycle.
 2. The engine waits until no tracker entry of the region is valid, so every
    granted line has had its line done.
-3. It sends a back-invalidate for every line present, queued presence writes
-   included.
-4. It waits until the presence vector, queued writes included, is zero and
-   every back-invalidate is answered.
-5. It writes the way invalid and keeps the region blocked until every lookup
-   that read the tag before that write has been decided. Those lookups park.
-6. It answers the home agent, or sends the release of a victim, and the
+3. It copies the presence vector, queued writes included, and sends a
+   back-invalidate for every line set in its copy.
+4. It clears a bit of its copy for every back-invalidate answer, and waits
+   until the copy is zero.
+5. It writes the way invalid and zeroes the way's presence row.
+6. It answers the home agent, or queues the release of a victim, and the
    region's parked commands are replayed.
 
-A snoop for a region in the acquire table waits there until the acquire
-response and then runs as a recall before any parked command is replayed.
+Every write to a way's tag, whether it frees the way or makes it owned,
+blocks the region for commands and snoops until every lookup that read the
+tag before the write has been decided. Commands among those lookups park.
+This closes the window in which a decision at edge 5 would use a tag read at
+edge 3 that has since changed.
+
+Snoops that meet an acquisition or a victim recall wait in the acquire table
+or the recall engine, with the outcomes of the interface specification,
+sections 9.7 and 9.8. A snoop answer never waits for an ``ha_req`` credit.
 Every snoop id carries the slice's 7-bit recall serial, so a late answer
 cannot match the next recall.
 
-Presence bits are set when a line is granted and cleared by back-invalidate
-responses. They are written through the presence write queue in cycles when
-that way's SRAM has no read, and a lookup takes queued bits by bypass.
-Entries merge by set and way, so a stream into one region uses one entry.
+Presence bits are set when a line is granted. They are written through the
+presence write queue in cycles when that way's SRAM has no read, and a lookup
+takes queued bits by bypass. Entries merge by set and way, so a stream into
+one region uses one entry. Back-invalidate answers never write the presence
+SRAM, because the recall engine clears its own copy and the row is zeroed
+when the way is freed or allocated.
 
 3.4 Response queue
 ------------------
@@ -269,9 +282,11 @@ Entries  Reused at the edge it is freed   Reused one edge later
 4        1 lookup per cycle, 1 spare      1 lookup per cycle
 ======== ================================ ================================
 
-Four entries hold one lookup per cycle under either reuse. Because every
-lookup owns its entry from selection, an answer is never dropped when the
-gather is slow. The arbiter stops instead.
+Four entries hold one lookup per cycle under either reuse, with no entry to
+spare when a freed entry is reused one edge later. No register stage may
+therefore be added to the loop from the arbiter through the gather and back.
+Because every lookup owns its entry from selection, an answer is never
+dropped when the gather is slow. The arbiter stops instead.
 
 3.5 Tracker size
 ----------------
@@ -330,8 +345,9 @@ Pass-through, two stages               ``roc_passthrough``
 The router holds a two-word skid buffer per request port and a count of free
 input queue entries per slice and port. It drives each row's command buses
 with a select and a wake per slice. The gather takes up to two answers per
-grant port per cycle, keeps the answers of one slice in order, and adds the
-slice number to every grant id and snoop id. The home-agent port arbitrates
+grant port per cycle and keeps the answers of one slice in order. The gather
+and the snoop merge add the slice number to every grant id and snoop id that
+leaves a slice. The home-agent port arbitrates
 the slices of each row on shared request and snoop-response buses and
 broadcasts responses and snoops with a valid per slice. The pass-through has
 577 flops per stage, and its data flops are gated by the valid of the stage
@@ -353,39 +369,42 @@ of about 0.12 um\ :sup:`2` is derived below.
 Item                     Count   Size (um)              Area (um2)
 ======================== ======= ====================== ===========
 Standard cells           24,000  0.12 um2 each          2,880
-Tap and end-cap cells    4,430   0.108 x 0.27           129
+Tap and end-cap cells    4,410   0.108 x 0.27           129
 ``fakeram_256x128``      1       16.72 x 84.0           1,404
 ``fakeram_256x64``       4       16.72 x 42.0           2,809
 ``fakeregfile_64x64``    1       8.36 x 28.0            234
-Placed total                                            7,457
-Slice at 53%                                            14,069
+Placed total                                            7,456
+Slice at 53%                                            14,068
 ======================== ======= ====================== ===========
 
-The die holds the slices in four columns and two rows, with 12 um channels
-between them and round the edge, and is 1.6 times as wide as high. Its width
-is 4 *w* + 60 um and its height 2 *h* + 36 um, so the slice shape follows
-*w* = 0.8 *h* - 0.6 um. With *w* *h* = 14,069 um2 this gives *h* = 133.0 um
-and *w* = 105.8 um. The height is rounded to 0.54 um (two rows) and the width
-to 0.432 um (eight sites or nine M5 tracks), which gives the outline below.
+The die holds the slices in four columns and two rows and is 1.6 times as
+wide as high. The channels between slices, the spine included, are 12 um
+wide, and so are the west and east edge channels. The north and south edge
+channels are 14 um wide to carry their load (section 5.4). The die width is
+therefore 4 *w* + 60 um and its height 2 *h* + 40 um, so the slice shape
+follows *w* = 0.8 *h* + 1.0 um. With *w* *h* = 14,068 um2 this gives
+*h* = 132.0 um and *w* = 106.6 um. The height is rounded up to the 0.54 um
+grid (two rows) and the width to the nearest 0.432 um (eight sites or nine
+M5 tracks), which gives the outline below.
 
-===================== ======================= ================
+===================== ======================= ==================
 Item                  Size (um)               Note
-===================== ======================= ================
-Slice                 105.84 x 132.84         53.0% utilized
-Die                   483.36 x 301.68         aspect 1.602
-Top area in channels  33,340 um2              die less slices
-===================== ======================= ================
+===================== ======================= ==================
+Slice                 106.704 x 132.30        52.8% utilized
+Die                   486.82 x 304.60         aspect 1.598
+Top area in channels  35,350 um2              die less slices
+===================== ======================= ==================
 
 The table below shows how the outline moves with the slice cell count.
 
-============= ================= ================= ===============
-Slice cells   Slice (um)        Die (um)          Macro columns
-============= ================= ================= ===============
-21,600        103.68 x 130.14   474.72 x 296.28   just fit
-24,000        105.84 x 132.84   483.36 x 301.68   fit
-28,000        109.30 x 137.16   497.18 x 310.32   fit
-32,000        112.75 x 141.48   511.01 x 318.96   fit
-============= ================= ================= ===============
+============= ================== ================= ===============
+Slice cells   Slice (um)         Die (um)          Macro columns
+============= ================== ================= ===============
+22,200        104.976 x 130.14   479.90 x 300.28   just fit
+24,000        106.704 x 132.30   486.82 x 304.60   fit
+28,000        110.160 x 136.62   500.64 x 313.24   fit
+32,000        113.184 x 140.40   512.74 x 320.80   fit
+============= ================== ================= ===============
 
 These are estimates. The outline is fixed at RTL freeze from the measured cell
 area and then joins the specification's limits.
@@ -408,107 +427,112 @@ East                           3 x 42.0                    126.0
 Minimum slice height           126.0 + 2 x 2.0 halo        130.0
 ============================== =========================== ==========
 
-A slice 130 um high is 103.4 um wide and 13,442 um2 in area, which holds
-about 21,300 cells at 53%. Below that count the fallback arrangement is used.
+A slice 130 um high is 105.0 um wide and 13,650 um2 in area, which holds
+about 22,200 cells at 53%. Below that count the fallback arrangement is used.
 The tag SRAM stands alone on the west side, presence ways 0 and 1 form the
 east column, and ways 2 and 3 stand back to back between the columns. No
 column is then taller than 84 um, so the slice needs 88 um. The outer edge
-takes 348 pins (commands, completions and home-agent channels), which need
-about 34 um of edge at two M5 tracks apart. The back-to-back pair therefore
-stands at mid-height, away from the outer edge, which keeps about 50 um of
-that edge free of macros.
+takes 377 pins (commands, completions, wakes, answers and home-agent
+channels), which need about 37 um of edge at two M5 tracks apart. The
+back-to-back pair therefore stands at mid-height, away from the outer edge,
+which keeps about 50 um of that edge free of macros.
 
 5.3 Slice placement and data flow
 ---------------------------------
 
 The south row of slices is placed R0 and the north row MX. Each slice has its
 outer edge on the north or south channel and its inner edge on the central
-horizontal channel (the spine). Commands, completions and home-agent traffic
-enter on the outer edge, and answers, snoops, wakes, status, scan and BIST use
-the inner edge. Pins sit between the macro columns, facing the logic.
+horizontal channel (the spine). Commands, completions, wakes, answers and
+home-agent traffic use the outer edge. Back-invalidate snoops, clock, reset,
+test, BIST, idle control, status and events use the inner edge. Pins sit
+between the macro columns, facing the logic. On the outer edge the link-side
+pins (commands, completions, wakes, answers) stand west of the home-agent
+pins, so the link-side and home-agent buses of one slice never share a cut.
 
-The router sits in the west channel beside the request pins, and the
-home-agent port in the east channel. The gather and the snoop merge take their
-inputs at the west end of the spine, between the inner edges of the first
-column. The registers and the divider sit at the west end of the north
-channel. The top routes on M1 to M7 and the slices on M1 to M6, so the top
-can cross a slice only vertically on M7.
+The router and the gather sit in the west channel beside the link pins, and
+the gather takes each row's answers from the west end of its outer channel.
+The snoop merge sits at the west end of the spine and the home-agent port in
+the east channel. The registers and the divider sit at the west end of the
+north channel. The top routes on M1 to M7 and the slices on M1 to M6, so the
+top can cross a slice only vertically on M7.
 
 5.4 Channel wire budget
 -----------------------
 
 Horizontal top wiring runs in the three horizontal channels on M2, M4 and M6.
-The tracks in a 12 um channel follow from the kit's track settings, as shown
-below. M4 and M6 are derated by a quarter for the via stacks that feed the
-channel rows from M7, pin access at the slice edges and detours. M2 is derated
-by half, because the channel's own cells need it for pin access.
+The tracks follow from the kit's track settings, as shown below for the two
+channel widths. M4 and M6 are derated by a quarter for the via stacks that
+feed the channel rows from M7, pin access at the slice edges and detours. M2
+is derated by half, because the channel's own cells need it for pin access.
 
-======= =========== ============================ ======== ======== ========
-Layer   Direction   Pitch                        Tracks   Derate   Usable
-======= =========== ============================ ======== ======== ========
-M2      horizontal  7 per 0.27 um row, 1 under   266      50%      133
-                    the followpin
-M4      horizontal  0.048 um                     250      75%      187
-M6      horizontal  0.064 um                     187      75%      140
-Total                                            703               460
-======= =========== ============================ ======== ======== ========
+======= ============================ ======= ======= ======= ======= =======
+Layer   Pitch                        Tracks  Tracks  Derate  Usable  Usable
+                                     12 um   14 um           12 um   14 um
+======= ============================ ======= ======= ======= ======= =======
+M2      7 per 0.27 um row, 1 under   266     311     50%     133     155
+        the followpin
+M4      0.048 um                     250     291     75%     187     218
+M6      0.064 um                     187     218     75%     140     163
+Total                                703     820             460     536
+======= ============================ ======= ======= ======= ======= =======
 
-The north and south channels each carry the traffic of one row of four slices.
-The wire count, with the widths of the interface specification, section 10,
-is listed below. The home-agent request and snoop-answer buses are shared by
-the row, and the response and snoop buses are broadcast to it.
+The north and south channels each carry the traffic of one row of four slices,
+with the widths of the interface specification, section 10. The home-agent
+request and snoop-answer buses are shared by the row, and the response and
+snoop buses are broadcast to it. The busiest cut lies between the first and
+second columns, where the link-side wires of three slices and the home-agent
+wires of one slice remain. The count is listed below.
 
-================================================= =======
-Traffic                                           Wires
-================================================= =======
-Commands, 2 ports x 58 bits                       116
-Completion slots, 2 ports x 2 slots x 15 bits     60
-Command valids and credits, per slice and port    16
-Completion valids, per slice, port and slot       16
-Home-agent requests, snoop answers (36 + 43)      79
-Home-agent responses, snoops (36 + 42)            78
-Home-agent valids and readies, 7 per slice        28
-Total                                             393
-================================================= =======
+================================================= ======= ==========
+Traffic                                           Whole   Busiest
+                                                  row     cut
+================================================= ======= ==========
+Commands, 2 ports x 58 bits                       116     116
+Completion slots, 2 ports x 2 slots x 15 bits     60      60
+Command valids and credits, 4 per slice           16      12
+Completion valids, 4 per slice                    16      12
+Wakes                                             4       3
+Answer buses, 26 bits with valid and ready        112     84
+Home-agent requests, snoop answers (36 + 43)      79      79
+Home-agent responses, snoops (36 + 42)            78      78
+Home-agent valids and readies, 7 per slice        28      7
+Total                                             509     451
+================================================= ======= ==========
 
-The spine carries the traffic of all eight slices towards the west. The table
-below counts it for all eight slices and for the cut between the first and
-second columns, which the six slices of columns 2 to 4 cross.
+The spine carries the inner-edge traffic of all eight slices towards the
+west. The table below counts it for all eight slices and for the cut between
+the first and second columns, which the six slices of columns 2 to 4 cross.
 
 ================================================= ======= ===========
 Traffic                                           All 8   Columns
                                                   slices  2 to 4
 ================================================= ======= ===========
-Answer buses, 26 bits with valid and ready        224     168
 Snoop buses, one per row, 47 bits                 94      94
 Snoop valids and readies                          16      12
-Wakes                                             8       6
 Events, 6 per slice                               48      36
 Idle enable, clock stopped, init done             24      18
 BIST done and fail, 7 per slice, and ``bist_en``  57      43
 Scan in and out, ``scan_en``, ``test_mode``       18      14
 Core reset                                        1       1
-Total                                             490     392
+Total                                             258     218
 ================================================= ======= ===========
 
 The budget per channel is summarized below.
 
-================ ============ ============ ========= =========================
-Channel          Busiest cut  Usable       Load      M2 needed
-================ ============ ============ ========= =========================
-North, south     393          460          85%       65 wires
-Spine            392          460          85%       64 wires
-================ ============ ============ ========= =========================
+=================== ======= ============ ======== ======== ==============
+Channel             Width   Busiest cut  Usable   Load     On M2
+=================== ======= ============ ======== ======== ==============
+North or south      12 um   451          460      98%      124 wires
+North or south      14 um   451          536      84%      70 wires
+Spine               12 um   218          460      47%      none
+=================== ======= ============ ======== ======== ==============
 
-Every channel's load exceeds the 328 usable tracks of M4 and M6. In the
-spine the 75 quasi-static wires of the cut (idle, status, BIST, scan) go on
-M2. In the north and south channels about 65 full-speed wires need M2, with
-repeaters in the channel rows, and these are the first to move if the
-congestion map shows overflow. The 490 wires of all eight slices never meet
-in one cut of the spine, because the first column's answer and snoop wires
-end in the gather and the snoop merge at the spine's west end. The counts
-are checked at the first top floorplan and against the global-route
-congestion map, and traffic is moved or narrowed where a channel runs over.
+At 12 um the outer channels would be nearly full, so they are 14 um wide. The
+70 wires that need M2 there run at full speed, with repeaters in the channel
+rows, and are the first to move if the congestion map shows overflow. The
+spine fits on M4 and M6 alone. The counts are checked at the first top
+floorplan and against the global-route congestion map, and traffic is moved
+or narrowed where a channel runs over.
 
 5.5 Pass-through
 ----------------
@@ -522,18 +546,18 @@ channels. The channel's vertical tracks are listed below.
 ======= ========= ======== ======== ========
 Layer   Pitch     Tracks   Derate   Usable
 ======= ========= ======== ======== ========
-M3      0.036 um  333      75%      250
+M3      0.036 um  333      75%      249
 M5      0.048 um  250      75%      187
 M7      0.064 um  187      75%      140
-Total             770               577
+Total             770               576
 ======= ========= ======== ======== ========
 
 The 577 wires between the stages fill the channel's usable tracks, so M3 is
 needed as well as M5 and M7. M7 over the slices of the second and third
 columns is the reserve. A wire on that reserve joins the channel through a
-jog in the north or south channel, where about 67 tracks are free at the
-busiest cut. The reserve therefore takes at most about 130 wires, and the
-central channel itself carries at least about 440.
+jog in the north or south channel, where about 85 tracks are free at the
+busiest cut. The reserve therefore takes at most about 170 wires, and the
+central channel itself carries at least about 400.
 
 6. Power grid and IR drop
 =========================
@@ -552,7 +576,7 @@ M8, M9      top     mesh fed from bumps at a 50 um pitch over the whole block
 =========== ======= ========================================================
 
 The channels carry no M5 or M6 straps. At least 54 bump sites of the 50 um
-grid lie over the 483 x 302 um die, whatever its alignment.
+grid lie over the 487 x 305 um die, whatever its alignment.
 
 Static drop scales with current, so the specification's limit of 3% per rail
 at 1.25 times full-load power is 2.4% at full-load power. A cell in a slice
@@ -603,7 +627,9 @@ Tracker, 32 entries     32                  22 at *T* = 88       69%
 Response queue          4 entries           0.75 at 0.25 lookups 19%
 ======================= =================== ==================== =========
 
-Replays and recall steps add lookups above 0.25 per cycle. The lines of one
+Replays and recall steps add lookups above 0.25 per cycle. The rate holds
+while the working set stays within the 32 MB that the slices track, as the
+interface specification, section 11, states. The lines of one
 region all map to one slice, so one region takes at most one line per cycle,
 and no more than ``TRACKER_ENTRIES`` / *T* lines per cycle (0.36 at 32 entries
 and 88 cycles).
@@ -637,10 +663,11 @@ other than a root gate. The SRAM enables follow the rules below.
 ===================== ========================================================
 SRAM                  Enabled for
 ===================== ========================================================
-Tag array             a selected lookup, a tag write (acquire response, end of
-                      recall, initialization), BIST
+Tag array             a selected lookup, a tag write (allocation, acquire
+                      response, end of recall, initialization), BIST
 Presence way          the hit way of a lookup, a queued write in a cycle with
-                      no read of that way, BIST
+                      no read of that way, zeroing of the row when the way is
+                      freed or allocated, initialization, BIST
 Pending list          a park, a replay, BIST
 ===================== ========================================================
 
@@ -667,5 +694,5 @@ Slice cells         24,000 at 32 tracker entries      48,000
 Top cells           14,000, with 1,154 pass-through   28,000
                     flops
 Macros              48, six per slice                 48
-Slice outline       105.84 x 132.84 um                fixed at RTL freeze
+Slice outline       106.704 x 132.30 um               fixed at RTL freeze
 =================== ================================= ======================
