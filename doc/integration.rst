@@ -10,7 +10,7 @@ Malachite-ROC integration notes
 ========================
 
 Malachite-ROC is placed once per x16 CXL port, as a hard block of about
-483 x 302 um (the estimate of the Malachite-ROC specification, section 5.1,
+487 x 305 um (the estimate of the Malachite-ROC specification, section 5.1,
 fixed at RTL freeze). It uses every routing layer of ASAP7 over its whole
 area, M1 to M7 for signals and M8 and M9 for its supply mesh, so no chip wire
 may cross it. The only way across is the pass-through bus of section 6.
@@ -40,8 +40,11 @@ Section   Obligation
 ========= ================================================================
 3.4       While ``lnk_active`` is low, drop every grant, snoop and
           completion outstanding with the block
-3.4       After a core reset, write back and invalidate every line held
-          under the block's grants, then raise ``lnk_flush_done``
+3.4       After a core reset, lower ``lnk_flush_done``, write back and
+          invalidate every line held under the block's grants, then raise
+          ``lnk_flush_done``
+3.1       Send every line done and back-invalidate answer within a bounded
+          time that never depends on the answer to another command
 3.3       Answer every back-invalidate exactly once, in any order
 3.1       Send a line done for every granted line
 3.2       Take up to two grants per grant port per cycle, without
@@ -49,8 +52,10 @@ Section   Obligation
 3.2       Send again every command answered ``retry``
 ========= ================================================================
 
-Note that ``lnk_active`` rises only after ``lnk_flush_done``, so a link layer
-that never raises it keeps the block closed after every core reset.
+Note that the block takes the flush as complete only after it has seen
+``lnk_flush_done`` low and then high while ``lnk_active`` is low. A link layer
+that holds ``lnk_flush_done`` high throughout keeps the block closed after
+every core reset.
 
 3. Home agent
 =============
@@ -64,11 +69,16 @@ Section   Obligation
           outstanding with the block
 4.2       When ``ha_active`` rises after a core reset, treat every region
           recorded as owned by the block as released
+8.1       Complete no snoop that was dropped while ``ha_active`` was low
+          before ``ha_active`` rises
 4.3       Answer an acquire without waiting for any snoop answer
+4.3       Take an acquire as the answer to any unanswered snoop of its
+          region, and ignore the ``ha_srsp`` word that still follows
 4.3       Send at most one snoop per region until it is answered
-9.8       Accept ``held`` = 0 for a region whose release has not yet
+4.3       Accept ``held`` = 0 for a region whose release has not yet
           arrived, and treat that release as the end of ownership
-4.1       Grant no more than 31 credits on each outbound channel
+4.1       Return outbound credits without waiting for any snoop answer,
+          and grant no more than 31 on each outbound channel
 ========= ================================================================
 
 4. Clocks and resets
@@ -81,9 +91,10 @@ must be clocked from ``axil_clk_out``, not from a divider of its own, because
 the register port is timed against that phase.
 
 ``rst_n`` and ``axil_rst_n`` are asynchronous and active low, and either may
-be applied alone. Both are synchronized inside the block. A register access
-is accepted from the fifth ``axil_clk`` edge after the AXI reset ends
-(interface specification, section 8.2).
+be applied alone. Both are synchronized inside the block. Power-up must
+assert both, because the AXI4-Lite outputs are unknown until the AXI domain
+has been reset, and the register master must not start a transfer before
+``axil_rst_n`` is released (interface specification, sections 8.2 and 8.3).
 
 5. Power
 ========
