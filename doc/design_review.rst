@@ -36,9 +36,9 @@ performance without loss.
      - serious
      - Two slots per grant port, and a response queue in each slice whose
        entry is reserved when the lookup is selected (see R2-06).
-     - Answer burst run: all eight slices answer one port in the same cycles
-       and during a replay burst, and the scoreboard checks one answer per
-       command.
+     - Gather run: replay and denial bursts from all eight slices on one
+       port, and hits beside a replay burst. The scoreboard checks one answer
+       per command.
    * - DR-02
      - A region with lines present and none in flight meets the recall's only
        end condition at once. The home agent is answered while the device
@@ -48,8 +48,9 @@ performance without loss.
      - The recall ends only when the presence vector, queued writes included,
        is zero and no tracker entry of the region is valid. Every snoop id
        carries a recall serial.
-     - Message model (invariant that presence covers every held line).
-       Delayed back-invalidate run with a second recall of the same way.
+     - Message model (presence covers every line the device holds).
+       Crossings run, delayed back-invalidates with a second recall in the
+       same way.
    * - DR-03
      - Two misses to one set in consecutive lookups both read the old tags and
        take the same way, so the second acquire overwrites a region whose
@@ -58,30 +59,32 @@ performance without loss.
      - The victim choice leaves out ways held by the acquire table or the
        recall engine and ways allocated in the set by the two previous
        decisions.
-     - Pipeline model. Directed run of two misses to one set on both ports in
-       consecutive cycles.
+     - Pipeline model (acquisitions hold distinct ways). Crossings run, two
+       misses to one set on both ports in consecutive cycles.
    * - DR-04
      - With one completion slot per request word, two line dones per cycle
        fill the slots and back-invalidate answers raise demand to about 2.06
        per cycle. The tracker fills and throughput falls to about 124 GB/s.
      - serious
      - Two completion slots in every request word.
-     - Workload run with recalls mixed in: throughput of at least 128 GB/s.
+     - Workload run, with snoops and victims mixed in: throughput of at least
+       128 GB/s.
    * - DR-05
      - A conflict snoop overtakes the acquire response. The slice answers that
        it does not hold the region and then grants lines in it, so two agents
        own it. A release and a snoop after a victim recall cross the same way.
      - serious
-     - The acquire table holds a matching snoop until the acquire response and
-       then runs it as a recall. The home agent answers an acquire without
-       waiting for snoop answers. Both crossings have stated outcomes.
-     - Message model with both races. Directed runs of each crossing.
+     - The acquire table holds a matching snoop until the acquire response.
+       The home agent answers an acquire without waiting for snoop answers.
+       Both crossings have stated outcomes (order revised by R3-04).
+     - Message model with both races. Crossings run, snoop ahead of a
+       granting and of a refusing acquire response, and victim with release.
    * - DR-06
      - A command parked behind an acquisition is overtaken by a later command
        for the same line that wins the arbiter as the acquisition ends.
      - serious
      - While a region has parked commands, new commands for it join its list.
-     - Pipeline model. Directed run that checks the grant order of one line.
+     - Pipeline model. Crossings run, later command for a parked line.
    * - DR-07
      - A wake formed in the same cycle as the data misses the far slice's root
        gate by 20 to 70 ps, and a busy flag sampled before the command
@@ -89,15 +92,15 @@ performance without loss.
      - serious
      - The wake is registered one cycle ahead of the slice input register. The
        busy register runs on the ungated clock and samples the incoming valid.
-     - Root-gate enable timing at SS in ``func``, slice and flat. Idle-gating
-       run with commands, completions and home-agent messages to idle slices.
+     - Root-gate enable timing at SS in ``func``, slice and flat. Latency run,
+       with hits, a lone line done and a lone snoop to idle slices.
    * - DR-08
      - Latency was counted in edges from acceptance, one cycle short, so the
        two spare stages would break 9 cycles.
      - serious
      - The counting rule is stated, with 7 cycles planned and at most two
        stages more.
-     - Latency run: a hit latency of at most 9 cycles.
+     - Latency run: hit latency of at most 9 cycles.
    * - DR-09
      - At 32 entries, 0.25 grants per slice per cycle and 128 cycles of line
        completion, the tracker is full on average. About 13% of lines retry
@@ -105,24 +108,24 @@ performance without loss.
      - serious
      - The specification derives the completion time that each tracker size
        supports (88 cycles at 32 entries for 1% retries).
-     - Workload run: throughput and retry count, against the bound for the
-       synthesized tracker size.
+     - Workload run: throughput, retry count and mean line completion time,
+       against the bound for the synthesized tracker size.
    * - DR-10
      - The spine as first planned carried about 550 wires against about 330
        tracks on M4 and M6.
      - serious
      - Commands, completions and home-agent traffic enter from the outer
-       channels, and a wire budget per channel. The recount with the
-       interface widths gives at most 393 wires in a cut against 460 usable
-       tracks with M2, more than M4 and M6 alone hold.
+       channels, and a wire budget per channel (revised by R3-07).
      - Wire count per channel at the first top floorplan and the global-route
        congestion map, kept with the run records.
    * - DR-11
      - Two 126 um macro columns need a slice at least 130 um high with 2 um
-       halos. The 53% outline is shorter below about 21,300 cells per slice.
+       halos. The 53% outline is shorter below about 22,200 cells per slice
+       (recomputed with 14 um outer channels).
      - serious
-     - 2 um halos, and a fallback with presence ways 2 and 3 back to back and
-       no column over 84 um.
+     - 2 um halos, and a fallback with presence ways 2 and 3 back to back,
+       at mid-height to leave the outer edge for pins, and no column over
+       84 um.
      - Floorplan check in CI (halos, macros inside the slice, pins facing the
        logic). Slice outline at RTL freeze.
    * - DR-12
@@ -133,8 +136,8 @@ performance without loss.
      - ``lnk_active`` and ``ha_active``, low while the partners must drop this
        block's state. The block starts with no outbound credits and returns
        its inbound credits once.
-     - Core reset run in mid-traffic, with an access in the first cycle after
-       the reset ends.
+     - Core reset run: a core reset alone in mid-traffic, with words waiting
+       on the ports when ``lnk_active`` rises.
    * - DR-13
      - Gated flops get no clock during a synchronous reset and the tag SRAM
        holds random data, so tracker valids and region states are unknown
@@ -142,7 +145,7 @@ performance without loss.
      - serious
      - The synchronized core reset is ORed into every clock-gate enable, and
        each slice writes every tag set invalid before ``lnk_active`` rises.
-     - Four-state reset simulation. Reset runs.
+     - Four-state reset simulation. Core reset run.
    * - DR-14
      - The divider's reset came from the AXI-domain synchronizer, clocked by
        the divider itself, so the four-state simulation never resolves.
@@ -155,8 +158,8 @@ performance without loss.
      - minor
      - Queue entries merge by set and way. The start rule of R2-04 replaces
        the stall on a full queue.
-     - Single-region stream run followed by a recall that must find every
-       line.
+     - Crossings run, a stream into one region at one line per cycle followed
+       by a recall that must find every line.
 
 One risk was noted without a failing case. With a large SLVT share, leakage at
 SS 100 C could take much of the idle allowance. Flops and clock buffers are
@@ -186,9 +189,9 @@ was checked for the one change that alters the architecture.
      - serious
      - The region stays blocked until every lookup that read the tag before
        the freeing write is decided. Those lookups park, and only then is the
-       home agent answered and the replay started.
-     - Pipeline model. Directed run with a command in the pipeline when a
-       recall ends.
+       home agent answered and the replay started (extended by R3-05).
+     - Pipeline model. Crossings run, commands timed around the end of a
+       recall.
    * - R2-02
      - Grants and snoops leave on separate ports. The device sees a
        back-invalidate before the grant of that line, answers that it does
@@ -198,16 +201,18 @@ was checked for the one change that alters the architecture.
      - A recall waits until no tracker entry of the region is valid before it
        sends any back-invalidate. Grants in the region are blocked from the
        recall's start.
-     - Message model (no modified device copy in a host region). Directed run
-       that delivers a snoop ahead of a grant.
+     - Message model (no modified device copy in a host region). Crossings
+       run, a recall that must wait for the line done of a granted line.
    * - R2-03
      - A core reset forgets lines that the device still holds, and the home
        agent then gives their regions to another owner.
      - serious
      - New input ``lnk_flush_done``. The link layer writes back and
        invalidates every line held under this block, and the active outputs
-       rise only after it. The home agent treats every region as released.
-     - Core reset run with lines held and the flush delayed.
+       rise only after it. The home agent treats every region as released
+       (handshake revised by R3-01).
+     - Core reset run, with lines held and the flush ending well after the
+       tag arrays are written.
    * - R2-04
      - The full-queue stall ignores lookups already in the pipeline. Lookups
        that all hit way 0 read it every cycle, so no queued write drains, the
@@ -216,15 +221,17 @@ was checked for the one change that alters the architecture.
      - serious
      - A lookup starts only when the free queue entries outnumber the lookups
        selected and not yet decided.
-     - Pipeline model. Single-region stream run followed by a recall.
+     - Pipeline model. Crossings run, hits to way 0 of eight sets at one per
+       cycle, then a recall of each that must find every line.
    * - R2-05
      - While both resets are asserted the AXI domain has no clock. If both
        pins are released together, its registers are never reset.
      - serious
      - A counter on ``clk`` holds the AXI-domain reset for 8 core cycles after
        the divider restarts. The core reset does not open the divider's gate.
-     - Four-state reset simulation with both resets released together. Reset
-       run with a register access at the first edge allowed.
+     - Four-state reset simulation with both resets released together. AXI
+       reset run, the AXI reset alone in mid-traffic and both resets
+       together.
    * - R2-06
      - A response slot is held from selection at edge 3 to the gather at
        edge 6, so two slots let a slice start only two lookups in three
@@ -232,7 +239,7 @@ was checked for the one change that alters the architecture.
      - minor
      - The response queue has 4 entries, and an entry is reserved when a
        lookup is selected.
-     - Answer burst run. Workload run.
+     - Gather run. Workload run.
 
 The response-queue change (R2-06) alters the architecture. It was checked here
 in two ways only. The slot occupancy was recomputed, and four entries sustain
@@ -241,3 +248,118 @@ freed or one edge later (Malachite-ROC specification, section 3.4). The
 failing case of DR-01 was worked through again with the new queue, and no
 answer is lost, because every lookup owns its entry from selection. The other
 failing cases were not worked through again for this change.
+
+3. Second review of the changed plan
+====================================
+
+The plan as changed by the cases of section 2 was reviewed again. The faults
+it found were closed by the revisions below, which are part of the interface
+specification and of the Malachite-ROC specification. The failing case of
+each row is stated here in terms of the revision that closes it, and the
+severity uses the scale of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-01
+     - A ``lnk_flush_done`` level left high by an earlier flush is taken as
+       the end of a new one, so the block opens while the device still holds
+       lines.
+     - serious
+     - The flush counts only when ``lnk_flush_done`` is seen low and then high
+       while ``lnk_active`` is low. After a BIST run the active outputs stay
+       low until a core reset.
+     - Core reset run. BIST run.
+   * - R3-02
+     - A snoop answer queued behind ``ha_req`` waits for a request credit or
+       for a release to leave. If the home agent returns that credit only
+       after the snoop is answered, both sides wait.
+     - serious
+     - No snoop answer waits on ``ha_req``. A snoop of a victim is answered
+       ``held`` = 0 once the way is freed, and a snoop of a region whose
+       acquire is not yet sent is answered ``held`` = 0 at once.
+     - Message model. Crossings run, victim with release.
+   * - R3-03
+     - An acquire for a region can reach the home agent ahead of the block's
+       answer to an earlier snoop of that region, and no rule said which of
+       the two ends the snoop.
+     - serious
+     - An acquire implies that the device holds no line of the region, so the
+       home agent takes it as the answer to that snoop and ignores the late
+       answer. Outbound credits never wait for snoop answers.
+     - Message model.
+   * - R3-04
+     - A snoop against a granted acquire was recalled before the parked
+       commands were replayed. Those commands then start a new acquisition,
+       which can meet a new snoop, so they may never be granted.
+     - serious
+     - The commands parked before the acquire response are replayed first,
+       and the region is then recalled.
+     - Crossings run, snoop ahead of a granting acquire response.
+   * - R3-05
+     - A tag write that makes a way owned meets an older lookup that read the
+       tag before it, which is then decided from the old tag.
+     - serious
+     - Every tag write, freeing or owning, blocks its region for commands and
+       snoops until the older lookups are decided.
+     - Pipeline model. Crossings run, stale tag.
+   * - R3-06
+     - A device that answers a back-invalidate only after another command's
+       answer can hold a recall, and with it the region, for ever.
+     - serious
+     - The device must send every line done and back-invalidate answer within
+       a bounded time that depends on no other answer.
+     - Link agent of the testbench, which answers within bounded delays.
+   * - R3-07
+     - With answers and wakes on the inner edge the spine carries about 490
+       wires at its west end against 460 usable tracks.
+     - serious
+     - Answers and wakes move to the outer edge. The north and south channels
+       are widened to 14 um, which leaves them at 84% and the spine at 47%.
+     - Wire count per channel at the first top floorplan and the global-route
+       congestion map, kept with the run records.
+   * - R3-08
+     - A stream that keeps evicting fully present regions needs one
+       back-invalidate per grant, and the stated rate cannot hold.
+     - minor
+     - The rate is stated for a working set within the 32 MB that the slices
+       track, and the workload keeps to it.
+     - Workload run.
+   * - R3-09
+     - Presence rows hold random bits after power-up, so a recall sends
+       back-invalidates for lines never granted.
+     - minor
+     - Initialization zeroes every presence row with the tags.
+     - Four-state reset simulation. Core reset run.
+   * - R3-10
+     - While both resets hold the divider, the AXI outputs keep unknown
+       power-up values, and the text on when a transfer is taken was
+       ambiguous.
+     - minor
+     - Power-up asserts both resets, the register master waits for
+       ``axil_rst_n``, and a transfer offered early is held until ready.
+     - AXI reset run.
+   * - R3-11
+     - The bit range given for ``cmd_data`` did not match the request word.
+     - minor
+     - ``cmd_data`` is word bits [95:38].
+     - Every run, since every command reaches a slice on ``cmd_data``.
+   * - R3-12
+     - A register stage added to the command-credit or response-queue loop
+       takes the slice below one lookup per cycle.
+     - minor
+     - No stage may be added to either loop. Wire pipelining goes outside
+       them.
+     - Workload run.
+
+The same revision settled several points where the outcome was open: the
+order of replays that park again, which commands a refusal denies, the choice
+among eligible victims, tag parity errors and the counting of protocol
+errors. They are stated in the interface specification, sections 5, 9.2, 9.3
+and 9.9.
