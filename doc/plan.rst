@@ -447,7 +447,8 @@ home-agent traffic use the outer edge. Back-invalidate snoops, clock, reset,
 test, BIST, idle control, status and events use the inner edge. Pins sit
 between the macro columns, facing the logic. On the outer edge the link-side
 pins (commands, completions, wakes, answers) stand west of the home-agent
-pins, so the link-side and home-agent buses of one slice never share a cut.
+pins, which keeps the busiest cut of the outer channels to the one counted in
+section 5.4.
 
 The router and the gather sit in the west channel beside the link pins, and
 the gather takes each row's answers from the west end of its outer channel.
@@ -624,15 +625,15 @@ Slice lookups           1 per cycle         0.25 per cycle       25%
 Grant slots             4 per cycle         2 per cycle          50%
 Completion slots        4 per cycle         about 2.06 per cycle 52%
 Tracker, 32 entries     32                  22 at *T* = 88       69%
-Response queue          4 entries           0.75 at 0.25 lookups 19%
+Response queue          4 entries           1 at 0.25 lookups    25%
 ======================= =================== ==================== =========
 
 Replays and recall steps add lookups above 0.25 per cycle. The rate holds
 while the working set stays within the 32 MB that the slices track, as the
-interface specification, section 11, states. The lines of one
-region all map to one slice, so one region takes at most one line per cycle,
-and no more than ``TRACKER_ENTRIES`` / *T* lines per cycle (0.36 at 32 entries
-and 88 cycles).
+interface specification, section 11, states. The lines of one region all map
+to one slice, so one region takes at most one line per cycle, and no more
+than ``TRACKER_ENTRIES`` / *T* lines per cycle (0.36 at 32 entries and
+88 cycles).
 
 7.2 Power
 ---------
