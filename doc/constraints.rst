@@ -1,0 +1,349 @@
+.. ==========================================================================
+.. constraints.rst : clocks, modes and port budgets of Malachite-ROC
+.. ==========================================================================
+
+=========================
+Malachite-ROC constraints
+=========================
+
+1. Design
+=========
+
+Malachite-ROC is timed at two levels, the hardened slice ``roc_slice`` and the
+top level ``roc_top``. Each level has one SDC per mode for sign-off, one for
+implementation with the test pins left free, and shared files that hold the
+clocks, the derates, the drivers and the port budgets. The SDC is in ps and
+fF, as the ASAP7 Liberty is. The sign-off configuration and ``design.json``
+give times in ns.
+
+The files of each level are listed below. ``LEVEL`` is ``roc_top`` or
+``roc_slice``.
+
+========================== ===================================================
+File                       Content
+========================== ===================================================
+``LEVEL.common.sdc``       derates, output loads, the budget procedure, and
+                           at the top the bounds on the reset pins
+``LEVEL.clocks.sdc``       functional clocks and their uncertainty
+``LEVEL.drivers.sdc``      driving cells of the inputs
+``LEVEL.ports.sdc``        port budgets in func and bist
+``LEVEL.func.sdc``         mode func, read by sign-off
+``LEVEL.shift.sdc``        mode shift, read by sign-off
+``LEVEL.bist.sdc``         mode bist, read by sign-off
+``LEVEL.flow.sdc``         implementation, with test pins free
+``roc_slice.views.sdc``    the slice's timing views, without driving cells
+========================== ===================================================
+
+A mode file reads the common settings and the clocks, sets its case analysis,
+and then reads the drivers and the budgets. The budgets come last because
+``at_mean_arrival`` measures the clock arrival at the registers, which depends
+on the clocks, the case analysis and the loads set before it.
+
+2. Clocks
+=========
+
+2.1 Clock definitions
+---------------------
+
+Every clock comes from the port ``clk``, so no two clocks are asynchronous.
+The clocks of each mode are listed below.
+
+================ ================================== ========= ============ ===========
+Clock            Created on                         Period    Waveform     Modes
+================ ================================== ========= ============ ===========
+``clk``          port ``clk``                       1000 ps   0, 500       func, bist
+``axil_clk``     output ``GCLK`` of the ICGx2 in    2000 ps   0, 500       func, bist
+                 ``roc_clock_divider``
+``axil_clk_out`` port ``axil_clk_out``, from        2000 ps   0, 500       func, bist
+                 ``axil_clk``
+``scan_clk``     port ``clk``                       10000 ps  0, 5000      shift
+``axil_clk_out`` port ``axil_clk_out``, from        10000 ps  0, 5000      shift
+                 ``scan_clk`` through the open gate
+================ ================================== ========= ============ ===========
+
+Every clock has 30 ps of setup and 8 ps of hold uncertainty. On-chip
+variation is 5% early and late on cells and nets. The SRAM macros
+(``fakeram_256x128``, ``fakeram_256x64``, ``fakeregfile_64x64``) have typical
+Liberty views only, so their cell delays take 10% each way at every corner.
+The top sets the SRAM derate too, so that it holds when the top is timed flat
+with the slices' netlists.
+
+2.2 AXI clock
+-------------
+
+The divider's clock gate passes every second pulse of ``clk``. ``axil_clk``
+is created on the gate's output with edges 1, 2 and 5 of ``clk``, so it is
+high for 500 ps and low for 1500 ps, and each of its rising edges falls on a
+rising edge of ``clk``. A path between ``clk`` and ``axil_clk`` is therefore
+a single-cycle path of 1000 ps in either direction, and no clock group or
+exception separates the two clocks. The gate cell has no timing arc from its
+enable to its output, so the latency of ``axil_clk`` is traced through the
+gate's clock pin alone. A divider built from an AND gate or a multiplexer
+would need a combinational master clock on its output, and this one does not.
+
+The gate is found by query, as the ICGx2 cell whose instance name contains
+``divider``. The clock is created on the gate and not on the divider's
+register, because the tree builder fails on a generated clock at a divider
+register's output.
+
+The register master is clocked from ``axil_clk_out``, so the AXI4-Lite
+budgets count from that clock at its port (section 4). In scan shift
+``test_mode`` opens the divider's gate, the AXI registers shift on
+``scan_clk``, and the port forwards ``scan_clk`` itself. A combinational
+generated clock on the port covers that case.
+
+3. Modes and case analysis
+==========================
+
+Each mode holds the three test pins by case analysis, as shown below.
+
+======== ============== ============= =========== =========== =========================
+Mode     Clock          ``test_mode`` ``scan_en`` ``bist_en`` Timed
+======== ============== ============= =========== =========== =========================
+func     ``clk``        0             0           0           functional paths, AXI at
+                                                              500 MHz
+shift    ``scan_clk``   1             1           0           scan chains at 100 MHz
+bist     ``clk``        0             0           1           BIST paths to the SRAMs
+                                                              at 1.0 GHz
+======== ============== ============= =========== =========== =========================
+
+``test_mode`` and ``bist_en`` are static pins. ``scan_en`` takes both values
+over the modes, and no mode holds a reset pin, so every reset and scan path
+is timed in some mode. The implementation SDC leaves all three test pins
+free, so one SDC carries the functional, BIST and scan paths through
+placement, the clock tree and hold repair.
+
+4. Port budgets of roc_top
+==========================
+
+A budget sets the input or output delay of a port to at least 0 and at most
+the budget. It counts from the mean clock arrival at the registers, given by
+the sign-off helper's ``at_mean_arrival``, which names the register nearest
+that mean once the tree is built. The AXI4-Lite budget counts from
+``axil_clk_out`` at its port. The top's budgets are listed below.
+
+======================================== ================== ========== =========
+Ports                                    Counted from       func, bist shift
+======================================== ================== ========== =========
+``lnk_*``, ``lnk_flush_done`` included   mean of ``clk``    400 ps     2000 ps
+``ha_*``                                 mean of ``clk``    550 ps     2000 ps
+``s_axil_*``                             ``axil_clk_out``   900 ps     2000 ps
+``pt_*``                                 mean of ``clk``    500 ps     2000 ps
+``bist_done``, ``bist_fail``             mean of ``clk``    500 ps     2000 ps
+``scan_in``, ``scan_out``                mean of ``clk``    500 ps     2000 ps
+``rst_n``, ``axil_rst_n``                none               section 6  section 6
+``test_mode``, ``scan_en``, ``bist_en``  none               section 3  section 3
+======================================== ================== ========== =========
+
+In shift every port counts from the mean arrival of ``scan_clk``. Outside
+shift the scan pins keep the south edge's 500 ps, because the scan flops still
+time their scan inputs with ``scan_en`` low. The specification's limits give
+no driver or load. Every input, ``clk`` included, is driven by
+``BUFx4_ASAP7_75t_R``, which is within the drive of 8 that sign-off allows.
+Every output drives 10 fF, which is about 50 um of M4 to M6 wire at the kit's
+0.17 to 0.19 fF/um and a receiving buffer. Both values stand in the sign-off
+configuration as the specification's.
+
+5. Port budgets of roc_slice
+============================
+
+5.1 Derivation
+--------------
+
+Almost every slice port faces a register of the top across a channel.
+Commands and completions come from the router registers in the west channel,
+home-agent messages from the home-agent port in the east channel, and answers
+and snoops go to the gather and the snoop merge in the west channel. A path
+runs from a register at one level to a register at the other within one core
+period, 1000 ps, less 30 ps of setup uncertainty. The slice's budget is the
+top's share of that period, which must cover a flop's clock-to-output and the
+longest channel route. The slice keeps the rest for its own logic between the
+port and a register.
+
+The longest route is to the outer edge of the slice farthest from a channel
+unit. With slices of about 107 x 135 um in four columns and channels of 12 um,
+it runs about 420 um along a channel and 150 um across, about 570 um in all.
+The pins on the spine lie about 420 um from the west channel. A chain of
+repeaters with 100 um stages was timed at SS with the kit's layer RC. It gave
+the figures below, which are estimates for the derivation.
+
+=========================================== =================
+Item at SS                                  Delay
+=========================================== =================
+LVT flop, clock to output                   55 ps
+BUFx8 stage, 100 um of M7                   52 ps
+BUFx4 stage, 100 um of M5                   76 ps
+570 um route with its flop, 5% derate added 370 to 510 ps
+=========================================== =================
+
+A budget of 700 ps leaves the top about 200 ps beyond its longest route for
+fan-out to a row of slices, detours and the few gates before the gather's
+registers. The slice keeps 270 ps (1000 - 700 - 30) between its pin and a
+register, which covers an input or output buffer, a few gates and a flop's
+setup at SS. Three groups of ports differ from this rule:
+
+* The ready inputs (``rsp_ready``, ``snp_ready``, ``hareq_ready``,
+  ``hasrsp_ready``) pop queues, so they pass several gates in the slice
+  before a register. They get 500 ps, which leaves the slice 470 ps and the
+  top enough for a register's output across the 420 um to the spine.
+* ``rst_n`` comes from the top's synchronizer and reaches every register and
+  every clock-gate enable, the root gate's included. It gets 500 ps, so that
+  the path to the root gate's enable keeps 470 ps less the slice's insertion
+  delay.
+* ``wake`` and ``idle_en`` reach the root gate's enable, which is clocked at
+  the ``clk`` pin ahead of the slice's tree, and the busy and stopped
+  registers on the ungated clock. They count from the clock edge at the
+  ``clk`` pin, not from the mean arrival at the registers, and get 650 ps.
+  The slice keeps 320 ps for the pin's buffer, the enable's OR and the
+  gate's setup.
+
+The top balances the slice's registers against its own, so the slice's
+``clk`` pin sees the clock earlier by the slice's insertion delay. The wake
+register in the top therefore has 650 ps less that delay for its
+clock-to-output and its route. At an insertion delay of 300 ps this is 350 ps,
+which a route to the spine on M6 and M7 meets and one on M4 and M5 may not.
+The flat timing of the root-gate enable path at SS is the check (Malachite-ROC
+design review, DR-07).
+
+In shift the top's 2.0 ns at its own pins and up to 1.0 ns of route across
+the die give 3.0 ns on every slice port.
+
+5.2 Budgets
+-----------
+
+The slice's budgets are listed below. They stand in the slice's sign-off
+configuration, and the slice's timing views carry them to the top.
+
+=============== ============================================ ============== ========== =========
+Group           Ports                                        Counted from   func, bist shift
+=============== ============================================ ============== ========== =========
+Commands        ``cmd0_*``, ``cmd1_*``, ``cpl0_*``,          mean of clock  700 ps     3000 ps
+                ``cpl1_*``, ``cmd_credit``
+Home agent      ``harsp_*``, ``hasnp_*``, ``hareq_valid``,   mean of clock  700 ps     3000 ps
+                ``hareq_data``, ``hasrsp_valid``,
+                ``hasrsp_data``
+Answers         ``rsp_valid``, ``rsp_data``, ``snp_valid``,  mean of clock  700 ps     3000 ps
+                ``snp_data``
+Status and test ``clock_stopped``, ``init_done``,            mean of clock  700 ps     3000 ps
+                ``events``, ``bist_done``, ``bist_fail``,
+                ``scan_in``, ``scan_out``
+Ready           ``rsp_ready``, ``snp_ready``,                mean of clock  500 ps     3000 ps
+                ``hareq_ready``, ``hasrsp_ready``
+Reset           ``rst_n``                                    mean of clock  500 ps     3000 ps
+Root gate       ``wake``, ``idle_en``                        ``clk`` pin    650 ps     3000 ps
+Static          ``test_mode``, ``scan_en``, ``bist_en``      none           section 3  section 3
+=============== ============================================ ============== ========== =========
+
+Drivers and loads are those of the top, ``BUFx4_ASAP7_75t_R`` and 10 fF.
+
+6. Exceptions
+=============
+
+The exceptions are listed below. Each has its reason in a comment directly
+above it in the SDC.
+
+=============== ============================================== ===== ==================================
+Exception       Command                                        Level Reason
+=============== ============================================== ===== ==================================
+Reset bound     ``set_max_delay 1000 -ignore_clock_latency``   top   ``rst_n`` and ``axil_rst_n`` are
+                from ``rst_n`` and ``axil_rst_n``                    asynchronous and land only on the
+                                                                     first stage of a two-flop
+                                                                     synchronizer on ``clk``. The
+                                                                     bound keeps that route within one
+                                                                     core period.
+Reset hold      ``set_false_path -hold`` from ``rst_n`` and    top   The synchronizer takes the pin's
+                ``axil_rst_n``                                       change in any cycle, so a hold
+                                                                     check has no meaning there.
+Test pins       ``set_case_analysis`` on ``test_mode``,        both  Section 3.
+                ``scan_en`` and ``bist_en``
+AXI clock       ``create_generated_clock`` on the divider's    top   Section 2.2.
+                gate
+=============== ============================================== ===== ==================================
+
+There is no multicycle path, no false path inside one clock, no clock group
+and no disabled arc, so no proof or testbench assertion is needed for one.
+The longest ``set_max_delay`` is 1.0 ns, which the top's configuration states
+as its bound.
+
+7. Sign-off configuration
+=========================
+
+The timing part of each level's sign-off configuration lives in its own
+file, which includes the specification's limits and is read by the main
+configuration. Its entries are listed below.
+
+=================== ========================================================
+Entry               Content
+=================== ========================================================
+``[[mode]]``        func, shift and bist, each with its mode SDC and all
+                    three corners
+``[[timing.port]]`` the slice's budgets of section 5, the top's south pins
+                    and shift budgets of section 4, drivers and loads
+``[timing]``        top only, ``max_delay_ns = 1.0``
+``[[crossing]]``    top ``reset`` for ``rst_n`` and ``axil_rst_n``, both
+                    levels ``static`` for ``test_mode`` and ``bist_en``
+``[[inserted]]``    scan flops and chains added after placement, with
+                    ``scan_en`` held at 0 to compare the netlists
+=================== ========================================================
+
+The reset entry applies in every mode. No mode bypasses the synchronizers,
+and a muxed scan flop keeps their two-stage structure. An entry for shift
+alone would match nothing once the chains are stitched, because sign-off
+does not search a mode that only shifts. Every functional port of the slice is
+timed against ``clk``, so the slice has no crossing.
+
+8. Use in the flow
+==================
+
+The flow must read the files as follows.
+
+* Implementation reads ``LEVEL.flow.sdc``. It must source the SDC again after
+  the clock tree is built, with ``clock_tree_built`` set to 1, so that the
+  budgets take their reference registers from the built tree before timing
+  repair. It is sourced once there, because a port delay with a reference
+  register can't be replaced in the same session.
+* The slice's timing views are written from ``roc_slice.views.sdc``, which
+  leaves out ``roc_slice.drivers.sdc``, because ``write_timing_model`` would
+  count the clock port's driver into every arc. Each view is written in a
+  session with one corner loaded.
+* The scan ports already stand in the RTL and are constrained by name in
+  every mode, so the stitched netlist needs no further SDC. A chain must not
+  end on a synchronizer's first stage.
+* ``axil_clk_out`` is judged with one corner loaded, because a generated
+  clock's latency mixes corners in a session that holds several. The
+  forwarding path from the divider's gate to the port is balanced against the
+  AXI registers by hand, since timing repair can fail where a clock is the
+  data.
+* The root gate of each slice must stay next to its ``clk`` pin, because the
+  ``wake`` and ``idle_en`` budgets count from the clock there.
+
+9. Verification status
+======================
+
+The early sign-off run was made at both levels on netlists that Yosys
+synthesized from the current RTL with the ASAP7 RVT SS Liberty, the top with
+its slices as black boxes. It judges the SDC, completeness and exceptions in
+every mode at the SS, TT and FF corners, with ideal clocks and no parasitics.
+Its results are shown below.
+
+=============== ======== ====== =========== ============ ==================
+Level           Mode     sdc    constrained exceptions   Verdict
+=============== ======== ====== =========== ============ ==================
+``roc_slice``   func     pass   pass        pass         PARTIAL, no fail
+``roc_slice``   shift    pass   pass        pass         PARTIAL, no fail
+``roc_slice``   bist     pass   pass        pass         PARTIAL, no fail
+``roc_top``     func     pass   pass        pass         PARTIAL, no fail
+``roc_top``     shift    pass   pass        pass         PARTIAL, no fail
+``roc_top``     bist     pass   pass        pass         PARTIAL, no fail
+=============== ======== ====== =========== ============ ==================
+
+The crossing check passed in all three modes on the slice and on a flat
+netlist of the top, with two reset crossings found and listed.
+
+The following were not checked. The slice RTL was still a shell, so the slice
+run covers its ports, root gate, BIST and output registers only. The slice
+had no timing view yet, so the top's paths into and out of the slices were
+not judged. Scan was not yet stitched, so the scan outputs and the paths of
+the scan inputs were not judged. Slack, clock latencies, reference registers
+and what a budget counts from are judged only by the whole run on a routed
+database, which has not been made.
