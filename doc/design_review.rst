@@ -59,8 +59,8 @@ performance without loss.
      - The victim choice leaves out ways held by the acquire table or the
        recall engine and ways allocated in the set by the two previous
        decisions.
-     - Pipeline model (acquisitions hold distinct ways). Crossings run, two
-       misses to one set on both ports in consecutive cycles.
+     - Pipeline model (acquisitions hold distinct ways). Crossings run, four
+       misses to one set on both ports in two consecutive cycles.
    * - DR-04
      - With one completion slot per request word, two line dones per cycle
        fill the slots and back-invalidate answers raise demand to about 2.06
@@ -84,7 +84,8 @@ performance without loss.
        for the same line that wins the arbiter as the acquisition ends.
      - serious
      - While a region has parked commands, new commands for it join its list.
-     - Pipeline model. Crossings run, later command for a parked line.
+     - Pipeline model. Crossings run, a second write to a parked line sent
+       around the acquire response.
    * - DR-07
      - A wake formed in the same cycle as the data misses the far slice's root
        gate by 20 to 70 ps, and a busy flag sampled before the command
@@ -145,13 +146,14 @@ performance without loss.
      - serious
      - The synchronized core reset is ORed into every clock-gate enable, and
        each slice writes every tag set invalid before ``lnk_active`` rises.
-     - Four-state reset simulation. Core reset run.
+     - Four-state reset simulation. Core reset and BIST runs, in which
+       regions are acquired again after the reset.
    * - DR-14
      - The divider's reset came from the AXI-domain synchronizer, clocked by
        the divider itself, so the four-state simulation never resolves.
      - minor
      - Both reset terms of the divider come from synchronizers on ``clk``.
-     - Four-state reset simulation.
+     - Four-state reset simulation. axil_reset run, both resets.
    * - DR-15
      - A stream into one region reads that way's presence SRAM every cycle,
        so queued presence writes never drain and the queue fills.
@@ -229,9 +231,9 @@ was checked for the one change that alters the architecture.
      - serious
      - A counter on ``clk`` holds the AXI-domain reset for 8 core cycles after
        the divider restarts. The core reset does not open the divider's gate.
-     - Four-state reset simulation with both resets released together. AXI
-       reset run, the AXI reset alone in mid-traffic and both resets
-       together.
+     - Four-state reset simulation with both resets released together.
+       axil_reset run, both resets released in one instant and ``IDLE_EN``
+       read back at its reset value.
    * - R2-06
      - A response slot is held from selection at edge 3 to the gather at
        edge 6, so two slots let a slice start only two lookups in three
@@ -239,7 +241,8 @@ was checked for the one change that alters the architecture.
      - minor
      - The response queue has 4 entries, and an entry is reserved when a
        lookup is selected.
-     - Gather run. Workload run.
+     - Crossings run, 63 lines into one slice within 75 cycles. Gather run.
+       Workload run.
 
 The response-queue change (R2-06) alters the architecture. It was checked here
 in two ways only. The slot occupancy was recomputed, and four entries sustain
@@ -293,7 +296,8 @@ severity uses the scale of section 1.
      - An acquire implies that the device holds no line of the region, so the
        home agent takes it as the answer to that snoop and ignores the late
        answer. Outbound credits never wait for snoop answers.
-     - Message model.
+     - Not yet covered. The stored message model holds such an acquire until
+       the snoop answer arrives, which is the earlier rule.
    * - R3-04
      - A snoop against a granted acquire was recalled before the parked
        commands were replayed. Those commands then start a new acquisition,
@@ -308,7 +312,8 @@ severity uses the scale of section 1.
      - serious
      - Every tag write, freeing or owning, blocks its region for commands and
        snoops until the older lookups are decided.
-     - Pipeline model. Crossings run, stale tag.
+     - Pipeline model. Crossings run, commands timed around the end of a
+       recall and around the end of an acquisition.
    * - R3-06
      - A device that answers a back-invalidate only after another command's
        answer can hold a recall, and with it the region, for ever.
@@ -344,7 +349,7 @@ severity uses the scale of section 1.
      - minor
      - Power-up asserts both resets, the register master waits for
        ``axil_rst_n``, and a transfer offered early is held until ready.
-     - AXI reset run.
+     - axil_reset run.
    * - R3-11
      - The bit range given for ``cmd_data`` did not match the request word.
      - minor
