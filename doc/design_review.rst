@@ -171,9 +171,9 @@ kept off SLVT for that reason.
 ===============================
 
 A second reading of the plan found the six cases below. Their fixes were
-taken into both specifications. They have had no separate review by
-reviewers outside the design. The last paragraph of this section states what
-was checked for the one change that alters the architecture.
+taken into both specifications, and the changed plan was then reviewed again
+(section 3). The last paragraph of this section states what was checked here,
+apart from that review, for the one change that alters the architecture.
 
 .. list-table::
    :header-rows: 1
