@@ -15,14 +15,21 @@ port_budget $core 700 {cmd0_* cmd1_* cpl0_* cpl1_* cmd_credit*}
 # --------------------------------------------------------------------------
 
 port_budget $core 700 {harsp_* hasnp_* hareq_valid hareq_data* hasrsp_valid hasrsp_data*}
-port_budget $core 500 {hareq_ready hasrsp_ready}
+port_budget $core 600 {hareq_ready hasrsp_ready}
 
 # --------------------------------------------------------------------------
-# Responses and snoops, inner edge
+# Answers, outer edge
 # --------------------------------------------------------------------------
 
-port_budget $core 700 {rsp_valid rsp_data* snp_valid snp_data*}
-port_budget $core 500 {rsp_ready snp_ready}
+port_budget $core 700 {rsp_valid rsp_data*}
+port_budget $core 600 rsp_ready
+
+# --------------------------------------------------------------------------
+# Back-invalidate snoops, inner edge
+# --------------------------------------------------------------------------
+
+port_budget $core 700 {snp_valid snp_data*}
+port_budget $core 600 snp_ready
 
 # --------------------------------------------------------------------------
 # Root gate enable
@@ -30,7 +37,7 @@ port_budget $core 500 {rsp_ready snp_ready}
 
 # wake and idle_en reach the root gate's enable, which is clocked at the
 # clk pin ahead of the slice's tree. They count from the clock at that pin.
-port_budget {-clock clk} 650 {wake idle_en}
+port_budget {-clock clk} 700 {wake idle_en}
 
 # --------------------------------------------------------------------------
 # Core reset

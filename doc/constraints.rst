@@ -151,19 +151,20 @@ configuration as the specification's.
 --------------
 
 Almost every slice port faces a register of the top across a channel.
-Commands and completions come from the router registers in the west channel,
-home-agent messages from the home-agent port in the east channel, and answers
-and snoops go to the gather and the snoop merge in the west channel. A path
-runs from a register at one level to a register at the other within one core
-period, 1000 ps, less 30 ps of setup uncertainty. The slice's budget is the
-top's share of that period, which must cover a flop's clock-to-output and the
-longest channel route. The slice keeps the rest for its own logic between the
-port and a register.
+Commands, completions and wakes come from the router in the west channel,
+answers go to the gather at the west end of the slice's outer channel,
+home-agent messages come from and go to the home-agent port in the east
+channel, and snoops go to the snoop merge at the west end of the spine. A
+path runs from a register at one level to a register at the other within one
+core period, 1000 ps, less 30 ps of setup uncertainty. The slice's budget is
+the top's share of that period, which must cover a flop's clock-to-output and
+the longest channel route. The slice keeps the rest for its own logic between
+the port and a register.
 
 The longest route is to the outer edge of the slice farthest from a channel
-unit. With slices of about 107 x 135 um in four columns and channels of 12 um,
-it runs about 420 um along a channel and 150 um across, about 570 um in all.
-The pins on the spine lie about 420 um from the west channel. A chain of
+unit. With slices of about 107 x 132 um in four columns, it runs about 420 um
+along an outer channel and 145 um from the middle of the die, about 570 um in
+all. The pins on the spine lie about 420 um from the west channel. A chain of
 repeaters with 100 um stages was timed at SS with the kit's layer RC. It gave
 the figures below, which are estimates for the derivation.
 
@@ -184,26 +185,30 @@ setup at SS. Three groups of ports differ from this rule:
 
 * The ready inputs (``rsp_ready``, ``snp_ready``, ``hareq_ready``,
   ``hasrsp_ready``) pop queues, so they pass several gates in the slice
-  before a register. They get 500 ps, which leaves the slice 470 ps and the
-  top enough for a register's output across the 420 um to the spine.
+  before a register. They get 600 ps, which leaves the slice 370 ps and the
+  top 600 ps for a register's output across up to 570 um.
 * ``rst_n`` comes from the top's synchronizer and reaches every register and
-  every clock-gate enable, the root gate's included. It gets 500 ps, so that
-  the path to the root gate's enable keeps 470 ps less the slice's insertion
-  delay.
+  every clock-gate enable, the root gate's included. It fans out along the
+  spine and lands on the inner edge, so it gets 500 ps. The slice keeps
+  470 ps for its reset tree, and 470 ps less its insertion delay on the path
+  to the root gate's enable.
 * ``wake`` and ``idle_en`` reach the root gate's enable, which is clocked at
   the ``clk`` pin ahead of the slice's tree, and the busy and stopped
   registers on the ungated clock. They count from the clock edge at the
-  ``clk`` pin, not from the mean arrival at the registers, and get 650 ps.
-  The slice keeps 320 ps for the pin's buffer, the enable's OR and the
-  gate's setup.
+  ``clk`` pin, not from the mean arrival at the registers, and get 700 ps.
+  The slice keeps 270 ps, which covers the wake's route from the outer edge
+  across the slice (about 130 um), the enable's OR and the gate's setup of
+  about 90 ps at SS.
 
 The top balances the slice's registers against its own, so the slice's
 ``clk`` pin sees the clock earlier by the slice's insertion delay. The wake
-register in the top therefore has 650 ps less that delay for its
-clock-to-output and its route. At an insertion delay of 300 ps this is 350 ps,
-which a route to the spine on M6 and M7 meets and one on M4 and M5 may not.
-The flat timing of the root-gate enable path at SS is the check (Malachite-ROC
-design review, DR-07).
+register in the top therefore has 700 ps less that delay for its
+clock-to-output and its route. At an insertion delay of 300 ps this is 400 ps,
+which covers a route of about 570 um on M6 and M7 but not on M4 and M5. A
+wake register placed near its slice moves the long route to the register's
+input, where it is timed against the mean arrival and loses nothing. The flat
+timing of the root-gate enable path at SS is the check (Malachite-ROC design
+review, DR-07).
 
 In shift the top's 2.0 ns at its own pins and up to 1.0 ns of route across
 the die give 3.0 ns on every slice port.
@@ -222,15 +227,15 @@ Commands        ``cmd0_*``, ``cmd1_*``, ``cpl0_*``,          mean of clock  700 
 Home agent      ``harsp_*``, ``hasnp_*``, ``hareq_valid``,   mean of clock  700 ps     3000 ps
                 ``hareq_data``, ``hasrsp_valid``,
                 ``hasrsp_data``
-Answers         ``rsp_valid``, ``rsp_data``, ``snp_valid``,  mean of clock  700 ps     3000 ps
-                ``snp_data``
+Answers         ``rsp_valid``, ``rsp_data``                  mean of clock  700 ps     3000 ps
+Snoops          ``snp_valid``, ``snp_data``                  mean of clock  700 ps     3000 ps
+Ready           ``rsp_ready``, ``snp_ready``,                mean of clock  600 ps     3000 ps
+                ``hareq_ready``, ``hasrsp_ready``
 Status and test ``clock_stopped``, ``init_done``,            mean of clock  700 ps     3000 ps
                 ``events``, ``bist_done``, ``bist_fail``,
                 ``scan_in``, ``scan_out``
-Ready           ``rsp_ready``, ``snp_ready``,                mean of clock  500 ps     3000 ps
-                ``hareq_ready``, ``hasrsp_ready``
 Reset           ``rst_n``                                    mean of clock  500 ps     3000 ps
-Root gate       ``wake``, ``idle_en``                        ``clk`` pin    650 ps     3000 ps
+Root gate       ``wake``, ``idle_en``                        ``clk`` pin    700 ps     3000 ps
 Static          ``test_mode``, ``scan_en``, ``bist_en``      none           section 3  section 3
 =============== ============================================ ============== ========== =========
 

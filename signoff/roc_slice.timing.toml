@@ -25,14 +25,19 @@ sdc = ["constraints/roc_slice.bist.sdc"]
 # ---------------------------------------------------------------------------
 
 [[timing.port]]
-name = ["rsp_ready", "snp_ready", "hareq_ready", "hasrsp_ready", "rst_n"]
+name = ["rsp_ready", "snp_ready", "hareq_ready", "hasrsp_ready"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["rst_n"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["wake", "idle_en"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.7]
 against = "pin"                    # the root gate's own clock at the clk pin
 
 [[timing.port]]
