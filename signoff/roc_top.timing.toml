@@ -51,7 +51,7 @@ load_ff = 10
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer on clk; no mode bypasses them"
+reason = "asynchronous reset pins, each into its own two-flop synchronizer on clk, which no mode bypasses"
 
 [[crossing]]
 scheme = "static"
