@@ -1,0 +1,239 @@
+// ==========================================================================
+// roc_router.sv : request port registers and steering to slices
+// ==========================================================================
+
+module roc_router
+  import roc_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        core_rst_n,
+  input  logic                                        test_mode,
+  input  logic                                        active_next,
+
+  input  logic [1:0]                                  req_valid,
+  output logic [1:0]                                  req_ready,
+  input  logic [1:0][REQ_W-1:0]                       req_data,
+
+  output logic [1:0][SLICES-1:0]                      cmd_valid,
+  output logic [1:0][1:0][CMD_W-1:0]                  cmd_row_data,
+  output logic [1:0][SLICES-1:0][1:0]                 cpl_valid,
+  output logic [1:0][1:0][2*SLICE_SLOT_W-1:0]         cpl_row_data,
+  input  logic [SLICES-1:0][1:0]                      cmd_credit,
+
+  output logic [SLICES-1:0]                           wake_request,
+  output logic [1:0][1:0]                             slot_error
+);
+
+  localparam int ROWS          = 2;
+  localparam int ROW_SLICES    = SLICES / ROWS;
+  localparam int QUEUE_ENTRIES = 4;
+
+  logic [1:0]                           send;
+  logic [1:0][REQ_W-1:0]                head_data;
+  logic [1:0]                           command_present;
+  logic [1:0][SLICE_W-1:0]              command_slice;
+  logic [1:0][1:0]                      slot_present;
+  logic [1:0][1:0]                      slot_reserved;
+  logic [1:0][1:0][SLICE_W-1:0]         slot_slice;
+  logic [1:0][1:0][SLICE_SLOT_W-1:0]    slot_stripped;
+  logic [1:0][SLICES-1:0]               cmd_valid_next;
+  logic [1:0][SLICES-1:0][1:0]          cpl_valid_next;
+  logic [1:0][SLICES-1:0][2:0]          credit;
+  logic [1:0][SLICES-1:0]               credit_available;
+
+  for (genvar port = 0; port < 2; port++) begin : g_port
+
+    logic [1:0]              entry_valid;
+    logic [1:0][REQ_W-1:0]   entry_data;
+    logic [1:0]              entry_clk;
+    logic [1:0]              entry_command;
+    logic [1:0][SLICE_W-1:0] entry_slice;
+    logic [1:0]              entry_sendable;
+    logic [1:0]              entry_valid_next;
+    logic                    write_pointer;
+    logic                    read_pointer;
+    logic                    ready;
+    logic                    accept;
+
+    // ------------------------------------------------------------------------
+    // Port register, two-word skid buffer
+    // ------------------------------------------------------------------------
+
+    assign accept = req_valid[port] && ready;
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+
+      logic [REQ_W-1:0] word;
+
+      roc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (accept && write_pointer == entry[0]),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk[entry])
+      );
+
+      always_ff @(posedge entry_clk[entry]) begin
+        word <= req_data[port];
+      end
+
+      assign entry_data[entry] = word;
+
+      // Hash per entry ahead of the head select
+      assign entry_command[entry]  = entry_data[entry][95:94] != OP_NONE;
+      assign entry_slice[entry]    = slice_of(entry_data[entry][77:44]);
+      assign entry_sendable[entry] = !entry_command[entry] || credit_available[port][entry_slice[entry]];
+
+      assign entry_valid_next[entry] = (entry_valid[entry] && !(send[port] && read_pointer == entry[0]))
+                                     || (accept && write_pointer == entry[0]);
+
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        entry_valid   <= 2'b00;
+        write_pointer <= 1'b0;
+        read_pointer  <= 1'b0;
+        ready         <= 1'b0;
+      end else begin
+        entry_valid   <= entry_valid_next;
+        write_pointer <= write_pointer ^ accept;
+        read_pointer  <= read_pointer ^ send[port];
+        ready         <= active_next && entry_valid_next != 2'b11;
+      end
+    end
+
+    assign req_ready[port] = ready;
+
+    // ------------------------------------------------------------------------
+    // Head word fields
+    // ------------------------------------------------------------------------
+
+    assign send[port]            = entry_valid[read_pointer] && entry_sendable[read_pointer];
+    assign head_data[port]       = entry_data[read_pointer];
+    assign command_present[port] = entry_command[read_pointer];
+    assign command_slice[port]   = entry_slice[read_pointer];
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+
+      logic [SLOT_W-1:0]     word;
+      logic [1:0]            kind;
+      logic [ID_W-1:0]       id;
+      logic                  line_done;
+      logic [SLICE_ID_W-1:0] id_without_slice;
+
+      assign word      = head_data[port][slot*SLOT_W +: SLOT_W];
+      assign kind      = word[17:16];
+      assign id        = word[15:6];
+      assign line_done = kind == CPL_LINE_DONE;
+
+      // Grant id {phase, slice, entry}, snoop id {serial, slice}
+      assign slot_slice[port][slot] = line_done ? id[8:6] : id[2:0];
+      assign id_without_slice       = line_done ? {id[9], id[5:0]} : id[9:3];
+
+      assign slot_present[port][slot]  = word[18] && kind != 2'd3;
+      assign slot_reserved[port][slot] = word[18] && kind == 2'd3;
+      assign slot_stripped[port][slot] = {kind, id_without_slice, word[5:0]};
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Steering
+    // ------------------------------------------------------------------------
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_steer
+      assign cmd_valid_next[port][slice] = send[port] && command_present[port]
+                                        && command_slice[port] == slice[SLICE_W-1:0];
+      for (genvar slot = 0; slot < 2; slot++) begin : g_slot_steer
+        assign cpl_valid_next[port][slice][slot] = send[port] && slot_present[port][slot]
+                                                && slot_slice[port][slot] == slice[SLICE_W-1:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cmd_valid[port]  <= '0;
+        cpl_valid[port]  <= '0;
+        slot_error[port] <= '0;
+      end else begin
+        cmd_valid[port]  <= cmd_valid_next[port];
+        cpl_valid[port]  <= cpl_valid_next[port];
+        slot_error[port] <= slot_reserved[port] & {2{send[port]}};
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Router registers per row
+    // ------------------------------------------------------------------------
+
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
+
+      logic                      cmd_row_clk;
+      logic                      cpl_row_clk;
+      logic                      cmd_row_load;
+      logic                      cpl_row_load;
+      logic [CMD_W-1:0]          cmd_word;
+      logic [2*SLICE_SLOT_W-1:0] cpl_word;
+
+      assign cmd_row_load = |cmd_valid_next[port][row*ROW_SLICES +: ROW_SLICES];
+      assign cpl_row_load = |cpl_valid_next[port][row*ROW_SLICES +: ROW_SLICES];
+
+      roc_clock_gate u_cmd_row_gate (
+        .clk         (clk),
+        .enable      (cmd_row_load),
+        .test_enable (test_mode),
+        .gated_clk   (cmd_row_clk)
+      );
+
+      always_ff @(posedge cmd_row_clk) begin
+        cmd_word <= head_data[port][95:38];
+      end
+
+      assign cmd_row_data[port][row] = cmd_word;
+
+      roc_clock_gate u_cpl_row_gate (
+        .clk         (clk),
+        .enable      (cpl_row_load),
+        .test_enable (test_mode),
+        .gated_clk   (cpl_row_clk)
+      );
+
+      always_ff @(posedge cpl_row_clk) begin
+        cpl_word <= {slot_stripped[port][1], slot_stripped[port][0]};
+      end
+
+      assign cpl_row_data[port][row] = cpl_word;
+
+    end
+
+    // ------------------------------------------------------------------------
+    // Input queue credits per slice
+    // ------------------------------------------------------------------------
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          credit[port][slice] <= 3'(QUEUE_ENTRIES);
+        end else begin
+          credit[port][slice] <= credit[port][slice]
+                               - 3'(cmd_valid_next[port][slice])
+                               + 3'(cmd_credit[slice][port]);
+        end
+      end
+
+      assign credit_available[port][slice] = credit[port][slice] != 3'd0;
+
+    end
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Wake requests
+  // --------------------------------------------------------------------------
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_wake
+    assign wake_request[slice] = cmd_valid_next[0][slice] || cmd_valid_next[1][slice]
+                              || |cpl_valid_next[0][slice] || |cpl_valid_next[1][slice];
+  end
+
+endmodule
