@@ -59,15 +59,34 @@ module roc_idle_ctrl
   // Link and home-agent activity
   // --------------------------------------------------------------------------
 
+  logic flush_low_seen;
+  logic bist_seen;
+  logic flush_complete;
+
+  // A flush counts only once lnk_flush_done has been seen low and then high
+  // with the ports closed, so a level left high from an earlier flush is
+  // never taken for a new one. After a BIST run the ports stay closed until
+  // the next core reset, because the SRAMs hold test patterns.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flush_low_seen <= 1'b0;
+      bist_seen      <= 1'b0;
+    end else begin
+      flush_low_seen <= flush_low_seen || (!lnk_active && !lnk_flush_done);
+      bist_seen      <= bist_seen || bist_en;
+    end
+  end
+
+  assign flush_complete = flush_low_seen && lnk_flush_done;
+
   // active_next is lnk_active one cycle early, so the port readies and
-  // ha_active can be loaded at the same edge as lnk_active.
-  // lnk_flush_done is only looked at while the ports are closed.
+  // ha_active are loaded at the same edge as lnk_active
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       active_next <= 1'b0;
       lnk_active  <= 1'b0;
     end else begin
-      active_next <= !bist_en && init_done == '1 && (active_next || lnk_flush_done);
+      active_next <= !bist_en && !bist_seen && init_done == '1 && (active_next || flush_complete);
       lnk_active  <= active_next;
     end
   end

@@ -42,7 +42,7 @@ module roc_regs
   input  logic [SLICES-1:0]               init_done,
   input  logic [6*SLICES-1:0]             sram_fail,
   input  logic [SLICES-1:0][EVENT_W-1:0]  events,
-  input  logic [4:0]                      top_error,
+  input  logic [2:0]                      top_error,
   output logic [SLICES-1:0]               idle_enable
 );
 
@@ -74,7 +74,7 @@ module roc_regs
         event_sum[event_index] = event_sum[event_index] + 4'(events[slice][event_index]);
       end
     end
-    for (int source = 0; source < 5; source++) begin
+    for (int source = 0; source < 3; source++) begin
       event_sum[EV_ERROR] = event_sum[EV_ERROR] + 4'(top_error[source]);
     end
   end
@@ -152,7 +152,7 @@ module roc_regs
     end
   end
 
-  // Readies follow axil_open rather than the reset, see roc_clock_divider
+  // Readies follow axil_open rather than the reset
   always_ff @(posedge axil_clk) begin
     aw_ready <= axil_open && !aw_held_next && !bvalid_next;
     w_ready  <= axil_open && !w_held_next && !bvalid_next;

@@ -1,5 +1,5 @@
 // ==========================================================================
-// roc_reset_sync.sv : reset pin synchronizers on the core clock
+// roc_reset_sync.sv : reset synchronizers and AXI-domain reset stretch
 // ==========================================================================
 
 module roc_reset_sync (
@@ -7,8 +7,16 @@ module roc_reset_sync (
   input  logic rst_n,
   input  logic axil_rst_n,
   output logic core_rst_n_sync,
-  output logic axil_rst_n_sync
+  output logic axil_rst_n_sync,
+  output logic axil_domain_rst_n,
+  output logic axil_open
 );
+
+  logic [3:0] hold_count;
+
+  // --------------------------------------------------------------------------
+  // Pin synchronizers
+  // --------------------------------------------------------------------------
 
   roc_sync u_core_sync (
     .clk      (clk),
@@ -21,5 +29,29 @@ module roc_reset_sync (
     .async_in (axil_rst_n),
     .sync_out (axil_rst_n_sync)
   );
+
+  // --------------------------------------------------------------------------
+  // AXI-domain reset stretch
+  // --------------------------------------------------------------------------
+
+  // Counts 8 core cycles after the synchronized pin rises. The divider runs
+  // again from that point at the latest, so the AXI registers see four
+  // axil_clk edges in reset even when both pins were released together.
+  always_ff @(posedge clk) begin
+    if (!axil_rst_n_sync) begin
+      hold_count <= 4'd0;
+    end else if (hold_count != 4'd8) begin
+      hold_count <= hold_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    axil_domain_rst_n <= hold_count >= 4'd7;
+  end
+
+  // The AXI ready registers open one axil_clk edge before the reset ends and
+  // close one edge before it starts, so no transfer is taken at an edge that
+  // resets the registers behind it.
+  assign axil_open = axil_rst_n_sync && hold_count >= 4'd6;
 
 endmodule

@@ -21,7 +21,7 @@ module roc_router
   input  logic [SLICES-1:0][1:0]                      cmd_credit,
 
   output logic [SLICES-1:0]                           wake_request,
-  output logic [1:0][1:0]                             slot_error
+  output logic [1:0]                                  word_error
 );
 
   localparam int ROWS          = 2;
@@ -153,11 +153,11 @@ module roc_router
       if (!core_rst_n) begin
         cmd_valid[port]  <= '0;
         cpl_valid[port]  <= '0;
-        slot_error[port] <= '0;
+        word_error[port] <= 1'b0;
       end else begin
         cmd_valid[port]  <= cmd_valid_next[port];
         cpl_valid[port]  <= cpl_valid_next[port];
-        slot_error[port] <= slot_reserved[port] & {2{send[port]}};
+        word_error[port] <= send[port] && slot_reserved[port] != 2'b00;
       end
     end
 

@@ -91,11 +91,13 @@ module roc_top
   logic axil_open;
 
   roc_reset_sync u_reset_sync (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .axil_rst_n      (axil_rst_n),
-    .core_rst_n_sync (core_rst_n),
-    .axil_rst_n_sync (axil_rst_n_sync)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .axil_rst_n        (axil_rst_n),
+    .core_rst_n_sync   (core_rst_n),
+    .axil_rst_n_sync   (axil_rst_n_sync),
+    .axil_domain_rst_n (axil_domain_rst_n),
+    .axil_open         (axil_open)
   );
 
   roc_clock_divider u_clock_divider (
@@ -104,9 +106,7 @@ module roc_top
     .axil_rst_n_sync (axil_rst_n_sync),
     .test_mode       (test_mode),
     .axil_clk        (axil_clk),
-    .axil_clk_out    (axil_clk_out),
-    .axil_rst_n      (axil_domain_rst_n),
-    .axil_open       (axil_open)
+    .axil_clk_out    (axil_clk_out)
   );
 
   // --------------------------------------------------------------------------
@@ -149,7 +149,7 @@ module roc_top
   logic [SLICES-1:0][5:0]               slice_bist_fail;
   logic [6*SLICES-1:0]                  sram_fail;
   logic [SLICES-1:0][EVENT_W-1:0]       slice_events;
-  logic [1:0][1:0]                      slot_error;
+  logic [1:0]                           word_error;
   logic                                 rsp_error;
 
   // --------------------------------------------------------------------------
@@ -170,7 +170,7 @@ module roc_top
     .cpl_row_data (cpl_row_data),
     .cmd_credit   (cmd_credit),
     .wake_request (router_wake),
-    .slot_error   (slot_error)
+    .word_error   (word_error)
   );
 
   roc_gather u_gather (
@@ -289,7 +289,7 @@ module roc_top
     .init_done      (init_done),
     .sram_fail      (sram_fail),
     .events         (slice_events),
-    .top_error      ({rsp_error, slot_error[1], slot_error[0]}),
+    .top_error      ({rsp_error, word_error}),
     .idle_enable    (idle_enable)
   );
 
