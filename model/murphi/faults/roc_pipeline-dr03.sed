@@ -1,0 +1,3 @@
+# The victim choice ignores the allocations of the two previous decisions
+/^       | (exists h : 0..1 do alloc\[h\].valid & alloc\[h\].way = w endexists);$/d
+s/^       | (recall_phase != R_IDLE & recall_way = w)$/       | (recall_phase != R_IDLE \& recall_way = w);/
