@@ -18,24 +18,25 @@ module roc_gather
   output logic [1:0][2*GNT_SLOT_W-1:0]         gnt_data
 );
 
-  logic [SLICES-1:0]                   candidate_valid;
-  logic [SLICES-1:0]                   candidate_port;
-  logic [SLICES-1:0][GNT_SLOT_W-1:0]   candidate_slot;
-  logic [1:0][SLICES-1:0]              request;
-  logic [1:0][SLICES-1:0]              first;
-  logic [1:0][SLICES-1:0]              second;
-  logic [SLICES-1:0]                   taken;
+  localparam int ROWS       = 2;
+  localparam int ROW_SLICES = SLICES / ROWS;
 
-  function automatic logic [SLICES-1:0] lowest_set(input logic [SLICES-1:0] bits);
-    return bits & (~bits + SLICES'(1));
+  logic [SLICES-1:0]                    candidate_valid;
+  logic [SLICES-1:0]                    candidate_port;
+  logic [SLICES-1:0][GNT_SLOT_W-1:0]    candidate_slot;
+  logic [1:0][ROWS-1:0][ROW_SLICES-1:0] pick;
+  logic [SLICES-1:0]                    taken;
+
+  function automatic logic [ROW_SLICES-1:0] lowest_set(input logic [ROW_SLICES-1:0] bits);
+    return bits & (~bits + ROW_SLICES'(1));
   endfunction
 
-  function automatic logic [SLICE_W-1:0] index_of(input logic [SLICES-1:0] one_hot);
-    logic [SLICE_W-1:0] index;
+  function automatic logic [1:0] index_of(input logic [ROW_SLICES-1:0] one_hot);
+    logic [1:0] index;
     index = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (one_hot[slice]) begin
-        index = index | SLICE_W'(slice);
+    for (int column = 0; column < ROW_SLICES; column++) begin
+      if (one_hot[column]) begin
+        index = index | 2'(column);
       end
     end
     return index;
@@ -92,65 +93,77 @@ module roc_gather
     assign grant_id               = word[8:7] == STATUS_GRANTED ? {word[6], slice[SLICE_W-1:0], word[5:0]} : '0;
     assign candidate_slot[slice]  = {word[24:9], word[8:7], grant_id};
 
+    assign taken[slice] = pick[0][slice / ROW_SLICES][slice % ROW_SLICES]
+                       || pick[1][slice / ROW_SLICES][slice % ROW_SLICES];
+
   end
 
-  assign taken = first[0] | second[0] | first[1] | second[1];
-
   // --------------------------------------------------------------------------
-  // Two slots per grant port
+  // One answer per row and grant port
   // --------------------------------------------------------------------------
 
+  // Each row offers at most one answer to each grant port per cycle, which
+  // keeps the arbitration to four slices. Slot 0 takes the south row's
+  // answer when there is one, and the north row's otherwise.
   for (genvar port = 0; port < 2; port++) begin : g_port
 
-    logic [SLICE_W-1:0]         pointer;
-    logic [SLICES-1:0]          upper;
-    logic [SLICES-1:0]          rest;
-    logic [SLICES-1:0]          rest_upper;
-    logic [1:0][GNT_SLOT_W-1:0] slot_word;
-    logic                       slots_clk;
-    logic [2*GNT_SLOT_W-1:0]    slots;
+    logic [ROWS-1:0]                 row_valid;
+    logic [ROWS-1:0][GNT_SLOT_W-1:0] row_slot;
+    logic                            slots_clk;
+    logic [2*GNT_SLOT_W-1:0]         slots;
 
-    assign request[port] = candidate_valid & (port == 0 ? ~candidate_port : candidate_port);
+    for (genvar row = 0; row < ROWS; row++) begin : g_row
 
-    // Round robin from the slice after the last one served
-    assign upper        = request[port] & ~((SLICES'(1) << pointer) - SLICES'(1));
-    assign first[port]  = upper != '0 ? lowest_set(upper) : lowest_set(request[port]);
-    assign rest         = request[port] & ~first[port];
-    assign rest_upper   = upper & ~first[port];
-    assign second[port] = rest_upper != '0 ? lowest_set(rest_upper) : lowest_set(rest);
+      logic [ROW_SLICES-1:0] request;
+      logic [ROW_SLICES-1:0] upper;
+      logic [1:0]            pointer;
 
-    always_comb begin
-      slot_word = '0;
-      for (int slice = 0; slice < SLICES; slice++) begin
-        slot_word[0] = slot_word[0] | (candidate_slot[slice] & {GNT_SLOT_W{first[port][slice]}});
-        slot_word[1] = slot_word[1] | (candidate_slot[slice] & {GNT_SLOT_W{second[port][slice]}});
+      for (genvar column = 0; column < ROW_SLICES; column++) begin : g_column
+        assign request[column] = candidate_valid[row*ROW_SLICES + column]
+                              && candidate_port[row*ROW_SLICES + column] == port[0];
       end
+
+      // Round robin from the slice after the last one served
+      assign upper           = request & ~((ROW_SLICES'(1) << pointer) - ROW_SLICES'(1));
+      assign pick[port][row] = upper != '0 ? lowest_set(upper) : lowest_set(request);
+      assign row_valid[row]  = request != '0;
+
+      always_comb begin
+        row_slot[row] = '0;
+        for (int column = 0; column < ROW_SLICES; column++) begin
+          row_slot[row] = row_slot[row]
+                        | (candidate_slot[row*ROW_SLICES + column] & {GNT_SLOT_W{pick[port][row][column]}});
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          pointer <= '0;
+        end else if (request != '0) begin
+          pointer <= index_of(pick[port][row]) + 2'd1;
+        end
+      end
+
     end
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        pointer         <= '0;
         gnt_valid[port] <= 2'b00;
       end else begin
-        if (second[port] != '0) begin
-          pointer <= index_of(second[port]) + SLICE_W'(1);
-        end else if (first[port] != '0) begin
-          pointer <= index_of(first[port]) + SLICE_W'(1);
-        end
-        gnt_valid[port] <= {second[port] != '0, first[port] != '0} & {2{active_next}};
+        gnt_valid[port] <= {row_valid[0] && row_valid[1], row_valid != '0} & {2{active_next}};
       end
     end
 
     // Grant port register
     roc_clock_gate u_slots_gate (
       .clk         (clk),
-      .enable      (request[port] != '0),
+      .enable      (row_valid != '0),
       .test_enable (test_mode),
       .gated_clk   (slots_clk)
     );
 
     always_ff @(posedge slots_clk) begin
-      slots <= slot_word;
+      slots <= {row_slot[1], row_valid[0] ? row_slot[0] : row_slot[1]};
     end
 
     assign gnt_data[port] = slots;
