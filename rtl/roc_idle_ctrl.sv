@@ -65,15 +65,24 @@ module roc_idle_ctrl
 
   // A flush counts only once lnk_flush_done has been seen low and then high
   // with the ports closed, so a level left high from an earlier flush is
-  // never taken for a new one. After a BIST run the ports stay closed until
-  // the next core reset, because the SRAMs hold test patterns.
+  // never taken for a new one. The low may come and go inside a core reset,
+  // so the core reset does not clear the flag. It is cleared while the ports
+  // are open instead, and is unknown at power-up until the first low.
+  always_ff @(posedge clk) begin
+    if (lnk_active) begin
+      flush_low_seen <= 1'b0;
+    end else if (!lnk_flush_done) begin
+      flush_low_seen <= 1'b1;
+    end
+  end
+
+  // After a BIST run the ports stay closed until the next core reset,
+  // because the SRAMs hold test patterns
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      flush_low_seen <= 1'b0;
-      bist_seen      <= 1'b0;
+      bist_seen <= 1'b0;
     end else begin
-      flush_low_seen <= flush_low_seen || (!lnk_active && !lnk_flush_done);
-      bist_seen      <= bist_seen || bist_en;
+      bist_seen <= bist_seen || bist_en;
     end
   end
 
