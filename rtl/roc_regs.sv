@@ -4,7 +4,9 @@
 
 module roc_regs
   import roc_pkg::*;
-(
+#(
+  parameter int TOP_ERRORS = 3
+) (
   input  logic                            clk,
   input  logic                            core_rst_n,
   input  logic                            test_mode,
@@ -42,7 +44,7 @@ module roc_regs
   input  logic [SLICES-1:0]               init_done,
   input  logic [6*SLICES-1:0]             sram_fail,
   input  logic [SLICES-1:0][EVENT_W-1:0]  events,
-  input  logic [2:0]                      top_error,
+  input  logic [TOP_ERRORS-1:0]           top_error,
   output logic [SLICES-1:0]               idle_enable
 );
 
@@ -66,17 +68,30 @@ module roc_regs
   logic [EVENT_W-1:0][3:0]  increment;
   logic [EVENT_W-1:0][31:0] counter;
 
+  function automatic logic [3:0] count_ones(input logic [SLICES+TOP_ERRORS-1:0] bits);
+    logic [3:0] ones;
+    ones = '0;
+    for (int index = 0; index < SLICES + TOP_ERRORS; index++) begin
+      ones = ones + 4'(bits[index]);
+    end
+    return ones;
+  endfunction
+
   // Pulses are summed in one cycle and added in the next
-  always_comb begin
-    event_sum = '0;
-    for (int event_index = 0; event_index < EVENT_W; event_index++) begin
-      for (int slice = 0; slice < SLICES; slice++) begin
-        event_sum[event_index] = event_sum[event_index] + 4'(events[slice][event_index]);
-      end
+  for (genvar event_index = 0; event_index < EVENT_W; event_index++) begin : g_event
+
+    logic [SLICES-1:0] pulses;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      assign pulses[slice] = events[slice][event_index];
     end
-    for (int source = 0; source < 3; source++) begin
-      event_sum[EV_ERROR] = event_sum[EV_ERROR] + 4'(top_error[source]);
+
+    if (event_index == EV_ERROR) begin : g_error
+      assign event_sum[event_index] = count_ones({top_error, pulses});
+    end else begin : g_other
+      assign event_sum[event_index] = count_ones({{TOP_ERRORS{1'b0}}, pulses});
     end
+
   end
 
   always_ff @(posedge clk) begin
