@@ -57,16 +57,6 @@ module roc_ha_port
     return bits & (~bits + SLICES'(1));
   endfunction
 
-  function automatic logic [SLICE_W-1:0] index_of(input logic [SLICES-1:0] one_hot);
-    logic [SLICE_W-1:0] index;
-    index = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      if (one_hot[slice]) begin
-        index = index | SLICE_W'(slice);
-      end
-    end
-    return index;
-  endfunction
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -90,25 +80,28 @@ module roc_ha_port
   // credit is spent when the grant is given.
   for (genvar channel = 0; channel < 2; channel++) begin : g_outbound
 
-    logic [SLICES-1:0]  waiting;
-    logic [SLICES-1:0]  upper;
-    logic [SLICES-1:0]  pick;
-    logic [SLICE_W-1:0] pointer;
-    logic [4:0]         credit;
+    logic [SLICES-1:0] waiting;
+    logic [SLICES-1:0] upper;
+    logic [SLICES-1:0] pick;
+    logic              granting;
+    logic [SLICES-1:0] after_last;
+    logic [4:0]        credit;
 
-    assign waiting = outbound_valid[channel] & ~outbound_grant[channel];
-    assign upper   = waiting & ~((SLICES'(1) << pointer) - SLICES'(1));
-    assign pick    = (upper != '0 ? lowest_set(upper) : lowest_set(waiting)) & {SLICES{credit != 5'd0}};
+    // Round robin from the slice after the last one granted
+    assign waiting  = outbound_valid[channel] & ~outbound_grant[channel];
+    assign upper    = waiting & after_last;
+    assign granting = waiting != '0 && credit != 5'd0;
+    assign pick     = (upper != '0 ? lowest_set(upper) : lowest_set(waiting)) & {SLICES{granting}};
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         outbound_grant[channel] <= '0;
-        pointer                 <= '0;
+        after_last              <= '1;
         outbound_send[channel]  <= 1'b0;
       end else begin
         outbound_grant[channel] <= pick;
-        if (pick != '0) begin
-          pointer <= index_of(pick) + SLICE_W'(1);
+        if (granting) begin
+          after_last <= ~((pick << 1) - SLICES'(1));
         end
         outbound_send[channel] <= (outbound_valid[channel] & outbound_grant[channel]) != '0 && active_next;
       end
@@ -118,7 +111,7 @@ module roc_ha_port
       if (!core_rst_n || !ha_active) begin
         credit <= 5'd0;
       end else begin
-        credit <= credit - 5'(pick != '0) + 5'(outbound_credit_in[channel]);
+        credit <= credit - 5'(granting) + 5'(outbound_credit_in[channel]);
       end
     end
 

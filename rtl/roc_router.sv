@@ -43,17 +43,21 @@ module roc_router
 
   for (genvar port = 0; port < 2; port++) begin : g_port
 
-    logic [1:0]              entry_valid;
-    logic [1:0][REQ_W-1:0]   entry_data;
-    logic [1:0]              entry_clk;
-    logic [1:0]              entry_command;
-    logic [1:0][SLICE_W-1:0] entry_slice;
-    logic [1:0]              entry_sendable;
-    logic [1:0]              entry_valid_next;
-    logic                    write_pointer;
-    logic                    read_pointer;
-    logic                    ready;
-    logic                    accept;
+    logic [1:0]                   entry_valid;
+    logic [1:0][REQ_W-1:0]        entry_data;
+    logic [1:0]                   entry_clk;
+    logic [1:0]                   entry_command;
+    logic [1:0][SLICE_W-1:0]      entry_slice;
+    logic [1:0]                   entry_sendable;
+    logic [1:0][1:0]              entry_slot_present;
+    logic [1:0][1:0]              entry_slot_reserved;
+    logic [1:0][1:0][SLICE_W-1:0] entry_slot_slice;
+    logic [1:0]                   entry_valid_next;
+    logic                         write_pointer;
+    logic                         read_pointer;
+    logic                         head_is_first;
+    logic                         ready;
+    logic                         accept;
 
     // ------------------------------------------------------------------------
     // Port register, two-word skid buffer
@@ -83,6 +87,23 @@ module roc_router
       assign entry_slice[entry]    = slice_of(entry_data[entry][77:44]);
       assign entry_sendable[entry] = !entry_command[entry] || credit_available[port][entry_slice[entry]];
 
+      // Slot targets per entry. Line done carries a grant id {phase, slice,
+      // entry}, a back-invalidate done a snoop id {serial, slice}.
+      for (genvar slot = 0; slot < 2; slot++) begin : g_entry_slot
+
+        logic       slot_valid;
+        logic [1:0] kind;
+
+        assign slot_valid = entry_data[entry][slot*SLOT_W + 18];
+        assign kind       = entry_data[entry][slot*SLOT_W + 16 +: 2];
+
+        assign entry_slot_present[entry][slot]  = slot_valid && kind != 2'd3;
+        assign entry_slot_reserved[entry][slot] = slot_valid && kind == 2'd3;
+        assign entry_slot_slice[entry][slot]    = kind == CPL_LINE_DONE ? entry_data[entry][slot*SLOT_W + 12 +: 3]
+                                                                        : entry_data[entry][slot*SLOT_W + 6 +: 3];
+
+      end
+
       assign entry_valid_next[entry] = (entry_valid[entry] && !(send[port] && read_pointer == entry[0]))
                                      || (accept && write_pointer == entry[0]);
 
@@ -93,11 +114,13 @@ module roc_router
         entry_valid   <= 2'b00;
         write_pointer <= 1'b0;
         read_pointer  <= 1'b0;
+        head_is_first <= 1'b1;
         ready         <= 1'b0;
       end else begin
         entry_valid   <= entry_valid_next;
         write_pointer <= write_pointer ^ accept;
         read_pointer  <= read_pointer ^ send[port];
+        head_is_first <= head_is_first ^ send[port];
         ready         <= active_next && entry_valid_next != 2'b11;
       end
     end
@@ -108,30 +131,30 @@ module roc_router
     // Head word fields
     // ------------------------------------------------------------------------
 
+    // head_is_first is the inverse of read_pointer and drives only the wide
+    // data select, which keeps its load off the send and steering decisions.
     assign send[port]            = entry_valid[read_pointer] && entry_sendable[read_pointer];
-    assign head_data[port]       = entry_data[read_pointer];
+    assign head_data[port]       = head_is_first ? entry_data[0] : entry_data[1];
     assign command_present[port] = entry_command[read_pointer];
     assign command_slice[port]   = entry_slice[read_pointer];
 
+    assign slot_present[port]  = entry_slot_present[read_pointer];
+    assign slot_reserved[port] = entry_slot_reserved[read_pointer];
+    assign slot_slice[port]    = entry_slot_slice[read_pointer];
+
+    // Completion slots without the slice number
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
 
-      logic [SLOT_W-1:0]     word;
+      logic [SLOT_W-2:0]     word;
       logic [1:0]            kind;
       logic [ID_W-1:0]       id;
-      logic                  line_done;
       logic [SLICE_ID_W-1:0] id_without_slice;
 
-      assign word      = head_data[port][slot*SLOT_W +: SLOT_W];
-      assign kind      = word[17:16];
-      assign id        = word[15:6];
-      assign line_done = kind == CPL_LINE_DONE;
+      assign word             = head_data[port][slot*SLOT_W +: SLOT_W-1];
+      assign kind             = word[17:16];
+      assign id               = word[15:6];
+      assign id_without_slice = kind == CPL_LINE_DONE ? {id[9], id[5:0]} : id[9:3];
 
-      // Grant id {phase, slice, entry}, snoop id {serial, slice}
-      assign slot_slice[port][slot] = line_done ? id[8:6] : id[2:0];
-      assign id_without_slice       = line_done ? {id[9], id[5:0]} : id[9:3];
-
-      assign slot_present[port][slot]  = word[18] && kind != 2'd3;
-      assign slot_reserved[port][slot] = word[18] && kind == 2'd3;
       assign slot_stripped[port][slot] = {kind, id_without_slice, word[5:0]};
 
     end

@@ -27,7 +27,8 @@ module roc_snoop_merge
   logic [SLICES-1:0]                waiting;
   logic [SLICES-1:0]                upper;
   logic [SLICES-1:0]                pick;
-  logic [SLICE_W-1:0]               pointer;
+  logic                             granting;
+  logic [SLICES-1:0]                after_last;
   logic [ROWS-1:0][SLICE_SNP_W-1:0] row_word;
   logic [SLICE_SNP_W-1:0]           merged;
   logic [SNP_W-1:0]                 incoming;
@@ -64,19 +65,19 @@ module roc_snoop_merge
   // snp_ready is a registered grant given one cycle ahead to a slice whose
   // word is already waiting, and only when the output queue will have room,
   // so every grant is a transfer.
-  assign waiting = snp_valid & ~grant;
-  assign upper   = waiting & ~((SLICES'(1) << pointer) - SLICES'(1));
-  assign pick    = (upper != '0 ? lowest_set(upper) : lowest_set(waiting))
-                 & {SLICES{active_next && !skid_valid_next}};
+  assign waiting  = snp_valid & ~grant;
+  assign upper    = waiting & after_last;
+  assign granting = waiting != '0 && active_next && !skid_valid_next;
+  assign pick     = (upper != '0 ? lowest_set(upper) : lowest_set(waiting)) & {SLICES{granting}};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      grant   <= '0;
-      pointer <= '0;
+      grant      <= '0;
+      after_last <= '1;
     end else begin
       grant <= pick;
-      if (pick != '0) begin
-        pointer <= index_of(pick) + SLICE_W'(1);
+      if (granting) begin
+        after_last <= ~((pick << 1) - SLICES'(1));
       end
     end
   end
