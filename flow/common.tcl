@@ -1,0 +1,180 @@
+# ==============================================================================
+# common.tcl  Libraries, databases and constraints for the stages
+# ==============================================================================
+
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set level        $::env(LEVEL)
+set build_dir    [file normalize $::env(FLOW_BUILD)]
+set kit_dir      $::env(FLOW_HOME)/platforms/asap7
+set vt_tags      [string map {VT ""} $::env(ASAP7_USE_VT)]
+set primary_vt   [lindex $vt_tags 0]
+set sram_macros  {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+
+set_thread_count $::env(NUM_CORES)
+source [file join $project_root flow $level settings.tcl]
+
+# ------------------------------------------------------------------------------
+# Physical and timing views
+# ------------------------------------------------------------------------------
+
+proc liberty_files { corner_tag } {
+  global kit_dir
+  set files {}
+  foreach vt $::env(ASAP7_USE_VT) {
+    foreach {group date suffix} {
+      AO     211120 .lib.gz
+      INVBUF 220122 .lib.gz
+      OA     211120 .lib.gz
+      SIMPLE 211120 .lib.gz
+      SEQ    220123 .lib
+    } {
+      lappend files $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_$date$suffix
+    }
+  }
+  return $files
+}
+
+proc read_views { {corners {ss ff}} } {
+  global kit_dir vt_tags sram_macros level build_dir
+
+  source $kit_dir/liberty_suppressions.tcl
+  read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_tags {
+    read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $sram_macros {
+    read_lef $kit_dir/lef/$macro.lef
+  }
+
+  # Slow and fast corners. The SRAM views are typical only, so they load in
+  # both and are derated instead.
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [liberty_files [string toupper $corner]] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $sram_macros {
+      read_liberty -corner $corner $kit_dir/lib/NLDM/$macro.lib
+    }
+  }
+
+  if { $level eq "roc_top" } {
+    set slice_dir [file join [file dirname $build_dir] roc_slice]
+    read_lef $slice_dir/roc_slice.lef
+    foreach corner $corners {
+      read_liberty -corner $corner $slice_dir/roc_slice_$corner.lib
+    }
+  }
+}
+
+proc read_stage { stage {corners {ss ff}} } {
+  global build_dir kit_dir
+  read_views $corners
+  read_db $build_dir/$stage.odb
+  source $kit_dir/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc write_stage { stage } {
+  global build_dir
+  write_db $build_dir/$stage.odb
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# The SDC is read with its messages captured, and any warning from the reader
+# (a name that matches nothing, an unknown option) stops the stage.
+proc read_constraints { mode } {
+  global project_root level sram_macros
+  set sdc [file join $project_root constraints $level.$mode.sdc]
+  if { [info exists ::env(CONSTRAINTS_DIR)] } {
+    set sdc [file join $::env(CONSTRAINTS_DIR) $level.$mode.sdc]
+  }
+  if { ![file exists $sdc] } {
+    error "constraints $sdc not found"
+  }
+
+  tee -variable sdc_log [list read_sdc $sdc]
+  set problems [regexp -all -line -inline {^\[(WARNING|ERROR) STA-\d+\].*$} $sdc_log]
+  if { [llength $problems] > 0 } {
+    puts $sdc_log
+    error "$sdc: [llength $problems] warnings while reading"
+  }
+
+  # On-chip variation as signoff applies it
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  foreach macro $sram_macros {
+    set cells [get_lib_cells -quiet */$macro]
+    if { [llength $cells] > 0 } {
+      set_timing_derate -cell_delay -early 0.90 $cells
+      set_timing_derate -cell_delay -late 1.10 $cells
+    }
+  }
+
+  # Every clock must carry its setup and hold uncertainty
+  global build_dir
+  set written $build_dir/$mode.sdc
+  write_sdc -no_timestamp $written
+  set channel [open $written]
+  set text [read $channel]
+  close $channel
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach kind {setup hold} {
+      if { ![regexp -line "^set_clock_uncertainty -$kind \\S+ \\{?$name\\}?$" $text] } {
+        error "clock $name has no $kind uncertainty in $sdc"
+      }
+    }
+  }
+  return $sdc
+}
+
+# ------------------------------------------------------------------------------
+# Queries
+# ------------------------------------------------------------------------------
+
+proc insts_of_master { pattern } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $pattern [[$inst getMaster] getName]] } {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_inst_names $found]
+}
+
+proc compare_inst_names { a b } {
+  string compare -nocase [$a getName] [$b getName]
+}
+
+proc um { dbu } {
+  expr { double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron] }
+}
+
+proc dbu { microns } {
+  expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }
+}
+
+proc snap { value grid } {
+  expr { round(ceil($value / $grid - 1e-9) * $grid * 1000.0) / 1000.0 }
+}
+
+proc port_names { patterns } {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        lappend names $name
+        break
+      }
+    }
+  }
+  return $names
+}

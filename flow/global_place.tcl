@@ -1,0 +1,19 @@
+# ==============================================================================
+# global_place.tcl  Timing-driven global placement and design repair
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage pdn
+read_constraints func
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+global_connect
+
+report_design_area
+write_stage global_place

@@ -1,0 +1,62 @@
+# ==============================================================================
+# settings.tcl  roc_slice floorplan, grid and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set utilization         0.53
+set die_aspect          1.6
+set slice_columns       4
+set slice_rows          2
+set column_channel      12.0
+set edge_channel        14.0
+set spine_channel       12.0
+set width_grid          0.432
+set height_grid         0.54
+set core_margin         {0.432 0.54}
+set macro_halo          2.0
+set macro_gap           6.0
+set pin_layer           M5
+set pin_edge_margin     2.0
+set pin_pitch           0.096
+
+# Fixed outline, set at RTL freeze; empty while it follows the cell area
+set slice_outline       {}
+
+# Outer edge (south in R0), link side west of the home-agent side. Every
+# other port goes on the inner edge.
+set outer_link_ports    {wake cmd0_* cmd1_* cmd_credit* cpl0_* cpl1_* rsp_*}
+set outer_agent_ports   {hareq_* hasrsp_* harsp_* hasnp_*}
+set root_gate           u_root_gate/u_icg
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M6
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap_width      0.12
+set m5_strap_spacing    0.072
+set m5_strap_pitch      5.4
+set m5_strap_offset     0.3
+set m6_strap_width      0.288
+set m6_strap_spacing    0.096
+set m6_strap_pitch      5.4
+set m6_strap_offset     0.513
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+set tap_distance        25
+set place_density       0.55
+set scan_chains         {{scan_in scan_out *}}
+set sync_modules        {roc_sync* roc_reset_sync*}

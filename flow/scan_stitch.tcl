@@ -1,0 +1,126 @@
+# ==============================================================================
+# scan_stitch.tcl  Scan chains ordered by placed location
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage global_place
+set block [ord::get_db_block]
+lassign [list [um [[$block getDieArea] xMax]] [um [[$block getDieArea] yMax]]] die_x die_y
+
+# A chain visits its flops in bands of band_height: down the west half of its
+# region, then up the east half, so that it starts and ends near the inner edge.
+set band_height 5.0
+
+proc flop_location { inst } {
+  lassign [$inst getLocation] x y
+  list [um $x] [um $y]
+}
+
+proc serpentine { flops direction } {
+  global band_height
+  set bands [dict create]
+  foreach flop $flops {
+    lassign [flop_location $flop] x y
+    dict lappend bands [expr { int($y / $band_height) }] [list $x $flop]
+  }
+  set order {}
+  set band_keys [lsort -integer [dict keys $bands]]
+  if { $direction eq "down" } {
+    set band_keys [lreverse $band_keys]
+  }
+  set east_to_west 0
+  foreach key $band_keys {
+    set row [lsort -real -index 0 [dict get $bands $key]]
+    if { $east_to_west } {
+      set row [lreverse $row]
+    }
+    foreach pair $row {
+      lappend order [lindex $pair 1]
+    }
+    set east_to_west [expr { !$east_to_west }]
+  }
+  return $order
+}
+
+proc connect_port_net { port_name } {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  if { $bterm eq "NULL" } {
+    error "scan port $port_name not found"
+  }
+  return $bterm
+}
+
+# ------------------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------------------
+
+set scan_flops [insts_of_master SDFH*]
+set assigned   [dict create]
+
+foreach chain $scan_chains {
+  lassign $chain in_port out_port region
+  lassign [switch $region {
+    west    { list 0 [expr { $die_x / 2 }] }
+    east    { list [expr { $die_x / 2 }] $die_x }
+    default { list 0 $die_x }
+  }] region_west region_east
+
+  set members {}
+  foreach flop $scan_flops {
+    lassign [flop_location $flop] x y
+    if { $x >= $region_west && $x < $region_east && ![dict exists $assigned [$flop getName]] } {
+      lappend members $flop
+      dict set assigned [$flop getName] 1
+    }
+  }
+  set middle [expr { ($region_west + $region_east) / 2 }]
+  set west_half {}
+  set east_half {}
+  foreach flop $members {
+    if { [lindex [flop_location $flop] 0] < $middle } {
+      lappend west_half $flop
+    } else {
+      lappend east_half $flop
+    }
+  }
+  set order [concat [serpentine $west_half down] [serpentine $east_half up]]
+
+  # Scan in to the first SI, each QN to the next SI, the last QN to scan out
+  set in_net [[connect_port_net $in_port] getNet]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    if { [$si getNet] ne "NULL" } {
+      $si disconnect
+    }
+    $si connect $in_net
+    set in_net [[$flop findITerm QN] getNet]
+    if { $in_net eq "NULL" } {
+      set in_net [odb::dbNet_create $block [$flop getName]_scan]
+      [$flop findITerm QN] connect $in_net
+    }
+  }
+
+  set out_bterm [connect_port_net $out_port]
+  set old_net [$out_bterm getNet]
+  $out_bterm disconnect
+  if { $old_net ne "NULL" } {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if { [string match TIE* [[$driver getMaster] getName]] && [llength [$old_net getITerms]] == 1 } {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_bterm connect $in_net
+  puts "Chain $in_port -> $out_port: [llength $order] flops"
+}
+
+if { [dict size $assigned] != [llength $scan_flops] } {
+  error "[expr { [llength $scan_flops] - [dict size $assigned] }] scan flops left off every chain"
+}
+
+write_stage scan_stitch
