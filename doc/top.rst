@@ -1,0 +1,323 @@
+.. ==========================================================================
+.. top.rst : micro-architecture of roc_top
+.. ==========================================================================
+
+=======================
+Malachite-ROC top level
+=======================
+
+1. Design
+=========
+
+The top level ``roc_top`` joins the eight slices to the link layer, the home
+agent, the register master and the pass-through bus. Every signal that leaves
+the top for a port or a slice comes from a register, and every word that
+reaches a slice is broadcast on its row's bus with a valid per slice. Slices
+0 to 3 form the south row and slices 4 to 7 the north row, and each row has
+its own command, completion, response and snoop buses.
+
+The units are listed below with their size after synthesis (Yosys and ABC,
+ASAP7 RVT at SS, slice as a black box, before scan insertion and buffering).
+Clock gates are counted with the unit that instantiates them.
+
+===================== ========================== ======= ====== ===========
+Unit                  Module                     Cells   Flops  Clock gates
+===================== ========================== ======= ====== ===========
+Router                ``roc_router``             2,065   846    12
+Gather                ``roc_gather``             1,316   348    10
+Snoop merge           ``roc_snoop_merge``        523     121    2
+Home-agent port       ``roc_ha_port``            1,472   518    11
+Registers             ``roc_regs``               1,345   295    11
+Idle control          ``roc_idle_ctrl``          69      36     0
+BIST results          ``roc_mbist_ctrl``         136     50     1
+Clock divider         ``roc_clock_divider``      4       1      1
+Reset synchronizers   ``roc_reset_sync``         25      9      0
+Pass-through          ``roc_passthrough``        1,158   1,154  2
+Total                                            8,113   3,378  50
+===================== ========================== ======= ====== ===========
+
+The total is within the specification's estimate of 14,000 cells for the
+top. Of the 3,378 flops, 3,066 (91%) are clocked through a gate of the RTL,
+and the flow's clock gating can add more. These figures are estimates
+until the top is placed and buffered.
+
+2. Pipeline
+===========
+
+2.1 Command and answer
+----------------------
+
+A command passes the registers below. The request is valid and ready on its
+port in cycle 0, and edge *k* ends cycle *k*, as in the Malachite-ROC
+specification, section 3.2.
+
+====== =============== =========================================================
+Edge   Unit            Registered result
+====== =============== =========================================================
+0      router          port register, one of two skid entries
+1      router          command and completion slots on the target row, valid
+                       per slice, credit count
+1      idle control    wake of every slice that gets a word at edge 2
+2 to 5 slice           input register to response queue
+6      gather          grant port register
+====== =============== =========================================================
+
+An uncontended owned hit is granted in cycle 7. No register is added to the
+command-credit loop or to the response-queue loop, so the credit returned by
+a slice in a cycle is counted at the edge that ends it, and an answer is
+taken in the cycle it is offered.
+
+2.2 Other paths
+---------------
+
+The remaining paths are listed below with their registers in the top.
+
+================================= ================================================ =========
+Path                              Registers in the top                             Cycles
+================================= ================================================ =========
+completion slot to slice          port register, row register                      2
+``ha_rsp`` to slice               landing register, row register and wake          2
+``ha_snp`` to slice               4-entry queue, row register and wake             2 or more
+slice back-invalidate to          grant register, output register                  2
+``lnk_snp``
+slice acquire or release to       grant register, output register                  2
+``ha_req``
+slice snoop answer to             grant register, output register                  2
+``ha_srsp``
+``pt_in`` to ``pt_out``           stage 1, stage 2                                 2
+================================= ================================================ =========
+
+A snoop for a slice that has no room stays in the row register until the
+slice takes it, and the queue behind it waits.
+
+3. Units
+========
+
+3.1 Router
+----------
+
+Each request port has a skid buffer of two entries. The incoming word is
+written into the entry at the write pointer without logic, and
+``lnk_reqN_ready`` is a register that is high when an entry will be free and
+``lnk_active`` will be high in the next cycle. The head word leaves when it
+carries no command or when its command's slice holds a credit for that port.
+Nothing else holds a word back, so completion slots never wait behind a
+recall.
+
+The router keeps a credit count per slice and port. It is 4 after reset,
+falls by one for each command sent and rises by one for each ``cmd_credit``
+pulse. A command goes to the slice given by the region hash of the interface
+specification, section 1.1. A line done goes to slice ``id[8:6]`` and a
+back-invalidate done to slice ``id[2:0]``, and the slice number is removed
+from the id. A slot of kind 3 is dropped. A word that carries one or two such
+slots raises ``ERRORS`` by one.
+
+The row register holds, per port, the 58-bit command and the two 15-bit
+slots. It loads only when one of its slices gets a word, and a slot of the
+word that goes to the other row is loaded with valid low. Commands from one
+port to one slice keep their order, because each port sends its head word
+only.
+
+3.2 Gather
+----------
+
+Each slice answer lands in a one-word skid register when it loses
+arbitration, so ``rsp_ready`` is a register that is high while that skid
+register is empty. Each grant port takes at most one answer per row per
+cycle, chosen round robin among the row's four slices. Slot 0 takes the south
+row's answer when there is one, and the north row's otherwise, so
+``lnk_gntN_valid[1]`` implies ``lnk_gntN_valid[0]``. The grant id is
+``{phase, slice, entry}`` for a granted answer and zero otherwise. An answer
+held in a skid register leaves before the next answer of its slice.
+
+Because a command port takes at most one command per cycle, one answer per
+row is enough for the sustained rate of a grant port. A burst in which all
+eight slices hold answers for one port drains at two answers per cycle.
+
+3.3 Snoop merge
+---------------
+
+The snoop merge grants one slice per cycle, round robin, and the grant is a
+register that is given only to a slice whose back-invalidate is already
+waiting. The granted word crosses its row's shared bus into the output queue,
+whose head is the ``lnk_snp`` register. A grant is given only when the queue
+will have room, so every grant is a transfer. The snoop id is
+``{serial, slice}``. One slice can send a back-invalidate every second cycle,
+and two slices together fill the port.
+
+3.4 Home-agent port
+-------------------
+
+The outbound channels ``ha_req`` and ``ha_srsp`` are arbitrated separately,
+each like the snoop merge, so a snoop answer never waits for ``ha_req``. A
+grant spends a credit when it is given. Each channel has a credit count of
+up to 31, which is zero while ``ha_active`` is low and rises with each
+``ha_req_credit`` or ``ha_srsp_credit`` pulse.
+
+An ``ha_rsp`` word lands in one register and goes to its slice's row
+register in the next cycle, so one landing register serves all four
+credits. A word with op 0 or 3 is dropped there and counted in ``ERRORS``.
+An ``ha_snp`` word enters a 4-entry queue, and the head moves into the row
+register when no snoop is waiting there for its slice. Both inbound words go
+to the slice given by the region hash, and the wake of that slice is loaded
+with the row register.
+
+Each inbound channel keeps a count of credits owed to the home agent. The
+count is 4 while ``ha_active`` is low, so the first four cycles of
+``ha_active`` return the four credits, and each word passed to a slice adds
+one more. One credit is returned per cycle. The queue is emptied and the
+count set back to 4 whenever ``ha_active`` falls.
+
+3.5 Registers
+-------------
+
+The register slave runs on ``axil_clk`` and holds the write address, the
+write data and the read address in registers that load only on a transfer.
+A write is done once both have arrived, and ``bresp`` is OKAY only for
+``IDLE_EN``. ``rvalid`` rises at the ``axil_clk`` edge after the one that takes the read
+address.
+``IDLE_EN`` takes ``wdata[7:0]`` when ``wstrb[0]`` is set.
+
+The six event counters are core-domain registers. The pulses of one event
+are added up in one cycle and added to the counter in the next, so a counter
+reads its events about two cycles late. ``ERRORS`` adds the slices' error
+pulses to one pulse per request port and one from the home-agent port.
+``STATUS``, the BIST results and the counters are read directly from
+core-domain registers that the core reset clears, on the one-cycle path
+from ``clk`` to ``axil_clk``.
+
+3.6 Idle control and port activity
+----------------------------------
+
+The wake of a slice is the OR of the router's and the home-agent port's
+requests for it, registered at the edge that loads the word's row register.
+The idle enables are ``IDLE_EN`` registered on ``clk``. The slices'
+``clock_stopped`` and ``init_done`` are registered for ``STATUS``.
+
+``lnk_active`` and ``ha_active`` are loaded from one register that runs a
+cycle ahead of them, which the router and the home-agent port also use for
+their readies and credits. It rises when all slices are initialized,
+``bist_en`` is low, no BIST has run since the core reset, and the flush is
+complete. The flush is complete when ``lnk_flush_done`` is high after it has
+been seen low while ``lnk_active`` was low. That record of the low is not
+cleared by the core reset, because the link layer may lower and raise
+``lnk_flush_done`` while the core reset is still applied. It is cleared
+while ``lnk_active`` is high.
+
+3.7 BIST results
+----------------
+
+``bist_done`` is high while ``bist_en`` is high and every slice is done, and
+``bist_fail`` is high with it when any SRAM failed. Each slice's six results
+are loaded into bits ``6s`` to ``6s + 5`` of ``BIST_FAIL0`` and
+``BIST_FAIL1`` while ``bist_en`` is high, as zero until that slice is done,
+and are held after ``bist_en`` falls.
+
+3.8 Pass-through
+----------------
+
+Each stage has a valid register, reset by the core reset, and 576 data
+registers behind a clock gate enabled by the valid of the stage before. The
+output is therefore low during a core reset and in the two cycles after it.
+
+4. Clocks and resets
+====================
+
+4.1 AXI clock
+-------------
+
+A register on ``clk`` toggles every cycle and enables the divider's clock
+gate, whose output is ``axil_clk``, so each edge of ``axil_clk`` falls on an
+edge of ``clk``. The same net drives ``axil_clk_out``. ``test_mode`` opens the
+gate. The toggle register is held only while both synchronized resets are
+asserted, and the core reset is not ORed into the gate's enable.
+
+4.2 Resets
+----------
+
+The resets made in the top are listed below. All are synchronous, and all are
+active low.
+
+======================= ================================= ===========================
+Reset                   Source                            Used by
+======================= ================================= ===========================
+core reset              ``rst_n`` through two flops       every core-domain register,
+                        on ``clk``                        every slice
+AXI pin reset           ``axil_rst_n`` through two        divider, AXI reset stretch
+                        flops on ``clk``
+AXI-domain reset        stretch counter on ``clk``        AXI registers
+AXI open                stretch counter on ``clk``        AXI ready registers
+======================= ================================= ===========================
+
+The stretch counter starts when the synchronized ``axil_rst_n`` rises and
+counts core cycles. The table below gives the state after each core edge.
+
+========================= ============================== ========================
+Core edges after the      AXI-domain reset               Ready registers
+synchronized pin rises
+========================= ============================== ========================
+0 to 6                    applied                        held low
+7                         applied                        may load high
+8 and later               released                       follow the slave
+========================= ============================== ========================
+
+The AXI registers therefore see four ``axil_clk`` edges in reset after the
+pin is synchronized, also when both pins are released together, and a
+transfer can be taken at the fifth. When ``axil_rst_n`` is asserted, the
+ready registers fall at the first ``axil_clk`` edge and the reset is applied
+from the second, so no transfer is taken at an edge that resets the
+registers behind it.
+
+5. Decisions
+============
+
+The points below were left open by the interface specification or were
+changed from the plan, and were decided as stated.
+
+* ``ha_rsp`` has one landing register instead of a 4-entry queue, because
+  every response is passed on in the next cycle. The home agent still holds
+  4 credits.
+* The gather takes one answer per row per grant port each cycle, because an
+  eight-way choice of two answers was 13 gate levels from the slice pins.
+  Two answers per port and cycle remain possible, one from each row.
+* The snoop merge and both outbound home-agent channels grant a slice one
+  cycle ahead, for a word that is already waiting. Their readies are then
+  registers, at the cost of one transfer every second cycle per slice.
+* Inbound credits are returned from an owed count. Credits freed during the
+  first four cycles of ``ha_active`` follow the initial four, so at most one
+  credit is returned per cycle.
+* The AXI ready registers have their own release, one ``axil_clk`` edge
+  ahead of the AXI-domain reset. A ready formed from the reset by a gate would
+  put a ``clk`` to ``axil_clk_out`` path of one core cycle on the output.
+* A request word with two bad slots counts once in ``ERRORS``, as the
+  interface specification, section 5, allows.
+
+6. Checks
+=========
+
+Verilator lint with all warnings is clean on the top's own files, with the
+slice shell.
+Synthesis finds no latch and no net with more than one driver. With the
+slice as a black box and ideal wires, OpenSTA at SS gives the worst top path
+66 ps of slack. It also leaves the margin below for the wire from a slice
+pin to the top register, with the slice's output budget of 700 ps of the
+cycle. These figures assume buffered high-fanout nets, because the reset and
+several selects are not yet buffered in the synthesized netlist.
+
+=================================== ===============
+From slice pin                      Slack (ps)
+=================================== ===============
+``rsp_valid``, ``rsp_data``         161
+``events``                          174
+``hareq_valid``                     189
+``hasrsp_valid``                    169
+``snp_valid``                       234
+``hasnp_ready``                     285
+=================================== ===============
+
+A four-state Icarus run of the top with the slice shell leaves no control
+output unknown once both resets are released and the flush handshake is
+done. The flush record of section 3.6 is unknown at power-up until
+``lnk_flush_done`` is first seen low. The answers, snoops and home-agent
+requests of real slices have not yet been run through the top, because the
+slice does not yet answer commands.
