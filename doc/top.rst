@@ -272,7 +272,7 @@ registers behind it.
 ============
 
 The points below were left open by the interface specification or were
-changed from the plan, and were decided as stated.
+changed from the Malachite-ROC specification, and were decided as stated.
 
 * ``ha_rsp`` has one landing register instead of a 4-entry queue, because
   every response is passed on in the next cycle. The home agent still holds
