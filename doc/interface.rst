@@ -53,7 +53,8 @@ and once valid is high the word holds until it is taken. A credited channel
 has no ready: the sender may assert valid only while it holds a credit, spends
 one credit per word, and the receiver returns one credit in each cycle in which
 its credit signal is high. Every output of ``roc_top`` comes from a register,
-and every input lands on a register, except where a table says otherwise.
+and every input lands on a register, except the forwarded clock
+``axil_clk_out`` and the scan outputs, whose chains the flow stitches.
 
 2. Ports of roc_top
 ===================
@@ -256,7 +257,9 @@ grants, and raise ``lnk_flush_done`` when that is complete. The block takes
 the flush as complete only when it has seen ``lnk_flush_done`` low and then
 high, both while ``lnk_active`` was low, so a level left high from an earlier
 flush is never taken for a new one. The block reads ``lnk_flush_done`` only
-while ``lnk_active`` is low.
+while ``lnk_active`` is low. A low level seen while the core reset is applied
+counts, and the record of it is unknown at power-up until ``lnk_flush_done``
+is first seen low.
 
 ``lnk_active`` and ``ha_active`` rise in the same cycle, once every slice has
 written its tag array invalid and its presence vectors zero (256 cycles after
@@ -299,7 +302,9 @@ While ``ha_active`` is low the block holds no outbound credit and sends
 nothing, and the home agent must drop every message and credit that is
 outstanding with this block. When ``ha_active`` rises, the block returns its 4
 credits on ``ha_rsp_credit`` and on ``ha_snp_credit``, one in each of the first
-four cycles, and the home agent starts returning outbound credits. When
+four cycles, and afterwards one for each word it takes. Credits freed during
+those four cycles are returned after them. The home agent starts returning
+outbound credits when ``ha_active`` rises. When
 ``ha_active`` rises after a core reset, the home agent must treat every region
 that it recorded as owned by this block as released. This is safe because
 ``ha_active`` rises only after ``lnk_flush_done``, when the accelerator holds
@@ -359,8 +364,9 @@ Address   Name           Type  Reset      Content
 ========= ============== ===== ========== ==================================================
 
 ``ERRORS`` rises by at least one for each word or message that carries a
-protocol error, and by at most one per unit per cycle, so two bad slots of
-one word may count once. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
+protocol error, and by at most one per source per cycle, so two bad slots of
+one word may count once. The sources are each request port, the home-agent
+port and each slice. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
 presence ways 0 to 3, 5 the pending list. A write to ``IDLE_EN`` uses byte
 strobe 0 only. ``STATUS``, the BIST results and the counters read their
 reset values while the core domain is in reset.
@@ -631,8 +637,9 @@ The top holds, for each slice and request port, a count of free input queue
 entries. It starts at 4 after reset, falls by one for each command sent, and
 rises by one for each ``cmd_credit`` pulse. Completions need no credit: a slice
 takes up to four completions per cycle. A harsp word is always taken. The
-top sends ``wake`` high in the cycle before any ``cmd``, ``cpl``, ``harsp``
-or ``hasnp`` word for the slice, and the slice keeps its clock running while
+top drives ``wake`` high in every cycle in which a ``cmd``, ``cpl``,
+``harsp`` or ``hasnp`` valid for the slice is high, which is one cycle before
+the word reaches the slice's input register, and the slice keeps its clock running while
 any of its queues, pipeline stages, recall or initialization is busy.
 
 11. Latency and throughput
