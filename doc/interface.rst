@@ -596,8 +596,8 @@ Port                Dir   Width Edge  Description
 ``bist_fail``       out   6     inner per SRAM: [0] tag, [4:1] presence ways,
                                       [5] pending list
 ``idle_en``         in    1     inner root gate may close when idle
-``wake``            in    1     outer registered wake, one cycle ahead of any
-                                      word for this slice
+``wake``            in    1     outer registered wake, high with every valid
+                                      for this slice
 ``clock_stopped``   out   1     inner root gate closed in the last cycle
 ``init_done``       out   1     inner tags invalid and presence zero after reset
 ``cmd0_valid``      in    1     outer command from request port 0
