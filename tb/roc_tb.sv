@@ -91,6 +91,7 @@ module roc_tb;
   real    period_ns = 1.0;
   string  test_name = "workload";
   int     seed = 1;
+  bit     verbose = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -106,29 +107,28 @@ module roc_tb;
   roc_home_agent home;
   roc_traffic    traffic;
 
-  bit     checking;          // reset has acted on the outputs
-  bit     core_in_reset;     // synchronized core reset is known to be low
-  bit     axil_in_reset;
-  longint core_reset_at;
-  longint core_release_at;
-  longint axil_reset_at;
-  longint axil_release_at;
-  bit     lnk_active_seen;
-  bit     ha_active_seen;
-  longint lnk_active_rose;
-  longint ha_active_rose;
+  bit     checking = 0;            // reset has acted on the outputs
+  bit     core_in_reset = 0;       // synchronized core reset is known to be low
+  bit     core_dropped = 0;
+  bit     axil_in_reset = 0;
+  longint core_reset_at = 0;
+  longint core_release_at = 0;
+  longint axil_reset_at = 0;
+  longint axil_release_at = 0;
+  bit     lnk_active_seen = 0;
+  bit     ha_active_seen = 0;
+  longint lnk_active_rose = 0;
+  longint ha_active_rose = 0;
   bit     after_core_reset = 1;
-  bit     in_bist;
   int     answer_limit = 4000;
-  bit     pt_enable;
+  bit     pt_enable = 0;
   logic   pt_valid_history[3];
   logic [575:0] pt_data_history[3];
-  longint pt_quiet_until;
-  int     stall_cycles[2];
-  bit     count_stalls;
-  int     grants_per_cycle_max[2];
-  int     invalidates_sent;
-  logic [1:0] first_access_ports;
+  longint pt_quiet_until = 0;
+  int     stall_cycles[2] = '{0, 0};
+  bit     count_stalls = 0;
+  int     invalidates_sent = 0;
+  logic [1:0] first_access_ports = 0;
 
   task automatic fail(string text);
     model.fail(text);
@@ -181,8 +181,10 @@ module roc_tb;
       expect_low("pt_out_valid", pt_out_valid);
       expect_low("bist_done", bist_done);
       expect_low("bist_fail", bist_fail);
-      if (model.cycle == core_reset_at + 4)
+      if (!core_dropped) begin
+        core_dropped = 1;
         partners_drop(1);
+      end
     end
 
     // Activity of both partners
@@ -240,6 +242,7 @@ module roc_tb;
     lnk_snp_ready = link.snoop_ready;
     if (lnk_snp_valid === 1'b1 && lnk_snp_ready) begin
       int delay;
+      model.note($sformatf("snoop id %h line %h", lnk_snp_data[49:40], lnk_snp_data[39:0]));
       delay = link.between(link.invalidate_min, link.invalidate_max);
       invalidates_sent++;
       link.snoop(lnk_snp_data[49:40], lnk_snp_data[39:0], delay);
@@ -247,10 +250,14 @@ module roc_tb;
     end
 
     // Home-agent words from the block
-    if (ha_req_valid === 1'b1)
+    if (ha_req_valid === 1'b1) begin
+      model.note($sformatf("ha_req %h", ha_req_data));
       home.request(ha_req_data);
-    if (ha_srsp_valid === 1'b1)
+    end
+    if (ha_srsp_valid === 1'b1) begin
+      model.note($sformatf("ha_srsp %h", ha_srsp_data));
       home.snoop_response(ha_srsp_data);
+    end
 
     // Home-agent words and credits to the block
     if (ha_active_seen) begin
@@ -263,6 +270,10 @@ module roc_tb;
       request_credit = 0;
       response_credit = 0;
     end
+    if (response_valid)
+      model.note($sformatf("ha_rsp %h", response_data));
+    if (snoop_valid)
+      model.note($sformatf("ha_snp %h", snoop_data));
     ha_rsp_valid = response_valid;
     ha_rsp_data = response_data;
     ha_snp_valid = snoop_valid;
@@ -290,10 +301,14 @@ module roc_tb;
       if (lnk_req1_valid && lnk_req1_ready !== 1'b1)
         stall_cycles[1]++;
     end
-    if (lnk_req0_valid && lnk_req0_ready === 1'b1)
+    if (lnk_req0_valid && lnk_req0_ready === 1'b1) begin
+      model.note($sformatf("request port 0 word %h", lnk_req0_data));
       link.word_taken(0);
-    if (lnk_req1_valid && lnk_req1_ready === 1'b1)
+    end
+    if (lnk_req1_valid && lnk_req1_ready === 1'b1) begin
+      model.note($sformatf("request port 1 word %h", lnk_req1_data));
       link.word_taken(1);
+    end
 
     pass_through_step(core_window);
     model.check_cycle(answer_limit);
@@ -306,9 +321,13 @@ module roc_tb;
       fail($sformatf("grant port %0d valid is unknown", port));
       return;
     end
-    for (int slot = 0; slot < 2; slot++)
-      if (valid[slot])
+    for (int slot = 0; slot < 2; slot++) begin
+      if (valid[slot]) begin
+        model.note($sformatf("answer port %0d tag %h status %0d id %h", port, data[GNT_SLOT_W*slot+12 +: 16],
+                             data[GNT_SLOT_W*slot+10 +: 2], data[GNT_SLOT_W*slot +: 10]));
         link.answer(port, data[GNT_SLOT_W*slot +: GNT_SLOT_W]);
+      end
+    end
   endtask
 
   // The link layer and the home agent drop everything outstanding with the block.
@@ -349,9 +368,9 @@ module roc_tb;
   // AXI4-Lite master on axil_clk_out
   // ========================================================================
 
-  int     axil_edges;
-  longint axil_last_edge;
-  bit     axil_watch_stopped;
+  int     axil_edges = 0;
+  longint axil_last_edge = 0;
+  bit     axil_watch_stopped = 0;
 
   always @(posedge axil_clk_out) begin
     if (model != null && checking) begin
@@ -487,6 +506,7 @@ module roc_tb;
     #(period_ns * 0.3);
     rst_n = 0;
     core_in_reset = 1;
+    core_dropped = 0;
     core_reset_at = model.cycle;
     core_release_at = 64'h7FFF_FFFF_FFFF;
     repeat (length) @(posedge clk);
@@ -546,9 +566,9 @@ module roc_tb;
     axil_reset_at = 0;
     pt_valid_history[0] = 1'bx;
     pt_valid_history[1] = 1'bx;
-    cycles(3);
+    cycles(4);
     checking = 1;
-    cycles(12);
+    cycles(11);
     #(period_ns * 0.3);
     rst_n = 1;
     axil_rst_n = 1;
@@ -664,8 +684,10 @@ module roc_tb;
     int watchdog_cycles;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     model = new();
+    model.verbose = verbose;
     link = new(model);
     home = new(model);
     traffic = new(model, link, home);

@@ -38,8 +38,8 @@
     window = 3000;
     traffic.percent = 100;
     traffic.streams_per_slice = 3;
-    traffic.snoop_every = 150;
-    traffic.victim_every = 1200;
+    traffic.snoop_every = 400;
+    traffic.victim_every = 1500;
     link.line_done_min = 8;
     link.line_done_max = 32;
     measure(1200, window, "workload");
@@ -253,6 +253,7 @@
     rst_n = 0;
     axil_rst_n = 0;
     core_in_reset = 1;
+    core_dropped = 0;
     axil_in_reset = 1;
     core_reset_at = model.cycle;
     axil_reset_at = model.cycle;

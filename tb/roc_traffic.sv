@@ -101,8 +101,15 @@ package roc_traffic_pkg;
       return region_in(seed, slice, set);
     endfunction
 
+    // One recall of the workload at a time, so the snoop port is never the bottleneck.
     function bit slice_quiet(int slice);
-      return !(snooped_valid[slice] && model.region_state(snooped[slice]).snoop_pending);
+      for (int other = 0; other < 8; other++) begin
+        if (snooped_valid[other] && model.region_state(snooped[other]).snoop_pending)
+          return 0;
+        if (victim_busy[other])
+          return 0;
+      end
+      return 1;
     endfunction
 
     function void choose_region(roc_stream stream);

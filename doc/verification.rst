@@ -1,0 +1,344 @@
+.. ==========================================================================
+.. verification.rst : testbench, runs and coverage of roc_top
+.. ==========================================================================
+
+==========================
+Malachite-ROC verification
+==========================
+
+1. Testbench
+============
+
+The testbench ``roc_tb`` is written from the Malachite-ROC interface
+specification and checks ``roc_top`` only at its ports. It contains the design
+once, as ``dut``, and it neither overrides a parameter nor refers to a signal
+inside the design. The slice partition is tested where it stands, as
+``dut.u_slice0`` to ``dut.u_slice7``, so both sign-off configurations run the
+same bench.
+
+The files of the bench are listed below.
+
+=============================== ==========================================================
+File                            Content
+=============================== ==========================================================
+``model/roc_ref_pkg.sv``        reference model and scoreboard, field helpers, register map
+``tb/roc_link_agent.sv``        accelerator and link layer: request words, completions,
+                                back-invalidate answers, flush
+``tb/roc_home_agent.sv``        home agent: credits, acquire answers, conflict snoops,
+                                another owner with line data versions
+``tb/roc_traffic.sv``           streaming workload over regions and slices
+``tb/roc_tb.sv``                design ports, clock, per-cycle step of all agents,
+                                AXI4-Lite master, reset and BIST drivers
+``tb/roc_tests.svh``            the runs
+=============================== ==========================================================
+
+1.1 Sampling and driving
+------------------------
+
+Every agent acts at the falling edge of ``clk``. The outputs read then are the
+values that the next rising edge takes, and the inputs written then hold
+through that edge. Cycle ``k`` of the bench is the cycle that ends with that
+rising edge. A transfer on a valid/ready channel happens in cycle ``k`` when
+both signals are high at that falling edge. Within one step the model first
+takes the design's outputs of the cycle (answers, snoops, home-agent words,
+credits) and then the words that the bench sends in it, so a word sent in a
+cycle never explains an output of the same cycle.
+
+The AXI4-Lite master acts at the falling edge of ``axil_clk_out``. The clock
+period is taken from ``+period_ns``, and the master needs no period of its
+own because it follows the forwarded clock.
+
+Both resets are applied from time zero. The outputs are judged from the third
+clock edge on, because gate-level runs start from random states. Reset pins
+change 0.3 periods after a rising edge, as asynchronous inputs do.
+
+2. Reference model
+==================
+
+The model ``roc_ref_model`` holds what the ports must show and is the
+scoreboard of every run. It keeps the state below, each item as the partners
+of the block see it.
+
+================================ =============================================================
+State                            Kept as
+================================ =============================================================
+commands                         outstanding by tag, with port, line and acceptance cycle,
+                                 and per port and region in acceptance order
+lines                            grant outstanding (until its line done is sent), held by the
+                                 accelerator (until its back-invalidate is answered), dirty,
+                                 accelerator and memory data versions, snoop outstanding
+regions                          owner as the home agent granted it (home, acquiring, block),
+                                 another owner's hold time, snoop outstanding and whether it
+                                 overtook the acquire response, release expected after
+                                 ``held`` = 0, recall seen
+tracker entries                  busy and last phase per slice and entry
+back-invalidates                 outstanding by snoop id and line in region
+credits                          outbound credits of the block, inbound credits of the home
+                                 agent
+counters                         grants, retries, denials, acquires, recalls, and protocol
+                                 errors as a range
+================================ =============================================================
+
+The model classifies every completion and every ``ha_rsp`` word as the block
+must (sections 3.1, 4.1 and 9.9). It therefore counts the protocol errors that
+``ERRORS`` must show, whether the bench sent them on purpose or not.
+
+2.1 Checks
+----------
+
+The checks below run in every run, in every cycle. Each names the section of
+the interface specification that it holds the design to.
+
+============================================================== ===========
+Check                                                          Section
+============================================================== ===========
+every command is answered exactly once, on the grant port of   3.2
+its request port, with its tag, within 4,000 cycles
+grant slot 1 is never valid without slot 0                     3.2
+a retry or denial carries id zero, status 3 is never sent      3.2
+a denial is for a reserved opcode or a region the home agent   3.2, 9.2
+refused
+a grant id names the slice of its line, reuses no busy entry   3.1, 9.5
+and toggles the entry's phase
+no line has two outstanding grants                             9.1
+no grant in a region that the home agent has not granted,      9.2, 9.8
+that is under recall, or after ``held`` = 0
+no grant while another owner holds the region (stale data)     9.2
+grants and denials of one port and region come in acceptance   9.2
+order
+a back-invalidate names the slice of its line, is for a line   3.1, 3.3
+without an outstanding grant, in a region the block owns,
+with one serial per recall, and is never repeated before its
+answer
+a snoop response matches an outstanding snoop, exactly once,   4.3, 9.7
+``held`` = 1 only for an owned region, ``held`` = 1 after a
+granting acquire response that its snoop overtook
+when a region leaves the block (``held`` = 1 or release), the  3.3, 4.3
+accelerator holds none of its lines, none is granted and no
+back-invalidate of it is unanswered
+``held`` = 0 for an owned region is followed by its release    9.8
+within 2,000 cycles
+an acquire is only for a region that the block does not own    4.3
+and of which the accelerator holds no line
+no ``ha_req`` or ``ha_srsp`` word without a credit, no inbound 4.1, 4.2
+credit beyond 4, all 4 returned when quiet
+``ha_rsp_credit`` and ``ha_snp_credit`` are high in exactly    4.2
+the first four cycles of ``ha_active``
+``lnk_active`` equals ``ha_active``; while low, request ports  3.4, 4.2
+are not ready and no grant, snoop, home-agent word or credit
+is sent
+``lnk_active`` rises after the flush handshake, and both       3.4
+request ports are ready in its first cycle
+outputs of section 8.1 are zero while the core domain is in    8.1
+reset
+``pt_out`` repeats ``pt_in`` two cycles later, and its valid   6
+is low in reset and the two cycles after
+AXI4-Lite readies and responses are low during the AXI reset,  8.2, 8.3
+``axil_clk_out`` never runs faster than half of ``clk`` and
+stops while both resets are applied
+registers read as the model expects at the end of every run,   5
+``ERRORS`` within its range
+============================================================== ===========
+
+SRAM enables are not visible at the ports. The rule that no SRAM is enabled
+in an idle cycle, and that at most one presence vector is read per lookup, is
+checked by assertions in the slice RTL, and not by this testbench.
+
+3. Agents
+=========
+
+3.1 Link layer and accelerator
+------------------------------
+
+The link agent sends one word per port and cycle when it has a command or a
+completion ready, and holds the word until it is taken. Each word carries up
+to two completions from one queue shared by both ports. A granted line gets
+its line done after a delay drawn from a range (20 to 60 cycles, 8 to 32 in
+the workload). Every back-invalidate is answered after 4 to 20 cycles, clean
+or with data according to whether the accelerator wrote the line. A retried
+command is sent again after 4 to 16 cycles, and a directed run can keep the
+first answer instead. ``lnk_snp_ready`` is drawn each cycle from a percentage.
+A directed run can hold a line done or the back-invalidate answers and let
+them go at a chosen cycle.
+
+When the core domain resets or ``lnk_active`` falls, the agent drops every
+outstanding command and completion, lowers ``lnk_flush_done``, writes back
+every line that the accelerator holds (in the model) and raises
+``lnk_flush_done`` again after 40 cycles, or after 420 cycles in the core
+reset run. A command word that waits on a port is kept, so it is offered in
+the first cycle that ``lnk_active`` is high.
+
+3.2 Home agent
+--------------
+
+The home agent gives the block 8 request credits and 4 snoop response credits
+when ``ha_active`` rises, and returns one credit 1 to 4 cycles after each word.
+It answers an acquire after 8 to 30 cycles, grants it unless the run marks the
+region refused, and answers only after another owner of the region has
+finished. After ``held`` = 1, or after an acquire that answers an unanswered
+snoop, another owner holds the region for 30 cycles and writes some of its
+lines, so a grant or a line kept by the accelerator in that time is reported
+as stale data. A run can send a snoop ahead of the acquire response of a
+region, snoop the region of the first back-invalidate it sees, hold an answer
+to a chosen cycle, or send any ``ha_rsp`` word.
+
+3.3 Workload traffic
+--------------------
+
+The traffic sends a command on each port in a fraction of the cycles (every
+cycle at full load, one in four at quarter load). Each port visits the eight
+slices in a random order that is drawn again every eight commands, so each
+slice sees a quarter of the lookups and no slice sees a burst. Each slice
+runs three streams, each through the 64 lines of one region. A finished
+stream moves to a region that the block owns, or, three times in ten, to a
+new region in a set with at most one other region. One set per slice is
+filled with four regions and later takes a fifth, so an idle region is
+recalled as a victim, and the home agent snoops an owned region every 150
+cycles. Victims and snoops are kept to slices where neither is running, and
+no stream sends a line that is outstanding, so the workload meets no retry
+that section 9.4 allows.
+
+4. Runs
+=======
+
+The runs are listed below, each with its plusargs. Every run ends by draining
+all traffic and reading every register against the model.
+
+================== ================================================================
+Run                Content
+================== ================================================================
+``test=workload``  both ports at one word per cycle for 1,200 cycles of warm-up and
+                   a window of 3,000 cycles, with snoops and victim recalls mixed
+                   in; prints ``throughput_gbps``, ``workload_retries``,
+                   ``line_completion_cycles`` and the window for power
+``test=quarter``   the same traffic at a quarter of line rate; prints the window
+``test=idle``      no traffic with every idle enable set; every slice clock must
+                   stop; prints the window
+``test=latency``   single hits to owned regions of all eight slices on both ports,
+                   half of them after the slice has stopped its clock; prints
+                   ``hit_latency_cycles``; acquire answers, a line done and a snoop
+                   each reach an idle slice alone
+``test=core_reset`` core reset alone for 60 cycles in full traffic with snoops,
+                   pass-through traffic, a register read during the reset, the
+                   flush finished 420 cycles after the reset, and a command word
+                   waiting for the first cycle of ``lnk_active``
+``test=axil_reset`` AXI reset alone while a read address waits and traffic runs,
+                   a read offered from the first edge after the reset, then both
+                   resets together, released in one instant
+``test=registers`` every register, reset values, SLVERR for unlisted addresses and
+                   writes to read-only registers, byte strobes, write address and
+                   data in either order, a read beside a write, idle clock status,
+                   counters after traffic with refusals and a reserved opcode
+``test=crossings`` snoop ahead of a granting and of a refusing acquire response,
+                   victim recall with a snoop for the victim, acquire refused, four
+                   misses to one set on both ports in consecutive cycles and four
+                   more into the full set, a later command for a parked line timed
+                   around the end of its acquisition, a stream into one region at
+                   one line per cycle and its recall, delayed back-invalidate
+                   answers with a late answer of the first recall during a second
+                   recall of the same way, commands timed around the end of a
+                   recall, a recall that waits for a held line done, hits to way 0
+                   of eight sets and their recalls
+``test=gather``    48 commands on port 0 and 16 on port 1 parked behind eight
+                   acquisitions, one per slice, answered in one burst; the same
+                   with refusals; a replay burst beside hits on both ports
+``test=bist``      memory BIST after traffic, its outputs and registers, then the
+                   core reset and traffic
+``test=errors``    reserved opcode, reserved completion kind, duplicate and stale
+                   line dones, back-invalidate answers with a wrong serial or for a
+                   line without a snoop, ``ha_rsp`` with op 0 or 3 or for a region
+                   that no slice acquires, then traffic
+================== ================================================================
+
+5. Figures
+==========
+
+``throughput_gbps`` counts the commands accepted on either request port during
+the workload's window of 3,000 cycles that were answered ``granted``. A command
+that was answered ``retry`` is not counted, and its resend counts if it is
+accepted in the window and granted. The count is multiplied by 64 bytes and
+divided by the window's length in nanoseconds. Two ports at one word per cycle
+give at most 128 GB/s at 1.0 ns, so the figure reaches 128 only if no port
+stalls and no command is retried in the window. The workload run fails below
+that.
+
+``hit_latency_cycles`` is the largest latency of the latency run's hits,
+counted as section 11 of the interface specification states, from the cycle
+in which the command is valid and ready on its port to the first cycle in
+which its grant is valid. Every hit is alone in the block. The run fails if
+any hit takes more than 9 cycles.
+
+6. Coverage of review findings and design cases
+===============================================
+
+Every finding of the design review and every later case is covered as shown
+below. Findings on layout and timing are covered outside this testbench.
+
+======== ==========================================================================
+Finding  Covered by
+======== ==========================================================================
+DR-01    gather run (eight slices answer port 0 in the same cycles, in a replay
+         and a denial burst), and one answer per command in every run
+DR-02    crossings run (delayed back-invalidate answers, a late answer of the
+         first recall during a second recall of the same way), and the check
+         that no line is held when a region leaves
+DR-03    crossings run (four misses to an empty set on both ports in two
+         consecutive cycles, four more into the full set, then a hit to every
+         region the home agent holds as the block's)
+DR-04    workload run, with both completion slots used and recalls mixed in
+DR-05    crossings run (snoop ahead of a granting and of a refusing acquire
+         response, snoop for a victim whose recall runs, which crosses its
+         release)
+DR-06    crossings run (a second write to a parked line, sent from 4 cycles
+         before to 6 cycles after the acquire response), and the order check
+DR-07    latency run (hits, a line done, acquire answers and a snoop to slices
+         whose clocks have stopped); the timing of the wake path is a sign-off
+         check
+DR-08    latency run
+DR-09    workload run (retry count, line completion time well under 88 cycles)
+DR-10    not a testbench item (channel wire count at the top floorplan)
+DR-11    not a testbench item (floorplan check)
+DR-12    core reset run, and the credit and activity checks of every run
+DR-13    core reset and BIST runs (regions acquired again after the reset);
+         the four-state reset simulation is a separate script
+DR-14    axil_reset run (both resets); the four-state reset simulation is a
+         separate script
+DR-15    crossings run (stream into one region at one line per cycle, then a
+         recall that must send 64 back-invalidates)
+R2-01    crossings run (commands sent from 3 cycles before to 6 cycles after the
+         last back-invalidate answer of a recall, on both ports)
+R2-02    crossings run (a recall waits for a held line done), and the check that
+         no back-invalidate is sent for a line with an outstanding grant
+R2-03    core reset run (lines held at the reset, flush finished after the tag
+         arrays are written, regions acquired again)
+R2-04    crossings run (hits to way 0 of eight sets at one per cycle, then a
+         recall of each that must find every line)
+R2-05    axil_reset run (both resets released together, then ``IDLE_EN`` must
+         read its reset value)
+R2-06    crossings run (63 lines into one slice within 75 cycles), gather run
+         and workload run
+======== ==========================================================================
+
+7. What is not covered
+======================
+
+The items below are not checked by this testbench.
+
+* SRAM enables in idle cycles and per lookup are checked by assertions in the
+  slice RTL.
+* ``bist_fail`` high and non-zero ``BIST_FAIL0`` and ``BIST_FAIL1`` need a
+  faulty SRAM, which the bench cannot place without reaching inside the
+  design. Only the fault-free outcome is checked.
+* A tag parity error cannot be caused from the ports, so its ``retry`` answer
+  and count are not checked.
+* Scan shift and ``test_mode`` are held low. Scan chains are checked by the
+  scan shift simulation.
+* The recall serial is checked for consistency within a recall, not for its
+  step of one between recalls, because a recall without present lines sends no
+  back-invalidate.
+* Cross-port order of two commands for one line is checked only in the
+  directed run of DR-06, because section 9.1 leaves the lookup order of the two
+  ports free.
+* Whether a recall blocks grants from the exact cycle it starts is checked
+  only in directed runs where the snoop reaches an idle recall engine. In
+  other runs a grant before the first back-invalidate of a recall is allowed.
