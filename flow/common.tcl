@@ -178,3 +178,90 @@ proc port_names { patterns } {
   }
   return $names
 }
+
+# Cells of each unit: instances grouped by their first hierarchy level
+proc report_units { path } {
+  set counts [dict create]
+  set areas  [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
+      continue
+    }
+    set unit [lindex [split [$inst getName] /] 0]
+    if { ![string match u_* $unit] || [string first / [$inst getName]] < 0 } {
+      set unit (own)
+    }
+    set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
+    if { [dict exists $areas $unit] } {
+      set area [expr { $area + [dict get $areas $unit] }]
+    }
+    dict incr counts $unit
+    dict set areas $unit $area
+  }
+  set report [open $path w]
+  puts $report [format "%-22s %8s %12s" unit cells area_um2]
+  set total 0
+  set total_area 0.0
+  foreach unit [lsort [dict keys $counts]] {
+    puts $report [format "%-22s %8d %12.1f" $unit [dict get $counts $unit] [dict get $areas $unit]]
+    incr total [dict get $counts $unit]
+    set total_area [expr { $total_area + [dict get $areas $unit] }]
+  }
+  puts $report [format "%-22s %8d %12.1f" total $total $total_area]
+  close $report
+  puts [exec cat $path]
+}
+
+# Instance paths of synchronisers, from the synthesized netlist, because the
+# flat database has lost module names
+proc sync_instances {} {
+  global level sync_modules
+  set children  [dict create]
+  set instances [dict create]
+  set channel [open $::env(SYNTH_NETLIST)]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^module\s+\\?([^\s(]+)} $line -> module] } {
+      dict set children $module {}
+    } elseif { [regexp {^\s+\\?(\S+)\s+\\?(\S+)\s*\($} $line -> child inst] } {
+      dict lappend instances $module [list $child $inst]
+    }
+  }
+  close $channel
+
+  # Keep only instances of modules, not of cells
+  dict for {module pairs} $instances {
+    foreach pair $pairs {
+      if { [dict exists $children [lindex $pair 0]] } {
+        dict lappend children $module $pair
+      }
+    }
+  }
+
+  set found {}
+  set pending [list [list $level ""]]
+  while { [llength $pending] > 0 } {
+    lassign [lindex $pending 0] module prefix
+    set pending [lrange $pending 1 end]
+    foreach pair [dict get $children $module] {
+      lassign $pair child inst
+      foreach pattern $sync_modules {
+        if { [string match $pattern $child] } {
+          lappend found $prefix$inst
+        }
+      }
+      lappend pending [list $child $prefix$inst/]
+    }
+  }
+  return $found
+}
+
+proc is_sync_flop { name paths } {
+  set name [string map {\\ ""} $name]
+  foreach path $paths {
+    if { [string first $path/ $name] == 0 } {
+      return 1
+    }
+  }
+  return 0
+}

@@ -24,9 +24,10 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold_$
 
 # One line per endpoint: slack, logic levels, start and end
 set summary [open $report_dir/summary_$mode.txt w]
-set wns  [sta::worst_slack_cmd max]
-set tns  [sta::total_negative_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+# The timer's own unit is the second
+set wns  [expr { [sta::worst_slack_cmd max] * 1e12 }]
+set tns  [expr { [sta::total_negative_slack_cmd max] * 1e12 }]
+set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
 puts $summary [format "%-10s %-6s wns %8.1f ps  tns %10.1f ps  hold %8.1f ps" \
   $level $mode $wns $tns $hold]
 
@@ -34,14 +35,18 @@ set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path
   -sort_by_slack]
 foreach path $paths {
   set instances {}
-  foreach pin [$path pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if { $inst ne "NULL" && [lsearch -exact $instances $inst] < 0 } {
+  foreach pin [[$path path] pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { $db_pin eq "NULL" } {
+      continue
+    }
+    set inst [$db_pin getInst]
+    if { [lsearch -exact $instances $inst] < 0 } {
       lappend instances $inst
     }
   }
   set levels [expr { max(0, [llength $instances] - 2) }]
-  puts $summary [format "  %8.1f ps  %3d levels  %s -> %s" [$path slack] $levels \
-    [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+  puts $summary [format "  %8.1f ps  %3d levels  %s -> %s" [expr { [$path slack] * 1e12 }] $levels \
+    [get_full_name [[[$path path] start_path] pin]] [get_full_name [$path pin]]]
 }
 close $summary

@@ -23,59 +23,10 @@ set test_mode_net [port_net test_mode]
 # Synchronisers
 # ------------------------------------------------------------------------------
 
-# The flat database has lost module names, so the synthesized netlist gives the
-# instance path of every synchroniser. Their flops stay plain and off the
-# chains, so no chain touches a first stage.
-set children  [dict create]
-set instances [dict create]
-set channel [open $::env(SYNTH_NETLIST)]
-while { [gets $channel line] >= 0 } {
-  if { [regexp {^module\s+\\?([^\s(]+)} $line -> module] } {
-    dict set children $module {}
-  } elseif { [regexp {^\s+\\?(\S+)\s+\\?(\S+)\s*\($} $line -> child inst] } {
-    dict lappend instances $module [list $child $inst]
-  }
-}
-close $channel
-
-# Keep only instances of modules, not of cells
-dict for {module pairs} $instances {
-  foreach pair $pairs {
-    if { [dict exists $children [lindex $pair 0]] } {
-      dict lappend children $module $pair
-    }
-  }
-}
-
-proc sync_paths { module prefix } {
-  global children sync_modules
-  set found {}
-  foreach pair [dict get $children $module] {
-    lassign $pair child inst
-    set path $prefix$inst
-    foreach pattern $sync_modules {
-      if { [string match $pattern $child] } {
-        lappend found $path
-      }
-    }
-    lappend found {*}[sync_paths $child $path/]
-  }
-  return $found
-}
-
-set sync_instances [sync_paths $level ""]
-puts "Synchronisers: [llength $sync_instances]"
-
-proc is_sync_flop { name } {
-  global sync_instances
-  set name [string map {\\ ""} $name]
-  foreach path $sync_instances {
-    if { [string first $path/ $name] == 0 } {
-      return 1
-    }
-  }
-  return 0
-}
+# Synchroniser flops stay plain and off the chains, so no chain touches a
+# first stage.
+set sync_paths [sync_instances]
+puts "Synchronisers: [llength $sync_paths]"
 
 # ------------------------------------------------------------------------------
 # Scan flop swap
@@ -91,7 +42,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if { [is_sync_flop $name] } {
+  if { [is_sync_flop $name $sync_paths] } {
     lappend kept $name
     continue
   }

@@ -128,6 +128,15 @@ if { $core_north - $margin_y >= $column_height + 2 * $macro_halo } {
 place_sram $pending $pending_x $margin_y R0
 puts "Macro arrangement: $arrangement"
 
+# Keep-outs: each halo is a placement blockage, so that global placement
+# already keeps cells out, and the rows are cut to match below.
+foreach macro [concat $tag $presence $pending] {
+  set box [$macro getBBox]
+  set halo [dbu $macro_halo]
+  odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]
+}
+
 # ------------------------------------------------------------------------------
 # Rows and taps
 # ------------------------------------------------------------------------------
@@ -228,4 +237,5 @@ set used [expr { $cell_area + $macro_area + $tap_count * $tap_area }]
 puts [format "Utilization: %.1f%% (%d taps) in %.3f x %.3f um" \
   [expr { 100.0 * $used / ($width * $height) }] $tap_count $width $height]
 
+report_units $build_dir/units_synth.txt
 write_stage floorplan

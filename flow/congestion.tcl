@@ -1,0 +1,24 @@
+# ==============================================================================
+# congestion.tcl  Global route of the placed top for its congestion map
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage detail_place {ss}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+  -clock $min_routing_layer-$max_routing_layer
+source $kit_dir/fastroute.tcl
+
+set report_dir $build_dir/congestion
+file mkdir $report_dir
+global_route -allow_congestion -congestion_report_file $report_dir/congestion.rpt -verbose
+
+source [file join $project_root flow $level channels.tcl]
+report_channel_wires $report_dir/channel_wires_routed.txt
+
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -width 900 $report_dir/${level}_congestion.png

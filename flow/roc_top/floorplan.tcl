@@ -1,0 +1,150 @@
+# ==============================================================================
+# floorplan.tcl  roc_top outline, slices, regions, taps and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+read_views
+read_verilog $::env(SYNTH_NETLIST)
+link_design roc_top
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The die is four slice columns and two rows with their channels
+set slice_master [$db findMaster roc_slice]
+set slice_width  [um [$slice_master getWidth]]
+set slice_height [um [$slice_master getHeight]]
+set die_width    [expr { $slice_columns * $slice_width + ($slice_columns + 1) * $column_channel }]
+set die_height   [expr { 2 * $slice_height + 2 * $edge_channel + $spine_channel }]
+set die_width    [expr { round($die_width * 1000.0) / 1000.0 }]
+set die_height   [expr { round($die_height * 1000.0) / 1000.0 }]
+puts [format "Outline: slice %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
+  $slice_width $slice_height $die_width $die_height [expr { $die_width / $die_height }]]
+
+lassign $core_margin margin_x margin_y
+initialize_floorplan -die_area "0 0 $die_width $die_height" \
+  -core_area "$margin_x $margin_y [expr { $die_width - $margin_x }] [expr { $die_height - $margin_y }]" \
+  -site asap7sc7p5t
+source $kit_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Slices
+# ------------------------------------------------------------------------------
+
+# The north row is mirrored (MX) so that every slice has its outer edge on an
+# edge channel and its inner edge on the spine.
+for { set index 0 } { $index < 2 * $slice_columns } { incr index } {
+  set name   [format $slice_pattern $index]
+  set column [expr { $index % $slice_columns }]
+  set x [expr { $column_channel + $column * ($slice_width + $column_channel) }]
+  if { $index < $north_row_first } {
+    set y $edge_channel
+    set orient R0
+  } else {
+    set y [expr { $edge_channel + $slice_height + $spine_channel }]
+    set orient MX
+  }
+  if { [$block findInst $name] eq "NULL" } {
+    error "slice $name not found"
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  set slice [$block findInst $name]
+  $slice setPlacementStatus FIRM
+
+  # Keep-out for pin access along the slice edges
+  set box  [$slice getBBox]
+  set halo [dbu $slice_halo]
+  odb::dbBlockage_create $block [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
+    [expr { [$box xMax] + $halo }] [expr { [$box yMax] + $halo }]
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_$primary_vt \
+  -endcap_master TAPCELL_ASAP7_75t_$primary_vt \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# ------------------------------------------------------------------------------
+# Regions
+# ------------------------------------------------------------------------------
+
+set centre_x [expr { $die_width / 2.0 }]
+
+proc region_edge { text } {
+  global die_width die_height centre_x
+  expr [string map [list W $die_width H $die_height C $centre_x] $text]
+}
+
+foreach {name patterns box} $regions {
+  set region [odb::dbRegion_create $block $name]
+  set corners {}
+  foreach value $box {
+    lappend corners [dbu [region_edge $value]]
+  }
+  odb::dbBox_create $region {*}$corners
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if { [string match $pattern $inst_name] } {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if { $members == 0 } {
+    error "region $name holds no instance"
+  }
+  puts [format "Region %-18s %6d instances in %s" $name $members $box]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set die_west  0
+set die_east  $die_width
+set passthrough_west [expr { $centre_x - $passthrough_span / 2.0 }]
+set passthrough_east [expr { $centre_x + $passthrough_span / 2.0 }]
+set first_column_east [expr { $column_channel + $slice_width }]
+
+set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
+set_io_pin_constraint -pin_names [port_names $east_ports] -region right:*
+set_io_pin_constraint -pin_names [port_names $north_ports] -region top:0-$first_column_east
+set_io_pin_constraint -pin_names [port_names $south_ports] \
+  -region bottom:[expr { $passthrough_west - 40.0 }]-[expr { $passthrough_west - 1.0 }]
+
+# Each pass-through output stands at the x of its input
+set_io_pin_constraint -pin_names [port_names $passthrough_ports] \
+  -region bottom:$passthrough_west-$passthrough_east
+set mirrored {}
+foreach name [port_names $passthrough_ports] {
+  lappend mirrored $name [string map {pt_in_ pt_out_} $name]
+}
+set_io_pin_constraint -mirrored_pins $mirrored
+
+# A quick placement without pins lets the pin placer face each pin to its
+# logic. The placement stage starts afresh.
+source $kit_dir/setRC.tcl
+global_placement -skip_io -density $place_density
+place_pins -hor_layers $pin_layers_horizontal -ver_layers [lsort -unique \
+  [concat $pin_layers_vertical $passthrough_layers]] -min_distance 1 -min_distance_in_tracks
+
+# ------------------------------------------------------------------------------
+# Channel wires
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] channels.tcl]
+report_channel_wires $build_dir/channel_wires_floorplan.txt
+
+report_units $build_dir/units_synth.txt
+write_stage floorplan

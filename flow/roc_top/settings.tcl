@@ -1,0 +1,83 @@
+# ==============================================================================
+# settings.tcl  roc_top floorplan, grid and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set slice_columns       4
+set column_channel      12.0
+set edge_channel        14.0
+set spine_channel       12.0
+set core_margin         {0.432 0.54}
+set slice_halo          1.0
+set slice_pattern       u_slice%d
+
+# Slices 0 to 3 form the south row (R0), 4 to 7 the north row (MX)
+set north_row_first     4
+
+# Pins by edge: pattern, edge, layers
+set pin_layers_vertical   {M5 M7}
+set pin_layers_horizontal {M4 M6}
+set west_ports          {lnk_*}
+set east_ports          {ha_*}
+set north_ports         {s_axil_* axil_clk_out}
+set south_ports         {clk rst_n axil_rst_n test_mode scan_en scan_in* scan_out* bist_*}
+set passthrough_ports   {pt_in_valid pt_in_data*}
+set passthrough_outputs {pt_out_valid pt_out_data*}
+set passthrough_span    40.0
+set passthrough_layers  {M3 M5 M7}
+
+# ------------------------------------------------------------------------------
+# Regions of the top's own logic
+# ------------------------------------------------------------------------------
+
+# Name: instance patterns, then the area as west, south, east, north in um,
+# where W and H stand for the die width and height and C for the centre x.
+set regions {
+  link_west  {u_router/* u_gather/* u_snoop_merge/*}
+             {0 0 12 H}
+  agent_east {u_ha_port/*}
+             {W-12 0 W H}
+  registers  {u_regs/* u_clock_divider/*}
+             {0 H-14 C H}
+  passthrough_south {u_passthrough/stage1_* u_passthrough/u_stage1_gate/*}
+             {C-6 0 C+6 H/2}
+  passthrough_north {u_passthrough/pt_out_* u_passthrough/u_stage2_gate/*}
+             {C-6 H/2 C+6 H}
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set min_routing_layer   M2
+set max_routing_layer   M7
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.018
+set m7_strap_width      0.544
+set m7_strap_spacing    4.8
+set m7_strap_pitch      10.8
+set m7_strap_offset     2.0
+set m8_strap_width      1.6
+set m8_strap_spacing    10.9
+set m8_strap_pitch      25.0
+set m8_strap_offset     6.0
+set m9_strap_width      1.6
+set m9_strap_spacing    10.9
+set m9_strap_pitch      25.0
+set m9_strap_offset     6.0
+
+# ------------------------------------------------------------------------------
+# Placement and scan
+# ------------------------------------------------------------------------------
+
+set tap_distance        25
+set place_density       0.45
+set scan_chains         {{scan_in[8] scan_out[8] west} {scan_in[9] scan_out[9] east}}
+set sync_modules        {roc_sync*}

@@ -1,0 +1,288 @@
+# ==============================================================================
+# check_floorplan.tcl  Floorplan and scan rules of a placed level
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+read_stage $::env(STAGE) {ss}
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set failures 0
+
+proc fail { message } {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc check { condition message } {
+  if { ![uplevel 1 [list expr $condition]] } {
+    fail $message
+  }
+}
+
+# The specification's rules for each level
+set rules [dict create \
+  roc_slice {utilization 0.53 halo 2.0 max_layer M6 supply_layer M6 chains 1} \
+  roc_top   {utilization {} halo 1.0 max_layer M7 supply_layer M9 chains 2}]
+set rule [dict get $rules $level]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+check { $max_routing_layer eq [dict get $rule max_layer] } \
+  "routing layers end at $max_routing_layer, not [dict get $rule max_layer]"
+check { [llength $scan_chains] == [dict get $rule chains] } \
+  "[llength $scan_chains] scan chains set, [dict get $rule chains] required"
+if { $level eq "roc_slice" } {
+  check { $utilization == [dict get $rule utilization] } "sizing utilization is $utilization"
+  check { $macro_halo == [dict get $rule halo] } "macro halo is $macro_halo um"
+}
+
+# ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+# Sized at 53% with scan flops at full size; repair buffers may add a few
+# points by placement.
+set used 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr { $used + [um [$master getWidth]] * [um [$master getHeight]] }]
+  if { [$master isBlock] } {
+    lappend macros $inst
+  }
+}
+set die_area [expr { [um [$die dx]] * [um [$die dy]] }]
+set placed_utilization [expr { $used / $die_area }]
+puts [format "Utilization: %.1f%%" [expr { 100 * $placed_utilization }]]
+if { $level eq "roc_slice" } {
+  check { $placed_utilization >= $utilization - 0.02 && $placed_utilization <= $utilization + 0.07 } \
+    [format "utilization %.1f%% is outside 51%% to 60%%" [expr { 100 * $placed_utilization }]]
+}
+
+# ------------------------------------------------------------------------------
+# Halos and keep-outs
+# ------------------------------------------------------------------------------
+
+set halo [dbu [dict get $rule halo]]
+set intruders 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if { [$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo \
+         && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo } {
+      incr intruders
+      if { $intruders <= 10 } {
+        fail "[$inst getName] lies within the halo of [$macro getName]"
+      }
+    }
+  }
+}
+check { $intruders <= 10 } "$intruders cells in macro halos in all"
+
+# ------------------------------------------------------------------------------
+# Macro orientation
+# ------------------------------------------------------------------------------
+
+# The side of a macro that carries its signal pins, after orientation
+proc pin_side { macro } {
+  set box [$macro getBBox]
+  set sides {}
+  foreach iterm [$macro getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { [$pin xMin] == [$box xMin] } { lappend sides west }
+    if { [$pin xMax] == [$box xMax] } { lappend sides east }
+    if { [$pin yMin] == [$box yMin] } { lappend sides south }
+    if { [$pin yMax] == [$box yMax] } { lappend sides north }
+  }
+  set counts [dict create]
+  foreach side $sides {
+    dict incr counts $side
+  }
+  lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0
+}
+
+foreach macro $macros {
+  set name   [$macro getName]
+  set orient [$macro getOrient]
+  set box    [$macro getBBox]
+  check { [$macro getPlacementStatus] in {FIRM LOCKED} } "macro $name is not fixed"
+  if { $level eq "roc_slice" } {
+    # SRAM pins face the logic, never the die edge
+    check { $orient in {R0 MY MX R180} } "macro $name is rotated ($orient)"
+    set side [pin_side $macro]
+    set gap [switch $side {
+      west  { expr { [$box xMin] - [$die xMin] } }
+      east  { expr { [$die xMax] - [$box xMax] } }
+      south { expr { [$box yMin] - [$die yMin] } }
+      north { expr { [$die yMax] - [$box yMax] } }
+    }]
+    check { $gap > [dbu 5.0] } "macro $name ($orient) has its pins on its $side side, facing the die edge"
+  } else {
+    regexp {(\d+)$} $name -> index
+    set expected [expr { $index < $north_row_first ? "R0" : "MX" }]
+    check { $orient eq $expected } "slice $name is $orient, not $expected"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Pin sides
+# ------------------------------------------------------------------------------
+
+proc port_side { bterm } {
+  global die
+  set box  [$bterm getBBox]
+  set near [dbu 0.1]
+  if { [$box yMin] - [$die yMin] <= $near } { return south }
+  if { [$die yMax] - [$box yMax] <= $near } { return north }
+  if { [$box xMin] - [$die xMin] <= $near } { return west }
+  if { [$die xMax] - [$box xMax] <= $near } { return east }
+  return inside
+}
+
+if { $level eq "roc_slice" } {
+  set sides [list south [concat $outer_link_ports $outer_agent_ports]]
+  set default_side north
+} else {
+  set sides [list west $west_ports east $east_ports north [concat $north_ports $passthrough_outputs] \
+    south [concat $south_ports $passthrough_ports]]
+  set default_side none
+}
+
+set max_layer_number [[[$block getTech] findLayer [dict get $rule max_layer]] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    foreach box [[lindex [$bterm getBPins] 0] getBoxes] {
+      check { [[$box getTechLayer] getName] eq [dict get $rule supply_layer] } \
+        "supply pin $name is on [[$box getTechLayer] getName]"
+      break
+    }
+    continue
+  }
+  set expected $default_side
+  foreach {side patterns} $sides {
+    foreach pattern $patterns {
+      if { [string match $pattern $name] } {
+        set expected $side
+      }
+    }
+  }
+  set side [port_side $bterm]
+  check { $side eq $expected } "port $name is on the $side edge, not the $expected"
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      check { [[$box getTechLayer] getRoutingLevel] <= $max_layer_number } \
+        "port $name is on [[$box getTechLayer] getName], above [dict get $rule max_layer]"
+    }
+  }
+}
+
+# Slice pins stand between the macro columns, facing the logic
+if { $level eq "roc_slice" } {
+  set west_limit [$die xMin]
+  set east_limit [$die xMax]
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if { [$box getDY] > [$die dy] / 2 } {
+      if { [$box xMax] < [$die xMax] / 2 } {
+        set west_limit [expr { max($west_limit, [$box xMax]) }]
+      } else {
+        set east_limit [expr { min($east_limit, [$box xMin]) }]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$bterm getBBox]
+    check { [$box xMin] >= $west_limit && [$box xMax] <= $east_limit } \
+      "port [$bterm getName] stands over a macro column"
+  }
+}
+
+# Pass-through outputs stand at the x of their inputs
+if { $level eq "roc_top" } {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![string match pt_in_* $name] } {
+      continue
+    }
+    set twin [$block findBTerm [string map {pt_in_ pt_out_} $name]]
+    set x_in  [expr { ([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2 }]
+    set x_out [expr { ([[$twin getBBox] xMin] + [[$twin getBBox] xMax]) / 2 }]
+    check { $x_in == $x_out } "[$twin getName] is not at the x of $name"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+set scan_en_net   [[$block findBTerm scan_en] getNet]
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set sync_paths    [sync_instances]
+set on_chain      [dict create]
+
+foreach chain $scan_chains {
+  lassign $chain in_port out_port
+  set net [[$block findBTerm $in_port] getNet]
+  set length 0
+  while 1 {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getName] eq "SI" } {
+        lappend next [$iterm getInst]
+      }
+    }
+    if { [llength $next] != 1 } {
+      set out [$block findBTerm $out_port]
+      check { [llength $next] == 0 && [$out getNet] eq $net } \
+        "chain $in_port: net [$net getName] feeds [llength $next] scan inputs and not $out_port"
+      break
+    }
+    set flop [lindex $next 0]
+    if { [dict exists $on_chain [$flop getName]] } {
+      fail "chain $in_port: [$flop getName] is visited twice"
+      break
+    }
+    dict set on_chain [$flop getName] $in_port
+    incr length
+    set net [[$flop findITerm QN] getNet]
+  }
+  puts "Chain $in_port -> $out_port: $length flops"
+}
+
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if { [string match SDFH* $master] } {
+    check { [dict exists $on_chain $name] } "scan flop $name is on no chain"
+    check { [[$inst findITerm SE] getNet] eq $scan_en_net } "scan flop $name: SE is not on scan_en"
+  } elseif { [string match DFF* $master] } {
+    check { [is_sync_flop $name $sync_paths] } "flop $name has no scan twin and is no synchroniser"
+  } elseif { [string match ICG* $master] } {
+    check { [[$inst findITerm SE] getNet] eq $test_mode_net } "clock gate $name: SE is not on test_mode"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if { $failures > 0 } {
+  puts "check_floorplan $level $::env(STAGE): $failures failures"
+  exit 1
+}
+puts "check_floorplan $level $::env(STAGE): pass"
