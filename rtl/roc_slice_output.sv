@@ -19,18 +19,11 @@ module roc_slice_output
   input  logic [REGION_W-1:0]     acquire_region,
   output logic                    acquire_taken,
 
-  input  logic                    recall_answer_request,
-  input  logic [HA_SNP_TAG_W-1:0] recall_answer_tag,
-  input  logic [REGION_W-1:0]     recall_answer_region,
-  output logic                    recall_answer_taken,
-  input  logic                    refusal_answer_request,
-  input  logic [HA_SNP_TAG_W-1:0] refusal_answer_tag,
-  input  logic [REGION_W-1:0]     refusal_answer_region,
-  output logic                    refusal_answer_taken,
-  input  logic                    snoop_answer_request,
-  input  logic [HA_SNP_TAG_W-1:0] snoop_answer_tag,
-  input  logic [REGION_W-1:0]     snoop_answer_region,
-  output logic                    snoop_answer_taken,
+  input  logic                    answer_request,
+  input  logic                    answer_held,
+  input  logic [HA_SNP_TAG_W-1:0] answer_tag,
+  input  logic [REGION_W-1:0]     answer_region,
+  output logic                    answer_taken,
 
   input  logic [EVENT_W-1:0]      event_pulses,
 
@@ -128,33 +121,10 @@ module roc_slice_output
   // Snoop responses
   // ------------------------------------------------------------------------
 
-  logic                    answer_load;
-  logic                    answer_held;
-  logic [HA_SNP_TAG_W-1:0] answer_tag;
-  logic [REGION_W-1:0]     answer_region;
+  logic answer_load;
 
-  assign answer_load = (!hasrsp_valid || hasrsp_ready)
-                       && (recall_answer_request || refusal_answer_request || snoop_answer_request);
-
-  assign recall_answer_taken  = answer_load && recall_answer_request;
-  assign refusal_answer_taken = answer_load && !recall_answer_request && refusal_answer_request;
-  assign snoop_answer_taken   = answer_load && !recall_answer_request && !refusal_answer_request;
-
-  always_comb begin
-    if (recall_answer_request) begin
-      answer_held   = 1'b1;
-      answer_tag    = recall_answer_tag;
-      answer_region = recall_answer_region;
-    end else if (refusal_answer_request) begin
-      answer_held   = 1'b0;
-      answer_tag    = refusal_answer_tag;
-      answer_region = refusal_answer_region;
-    end else begin
-      answer_held   = 1'b0;
-      answer_tag    = snoop_answer_tag;
-      answer_region = snoop_answer_region;
-    end
-  end
+  assign answer_load  = (!hasrsp_valid || hasrsp_ready) && answer_request;
+  assign answer_taken = answer_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,0 +1,436 @@
+// ==========================================================================
+// roc_pending.sv : parked commands linked per region, and their replay
+// ==========================================================================
+
+module roc_pending
+  import roc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  probe_capture,
+  input  logic [REGION_W-1:0]   probe_region,
+  input  logic                  ahead_same_region,
+
+  input  logic [2:0]            decide_list,
+  output logic                  found,
+  output logic [2:0]            found_index,
+  output logic                  ready,
+  output logic                  can_create,
+  output logic                  can_append,
+  output logic [2:0]            new_index,
+
+  input  logic                  create,
+  input  logic                  append,
+  input  logic                  block,
+  input  logic                  remove,
+  input  logic [2:0]            index,
+  input  logic [LINE_W-1:0]     command_line,
+  input  logic [REQ_TAG_W-1:0]  command_tag,
+  input  logic                  command_port,
+  input  logic                  command_write,
+  input  logic [5:0]            remove_entry,
+  input  logic [5:0]            remove_link,
+  input  logic                  release_list,
+  input  logic [2:0]            release_index,
+  input  logic                  release_deny,
+  input  logic                  stop,
+  input  logic                  snoop_handover,
+  input  logic                  snoop_unstop,
+  output logic                  stopped_valid,
+  output logic [2:0]            stopped_list,
+  output logic                  stop_reached,
+
+  output logic                  replay_request,
+  output logic [LINE_W-1:0]     replay_line,
+  output logic [REQ_TAG_W-1:0]  replay_tag,
+  output logic                  replay_port,
+  output logic [1:0]            replay_opcode,
+  output logic [2:0]            replay_list,
+  output logic [5:0]            replay_entry,
+  output logic [5:0]            replay_link,
+  output logic                  replay_deny,
+  input  logic                  replay_taken,
+
+  output logic                  read_enable,
+  output logic [5:0]            read_address,
+  input  logic [63:0]           read_data,
+  output logic                  write_enable,
+  output logic [5:0]            write_address,
+  output logic [63:0]           write_data,
+
+  output logic                  busy
+);
+
+  localparam int LISTS = 8;
+
+  // Entry: [63] write, [62:47] tag, [46:7] line, [6] port, [5:0] link.
+  // Every list ends in an empty entry that the next append fills, so an
+  // append is a single write and never rewrites the previous link.
+
+  // ------------------------------------------------------------------------
+  // Free entries
+  // ------------------------------------------------------------------------
+
+  logic [63:0] entry_free;
+  logic [5:0]  first_free;
+  logic [5:0]  last_free;
+  logic        any_free;
+
+  always_comb begin
+    any_free   = 1'b0;
+    first_free = '0;
+    last_free  = '0;
+    for (int entry = 63; entry >= 0; entry--) begin
+      if (entry_free[entry]) begin
+        any_free   = 1'b1;
+        first_free = 6'(entry);
+      end
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      if (entry_free[entry]) begin
+        last_free = 6'(entry);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // List table
+  // ------------------------------------------------------------------------
+
+  logic [LISTS-1:0]    list_valid;
+  logic [LISTS-1:0]    list_ready;
+  logic [LISTS-1:0]    list_deny;
+  logic [REGION_W-1:0] list_region [LISTS];
+  logic [5:0]          list_head [LISTS];
+  logic [5:0]          list_tail [LISTS];
+
+  logic        slot_free;
+  logic [2:0]  free_slot;
+
+  always_comb begin
+    slot_free = 1'b0;
+    free_slot = '0;
+    for (int list = LISTS - 1; list >= 0; list--) begin
+      if (!list_valid[list]) begin
+        slot_free = 1'b1;
+        free_slot = 3'(list);
+      end
+    end
+  end
+
+  assign new_index  = free_slot;
+  assign can_create = slot_free && any_free && first_free != last_free;
+  assign can_append = any_free;
+  assign ready      = list_valid[decide_list] && list_ready[decide_list];
+
+  // ------------------------------------------------------------------------
+  // Region match
+  // ------------------------------------------------------------------------
+
+  // Registered with the lookup, then corrected for a list that the
+  // decision one stage ahead created in the same region.
+  logic [LISTS-1:0] probe_match;
+  logic [LISTS-1:0] decide_match;
+  logic             last_created;
+  logic [2:0]       last_slot;
+
+  always_ff @(posedge clk) begin
+    if (probe_capture) begin
+      for (int list = 0; list < LISTS; list++) begin
+        probe_match[list] <= list_valid[list] && list_region[list] == probe_region;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_created <= 1'b0;
+    end else if (create || last_created) begin
+      last_created <= create;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (create) begin
+      last_slot <= free_slot;
+    end
+  end
+
+  always_comb begin
+    decide_match = probe_match & list_valid;
+    if (ahead_same_region && last_created) begin
+      decide_match[last_slot] = 1'b1;
+    end
+  end
+
+  always_comb begin
+    found_index = '0;
+    for (int list = LISTS - 1; list >= 0; list--) begin
+      if (decide_match[list]) begin
+        found_index = 3'(list);
+      end
+    end
+  end
+
+  assign found = decide_match != '0;
+
+  // ------------------------------------------------------------------------
+  // Stop point for a waiting snoop
+  // ------------------------------------------------------------------------
+
+  // After a granted acquire whose region a snoop waits for, only the
+  // commands parked before the response are replayed. The list then stops
+  // and is handed to the snoop's recall, or released if it needs none.
+  logic       stop_armed;
+  logic [2:0] stop_list;
+  logic [5:0] stop_entry;
+  logic       removed_to_stop;
+  logic       emptied;
+
+  assign emptied         = remove && remove_link == list_tail[index];
+  assign removed_to_stop = remove && stop_armed && index == stop_list && remove_link == stop_entry;
+  assign stop_reached    = removed_to_stop;
+  assign stopped_list    = stop_list;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_armed    <= 1'b0;
+      stopped_valid <= 1'b0;
+    end else if (stop || removed_to_stop || snoop_handover || snoop_unstop) begin
+      stop_armed    <= stop;
+      stopped_valid <= removed_to_stop && !emptied;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stop) begin
+      stop_list  <= release_index;
+      stop_entry <= list_tail[release_index];
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // List updates
+  // ------------------------------------------------------------------------
+
+  logic [LISTS-1:0] unstopped;
+
+  for (genvar list = 0; list < LISTS; list++) begin : g_list
+    logic created;
+    logic appended;
+    logic removed;
+    logic freed;
+    logic blocked;
+    logic released;
+
+    assign created   = create && free_slot == 3'(list);
+    assign appended  = append && index == 3'(list);
+    assign removed   = remove && index == 3'(list);
+    assign freed     = removed && emptied;
+    assign blocked   = (block && index == 3'(list)) || (removed_to_stop && index == 3'(list));
+    assign released  = release_list && release_index == 3'(list);
+    assign unstopped[list] = snoop_unstop && stopped_valid && stop_list == 3'(list);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        list_valid[list] <= 1'b0;
+      end else if (created || freed) begin
+        list_valid[list] <= created;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (created || blocked || released || unstopped[list]) begin
+        list_ready[list] <= released || unstopped[list];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (created || (released && release_deny)) begin
+        list_deny[list] <= !created;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (created) begin
+        list_region[list] <= command_line[LINE_W-1:OFFSET_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (created) begin
+        list_head[list] <= first_free;
+      end else if (removed) begin
+        list_head[list] <= remove_link;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (created) begin
+        list_tail[list] <= last_free;
+      end else if (appended) begin
+        list_tail[list] <= first_free;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Entry allocation
+  // ------------------------------------------------------------------------
+
+  logic [63:0] entry_taken;
+  logic [63:0] entry_returned;
+
+  always_comb begin
+    entry_taken    = '0;
+    entry_returned = '0;
+    if (create) begin
+      entry_taken[first_free] = 1'b1;
+      entry_taken[last_free]  = 1'b1;
+    end
+    if (append) begin
+      entry_taken[first_free] = 1'b1;
+    end
+    if (remove) begin
+      entry_returned[remove_entry] = 1'b1;
+    end
+    if (emptied) begin
+      entry_returned[remove_link] = 1'b1;
+    end
+  end
+
+  for (genvar entry = 0; entry < 64; entry++) begin : g_free
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_free[entry] <= 1'b1;
+      end else if (entry_taken[entry] || entry_returned[entry]) begin
+        entry_free[entry] <= entry_returned[entry];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register file write
+  // ------------------------------------------------------------------------
+
+  // The write leaves from a register one edge after the decision. A replay
+  // read never meets it, since the entry it fills was the list's empty end.
+  logic        write_valid;
+  logic [5:0]  write_slot;
+  logic [63:0] write_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (create || append || write_valid) begin
+      write_valid <= create || append;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (create || append) begin
+      write_slot <= create ? first_free : list_tail[index];
+      write_word <= {command_write, command_tag, command_line, command_port, create ? last_free : first_free};
+    end
+  end
+
+  assign write_enable  = write_valid;
+  assign write_address = write_slot;
+  assign write_data    = write_word;
+
+  // ------------------------------------------------------------------------
+  // Replay
+  // ------------------------------------------------------------------------
+
+  // One list is replayed at a time, one entry every two cycles. An entry
+  // leaves its list only when its replay is answered, so a replay that
+  // parks again keeps its place at the head.
+  logic       replay_active;
+  logic [2:0] replay_current;
+  logic [5:0] replay_pointer;
+  logic       reading;
+  logic       candidate_valid;
+  logic       current_open;
+  logic       pick_found;
+  logic [2:0] pick_list;
+  logic       read_more;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_list  = '0;
+    for (int list = LISTS - 1; list >= 0; list--) begin
+      if (list_valid[list] && list_ready[list]) begin
+        pick_found = 1'b1;
+        pick_list  = 3'(list);
+      end
+    end
+  end
+
+  assign current_open = replay_active && list_valid[replay_current] && list_ready[replay_current];
+
+  assign read_more = current_open
+                     && !reading
+                     && (!candidate_valid || replay_taken)
+                     && replay_pointer != list_tail[replay_current]
+                     && !(stop_armed && stop_list == replay_current && replay_pointer == stop_entry)
+                     && !(write_valid && write_slot == replay_pointer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_active <= 1'b0;
+    end else if (!current_open && (replay_active || pick_found)) begin
+      replay_active <= pick_found && !replay_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay_active && pick_found) begin
+      replay_current <= pick_list;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!replay_active && pick_found) begin
+      replay_pointer <= list_head[pick_list];
+    end else if (reading && current_open) begin
+      replay_pointer <= read_data[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+    end else if (read_more || reading) begin
+      reading <= read_more;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+    end else if (reading || replay_taken || (candidate_valid && !current_open)) begin
+      candidate_valid <= reading && current_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reading && current_open) begin
+      replay_opcode <= read_data[63] ? OP_WRITE : OP_READ;
+      replay_tag    <= read_data[62:47];
+      replay_line   <= read_data[46:7];
+      replay_port   <= read_data[6];
+      replay_link   <= read_data[5:0];
+      replay_entry  <= replay_pointer;
+      replay_list   <= replay_current;
+      replay_deny   <= list_deny[replay_current];
+    end
+  end
+
+  assign replay_request = candidate_valid && current_open;
+  assign read_enable    = read_more;
+  assign read_address   = replay_pointer;
+
+  assign busy = write_valid || replay_active || pick_found || candidate_valid || reading;
+
+endmodule

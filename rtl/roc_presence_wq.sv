@@ -1,0 +1,157 @@
+// ==========================================================================
+// roc_presence_wq.sv : presence write queue with merge and read bypass
+// ==========================================================================
+
+module roc_presence_wq
+  import roc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic [SET_W-1:0]       lookup_set,
+  input  logic [1:0]             lookup_way,
+  input  logic                   lookup_may_write,
+  output logic                   bypass_hit,
+  output logic [63:0]            bypass_vector,
+
+  input  logic                   write,
+  input  logic [63:0]            write_vector,
+
+  input  logic                   drop,
+  input  logic [SET_W-1:0]       drop_set,
+  input  logic [1:0]             drop_way,
+
+  input  logic [3:0]             way_busy,
+  output logic [3:0]             drain_request,
+  output logic [3:0][SET_W-1:0]  drain_set,
+  output logic [3:0][63:0]       drain_vector,
+
+  output logic [2:0]             free_count,
+  output logic                   busy
+);
+
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:0]   valid;
+  logic [SET_W-1:0]   entry_set [DEPTH];
+  logic [1:0]         entry_way [DEPTH];
+  logic [63:0]        entry_vector [DEPTH];
+
+  // ------------------------------------------------------------------------
+  // Match against the lookup being decided
+  // ------------------------------------------------------------------------
+
+  // Writes come only from the lookup being decided, so its (set, way) is
+  // also the write address, and its entry is held back from draining.
+  logic [DEPTH-1:0] lookup_match;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign lookup_match[entry] = valid[entry]
+                                 && entry_set[entry] == lookup_set
+                                 && entry_way[entry] == lookup_way;
+  end
+
+  always_comb begin
+    bypass_hit    = 1'b0;
+    bypass_vector = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (lookup_match[entry]) begin
+        bypass_hit    = 1'b1;
+        bypass_vector = entry_vector[entry];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Drain, one entry per way
+  // ------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] drainable;
+  logic [DEPTH-1:0] drained;
+
+  assign drainable = valid & ~(lookup_match & {DEPTH{lookup_may_write}});
+
+  always_comb begin
+    drain_request = '0;
+    drained       = '0;
+    for (int way = 0; way < 4; way++) begin
+      drain_set[way]    = '0;
+      drain_vector[way] = '0;
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (drainable[entry] && entry_way[entry] == 2'(way)) begin
+          drain_request[way] = 1'b1;
+          drain_set[way]     = entry_set[entry];
+          drain_vector[way]  = entry_vector[entry];
+        end
+      end
+    end
+    for (int way = 0; way < 4; way++) begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (drainable[entry] && entry_way[entry] == 2'(way) && !way_busy[way]) begin
+          drained[entry] = 1'b1;
+          break;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Write, merged by set and way
+  // ------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] fill;
+  logic [DEPTH-1:0] dropped;
+  logic             merge;
+
+  assign merge = lookup_match != '0;
+
+  always_comb begin
+    fill = '0;
+    if (write && merge) begin
+      fill = lookup_match;
+    end else if (write) begin
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (!valid[entry]) begin
+          fill = DEPTH'(1) << entry;
+        end
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign dropped[entry] = drop && valid[entry]
+                            && entry_set[entry] == drop_set
+                            && entry_way[entry] == drop_way;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+      end else if (fill[entry] || drained[entry] || dropped[entry]) begin
+        valid[entry] <= fill[entry];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill[entry] && !merge) begin
+        entry_set[entry] <= lookup_set;
+        entry_way[entry] <= lookup_way;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill[entry]) begin
+        entry_vector[entry] <= write_vector;
+      end
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      free_count = free_count + 3'(!valid[entry]);
+    end
+  end
+
+  assign busy = valid != '0;
+
+endmodule

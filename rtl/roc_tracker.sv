@@ -1,0 +1,164 @@
+// ==========================================================================
+// roc_tracker.sv : in-flight line tracker with one-cycle match
+// ==========================================================================
+
+module roc_tracker
+  import roc_pkg::*;
+#(
+  parameter int ENTRIES = 32
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+
+  input  logic                    match_load,
+  input  logic [LINE_W-1:0]       match_line,
+  input  logic                    match_capture,
+  output logic                    line_hit,
+  output logic [ENTRIES-1:0]      region_hit,
+
+  output logic                    free_found,
+  output logic [5:0]              free_entry,
+  output logic                    free_phase,
+  input  logic                    allocate,
+  input  logic [LINE_W-1:0]       allocate_line,
+  output logic [ENTRIES-1:0]      entry_valid,
+
+  input  logic [3:0]              done_valid,
+  input  logic [3:0][6:0]         done_id,
+  input  logic [3:0][OFFSET_W-1:0] done_offset,
+  output logic [1:0]              done_error
+);
+
+  localparam int INDEX_W = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0]      valid;
+  logic [ENTRIES-1:0]      phase;
+  logic [LINE_W-1:0]       line [ENTRIES];
+
+  assign entry_valid = valid;
+
+  // ------------------------------------------------------------------------
+  // Line match
+  // ------------------------------------------------------------------------
+
+  // The compare against every entry is the whole of this cycle, so its
+  // input and output are registers and nothing else shares the path.
+  logic [LINE_W-1:0]  probe;
+  logic [ENTRIES-1:0] line_equal;
+
+  always_ff @(posedge clk) begin
+    if (match_load) begin
+      probe <= match_line;
+    end
+  end
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_match
+    logic region_equal;
+
+    assign region_equal      = line[entry][LINE_W-1:OFFSET_W] == probe[LINE_W-1:OFFSET_W];
+    assign region_hit[entry] = valid[entry] && region_equal;
+    assign line_equal[entry] = region_hit[entry] && line[entry][OFFSET_W-1:0] == probe[OFFSET_W-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (match_capture) begin
+      line_hit <= line_equal != '0;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Free entry
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    free_found = 1'b0;
+    free_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        free_found = 1'b1;
+        free_entry = 6'(entry);
+      end
+    end
+  end
+
+  assign free_phase = !phase[free_entry[INDEX_W-1:0]];
+
+  // ------------------------------------------------------------------------
+  // Line done
+  // ------------------------------------------------------------------------
+
+  // A slot is taken when it names a valid entry with its phase and line, and
+  // no earlier slot of the same cycle named that entry.
+  logic [3:0]         done_taken;
+  logic [3:0]         done_bad;
+  logic [ENTRIES-1:0] freed;
+
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [INDEX_W-1:0] entry;
+      logic               in_range;
+      logic               known;
+      logic               repeated;
+
+      entry    = done_id[slot][INDEX_W-1:0];
+      in_range = 6'(done_id[slot][5:0]) < 6'(ENTRIES);
+      known    = in_range
+                 && valid[entry]
+                 && phase[entry] == done_id[slot][6]
+                 && line[entry][OFFSET_W-1:0] == done_offset[slot];
+      repeated = 1'b0;
+      for (int earlier = 0; earlier < slot; earlier++) begin
+        if (done_valid[earlier] && done_id[earlier] == done_id[slot]) begin
+          repeated = 1'b1;
+        end
+      end
+      done_taken[slot] = done_valid[slot] && known && !repeated;
+      done_bad[slot]   = done_valid[slot] && !(known && !repeated);
+    end
+  end
+
+  always_comb begin
+    freed = '0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (done_taken[slot]) begin
+        freed[done_id[slot][INDEX_W-1:0]] = 1'b1;
+      end
+    end
+  end
+
+  // Slots 0 and 1 come from request port 0, slots 2 and 3 from port 1
+  assign done_error = {done_bad[3] || done_bad[2], done_bad[1] || done_bad[0]};
+
+  // ------------------------------------------------------------------------
+  // Entries
+  // ------------------------------------------------------------------------
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic fill;
+
+    assign fill = allocate && free_entry == 6'(entry);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[entry] <= 1'b0;
+      end else if (fill || freed[entry]) begin
+        valid[entry] <= fill;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        phase[entry] <= 1'b0;
+      end else if (fill) begin
+        phase[entry] <= !phase[entry];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill) begin
+        line[entry] <= allocate_line;
+      end
+    end
+  end
+
+endmodule
