@@ -10,8 +10,9 @@ const
   TRACKER_ENTRIES  : 1;
   PENDING_ENTRIES  : 2;
   INPUT_DEPTH      : 2;
-  ANSWER_DEPTH     : 2;
-  HA_DEPTH         : 2;
+  ANSWER_DEPTH     : 1;
+  HA_REQ_DEPTH     : 2;
+  HA_DEPTH         : 1;
   RESETS           : 1;
 
 type
@@ -24,7 +25,7 @@ type
   way_state_t   : enum { WAY_INVALID, WAY_ACQUIRING, WAY_OWNED };
   status_t      : enum { GRANTED, RETRY, DENIED };
   acc_state_t   : enum { TAG_FREE, TAG_WAITING, TAG_OPEN };
-  acq_state_t   : enum { ACQ_WAIT_VICTIM, ACQ_SENT, ACQ_HELD };
+  acq_state_t   : enum { ACQ_WAIT_VICTIM, ACQ_TO_SEND, ACQ_SENT, ACQ_REPLAY };
   recall_kind_t : enum { RECALL_SNOOP, RECALL_VICTIM };
   ha_op_t       : enum { OP_ACQUIRE, OP_RELEASE };
   owner_t       : enum { OWNER_NONE, OWNER_BLOCK, OWNER_HOST };
@@ -36,8 +37,9 @@ type
   end;
 
   parked_t : record
-    tag  : tag_t;
-    deny : boolean;
+    tag   : tag_t;
+    deny  : boolean;
+    first : boolean;
   end;
 
   ha_req_t : record
@@ -50,9 +52,15 @@ type
     region  : region_t;
   end;
 
+  ha_snp_t : record
+    region : region_t;
+    tag    : boolean;
+  end;
+
   ha_srsp_t : record
     held   : boolean;
     region : region_t;
+    tag    : boolean;
   end;
 
 var
@@ -82,16 +90,19 @@ var
   acq_region    : region_t;
   acq_state     : acq_state_t;
   acq_snoop     : boolean;
+  acq_tag       : boolean;
+  victim_region : region_t;
   recall_active : boolean;
   recall_region : region_t;
   recall_kind   : recall_kind_t;
+  recall_tag    : boolean;
 
   -- Home-agent channels
-  ha_req       : array [0..HA_DEPTH-1] of ha_req_t;
-  ha_req_count : 0..HA_DEPTH;
+  ha_req       : array [0..HA_REQ_DEPTH-1] of ha_req_t;
+  ha_req_count : 0..HA_REQ_DEPTH;
   ha_rsp       : array [0..HA_DEPTH-1] of ha_rsp_t;
   ha_rsp_count : 0..HA_DEPTH;
-  ha_snp       : array [0..HA_DEPTH-1] of region_t;
+  ha_snp       : array [0..HA_DEPTH-1] of ha_snp_t;
   ha_snp_count : 0..HA_DEPTH;
   ha_srsp       : array [0..HA_DEPTH-1] of ha_srsp_t;
   ha_srsp_count : 0..HA_DEPTH;
@@ -100,6 +111,8 @@ var
   owner        : array [region_t] of owner_t;
   snooping     : array [region_t] of boolean;
   release_owed : array [region_t] of boolean;
+  snoop_tag    : array [region_t] of boolean;
+  ignoring     : array [region_t] of array [boolean] of boolean;
   resets_left  : 0..RESETS;
 
 -- ==========================================================================
@@ -219,16 +232,17 @@ begin
   ha_req_count := ha_req_count + 1;
 end;
 
-procedure send_srsp(held : boolean; r : region_t);
+procedure send_srsp(held : boolean; r : region_t; tag : boolean);
 begin
   ha_srsp[ha_srsp_count].held := held;
   ha_srsp[ha_srsp_count].region := r;
+  ha_srsp[ha_srsp_count].tag := tag;
   ha_srsp_count := ha_srsp_count + 1;
 end;
 
 procedure pop_input();
 begin
-  for i : 0..INPUT_DEPTH-2 do
+  for i : 0..INPUT_DEPTH-1 do
     if i + 1 < input_count then
       input_queue[i] := input_queue[i+1];
     endif;
@@ -239,7 +253,7 @@ end;
 
 procedure pop_answer();
 begin
-  for i : 0..ANSWER_DEPTH-2 do
+  for i : 0..ANSWER_DEPTH-1 do
     if i + 1 < answer_count then
       answers[i] := answers[i+1];
     endif;
@@ -259,16 +273,20 @@ begin
   pending_count := pending_count - 1;
 end;
 
+-- A command that joins a refused region's list is denied with it
 procedure park(t : tag_t);
 begin
   pending[pending_count].tag := t;
-  pending[pending_count].deny := false;
+  pending[pending_count].deny := exists p : 0..PENDING_ENTRIES-1 do
+    p < pending_count & cmd_region(pending[p].tag) = cmd_region(t) & pending[p].deny
+  endexists;
+  pending[pending_count].first := false;
   pending_count := pending_count + 1;
 end;
 
 procedure pop_ha_req();
 begin
-  for i : 0..HA_DEPTH-2 do
+  for i : 0..HA_REQ_DEPTH-2 do
     if i + 1 < ha_req_count then
       ha_req[i] := ha_req[i+1];
     endif;
@@ -279,7 +297,7 @@ end;
 
 procedure pop_ha_rsp();
 begin
-  for i : 0..HA_DEPTH-2 do
+  for i : 0..HA_DEPTH-1 do
     if i + 1 < ha_rsp_count then
       ha_rsp[i] := ha_rsp[i+1];
     endif;
@@ -290,7 +308,7 @@ end;
 
 procedure pop_ha_snp();
 begin
-  for i : 0..HA_DEPTH-2 do
+  for i : 0..HA_DEPTH-1 do
     if i + 1 < ha_snp_count then
       ha_snp[i] := ha_snp[i+1];
     endif;
@@ -301,7 +319,7 @@ end;
 
 procedure pop_ha_srsp();
 begin
-  for i : 0..HA_DEPTH-2 do
+  for i : 0..HA_DEPTH-1 do
     if i + 1 < ha_srsp_count then
       ha_srsp[i] := ha_srsp[i+1];
     endif;
@@ -314,11 +332,25 @@ end;
 -- Slice decisions
 -- ==========================================================================
 
-procedure start_recall(r : region_t; k : recall_kind_t);
+procedure start_recall(r : region_t; k : recall_kind_t; tag : boolean);
 begin
   recall_active := true;
   recall_region := r;
   recall_kind := k;
+  if k = RECALL_SNOOP then
+    recall_tag := tag;
+  else
+    undefine recall_tag;
+  endif;
+end;
+
+procedure free_acquire();
+begin
+  acq_valid := false;
+  undefine acq_region;
+  undefine acq_state;
+  undefine acq_snoop;
+  undefine acq_tag;
 end;
 
 -- A grant may not overtake an older command for the same line that the
@@ -368,6 +400,7 @@ begin
   acq_valid := true;
   acq_region := r;
   acq_snoop := false;
+  undefine acq_tag;
   if way_state = WAY_INVALID then
     way_state := WAY_ACQUIRING;
     way_region := r;
@@ -375,7 +408,7 @@ begin
     send_ha_req(OP_ACQUIRE, r);
   else
     acq_state := ACQ_WAIT_VICTIM;
-    start_recall(way_region, RECALL_VICTIM);
+    start_recall(way_region, RECALL_VICTIM, false);
   endif;
 end;
 
@@ -463,7 +496,7 @@ endruleset;
 -- ==========================================================================
 
 rule "slice looks up a new command"
-  input_count > 0 & answer_count < ANSWER_DEPTH & ha_req_count < HA_DEPTH
+  input_count > 0 & answer_count < ANSWER_DEPTH & ha_req_count < HA_REQ_DEPTH
 ==>
 var t : tag_t;
     r : region_t;
@@ -493,9 +526,16 @@ end;
 
 -- A replayed command that starts a new acquisition keeps its place at the
 -- head of its region's list, so the order of the list survives.
+function replay_first(r : region_t) : boolean;
+begin
+  return acq_valid & acq_region = r & acq_state = ACQ_REPLAY
+         & pending[first_parked(r)].first;
+end;
+
 ruleset r : region_t do
   rule "slice replays a parked command"
-    has_parked(r) & !blocked(r) & answer_count < ANSWER_DEPTH & ha_req_count < HA_DEPTH
+    has_parked(r) & (!blocked(r) | replay_first(r))
+    & answer_count < ANSWER_DEPTH & ha_req_count < HA_REQ_DEPTH
   ==>
   var p : 0..PENDING_ENTRIES;
       t : tag_t;
@@ -531,7 +571,6 @@ endruleset;
 rule "recall ends"
   recall_active & !tracker_in_region(recall_region) & presence_clear()
   & (recall_kind = RECALL_SNOOP -> ha_srsp_count < HA_DEPTH)
-  & (recall_kind = RECALL_VICTIM -> ha_req_count + 2 <= HA_DEPTH)
 ==>
 var r : region_t;
 begin
@@ -546,34 +585,49 @@ begin
   if recall_kind = RECALL_SNOOP then
     way_state := WAY_INVALID;
     undefine way_region;
-    send_srsp(true, r);
+    send_srsp(true, r, recall_tag);
   else
     assert acq_valid & acq_state = ACQ_WAIT_VICTIM "victim recall without a waiting acquire";
     way_state := WAY_ACQUIRING;
     way_region := acq_region;
-    acq_state := ACQ_SENT;
-    send_ha_req(OP_RELEASE, r);
-    send_ha_req(OP_ACQUIRE, acq_region);
+    acq_state := ACQ_TO_SEND;
+    victim_region := r;
   endif;
   undefine recall_kind;
+  undefine recall_tag;
 end;
 
+rule "slice sends a release and its acquire"
+  acq_valid & acq_state = ACQ_TO_SEND & ha_req_count + 2 <= HA_REQ_DEPTH
+==>
+begin
+  send_ha_req(OP_RELEASE, victim_region);
+  send_ha_req(OP_ACQUIRE, acq_region);
+  undefine victim_region;
+  acq_state := ACQ_SENT;
+end;
+
+-- A second snoop of a region whose acquire still holds one waits at the
+-- head of the snoop queue.
 rule "slice takes a home-agent snoop"
   ha_snp_count > 0 & ha_srsp_count < HA_DEPTH
-  & !(recall_active & recall_region = ha_snp[0])
-  & !(owned(ha_snp[0]) & recall_active)
+  & !(recall_active & recall_region = ha_snp[0].region)
+  & !(owned(ha_snp[0].region) & recall_active)
+  & !(acq_valid & acq_region = ha_snp[0].region & acq_snoop)
 ==>
 var r : region_t;
+    tag : boolean;
 begin
-  r := ha_snp[0];
+  r := ha_snp[0].region;
+  tag := ha_snp[0].tag;
   pop_ha_snp();
-  if acq_valid & acq_region = r then
-    assert !acq_snoop "second snoop for a region being acquired";
+  if acq_valid & acq_region = r & acq_state = ACQ_SENT then
     acq_snoop := true;
+    acq_tag := tag;
   elsif owned(r) then
-    start_recall(r, RECALL_SNOOP);
+    start_recall(r, RECALL_SNOOP, tag);
   else
-    send_srsp(false, r);
+    send_srsp(false, r, tag);
   endif;
 end;
 
@@ -588,12 +642,16 @@ begin
 
   if ha_rsp[0].granted then
     way_state := WAY_OWNED;
-    if acq_snoop & recall_active then
-      acq_state := ACQ_HELD;
+    if acq_snoop then
+      acq_state := ACQ_REPLAY;
+      for p : 0..PENDING_ENTRIES-1 do
+        if p < pending_count then
+          if cmd_region(pending[p].tag) = r then
+            pending[p].first := true;
+          endif;
+        endif;
+      endfor;
     else
-      if acq_snoop then
-        start_recall(r, RECALL_SNOOP);
-      endif;
       acq_valid := false;
     endif;
   else
@@ -607,46 +665,50 @@ begin
       endif;
     endfor;
     if acq_snoop then
-      send_srsp(false, r);
+      send_srsp(false, r, acq_tag);
     endif;
     acq_valid := false;
   endif;
 
   if !acq_valid then
-    undefine acq_region;
-    undefine acq_state;
-    undefine acq_snoop;
+    free_acquire();
   endif;
   pop_ha_rsp();
 end;
 
 rule "held snoop starts its recall"
-  acq_valid & acq_state = ACQ_HELD & !recall_active
+  acq_valid & acq_state = ACQ_REPLAY & !recall_active
+  & !(exists p : 0..PENDING_ENTRIES-1 do p < pending_count & pending[p].first endexists)
 ==>
 begin
-  start_recall(acq_region, RECALL_SNOOP);
-  acq_valid := false;
-  undefine acq_region;
-  undefine acq_state;
-  undefine acq_snoop;
+  start_recall(acq_region, RECALL_SNOOP, acq_tag);
+  free_acquire();
 end;
 
 -- ==========================================================================
 -- Home agent and host
 -- ==========================================================================
 
--- An acquire can overtake the snoop response that gave the region up,
--- because ha_req and ha_srsp keep no mutual order. The home agent holds
--- such an acquire until the snoop response arrives.
+-- An acquire can overtake the snoop answer that gave the region up,
+-- because ha_req and ha_srsp keep no mutual order. The acquire ends that
+-- snoop, and its late answer is dropped by its tag. An acquire also ends
+-- the block's ownership, since a dropped answer may have been held = 1.
 ruleset grant_it : boolean do
   rule "home agent takes an acquire"
     ha_req_count > 0 & ha_req[0].op = OP_ACQUIRE & ha_rsp_count < HA_DEPTH
-    & !(owner[ha_req[0].region] = OWNER_BLOCK & snooping[ha_req[0].region])
   ==>
   var r : region_t;
   begin
     r := ha_req[0].region;
-    assert owner[r] != OWNER_BLOCK "acquire for a region the block owns";
+    if snooping[r] then
+      snooping[r] := false;
+      ignoring[r][snoop_tag[r]] := true;
+    endif;
+
+    -- The block gave the region up in an answer that was dropped
+    if owner[r] = OWNER_BLOCK then
+      owner[r] := OWNER_NONE;
+    endif;
     ha_rsp[ha_rsp_count].region := r;
     if grant_it & owner[r] = OWNER_NONE & !snooping[r] then
       owner[r] := OWNER_BLOCK;
@@ -680,7 +742,12 @@ rule "home agent takes a snoop response"
 var r : region_t;
 begin
   r := ha_srsp[0].region;
-  assert snooping[r] "snoop response without a snoop";
+  if ignoring[r][ha_srsp[0].tag] then
+    ignoring[r][ha_srsp[0].tag] := false;
+    pop_ha_srsp();
+    return;
+  endif;
+  assert snooping[r] & ha_srsp[0].tag = snoop_tag[r] "snoop response without a snoop";
   snooping[r] := false;
   if ha_srsp[0].held then
     assert owner[r] = OWNER_BLOCK "held for a region the block does not own";
@@ -697,10 +764,13 @@ end;
 ruleset r : region_t do
   rule "host asks for a block region"
     owner[r] = OWNER_BLOCK & !snooping[r] & ha_snp_count < HA_DEPTH
+    & !ignoring[r][!snoop_tag[r]]
   ==>
   begin
     snooping[r] := true;
-    ha_snp[ha_snp_count] := r;
+    snoop_tag[r] := !snoop_tag[r];
+    ha_snp[ha_snp_count].region := r;
+    ha_snp[ha_snp_count].tag := snoop_tag[r];
     ha_snp_count := ha_snp_count + 1;
   end;
 
@@ -771,9 +841,12 @@ begin
   undefine acq_region;
   undefine acq_state;
   undefine acq_snoop;
+  undefine acq_tag;
+  undefine victim_region;
   recall_active := false;
   undefine recall_region;
   undefine recall_kind;
+  undefine recall_tag;
 
   undefine ha_req;
   ha_req_count := 0;
@@ -790,6 +863,8 @@ begin
     endif;
     snooping[r] := false;
     release_owed[r] := false;
+    ignoring[r][false] := false;
+    ignoring[r][true] := false;
   endfor;
 end;
 
@@ -830,9 +905,12 @@ begin
   undefine acq_region;
   undefine acq_state;
   undefine acq_snoop;
+  undefine acq_tag;
+  undefine victim_region;
   recall_active := false;
   undefine recall_region;
   undefine recall_kind;
+  undefine recall_tag;
 
   undefine ha_req;
   ha_req_count := 0;
@@ -847,6 +925,9 @@ begin
     owner[r] := OWNER_NONE;
     snooping[r] := false;
     release_owed[r] := false;
+    snoop_tag[r] := false;
+    ignoring[r][false] := false;
+    ignoring[r][true] := false;
   endfor;
   resets_left := RESETS;
 end;

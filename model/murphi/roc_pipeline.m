@@ -41,7 +41,7 @@ type
   status_t     : enum { GRANTED, RETRY, DENIED };
   acc_state_t  : enum { TAG_FREE, TAG_WAITING, TAG_OPEN };
   kind_t       : enum { K_COMMAND, K_REPLAY, K_SNOOP, K_RECALL_READ, K_RECALL_END };
-  acq_state_t  : enum { ACQ_WAIT_VICTIM, ACQ_SENT, ACQ_HELD };
+  acq_state_t  : enum { ACQ_WAIT_VICTIM, ACQ_SENT, ACQ_REPLAY };
   recall_kind_t : enum { RECALL_SNOOP, RECALL_VICTIM };
   phase_t      : enum { R_IDLE, R_DRAIN, R_READ, R_READING, R_BINV, R_WAIT,
                         R_END, R_ENDING, R_HOLD };
@@ -71,6 +71,7 @@ type
     tag    : tag_t;
     deny   : boolean;
     replay : boolean;
+    first  : boolean;
   end;
 
   acquire_t : record
@@ -110,7 +111,8 @@ var
   -- Pipeline registers after edges 3 and 4
   s3 : stage_t;
   s4 : stage_t;
-  alloc : array [0..1] of alloc_t;
+  alloc   : array [0..1] of alloc_t;
+  written : array [0..1] of alloc_t;
 
   -- Tables
   tags          : array [way_t] of way_rec_t;
@@ -244,10 +246,14 @@ begin
        | (exists h : 0..1 do alloc[h].valid & alloc[h].way = w endexists);
 end;
 
+-- Tag writes of the two previous edges block their regions
 function allocated(r : region_t) : boolean;
 begin
-  return exists h : 0..1 do alloc[h].valid & alloc[h].region = r endexists;
+  return exists h : 0..1 do
+    (alloc[h].valid & alloc[h].region = r) | (written[h].valid & written[h].region = r)
+  endexists;
 end;
+
 
 function first_replay(r : region_t) : 0..PENDING_ENTRIES;
 begin
@@ -264,9 +270,21 @@ begin
   return PENDING_ENTRIES;
 end;
 
+function replay_first(r : region_t) : boolean;
+var p : 0..PENDING_ENTRIES;
+begin
+  p := first_replay(r);
+  return p < PENDING_ENTRIES
+         & pending[p].first
+         & exists a : acq_t do
+             acquire[a].valid & acquire[a].region = r & acquire[a].state = ACQ_REPLAY
+           endexists;
+end;
+
 function replay_ready(r : region_t) : boolean;
 begin
-  return first_replay(r) < PENDING_ENTRIES & !acquiring(r) & !recall_blocks(r);
+  return first_replay(r) < PENDING_ENTRIES & !recall_blocks(r)
+         & (!acquiring(r) | replay_first(r));
 end;
 
 -- ==========================================================================
@@ -340,6 +358,10 @@ begin
     pending[pending_count].tag := t;
     pending[pending_count].deny := false;
     pending[pending_count].replay := false;
+    pending[pending_count].first := false;
+    pending[pending_count].deny := exists p : slot_t do
+      p < pending_count & cmd_region(pending[p].tag) = cmd_region(t) & pending[p].deny
+    endexists;
     pending_count := pending_count + 1;
   else
     respond(t, RETRY, 0);
@@ -413,7 +435,9 @@ begin
     endif;
   endif;
 
-  if acquiring(r) | recall_blocks(r) | allocated(r) | (s.kind = K_COMMAND & has_parked(r)) then
+  -- Commands parked before a granting response go ahead of its snoop
+  if (acquiring(r) & !(s.kind = K_REPLAY & pending[slot].first))
+     | recall_blocks(r) | allocated(r) | (s.kind = K_COMMAND & has_parked(r)) then
     parks := true;
     return;
   endif;
@@ -677,7 +701,9 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
         for a : acq_t do
           if acquire[a].valid & acquire[a].region = r then
             assert !acquire[a].snoop "second snoop for a region being acquired";
-            acquire[a].snoop := true;
+            if acquire[a].state = ACQ_SENT then
+              acquire[a].snoop := true;
+            endif;
             found := true;
           endif;
         endfor;
@@ -825,15 +851,22 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
       endif;
     endswitch;
 
-    -- Acquire table hands a held snoop to the recall engine
+    -- Held snoop starts its recall once the earlier commands are decided
     for a : acq_t do
       if acquire[a].valid & recall_phase = R_IDLE then
-        if acquire[a].state = ACQ_HELD then
-          start_recall(acquire[a].region, acquire[a].way, RECALL_SNOOP);
-          free_acquire(a);
+        if acquire[a].state = ACQ_REPLAY then
+          if !(exists p : slot_t do p < pending_count & pending[p].first endexists) then
+            start_recall(acquire[a].region, acquire[a].way, RECALL_SNOOP);
+            free_acquire(a);
+          endif;
         endif;
       endif;
     endfor;
+
+    written[1] := written[0];
+    written[0].valid := false;
+    undefine written[0].way;
+    undefine written[0].region;
 
     -- Environment
     switch ev
@@ -867,14 +900,20 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
 
     case EV_GRANTED:
       w := acquire[x].way;
+      r := acquire[x].region;
       tags[w].state := T_OWNED;
+      written[0].valid := true;
+      written[0].way := w;
+      written[0].region := r;
       if acquire[x].snoop then
-        if recall_phase = R_IDLE then
-          start_recall(acquire[x].region, w, RECALL_SNOOP);
-          free_acquire(x);
-        else
-          acquire[x].state := ACQ_HELD;
-        endif;
+        acquire[x].state := ACQ_REPLAY;
+        for p : slot_t do
+          if p < pending_count then
+            if cmd_region(pending[p].tag) = r then
+              pending[p].first := true;
+            endif;
+          endif;
+        endfor;
       else
         free_acquire(x);
       endif;
@@ -884,6 +923,9 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
       r := acquire[x].region;
       tags[w].state := T_INVALID;
       undefine tags[w].region;
+      written[0].valid := true;
+      written[0].way := w;
+      written[0].region := r;
       for p : slot_t do
         if p < pending_count then
           if cmd_region(pending[p].tag) = r then
@@ -928,6 +970,9 @@ begin
     alloc[h].valid := false;
     undefine alloc[h].way;
     undefine alloc[h].region;
+    written[h].valid := false;
+    undefine written[h].way;
+    undefine written[h].region;
   endfor;
 
   for w : way_t do

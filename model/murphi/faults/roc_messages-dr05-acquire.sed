@@ -1,2 +1,2 @@
-# A snoop that meets an acquisition is answered at once
-s/^  if acq_valid & acq_region = r then$/  if false then/
+# A snoop that meets a sent acquire is answered at once
+s/^  if acq_valid & acq_region = r & acq_state = ACQ_SENT then$/  if false then/
