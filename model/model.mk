@@ -52,7 +52,7 @@ $(MODEL_OUT)/%.bin: $(MODEL_OUT)/%.c
 # --------------------------------------------------------------------------
 
 # Every model must finish inside the limit with no error.
-model: $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MODEL_RUNS)))
+model: model-rumur $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MODEL_RUNS)))
 	@status=0; \
 	for run in $(MODEL_RUNS); do \
 	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$run.bin > $(MODEL_OUT)/$$run.log 2>&1; rc=$$?; \
@@ -69,12 +69,12 @@ model: $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MODEL_RUNS)))
 	exit $$status
 
 # Every fault must make the checker report an error inside the limit.
-model-faults: $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MODEL_FAULTS)))
+model-faults: model-rumur $(addprefix $(MODEL_OUT)/,$(addsuffix .bin,$(MODEL_FAULTS)))
 	@status=0; \
 	for run in $(MODEL_FAULTS); do \
 	  timeout $(MODEL_LIMIT) $(MODEL_OUT)/$$run.bin > $(MODEL_OUT)/$$run.log 2>&1; rc=$$?; \
 	  if [ $$rc -ne 0 ] && [ $$rc -ne 124 ] && grep -q 'error(s) found' $(MODEL_OUT)/$$run.log; then \
-	    echo "PASS $$run: $$(grep -m1 -E 'failed|Deadlock|liveness' $(MODEL_OUT)/$$run.log | sed 's/^[[:space:]]*//; s/^.*roc_[a-z_-]*\.m:[0-9.-]*: //')"; \
+	    echo "PASS $$run: $$(grep -m1 -E 'failed|Deadlock|liveness' $(MODEL_OUT)/$$run.log | sed 's/^[[:space:]]*//; s/^.*roc_[a-z0-9_-]*\.m:[0-9.-]*: //')"; \
 	  else \
 	    echo "FAIL $$run: the fault was not found (exit $$rc)"; status=1; \
 	  fi; \
