@@ -270,8 +270,8 @@ each gave is in the directed cases.
 - A freed region stays blocked until the lookups that read its tag are
   decided (section 9.2).
 - A lookup starts only while the free presence queue entries outnumber the
-  lookups in flight, and four response slots sustain one lookup per cycle
-  (Malachite-ROC specification, slice pipeline).
+  lookups in flight, and four response entries sustain one lookup per cycle
+  (Malachite-ROC specification, sections 3.3 and 3.4).
 - The tracker match includes grants decided while the lookup is in flight
   (section 9.1).
 
@@ -281,11 +281,14 @@ each gave is in the directed cases.
 The plan and the interface specification leave the points below open. The
 models take them as stated, and the slice RTL must do the same.
 
-- A back-invalidate done clears the recall engine's outstanding bit only. The
-  recall end writes the way's presence vector to zero in its own pipeline slot
-  and drops any queued write of that way. Completions can never be held back,
-  so they must not need a presence queue entry, and the queue stall then
-  counts lookups only.
+- Back-invalidate answers never write the presence SRAM (Malachite-ROC
+  specification, section 3.3). The recall end zeroes the way's presence row in
+  its own pipeline slot and drops any queued write of that way, so the queue
+  stall counts lookups only.
+- A response entry freed by the gather at an edge can be reserved again one
+  edge later at the earliest, the slower of the two cases in the Malachite-ROC
+  specification, section 3.4. Three entries then give three lookups in four
+  cycles, which the fault ``roc_pipeline-case6`` shows.
 - A presence queue entry drained at an edge can take the write of the decision
   at the same edge.
 - A snoop is looked up through the arbiter like a command. If the decision
