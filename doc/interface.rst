@@ -322,7 +322,10 @@ The block sends an acquire only for a region that it does not own and of
 which the accelerator holds no line. An acquire therefore also ends any
 snoop of that region to this block that the home agent has not yet seen
 answered: the home agent must take the acquire as the answer to that snoop,
-and ignore the ``ha_srsp`` word that still follows for it. The home agent
+and ignore the ``ha_srsp`` word that still follows for it. For the same
+reason the home agent must take an acquire for a region that it records as
+owned by this block as the end of that ownership, because the block may have
+given the region up in a snoop answer that the home agent dropped. The home agent
 sends an acquire response without waiting for any snoop answer.
 
 A release is sent after a victim region has been recalled, when its way is
@@ -546,10 +549,16 @@ granted, the commands parked before the response are replayed first, and the
 region is then recalled and the snoop answered ``held`` = 1. A snoop for a
 region whose acquire has not yet been sent (its victim is still being
 recalled) is answered ``held`` = 0 at once. If the acquire was refused, the
-snoop is answered ``held`` = 0 and the parked commands are denied.
+snoop is answered ``held`` = 0 and the parked commands are denied. Because an
+acquire ends a snoop, the home agent can snoop the region again while the
+first snoop still waits. The second snoop then waits at the head of the
+slice's snoop queue until the first is answered.
 
 Every write to a way's tag blocks its region, for commands and snoops alike,
-until every lookup that read the tag before the write has been decided. A
+until every lookup that read the tag before the write has been decided. This
+holds for the write that owns a way after an acquire, the write that frees it
+at the end of a recall, victim recalls included, and the write after a
+refusal. A
 lookup is therefore never decided from a tag that a later write has changed.
 
 9.8 Snoop against release
