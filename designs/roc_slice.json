@@ -8,12 +8,29 @@
     "rtl/roc_sram_presence.sv",
     "rtl/roc_sram_pending.sv",
     "rtl/roc_slice_mbist.sv",
+    "rtl/roc_slice_input.sv",
+    "rtl/roc_lookup.sv",
+    "rtl/roc_tracker.sv",
+    "rtl/roc_pending.sv",
+    "rtl/roc_recall.sv",
+    "rtl/roc_acquire.sv",
+    "rtl/roc_presence_wq.sv",
     "rtl/roc_slice_output.sv",
     "rtl/roc_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "roc_tb",
     "instance": "dut.u_slice0",
@@ -35,7 +52,9 @@
       "tb/roc_traffic.sv",
       "tb/roc_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -50,14 +69,30 @@
       "+test=crossings",
       "+test=gather",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/roc_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/roc_slice/config.mk", "sdc": ["constraints/roc_slice.func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/roc_slice/config.mk",
+    "sdc": [
+      "constraints/roc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,6 +8,13 @@
     "rtl/roc_sram_presence.sv",
     "rtl/roc_sram_pending.sv",
     "rtl/roc_slice_mbist.sv",
+    "rtl/roc_slice_input.sv",
+    "rtl/roc_lookup.sv",
+    "rtl/roc_tracker.sv",
+    "rtl/roc_pending.sv",
+    "rtl/roc_recall.sv",
+    "rtl/roc_acquire.sv",
+    "rtl/roc_presence_wq.sv",
     "rtl/roc_slice_output.sv",
     "rtl/roc_slice.sv",
     "rtl/roc_reset_sync.sv",
@@ -23,9 +30,25 @@
     "rtl/roc_top.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axil_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "roc_tb",
     "files": [
@@ -35,7 +58,9 @@
       "tb/roc_traffic.sv",
       "tb/roc_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 30,
     "timescale": "1ns/1ps",
@@ -50,14 +75,30 @@
       "+test=crossings",
       "+test=gather",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/roc_ref_pkg.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/roc_top.func.sdc"]},
-  "goal": {"figure": "bench_throughput_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/roc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

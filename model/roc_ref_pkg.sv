@@ -116,6 +116,7 @@ package roc_ref_pkg;
     bit              release_expected; // held = 0 answered while the release is on its way
     longint          release_deadline;
     bit              recalling;        // a back-invalidate of the region has been seen
+    bit              silent;           // an ignored held = 1 answer may have ended the ownership
     int              recall_serial;
     int              held_lines;
   endclass
@@ -146,6 +147,10 @@ package roc_ref_pkg;
     logic [LINE_W-1:0] granted_lines[int];
     logic [ID_W-1:0]   last_snoop_id;
     logic [REGION_W-1:0] ended_snoops[int];
+    bit                serial_seen[8];
+    int                serial_last[8];
+    int                serial_ended[8];
+    int                recalls_ended[8];
 
     // Home-agent credits: block's outbound, home agent's inbound
     int req_credits;
@@ -473,6 +478,8 @@ package roc_ref_pkg;
                        id, id[2:0], line, slice_of_line(line)));
       if (state.granted)
         fail($sformatf("back-invalidate for line %h while its grant %h is outstanding (3.3)", line, state.grant_id));
+      else if (!state.held)
+        fail($sformatf("back-invalidate for line %h, which the accelerator does not hold (3.3)", line));
       if (state.snooped)
         fail($sformatf("second back-invalidate for line %h before the first was answered", line));
       if (region.owner != BLOCK_OWNS || region.release_expected)
@@ -483,6 +490,21 @@ package roc_ref_pkg;
       if (snoop_lines.exists(key))
         fail($sformatf("snoop id %h and line %0d are already outstanding", id, line[OFFSET_W-1:0]));
 
+      // A new recall of a slice steps the serial by the recalls since its last one.
+      if (!region.recalling) begin
+        int slice;
+        int step;
+        slice = int'(id[2:0]);
+        if (serial_seen[slice]) begin
+          step = (int'(id[9:3]) - serial_last[slice] + 128) % 128;
+          if (step < 1 || step > recalls_ended[slice] - serial_ended[slice] + 2)
+            fail($sformatf("recall serial of slice %0d went from %0d to %0d after %0d recalls ended (3.1)",
+                           slice, serial_last[slice], id[9:3], recalls_ended[slice] - serial_ended[slice]));
+        end
+        serial_seen[slice] = 1;
+        serial_last[slice] = int'(id[9:3]);
+        serial_ended[slice] = recalls_ended[slice];
+      end
       region.recalling = 1;
       region.recall_serial = int'(id[9:3]);
       last_snoop_id = id;
@@ -512,6 +534,7 @@ package roc_ref_pkg;
       end
       region.recalling = 0;
       region.recall_serial = -1;
+      recalls_ended[int'(slice_of(region.region))]++;
     endfunction
 
     // Returns 1 when an acquire ended an unanswered snoop of its region.
@@ -526,10 +549,15 @@ package roc_ref_pkg;
       case (data[35:34])
         HA_ACQUIRE: begin
           acquires++;
-          if (region.owner != HOME_OWNS && !region.release_expected)
+          // An acquire of a region still recorded as the block's ends that ownership when a snoop
+          // of it is unanswered, or when an answer that the home agent ignored may have ended it.
+          if (region.owner == BLOCK_OWNS && !region.release_expected && (region.snoop_pending || region.silent))
+            region_leaves(region, "acquire");
+          else if (region.owner != HOME_OWNS && !region.release_expected)
             fail($sformatf("acquire of region %h, which the block already owns or is acquiring", region.region));
           if (region.release_expected)
             fail($sformatf("acquire of region %h ahead of the release that held = 0 promised (4.3)", region.region));
+          region.silent = 0;
           if (region.held_lines != 0)
             fail($sformatf("acquire of region %h while the accelerator holds %0d of its lines (4.3)", region.region, region.held_lines));
           // The acquire answers an unanswered snoop of the region; its ha_srsp word is still to come.
@@ -581,30 +609,39 @@ package roc_ref_pkg;
       if (snp_credits <= 0)
         fail("bench sent ha_snp without a credit");
       snp_credits--;
+      if (ended_snoops.exists(tag) && ended_snoops[tag] == region_address)
+        return;
       region.snoop_pending = 1;
       region.snoop_tag = tag;
       region.snoop_sent = cycle;
       region.snoop_before_rsp = (region.owner == ACQUIRING);
     endfunction
 
+    function void snoop_response_sent(logic [HA_SRSP_W-1:0] data);
+      if (srsp_credits <= 0)
+        fail($sformatf("ha_srsp word %h sent without a credit (4.1)", data));
+      srsp_credits--;
+    endfunction
+
     // Returns the region record so the home agent can hand it to another owner.
-    function roc_region snoop_response(logic [HA_SRSP_W-1:0] data);
+    function roc_region snoop_response(logic [HA_SRSP_W-1:0] data, output bit ignored);
       roc_region region;
       bit held;
       region = region_state(data[33:0]);
       held = data[42];
-      if (srsp_credits <= 0)
-        fail($sformatf("ha_srsp word %h sent without a credit (4.1)", data));
-      srsp_credits--;
+      ignored = 0;
       // The home agent ignores the answer to a snoop that an acquire ended, but the model still checks it.
       if (ended_snoops.exists(int'(data[41:34])) && ended_snoops[int'(data[41:34])] == data[33:0]) begin
         ended_snoops.delete(int'(data[41:34]));
+        ignored = 1;
         if (held) begin
           recalls++;
-          if (region.owner != BLOCK_OWNS)
-            fail($sformatf("held = 1 for region %h, which the block does not own", region.region));
-          region_leaves(region, "held = 1 answer");
-          region.owner = HOME_OWNS;
+          if (region.owner == BLOCK_OWNS && region.recalling) begin
+            region_leaves(region, "held = 1 answer");
+            region.owner = HOME_OWNS;
+          end else if (region.owner == BLOCK_OWNS) begin
+            region.silent = 1;
+          end
         end
         return region;
       end
@@ -687,6 +724,10 @@ package roc_ref_pkg;
       granted_lines.delete();
       ended_snoops.delete();
       entry_busy.delete();
+      for (int slice = 0; slice < 8; slice++) begin
+        serial_seen[slice] = 0;
+        recalls_ended[slice] = 0;
+      end
       entry_phase.delete();
       foreach (lines[key]) begin
         lines[key].granted = 0;

@@ -17,6 +17,7 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]    # two-port model; the kit's Verilog has the single-port pins
 
 # ---------------------------------------------------------------------------
 # Power over the workload run's steady-state window

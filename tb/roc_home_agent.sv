@@ -26,10 +26,14 @@ package roc_home_pkg;
     int  credit_max = 4;
     int  other_owner_cycles = 30;
     bit  snoop_on_first_invalidate;
+    logic [REGION_W-1:0] first_invalidate_region;
+    int  srsp_delay;
 
     // Outbound words and credits
     roc_home_message responses[$];
     roc_home_message snoops[$];
+    roc_home_message late_answers[$];
+    bit              snoop_after_response[longint];
     longint          request_credit_at[$];
     longint          response_credit_at[$];
     int              initial_request_credits;
@@ -52,6 +56,9 @@ package roc_home_pkg;
     logic [REGION_W-1:0] requests_seen[$];
     bit              answered_tag[int];
     bit              answered_held[int];
+    longint          answered_cycle[int];
+    int              snoop_ahead_gap = 3;
+    bit              hold_first_invalidate_snoop;
 
     function new(roc_ref_model model_handle);
       model = model_handle;
@@ -70,6 +77,7 @@ package roc_home_pkg;
     function void went_inactive();
       responses.delete();
       snoops.delete();
+      late_answers.delete();
       request_credit_at.delete();
       response_credit_at.delete();
       initial_request_credits = 0;
@@ -88,7 +96,8 @@ package roc_home_pkg;
     // Messages from tests
     // ----------------------------------------------------------------------
 
-    function int snoop(logic [REGION_W-1:0] region, int delay = 0);
+    // A snoop with after_response set waits until the region's acquire response has left.
+    function int snoop(logic [REGION_W-1:0] region, int delay = 0, bit after_response = 0);
       roc_home_message message;
       roc_region state;
       int tag;
@@ -99,21 +108,43 @@ package roc_home_pkg;
       next_snoop_tag = (next_snoop_tag + 1) & 8'hFF;
       message = new();
       message.data = {tag[7:0], region};
-      message.ready_at = model.cycle + delay;
+      message.ready_at = after_response ? 64'h7FFF_FFFF_FFFF : model.cycle + delay;
       message.check = 1;
+      if (after_response)
+        snoop_after_response[longint'(region)] = 1;
       state.snoop_pending = 1;
       state.snoop_tag = tag;
       snoops.push_back(message);
       return tag;
     endfunction
 
+    // Responses leave in the order of their ready times, not of their acquires.
+    // A held snoop of the region leaves after delay cycles.
+    function void release_snoop(logic [REGION_W-1:0] region, int delay);
+      foreach (snoops[index])
+        if (snoops[index].data[33:0] == region)
+          snoops[index].ready_at = model.cycle + delay;
+      snoop_after_response.delete(longint'(region));
+    endfunction
+
+    function int snoop_tag_of(logic [REGION_W-1:0] region);
+      foreach (snoops[index])
+        if (snoops[index].data[33:0] == region)
+          return int'(snoops[index].data[41:34]);
+      return -1;
+    endfunction
+
     function void raw_response(logic [HA_RSP_W-1:0] data, int delay = 0);
       roc_home_message message;
+      int place;
       message = new();
       message.data = {6'b0, data};
       message.ready_at = model.cycle + delay;
       message.check = 1;
-      responses.push_back(message);
+      place = responses.size();
+      while (place > 0 && responses[place - 1].ready_at > message.ready_at)
+        place--;
+      responses.insert(place, message);
     endfunction
 
     function int outstanding_snoops();
@@ -121,7 +152,7 @@ package roc_home_pkg;
     endfunction
 
     function bit quiet();
-      return responses.size() == 0 && snoops.size() == 0;
+      return responses.size() == 0 && snoops.size() == 0 && late_answers.size() == 0;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -159,14 +190,12 @@ package roc_home_pkg;
         ready = state.other_until;
       if (hold_response_until.exists(longint'(region)) && hold_response_until[longint'(region)] > ready)
         ready = hold_response_until[longint'(region)];
-      if (responses.size() > 0 && responses[$].ready_at > ready)
-        ready = responses[$].ready_at;
 
       // The snoop that overtakes its acquire response.
       if (snoop_ahead.exists(longint'(region))) begin
         snoop_ahead.delete(longint'(region));
         tag = snoop(region, int'(ready - model.cycle));
-        ready = ready + 3;
+        ready = ready + snoop_ahead_gap;
       end
 
       if (state.refuse)
@@ -174,17 +203,39 @@ package roc_home_pkg;
       raw_response({state.refuse ? HA_REFUSED : HA_GRANTED, region}, int'(ready - model.cycle));
     endfunction
 
+    // A word on ha_srsp, taken by the home agent after srsp_delay cycles.
+    function void snoop_answer(logic [HA_SRSP_W-1:0] data);
+      roc_home_message message;
+      model.snoop_response_sent(data);
+      response_credit_at.push_back(model.cycle + between(credit_min, credit_max));
+      message = new();
+      message.data = data[HA_SNP_W-1:0];
+      message.check = data[42];
+      message.ready_at = model.cycle + srsp_delay;
+      late_answers.push_back(message);
+      take_answers();
+    endfunction
+
+    function void take_answers();
+      while (late_answers.size() > 0 && late_answers[0].ready_at <= model.cycle) begin
+        roc_home_message message;
+        message = late_answers.pop_front();
+        snoop_response({message.check, message.data});
+      end
+    endfunction
+
     function void snoop_response(logic [HA_SRSP_W-1:0] data);
       roc_region state;
-      response_credit_at.push_back(model.cycle + between(credit_min, credit_max));
+      bit ignored;
       answered_tag[int'(data[41:34])] = 1;
       answered_held[int'(data[41:34])] = data[42];
       if (data[42])
         held_answers++;
       else
         unheld_answers++;
-      state = model.snoop_response(data);
-      if (data[42])
+      answered_cycle[int'(data[41:34])] = model.cycle;
+      state = model.snoop_response(data, ignored);
+      if (data[42] && !ignored)
         other_owner_takes(state);
     endfunction
 
@@ -205,7 +256,8 @@ package roc_home_pkg;
       state = model.region_state(region_of(line));
       if (!state.snoop_pending) begin
         snoop_on_first_invalidate = 0;
-        void'(snoop(region_of(line)));
+        first_invalidate_region = region_of(line);
+        void'(snoop(region_of(line), 0, hold_first_invalidate_snoop));
       end
     endfunction
 
@@ -223,21 +275,36 @@ package roc_home_pkg;
       request_credit = 0;
       response_credit = 0;
 
+      take_answers();
       if (responses.size() > 0 && responses[0].ready_at <= model.cycle && model.rsp_credits > 0) begin
         roc_home_message message;
         message = responses.pop_front();
         response_valid = 1;
         response_data = message.data[HA_RSP_W-1:0];
         void'(model.home_response(response_data));
+        // A snoop held back for this response follows it in the next cycle.
+        foreach (snoops[index])
+          if (snoops[index].data[33:0] == response_data[33:0] && snoop_after_response.exists(longint'(response_data[33:0]))) begin
+            snoops[index].ready_at = model.cycle + 1;
+            snoop_after_response.delete(longint'(response_data[33:0]));
+          end
       end
 
-      if (snoops.size() > 0 && snoops[0].ready_at <= model.cycle && model.snp_credits > 0) begin
-        roc_home_message message;
-        message = snoops.pop_front();
-        snoop_valid = 1;
-        snoop_data = message.data;
-        snoops_sent++;
-        model.home_snoop(int'(snoop_data[41:34]), snoop_data[33:0]);
+      if (model.snp_credits > 0) begin
+        int chosen;
+        chosen = -1;
+        foreach (snoops[index])
+          if (chosen < 0 && snoops[index].ready_at <= model.cycle)
+            chosen = index;
+        if (chosen >= 0) begin
+          roc_home_message message;
+          message = snoops[chosen];
+          snoops.delete(chosen);
+          snoop_valid = 1;
+          snoop_data = message.data;
+          snoops_sent++;
+          model.home_snoop(int'(snoop_data[41:34]), snoop_data[33:0]);
+        end
       end
 
       if (initial_request_credits > 0) begin

@@ -187,6 +187,7 @@ package roc_link_pkg;
       logic [REQ_TAG_W-1:0] tag;
       logic [LINE_W-1:0] line;
       int filled;
+      int chosen;
 
       if (word_valid[port])
         return;
@@ -198,14 +199,13 @@ package roc_link_pkg;
       tag = '0;
       line = '0;
 
-      foreach (queue[port][index]) begin
-        if (queue[port][index].ready_at <= model.cycle) begin
-          word_command[port] = queue[port][index];
-          queue[port].delete(index);
-          break;
-        end
-      end
-      if (word_command[port] != null) begin
+      chosen = -1;
+      foreach (queue[port][index])
+        if (chosen < 0 && queue[port][index].ready_at <= model.cycle)
+          chosen = index;
+      if (chosen >= 0) begin
+        word_command[port] = queue[port][chosen];
+        queue[port].delete(chosen);
         word_command[port].tag = new_tag();
         opcode = word_command[port].opcode;
         tag = word_command[port].tag[REQ_TAG_W-1:0];

@@ -256,7 +256,7 @@ module roc_tb;
     end
     if (ha_srsp_valid === 1'b1) begin
       model.note($sformatf("ha_srsp %h", ha_srsp_data));
-      home.snoop_response(ha_srsp_data);
+      home.snoop_answer(ha_srsp_data);
     end
 
     // Home-agent words and credits to the block
@@ -374,7 +374,7 @@ module roc_tb;
 
   always @(posedge axil_clk_out) begin
     if (model != null && checking) begin
-      if (axil_last_edge > 0 && model.cycle - axil_last_edge < 2)
+      if (axil_last_edge > 0 && model.cycle - axil_last_edge < 2 && test_mode !== 1'b1)
         fail("axil_clk_out runs faster than half the core clock (8.3)");
       if (axil_watch_stopped)
         fail("axil_clk_out runs while both resets are applied (8.3)");
@@ -679,6 +679,7 @@ module roc_tb;
   // ========================================================================
 
   `include "roc_tests.svh"
+  `include "roc_cases.svh"
 
   initial begin
     int watchdog_cycles;
@@ -713,6 +714,7 @@ module roc_tb;
       "gather":      run_gather();
       "bist":        run_bist();
       "errors":      run_errors();
+      "cases":       run_cases();
       default:       fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

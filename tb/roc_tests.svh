@@ -71,6 +71,18 @@
     $display("FIGURE window_end_ns %0.1f", now_ns());
     wait_idle_clocks(100, "idle, at the end");
     final_checks("idle");
+
+    // test_mode holds every clock gate open, the AXI divider's too. Gated
+    // registers then load in every cycle, so nothing is read afterwards.
+    test_mode = 1;
+    cycles(4);
+    begin
+      int edges;
+      edges = axil_edges;
+      cycles(40);
+      if (axil_edges - edges < 38)
+        fail($sformatf("idle: axil_clk_out gave %0d edges in 40 cycles with test_mode high, not one per cycle (7)", axil_edges - edges));
+    end
   endtask
 
   // ========================================================================
@@ -146,7 +158,7 @@
   // ========================================================================
 
   task automatic run_core_reset();
-    logic [31:0] value;
+    logic [LINE_W-1:0] granted_before[$];
     int edges;
 
     check_write(REG_IDLE_EN, 32'h0000_005A, 4'b0001, 0, RESP_OKAY, "core reset, IDLE_EN");
@@ -159,6 +171,10 @@
 
     // The link layer finishes its flush well after the tag arrays are written.
     link.flush_cycles = 420;
+    granted_before.delete();
+    foreach (model.granted_lines[id])
+      if (granted_before.size() < 24)
+        granted_before.push_back(model.granted_lines[id]);
     edges = axil_edges;
     fork
       apply_core_reset(60);
@@ -180,7 +196,17 @@
     $display("core reset: lnk_active rose %0d cycles after the reset ended, words waiting on ports %b",
              lnk_active_rose - core_release_at, first_access_ports);
 
-    cycles(1500);
+    // Lines granted when the reset came are free again.
+    traffic.enabled = 0;
+    wait_quiet(1500, "core reset, traffic");
+    foreach (granted_before[index]) begin
+      int handle;
+      handle = link.send(index % 2, OP_WRITE, granted_before[index], index, 0);
+      wait_answer(handle, 600, "core reset, line granted before the reset");
+      expect_status(handle, int'(STATUS_GRANTED), "core reset, line granted before the reset");
+    end
+    traffic.enabled = 1;
+    cycles(800);
     pt_enable = 0;
     final_checks("core reset");
   endtask
@@ -532,12 +558,12 @@
 
   // A later command for a parked line, timed around the end of the acquisition
   task automatic later_command_parked();
-    for (int offset = -4; offset <= 6; offset++) begin
+    for (int offset = -4; offset <= 10; offset++) begin
       logic [REGION_W-1:0] region;
       int first;
       int second;
       longint response_at;
-      region = fresh(3, 60 + offset + 4);
+      region = fresh(3, 40 + offset + 4);
       response_at = model.cycle + 60;
       home.hold_response_until[longint'(region)] = response_at;
       first = link.send(0, OP_WRITE, {region, 6'd5}, 0, 0);
@@ -633,12 +659,12 @@
 
   // Commands timed around the end of a recall must never be granted from the stale tag.
   task automatic stale_tag();
-    for (int offset = -3; offset <= 6; offset++) begin
+    for (int offset = -3; offset <= 14; offset++) begin
       logic [REGION_W-1:0] region;
       int first;
       int second;
       int handle;
-      region = fresh(7, 90 + offset + 3);
+      region = fresh(7, 60 + offset + 3);
       own_region(0, region, "stale tag");
       handle = link.send(1, OP_WRITE, {region, 6'd1}, 0, 0);
       wait_quiet(200, "stale tag, lines");
@@ -713,6 +739,69 @@
     end
   endtask
 
+  // Every way of one set in every slice, then a snoop of each region at once, with slow snoop-response credits
+  task automatic recalls_every_way();
+    logic [REGION_W-1:0] regions[8][4];
+    int tags[$];
+    int handle;
+    for (int slice = 0; slice < 8; slice++)
+      for (int way = 0; way < 4; way++)
+        regions[slice][way] = fresh(slice, 170);
+    for (int way = 0; way < 4; way++) begin
+      for (int slice = 0; slice < 8; slice++)
+        handle = link.send(slice % 2, OP_WRITE, {regions[slice][way], 6'd63}, slice, 1);
+      wait_quiet(800, "every way, acquire");
+    end
+    for (int line = 0; line < 6; line++)
+      for (int slice = 0; slice < 8; slice++)
+        for (int way = 0; way < 4; way++)
+          handle = link.send((slice + way) % 2, line % 2 ? OP_READ : OP_WRITE,
+                             {regions[slice][way], 6'(way + 9 * line)}, 2 * line + way, 0);
+    wait_quiet(800, "every way, lines");
+
+    home.credit_min = 30;
+    home.credit_max = 40;
+    for (int way = 0; way < 4; way++)
+      for (int slice = 0; slice < 8; slice++)
+        tags.push_back(home.snoop(regions[slice][way]));
+    wait_quiet(4000, "every way, recalls");
+    foreach (tags[index])
+      if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
+        fail($sformatf("every way: snoop %0d was not answered held = 1", tags[index]));
+    home.credit_min = 1;
+    home.credit_max = 4;
+  endtask
+
+  // One lookup per cycle in two slices at once, hits spread over way 0 of eight sets, then recalls
+  task automatic presence_every_slice();
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [REGION_W-1:0] regions[2][8];
+      int handle;
+      int tags[$];
+      for (int side = 0; side < 2; side++)
+        for (int index = 0; index < 8; index++) begin
+          regions[side][index] = fresh(pair + 4 * side, 180 + index);
+          handle = link.send(side, OP_WRITE, {regions[side][index], 6'd63}, index, 1);
+        end
+      wait_quiet(1500, "presence, acquire");
+      link.line_done_min = 2;
+      link.line_done_max = 8;
+      for (int step = 0; step < 96; step++)
+        for (int side = 0; side < 2; side++)
+          handle = link.send(side, OP_WRITE, {regions[side][step % 8], 6'(step / 8)}, step, 1);
+      wait_quiet(800, "presence, hits");
+      link.line_done_min = 20;
+      link.line_done_max = 60;
+      for (int side = 0; side < 2; side++)
+        for (int index = 0; index < 8; index++)
+          tags.push_back(home.snoop(regions[side][index]));
+      wait_quiet(3000, "presence, recalls");
+      foreach (tags[index])
+        if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
+          fail("presence: a recall did not answer held = 1");
+    end
+  endtask
+
   task automatic run_crossings();
     snoop_ahead_of_grant();
     snoop_ahead_of_refusal();
@@ -725,6 +814,8 @@
     stale_tag();
     invalidate_after_line_done();
     presence_queue();
+    recalls_every_way();
+    presence_every_slice();
     final_checks("crossings");
   endtask
 
@@ -756,6 +847,137 @@
     wait_quiet(600, what);
   endtask
 
+  // Four acquisitions in every slice at once, answered in reverse order, one of them refused
+  task automatic acquisitions_every_entry();
+    for (int round = 0; round < 4; round++) begin
+      logic [REGION_W-1:0] regions[8][4];
+      int handles[$];
+      int expected[$];
+      longint answer_at;
+      answer_at = model.cycle + 90;
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int index = 0; index < 4; index++) begin
+          regions[slice][index] = fresh(slice, 150 + 4 * round + index);
+          model.region_state(regions[slice][index]).refuse = (index == round);
+          home.hold_response_until[longint'(regions[slice][index])] = answer_at + 12 * (3 - index) + slice;
+        end
+      end
+      for (int index = 0; index < 4; index++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          handles.push_back(link.send((slice + index) % 2, OP_WRITE, {regions[slice][index], 6'd0}, 10 * index + slice / 2, 0));
+          handles.push_back(link.send((slice + index + 1) % 2, OP_READ, {regions[slice][index], 6'd1}, 10 * index + slice / 2 + 1, 0));
+          expected.push_back(index == round ? int'(STATUS_DENIED) : int'(STATUS_GRANTED));
+          expected.push_back(index == round ? int'(STATUS_DENIED) : int'(STATUS_GRANTED));
+        end
+      end
+      foreach (handles[index]) begin
+        wait_answer(handles[index], 600, "every acquire entry");
+        expect_status(handles[index], expected[index], "every acquire entry");
+      end
+      for (int slice = 0; slice < 8; slice++)
+        for (int index = 0; index < 4; index++)
+          model.region_state(regions[slice][index]).refuse = 0;
+      wait_quiet(600, "every acquire entry");
+    end
+  endtask
+
+  // Every tracker entry of every slice valid but one, then a line of the same region must still be granted
+  task automatic tracker_every_entry();
+    logic [REGION_W-1:0] regions[8];
+    int held[8][$];
+    int size;
+    int handle;
+    for (int slice = 0; slice < 8; slice++) begin
+      regions[slice] = fresh(slice, 195);
+      own_region(slice % 2, regions[slice], "tracker, owned");
+    end
+    wait_quiet(300, "tracker, owned");
+
+    // The first retry of slice 0 gives the tracker size.
+    size = 0;
+    for (int offset = 0; offset < 60; offset++) begin
+      handle = link.send(offset % 2, OP_WRITE, {regions[0], 6'(offset)}, 0, 0, 1);
+      wait_answer(handle, 100, "tracker, fill");
+      if (link.status[handle] != int'(STATUS_GRANTED))
+        break;
+      held[0].push_back(handle);
+      size++;
+    end
+    $display("tracker: %0d entries", size);
+    if (size < 24 || size > 48)
+      fail($sformatf("tracker: %0d lines granted before the first retry, not 24 to 48 entries (9.4)", size));
+    link.release_line_done(held[0].pop_front());
+    cycles(20);
+
+    // All other slices hold one entry less than full.
+    for (int offset = 0; offset < size - 1; offset++)
+      for (int slice = 1; slice < 8; slice++) begin
+        handle = link.send(slice % 2, OP_WRITE, {regions[slice], 6'(offset)}, offset, 0, 1);
+        held[slice].push_back(handle);
+      end
+    for (int slice = 1; slice < 8; slice++)
+      foreach (held[slice][index]) begin
+        wait_answer(held[slice][index], 400, "tracker, fill");
+        expect_status(held[slice][index], int'(STATUS_GRANTED), "tracker, fill");
+      end
+    cycles(20);
+    for (int slice = 0; slice < 8; slice++) begin
+      handle = link.send(slice % 2, OP_READ, {regions[slice], 6'd61}, 0, 0, 1);
+      wait_answer(handle, 100, "tracker, last entry");
+      expect_status(handle, int'(STATUS_GRANTED), "tracker, last entry");
+      held[slice].push_back(handle);
+      handle = link.send(1 - slice % 2, OP_READ, {regions[slice], 6'd62}, 0, 0);
+      wait_answer(handle, 100, "tracker, full");
+      expect_status(handle, int'(STATUS_RETRY), "tracker, full");
+    end
+    for (int slice = 0; slice < 8; slice++)
+      foreach (held[slice][index])
+        link.release_line_done(held[slice][index], index % 7);
+    wait_quiet(600, "tracker");
+  endtask
+
+  // More commands than the pending list holds, parked behind four slow acquisitions in every slice
+  task automatic pending_overflow();
+    logic [REGION_W-1:0] regions[8][4];
+    int handles[8][$];
+    longint answer_at;
+    answer_at = model.cycle + 500;
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < 4; index++) begin
+        regions[slice][index] = fresh(slice, 190 + index);
+        home.hold_response_until[longint'(regions[slice][index])] = answer_at + 3 * index + slice;
+      end
+    for (int step = 0; step < 72; step++)
+      for (int slice = 0; slice < 8; slice++)
+        handles[slice].push_back(link.send(slice % 2, step % 3 ? OP_WRITE : OP_READ,
+                                           {regions[slice][step % 4], 6'(step / 4)}, step * 4 + slice / 2, 0));
+    for (int slice = 0; slice < 8; slice++) begin
+      int parked;
+      bit retried;
+      parked = 0;
+      retried = 0;
+      foreach (handles[slice][index]) begin
+        wait_answer(handles[slice][index], 1500, "pending overflow");
+        if (link.status[handles[slice][index]] == int'(STATUS_GRANTED)) begin
+          parked++;
+          if (retried)
+            fail("pending overflow: a command after the first retry was parked while the list stayed full (9.4)");
+        end else if (link.status[handles[slice][index]] == int'(STATUS_RETRY)) begin
+          retried = 1;
+          if (link.answered_at[handles[slice][index]] >= answer_at)
+            fail("pending overflow: a retry came after the acquisitions ended");
+        end else begin
+          fail("pending overflow: a command was denied");
+        end
+      end
+      if (!retried)
+        fail("pending overflow: 72 commands parked in one slice without a retry (9.4)");
+      if (slice == 0)
+        $display("pending overflow: %0d commands parked in one slice", parked);
+    end
+    wait_quiet(800, "pending overflow");
+  endtask
+
   task automatic run_gather();
     logic [REGION_W-1:0] regions[8];
     int handles[$];
@@ -763,6 +985,9 @@
     home.response_max = 4;
     replay_burst(0, "replay burst");
     replay_burst(1, "denial burst");
+    acquisitions_every_entry();
+    tracker_every_entry();
+    pending_overflow();
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
@@ -821,6 +1046,9 @@
     cycles(20);
     if (bist_done !== 1'b0)
       fail("BIST: bist_done did not fall after bist_en (7)");
+    cycles(400);
+    if (lnk_active_seen || ha_active === 1'b1)
+      fail("BIST: the ports opened after a BIST run without a core reset (3.4)");
 
     // A core reset must follow before functional traffic.
     apply_core_reset(10);

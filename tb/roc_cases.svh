@@ -1,0 +1,278 @@
+// ==========================================================================
+// roc_cases.svh : protocol counterexamples as directed runs
+// ==========================================================================
+
+  // ========================================================================
+  // Helpers
+  // ========================================================================
+
+  // Four owned regions in one set, each with the given lines granted and completed
+  task automatic fill_set(input int slice, input int set, input int lines, output logic [REGION_W-1:0] regions[4]);
+    int handle;
+    for (int way = 0; way < 4; way++) begin
+      regions[way] = fresh(slice, set);
+      handle = link.send(way % 2, OP_WRITE, {regions[way], 6'd63}, way, 1);
+    end
+    wait_quiet(800, "fill set");
+    for (int line = 0; line < lines; line++)
+      for (int way = 0; way < 4; way++)
+        handle = link.send((line + way) % 2, OP_WRITE, {regions[way], 6'(line)}, line * 4 + way, 0);
+    wait_quiet(600, "fill set, lines");
+  endtask
+
+  function automatic int request_index(logic [REGION_W-1:0] region, int from);
+    for (int index = from; index < home.requests_seen.size(); index++)
+      if (home.requests_seen[index] == region)
+        return index;
+    return -1;
+  endfunction
+
+  // ========================================================================
+  // Message cases
+  // ========================================================================
+
+  // 1.1 Victim with a line present and none in flight: release and the new acquire wait for the answer.
+  task automatic case_victim_line_present();
+    logic [REGION_W-1:0] regions[4];
+    logic [REGION_W-1:0] newcomer;
+    longint answered_at;
+    int handle;
+    int first;
+    fill_set(3, 210, 1, regions);
+    first = home.requests_seen.size();
+    link.hold_invalidates = 1;
+    newcomer = fresh(3, 210);
+    handle = link.send(0, OP_WRITE, {newcomer, 6'd0}, 0, 0);
+    while (link.held_invalidates.size() < 2)
+      @(posedge clk);
+    cycles(40);
+    if (home.requests_seen.size() != first)
+      fail("case 1.1: ha_req carried a release or acquire before the back-invalidate answers (4.3)");
+    answered_at = model.cycle;
+    link.hold_invalidates = 0;
+    link.release_invalidates(0);
+    wait_answer(handle, 600, "case 1.1");
+    expect_status(handle, int'(STATUS_GRANTED), "case 1.1");
+    if (home.last_release_cycle <= answered_at || request_index(newcomer, first) < 0)
+      fail("case 1.1: the victim was not released after its answers, ahead of the new acquire (4.3)");
+    wait_quiet(400, "case 1.1");
+  endtask
+
+  // 1.2 A victim recall waits for the line done of a held grant before its back-invalidate.
+  task automatic case_victim_waits_line_done();
+    logic [REGION_W-1:0] regions[4];
+    int held[4];
+    int handle;
+    fill_set(4, 211, 0, regions);
+    for (int way = 0; way < 4; way++)
+      held[way] = link.send(way % 2, OP_WRITE, {regions[way], 6'd5}, way, 0, 1);
+    cycles(40);
+    handle = link.send(1, OP_WRITE, {fresh(4, 211), 6'd0}, 0, 1);
+    cycles(50);
+    for (int way = 0; way < 4; way++)
+      link.release_line_done(held[way], 3 * way);
+    wait_answer(handle, 800, "case 1.2");
+    expect_status(handle, int'(STATUS_GRANTED), "case 1.2");
+    wait_quiet(600, "case 1.2");
+  endtask
+
+  // 1.4 Snoop ahead of an acquire response held for 20 cycles, granting and refusing
+  task automatic case_snoop_ahead_long();
+    home.snoop_ahead_gap = 20;
+    snoop_ahead_of_grant();
+    snoop_ahead_of_refusal();
+    home.snoop_ahead_gap = 3;
+  endtask
+
+  // 1.7 The home agent takes the acquire ahead of a late snoop answer and drops the answer.
+  task automatic case_acquire_ahead_of_answer();
+    logic [REGION_W-1:0] region;
+    int first;
+    int later;
+    int tag;
+    region = fresh(5, 212);
+    own_region(0, region, "case 1.7");
+    wait_quiet(200, "case 1.7, owned");
+    home.srsp_delay = 20;
+    tag = home.snoop(region);
+    cycles(12);
+    later = link.send(1, OP_WRITE, {region, 6'd1}, 0, 0);
+    wait_answer(later, 600, "case 1.7");
+    expect_status(later, int'(STATUS_GRANTED), "case 1.7");
+    wait_quiet(400, "case 1.7, late answer");
+    home.srsp_delay = 0;
+    if (model.region_state(region).owner != BLOCK_OWNS || model.cycle < model.region_state(region).other_until)
+      fail("case 1.7: the late snoop answer took the region from the block");
+    first = home.acquires_seen;
+    later = link.send(0, OP_READ, {region, 6'd2}, 0, 0);
+    wait_answer(later, 200, "case 1.7, hit");
+    expect_status(later, int'(STATUS_GRANTED), "case 1.7, hit");
+    if (home.acquires_seen != first)
+      fail("case 1.7: the region was acquired again after the late answer");
+    wait_quiet(300, "case 1.7");
+  endtask
+
+  // 1.8 and 1.9 An old snoop of a victim, delivered after or before the acquire that ended it
+  task automatic case_old_snoop(bit before_response);
+    logic [REGION_W-1:0] regions[4];
+    logic [REGION_W-1:0] victim;
+    logic [REGION_W-1:0] newcomer;
+    int handles[4];
+    int old_tag;
+    int new_tag;
+    string what;
+    what = before_response ? "case 1.9" : "case 1.8";
+    fill_set(6, before_response ? 214 : 213, 1, regions);
+
+    // The first back-invalidate names the victim, which home snoops at once and holds.
+    home.snoop_on_first_invalidate = 1;
+    home.hold_first_invalidate_snoop = 1;
+    newcomer = fresh(6, before_response ? 214 : 213);
+    model.region_state(newcomer).refuse = 1;
+    handles[0] = link.send(0, OP_WRITE, {newcomer, 6'd0}, 0, 0);
+    wait_answer(handles[0], 800, what);
+    expect_status(handles[0], int'(STATUS_DENIED), what);
+    victim = home.first_invalidate_region;
+    old_tag = home.snoop_tag_of(victim);
+    model.region_state(newcomer).refuse = 0;
+    wait_quiet_except_snoops(400, what);
+
+    // The victim is acquired again; its acquire ends the old snoop.
+    if (before_response)
+      home.hold_response_until[longint'(victim)] = model.cycle + 80;
+    handles[1] = link.send(1, OP_WRITE, {victim, 6'd0}, 0, 0);
+    if (before_response) begin
+      while (home.last_acquire != victim)
+        @(posedge clk);
+      cycles(10);
+      home.release_snoop(victim, 0);
+      cycles(10);
+      new_tag = home.snoop(victim);
+    end
+    wait_answer(handles[1], 800, what);
+    expect_status(handles[1], int'(STATUS_GRANTED), what);
+    wait_quiet(800, what);
+    if (!home.answered_tag.exists(old_tag))
+      fail($sformatf("%s: the old snoop was not answered", what));
+    if (before_response && (!home.answered_tag.exists(new_tag) || home.answered_cycle[new_tag] < home.answered_cycle[old_tag]))
+      fail($sformatf("%s: the second snoop was not answered after the old one", what));
+
+    // The block may have given the region up on the old snoop, so a new command acquires or hits.
+    handles[2] = link.send(0, OP_READ, {victim, 6'd1}, 0, 0);
+    wait_answer(handles[2], 800, what);
+    expect_status(handles[2], int'(STATUS_GRANTED), what);
+    home.snoop_on_first_invalidate = 0;
+    home.hold_first_invalidate_snoop = 0;
+    wait_quiet(400, what);
+  endtask
+
+  task automatic wait_quiet_except_snoops(int limit, string what);
+    longint start;
+    start = model.cycle;
+    while (model.cycle - start < limit &&
+           (link.pending_total() != 0 || model.commands.num() != 0 || model.snoop_lines.num() != 0 ||
+            model.granted_lines.num() != 0))
+      @(posedge clk);
+    cycles(20);
+  endtask
+
+  // ========================================================================
+  // Pipeline cases
+  // ========================================================================
+
+  // 2.3 Two ways of one set hit back to back, then a stream into one of them, then both recalled
+  task automatic case_presence_in_flight();
+    logic [REGION_W-1:0] first;
+    logic [REGION_W-1:0] second;
+    int handle;
+    int tags[2];
+    first = fresh(1, 215);
+    second = fresh(1, 215);
+    own_region(0, first, "case 2.3");
+    own_region(1, second, "case 2.3");
+    wait_quiet(300, "case 2.3, owned");
+    link.line_done_min = 2;
+    link.line_done_max = 6;
+    handle = link.send(0, OP_WRITE, {first, 6'd0}, 0, 0);
+    handle = link.send(0, OP_WRITE, {second, 6'd0}, 1, 0);
+    handle = link.send(0, OP_WRITE, {first, 6'd1}, 2, 0);
+    for (int line = 2; line < 22; line++)
+      handle = link.send(0, OP_WRITE, {first, 6'(line)}, line + 1, 1);
+    wait_quiet(400, "case 2.3, lines");
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    tags[0] = home.snoop(first);
+    tags[1] = home.snoop(second);
+    wait_quiet(800, "case 2.3, recalls");
+  endtask
+
+  // 2.4 Sixteen hits on one port to one slice leave one per cycle
+  task automatic case_answers_every_cycle();
+    logic [REGION_W-1:0] region;
+    int handles[16];
+    region = fresh(2, 216);
+    own_region(0, region, "case 2.4");
+    wait_quiet(200, "case 2.4, owned");
+    foreach (handles[index])
+      handles[index] = link.send(0, OP_WRITE, {region, 6'(index)}, index, 0);
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 200, "case 2.4");
+      expect_status(handles[index], int'(STATUS_GRANTED), "case 2.4");
+      if (index > 0 && link.answered_at[handles[index]] != link.answered_at[handles[index - 1]] + 1)
+        fail($sformatf("case 2.4: answer %0d came %0d cycles after the one before, not 1 (11)", index,
+                       link.answered_at[handles[index]] - link.answered_at[handles[index - 1]]));
+    end
+    wait_quiet(300, "case 2.4");
+  endtask
+
+  // 2.7 A snoop of the new region around the end of a victim recall
+  task automatic case_snoop_at_victim_end();
+    for (int offset = -2; offset <= 4; offset++) begin
+      logic [REGION_W-1:0] regions[4];
+      logic [REGION_W-1:0] newcomer;
+      int handle;
+      int tag;
+      int first;
+      longint acquired;
+      fill_set(7, 220 + offset + 2, 1, regions);
+      first = home.requests_seen.size();
+      link.hold_invalidates = 1;
+      newcomer = fresh(7, 220 + offset + 2);
+      handle = link.send(0, OP_WRITE, {newcomer, 6'd0}, 0, 0);
+      while (link.held_invalidates.size() < 2)
+        @(posedge clk);
+      cycles(10);
+      home.response_min = 1;
+      home.response_max = 2;
+      home.other_owner_cycles = 0;
+      link.hold_invalidates = 0;
+      link.release_invalidates(0);
+      tag = home.snoop(newcomer, 4 + offset);
+      wait_answer(handle, 800, "case 2.7");
+      wait_quiet(800, "case 2.7");
+      home.response_min = 8;
+      home.response_max = 30;
+      home.other_owner_cycles = 30;
+      acquired = (request_index(newcomer, first) >= 0) ? home.last_acquire_cycle : 0;
+      if (home.answered_cycle.exists(tag) && home.last_acquire == newcomer &&
+          home.answered_cycle[tag] > acquired && home.answered_cycle[tag] < model.region_state(newcomer).responded)
+        fail($sformatf("case 2.7: the snoop of the new region was answered between its acquire and the response (9.7), offset %0d", offset));
+    end
+  endtask
+
+  // ========================================================================
+  // Run
+  // ========================================================================
+
+  task automatic run_cases();
+    case_victim_line_present();
+    case_victim_waits_line_done();
+    case_snoop_ahead_long();
+    case_acquire_ahead_of_answer();
+    case_old_snoop(0);
+    case_old_snoop(1);
+    case_presence_in_flight();
+    case_answers_every_cycle();
+    case_snoop_at_victim_end();
+    final_checks("cases");
+  endtask
