@@ -78,10 +78,12 @@ module roc_acquire
   logic [ENTRIES-1:0]  response_match;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_valid <= 1'b0;
-    end else if (harsp_valid || response_valid) begin
-      response_valid <= harsp_valid;
+    if (!rst_n || harsp_valid || response_valid) begin
+      if (!rst_n) begin
+        response_valid <= 1'b0;
+      end else begin
+        response_valid <= harsp_valid;
+      end
     end
   end
 
@@ -120,10 +122,12 @@ module roc_acquire
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_allocated <= 1'b0;
-    end else if (allocate || last_allocated) begin
-      last_allocated <= allocate;
+    if (!rst_n || allocate || last_allocated) begin
+      if (!rst_n) begin
+        last_allocated <= 1'b0;
+      end else begin
+        last_allocated <= allocate;
+      end
     end
   end
 
@@ -156,12 +160,26 @@ module roc_acquire
   // Ways held in the set being decided
   // ------------------------------------------------------------------------
 
+  // Registered with the lookup, together with the way that the decision one
+  // stage ahead allocates in the same set. An entry freed at that edge still
+  // counts for one lookup, which at worst answers it retry.
+  logic [3:0] probe_held;
+
   always_comb begin
-    held_ways = '0;
+    probe_held = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (valid[entry] && region[entry][SET_W-1:0] == decide_set) begin
-        held_ways[way[entry]] = 1'b1;
+      if (valid[entry] && region[entry][SET_W-1:0] == probe_region[SET_W-1:0]) begin
+        probe_held[way[entry]] = 1'b1;
       end
+    end
+    if (allocate && decide_set == probe_region[SET_W-1:0]) begin
+      probe_held[allocate_way] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_capture) begin
+      held_ways <= probe_held;
     end
   end
 
@@ -207,11 +225,30 @@ module roc_acquire
   assign acquire_request = send_found;
   assign acquire_region  = region[send_index];
 
-  assign op_request = finish_found;
-  assign op_own     = state[finish_index] == GRANTED;
-  assign op_index   = finish_index;
-  assign op_region  = region[finish_index];
-  assign op_way     = way[finish_index];
+  // An answered entry is offered to the arbiter from a register, which
+  // keeps the table's search off the arbiter's path.
+  logic op_load;
+
+  assign op_load = finish_found && (!op_request || op_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || op_load || op_taken) begin
+      if (!rst_n) begin
+        op_request <= 1'b0;
+      end else begin
+        op_request <= op_load;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (op_load) begin
+      op_own    <= state[finish_index] == GRANTED;
+      op_index  <= finish_index;
+      op_region <= region[finish_index];
+      op_way    <= way[finish_index];
+    end
+  end
 
   // ------------------------------------------------------------------------
   // Entries
@@ -219,27 +256,17 @@ module roc_acquire
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic fill;
-    logic finish;
     logic released;
     logic sent;
     logic answered;
     logic issued;
 
     assign fill     = allocate && free_index == 2'(entry);
-    assign finish   = end_entry && end_index == 2'(entry);
     assign released = release_taken && release_acquire == 2'(entry);
     assign sent     = acquire_taken && send_index == 2'(entry);
     assign answered = response_match[entry];
-    assign issued   = op_taken && finish_index == 2'(entry);
+    assign issued   = op_load && finish_index == 2'(entry);
     assign waiting[entry] = valid[entry] && state[entry] != SENT;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid[entry] <= 1'b0;
-      end else if (fill || finish) begin
-        valid[entry] <= fill;
-      end
-    end
 
     always_ff @(posedge clk) begin
       if (fill) begin
@@ -264,6 +291,16 @@ module roc_acquire
     end
   end
 
-  assign busy = response_valid || waiting != '0;
+  always_ff @(posedge clk) begin
+    if (!rst_n || allocate || end_entry) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= (valid & ~(ENTRIES'(end_entry) << end_index)) | (ENTRIES'(allocate) << free_index);
+      end
+    end
+  end
+
+  assign busy = response_valid || op_request || waiting != '0;
 
 endmodule

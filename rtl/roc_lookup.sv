@@ -36,6 +36,7 @@ module roc_lookup
   output logic                      tag_port_taken,
   output logic                      probe_capture,
   output logic [REGION_W-1:0]       probe_region,
+  output logic [2:0]                probe_list,
   output logic                      scan_capture,
   output logic                      ahead_same_region,
 
@@ -60,7 +61,6 @@ module roc_lookup
   output logic                      list_append,
   output logic                      list_block,
   output logic                      list_remove,
-  output logic [2:0]                list_index,
   output logic [REQ_TAG_W-1:0]      list_tag,
   output logic                      list_port,
   output logic                      list_write,
@@ -162,12 +162,14 @@ module roc_lookup
   assign init_running = !init_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      init_set  <= '0;
-      init_done <= 1'b0;
-    end else if (init_running) begin
-      init_set  <= init_set + 1'b1;
-      init_done <= init_set == '1;
+    if (!rst_n || init_running) begin
+      if (!rst_n) begin
+        init_set  <= '0;
+        init_done <= 1'b0;
+      end else begin
+        init_set  <= init_set + 1'b1;
+        init_done <= init_set == '1;
+      end
     end
   end
 
@@ -197,10 +199,12 @@ module roc_lookup
   logic [1:0]           s1_acquire;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s1_valid <= 1'b0;
-    end else if (select || s1_valid) begin
-      s1_valid <= select;
+    if (!rst_n || select || s1_valid) begin
+      if (!rst_n) begin
+        s1_valid <= 1'b0;
+      end else begin
+        s1_valid <= select;
+      end
     end
   end
 
@@ -239,6 +243,7 @@ module roc_lookup
   assign tag_port_taken = s1_tag_write;
   assign probe_capture  = s1_valid;
   assign probe_region   = s1_line[LINE_W-1:OFFSET_W];
+  assign probe_list     = s1_list;
   assign scan_capture   = s1_valid && s1_scan;
 
   // ------------------------------------------------------------------------
@@ -357,10 +362,12 @@ module roc_lookup
   assign ahead_line_equal   = ahead_region_equal && s2_line[OFFSET_W-1:0] == s1_line[OFFSET_W-1:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s2_valid <= 1'b0;
-    end else if (s1_valid || s2_valid) begin
-      s2_valid <= s1_valid;
+    if (!rst_n || s1_valid || s2_valid) begin
+      if (!rst_n) begin
+        s2_valid <= 1'b0;
+      end else begin
+        s2_valid <= s1_valid;
+      end
     end
   end
 
@@ -428,13 +435,13 @@ module roc_lookup
   // Presence vector with queue bypass
   // ------------------------------------------------------------------------
 
+  // Every grant writes the queue, even when its bit is already set, so the
+  // write does not wait for the bit to be picked out of the vector.
   logic [1:0]  read_way;
   logic [63:0] presence_vector;
-  logic        presence_bit;
 
   assign read_way        = s2_presence ? s2_way : s2_hit_way;
   assign presence_vector = wq_bypass_hit ? wq_bypass_vector : presence_read_data[read_way];
-  assign presence_bit    = presence_vector[s2_offset];
 
   assign wq_set       = s2_set;
   assign wq_way       = read_way;
@@ -459,9 +466,20 @@ module roc_lookup
   assign tracker_busy = tracker_line_hit || (s2_same_line_ahead && last_granted);
 
   // Victim choice: an invalid way first, then an owned one, never a way
-  // that an acquisition or the recall engine holds.
+  // that an acquisition or the recall engine holds. The engine's way is
+  // registered with the lookup, with a recall that the decision one stage
+  // ahead starts in the same set.
+  logic [3:0] probe_engine_ways;
+
   for (genvar way = 0; way < 4; way++) begin : g_held
-    assign engine_held_ways[way] = engine_busy && engine_region[SET_W-1:0] == s2_set && engine_way == 2'(way);
+    assign probe_engine_ways[way] = (engine_busy && engine_region[SET_W-1:0] == s1_set && engine_way == 2'(way))
+                                    || (recall_start && recall_region[SET_W-1:0] == s1_set && recall_way == 2'(way));
+  end
+
+  always_ff @(posedge clk) begin
+    if (s1_lookup) begin
+      engine_held_ways <= probe_engine_ways;
+    end
   end
 
   assign invalid_ways   = ~s2_owned & ~acquire_held_ways & ~engine_held_ways;
@@ -494,6 +512,7 @@ module roc_lookup
   logic       allocate;
   logic       allocate_victim;
   logic       park_on_recall;
+  logic [2:0] list_index;
 
   always_comb begin
     respond         = 1'b0;
@@ -592,7 +611,7 @@ module roc_lookup
   assign tracker_allocate = grant;
   assign decided_line     = s2_line;
 
-  assign wq_write = grant && !presence_bit;
+  assign wq_write = grant;
 
   assign list_create = park_new;
   assign list_append = park_append;
@@ -656,10 +675,12 @@ module roc_lookup
   assign event_error = decide_error || (s2_valid && s2_snoop && s2_parity_error);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_granted <= 1'b0;
-    end else if (grant || last_granted) begin
-      last_granted <= grant;
+    if (!rst_n || grant || last_granted) begin
+      if (!rst_n) begin
+        last_granted <= 1'b0;
+      end else begin
+        last_granted <= grant;
+      end
     end
   end
 

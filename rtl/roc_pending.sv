@@ -12,7 +12,7 @@ module roc_pending
   input  logic [REGION_W-1:0]   probe_region,
   input  logic                  ahead_same_region,
 
-  input  logic [2:0]            decide_list,
+  input  logic [2:0]            probe_list,
   output logic                  found,
   output logic [2:0]            found_index,
   output logic                  ready,
@@ -24,7 +24,6 @@ module roc_pending
   input  logic                  append,
   input  logic                  block,
   input  logic                  remove,
-  input  logic [2:0]            index,
   input  logic [LINE_W-1:0]     command_line,
   input  logic [REQ_TAG_W-1:0]  command_tag,
   input  logic                  command_port,
@@ -72,26 +71,51 @@ module roc_pending
   // Free entries
   // ------------------------------------------------------------------------
 
+  // The lowest and the highest free entry are found in groups of eight, so
+  // neither search is a chain across all 64 entries.
   logic [63:0] entry_free;
+  logic [6:0]  free_count;
   logic [5:0]  first_free;
   logic [5:0]  last_free;
-  logic        any_free;
 
   always_comb begin
-    any_free   = 1'b0;
-    first_free = '0;
-    last_free  = '0;
-    for (int entry = 63; entry >= 0; entry--) begin
-      if (entry_free[entry]) begin
-        any_free   = 1'b1;
-        first_free = 6'(entry);
+    logic [7:0] group_any;
+    logic [2:0] group_first [8];
+    logic [2:0] group_last [8];
+    logic [2:0] low_group;
+    logic [2:0] high_group;
+
+    for (int group = 0; group < 8; group++) begin
+      group_any[group]   = entry_free[8*group +: 8] != 8'd0;
+      group_first[group] = '0;
+      group_last[group]  = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (entry_free[8*group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        if (entry_free[8*group + bit_index]) begin
+          group_last[group] = 3'(bit_index);
+        end
       end
     end
-    for (int entry = 0; entry < 64; entry++) begin
-      if (entry_free[entry]) begin
-        last_free = 6'(entry);
+
+    low_group  = '0;
+    high_group = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_any[group]) begin
+        low_group = 3'(group);
       end
     end
+    for (int group = 0; group < 8; group++) begin
+      if (group_any[group]) begin
+        high_group = 3'(group);
+      end
+    end
+
+    first_free = {low_group, group_first[low_group]};
+    last_free  = {high_group, group_last[high_group]};
   end
 
   // ------------------------------------------------------------------------
@@ -104,6 +128,8 @@ module roc_pending
   logic [REGION_W-1:0] list_region [LISTS];
   logic [5:0]          list_head [LISTS];
   logic [5:0]          list_tail [LISTS];
+  logic                probe_ready;
+  logic [2:0]          replay_slot;
 
   logic        slot_free;
   logic [2:0]  free_slot;
@@ -120,9 +146,9 @@ module roc_pending
   end
 
   assign new_index  = free_slot;
-  assign can_create = slot_free && any_free && first_free != last_free;
-  assign can_append = any_free;
-  assign ready      = list_valid[decide_list] && list_ready[decide_list];
+  assign can_create = slot_free && free_count >= 7'd2;
+  assign can_append = free_count != 7'd0;
+
 
   // ------------------------------------------------------------------------
   // Region match
@@ -144,10 +170,12 @@ module roc_pending
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_created <= 1'b0;
-    end else if (create || last_created) begin
-      last_created <= create;
+    if (!rst_n || create || last_created) begin
+      if (!rst_n) begin
+        last_created <= 1'b0;
+      end else begin
+        last_created <= create;
+      end
     end
   end
 
@@ -188,18 +216,20 @@ module roc_pending
   logic       removed_to_stop;
   logic       emptied;
 
-  assign emptied         = remove && remove_link == list_tail[index];
-  assign removed_to_stop = remove && stop_armed && index == stop_list && remove_link == stop_entry;
+  assign emptied         = remove && remove_link == list_tail[replay_slot];
+  assign removed_to_stop = remove && stop_armed && replay_slot == stop_list && remove_link == stop_entry;
   assign stop_reached    = removed_to_stop;
   assign stopped_list    = stop_list;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_armed    <= 1'b0;
-      stopped_valid <= 1'b0;
-    end else if (stop || removed_to_stop || snoop_handover || snoop_unstop) begin
-      stop_armed    <= stop;
-      stopped_valid <= removed_to_stop && !emptied;
+    if (!rst_n || stop || removed_to_stop || snoop_handover || snoop_unstop) begin
+      if (!rst_n) begin
+        stop_armed    <= 1'b0;
+        stopped_valid <= 1'b0;
+      end else begin
+        stop_armed    <= stop;
+        stopped_valid <= removed_to_stop && !emptied;
+      end
     end
   end
 
@@ -214,62 +244,74 @@ module roc_pending
   // List updates
   // ------------------------------------------------------------------------
 
+  logic [LISTS-1:0] created;
+  logic [LISTS-1:0] appended;
+  logic [LISTS-1:0] removed;
+  logic [LISTS-1:0] freed;
+  logic [LISTS-1:0] blocked;
+  logic [LISTS-1:0] released;
   logic [LISTS-1:0] unstopped;
 
-  for (genvar list = 0; list < LISTS; list++) begin : g_list
-    logic created;
-    logic appended;
-    logic removed;
-    logic freed;
-    logic blocked;
-    logic released;
+  assign created   = create ? LISTS'(1) << free_slot : '0;
+  assign appended  = append ? LISTS'(1) << found_index : '0;
+  assign removed   = remove ? LISTS'(1) << replay_slot : '0;
+  assign freed     = emptied ? removed : '0;
+  assign blocked   = block || removed_to_stop ? LISTS'(1) << replay_slot : '0;
+  assign released  = release_list ? LISTS'(1) << release_index : '0;
+  assign unstopped = snoop_unstop && stopped_valid ? LISTS'(1) << stop_list : '0;
 
-    assign created   = create && free_slot == 3'(list);
-    assign appended  = append && index == 3'(list);
-    assign removed   = remove && index == 3'(list);
-    assign freed     = removed && emptied;
-    assign blocked   = (block && index == 3'(list)) || (removed_to_stop && index == 3'(list));
-    assign released  = release_list && release_index == 3'(list);
-    assign unstopped[list] = snoop_unstop && stopped_valid && stop_list == 3'(list);
+  // A replayed command's list is looked up with the lookup, together with
+  // the stop that the decision one stage ahead makes at the same edge.
+  always_ff @(posedge clk) begin
+    if (probe_capture) begin
+      probe_ready <= list_valid[probe_list] && list_ready[probe_list] && !blocked[probe_list];
+      replay_slot <= probe_list;
+    end
+  end
 
-    always_ff @(posedge clk) begin
+  assign ready = probe_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || create || emptied) begin
       if (!rst_n) begin
-        list_valid[list] <= 1'b0;
-      end else if (created || freed) begin
-        list_valid[list] <= created;
+        list_valid <= '0;
+      end else begin
+        list_valid <= (list_valid & ~freed) | created;
       end
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (created || blocked || released || unstopped[list]) begin
-        list_ready[list] <= released || unstopped[list];
-      end
+  always_ff @(posedge clk) begin
+    if ((created | blocked | released | unstopped) != '0) begin
+      list_ready <= (list_ready & ~created & ~blocked) | released | unstopped;
     end
+  end
 
-    always_ff @(posedge clk) begin
-      if (created || (released && release_deny)) begin
-        list_deny[list] <= !created;
-      end
+  always_ff @(posedge clk) begin
+    if (create || (release_list && release_deny)) begin
+      list_deny <= (list_deny & ~created) | (release_deny ? released : '0);
     end
+  end
 
+  for (genvar list = 0; list < LISTS; list++) begin : g_list
     always_ff @(posedge clk) begin
-      if (created) begin
+      if (created[list]) begin
         list_region[list] <= command_line[LINE_W-1:OFFSET_W];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (created) begin
+      if (created[list]) begin
         list_head[list] <= first_free;
-      end else if (removed) begin
+      end else if (removed[list]) begin
         list_head[list] <= remove_link;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (created) begin
+      if (created[list]) begin
         list_tail[list] <= last_free;
-      end else if (appended) begin
+      end else if (appended[list]) begin
         list_tail[list] <= first_free;
       end
     end
@@ -300,12 +342,37 @@ module roc_pending
     end
   end
 
-  for (genvar entry = 0; entry < 64; entry++) begin : g_free
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    if (!rst_n || create || append || remove) begin
       if (!rst_n) begin
-        entry_free[entry] <= 1'b1;
-      end else if (entry_taken[entry] || entry_returned[entry]) begin
-        entry_free[entry] <= entry_returned[entry];
+        entry_free <= '1;
+      end else begin
+        entry_free <= (entry_free & ~entry_taken) | entry_returned;
+      end
+    end
+  end
+
+  // One decision per cycle creates, appends or removes, so the next count is
+  // picked from values formed ahead of the decision.
+  logic [6:0] count_after;
+
+  always_comb begin
+    count_after = free_count + 7'd1;
+    if (create) begin
+      count_after = free_count - 7'd2;
+    end else if (append) begin
+      count_after = free_count - 7'd1;
+    end else if (emptied) begin
+      count_after = free_count + 7'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || create || append || remove) begin
+      if (!rst_n) begin
+        free_count <= 7'd64;
+      end else begin
+        free_count <= count_after;
       end
     end
   end
@@ -321,16 +388,18 @@ module roc_pending
   logic [63:0] write_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-    end else if (create || append || write_valid) begin
-      write_valid <= create || append;
+    if (!rst_n || create || append || write_valid) begin
+      if (!rst_n) begin
+        write_valid <= 1'b0;
+      end else begin
+        write_valid <= create || append;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (create || append) begin
-      write_slot <= create ? first_free : list_tail[index];
+      write_slot <= create ? first_free : list_tail[found_index];
       write_word <= {command_write, command_tag, command_line, command_port, create ? last_free : first_free};
     end
   end
@@ -377,10 +446,12 @@ module roc_pending
                      && !(write_valid && write_slot == replay_pointer);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      replay_active <= 1'b0;
-    end else if (!current_open && (replay_active || pick_found)) begin
-      replay_active <= pick_found && !replay_active;
+    if (!rst_n || (!current_open && (replay_active || pick_found))) begin
+      if (!rst_n) begin
+        replay_active <= 1'b0;
+      end else begin
+        replay_active <= pick_found && !replay_active;
+      end
     end
   end
 
@@ -399,18 +470,22 @@ module roc_pending
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reading <= 1'b0;
-    end else if (read_more || reading) begin
-      reading <= read_more;
+    if (!rst_n || read_more || reading) begin
+      if (!rst_n) begin
+        reading <= 1'b0;
+      end else begin
+        reading <= read_more;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      candidate_valid <= 1'b0;
-    end else if (reading || replay_taken || (candidate_valid && !current_open)) begin
-      candidate_valid <= reading && current_open;
+    if (!rst_n || reading || replay_taken || (candidate_valid && !current_open)) begin
+      if (!rst_n) begin
+        candidate_valid <= 1'b0;
+      end else begin
+        candidate_valid <= reading && current_open;
+      end
     end
   end
 

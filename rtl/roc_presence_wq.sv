@@ -42,7 +42,7 @@ module roc_presence_wq
   // ------------------------------------------------------------------------
 
   // Writes come only from the lookup being decided, so its (set, way) is
-  // also the write address, and its entry is held back from draining.
+  // also the write address.
   logic [DEPTH-1:0] lookup_match;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
@@ -69,7 +69,12 @@ module roc_presence_wq
   logic [DEPTH-1:0] drainable;
   logic [DEPTH-1:0] drained;
 
-  assign drainable = valid & ~(lookup_match & {DEPTH{lookup_may_write}});
+  // Entries of the way that the lookup being decided may write are held
+  // back, so a merge never meets its own entry draining. The way alone is
+  // compared, to keep the set compare off the SRAM's path.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_drainable
+    assign drainable[entry] = valid[entry] && !(lookup_may_write && entry_way[entry] == lookup_way);
+  end
 
   always_comb begin
     drain_request = '0;
@@ -124,14 +129,6 @@ module roc_presence_wq
                             && entry_way[entry] == drop_way;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid[entry] <= 1'b0;
-      end else if (fill[entry] || drained[entry] || dropped[entry]) begin
-        valid[entry] <= fill[entry];
-      end
-    end
-
-    always_ff @(posedge clk) begin
       if (fill[entry] && !merge) begin
         entry_set[entry] <= lookup_set;
         entry_way[entry] <= lookup_way;
@@ -141,6 +138,16 @@ module roc_presence_wq
     always_ff @(posedge clk) begin
       if (fill[entry]) begin
         entry_vector[entry] <= write_vector;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || fill != '0 || drained != '0 || dropped != '0) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= (valid & ~drained & ~dropped) | fill;
       end
     end
   end

@@ -130,11 +130,30 @@ module roc_recall
     endcase
   end
 
+  logic engine_move;
+
+  always_comb begin
+    case (engine)
+      IDLE:     engine_move = start;
+      SCAN:     engine_move = step_taken;
+      SCANNING: engine_move = scan_capture;
+      DRAIN:    engine_move = drained;
+      READ:     engine_move = step_taken;
+      READING:  engine_move = presence_done;
+      SEND:     engine_move = answered;
+      FREE:     engine_move = step_taken;
+      FREEING:  engine_move = end_recall;
+      default:  engine_move = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      engine <= IDLE;
-    end else if (engine_next != engine) begin
-      engine <= engine_next;
+    if (!rst_n || engine_move) begin
+      if (!rst_n) begin
+        engine <= IDLE;
+      end else begin
+        engine <= engine_next;
+      end
     end
   end
 
@@ -150,18 +169,22 @@ module roc_recall
   // The serial counts recalls, so an answer from an earlier recall of the
   // same way never matches the running one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      serial <= '0;
-    end else if (start) begin
-      serial <= serial + 7'd1;
+    if (!rst_n || start) begin
+      if (!rst_n) begin
+        serial <= '0;
+      end else begin
+        serial <= serial + 7'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      engine_list_valid <= 1'b0;
-    end else if (start || record_list || end_recall) begin
-      engine_list_valid <= record_list;
+    if (!rst_n || start || record_list || end_recall) begin
+      if (!rst_n) begin
+        engine_list_valid <= 1'b0;
+      end else begin
+        engine_list_valid <= record_list;
+      end
     end
   end
 
@@ -200,30 +223,47 @@ module roc_recall
   // Back-invalidates
   // ------------------------------------------------------------------------
 
+  // Lowest line still to send, found in groups of eight
   always_comb begin
-    send_offset = '0;
-    for (int line = 63; line >= 0; line--) begin
-      if (to_send[line]) begin
-        send_offset = OFFSET_W'(line);
+    logic [7:0] group_any;
+    logic [2:0] group_first [8];
+    logic [2:0] low_group;
+
+    for (int group = 0; group < 8; group++) begin
+      group_any[group]   = to_send[8*group +: 8] != 8'd0;
+      group_first[group] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (to_send[8*group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
       end
     end
+
+    low_group = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_any[group]) begin
+        low_group = 3'(group);
+      end
+    end
+
+    send_offset = {low_group, group_first[low_group]};
   end
 
   assign send_line = engine == SEND && to_send != '0 && (!snp_valid || snp_ready);
 
   always_ff @(posedge clk) begin
-    if (presence_done) begin
-      to_send <= presence_vector;
-    end else if (send_line) begin
-      to_send[send_offset] <= 1'b0;
+    if (presence_done || send_line) begin
+      to_send <= presence_done ? presence_vector : to_send & ~(64'd1 << send_offset);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      snp_valid <= 1'b0;
-    end else if (send_line || snp_ready) begin
-      snp_valid <= send_line;
+    if (!rst_n || send_line || snp_ready) begin
+      if (!rst_n) begin
+        snp_valid <= 1'b0;
+      end else begin
+        snp_valid <= send_line;
+      end
     end
   end
 
@@ -275,10 +315,12 @@ module roc_recall
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_valid <= 1'b0;
-    end else if ((end_recall && victim) || release_taken) begin
-      release_valid <= end_recall && victim;
+    if (!rst_n || (end_recall && victim) || release_taken) begin
+      if (!rst_n) begin
+        release_valid <= 1'b0;
+      end else begin
+        release_valid <= end_recall && victim;
+      end
     end
   end
 
@@ -326,10 +368,12 @@ module roc_recall
   assign pop         = snoop_answer_taken;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-    end else if (push || pop) begin
-      count <= count + 2'(push) - 2'(pop);
+    if (!rst_n || push || pop) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        count <= count + 2'(push) - 2'(pop);
+      end
     end
   end
 
@@ -361,15 +405,17 @@ module roc_recall
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_stale <= '0;
-    end else if (push || pop || acquire_sent) begin
-      if (pop) begin
-        queue_stale[0] <= count == 2'd2 ? stale_now[1] : arrival_stale;
-        queue_stale[1] <= 1'b0;
+    if (!rst_n || push || pop || acquire_sent) begin
+      if (!rst_n) begin
+        queue_stale <= '0;
       end else begin
-        queue_stale[0] <= count == 2'd0 ? arrival_stale : stale_now[0];
-        queue_stale[1] <= count == 2'd1 ? arrival_stale : stale_now[1];
+        if (pop) begin
+          queue_stale[0] <= count == 2'd2 ? stale_now[1] : arrival_stale;
+          queue_stale[1] <= 1'b0;
+        end else begin
+          queue_stale[0] <= count == 2'd0 ? arrival_stale : stale_now[0];
+          queue_stale[1] <= count == 2'd1 ? arrival_stale : stale_now[1];
+        end
       end
     end
   end
@@ -393,13 +439,18 @@ module roc_recall
       RECALLING:    if (end_recall) head_next = ANSWER;
       default:      head_next = head;
     endcase
+    if (pop) begin
+      head_next = READY;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || pop) begin
-      head <= READY;
-    end else if (head_next != head) begin
-      head <= head_next;
+    if (!rst_n || head_next != head) begin
+      if (!rst_n) begin
+        head <= READY;
+      end else begin
+        head <= head_next;
+      end
     end
   end
 

@@ -145,6 +145,7 @@ module roc_slice
   logic                tag_port_taken;
   logic                probe_capture;
   logic [REGION_W-1:0] probe_region;
+  logic [2:0]          probe_list;
   logic                scan_capture;
   logic                ahead_same_region;
   logic [2:0]          response_free;
@@ -171,7 +172,6 @@ module roc_slice
   logic                 list_append;
   logic                 list_block;
   logic                 list_remove;
-  logic [2:0]           list_index;
   logic [REQ_TAG_W-1:0] list_tag;
   logic                 list_port;
   logic                 list_write;
@@ -425,6 +425,7 @@ module roc_slice
     .tag_port_taken      (tag_port_taken),
     .probe_capture       (probe_capture),
     .probe_region        (probe_region),
+    .probe_list          (probe_list),
     .scan_capture        (scan_capture),
     .ahead_same_region   (ahead_same_region),
     .tracker_line_hit    (tracker_line_hit),
@@ -445,7 +446,6 @@ module roc_slice
     .list_append         (list_append),
     .list_block          (list_block),
     .list_remove         (list_remove),
-    .list_index          (list_index),
     .list_tag            (list_tag),
     .list_port           (list_port),
     .list_write          (list_write),
@@ -561,7 +561,7 @@ module roc_slice
     .probe_capture     (probe_capture),
     .probe_region      (probe_region),
     .ahead_same_region (ahead_same_region),
-    .decide_list       (list_index),
+    .probe_list        (probe_list),
     .found             (list_found),
     .found_index       (list_found_index),
     .ready             (list_ready),
@@ -572,7 +572,6 @@ module roc_slice
     .append            (list_append),
     .block             (list_block),
     .remove            (list_remove),
-    .index             (list_index),
     .command_line      (decided_line),
     .command_tag       (list_tag),
     .command_port      (list_port),
@@ -789,22 +788,30 @@ module roc_slice
   // response and a decision. They are kept in a count and leave one per
   // cycle, so each bad word is counted at least once.
   logic [3:0] error_backlog;
+  logic [3:0] error_sources;
   logic [2:0] error_arrivals;
   logic       error_pulse;
 
-  assign error_arrivals = 3'(done_error[0] || answer_error[0])
-                          + 3'(done_error[1] || answer_error[1])
-                          + 3'(harsp_error)
-                          + 3'(event_error);
+  always_ff @(posedge slice_clk) begin
+    if (!rst_n || error_sources != '0 || done_error != '0 || answer_error != '0 || harsp_error || event_error) begin
+      if (!rst_n) begin
+        error_sources <= '0;
+      end else begin
+        error_sources <= {event_error, harsp_error, done_error[1] || answer_error[1], done_error[0] || answer_error[0]};
+      end
+    end
+  end
+
+  assign error_arrivals = 3'(error_sources[0]) + 3'(error_sources[1]) + 3'(error_sources[2]) + 3'(error_sources[3]);
   assign error_pulse    = error_backlog != '0 || error_arrivals != '0;
 
   always_ff @(posedge slice_clk) begin
-    if (!rst_n) begin
-      error_backlog <= '0;
-    end else if (error_pulse) begin
-      error_backlog <= error_backlog + 4'(error_arrivals) - 4'd1 > 4'd15 - 4'(error_arrivals)
-                       ? 4'd15
-                       : error_backlog + 4'(error_arrivals) - 4'd1;
+    if (!rst_n || error_pulse) begin
+      if (!rst_n) begin
+        error_backlog <= '0;
+      end else begin
+        error_backlog <= 5'(error_backlog) + 5'(error_arrivals) - 5'd1 > 5'd15 ? 4'd15 : error_backlog + 4'(error_arrivals) - 4'd1;
+      end
     end
   end
 
@@ -905,6 +912,7 @@ module roc_slice
                      || recall_busy
                      || wq_busy
                      || output_busy
+                     || error_sources != '0
                      || error_backlog != '0;
 
   // ------------------------------------------------------------------------

@@ -105,26 +105,32 @@ module roc_slice_input
     // The top sends a command only against a credit, so a queue is never
     // written while full.
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_pointer <= '0;
-      end else if (arrive[port]) begin
-        write_pointer <= write_pointer + 2'd1;
+      if (!rst_n || arrive[port]) begin
+        if (!rst_n) begin
+          write_pointer <= '0;
+        end else begin
+          write_pointer <= write_pointer + 2'd1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_pointer <= '0;
-      end else if (queue_pop[port]) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (!rst_n || queue_pop[port]) begin
+        if (!rst_n) begin
+          read_pointer <= '0;
+        end else begin
+          read_pointer <= read_pointer + 2'd1;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        count <= '0;
-      end else if (arrive[port] != queue_pop[port]) begin
-        count <= arrive[port] ? count + 3'd1 : count - 3'd1;
+      if (!rst_n || arrive[port] != queue_pop[port]) begin
+        if (!rst_n) begin
+          count <= '0;
+        end else begin
+          count <= arrive[port] ? count + 3'd1 : count - 3'd1;
+        end
       end
     end
 
@@ -141,10 +147,12 @@ module roc_slice_input
 
     // A credit leaves from a register at the edge the entry is freed
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        cmd_credit[port] <= 1'b0;
-      end else if (queue_pop[port] || cmd_credit[port]) begin
-        cmd_credit[port] <= queue_pop[port];
+      if (!rst_n || queue_pop[port] || cmd_credit[port]) begin
+        if (!rst_n) begin
+          cmd_credit[port] <= 1'b0;
+        end else begin
+          cmd_credit[port] <= queue_pop[port];
+        end
       end
     end
   end
@@ -163,10 +171,12 @@ module roc_slice_input
   assign slot_arrive = {cpl1_valid, cpl0_valid};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= '0;
-    end else if (slot_arrive != '0 || slot_valid != '0) begin
-      slot_valid <= slot_arrive;
+    if (!rst_n || slot_arrive != '0 || slot_valid != '0) begin
+      if (!rst_n) begin
+        slot_valid <= '0;
+      end else begin
+        slot_valid <= slot_arrive;
+      end
     end
   end
 
@@ -245,10 +255,12 @@ module roc_slice_input
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      favour <= 1'b0;
-    end else if (port_want == 2'b11) begin
-      favour <= take_port[0];
+    if (!rst_n || port_want == 2'b11) begin
+      if (!rst_n) begin
+        favour <= 1'b0;
+      end else begin
+        favour <= take_port[0];
+      end
     end
   end
 

@@ -38,6 +38,7 @@ module roc_slice_mbist (
   } state_t;
 
   state_t     state;
+  state_t     state_next;
   logic [2:0] element;
   logic [7:0] address;
   logic       second_op;
@@ -67,13 +68,24 @@ module roc_slice_mbist (
   // Write data is the inverse of the value the element reads
   assign pattern = op_is_read ? read_pattern : (element == 3'd1 || element == 3'd3);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || !bist_en) begin
-      state <= IDLE;
+  always_comb begin
+    state_next = state;
+    if (!bist_en) begin
+      state_next = IDLE;
     end else if (start) begin
-      state <= RUN;
+      state_next = RUN;
     end else if (state == RUN && op_last && address_last && element_last) begin
-      state <= DONE;
+      state_next = DONE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state_next != state) begin
+      if (!rst_n) begin
+        state <= IDLE;
+      end else begin
+        state <= state_next;
+      end
     end
   end
 
@@ -116,10 +128,12 @@ module roc_slice_mbist (
   logic [5:0] mismatch;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_valid <= 1'b0;
-    end else begin
-      check_valid <= state == RUN && op_is_read;
+    if (!rst_n || state == RUN || check_valid) begin
+      if (!rst_n) begin
+        check_valid <= 1'b0;
+      end else begin
+        check_valid <= state == RUN && op_is_read;
+      end
     end
   end
 
@@ -138,10 +152,12 @@ module roc_slice_mbist (
   assign mismatch[5] = check_pending && pending_read_data != {64{check_pattern}};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      bist_fail <= 6'd0;
-    end else if (check_valid) begin
-      bist_fail <= bist_fail | mismatch;
+    if (!rst_n || start || check_valid) begin
+      if (!rst_n || start) begin
+        bist_fail <= 6'd0;
+      end else begin
+        bist_fail <= bist_fail | mismatch;
+      end
     end
   end
 

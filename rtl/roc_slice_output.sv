@@ -55,10 +55,12 @@ module roc_slice_output
   assign response_free = 3'(RESPONSE_DEPTH) - response_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      response_count <= 3'd0;
-    end else if (response_push != response_pop) begin
-      response_count <= response_push ? response_count + 3'd1 : response_count - 3'd1;
+    if (!rst_n || response_push != response_pop) begin
+      if (!rst_n) begin
+        response_count <= 3'd0;
+      end else begin
+        response_count <= response_push ? response_count + 3'd1 : response_count - 3'd1;
+      end
     end
   end
 
@@ -104,10 +106,12 @@ module roc_slice_output
   assign acquire_taken = request_load && !release_request;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hareq_valid <= 1'b0;
-    end else if (request_load || hareq_ready) begin
-      hareq_valid <= request_load;
+    if (!rst_n || request_load || hareq_ready) begin
+      if (!rst_n) begin
+        hareq_valid <= 1'b0;
+      end else begin
+        hareq_valid <= request_load;
+      end
     end
   end
 
@@ -127,10 +131,12 @@ module roc_slice_output
   assign answer_taken = answer_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hasrsp_valid <= 1'b0;
-    end else if (answer_load || hasrsp_ready) begin
-      hasrsp_valid <= answer_load;
+    if (!rst_n || answer_load || hasrsp_ready) begin
+      if (!rst_n) begin
+        hasrsp_valid <= 1'b0;
+      end else begin
+        hasrsp_valid <= answer_load;
+      end
     end
   end
 
@@ -145,10 +151,12 @@ module roc_slice_output
   // ------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      events <= '0;
-    end else if (event_pulses != '0 || events != '0) begin
-      events <= event_pulses;
+    if (!rst_n || event_pulses != '0 || events != '0) begin
+      if (!rst_n) begin
+        events <= '0;
+      end else begin
+        events <= event_pulses;
+      end
     end
   end
 

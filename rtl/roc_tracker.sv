@@ -70,13 +70,38 @@ module roc_tracker
   // Free entry
   // ------------------------------------------------------------------------
 
+  // Lowest free entry, found in groups of eight
+  localparam int GROUPS = (ENTRIES + 7) / 8;
+
   always_comb begin
-    free_found = 1'b0;
+    logic [GROUPS*8-1:0] free_bits;
+    logic [GROUPS-1:0]   group_any;
+    logic [2:0]          group_first [GROUPS];
+    logic [2:0]          low_group;
+
+    free_bits = (GROUPS*8)'(~valid);
+    for (int group = 0; group < GROUPS; group++) begin
+      group_any[group]   = free_bits[8*group +: 8] != 8'd0;
+      group_first[group] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (free_bits[8*group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+    end
+
+    low_group = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (group_any[group]) begin
+        low_group = 3'(group);
+      end
+    end
+
+    free_found = group_any != '0;
     free_entry = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid[entry]) begin
-        free_found = 1'b1;
-        free_entry = 6'(entry);
+    for (int group = 0; group < GROUPS; group++) begin
+      if (3'(group) == low_group) begin
+        free_entry = {low_group, group_first[group]};
       end
     end
   end
@@ -133,29 +158,33 @@ module roc_tracker
   // Entries
   // ------------------------------------------------------------------------
 
+  logic [ENTRIES-1:0] filled;
+
+  assign filled = allocate ? ENTRIES'(1) << free_entry : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || allocate || freed != '0) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= (valid & ~freed) | filled;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || allocate) begin
+      if (!rst_n) begin
+        phase <= '0;
+      end else begin
+        phase <= phase ^ filled;
+      end
+    end
+  end
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic fill;
-
-    assign fill = allocate && free_entry == 6'(entry);
-
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        valid[entry] <= 1'b0;
-      end else if (fill || freed[entry]) begin
-        valid[entry] <= fill;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        phase[entry] <= 1'b0;
-      end else if (fill) begin
-        phase[entry] <= !phase[entry];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (fill) begin
+      if (filled[entry]) begin
         line[entry] <= allocate_line;
       end
     end
