@@ -269,14 +269,16 @@ module roc_acquire
     assign waiting[entry] = valid[entry] && state[entry] != SENT;
 
     always_ff @(posedge clk) begin
-      if (fill) begin
-        state[entry] <= allocate_victim ? VICTIM : SEND;
-      end else if (released) begin
+      if (fill && allocate_victim) begin
+        state[entry] <= VICTIM;
+      end else if (fill || released) begin
         state[entry] <= SEND;
       end else if (sent) begin
         state[entry] <= SENT;
+      end else if (answered && response_data[HA_RSP_W-1 -: 2] == HA_REFUSED) begin
+        state[entry] <= REFUSED;
       end else if (answered) begin
-        state[entry] <= response_data[HA_RSP_W-1 -: 2] == HA_REFUSED ? REFUSED : GRANTED;
+        state[entry] <= GRANTED;
       end else if (issued) begin
         state[entry] <= ENDING;
       end

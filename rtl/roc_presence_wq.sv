@@ -91,10 +91,12 @@ module roc_presence_wq
       end
     end
     for (int way = 0; way < 4; way++) begin
+      logic taken;
+      taken = way_busy[way];
       for (int entry = 0; entry < DEPTH; entry++) begin
-        if (drainable[entry] && entry_way[entry] == 2'(way) && !way_busy[way]) begin
+        if (drainable[entry] && entry_way[entry] == 2'(way) && !taken) begin
           drained[entry] = 1'b1;
-          break;
+          taken          = 1'b1;
         end
       end
     end

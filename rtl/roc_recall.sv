@@ -283,8 +283,8 @@ module roc_recall
     for (int slot = 0; slot < 4; slot++) begin
       logic repeated;
       repeated = 1'b0;
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (answer_valid[earlier] && answer_offset[earlier] == answer_offset[slot]) begin
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        if (earlier < slot && answer_valid[earlier] && answer_offset[earlier] == answer_offset[slot]) begin
           repeated = 1'b1;
         end
       end
@@ -363,7 +363,7 @@ module roc_recall
   logic                    push;
   logic                    pop;
 
-  assign hasnp_ready = count != 2'd2;
+  assign hasnp_ready = rst_n && count != 2'd2;
   assign push        = hasnp_valid && hasnp_ready;
   assign pop         = snoop_answer_taken;
 

@@ -119,34 +119,31 @@ module roc_tracker
   logic [ENTRIES-1:0] freed;
 
   always_comb begin
+    freed = '0;
     for (int slot = 0; slot < 4; slot++) begin
+      logic [6:0]         id;
       logic [INDEX_W-1:0] entry;
       logic               in_range;
       logic               known;
       logic               repeated;
 
-      entry    = done_id[slot][INDEX_W-1:0];
-      in_range = 6'(done_id[slot][5:0]) < 6'(ENTRIES);
+      id       = done_id[slot];
+      entry    = id[INDEX_W-1:0];
+      in_range = id[5:0] < 6'(ENTRIES);
       known    = in_range
                  && valid[entry]
-                 && phase[entry] == done_id[slot][6]
+                 && phase[entry] == id[6]
                  && line[entry][OFFSET_W-1:0] == done_offset[slot];
       repeated = 1'b0;
-      for (int earlier = 0; earlier < slot; earlier++) begin
-        if (done_valid[earlier] && done_id[earlier] == done_id[slot]) begin
+      for (int earlier = 0; earlier < 4; earlier++) begin
+        if (earlier < slot && done_valid[earlier] && done_id[earlier] == id) begin
           repeated = 1'b1;
         end
       end
       done_taken[slot] = done_valid[slot] && known && !repeated;
       done_bad[slot]   = done_valid[slot] && !(known && !repeated);
-    end
-  end
-
-  always_comb begin
-    freed = '0;
-    for (int slot = 0; slot < 4; slot++) begin
       if (done_taken[slot]) begin
-        freed[done_id[slot][INDEX_W-1:0]] = 1'b1;
+        freed = freed | (ENTRIES'(1) << id[5:0]);
       end
     end
   end
