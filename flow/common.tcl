@@ -265,3 +265,56 @@ proc is_sync_flop { name paths } {
   }
   return 0
 }
+
+# Regions of the settings as fences of their instances. Global placement of
+# this release diverges with a fence beside large fixed macros (it counts
+# every macro against the fence's free area), so the fences are made after
+# it: members outside are moved to the nearest point inside, and detailed
+# placement legalizes them within their fences.
+proc apply_regions {} {
+  global regions
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set sizes [list W [um [$die xMax]] H [um [$die yMax]] C [um [expr { [$die xMax] / 2 }]]]
+
+  foreach {name patterns box} $regions {
+    lassign [lmap value $box { dbu [expr [string map $sizes $value]] }] west south east north
+    set west  [expr { max($west, [$core xMin]) }]
+    set south [expr { max($south, [$core yMin]) }]
+    set east  [expr { min($east, [$core xMax]) }]
+    set north [expr { min($north, [$core yMax]) }]
+
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $west $south $east $north
+    set group [odb::dbGroup_create $region $name]
+
+    set members 0
+    set moved 0
+    foreach inst [$block getInsts] {
+      set inst_name [$inst getName]
+      foreach pattern $patterns {
+        if { ![string match $pattern $inst_name] } {
+          continue
+        }
+        $group addInst $inst
+        incr members
+        lassign [$inst getLocation] x y
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set new_x [expr { min(max($x, $west), $east - $width) }]
+        set new_y [expr { min(max($y, $south), $north - $height) }]
+        if { $new_x != $x || $new_y != $y } {
+          $inst setLocation $new_x $new_y
+          incr moved
+        }
+        break
+      }
+    }
+    if { $members == 0 } {
+      error "region $name holds no instance"
+    }
+    puts [format "Region %-18s %6d instances, %6d moved in" $name $members $moved]
+  }
+}

@@ -77,6 +77,7 @@ $(FLOW_OUT)/%/detail_place.odb: $(FLOW_OUT)/%/scan_stitch.odb flow/detail_place.
 
 # Timing after placement, one session per mode at SS
 $(FLOW_OUT)/%/timing.done: $(FLOW_OUT)/%/detail_place.odb flow/report_timing.tcl $(FLOW_COMMON)
+	$(call flow_run,$*,flow/report_timing.tcl,timing_flow,MODE=flow)
 	$(call flow_run,$*,flow/report_timing.tcl,timing_func,MODE=func)
 	$(call flow_run,$*,flow/report_timing.tcl,timing_shift,MODE=shift)
 	$(call flow_run,$*,flow/report_timing.tcl,timing_bist,MODE=bist)

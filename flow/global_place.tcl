@@ -10,6 +10,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
 
 global_placement -timing_driven -routability_driven -density $place_density
+if { [info exists regions] } {
+  apply_regions
+}
 
 estimate_parasitics -placement
 repair_design

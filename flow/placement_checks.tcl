@@ -42,22 +42,59 @@ proc clocked_by_gate { inst } {
   return 0
 }
 
+# An endpoint is left to sign-off when every register or SRAM in its fan-in
+# cone is clocked by a gate. The cone is traced through combinational cells.
 proc behind_held_gate { name } {
   set block [ord::get_db_block]
+  set nets {}
   set bterm [$block findBTerm $name]
   if { $bterm ne "NULL" } {
-    foreach driver [[$bterm getNet] getITerms] {
-      if { [$driver isOutputSignal] && [clocked_by_gate [$driver getInst]] } {
-        return 1
+    lappend nets [$bterm getNet]
+  } else {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      return 0
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { [clocked_by_gate [$iterm getInst]] && [[$iterm getMTerm] getName] ne "SI" } {
+      return 1
+    }
+    lappend nets [$iterm getNet]
+  }
+
+  set seen [dict create]
+  set starts 0
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    if { [llength [$net getBTerms]] > 0 && [lsearch -exact [lmap b [$net getBTerms] { $b getIoType }] INPUT] >= 0 } {
+      return 0
+    }
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] } {
+        if { ![clocked_by_gate $inst] } {
+          return 0
+        }
+        incr starts
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] } {
+          lappend nets [$input getNet]
+        }
       }
     }
-    return 0
   }
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" } {
-    return 0
-  }
-  clocked_by_gate [[sta::sta_to_db_pin $pin] getInst]
+  expr { $starts > 0 }
 }
 
 tee -variable setup_log { check_setup -verbose }

@@ -86,6 +86,23 @@ foreach gate [insts_of_master ICG*] {
 }
 puts "Clock gates moved to test_mode: $moved"
 
+# Share of flops clocked through a gate other than a slice root gate
+set gated 0
+set flops [concat [insts_of_master SDFH*] [insts_of_master DFF*]]
+foreach flop $flops {
+  set clock_net [[$flop findITerm CLK] getNet]
+  foreach iterm [$clock_net getITerms] {
+    set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]] \
+         && ![string match $root_gate [$driver getName]] } {
+      incr gated
+      break
+    }
+  }
+}
+puts [format "Clock gating: %d of %d flops (%.1f%%) behind a gate other than the root gate" \
+  $gated [llength $flops] [expr { 100.0 * $gated / max(1, [llength $flops]) }]]
+
 # Tie cells left without loads
 foreach tie [insts_of_master TIE*] {
   set net [[lindex [$tie getITerms] 0] getNet]

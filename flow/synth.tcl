@@ -56,6 +56,15 @@ hilomap -singleton \
   -locell {*}$::env(TIELO_CELL_AND_PORT)
 insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
 
+# Hardened blocks are placed from views that have no parameters, so their
+# instances lose the parameters that the front end left on them.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set cells [tee -q -s result.string dump t:$module]
+  foreach {- name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $cells] {
+    setparam -unset $name t:$module
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Reports and netlist
 # ------------------------------------------------------------------------------

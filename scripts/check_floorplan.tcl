@@ -9,10 +9,13 @@ set block [ord::get_db_block]
 set die   [$block getDieArea]
 set failures 0
 
+# Every failure counts, and the first few of each check are printed
 proc fail { message } {
   global failures
-  puts "FAIL $message"
   incr failures
+  if { $failures <= 40 } {
+    puts "FAIL $message"
+  }
 }
 
 proc check { condition message } {
@@ -67,7 +70,33 @@ if { $level eq "roc_slice" } {
 # Halos and keep-outs
 # ------------------------------------------------------------------------------
 
+# Every macro has a placement blockage over its halo, and no row enters it.
 set halo [dbu [dict get $rule halo]]
+foreach macro $macros {
+  set keep [$macro getBBox]
+  set west  [expr { [$keep xMin] - $halo }]
+  set south [expr { [$keep yMin] - $halo }]
+  set east  [expr { [$keep xMax] + $halo }]
+  set north [expr { [$keep yMax] + $halo }]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMin] <= $west && [$box yMin] <= $south && [$box xMax] >= $east && [$box yMax] >= $north } {
+      set covered 1
+    }
+  }
+  check { $covered } "macro [$macro getName] has no placement blockage over its halo"
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box xMin] < $east && [$box xMax] > $west && [$box yMin] < $north && [$box yMax] > $south } {
+      fail "row [$row getName] enters the halo of [$macro getName]"
+    }
+  }
+}
+
+# Cells keep out of the halos once legal. Before legalization global
+# placement may still overlap a blockage, so the count is only printed.
+set legal [expr { $::env(STAGE) eq "detail_place" }]
 set intruders 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
@@ -79,13 +108,17 @@ foreach inst [$block getInsts] {
     if { [$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo \
          && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo } {
       incr intruders
-      if { $intruders <= 10 } {
+      if { $legal && $intruders <= 10 } {
         fail "[$inst getName] lies within the halo of [$macro getName]"
       }
     }
   }
 }
-check { $intruders <= 10 } "$intruders cells in macro halos in all"
+if { $legal } {
+  check { $intruders == 0 } "$intruders cells in macro halos in all"
+} else {
+  puts "Cells overlapping halos before legalization, not judged: $intruders"
+}
 
 # ------------------------------------------------------------------------------
 # Macro orientation
@@ -230,8 +263,24 @@ if { $level eq "roc_top" } {
 # Scan chains
 # ------------------------------------------------------------------------------
 
-set scan_en_net   [[$block findBTerm scan_en] getNet]
-set test_mode_net [[$block findBTerm test_mode] getNet]
+# A net reaches a port directly or through the repair buffers
+proc driven_by_port { net port } {
+  for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq $port } {
+        return 1
+      }
+    }
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
 set sync_paths    [sync_instances]
 set on_chain      [dict create]
 
@@ -241,10 +290,17 @@ foreach chain $scan_chains {
   set length 0
   while 1 {
     set next {}
+    set buffered NULL
     foreach iterm [$net getITerms] {
       if { [[$iterm getMTerm] getName] eq "SI" } {
         lappend next [$iterm getInst]
+      } elseif { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set buffered [[[$iterm getInst] findITerm Y] getNet]
       }
+    }
+    if { [llength $next] == 0 && $buffered ne "NULL" } {
+      set net $buffered
+      continue
     }
     if { [llength $next] != 1 } {
       set out [$block findBTerm $out_port]
@@ -269,11 +325,11 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [string match SDFH* $master] } {
     check { [dict exists $on_chain $name] } "scan flop $name is on no chain"
-    check { [[$inst findITerm SE] getNet] eq $scan_en_net } "scan flop $name: SE is not on scan_en"
+    check { [driven_by_port [[$inst findITerm SE] getNet] scan_en] } "scan flop $name: SE is not on scan_en"
   } elseif { [string match DFF* $master] } {
     check { [is_sync_flop $name $sync_paths] } "flop $name has no scan twin and is no synchroniser"
   } elseif { [string match ICG* $master] } {
-    check { [[$inst findITerm SE] getNet] eq $test_mode_net } "clock gate $name: SE is not on test_mode"
+    check { [driven_by_port [[$inst findITerm SE] getNet] test_mode] } "clock gate $name: SE is not on test_mode"
   }
 }
 
@@ -282,6 +338,9 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 if { $failures > 0 } {
+  if { $failures > 40 } {
+    puts "FAIL ... [expr { $failures - 40 }] more"
+  }
   puts "check_floorplan $level $::env(STAGE): $failures failures"
   exit 1
 }

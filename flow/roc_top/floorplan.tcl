@@ -72,47 +72,10 @@ tapcell -distance $tap_distance \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # ------------------------------------------------------------------------------
-# Regions
-# ------------------------------------------------------------------------------
-
-set centre_x [expr { $die_width / 2.0 }]
-
-proc region_edge { text } {
-  global die_width die_height centre_x
-  expr [string map [list W $die_width H $die_height C $centre_x] $text]
-}
-
-foreach {name patterns box} $regions {
-  set region [odb::dbRegion_create $block $name]
-  set corners {}
-  foreach value $box {
-    lappend corners [dbu [region_edge $value]]
-  }
-  odb::dbBox_create $region {*}$corners
-  set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
-    set inst_name [$inst getName]
-    foreach pattern $patterns {
-      if { [string match $pattern $inst_name] } {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  if { $members == 0 } {
-    error "region $name holds no instance"
-  }
-  puts [format "Region %-18s %6d instances in %s" $name $members $box]
-}
-
-# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
-set die_west  0
-set die_east  $die_width
+set centre_x [expr { $die_width / 2.0 }]
 set passthrough_west [expr { $centre_x - $passthrough_span / 2.0 }]
 set passthrough_east [expr { $centre_x + $passthrough_span / 2.0 }]
 set first_column_east [expr { $column_channel + $slice_width }]

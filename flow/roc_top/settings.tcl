@@ -13,6 +13,7 @@ set spine_channel       12.0
 set core_margin         {0.432 0.54}
 set slice_halo          1.0
 set slice_pattern       u_slice%d
+set root_gate           {}
 
 # Slices 0 to 3 form the south row (R0), 4 to 7 the north row (MX)
 set north_row_first     4
@@ -35,17 +36,18 @@ set passthrough_layers  {M3 M5 M7}
 
 # Name: instance patterns, then the area as west, south, east, north in um,
 # where W and H stand for the die width and height and C for the centre x.
+# Each area keeps clear of the slice halos and is clipped to the core.
 set regions {
   link_west  {u_router/* u_gather/* u_snoop_merge/*}
-             {0 0 12 H}
+             {0 0 11 H}
   agent_east {u_ha_port/*}
-             {W-12 0 W H}
+             {W-11 0 W H}
   registers  {u_regs/* u_clock_divider/*}
-             {0 H-14 C H}
+             {13 H-13 C H}
   passthrough_south {u_passthrough/stage1_* u_passthrough/u_stage1_gate/*}
-             {C-6 0 C+6 H/2}
+             {C-5 0 C+5 H/2}
   passthrough_north {u_passthrough/pt_out_* u_passthrough/u_stage2_gate/*}
-             {C-6 H/2 C+6 H}
+             {C-5 H/2 C+5 H}
 }
 
 # ------------------------------------------------------------------------------

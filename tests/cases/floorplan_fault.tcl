@@ -10,8 +10,11 @@ read_stage scan_stitch {ss}
 set block [ord::get_db_block]
 
 set tag [lindex [insts_of_master fakeram_256x128] 0]
+set x [[$tag getBBox] xMin]
+set y [[$tag getBBox] yMin]
 $tag setPlacementStatus PLACED
 $tag setOrient R0
+$tag setLocation $x $y
 $tag setPlacementStatus FIRM
 
 set pin [lindex [[$block findBTerm cmd0_valid] getBPins] 0]
