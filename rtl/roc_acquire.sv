@@ -33,6 +33,9 @@ module roc_acquire
   input  logic [1:0]            end_index,
   output logic [2:0]            end_list,
 
+  input  logic [1:0]            snoop_queued,
+  input  logic [REGION_W-1:0]   snoop_queued_region [2],
+
   input  logic                  release_taken,
   input  logic [1:0]            release_acquire,
   output logic                  acquire_request,
@@ -222,7 +225,15 @@ module roc_acquire
     end
   end
 
-  assign acquire_request = send_found;
+  // An acquire waits while a snoop of its region is queued. That snoop is
+  // then answered not held before the acquire leaves, so its answer never
+  // reaches the home agent between the acquire and the response.
+  logic send_held;
+
+  assign send_held = (snoop_queued[0] && snoop_queued_region[0] == region[send_index])
+                     || (snoop_queued[1] && snoop_queued_region[1] == region[send_index]);
+
+  assign acquire_request = send_found && !send_held;
   assign acquire_region  = region[send_index];
 
   // An answered entry is offered to the arbiter from a register, which

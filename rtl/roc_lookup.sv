@@ -95,7 +95,6 @@ module roc_lookup
   input  logic [2:0]                engine_list,
   input  logic                      victim_allowed,
   input  logic [3:0]                snoop_waits_on,
-  input  logic                      snoop_stale,
   output logic                      recall_start,
   output logic                      recall_victim,
   output logic [REGION_W-1:0]       recall_region,
@@ -578,9 +577,7 @@ module roc_lookup
     snoop_wait_acquire = 1'b0;
     snoop_answer       = 1'b0;
     if (s2_valid && s2_snoop) begin
-      if (snoop_stale) begin
-        snoop_answer = 1'b1;
-      end else if (acquire_match) begin
+      if (acquire_match) begin
         snoop_wait_acquire = acquire_match_sent;
         snoop_answer       = !acquire_match_sent;
       end else if (engine_busy && (recall_block || s2_hit)) begin

@@ -47,8 +47,6 @@ module roc_recall
   input  logic                       refused_done,
   input  logic [1:0]                 done_acquire,
   input  logic                       stop_reached,
-  input  logic                       acquire_sent,
-  input  logic [REGION_W-1:0]        acquire_sent_region,
 
   output logic                       engine_busy,
   output logic [REGION_W-1:0]        engine_region,
@@ -57,7 +55,8 @@ module roc_recall
   output logic [2:0]                 engine_list,
   output logic                       victim_allowed,
   output logic [3:0]                 snoop_waits_on,
-  output logic                       snoop_stale,
+  output logic [1:0]                 queue_valid,
+  output logic [REGION_W-1:0]        queue_region [2],
 
   input  logic [3:0]                 answer_valid,
   input  logic [3:0][6:0]            answer_serial,
@@ -352,10 +351,7 @@ module roc_recall
 
   logic [1:0]              count;
   logic [HA_SNP_TAG_W-1:0] queue_tag [2];
-  logic [REGION_W-1:0]     queue_region [2];
-  logic [1:0]              queue_stale;
-  logic [1:0]              stale_now;
-  logic                    arrival_stale;
+
   head_t                   head;
   head_t                   head_next;
   logic                    head_held;
@@ -394,45 +390,16 @@ module roc_recall
     end
   end
 
-  // A snoop that is here when an acquire for its region leaves was sent
-  // before the home agent saw that acquire, which answers it. It is
-  // answered not held and never recalls the region acquired afterwards.
-  assign arrival_stale = push && acquire_sent && hasnp_data[REGION_W-1:0] == acquire_sent_region;
-
-  for (genvar entry = 0; entry < 2; entry++) begin : g_stale
-    assign stale_now[entry] = queue_stale[entry]
-                              || (acquire_sent && count > 2'(entry) && queue_region[entry] == acquire_sent_region);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || push || pop || acquire_sent) begin
-      if (!rst_n) begin
-        queue_stale <= '0;
-      end else begin
-        if (pop) begin
-          queue_stale[0] <= count == 2'd2 ? stale_now[1] : arrival_stale;
-          queue_stale[1] <= 1'b0;
-        end else begin
-          queue_stale[0] <= count == 2'd0 ? arrival_stale : stale_now[0];
-          queue_stale[1] <= count == 2'd1 ? arrival_stale : stale_now[1];
-        end
-      end
-    end
-  end
-
-  assign snoop_stale = queue_stale[0];
 
   always_comb begin
     head_next = head;
     case (head)
-      READY:        if (queue_stale[0]) head_next = ANSWER;
-                    else if (snoop_taken) head_next = LOOKUP;
+      READY:        if (snoop_taken) head_next = LOOKUP;
       LOOKUP:       if (start && !start_victim) head_next = RECALLING;
                     else if (snoop_wait_engine) head_next = WAIT_ENGINE;
                     else if (snoop_wait_acquire) head_next = WAIT_ACQUIRE;
                     else if (snoop_answer) head_next = ANSWER;
-      WAIT_ENGINE:  if (queue_stale[0]) head_next = ANSWER;
-                    else if (!engine_busy) head_next = READY;
+      WAIT_ENGINE:  if (!engine_busy) head_next = READY;
       WAIT_ACQUIRE: if (own_done && done_acquire == head_acquire) head_next = WAIT_LIST;
                     else if (refused_done && done_acquire == head_acquire) head_next = ANSWER;
       WAIT_LIST:    if (stop_reached) head_next = READY;
@@ -466,7 +433,8 @@ module roc_recall
     end
   end
 
-  assign snoop_request = count != 2'd0 && head == READY && !queue_stale[0];
+  assign snoop_request = count != 2'd0 && head == READY;
+  assign queue_valid   = {count == 2'd2, count != 2'd0};
   assign snoop_region  = queue_region[0];
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_waits

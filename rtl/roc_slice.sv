@@ -234,7 +234,8 @@ module roc_slice
   logic [2:0]              engine_list;
   logic                    victim_allowed;
   logic [3:0]              snoop_waits_on;
-  logic                    snoop_stale;
+  logic [1:0]              snoop_queued;
+  logic [REGION_W-1:0]     snoop_queued_region [2];
   logic                    recall_start;
   logic                    recall_victim;
   logic [REGION_W-1:0]     recall_region;
@@ -476,7 +477,6 @@ module roc_slice
     .engine_list         (engine_list),
     .victim_allowed      (victim_allowed),
     .snoop_waits_on      (snoop_waits_on),
-    .snoop_stale         (snoop_stale),
     .recall_start        (recall_start),
     .recall_victim       (recall_victim),
     .recall_region       (recall_region),
@@ -634,6 +634,8 @@ module roc_slice
     .end_entry         (acquire_end),
     .end_index         (acquire_index),
     .end_list          (acquire_end_list),
+    .snoop_queued        (snoop_queued),
+    .snoop_queued_region (snoop_queued_region),
     .release_taken     (release_taken),
     .release_acquire   (release_acquire),
     .acquire_request   (acquire_request),
@@ -698,9 +700,8 @@ module roc_slice
     .engine_list          (engine_list),
     .victim_allowed       (victim_allowed),
     .snoop_waits_on       (snoop_waits_on),
-    .snoop_stale          (snoop_stale),
-    .acquire_sent         (acquire_taken),
-    .acquire_sent_region  (acquire_region),
+    .queue_valid          (snoop_queued),
+    .queue_region         (snoop_queued_region),
     .answer_valid         (answer_valid),
     .answer_serial        (done_id),
     .answer_offset        (done_offset),
