@@ -214,11 +214,22 @@ module roc_pending
   logic [2:0] stop_list;
   logic [5:0] stop_entry;
   logic       removed_to_stop;
+  logic       at_stop;
   logic       emptied;
 
+  assign at_stop         = stop_armed && replay_slot == stop_list && remove_link == stop_entry;
   assign emptied         = remove && remove_link == list_tail[replay_slot];
-  assign removed_to_stop = remove && stop_armed && replay_slot == stop_list && remove_link == stop_entry;
-  assign stop_reached    = removed_to_stop;
+  assign removed_to_stop = remove && at_stop;
+  // The waiting snoop moves on one cycle after its list stops
+  always_ff @(posedge clk) begin
+    if (!rst_n || removed_to_stop || stop_reached) begin
+      if (!rst_n) begin
+        stop_reached <= 1'b0;
+      end else begin
+        stop_reached <= removed_to_stop;
+      end
+    end
+  end
   assign stopped_list    = stop_list;
 
   always_ff @(posedge clk) begin

@@ -411,8 +411,22 @@ module roc_recall
     end
   end
 
+  logic head_move;
+
+  always_comb begin
+    case (head)
+      READY:        head_move = snoop_taken;
+      LOOKUP:       head_move = start || snoop_wait_engine || snoop_wait_acquire || snoop_answer;
+      WAIT_ENGINE:  head_move = !engine_busy;
+      WAIT_ACQUIRE: head_move = (own_done || refused_done) && done_acquire == head_acquire;
+      WAIT_LIST:    head_move = stop_reached;
+      RECALLING:    head_move = end_recall;
+      default:      head_move = 1'b0;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || head_next != head) begin
+    if (!rst_n || pop || head_move) begin
       if (!rst_n) begin
         head <= READY;
       end else begin
@@ -428,7 +442,7 @@ module roc_recall
   end
 
   always_ff @(posedge clk) begin
-    if (head != ANSWER && head_next == ANSWER) begin
+    if (head_move && head_next == ANSWER) begin
       head_held <= head == RECALLING;
     end
   end
