@@ -227,17 +227,17 @@
 
   // 2.7 A snoop of the new region around the end of a victim recall
   task automatic case_snoop_at_victim_end();
-    for (int offset = -2; offset <= 4; offset++) begin
+    for (int offset = -4; offset <= 12; offset++) begin
       logic [REGION_W-1:0] regions[4];
       logic [REGION_W-1:0] newcomer;
       int handle;
       int tag;
       int first;
       longint acquired;
-      fill_set(7, 220 + offset + 2, 1, regions);
+      fill_set(7, 220 + offset + 4, 1, regions);
       first = home.requests_seen.size();
       link.hold_invalidates = 1;
-      newcomer = fresh(7, 220 + offset + 2);
+      newcomer = fresh(7, 220 + offset + 4);
       handle = link.send(0, OP_WRITE, {newcomer, 6'd0}, 0, 0);
       while (link.held_invalidates.size() < 2)
         @(posedge clk);
@@ -258,6 +258,8 @@
           home.answered_cycle[tag] > acquired && home.answered_cycle[tag] < model.region_state(newcomer).responded)
         fail($sformatf("case 2.7: the snoop of the new region was answered between its acquire and the response (9.7), offset %0d", offset));
     end
+    home.credit_min = 1;
+    home.credit_max = 4;
   endtask
 
   // ========================================================================

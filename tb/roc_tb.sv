@@ -610,7 +610,8 @@ module roc_tb;
     start = model.cycle;
     while (model.cycle - start < limit &&
            (link.pending_total() != 0 || model.commands.num() != 0 || model.snoop_lines.num() != 0 ||
-            !home.quiet() || model.granted_lines.num() != 0 || pending_snoops() != 0 || release_pending()))
+            !home.quiet() || model.granted_lines.num() != 0 || pending_snoops() != 0 || release_pending() ||
+            model.ended_snoops.num() != 0))
       @(posedge clk);
     if (model.cycle - start >= limit)
       fail($sformatf("%s: not quiet after %0d cycles (%0d queued, %0d unanswered, %0d snoops, %0d grants, %0d home snoops)",
