@@ -183,10 +183,14 @@ proc port_names { patterns } {
 proc report_units { path } {
   set counts [dict create]
   set areas  [dict create]
+  set slvt   0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if { [$master isBlock] || [string match TAPCELL* [$master getName]] } {
       continue
+    }
+    if { [string match *_ASAP7_75t_SL [$master getName]] } {
+      incr slvt
     }
     set unit [lindex [split [$inst getName] /] 0]
     if { ![string match u_* $unit] || [string first / [$inst getName]] < 0 } {
@@ -209,6 +213,7 @@ proc report_units { path } {
     set total_area [expr { $total_area + [dict get $areas $unit] }]
   }
   puts $report [format "%-22s %8d %12.1f" total $total $total_area]
+  puts $report [format "SLVT cells %d of %d (%.1f%%)" $slvt $total [expr { 100.0 * $slvt / max(1, $total) }]]
   close $report
   puts [exec cat $path]
 }

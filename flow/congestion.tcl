@@ -16,9 +16,6 @@ global_route -allow_congestion -congestion_report_file $report_dir/congestion.rp
 source [file join $project_root flow $level channels.tcl]
 report_channel_wires $report_dir/channel_wires_routed.txt
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-gui::set_heatmap Routing ShowLegend 1
-save_image -width 900 $report_dir/${level}_congestion.png
+save_image -width 600 -display_option {Heat Maps/Routing Congestion true} \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/StdCells false} $report_dir/${level}_congestion.png

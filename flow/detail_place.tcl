@@ -26,4 +26,5 @@ estimate_parasitics -placement
 report_tns
 report_wns
 report_design_area
+report_units $build_dir/units_placed.txt
 write_stage detail_place

@@ -8,8 +8,9 @@ read_stage global_place
 set block [ord::get_db_block]
 lassign [list [um [[$block getDieArea] xMax]] [um [[$block getDieArea] yMax]]] die_x die_y
 
-# A chain visits its flops in bands of band_height: down the west half of its
-# region, then up the east half, so that it starts and ends near the inner edge.
+# A chain visits its flops in bands of band_height, across the west half of
+# its span and back over the east half, so that it starts and ends near the
+# edge of its scan ports.
 set band_height 5.0
 
 proc flop_location { inst } {
@@ -43,6 +44,10 @@ proc serpentine { flops direction } {
   return $order
 }
 
+proc compare_x { a b } {
+  expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
+}
+
 proc connect_port_net { port_name } {
   set bterm [[ord::get_db_block] findBTerm $port_name]
   if { $bterm eq "NULL" } {
@@ -55,25 +60,19 @@ proc connect_port_net { port_name } {
 # Chains
 # ------------------------------------------------------------------------------
 
-set scan_flops [insts_of_master SDFH*]
-set assigned   [dict create]
+# Several chains split the flops by x into groups of equal length, west to
+# east, in the order the settings list them.
+set scan_flops [lsort -command compare_x [insts_of_master SDFH*]]
+set chain_count [llength $scan_chains]
+set per_chain [expr { int(ceil([llength $scan_flops] / double($chain_count))) }]
+set assigned 0
 
 foreach chain $scan_chains {
-  lassign $chain in_port out_port region
-  lassign [switch $region {
-    west    { list 0 [expr { $die_x / 2 }] }
-    east    { list [expr { $die_x / 2 }] $die_x }
-    default { list 0 $die_x }
-  }] region_west region_east
-
-  set members {}
-  foreach flop $scan_flops {
-    lassign [flop_location $flop] x y
-    if { $x >= $region_west && $x < $region_east && ![dict exists $assigned [$flop getName]] } {
-      lappend members $flop
-      dict set assigned [$flop getName] 1
-    }
-  }
+  lassign $chain in_port out_port
+  set members [lrange $scan_flops $assigned [expr { $assigned + $per_chain - 1 }]]
+  incr assigned [llength $members]
+  set region_west [lindex [flop_location [lindex $members 0]] 0]
+  set region_east [lindex [flop_location [lindex $members end]] 0]
   set middle [expr { ($region_west + $region_east) / 2 }]
   set west_half {}
   set east_half {}
@@ -84,7 +83,13 @@ foreach chain $scan_chains {
       lappend east_half $flop
     }
   }
-  set order [concat [serpentine $west_half down] [serpentine $east_half up]]
+  # Leave from the edge that holds the scan ports, and come back to it
+  set port_box [[connect_port_net $in_port] getBBox]
+  if { [um [$port_box yMin]] < $die_y / 2 } {
+    set order [concat [serpentine $west_half up] [serpentine $east_half down]]
+  } else {
+    set order [concat [serpentine $west_half down] [serpentine $east_half up]]
+  }
 
   # Scan in to the first SI, each QN to the next SI, the last QN to scan out
   set in_net [[connect_port_net $in_port] getNet]
@@ -119,8 +124,8 @@ foreach chain $scan_chains {
   puts "Chain $in_port -> $out_port: [llength $order] flops"
 }
 
-if { [dict size $assigned] != [llength $scan_flops] } {
-  error "[expr { [llength $scan_flops] - [dict size $assigned] }] scan flops left off every chain"
+if { $assigned != [llength $scan_flops] } {
+  error "[expr { [llength $scan_flops] - $assigned }] scan flops left off every chain"
 }
 
 write_stage scan_stitch

@@ -58,5 +58,5 @@ set m6_strap_offset     0.513
 
 set tap_distance        25
 set place_density       0.55
-set scan_chains         {{scan_in scan_out *}}
+set scan_chains         {{scan_in scan_out}}
 set sync_modules        {roc_sync*}

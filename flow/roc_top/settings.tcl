@@ -81,5 +81,5 @@ set m9_strap_offset     6.0
 
 set tap_distance        25
 set place_density       0.45
-set scan_chains         {{scan_in[8] scan_out[8] west} {scan_in[9] scan_out[9] east}}
+set scan_chains         {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
 set sync_modules        {roc_sync*}
