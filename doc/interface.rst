@@ -552,7 +552,9 @@ recalled) is answered ``held`` = 0 at once. If the acquire was refused, the
 snoop is answered ``held`` = 0 and the parked commands are denied. Because an
 acquire ends a snoop, the home agent can snoop the region again while the
 first snoop still waits. The second snoop then waits at the head of the
-slice's snoop queue until the first is answered.
+slice's snoop queue until the first is answered. A slice sends no acquire for
+a region while a snoop of that region waits in its snoop queue, so that snoop
+is answered ``held`` = 0 first and never recalls the newly granted region.
 
 Every write to a way's tag blocks its region, for commands and snoops alike,
 until every lookup that read the tag before the write has been decided. This
