@@ -1,0 +1,113 @@
+# ==============================================================================
+# route.tcl  Global routing with repair, then detailed routing
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set step $::env(ROUTE_STEP)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+if { $step eq "global" } {
+  read_stage cts
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_propagated_clock [all_clocks]
+
+  # Clock nets stay on M4 and above, matching the M5 wire estimate of the tree
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+  set_wire_rc -clock -layer M5
+
+  # Capacity held back per layer for pin access and the detailed router
+  set layer_adjustments [dict get {
+    roc_slice {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+    roc_top   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+  } $level]
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+
+  pin_access
+  global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+  # Repair with the routed parasitics, then reroute what moved
+  estimate_parasitics -global_routing
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+  # Same hold margin as after the tree, for flat timing of the chip
+  set hold_margin 8
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+  check_placement -verbose
+  global_connect
+
+  # The kit's technology LEF carries no antenna rules, so nothing is expected
+  check_antennas -report_file $report_dir/antenna_global_route.rpt
+
+  estimate_parasitics -global_routing
+  set stage global_route
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+if { $step eq "detail" } {
+  read_stage global_route
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_propagated_clock [all_clocks]
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
+
+  detailed_route -output_drc $report_dir/route_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -drc_report_iter_step 10 -verbose 1
+  check_antennas -report_file $report_dir/antenna_route.rpt
+  if { ![design_is_routed] } {
+    error "unrouted nets remain"
+  }
+
+  # The database is written before extraction, which drops the router's patches
+  write_stage route
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build_dir/route.spef
+  set stage route
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+foreach corner {ss ff} {
+  if { $stage eq "route" } {
+    read_spef -corner $corner $build_dir/route.spef
+  }
+  report_checks -path_delay max -scenes $corner -group_path_count 5 \
+    -fields {fanout capacitance slew} -digits 1 > $report_dir/${stage}_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 \
+    -digits 1 > $report_dir/${stage}_hold_$corner.rpt
+  set scene [sta::find_scene $corner]
+  puts [format "%s %s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" \
+    $stage $corner [expr { [sta::worst_slack_scene $scene max] * 1e12 }] \
+    [expr { [sta::total_negative_slack_scene_cmd $scene max] * 1e12 }] \
+    [expr { [sta::worst_slack_scene $scene min] * 1e12 }] \
+    [expr { [sta::total_negative_slack_scene_cmd $scene min] * 1e12 }]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+if { $stage eq "global_route" } {
+  write_stage global_route
+}
