@@ -319,8 +319,11 @@ completion time that this allows, across the accepted range.
 
 At 32 entries and *T* = 128 cycles, *A* = 32 and *B* = 12.9%. Synthesis sets
 ``TRACKER_ENTRIES`` to the value within 24 to 48 that brings the slice nearest
-24,000 cells. The workload run must then show a mean line completion time
-below the bound in this table for that value.
+24,000 cells. The synthesis sweep of the run record "Tracker sizing at first
+synthesis" gave 23,879 cells at 40 entries, the nearest value, so
+``TRACKER_ENTRIES`` is 40 and a mean line completion time below 116 cycles
+keeps retries under 1%. The workload run must show a mean line completion
+time below that bound.
 
 4. Top
 ======

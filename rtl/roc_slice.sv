@@ -5,7 +5,7 @@
 module roc_slice
   import roc_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 40
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
