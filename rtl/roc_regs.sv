@@ -200,7 +200,9 @@ module roc_regs
   end
 
   always_ff @(posedge axil_clk) begin
-    if (write_do) begin
+    if (!axil_rst_n) begin
+      s_axil_bresp <= RESP_OKAY;
+    end else if (write_do) begin
       s_axil_bresp <= write_word == WORD_IDLE_EN ? RESP_OKAY : RESP_SLVERR;
     end
   end
@@ -297,14 +299,18 @@ module roc_regs
 
   roc_clock_gate u_r_gate (
     .clk         (axil_clk),
-    .enable      (read_do),
+    .enable      (read_do || !axil_rst_n),
     .test_enable (test_mode),
     .gated_clk   (r_clk)
   );
 
   always_ff @(posedge r_clk) begin
     s_axil_rdata <= read_value;
-    s_axil_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
+    if (!axil_rst_n) begin
+      s_axil_rresp <= RESP_OKAY;
+    end else begin
+      s_axil_rresp <= read_known ? RESP_OKAY : RESP_SLVERR;
+    end
   end
 
 endmodule
