@@ -1,0 +1,263 @@
+# ==============================================================================
+# checks.mk  Project checks of targets that signoff does not measure
+# ==============================================================================
+
+CHECKS_OUT     ?= build/checks
+FLOW_OUT       ?= build/flow
+CHECKS_TIMEOUT ?= 1800
+
+design_list = $(shell python3 -c "import json; d = json.load(open('designs/roc_top.json')); \
+  print(' '.join($(1)))")
+TOP_RTL   := $(call design_list,d['files'])
+BENCH_SRC := $(call design_list,d['bench']['files'])
+
+.PHONY: checks checks-fault \
+        reset-xcheck reset-xcheck-fault reset-xcheck-netlist \
+        clock-gating clock-gating-fault slvt-share slvt-share-fault \
+        sram-enables sram-enables-fault scan-shift scan-shift-slice scan-shift-top \
+        scan-shift-fault utilization utilization-fault
+
+checks: reset-xcheck clock-gating slvt-share sram-enables scan-shift utilization
+checks-fault: reset-xcheck-fault clock-gating-fault slvt-share-fault sram-enables-fault \
+              scan-shift-fault utilization-fault
+
+# ------------------------------------------------------------------------------
+# Verdicts
+# ------------------------------------------------------------------------------
+
+# A check passes only with its PASS line and no FAIL line, so a crash, a
+# time-out or a missing report fails.
+verdict = grep -h "^\(PASS\|FAIL\)" $(1) | head -20; \
+  if grep -q "^FAIL" $(1) || ! grep -q "^PASS $(2):" $(1); then \
+    echo "FAIL $(2): see $(1), $$(( $$(date +%s) - start )) s"; exit 1; fi; \
+  echo "$(2): $$(( $$(date +%s) - start )) s"
+
+# A bad input must make the check report every expected finding
+fault_verdict = grep -h "^FAIL" $(1) | head -10; \
+  for pattern in $(3); do \
+    if ! grep -q "^FAIL $(2).*$$pattern" $(1); then \
+      echo "FAIL $(2)-fault: the check did not report '$$pattern', see $(1)"; exit 1; fi; \
+  done; \
+  echo "PASS $(2)-fault: the bad input was caught, $$(( $$(date +%s) - start )) s"
+
+openroad_check = timeout $(CHECKS_TIMEOUT) openroad -exit -no_init -threads 1 $(1)
+
+# ------------------------------------------------------------------------------
+# Kit models for simulation
+# ------------------------------------------------------------------------------
+
+$(CHECKS_OUT)/asap7_models.v: scripts/kit_models.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/kit_models.tcl $@ > /dev/null
+
+$(CHECKS_OUT)/asap7_icg.v: scripts/kit_models.tcl
+	@mkdir -p $(@D)
+	@tclsh scripts/kit_models.tcl $@ ICGx2_ASAP7_75t_R > /dev/null
+
+# ------------------------------------------------------------------------------
+# Four-state reset simulation
+# ------------------------------------------------------------------------------
+
+XCHECK_MODELS = $(CHECKS_OUT)/asap7_icg.v tb/models/fakeregfile_64x64.sv
+
+# Compile and run roc_reset_xcheck: output name, then the design sources
+define reset_xcheck
+	start=$$(date +%s); \
+	iverilog -g2012 -o $(CHECKS_OUT)/$(1).vvp -s roc_reset_xcheck $(2) scripts/reset_xcheck.sv \
+	  > $(CHECKS_OUT)/$(1).log 2>&1 || echo "FAIL reset-xcheck: Icarus cannot compile the design" \
+	  >> $(CHECKS_OUT)/$(1).log; \
+	[ -f $(CHECKS_OUT)/$(1).vvp ] && timeout $(CHECKS_TIMEOUT) vvp -n $(CHECKS_OUT)/$(1).vvp \
+	  >> $(CHECKS_OUT)/$(1).log 2>&1
+endef
+
+reset-xcheck: $(CHECKS_OUT)/asap7_icg.v
+	@rm -f $(CHECKS_OUT)/reset_xcheck.vvp
+	@$(call reset_xcheck,reset_xcheck,$(XCHECK_MODELS) $(TOP_RTL)); \
+	$(call verdict,$(CHECKS_OUT)/reset_xcheck.log,reset-xcheck)
+
+# The divider without its reset leaves axil_clk and the AXI outputs unknown
+reset-xcheck-fault: $(CHECKS_OUT)/asap7_icg.v
+	@rm -f $(CHECKS_OUT)/reset_xcheck_fault.vvp
+	@$(call reset_xcheck,reset_xcheck_fault,$(XCHECK_MODELS) \
+	  $(subst rtl/roc_clock_divider.sv,tests/cases/checks_reset_divider.sv,$(TOP_RTL))); \
+	$(call fault_verdict,$(CHECKS_OUT)/reset_xcheck_fault.log,reset-xcheck,"power-up: axil_clk_out is unknown")
+
+# The synthesized netlists with the kit's cell models, outside CI
+reset-xcheck-netlist: $(CHECKS_OUT)/asap7_models.v
+	@rm -f $(CHECKS_OUT)/reset_xcheck_netlist.vvp
+	@$(call reset_xcheck,reset_xcheck_netlist,-DROC_NETLIST $(CHECKS_OUT)/asap7_models.v \
+	  tb/models/fakeregfile_64x64.sv rtl/roc_pkg.sv $(FLOW_OUT)/roc_top/synth.v $(FLOW_OUT)/roc_slice/synth.v); \
+	$(call verdict,$(CHECKS_OUT)/reset_xcheck_netlist.log,reset-xcheck)
+
+# ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+
+GATING_SLICE ?= $(FLOW_OUT)/roc_slice/synth.v
+GATING_TOP   ?= $(FLOW_OUT)/roc_top/synth.v
+
+clock-gating:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	SLICE_NETLIST=$(GATING_SLICE) TOP_NETLIST=$(GATING_TOP) \
+	  $(call openroad_check,scripts/clock_gating.tcl) > $(CHECKS_OUT)/clock_gating.log 2>&1; \
+	grep -A12 "^level" $(CHECKS_OUT)/clock_gating.log | grep -v "^\(PASS\|FAIL\)"; \
+	$(call verdict,$(CHECKS_OUT)/clock_gating.log,clock-gating)
+
+# No root gate and the tracker's gates bypassed in every slice
+clock-gating-fault:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	tclsh tests/cases/checks_clock_gating_fault.tcl $(GATING_SLICE) $(CHECKS_OUT)/clock_gating_fault.v \
+	  > $(CHECKS_OUT)/clock_gating_fault.log 2>&1; \
+	SLICE_NETLIST=$(CHECKS_OUT)/clock_gating_fault.v TOP_NETLIST=$(GATING_TOP) \
+	  $(call openroad_check,scripts/clock_gating.tcl) >> $(CHECKS_OUT)/clock_gating_fault.log 2>&1; \
+	$(call fault_verdict,$(CHECKS_OUT)/clock_gating_fault.log,clock-gating,"has no root gate" "limit at least 90%")
+
+# ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+
+SLVT_SLICE_DB ?= $(FLOW_OUT)/roc_slice/detail_place.odb
+SLVT_TOP_DB   ?= $(FLOW_OUT)/roc_top/detail_place.odb
+
+# The bad input needs some top database for the flat figure, placed or not
+SLVT_FAULT_TOP_DB ?= $(lastword $(wildcard $(addprefix $(FLOW_OUT)/roc_top/,floorplan.odb scan_insert.odb \
+                     detail_place.odb)))
+
+slvt-share:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	SLICE_DB=$(SLVT_SLICE_DB) TOP_DB=$(SLVT_TOP_DB) \
+	  $(call openroad_check,scripts/slvt_share.tcl) > $(CHECKS_OUT)/slvt_share.log 2>&1; \
+	grep -A3 "^level" $(CHECKS_OUT)/slvt_share.log | grep -v "^\(PASS\|FAIL\)"; \
+	$(call verdict,$(CHECKS_OUT)/slvt_share.log,slvt-share)
+
+# Logic cells, one flop and the root gate of the slice turned SLVT
+slvt-share-fault:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	SLICE_DB=$(SLVT_SLICE_DB) FAULT_DB=$(CHECKS_OUT)/slvt_fault.odb \
+	  $(call openroad_check,tests/cases/checks_slvt_fault.tcl) > $(CHECKS_OUT)/slvt_share_fault.log 2>&1; \
+	SLICE_DB=$(CHECKS_OUT)/slvt_fault.odb TOP_DB=$(SLVT_FAULT_TOP_DB) \
+	  $(call openroad_check,scripts/slvt_share.tcl) >> $(CHECKS_OUT)/slvt_share_fault.log 2>&1; \
+	$(call fault_verdict,$(CHECKS_OUT)/slvt_share_fault.log,slvt-share,"cells are SLVT" "SLVT flops" "SLVT clock")
+
+# ------------------------------------------------------------------------------
+# SRAM enables from the testbench's activity
+# ------------------------------------------------------------------------------
+
+SRAM_OUT  = $(CHECKS_OUT)/sram
+SRAM_RUNS = workload quarter idle
+
+# The testbench with the probes of sram_trace.sv, which alone are traced
+$(SRAM_OUT)/obj/bench: $(CHECKS_OUT)/asap7_icg.v scripts/sram_trace.sv scripts/sram_trace.vlt \
+                       $(TOP_RTL) $(BENCH_SRC) $(wildcard tb/*.svh)
+	@mkdir -p $(SRAM_OUT)
+	@verilator --binary -j 4 --trace --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(SRAM_OUT)/obj --top-module roc_tb -o bench \
+	  -Itb -Irtl scripts/sram_trace.vlt $(CHECKS_OUT)/asap7_icg.v tb/models/fakeregfile_64x64.sv \
+	  $(TOP_RTL) $(BENCH_SRC) scripts/sram_trace.sv > $(SRAM_OUT)/build.log 2>&1 \
+	  || { tail -20 $(SRAM_OUT)/build.log; echo "FAIL sram-enables: the testbench does not build"; exit 1; }
+
+sram_arguments = $(foreach run,$(SRAM_RUNS),$(run)=$(1)/$(run).vcd,$(SRAM_OUT)/$(run).log)
+
+# The runs write their traces through the probe, never the testbench itself
+$(SRAM_OUT)/traces.done: $(SRAM_OUT)/obj/bench
+	@for run in $(SRAM_RUNS); do \
+	  rm -f $(SRAM_OUT)/$$run.vcd; \
+	  timeout $(CHECKS_TIMEOUT) $(SRAM_OUT)/obj/bench +verilator+seed+1 +test=$$run +period_ns=1 \
+	    +sram_trace=$(SRAM_OUT)/$$run.vcd > $(SRAM_OUT)/$$run.log 2>&1; \
+	done
+	@touch $@
+
+sram-enables: $(SRAM_OUT)/traces.done
+	@start=$$(date +%s); \
+	tclsh scripts/sram_enables.tcl $(call sram_arguments,$(SRAM_OUT)) > $(SRAM_OUT)/check.log 2>&1; \
+	grep -v "^\(PASS\|FAIL\)" $(SRAM_OUT)/check.log; \
+	$(call verdict,$(SRAM_OUT)/check.log,sram-enables)
+
+# Two presence ways read in one lookup, and a tag enable in an idle cycle
+sram-enables-fault: $(SRAM_OUT)/traces.done
+	@start=$$(date +%s); \
+	tclsh tests/cases/checks_sram_fault.tcl $(SRAM_OUT)/workload.vcd $(SRAM_OUT)/idle.vcd \
+	  $(SRAM_OUT)/fault > $(SRAM_OUT)/fault.log 2>&1; \
+	cp $(SRAM_OUT)/quarter.vcd $(SRAM_OUT)/fault/quarter.vcd; \
+	tclsh scripts/sram_enables.tcl $(call sram_arguments,$(SRAM_OUT)/fault) >> $(SRAM_OUT)/fault.log 2>&1; \
+	$(call fault_verdict,$(SRAM_OUT)/fault.log,sram-enables,"presence ways in one lookup" "in an idle cycle")
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+SCAN_OUT   = $(CHECKS_OUT)/scan
+SCAN_STAGE ?= scan_stitch
+
+# Chains and netlist of a level, then the shift bench: level, database,
+# output directory, slice chain table
+define scan_shift
+	start=$$(date +%s); \
+	rm -rf $(3); mkdir -p $(3); \
+	SCAN_DB=$(2) SCAN_OUT=$(3) SLICE_CHAINS=$(4) \
+	  $(call openroad_check,scripts/scan_chains.tcl) > $(3)/check.log 2>&1; \
+	grep -A12 "^input" $(3)/check.log | grep -v "^\(PASS\|FAIL\)"; \
+	if [ -f $(3)/netlist.v ]; then \
+	  iverilog -g2012 -o $(3)/shift.vvp -s roc_scan_shift -DSCAN_TOP=$(1) -I$(3) \
+	    $(CHECKS_OUT)/asap7_models.v tb/models/fakeregfile_64x64.sv $(3)/netlist.v $(5) \
+	    scripts/scan_shift.sv >> $(3)/check.log 2>&1 \
+	    || echo "FAIL scan-shift: Icarus cannot compile the $(1) netlist" >> $(3)/check.log; \
+	  [ -f $(3)/shift.vvp ] && timeout $(CHECKS_TIMEOUT) vvp -n $(3)/shift.vvp >> $(3)/check.log 2>&1; \
+	fi
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: $(CHECKS_OUT)/asap7_models.v
+	@$(call scan_shift,roc_slice,$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb,$(SCAN_OUT)/roc_slice,); \
+	$(call verdict,$(SCAN_OUT)/roc_slice/check.log,scan-shift)
+
+# The top's chains 0 to 7 run through the slice netlist, traced here again
+scan-shift-top: $(CHECKS_OUT)/asap7_models.v
+	@mkdir -p $(SCAN_OUT)/roc_top_slice
+	@SCAN_DB=$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb SCAN_OUT=$(SCAN_OUT)/roc_top_slice \
+	  $(call openroad_check,scripts/scan_chains.tcl) > $(SCAN_OUT)/roc_top_slice/check.log 2>&1; \
+	$(call scan_shift,roc_top,$(FLOW_OUT)/roc_top/$(SCAN_STAGE).odb,$(SCAN_OUT)/roc_top,$(SCAN_OUT)/roc_top_slice/chains.txt,$(SCAN_OUT)/roc_top_slice/netlist.v); \
+	cat $(SCAN_OUT)/roc_top_slice/check.log >> $(SCAN_OUT)/roc_top/check.log; \
+	$(call verdict,$(SCAN_OUT)/roc_top/check.log,scan-shift)
+
+# One flop of the slice chain with its scan enable tied low
+scan-shift-fault: $(CHECKS_OUT)/asap7_models.v
+	@mkdir -p $(SCAN_OUT)
+	@SCAN_DB=$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb FAULT_DB=$(SCAN_OUT)/fault.odb \
+	  $(call openroad_check,tests/cases/checks_scan_fault.tcl) > $(SCAN_OUT)/fault_input.log 2>&1; \
+	$(call scan_shift,roc_slice,$(SCAN_OUT)/fault.odb,$(SCAN_OUT)/fault,); \
+	$(call fault_verdict,$(SCAN_OUT)/fault/check.log,scan-shift,"chains shift wrong bits" "expected 0")
+
+# ------------------------------------------------------------------------------
+# Utilization and channels
+# ------------------------------------------------------------------------------
+
+UTIL_SLICE_DB  ?= $(FLOW_OUT)/roc_slice/floorplan.odb
+UTIL_PLACED_DB ?= $(FLOW_OUT)/roc_slice/detail_place.odb
+UTIL_TOP_DB    ?= $(FLOW_OUT)/roc_top/floorplan.odb
+
+utilization:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	SLICE_DB=$(UTIL_SLICE_DB) SLICE_PLACED_DB=$(UTIL_PLACED_DB) TOP_DB=$(UTIL_TOP_DB) \
+	  $(call openroad_check,scripts/utilization.tcl) > $(CHECKS_OUT)/utilization.log 2>&1; \
+	grep -v "^\(PASS\|FAIL\|\[INFO\|OpenROAD\|Features\|This program\|Components\)" $(CHECKS_OUT)/utilization.log; \
+	$(call verdict,$(CHECKS_OUT)/utilization.log,utilization)
+
+# A slice outline a tenth lower, and slice 1 moved 3 um east
+utilization-fault:
+	@mkdir -p $(CHECKS_OUT)
+	@start=$$(date +%s); \
+	SLICE_DB=$(UTIL_SLICE_DB) TOP_DB=$(UTIL_TOP_DB) FAULT_SLICE_DB=$(CHECKS_OUT)/utilization_fault_slice.odb \
+	  FAULT_TOP_DB=$(CHECKS_OUT)/utilization_fault_top.odb \
+	  $(call openroad_check,tests/cases/checks_utilization_fault.tcl) > $(CHECKS_OUT)/utilization_fault.log 2>&1; \
+	SLICE_DB=$(CHECKS_OUT)/utilization_fault_slice.odb SLICE_PLACED_DB=$(UTIL_PLACED_DB) \
+	  TOP_DB=$(CHECKS_OUT)/utilization_fault_top.odb \
+	  $(call openroad_check,scripts/utilization.tcl) >> $(CHECKS_OUT)/utilization_fault.log 2>&1; \
+	$(call fault_verdict,$(CHECKS_OUT)/utilization_fault.log,utilization,"at sizing" "channel is 15.000 um")
