@@ -30,6 +30,7 @@ File                            Content
 ``tb/roc_tb.sv``                design ports, clock, per-cycle step of all agents,
                                 AXI4-Lite master, reset and BIST drivers
 ``tb/roc_tests.svh``            the runs
+``tb/roc_cases.svh``            the protocol counterexamples as directed runs
 =============================== ==========================================================
 
 1.1 Sampling and driving
@@ -107,9 +108,12 @@ no grant while another owner holds the region (stale data)     9.2
 grants and denials of one port and region come in acceptance   9.2
 order
 a back-invalidate names the slice of its line, is for a line   3.1, 3.3
-without an outstanding grant, in a region the block owns,
-with one serial per recall, and is never repeated before its
-answer
+that the accelerator holds and that has no outstanding grant,
+in a region the block owns, with one serial per recall, and
+is never repeated before its answer
+the first back-invalidate of a recall steps its slice's        3.1
+serial by one, or by a few more when recalls without lines
+ended in between
 a snoop response matches an outstanding snoop, exactly once,   4.3, 9.7
 ``held`` = 1 only for an owned region, ``held`` = 1 after a
 granting acquire response that its snoop overtook
@@ -119,7 +123,9 @@ back-invalidate of it is unanswered
 ``held`` = 0 for an owned region is followed by its release    9.8
 within 2,000 cycles
 an acquire is only for a region that the block does not own    4.3
-and of which the accelerator holds no line
+and of which the accelerator holds no line; an acquire of a
+region with an unanswered snoop ends that snoop, and its late
+answer is checked but not taken as the end of ownership
 no ``ha_req`` or ``ha_srsp`` word without a credit, no inbound 4.1, 4.2
 credit beyond 4, all 4 returned when quiet
 ``ha_rsp_credit`` and ``ha_snp_credit`` are high in exactly    4.2
@@ -175,12 +181,14 @@ The home agent gives the block 8 request credits and 4 snoop response credits
 when ``ha_active`` rises, and returns one credit 1 to 4 cycles after each word.
 It answers an acquire after 8 to 30 cycles, grants it unless the run marks the
 region refused, and answers only after another owner of the region has
-finished. After ``held`` = 1, or after an acquire that answers an unanswered
+finished. Answers leave in the order of their ready times, so a later acquire
+can be answered first. After ``held`` = 1, or after an acquire that answers an unanswered
 snoop, another owner holds the region for 30 cycles and writes some of its
 lines, so a grant or a line kept by the accelerator in that time is reported
 as stale data. A run can send a snoop ahead of the acquire response of a
-region, snoop the region of the first back-invalidate it sees, hold an answer
-to a chosen cycle, or send any ``ha_rsp`` word.
+region, snoop the region of the first back-invalidate it sees, hold a snoop
+until the region's next acquire response or a chosen cycle, hold an answer to
+a chosen cycle, take ``ha_srsp`` words late, or send any ``ha_rsp`` word.
 
 3.3 Workload traffic
 --------------------
@@ -193,16 +201,20 @@ runs three streams, each through the 64 lines of one region. A finished
 stream moves to a region that the block owns, or, three times in ten, to a
 new region in a set with at most one other region. One set per slice is
 filled with four regions and later takes a fifth, so an idle region is
-recalled as a victim, and the home agent snoops an owned region every 150
-cycles. Victims and snoops are kept to slices where neither is running, and
-no stream sends a line that is outstanding, so the workload meets no retry
-that section 9.4 allows.
+recalled as a victim, and the home agent snoops an owned region every 400
+cycles. The workload starts a victim or a snoop only while none of its own
+recalls runs, so the snoop port and the completion slots carry every recall
+(section 11 of the interface specification), and no stream sends a line that
+is outstanding. The workload therefore meets no retry that section 9.4
+allows.
 
 4. Runs
 =======
 
 The runs are listed below, each with its plusargs. Every run ends by draining
-all traffic and reading every register against the model.
+all traffic and reading every register against the model. Directed steps that
+exercise one table entry, way or slice are repeated over all of them, because
+a fault can sit in any one copy.
 
 ================== ================================================================
 Run                Content
@@ -213,7 +225,8 @@ Run                Content
                    ``line_completion_cycles`` and the window for power
 ``test=quarter``   the same traffic at a quarter of line rate; prints the window
 ``test=idle``      no traffic with every idle enable set; every slice clock must
-                   stop; prints the window
+                   stop; prints the window; at the end ``test_mode`` must run
+                   ``axil_clk_out`` at the core rate
 ``test=latency``   single hits to owned regions of all eight slices on both ports,
                    half of them after the slice has stopped its clock; prints
                    ``hit_latency_cycles``; acquire answers, a line done and a snoop
@@ -238,16 +251,25 @@ Run                Content
                    answers with a late answer of the first recall during a second
                    recall of the same way, commands timed around the end of a
                    recall, a recall that waits for a held line done, hits to way 0
-                   of eight sets and their recalls
+                   of eight sets and their recalls; in every slice, all four ways
+                   of one set with lines and a snoop of each at once with slow
+                   snoop response credits; in every slice, hits at one per cycle
+                   over way 0 of eight sets and their recalls
 ``test=gather``    48 commands on port 0 and 16 on port 1 parked behind eight
                    acquisitions, one per slice, answered in one burst; the same
-                   with refusals; a replay burst beside hits on both ports
-``test=bist``      memory BIST after traffic, its outputs and registers, then the
-                   core reset and traffic
+                   with refusals; a replay burst beside hits on both ports; four
+                   acquisitions in every slice answered in reverse order, each
+                   entry refused once; every tracker entry of every slice valid
+                   but one, then one more grant and a retry when full; 72
+                   commands per slice parked behind slow acquisitions, the rest
+                   answered retry
+``test=bist``      memory BIST after traffic, its outputs and registers, the ports
+                   closed after it until the core reset, then traffic
 ``test=errors``    reserved opcode, reserved completion kind, duplicate and stale
                    line dones, back-invalidate answers with a wrong serial or for a
                    line without a snoop, ``ha_rsp`` with op 0 or 3 or for a region
                    that no slice acquires, then traffic
+``test=cases``     the protocol counterexamples (section 6.1)
 ================== ================================================================
 
 5. Figures
@@ -319,6 +341,46 @@ R2-06    crossings run (63 lines into one slice within 75 cycles), gather run
          and workload run
 ======== ==========================================================================
 
+6.1 Protocol counterexamples
+----------------------------
+
+Every counterexample of the protocol models is a directed step, listed below
+by its number in the list of protocol counterexamples as directed cases.
+
+======== ==================================================================
+Case     Directed step
+======== ==================================================================
+1.1      cases run: victim with a line present and none in flight, its
+         answers held for 40 cycles, no release or acquire before them
+1.2      cases run: victim recall with a held line done in each way;
+         crossings run: snoop-started recall with a held line done
+1.3      core_reset run
+1.4      cases run: snoop ahead of a granting and of a refusing response
+         held for 20 cycles; crossings run: the same with 3 cycles
+1.5      crossings run: snoop for the victim of a running recall
+1.6      crossings run: second write to a parked line, 4 cycles before to
+         10 cycles after the acquire response
+1.7      cases run: the home agent takes ``ha_srsp`` words 20 cycles late,
+         so the acquire of the replay answers the snoop
+1.8      cases run: the snoop of a victim held until after its next acquire
+         response
+1.9      cases run: the same snoop delivered between the acquire and its
+         response, with a second snoop ahead of the response
+2.1      crossings run: four misses to one set on both ports in two cycles,
+         and the check that a back-invalidate is only for a held line
+2.2      crossings run: commands 3 cycles before to 14 cycles after the last
+         back-invalidate answer of a recall
+2.3      cases run: two ways of one set hit back to back, a stream of 20
+         into one, both recalled
+2.4      cases run: 16 hits on one port to one slice answered one per cycle
+2.5      crossings run: as case 1.6
+2.6      crossings run: recall that waits for a held line done
+2.7      cases run: snoop of the new region from 0 to 16 cycles after the
+         victim's last back-invalidate answer, home answering the acquire
+         within two cycles; the snoop must not be answered between the
+         acquire and its response
+======== ==================================================================
+
 7. What is not covered
 ======================
 
@@ -342,3 +404,9 @@ The items below are not checked by this testbench.
 * Whether a recall blocks grants from the exact cycle it starts is checked
   only in directed runs where the snoop reaches an idle recall engine. In
   other runs a grant before the first back-invalidate of a recall is allowed.
+* The pending list and acquire table sizes are not stated at the ports, so the
+  bench checks only that overflow is answered ``retry`` and loses nothing.
+  The tracker size is found by the first retry and must lie in 24 to 48.
+* ``test_mode`` is static. With it high every gated register loads in every
+  cycle, so only the clock rate of ``axil_clk_out`` is checked, at the end of
+  the idle run.

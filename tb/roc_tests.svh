@@ -83,6 +83,7 @@
       if (axil_edges - edges < 38)
         fail($sformatf("idle: axil_clk_out gave %0d edges in 40 cycles with test_mode high, not one per cycle (7)", axil_edges - edges));
     end
+    check_read(REG_STATUS, 32'h0000_0000, 32'h0000_FF00, RESP_OKAY, "slice clocks with test_mode high");
   endtask
 
   // ========================================================================
@@ -386,14 +387,14 @@
   // ========================================================================
 
   // Snoop ahead of a granting acquire response: parked commands first, then the recall
-  task automatic snoop_ahead_of_grant();
+  task automatic snoop_ahead_of_grant(int slice = 2);
     logic [REGION_W-1:0] region;
     int first;
     int second;
     int third;
     int acquires;
     int held;
-    region = fresh(2, 30);
+    region = fresh(slice, 30);
     home.snoop_ahead[longint'(region)] = 1;
     acquires = home.acquires_seen;
     held = home.held_answers;
@@ -403,6 +404,8 @@
     wait_answer(second, 400, "snoop ahead of grant");
     expect_status(first, int'(STATUS_GRANTED), "snoop ahead of grant, parked");
     expect_status(second, int'(STATUS_GRANTED), "snoop ahead of grant, parked");
+    if (home.held_answers != held || home.acquires_seen - acquires != 1)
+      fail("snoop ahead of grant: the parked commands were not replayed before the recall (9.7)");
 
     // A command long after the response meets the recall and waits for a new acquisition.
     cycles(30);
@@ -420,12 +423,53 @@
     wait_quiet(600, "snoop ahead of grant");
   endtask
 
+  // A region acquired again right after its own response, in each acquire entry of every slice
+  task automatic reacquire_every_entry();
+    for (int busy = 0; busy < 4; busy++) begin
+      logic [REGION_W-1:0] regions[8];
+      int first[8];
+      int later[8];
+      int blockers[$];
+      longint blocked_until;
+      blocked_until = model.cycle + 900;
+      for (int slice = 0; slice < 8; slice++)
+        for (int index = 0; index < busy; index++) begin
+          logic [REGION_W-1:0] blocker;
+          blocker = fresh(slice, 100 + 4 * busy + index);
+          home.hold_response_until[longint'(blocker)] = blocked_until;
+          blockers.push_back(link.send(slice % 2, OP_WRITE, {blocker, 6'd0}, index, 0));
+        end
+      cycles(40);
+      for (int slice = 0; slice < 8; slice++) begin
+        regions[slice] = fresh(slice, 120 + busy);
+        home.snoop_ahead[longint'(regions[slice])] = 1;
+        first[slice] = link.send((slice + 1) % 2, OP_WRITE, {regions[slice], 6'd0}, slice, 0);
+      end
+      for (int slice = 0; slice < 8; slice++) begin
+        wait_answer(first[slice], 400, "acquire again");
+        expect_status(first[slice], int'(STATUS_GRANTED), "acquire again, parked");
+      end
+      cycles(30);
+      for (int slice = 0; slice < 8; slice++)
+        later[slice] = link.send(slice % 2, OP_WRITE, {regions[slice], 6'd1}, slice, 0);
+      for (int slice = 0; slice < 8; slice++) begin
+        wait_answer(later[slice], 600, "acquire again, later");
+        expect_status(later[slice], int'(STATUS_GRANTED), "acquire again, later");
+      end
+      foreach (blockers[index]) begin
+        wait_answer(blockers[index], 1200, "acquire again, blockers");
+        expect_status(blockers[index], int'(STATUS_GRANTED), "acquire again, blockers");
+      end
+      wait_quiet(600, "acquire again");
+    end
+  endtask
+
   // Snoop ahead of a refusing acquire response
-  task automatic snoop_ahead_of_refusal();
+  task automatic snoop_ahead_of_refusal(int slice = 6);
     logic [REGION_W-1:0] region;
     int handles[3];
     int unheld;
-    region = fresh(6, 31);
+    region = fresh(slice, 31);
     model.region_state(region).refuse = 1;
     home.snoop_ahead[longint'(region)] = 1;
     unheld = home.unheld_answers;
@@ -739,32 +783,32 @@
     end
   endtask
 
-  // Every way of one set in every slice, then a snoop of each region at once, with slow snoop-response credits
+  // Every way of two sets in every slice, then a snoop of each region at once, with slow snoop-response credits
   task automatic recalls_every_way();
-    logic [REGION_W-1:0] regions[8][4];
+    logic [REGION_W-1:0] regions[8][8];
     int tags[$];
     int handle;
     for (int slice = 0; slice < 8; slice++)
-      for (int way = 0; way < 4; way++)
-        regions[slice][way] = fresh(slice, 170);
-    for (int way = 0; way < 4; way++) begin
+      for (int index = 0; index < 8; index++)
+        regions[slice][index] = fresh(slice, 170 + index / 4);
+    for (int index = 0; index < 8; index++) begin
       for (int slice = 0; slice < 8; slice++)
-        handle = link.send(slice % 2, OP_WRITE, {regions[slice][way], 6'd63}, slice, 1);
+        handle = link.send(slice % 2, OP_WRITE, {regions[slice][index], 6'd63}, slice, 1);
       wait_quiet(800, "every way, acquire");
     end
     for (int line = 0; line < 6; line++)
       for (int slice = 0; slice < 8; slice++)
-        for (int way = 0; way < 4; way++)
-          handle = link.send((slice + way) % 2, line % 2 ? OP_READ : OP_WRITE,
-                             {regions[slice][way], 6'(way + 9 * line)}, 2 * line + way, 0);
-    wait_quiet(800, "every way, lines");
+        for (int index = 0; index < 8; index++)
+          handle = link.send((slice + index) % 2, line % 2 ? OP_READ : OP_WRITE,
+                             {regions[slice][index], 6'(index + 7 * line)}, 2 * line + index, 0);
+    wait_quiet(1200, "every way, lines");
 
     home.credit_min = 30;
     home.credit_max = 40;
-    for (int way = 0; way < 4; way++)
+    for (int index = 0; index < 8; index++)
       for (int slice = 0; slice < 8; slice++)
-        tags.push_back(home.snoop(regions[slice][way]));
-    wait_quiet(4000, "every way, recalls");
+        tags.push_back(home.snoop(regions[slice][index]));
+    wait_quiet(6000, "every way, recalls");
     foreach (tags[index])
       if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
         fail($sformatf("every way: snoop %0d was not answered held = 1", tags[index]));
@@ -803,8 +847,16 @@
   endtask
 
   task automatic run_crossings();
-    snoop_ahead_of_grant();
-    snoop_ahead_of_refusal();
+    for (int slice = 0; slice < 8; slice++) begin
+      home.snoop_ahead_gap = 3;
+      snoop_ahead_of_grant(slice);
+      snoop_ahead_of_refusal(slice);
+      home.snoop_ahead_gap = 20;
+      snoop_ahead_of_grant(slice);
+      snoop_ahead_of_refusal(slice);
+    end
+    home.snoop_ahead_gap = 3;
+    reacquire_every_entry();
     victim_and_release();
     acquire_refused();
     misses_one_set();
@@ -937,20 +989,34 @@
   endtask
 
   // More commands than the pending list holds, parked behind four slow acquisitions in every slice
-  task automatic pending_overflow();
+  int pending_capacity = 0;
+
+  task automatic pending_overflow(int base_set);
     logic [REGION_W-1:0] regions[8][4];
+    logic [REGION_W-1:0] later[8][4];
     int handles[8][$];
     longint answer_at;
     answer_at = model.cycle + 500;
     for (int slice = 0; slice < 8; slice++)
       for (int index = 0; index < 4; index++) begin
-        regions[slice][index] = fresh(slice, 190 + index);
+        regions[slice][index] = fresh(slice, base_set + index);
         home.hold_response_until[longint'(regions[slice][index])] = answer_at + 3 * index + slice;
       end
     for (int step = 0; step < 72; step++)
       for (int slice = 0; slice < 8; slice++)
         handles[slice].push_back(link.send(slice % 2, step % 3 ? OP_WRITE : OP_READ,
                                            {regions[slice][step % 4], 6'(step / 4)}, step * 4 + slice / 2, 0));
+    // Four more regions per slice start acquisitions while the first lists replay.
+    while (model.cycle < answer_at)
+      @(posedge clk);
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < 4; index++) begin
+        later[slice][index] = fresh(slice, base_set + 4 + index);
+        home.hold_response_until[longint'(later[slice][index])] = answer_at + 200 + 5 * index;
+        for (int line = 0; line < 3; line++)
+          handles[slice].push_back(link.send((slice + line) % 2, OP_WRITE, {later[slice][index], 6'(line)},
+                                             3 * index + line + slice / 2, 1));
+      end
     for (int slice = 0; slice < 8; slice++) begin
       int parked;
       bit retried;
@@ -958,7 +1024,9 @@
       retried = 0;
       foreach (handles[slice][index]) begin
         wait_answer(handles[slice][index], 1500, "pending overflow");
-        if (link.status[handles[slice][index]] == int'(STATUS_GRANTED)) begin
+        if (index >= 72) begin
+          expect_status(handles[slice][index], int'(STATUS_GRANTED), "pending overflow, later lists");
+        end else if (link.status[handles[slice][index]] == int'(STATUS_GRANTED)) begin
           parked++;
           if (retried)
             fail("pending overflow: a command after the first retry was parked while the list stayed full (9.4)");
@@ -972,8 +1040,13 @@
       end
       if (!retried)
         fail("pending overflow: 72 commands parked in one slice without a retry (9.4)");
-      if (slice == 0)
+      // Identical slices park the same number.
+      if (slice == 0 && pending_capacity == 0) begin
+        pending_capacity = parked;
         $display("pending overflow: %0d commands parked in one slice", parked);
+      end else if (parked != pending_capacity) begin
+        fail($sformatf("pending overflow: slice %0d parked %0d commands, not %0d as before", slice, parked, pending_capacity));
+      end
     end
     wait_quiet(800, "pending overflow");
   endtask
@@ -987,7 +1060,8 @@
     replay_burst(1, "denial burst");
     acquisitions_every_entry();
     tracker_every_entry();
-    pending_overflow();
+    pending_overflow(140);
+    pending_overflow(190);
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
