@@ -73,6 +73,7 @@ endef
 reset-xcheck: $(CHECKS_OUT)/asap7_icg.v
 	@rm -f $(CHECKS_OUT)/reset_xcheck.vvp
 	@$(call reset_xcheck,reset_xcheck,$(XCHECK_MODELS) $(TOP_RTL)); \
+	grep "^reset-xcheck:" $(CHECKS_OUT)/reset_xcheck.log; \
 	$(call verdict,$(CHECKS_OUT)/reset_xcheck.log,reset-xcheck)
 
 # The divider without its reset leaves axil_clk and the AXI outputs unknown

@@ -207,25 +207,24 @@ Target                   Bad input                                     Findings 
 4. Results
 ==========
 
-The last results are listed below. They were taken on the netlists and
-databases that the flow had written in ``build/flow`` while the repository
-stood at commit ``5ce7722``. Every fault target caught its bad input in the
-same session, and the run times are those of that session on a shared
-machine.
+The last results are listed below. The reset and SRAM checks ran on the
+RTL and testbench of commit ``2b8558a``. The other checks read the netlists
+and databases that the flow had written in ``build/flow`` by then, from
+earlier checkouts. Every fault target caught its bad input in the same
+session, and the run times are those of that session on a shared machine.
 
 ================== ======= ================================================================= ========
 Check              Result  Figure                                                            Time
 ================== ======= ================================================================= ========
-``reset-xcheck``   FAIL    ``s_axil_bresp`` unknown until the first write, in all four       3 s
-                           phases. Every other output known, stretch of 4 ``axil_clk``
-                           edges in every phase, ``s_axil_arready`` 5 and 3 edges after
-                           the AXI releases
+``reset-xcheck``   PASS    no output unknown after reset in the four phases, stretch of 4    3 s
+                           ``axil_clk`` edges in each, ``s_axil_arready`` 5 and 3 edges
+                           after the AXI releases
 ``clock-gating``   PASS    96.7% of 35,522 flops (97.4% in each slice, 90.5% in the top),    16 s
                            root gate at the clock input of all 8 slices, from ``synth.v``
 ``slvt-share``     FAIL    no placed top database yet. Placed slice 25.8% of 21,427 cells,   2 s
                            with 25.4% flat against the top's ``scan_insert.odb``, no SLVT
                            flop or clock cell
-``sram-enables``   PASS    no enable in 25,552 idle cycles of the idle run, at most one      100 s
+``sram-enables``   PASS    no enable in 25,576 idle cycles of the idle run, at most one      140 s
                            presence read per lookup, no access in the idle window
 ``scan-shift``     FAIL    slice chain of 4,018 flops shifts every 1 as unknown, because     170 s
                            the written netlist drives ``scan_out`` twice (section 5)
