@@ -274,14 +274,17 @@ proc is_sync_flop { name paths } {
 # Regions of the settings as fences of their instances. Global placement of
 # this release diverges with a fence beside large fixed macros (it counts
 # every macro against the fence's free area), so the fences are made after
-# it: members outside are moved to the nearest point inside, and detailed
-# placement legalizes them within their fences.
+# it. The members are then spread evenly over their fence in the order of
+# their global placement along its long side, and detailed placement
+# legalizes them there.
 proc apply_regions {} {
   global regions
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set core  [$block getCoreArea]
   set sizes [list W [um [$die xMax]] H [um [$die yMax]] C [um [expr { [$die xMax] / 2 }]]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
   foreach {name patterns box} $regions {
     lassign [lmap value $box { dbu [expr [string map $sizes $value]] }] west south east north
@@ -291,35 +294,82 @@ proc apply_regions {} {
     set north [expr { min($north, [$core yMax]) }]
 
     set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     odb::dbBox_create $region $west $south $east $north
     set group [odb::dbGroup_create $region $name]
 
-    set members 0
-    set moved 0
+    set members {}
+    set width_sum 0
     foreach inst [$block getInsts] {
       set inst_name [$inst getName]
       foreach pattern $patterns {
-        if { ![string match $pattern $inst_name] } {
-          continue
+        if { [string match $pattern $inst_name] } {
+          $group addInst $inst
+          lassign [$inst getLocation] x y
+          lappend members [list $x $y $inst]
+          incr width_sum [[$inst getMaster] getWidth]
+          break
         }
-        $group addInst $inst
-        incr members
-        lassign [$inst getLocation] x y
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set new_x [expr { min(max($x, $west), $east - $width) }]
-        set new_y [expr { min(max($y, $south), $north - $height) }]
-        if { $new_x != $x || $new_y != $y } {
-          $inst setLocation $new_x $new_y
-          incr moved
-        }
-        break
       }
     }
-    if { $members == 0 } {
+    if { [llength $members] == 0 } {
       error "region $name holds no instance"
     }
-    puts [format "Region %-18s %6d instances, %6d moved in" $name $members $moved]
+
+    # Detailed placement keeps every other cell out of a fence, so cells that
+    # global placement put inside it (repair buffers mostly) join it.
+    set joined 0
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { $x >= $west && $x < $east && $y >= $south && $y < $north } {
+        $group addInst $inst
+        incr joined
+      }
+    }
+
+    # Rows of the fence, in order along its long side
+    set first_row [expr { ($south - [$core yMin] + $row_height - 1) / $row_height }]
+    set rows {}
+    for { set y [expr { [$core yMin] + $first_row * $row_height }] } \
+        { $y + $row_height <= $north } { incr y $row_height } {
+      lappend rows $y
+    }
+    set tall [expr { $north - $south > $east - $west }]
+    if { $tall } {
+      set members [lsort -integer -index 1 $members]
+      set quota [expr { $width_sum / [llength $rows] + $site_width }]
+    } else {
+      set members [lsort -integer -index 0 $members]
+    }
+
+    # A tall fence fills each row to an even share from the west. A wide one
+    # spreads its members evenly along x and deals them to its rows in turn.
+    set row_index 0
+    set used 0
+    set position 0
+    set count [llength $members]
+    foreach member $members {
+      set inst [lindex $member 2]
+      set width [[$inst getMaster] getWidth]
+      if { $tall } {
+        if { $used + $width > $quota && $row_index < [llength $rows] - 1 } {
+          incr row_index
+          set used 0
+        }
+        set x [expr { $west + $used }]
+        incr used $width
+      } else {
+        set x [expr { $west + $position * ($east - $west - $width) / $count }]
+        set row_index [expr { $position % [llength $rows] }]
+      }
+      incr position
+      set x [expr { [$core xMin] + ($x - [$core xMin]) / $site_width * $site_width }]
+      $inst setLocation [expr { min($x, $east - $width) }] [lindex $rows $row_index]
+    }
+    puts [format "Region %-18s %6d instances spread over %d rows, %d more joined" \
+      $name [llength $members] [llength $rows] $joined]
   }
 }

@@ -120,6 +120,24 @@ if { $legal } {
   puts "Cells overlapping halos before legalization, not judged: $intruders"
 }
 
+# Fence members lie inside their fence once legal
+if { $legal } {
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    foreach group [$region getGroups] {
+      set outside 0
+      foreach inst [$group getInsts] {
+        set box [$inst getBBox]
+        if { [$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] \
+             || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax] } {
+          incr outside
+        }
+      }
+      check { $outside == 0 } "$outside cells of [$group getName] lie outside their fence"
+    }
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Macro orientation
 # ------------------------------------------------------------------------------

@@ -57,6 +57,7 @@ set m6_strap_offset     0.513
 # ------------------------------------------------------------------------------
 
 set tap_distance        25
+set max_displacement    {27 27}
 set place_density       0.55
 set scan_chains         {{scan_in scan_out}}
 set sync_modules        {roc_sync*}
