@@ -218,7 +218,9 @@ scan-shift-slice: $(CHECKS_OUT)/asap7_models.v
 	@$(call scan_shift,roc_slice,$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb,$(SCAN_OUT)/roc_slice,); \
 	$(call verdict,$(SCAN_OUT)/roc_slice/check.log,scan-shift)
 
-# The top's chains 0 to 7 run through the slice netlist, traced here again
+# The top's chains 0 to 7 run through the slice netlist, traced here again.
+# Icarus takes more than half an hour for all ten chains.
+scan-shift-top: CHECKS_TIMEOUT = 5400
 scan-shift-top: $(CHECKS_OUT)/asap7_models.v
 	@mkdir -p $(SCAN_OUT)/roc_top_slice
 	@SCAN_DB=$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb SCAN_OUT=$(SCAN_OUT)/roc_top_slice \

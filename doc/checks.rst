@@ -227,7 +227,9 @@ Check              Result  Figure                                               
 ``sram-enables``   PASS    no enable in 25,576 idle cycles of the idle run, at most one      140 s
                            presence read per lookup, no access in the idle window
 ``scan-shift``     FAIL    slice chain of 4,018 flops shifts every 1 as unknown, because     170 s
-                           the written netlist drives ``scan_out`` twice (section 5)
+                           the written netlist drives ``scan_out`` twice (section 5). The    1,834 s
+                           top's chains 8 and 9 fail the same way, and the run of all ten
+                           chains was cut at 1,800 s before chains 0 to 7 ended
 ``utilization``    PASS    slice 52.2% at the floorplan and 52.3% placed, every channel      3 s
                            between slices 12.000 um, top cells in 5.6% of the channel area
 ================== ======= ================================================================= ========
