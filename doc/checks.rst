@@ -211,7 +211,8 @@ The last results are listed below. The reset and SRAM checks ran on the
 RTL and testbench of commit ``2b8558a``. The other checks read the netlists
 and databases that the flow had written in ``build/flow`` by then, from
 earlier checkouts. Every fault target caught its bad input in the same
-session, and the run times are those of that session on a shared machine.
+session, and the run times are those of that session on a machine busy
+with other runs.
 
 ================== ======= ================================================================= ========
 Check              Result  Figure                                                            Time
