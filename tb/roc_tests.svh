@@ -170,6 +170,16 @@
     traffic.start();
     cycles(1000);
 
+    // Commands parked in every slice when the reset comes
+    for (int slice = 0; slice < 8; slice++) begin
+      logic [REGION_W-1:0] waiting;
+      waiting = fresh(slice, 230);
+      home.hold_response_until[longint'(waiting)] = model.cycle + 5000;
+      for (int line = 0; line < 8; line++)
+        void'(link.send(slice % 2, OP_WRITE, {waiting, 6'(line)}, line, 0));
+    end
+    cycles(60);
+
     // The link layer finishes its flush well after the tag arrays are written.
     link.flush_cycles = 420;
     granted_before.delete();
@@ -197,7 +207,7 @@
     $display("core reset: lnk_active rose %0d cycles after the reset ended, words waiting on ports %b",
              lnk_active_rose - core_release_at, first_access_ports);
 
-    // Lines granted when the reset came are free again.
+    // Lines granted and pending entries used when the reset came are free again.
     traffic.enabled = 0;
     wait_quiet(1500, "core reset, traffic");
     foreach (granted_before[index]) begin
@@ -206,6 +216,7 @@
       wait_answer(handle, 600, "core reset, line granted before the reset");
       expect_status(handle, int'(STATUS_GRANTED), "core reset, line granted before the reset");
     end
+    pending_overflow(240);
     traffic.enabled = 1;
     cycles(800);
     pt_enable = 0;
