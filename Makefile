@@ -16,7 +16,7 @@ all: flow-slice
 # Continuous integration
 # --------------------------------------------------------------------------
 
-ci: bench mutants flow-ci check-floorplan-fault early
+ci: bench mutants flow-ci check-floorplan-fault early reset-xcheck reset-xcheck-fault
 
 # --------------------------------------------------------------------------
 # Function
@@ -57,3 +57,4 @@ FLOW_CORES := $(THREADS)
 
 include flow/flow.mk
 include model/model.mk
+include checks.mk

@@ -7,6 +7,7 @@ module roc_idle_ctrl
 (
   input  logic                clk,
   input  logic                core_rst_n,
+  input  logic                axil_domain_rst_n,
   input  logic                bist_en,
   input  logic                lnk_flush_done,
   input  logic [SLICES-1:0]   router_wake,
@@ -36,9 +37,15 @@ module roc_idle_ctrl
     end
   end
 
-  // IDLE_EN retimed from the AXI clock
+  // IDLE_EN retimed from the AXI clock. The copy holds the slices' clocks on
+  // while either domain is in reset, because the AXI register is unknown until
+  // the divider has clocked its own reset in.
   always_ff @(posedge clk) begin
-    idle_en <= idle_enable;
+    if (!core_rst_n || !axil_domain_rst_n) begin
+      idle_en <= '0;
+    end else begin
+      idle_en <= idle_enable;
+    end
   end
 
   // --------------------------------------------------------------------------

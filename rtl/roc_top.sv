@@ -240,6 +240,7 @@ module roc_top
   roc_idle_ctrl u_idle_ctrl (
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .axil_domain_rst_n   (axil_domain_rst_n),
     .bist_en             (bist_en),
     .lnk_flush_done      (lnk_flush_done),
     .router_wake         (router_wake),
