@@ -24,6 +24,7 @@ Document                                     Content
 `Malachite-ROC constraints`_                 timing constraints by mode, clock and interface
 `Malachite-ROC verification`_                testbench, runs and coverage
 `Malachite-ROC integration notes`_           what chip integration provides at the boundary
+`Malachite-ROC design checks`_               the project's own checks beside sign-off
 `Malachite-ROC design review`_               review findings, fixes and covering runs
 ============================================ ==================================================
 
@@ -35,4 +36,5 @@ Document                                     Content
 .. _Malachite-ROC constraints: constraints.html
 .. _Malachite-ROC verification: verification.html
 .. _Malachite-ROC integration notes: integration.html
+.. _Malachite-ROC design checks: checks.html
 .. _Malachite-ROC design review: design_review.html
