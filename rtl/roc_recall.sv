@@ -359,7 +359,15 @@ module roc_recall
   logic                    push;
   logic                    pop;
 
-  assign hasnp_ready = rst_n && count != 2'd2;
+  // Not ready from the first edge of a reset, from a register so that the
+  // reset input has no path to the port
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
+  assign hasnp_ready = !in_reset && count != 2'd2;
   assign push        = hasnp_valid && hasnp_ready;
   assign pop         = snoop_answer_taken;
 
