@@ -231,10 +231,12 @@ Run                Content
                    half of them after the slice has stopped its clock; prints
                    ``hit_latency_cycles``; acquire answers, a line done and a snoop
                    each reach an idle slice alone
-``test=core_reset`` core reset alone for 60 cycles in full traffic with snoops,
-                   pass-through traffic, a register read during the reset, the
-                   flush finished 420 cycles after the reset, and a command word
-                   waiting for the first cycle of ``lnk_active``
+``test=core_reset`` core reset alone for 60 cycles in full traffic with snoops
+                   and commands parked in every slice, pass-through traffic, a
+                   register read during the reset, the flush finished 420 cycles
+                   after the reset, and a command word waiting for the first
+                   cycle of ``lnk_active``; then the lines granted at the reset
+                   granted again and the pending list filled in every slice
 ``test=axil_reset`` AXI reset alone while a read address waits and traffic runs,
                    a read offered from the first edge after the reset, then both
                    resets together, released in one instant
@@ -253,8 +255,12 @@ Run                Content
                    recall, a recall that waits for a held line done, hits to way 0
                    of eight sets and their recalls; in every slice, all four ways
                    of one set with lines and a snoop of each at once with slow
-                   snoop response credits; in every slice, hits at one per cycle
-                   over way 0 of eight sets and their recalls
+                   snoop response credits and late back-invalidate answers; in
+                   every slice, hits at one per cycle over way 0 of eight sets and
+                   their recalls; in every slice, back-invalidate answers filling
+                   all four completion slots of a cycle while one line's answer
+                   waits; snoops ahead of granting and refusing responses in
+                   every slice, and a region acquired again in each acquire entry
 ``test=gather``    48 commands on port 0 and 16 on port 1 parked behind eight
                    acquisitions, one per slice, answered in one burst; the same
                    with refusals; a replay burst beside hits on both ports; four
@@ -262,13 +268,13 @@ Run                Content
                    entry refused once; every tracker entry of every slice valid
                    but one, then one more grant and a retry when full; 72
                    commands per slice parked behind slow acquisitions, the rest
-                   answered retry
+                   answered retry, twice, every slice parking the same number
 ``test=bist``      memory BIST after traffic, its outputs and registers, the ports
                    closed after it until the core reset, then traffic
 ``test=errors``    reserved opcode, reserved completion kind, duplicate and stale
                    line dones, back-invalidate answers with a wrong serial or for a
-                   line without a snoop, ``ha_rsp`` with op 0 or 3 or for a region
-                   that no slice acquires, then traffic
+                   line without a snoop in every slice, ``ha_rsp`` with op 0 or 3
+                   or for a region that no slice acquires, then traffic
 ``test=cases``     the protocol counterexamples (section 6.1)
 ================== ================================================================
 
@@ -410,3 +416,104 @@ The items below are not checked by this testbench.
 * ``test_mode`` is static. With it high every gated register loads in every
   cycle, so only the clock rate of ``axil_clk_out`` is checked, at the end of
   the idle run.
+
+8. Results
+==========
+
+8.1 Runs
+--------
+
+Both sign-off configurations pass the lock, design and bench checks with the
+runs below. The times are the processor seconds of each run on the RTL, and
+the cycles are those of the core clock at 1.0 ns.
+
+================== ========= ======== ===============================================
+Run                Cycles    Seconds  Figures
+================== ========= ======== ===============================================
+``workload``       4,700     0.38     ``throughput_gbps`` 128.00, ``workload_retries``
+                                      0, ``line_completion_cycles`` 20
+``quarter``        4,100     0.14
+``idle``           3,400     0.03
+``latency``        3,600     0.05     ``hit_latency_cycles`` 7
+``core_reset``     4,300     0.28
+``axil_reset``     2,300     0.10
+``registers``      2,700     0.08
+``crossings``      27,000    0.49
+``gather``         5,000     0.19
+``bist``           4,800     0.15
+``errors``         1,800     0.05
+``cases``          9,000     0.13
+================== ========= ======== ===============================================
+
+The twelve runs take about 2 seconds together, against the 40 seconds allowed.
+The workload window holds 6,000 granted lines in 3,000 cycles with no stalled
+port cycle and no retry, 8 snoops and 2 victim recalls. The gather run finds
+a tracker of 40 entries and 60 commands parked per slice before the first
+retry.
+
+8.2 Mutants
+-----------
+
+Mutants were drawn and run by the sign-off command for each configuration.
+The survivors that remain are listed below with the reason that no run of the
+bench reaches them.
+
+========== ============================================================= =====================================================
+Level      Survivor                                                      Reason
+========== ============================================================= =====================================================
+roc_slice  presence write queue drains a second entry in one cycle       not reached by any run so far
+roc_slice  root clock gate's test enable stuck at 0                      shows only in scan, with ``test_mode`` high
+roc_slice  pending list, last free entry or returned entry 37            capacity and order stay the same in every run
+roc_slice  presence write queue and zeroing of way 3                     not reached by any run so far
+roc_slice  BIST check register reset                                     needs a faulty SRAM
+roc_slice  error event of a snoop lookup                                 not reached by any run so far
+roc_top    pick of a ready pending list, one list term stuck at 1         an unready list is never replayed, so no change
+roc_top    tag array address bit 0 inverted at every functional access    reads and writes move together
+roc_top    recall head state when it does not move                       the head register loads only when it moves
+roc_top    BIST element and operation steps                              a shortened March test still passes fault-free SRAMs
+roc_top    presence read enable stuck at 1                               power only, seen by the SRAM enable assertions
+roc_top    pending write valid after reset                               writes a free entry that is never read
+========== ============================================================= =====================================================
+
+8.3 Checks seen to fail
+-----------------------
+
+The checks of section 2.1 were seen to fail on the bad inputs below. The
+faults were planted one at a time in a copy of the RTL, or, for the slice
+before its RTL existed, in a behavioural slice written only for this purpose
+and not kept. A mutant caught by a check counts as well.
+
+=============================================================== ===================================================
+Check                                                           Fault that made it fail
+=============================================================== ===================================================
+exactly one answer per command                                  slice answering some commands twice, or never
+answer on the grant port of its request port                    slice answering on the other port
+slot 1 never valid without slot 0                               gather filling slot 1 first
+retry and denial carry id zero                                  gather keeping the slice number in every id
+denial only for a refusal or reserved opcode                    gather turning retry into denied
+grant id names the slice of its line                            gather writing the wrong slice number
+entry phase toggles                                             slice keeping the phase
+no two outstanding grants of a line                             slice without the tracker line match
+no grant under recall                                           slice granting in a region under recall
+order per port and region                                       slice replaying the second parked command first
+no back-invalidate of a granted line                            slice recall not waiting for the tracker
+no back-invalidate of a line that is not held                   mutant of a presence SRAM address in one way
+no line held when a region leaves                               slice recall ending before its answers
+release after ``held`` = 0                                      slice answering ``held`` = 0 after a recall
+release only of an owned region                                 slice sending a second release
+``ERRORS`` within its range                                     slice not counting line-done errors
+no fifth inbound credit                                         home-agent port returning 5 credits
+credits in exactly the first four cycles                        home-agent port returning 3 credits
+``lnk_active`` equals ``ha_active``                             ``ha_active`` low in cycles of a request credit
+``lnk_active`` after the flush handshake                        idle control ignoring the flush
+outputs zero in the core reset                                  router ready not reset
+AXI4-Lite readies low in the AXI reset                          write address ready not held by the reset
+pass-through two cycles later                                   one pass-through stage
+``IDLE_EN`` strobe and SLVERR reads                             strobe ignored; unlisted read answered OKAY
+recall serial steps by one                                      recall engine stepping its serial by 5
+=============================================================== ===================================================
+
+The check that no line is granted while another owner holds its region was
+not seen to fail on its own. Such a grant is always also a grant in a region
+that the home agent has not granted to the block, and that check fails
+first.

@@ -207,10 +207,10 @@
   endtask
 
   // 2.4 Sixteen hits on one port to one slice leave one per cycle
-  task automatic case_answers_every_cycle();
+  task automatic case_answers_every_cycle(int slice);
     logic [REGION_W-1:0] region;
     int handles[16];
-    region = fresh(2, 216);
+    region = fresh(slice, 216);
     own_region(0, region, "case 2.4");
     wait_quiet(200, "case 2.4, owned");
     foreach (handles[index])
@@ -274,7 +274,8 @@
     case_old_snoop(0);
     case_old_snoop(1);
     case_presence_in_flight();
-    case_answers_every_cycle();
+    for (int slice = 0; slice < 8; slice++)
+      case_answers_every_cycle(slice);
     case_snoop_at_victim_end();
     final_checks("cases");
   endtask

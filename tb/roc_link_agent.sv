@@ -314,6 +314,19 @@ package roc_link_pkg;
       complete(state.dirty ? CPL_BI_DIRTY : CPL_BI_CLEAN, id, line[OFFSET_W-1:0], delay, line);
     endfunction
 
+    // Answers of every line but one leave now, four to a cycle; the kept one follows after delay.
+    function void release_invalidates_but(logic [OFFSET_W-1:0] kept, int delay);
+      for (int index = 0; index < held_invalidates.size(); index++) begin
+        if (held_invalidates[index].offset != kept) begin
+          held_invalidates[index].ready_at = model.cycle;
+          completions.push_back(held_invalidates[index]);
+          held_invalidates.delete(index);
+          index--;
+        end
+      end
+      release_invalidates(delay);
+    endfunction
+
     function void release_invalidates(int delay = 0);
       while (held_invalidates.size() > 0) begin
         roc_completion completion;

@@ -814,12 +814,17 @@
                              {regions[slice][index], 6'(index + 7 * line)}, 2 * line + index, 0);
     wait_quiet(1200, "every way, lines");
 
+    // Slow snoop-response credits and late back-invalidate answers
     home.credit_min = 30;
     home.credit_max = 40;
+    link.invalidate_min = 60;
+    link.invalidate_max = 90;
     for (int index = 0; index < 8; index++)
       for (int slice = 0; slice < 8; slice++)
         tags.push_back(home.snoop(regions[slice][index]));
-    wait_quiet(6000, "every way, recalls");
+    wait_quiet(8000, "every way, recalls");
+    link.invalidate_min = 4;
+    link.invalidate_max = 20;
     foreach (tags[index])
       if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
         fail($sformatf("every way: snoop %0d was not answered held = 1", tags[index]));
@@ -857,6 +862,27 @@
     end
   endtask
 
+  // Back-invalidate answers filling all four completion slots of a cycle while one line's answer waits
+  task automatic answers_in_every_slot();
+    for (int slice = 0; slice < 8; slice++) begin
+      logic [REGION_W-1:0] region;
+      int handle;
+      region = fresh(slice, 175);
+      own_region(slice % 2, region, "every slot");
+      for (int line = 0; line < 9; line++)
+        handle = link.send(line % 2, OP_WRITE, {region, 6'(line)}, line, 0);
+      wait_quiet(300, "every slot, lines");
+      link.hold_invalidates = 1;
+      void'(home.snoop(region));
+      while (link.held_invalidates.size() < 10)
+        @(posedge clk);
+      cycles(4);
+      link.hold_invalidates = 0;
+      link.release_invalidates_but(6'(slice % 8 + 1), 30);
+      wait_quiet(400, "every slot, recall");
+    end
+  endtask
+
   task automatic run_crossings();
     for (int slice = 0; slice < 8; slice++) begin
       home.snoop_ahead_gap = 3;
@@ -879,6 +905,7 @@
     presence_queue();
     recalls_every_way();
     presence_every_slice();
+    answers_in_every_slot();
     final_checks("crossings");
   endtask
 
@@ -912,6 +939,9 @@
 
   // Four acquisitions in every slice at once, answered in reverse order, one of them refused
   task automatic acquisitions_every_entry();
+    // Slow credit returns make the block wait for request credits.
+    home.credit_min = 20;
+    home.credit_max = 30;
     for (int round = 0; round < 4; round++) begin
       logic [REGION_W-1:0] regions[8][4];
       int handles[$];
@@ -942,6 +972,8 @@
           model.region_state(regions[slice][index]).refuse = 0;
       wait_quiet(600, "every acquire entry");
     end
+    home.credit_min = 1;
+    home.credit_max = 4;
   endtask
 
   // Every tracker entry of every slice valid but one, then a line of the same region must still be granted
@@ -1180,19 +1212,31 @@
     link.release_line_done(handles[2]);
     wait_quiet(200, "errors, line dones");
 
-    // Back-invalidate dones with a wrong serial, and for a line without a snoop
-    link.hold_invalidates = 1;
-    void'(home.snoop(region));
-    while (link.held_invalidates.size() == 0)
-      @(posedge clk);
-    cycles(10);
-    link.complete(CPL_BI_CLEAN, {model.last_snoop_id[9:3] + 7'd1, model.last_snoop_id[2:0]}, model.last_snoop_id[5:0] ^ 6'd0);
-    link.complete(CPL_BI_CLEAN, {model.last_snoop_id[9:3] + 7'd1, model.last_snoop_id[2:0]}, 6'd10, 1);
-    link.complete(CPL_BI_CLEAN, model.last_snoop_id, 6'd33, 2);
-    cycles(60);
-    link.hold_invalidates = 0;
-    link.release_invalidates(0);
-    wait_quiet(400, "errors, recall");
+    // Back-invalidate dones with a wrong serial, and for lines without a snoop, in every slice
+    for (int slice = 0; slice < 8; slice++) begin
+      logic [REGION_W-1:0] recalled;
+      logic [ID_W-1:0] id;
+      int handle;
+      recalled = (slice == 4) ? region : fresh(slice, 142);
+      if (slice != 4)
+        own_region(slice % 2, recalled, "errors, recalled region");
+      handle = link.send(0, OP_WRITE, {recalled, 6'd10}, 0, 0);
+      wait_quiet(300, "errors, lines");
+      link.hold_invalidates = 1;
+      void'(home.snoop(recalled));
+      while (link.held_invalidates.size() == 0)
+        @(posedge clk);
+      cycles(10);
+      id = model.last_snoop_id;
+      link.complete(CPL_BI_CLEAN, {id[9:3] + 7'd1, id[2:0]}, link.held_invalidates[0].offset);
+      link.complete(CPL_BI_CLEAN, {id[9:3] + 7'd1, id[2:0]}, 6'd10, 2);
+      link.complete(CPL_BI_CLEAN, id, 6'(1 + slice), 4);
+      link.complete(CPL_BI_DIRTY, id, 6'd33, 6);
+      cycles(60);
+      link.hold_invalidates = 0;
+      link.release_invalidates(0);
+      wait_quiet(400, "errors, recall");
+    end
 
     // Home-agent responses with op 0 or 3, and for a region nobody acquires
     stranger = fresh(5, 141);
