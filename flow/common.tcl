@@ -316,20 +316,6 @@ proc apply_regions {} {
       error "region $name holds no instance"
     }
 
-    # Detailed placement keeps every other cell out of a fence, so cells that
-    # global placement put inside it (repair buffers mostly) join it.
-    set joined 0
-    foreach inst [$block getInsts] {
-      if { [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] } {
-        continue
-      }
-      lassign [$inst getLocation] x y
-      if { $x >= $west && $x < $east && $y >= $south && $y < $north } {
-        $group addInst $inst
-        incr joined
-      }
-    }
-
     # Rows of the fence, in order along its long side
     set first_row [expr { ($south - [$core yMin] + $row_height - 1) / $row_height }]
     set rows {}
@@ -369,7 +355,30 @@ proc apply_regions {} {
       set x [expr { [$core xMin] + ($x - [$core xMin]) / $site_width * $site_width }]
       $inst setLocation [expr { min($x, $east - $width) }] [lindex $rows $row_index]
     }
-    puts [format "Region %-18s %6d instances spread over %d rows, %d more joined" \
-      $name [llength $members] [llength $rows] $joined]
+    puts [format "Region %-18s %6d instances spread over %d rows" \
+      $name [llength $members] [llength $rows]]
+  }
+  join_fences
+}
+
+# Detailed placement keeps every other cell out of a fence, so cells that
+# lie inside one (repair buffers mostly) join it before each legalization.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    set group [lindex [$region getGroups] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+      if { [$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if { $x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax] } {
+        $group addInst $inst
+        incr joined
+      }
+    }
+    puts "Fence [$region getName]: $joined cells joined"
   }
 }

@@ -18,4 +18,4 @@ report_channel_wires $report_dir/channel_wires_routed.txt
 
 save_image -width 600 -display_option {Heat Maps/Routing Congestion true} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/StdCells false} $report_dir/${level}_congestion.png
+  $report_dir/${level}_congestion.png

@@ -13,11 +13,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 estimate_parasitics -placement
 repair_design
 
+join_fences
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 
 estimate_parasitics -placement
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -skip_last_gasp
+join_fences
 detailed_placement -max_displacement $max_displacement
 global_connect
 check_placement -verbose

@@ -10,4 +10,3 @@ file mkdir $image_dir
 
 save_image -width 480 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $image_dir/${level}_placement.png
-save_image -width 480 -display_option {Instances/StdCells false} $image_dir/${level}_grid.png
