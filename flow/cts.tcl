@@ -60,9 +60,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end
 # SRAMs onto the register tree
 # ------------------------------------------------------------------------------
 
-# Each SRAM joins the leaf net of its original clock net whose driver is
-# nearest, through a buffer of its own at its clock pins, so that it sees about
-# the latency of its registers however far that leaf lies.
+# Each SRAM gets a buffer of its own at its clock pins, driven from the net
+# above the leaf of its original clock net whose driver is nearest. The buffer
+# stands in for that leaf's buffer, so the SRAM sees about the latency of its
+# registers however far the leaf lies.
 set sram_groups {}
 foreach entry $sram_clock_pins {
   lassign $entry iterm root_name
@@ -116,12 +117,18 @@ dict for {key iterms} $sram_groups {
   $net setSigType CLOCK
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
+  set driver [[$best getFirstOutput] getInst]
+  set parent $best
+  if { [string match BUF* [[$driver getMaster] getName]] } {
+    set parent [[$driver findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "%s on %s, %.1f um from its driver" [$inst getName] [$best getName] [um $best_distance]]
+  puts [format "%s on %s, beside %s at %.1f um" [$inst getName] [$parent getName] [$best getName] \
+    [um $best_distance]]
 }
 detailed_placement
 
@@ -140,11 +147,36 @@ estimate_parasitics -placement
 # Timing repair
 # ------------------------------------------------------------------------------
 
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+
+# Hold buffers for busy and clock_stopped must not land on the paths into
+# the root gate's enable, where they cost setup against the gate's early
+# clock. Every net on those paths is marked dont_touch, so the buffers go
+# on the registers' own branches. The mark stays in the database for the
+# repairs after global routing, which must skip pin swaps: the swap move
+# disconnects pins of such nets and stops with ODB-0372.
+set gate_enable [get_pins $root_gate/ENA]
+foreach path [find_timing_paths -to $gate_enable -path_delay max -group_path_count 1000 \
+                -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+  # Pins run from the end back to the launch, then on through the clock
+  set pins [[$path path] pins]
+  set start [lsearch -exact $pins [[[$path path] start_path] pin]]
+  foreach pin [lrange $pins 0 $start] {
+    set term [sta::sta_to_db_pin $pin]
+    if { $term eq "NULL" } {
+      set term [sta::sta_to_db_port [$pin port]]
+    }
+    if { [$term getNet] ne "NULL" } {
+      [$term getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # The hold margin covers the 4 to 6 ps by which flat timing of the whole chip
 # reads hold inside a slice worse than the slice alone.
 set hold_margin 8
-repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
 global_connect
@@ -172,6 +204,15 @@ foreach corner {ss ff} {
     [mean_clock_arrival clk $corner]]
 }
 report_clock_skew -setup
+
+# Register clock arrivals about their mean
+lassign [::clock_arrival::measure clk] name register_pins means
+foreach corner {ss ff} {
+  set times [lmap {pin corners} $register_pins { dict get $corners $corner }]
+  puts [format "registers %s: latency %.1f to %.1f ps, mean %.1f ps" $corner \
+    [expr { [tcl::mathfunc::min {*}$times] * 1e12 }] [expr { [tcl::mathfunc::max {*}$times] * 1e12 }] \
+    [expr { [dict get $means $corner] * 1e12 }]]
+}
 
 # SRAM clock arrivals, to compare with the registers' mean
 foreach entry $sram_clock_pins {

@@ -23,16 +23,18 @@ if { $step eq "global" } {
     -clock M4-$max_routing_layer
   set_wire_rc -clock -layer M5
 
-  # Capacity held back per layer for pin access and the detailed router
+  # Capacity held back per layer for pin access and the detailed router. With
+  # 0.25 on every layer the slice's routes sat on M2 and M3 (33% and 42% used,
+  # M4 to M6 under 20%) and the first detailed pass took 37 minutes, so the
+  # lower layers hold back more and the upper ones less.
   set layer_adjustments [dict get {
-    roc_slice {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+    roc_slice {M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
     roc_top   {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
   } $level]
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 
-  pin_access
   global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
   # Repair with the routed parasitics, then reroute what moved
@@ -45,7 +47,8 @@ if { $step eq "global" } {
   # Same hold margin as after the tree, for flat timing of the chip
   set hold_margin 8
   estimate_parasitics -global_routing
-  repair_timing -setup -hold -hold_margin $hold_margin -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
@@ -71,9 +74,7 @@ if { $step eq "detail" } {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock M4-$max_routing_layer
 
-  detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -drc_report_iter_step 10 -verbose 1
+  detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 10 -verbose 1
   check_antennas -report_file $report_dir/antenna_route.rpt
   if { ![design_is_routed] } {
     error "unrouted nets remain"
