@@ -45,8 +45,9 @@ early: early-slice early-top
 early-slice: $(OUT)/flow/roc_slice/scan_stitch.odb
 	signoff run signoff/roc_slice.toml -j $(THREADS) --early $< --out $(OUT)/signoff/early_slice
 
-early-top: $(OUT)/flow/roc_top/synth.v
-	signoff run signoff/roc_top.toml -j $(THREADS) --early $< --out $(OUT)/signoff/early_top
+early-top: $(OUT)/flow/roc_top/synth.v $(OUT)/flow/roc_slice/roc_slice.lef
+	signoff run signoff/roc_top.toml -j $(THREADS) -D slice_dir=$(OUT)/flow/roc_slice --early $< \
+	  --out $(OUT)/signoff/early_top
 
 # --------------------------------------------------------------------------
 # Flow and protocol models

@@ -82,6 +82,7 @@
   "spec": "doc/interface.rst",
   "model": "model/roc_ref_pkg.sv",
   "macros": [
+    "roc_slice",
     "fakeram_256x128",
     "fakeram_256x64",
     "fakeregfile_64x64"

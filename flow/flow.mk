@@ -101,6 +101,7 @@ FLOW_SLICE = $(FLOW_OUT)/roc_slice
 $(FLOW_SLICE)/roc_slice.lef: $(FLOW_SLICE)/detail_place.odb flow/abstract.tcl flow/common.tcl
 	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_ss,CORNER=ss)
 	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_ff,CORNER=ff)
+	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_tt,CORNER=tt)
 
 $(FLOW_OUT)/roc_top/floorplan.odb: $(FLOW_SLICE)/roc_slice.lef
 

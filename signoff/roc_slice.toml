@@ -2,7 +2,7 @@
 # roc_slice.toml : roc_slice sign-off configuration
 # ==========================================================================
 
-include = ["signoff/roc_slice.limits.toml"]
+include = ["signoff/roc_slice.limits.toml", "signoff/roc_slice.timing.toml"]
 design = "designs/roc_slice.json"
 
 # ---------------------------------------------------------------------------

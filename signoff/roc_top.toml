@@ -2,12 +2,22 @@
 # roc_top.toml : roc_top sign-off configuration
 # ==========================================================================
 
-include = ["signoff/roc_top.limits.toml"]
+include = ["signoff/roc_top.limits.toml", "signoff/roc_top.timing.toml"]
 design = "designs/roc_top.json"
+
+[vars]
+slice_dir = "build/flow/roc_slice"
 
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
+
+# The hardened slice, from its own flow
+[[macro]]
+name = "roc_slice"
+lef = "$slice_dir/roc_slice.lef"
+gds = "$slice_dir/final.gds"
+lib = { slow = "$slice_dir/roc_slice_ss.lib", typical = "$slice_dir/roc_slice_tt.lib", fast = "$slice_dir/roc_slice_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
