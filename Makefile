@@ -33,8 +33,11 @@ bench-top:
 bench-slice:
 	signoff run signoff/roc_slice.toml -j $(THREADS) --only lock,design,bench --out $(OUT)/signoff/bench_slice
 
+# Mutants repeat the bench many times and use more cores than the flow
+MUTANT_THREADS ?= 8
+
 mutants:
-	signoff run signoff/roc_top.toml -j $(THREADS) --only mutants --out $(OUT)/signoff/mutants_top
+	signoff run signoff/roc_top.toml -j $(MUTANT_THREADS) --only mutants --out $(OUT)/signoff/mutants_top
 
 # --------------------------------------------------------------------------
 # Constraints on the placed slice and the synthesized top
