@@ -62,7 +62,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 30,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

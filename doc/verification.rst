@@ -163,7 +163,8 @@ its line done after a delay drawn from a range (20 to 60 cycles, 8 to 32 in
 the workload). Every back-invalidate is answered after 4 to 20 cycles, clean
 or with data according to whether the accelerator wrote the line. A retried
 command is sent again after 4 to 16 cycles, and a directed run can keep the
-first answer instead. ``lnk_snp_ready`` is drawn each cycle from a percentage.
+first answer instead. ``lnk_snp_ready`` is drawn each cycle from a percentage (always ready, but 40%
+during the recalls of every way and 60% in the errors run's traffic).
 A directed run can hold a line done or the back-invalidate answers and let
 them go at a chosen cycle.
 

@@ -814,15 +814,17 @@
                              {regions[slice][index], 6'(index + 7 * line)}, 2 * line + index, 0);
     wait_quiet(1200, "every way, lines");
 
-    // Slow snoop-response credits and late back-invalidate answers
+    // Slow snoop-response credits, late back-invalidate answers and a snoop port that is often not ready
     home.credit_min = 30;
     home.credit_max = 40;
     link.invalidate_min = 60;
     link.invalidate_max = 90;
+    link.snoop_ready_percent = 40;
     for (int index = 0; index < 8; index++)
       for (int slice = 0; slice < 8; slice++)
         tags.push_back(home.snoop(regions[slice][index]));
     wait_quiet(8000, "every way, recalls");
+    link.snoop_ready_percent = 100;
     link.invalidate_min = 4;
     link.invalidate_max = 20;
     foreach (tags[index])
@@ -1252,7 +1254,8 @@
     if (home.acquires_seen == acquires)
       fail("errors: a region was granted from an unrequested acquire response (4.1)");
 
-    // Traffic goes on correctly beside all of it.
+    // Traffic goes on correctly beside all of it, with back-pressure on the snoop port.
+    link.snoop_ready_percent = 60;
     traffic.percent = 30;
     traffic.snoop_every = 250;
     traffic.start();
