@@ -296,8 +296,11 @@ severity uses the scale of section 1.
      - An acquire implies that the device holds no line of the region, so the
        home agent takes it as the answer to that snoop and ignores the late
        answer. Outbound credits never wait for snoop answers.
-     - Not yet covered. The stored message model holds such an acquire until
-       the snoop answer arrives, which is the earlier rule.
+     - Message model, which follows this rule; its fault patch
+       ``roc_messages-srsp`` removes it and the checker then finds two owners.
+       The bench's home agent takes such an acquire as the snoop's answer
+       and then lets another owner write the region, so a line kept by the
+       accelerator shows as stale data in any run.
    * - R3-04
      - A snoop against a granted acquire was recalled before the parked
        commands were replayed. Those commands then start a new acquisition,
