@@ -157,6 +157,7 @@ repair_timing -setup -repair_tns 100 -verbose
 # repairs after global routing, which must skip pin swaps: the swap move
 # disconnects pins of such nets and stops with ODB-0372.
 set gate_enable [get_pins $root_gate/ENA]
+set cone_terms {}
 foreach path [find_timing_paths -to $gate_enable -path_delay max -group_path_count 1000 \
                 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
   # Pins run from the end back to the launch, then on through the clock
@@ -169,8 +170,42 @@ foreach path [find_timing_paths -to $gate_enable -path_delay max -group_path_cou
     }
     if { [$term getNet] ne "NULL" } {
       [$term getNet] setDoNotTouch 1
+      dict set cone_terms $term 1
     }
   }
+}
+
+# An input port's held net can also feed those registers directly. Such
+# loads move behind a buffer of their own, on a net that hold repair may use.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || ![$net isDoNotTouch] || [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set branch {}
+  foreach load [$net getITerms] {
+    if { ![dict exists $cone_terms $load] } {
+      lappend branch $load
+    }
+  }
+  if { [llength $branch] == 0 } {
+    continue
+  }
+  set name [$bterm getName]_branch
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] $name]
+  set branch_net [odb::dbNet_create $block $name]
+  lassign [[lindex $branch 0] getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  foreach load $branch {
+    $load disconnect
+    $load connect $branch_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch_net
+  $net setDoNotTouch 1
+  puts "[$bterm getName]: [llength $branch] loads off the root gate's enable moved behind $name"
 }
 
 # The hold margin covers the 4 to 6 ps by which flat timing of the whole chip

@@ -1,0 +1,85 @@
+# ==============================================================================
+# backend.mk  Clock tree, routing, finish, GDS and hand-off views
+# ==============================================================================
+
+.PRECIOUS: $(addprefix $(FLOW_OUT)/%/,cts.odb global_route.odb route.odb final.odb final.gds)
+
+.PHONY: $(foreach l,$(FLOW_LEVELS),$(l)-cts $(l)-route $(l)-final $(l)-gds) roc_slice-views
+
+BACKEND_COMMON = $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/%/cts.odb: $(FLOW_OUT)/%/detail_place.odb flow/cts.tcl $(BACKEND_COMMON)
+	$(call flow_run,$*,flow/cts.tcl,cts)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/%/global_route.odb: $(FLOW_OUT)/%/cts.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call flow_run,$*,flow/route.tcl,global_route,ROUTE_STEP=global)
+
+$(FLOW_OUT)/%/route.odb: $(FLOW_OUT)/%/global_route.odb flow/route.tcl $(BACKEND_COMMON)
+	$(call flow_run,$*,flow/route.tcl,route,ROUTE_STEP=detail)
+
+# ------------------------------------------------------------------------------
+# Fill, final database, netlist, DEF and SPEF
+# ------------------------------------------------------------------------------
+
+$(FLOW_OUT)/%/final.odb: $(FLOW_OUT)/%/route.odb flow/finish.tcl $(BACKEND_COMMON)
+	$(call flow_run,$*,flow/finish.tcl,finish)
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+KIT_DIR      ?= $(FLOW_HOME)/platforms/asap7
+BACKEND_VTS  := $(subst VT,,$(FLOW_VT))
+BACKEND_SRAM := $(shell sed -n 's/^SRAM_MACROS *= *//p' flow/common.mk)
+
+gds_lefs = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(BACKEND_VTS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,$(BACKEND_SRAM),$(KIT_DIR)/lef/$(m).lef) \
+  $(if $(filter roc_top,$(1)),$(FLOW_SLICE)/views/roc_slice.lef)
+gds_files = $(foreach vt,$(BACKEND_VTS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  $(if $(filter roc_top,$(1)),$(FLOW_SLICE)/final.gds)
+
+# The kit has no layout for the fakeram and fakeregfile macros, so their
+# cells stay empty in the stream and are judged as black boxes.
+$(FLOW_OUT)/%/final.gds: $(FLOW_OUT)/%/final.odb flow/gds.py
+	@echo "flow: $* gds"
+	@GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f "%e s, %M KB" -o $(FLOW_OUT)/$*/logs/gds.time \
+	  $(PYTHON_EXE) flow/gds.py --design $* --def $(FLOW_OUT)/$*/final.def \
+	  --lef $(call gds_lefs,$*) --gds $(call gds_files,$*) --out $@ \
+	  > $(FLOW_OUT)/$*/logs/gds.log 2>&1 || { tail -40 $(FLOW_OUT)/$*/logs/gds.log; exit 1; }
+	@echo "flow: $* gds took $$(cat $(FLOW_OUT)/$*/logs/gds.time)"
+
+$(FLOW_OUT)/roc_top/final.gds: $(FLOW_SLICE)/views/views.done
+
+# ------------------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------------------
+
+# One corner per session, since a session with both gives the fast view the
+# slow clock-to-output.
+$(FLOW_SLICE)/views/views.done: $(FLOW_SLICE)/final.odb $(FLOW_SLICE)/final.gds flow/views.tcl \
+                                flow/common.tcl flow/roc_slice/settings.tcl \
+                                constraints/roc_slice.views.sdc
+	@mkdir -p $(FLOW_SLICE)/views
+	$(call flow_run,roc_slice,flow/views.tcl,views_ss,CORNER=ss)
+	$(call flow_run,roc_slice,flow/views.tcl,views_ff,CORNER=ff)
+	@cp $(FLOW_SLICE)/final.gds $(FLOW_SLICE)/views/roc_slice.gds
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Entry points
+# ------------------------------------------------------------------------------
+
+$(foreach l,$(FLOW_LEVELS),$(eval $(l)-cts: $(FLOW_OUT)/$(l)/cts.odb))
+$(foreach l,$(FLOW_LEVELS),$(eval $(l)-route: $(FLOW_OUT)/$(l)/route.odb))
+$(foreach l,$(FLOW_LEVELS),$(eval $(l)-final: $(FLOW_OUT)/$(l)/final.odb))
+$(foreach l,$(FLOW_LEVELS),$(eval $(l)-gds: $(FLOW_OUT)/$(l)/final.gds))
+roc_slice-views: $(FLOW_SLICE)/views/views.done

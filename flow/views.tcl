@@ -1,0 +1,37 @@
+# ==============================================================================
+# views.tcl  roc_slice hand-off views of one corner
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+# One corner per session, because with both loaded the fast view gets the
+# slow clock-to-output and hides hold misses at the top.
+set corner $::env(CORNER)
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+read_stage final [list $corner]
+set ::clock_tree_built 1
+read_constraints views
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name roc_slice_$corner -cell_name roc_slice \
+  $view_dir/roc_slice_$corner.lib
+puts [format "views %s: mean clock latency %.1f ps" $corner [mean_clock_arrival clk]]
+
+# ------------------------------------------------------------------------------
+# Abstract, netlist, parasitics and constraints
+# ------------------------------------------------------------------------------
+
+# These do not depend on the corner, so the slow session writes them.
+if { $corner eq "ss" } {
+  write_abstract_lef -bloat_occupied_layers $view_dir/roc_slice.lef
+  file copy -force $build_dir/final.v $view_dir/roc_slice.v
+  file copy -force $build_dir/final.spef $view_dir/roc_slice.spef
+  write_sdc -no_timestamp $view_dir/roc_slice.sdc
+}
