@@ -93,7 +93,6 @@ package roc_ref_pkg;
     int              acc_version;
     int              mem_version;
     bit              snooped;     // back-invalidate outstanding
-    logic [ID_W-1:0] snoop_id;
   endclass
 
   typedef enum int {
@@ -136,7 +135,6 @@ package roc_ref_pkg;
     roc_command commands[int];
     longint     order[longint][$];
     longint     next_serial_number;
-    roc_command answered_log[int];
 
     // Lines, regions, tracker entries, back-invalidates
     roc_line    lines[longint];
@@ -176,9 +174,6 @@ package roc_ref_pkg;
     bit          bist_done_seen;
 
     // Statistics
-    longint latency_sum;
-    longint latency_count;
-    int     latency_max;
     longint completion_sum;
     longint completion_count;
 
@@ -235,28 +230,6 @@ package roc_ref_pkg;
 
     function longint order_key(int port, logic [REGION_W-1:0] region);
       return (longint'(port) << 40) | longint'(region);
-    endfunction
-
-    function bit region_granted(logic [REGION_W-1:0] region);
-      roc_region state;
-      state = region_state(region);
-      return state.owner == BLOCK_OWNS && !state.recalling && !state.release_expected;
-    endfunction
-
-    function int outstanding_commands();
-      return commands.num();
-    endfunction
-
-    function int held_lines_of(logic [REGION_W-1:0] region);
-      int count;
-      count = 0;
-      for (int offset = 0; offset < 64; offset++) begin
-        longint key;
-        key = longint'({region, offset[5:0]});
-        if (lines.exists(key) && lines[key].held)
-          count++;
-      end
-      return count;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -366,7 +339,6 @@ package roc_ref_pkg;
       command.status = status;
       command.answered = cycle;
       command.grant_id = id;
-      answered_log[tag] = command;
       region = region_of(command.line);
 
       // Order per port and region
@@ -407,7 +379,6 @@ package roc_ref_pkg;
       roc_line state;
       roc_region region;
       int entry;
-      int latency;
 
       grants++;
       state = line_state(command.line);
@@ -454,11 +425,6 @@ package roc_ref_pkg;
         state.acc_version = state.mem_version;
       end
 
-      latency = int'(cycle - command.accepted);
-      latency_sum += latency;
-      latency_count++;
-      if (latency > latency_max)
-        latency_max = latency;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -509,7 +475,6 @@ package roc_ref_pkg;
       region.recall_serial = int'(id[9:3]);
       last_snoop_id = id;
       state.snooped = 1;
-      state.snoop_id = id;
       snoop_lines[key] = line;
     endfunction
 

@@ -45,8 +45,6 @@ package roc_home_pkg;
     // Records
     int acquires_seen;
     int releases_seen;
-    int refusals_sent;
-    int snoops_sent;
     int held_answers;
     int unheld_answers;
     longint last_release_cycle;
@@ -198,8 +196,6 @@ package roc_home_pkg;
         ready = ready + snoop_ahead_gap;
       end
 
-      if (state.refuse)
-        refusals_sent++;
       raw_response({state.refuse ? HA_REFUSED : HA_GRANTED, region}, int'(ready - model.cycle));
     endfunction
 
@@ -302,7 +298,6 @@ package roc_home_pkg;
           snoops.delete(chosen);
           snoop_valid = 1;
           snoop_data = message.data;
-          snoops_sent++;
           model.home_snoop(int'(snoop_data[41:34]), snoop_data[33:0]);
         end
       end

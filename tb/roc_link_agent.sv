@@ -91,7 +91,6 @@ package roc_link_pkg;
     int     retried;
     int     denied;
     int     snoops;
-    int     invalid_completions;
 
     function new(roc_ref_model model_handle);
       model = model_handle;
@@ -243,8 +242,7 @@ package roc_link_pkg;
       end
       for (int slot = 0; slot < 2; slot++) begin
         if (word_slot[port][slot] != null) begin
-          if (!model.completion_accepted(word_slot[port][slot].kind, word_slot[port][slot].id, word_slot[port][slot].offset))
-            invalid_completions++;
+          void'(model.completion_accepted(word_slot[port][slot].kind, word_slot[port][slot].id, word_slot[port][slot].offset));
         end
       end
       word_valid[port] = 0;

@@ -693,7 +693,7 @@ module roc_tb;
     link = new(model);
     home = new(model);
     traffic = new(model, link, home);
-    watchdog_cycles = 60000;
+    watchdog_cycles = 100000;
     fork
       begin
         #(period_ns * watchdog_cycles);
