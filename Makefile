@@ -8,7 +8,7 @@ OUT     ?= build
 
 export TMPDIR := /tmp
 
-.PHONY: all ci lock bench bench-top bench-slice mutants early early-slice early-top
+.PHONY: all ci lock bench bench-top bench-slice mutants mutants-top mutants-slice early early-slice early-top
 
 all: flow-slice
 
@@ -36,8 +36,13 @@ bench-slice:
 # Mutants repeat the bench many times and use more cores than the flow
 MUTANT_THREADS ?= 8
 
-mutants:
+mutants: mutants-top mutants-slice
+
+mutants-top:
 	signoff run signoff/roc_top.toml -j $(MUTANT_THREADS) --only mutants --out $(OUT)/signoff/mutants_top
+
+mutants-slice:
+	signoff run signoff/roc_slice.toml -j $(MUTANT_THREADS) --only mutants --out $(OUT)/signoff/mutants_slice
 
 # --------------------------------------------------------------------------
 # Constraints on the placed slice and the synthesized top
