@@ -51,7 +51,7 @@ Closed:
 - Full RTL of both levels, `TRACKER_ENTRIES` set to 40 at first synthesis
   (`runs/tracker_sizing.rst`).
 - The self-checking testbench: twelve runs pass on the RTL in both sign-off
-  configurations.
+  configurations, and the mutants of both configurations reach their bars.
 - Constraints for both levels in the modes func, shift and bist.
 - Synthesis, floorplan, scan insertion, power grid and placement of both
   levels; the slice meets setup at placement.
@@ -66,7 +66,6 @@ Open (each is also a row of `signoff/pending`):
   selection, whose multiplexers were placed beside the far slices, so the
   select travels west and the data back east across the die. The fix is to
   keep that logic in the east channel and to restructure the selection.
-- Mutants of the top configuration: 25 of 30 caught (83.3%, bar 85%).
 - Scan: the stitched netlists drive each scan output from both the RTL
   tie-off and the chain, so the scan shift simulation fails.
 - One SLVT flop in the top's placed database.
