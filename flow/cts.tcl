@@ -33,7 +33,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
+  if { [[$inst getMaster] getName] ni $sram_macros } {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -150,62 +150,65 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -verbose
 
-# Hold buffers for busy and clock_stopped must not land on the paths into
-# the root gate's enable, where they cost setup against the gate's early
-# clock. Every net on those paths is marked dont_touch, so the buffers go
-# on the registers' own branches. The mark stays in the database for the
-# repairs after global routing, which must skip pin swaps: the swap move
-# disconnects pins of such nets and stops with ODB-0372.
-set gate_enable [get_pins $root_gate/ENA]
-set cone_terms {}
-foreach path [find_timing_paths -to $gate_enable -path_delay max -group_path_count 1000 \
-                -endpoint_path_count 1000 -unique_paths_to_endpoint] {
-  # Pins run from the end back to the launch, then on through the clock
-  set pins [[$path path] pins]
-  set start [lsearch -exact $pins [[[$path path] start_path] pin]]
-  foreach pin [lrange $pins 0 $start] {
-    set term [sta::sta_to_db_pin $pin]
-    if { $term eq "NULL" } {
-      set term [sta::sta_to_db_port [$pin port]]
-    }
-    if { [$term getNet] ne "NULL" } {
-      [$term getNet] setDoNotTouch 1
-      dict set cone_terms $term 1
+# The top has no root gate of its own
+if { $root_gate ne "" } {
+  # Hold buffers for busy and clock_stopped must not land on the paths into
+  # the root gate's enable, where they cost setup against the gate's early
+  # clock. Every net on those paths is marked dont_touch, so the buffers go
+  # on the registers' own branches. The mark stays in the database for the
+  # repairs after global routing, which must skip pin swaps: the swap move
+  # disconnects pins of such nets and stops with ODB-0372.
+  set gate_enable [get_pins $root_gate/ENA]
+  set cone_terms {}
+  foreach path [find_timing_paths -to $gate_enable -path_delay max -group_path_count 1000 \
+                  -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    # Pins run from the end back to the launch, then on through the clock
+    set pins [[$path path] pins]
+    set start [lsearch -exact $pins [[[$path path] start_path] pin]]
+    foreach pin [lrange $pins 0 $start] {
+      set term [sta::sta_to_db_pin $pin]
+      if { $term eq "NULL" } {
+        set term [sta::sta_to_db_port [$pin port]]
+      }
+      if { [$term getNet] ne "NULL" } {
+        [$term getNet] setDoNotTouch 1
+        dict set cone_terms $term 1
+      }
     }
   }
-}
 
-# An input port's held net can also feed those registers directly. Such
-# loads move behind a buffer of their own, on a net that hold repair may use.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net eq "NULL" || ![$net isDoNotTouch] || [$bterm getIoType] ne "INPUT" } {
-    continue
-  }
-  set branch {}
-  foreach load [$net getITerms] {
-    if { ![dict exists $cone_terms $load] } {
-      lappend branch $load
+  # An input port's held net can also feed those registers directly. Such
+  # loads move behind a buffer of their own, on a net that hold repair may use.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || ![$net isDoNotTouch] || [$bterm getIoType] ne "INPUT" } {
+      continue
     }
+    set branch {}
+    foreach load [$net getITerms] {
+      if { ![dict exists $cone_terms $load] } {
+        lappend branch $load
+      }
+    }
+    if { [llength $branch] == 0 } {
+      continue
+    }
+    set name [$bterm getName]_branch
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] $name]
+    set branch_net [odb::dbNet_create $block $name]
+    lassign [[lindex $branch 0] getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 0
+    foreach load $branch {
+      $load disconnect
+      $load connect $branch_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch_net
+    $net setDoNotTouch 1
+    puts "[$bterm getName]: [llength $branch] loads off the root gate's enable moved behind $name"
   }
-  if { [llength $branch] == 0 } {
-    continue
-  }
-  set name [$bterm getName]_branch
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] $name]
-  set branch_net [odb::dbNet_create $block $name]
-  lassign [[lindex $branch 0] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $net setDoNotTouch 0
-  foreach load $branch {
-    $load disconnect
-    $load connect $branch_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch_net
-  $net setDoNotTouch 1
-  puts "[$bterm getName]: [llength $branch] loads off the root gate's enable moved behind $name"
 }
 
 # The hold margin covers the 4 to 6 ps by which flat timing of the whole chip
