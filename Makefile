@@ -65,5 +65,6 @@ FLOW_OUT   := $(OUT)/flow
 FLOW_CORES := $(THREADS)
 
 include flow/flow.mk
+include flow/backend.mk
 include model/model.mk
 include checks.mk
