@@ -96,6 +96,7 @@ Other targets:
 |---|---|
 | `make roc_slice-place`, `make roc_top-place` | synthesis to detailed placement with timing per mode |
 | `make flow-top` | the top with its pictures and congestion map |
+| `make roc_slice-views` | the slice's clock tree, routing, GDS and hand-off views (being brought up) |
 | `make checks`, `make checks-fault` | the project's own checks and their bad inputs |
 | `make model`, `make model-faults` | the Murphi protocol models (outside CI) |
 
