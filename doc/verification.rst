@@ -431,19 +431,19 @@ the cycles are those of the core clock at 1.0 ns.
 ================== ========= ======== ===============================================
 Run                Cycles    Seconds  Figures
 ================== ========= ======== ===============================================
-``workload``       4,700     0.38     ``throughput_gbps`` 128.00, ``workload_retries``
+``workload``       4,632     0.40     ``throughput_gbps`` 128.00, ``workload_retries``
                                       0, ``line_completion_cycles`` 20
-``quarter``        4,100     0.14
-``idle``           3,400     0.03
-``latency``        3,600     0.05     ``hit_latency_cycles`` 7
-``core_reset``     4,300     0.28
-``axil_reset``     2,300     0.10
-``registers``      2,700     0.08
-``crossings``      27,000    0.49
-``gather``         5,000     0.19
-``bist``           4,800     0.15
-``errors``         1,800     0.05
-``cases``          9,000     0.13
+``quarter``        4,258     0.17
+``idle``           3,469     0.04
+``latency``        3,712     0.05     ``hit_latency_cycles`` 7
+``core_reset``     4,424     0.28
+``axil_reset``     1,943     0.09
+``registers``      2,726     0.11
+``crossings``      29,894    0.54
+``gather``         4,992     0.27
+``bist``           4,828     0.16
+``errors``         3,510     0.06
+``cases``          10,726    0.10
 ================== ========= ======== ===============================================
 
 The twelve runs take about 2 seconds together, against the 40 seconds allowed.

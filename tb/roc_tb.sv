@@ -667,6 +667,7 @@ module roc_tb;
   endtask
 
   task automatic finish_run();
+    $display("run %s: %0d cycles", test_name, model.cycle);
     if (model.error_count == 0) begin
       $display("BENCH PASS");
     end else begin
