@@ -509,7 +509,16 @@ ports cannot cause, the saturation of the slice's error backlog, the release
 of a list stopped for a snoop, and the arms of the recall engine's state
 decoder that wait for a step that is always taken at once.
 
-8.4 Checks seen to fail
+8.4 Gate-level runs
+-------------------
+
+The twelve runs pass on the synthesized netlist of ``roc_slice``, placed in
+the top as every slice, from three random starts and from all ones, in the
+sign-off gate simulation run with a configuration that named that netlist.
+The final netlists of both levels do not exist yet, so those runs have not
+been made, and the top's netlist has not been simulated.
+
+8.5 Checks seen to fail
 -----------------------
 
 The checks of section 2.1 were seen to fail on the bad inputs below. The
