@@ -36,3 +36,12 @@ model = ["tb/models/fakeregfile_64x64.sv"]    # two-port model; the kit's Verilo
 [power]
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+
+# ---------------------------------------------------------------------------
+# Flow outputs
+# ---------------------------------------------------------------------------
+
+[files]
+synth = "build/flow/roc_top/synth.v"
+odb = "build/flow/roc_top/final.odb"
+gds = "build/flow/roc_top/final.gds"
