@@ -72,7 +72,9 @@ Open (each is also a row of `signoff/pending`):
 - Clock trees, routing, GDS, hand-off views, power at three loads, IR maps,
   flat timing and the whole sign-off run of each level: not yet run to the
   end (the slice's clock tree and routing stages exist and are being tried).
-- Coverage joins CI at RTL freeze, which has not been declared.
+- Coverage is measured by the testbench (99.6% of lines and 98.7% of
+  branches on the top, verification plan at bbe9605) but is not in CI yet;
+  it joins CI at RTL freeze, which has not been declared.
 
 ## Using the repository
 
