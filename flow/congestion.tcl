@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_stage detail_place {ss}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
-source $kit_dir/fastroute.tcl
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 set report_dir $build_dir/congestion
 file mkdir $report_dir

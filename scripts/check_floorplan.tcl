@@ -283,7 +283,7 @@ if { $level eq "roc_top" } {
 
 # A net reaches a port directly or through the repair buffers
 proc driven_by_port { net port } {
-  for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
+  for { set depth 0 } { $depth < 500 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getName] eq $port } {
         return 1
@@ -307,22 +307,25 @@ foreach chain $scan_chains {
   set net [[$block findBTerm $in_port] getNet]
   set length 0
   while 1 {
+    # Scan inputs reached from the net, through any tree of repair buffers
     set next {}
-    set buffered NULL
-    foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SI" } {
-        lappend next [$iterm getInst]
-      } elseif { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-        set buffered [[[$iterm getInst] findITerm Y] getNet]
+    set nets [list $net]
+    set reached {}
+    while { [llength $nets] > 0 } {
+      set current [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      lappend reached $current
+      foreach iterm [$current getITerms] {
+        if { [[$iterm getMTerm] getName] eq "SI" } {
+          lappend next [$iterm getInst]
+        } elseif { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
-    }
-    if { [llength $next] == 0 && $buffered ne "NULL" } {
-      set net $buffered
-      continue
     }
     if { [llength $next] != 1 } {
       set out [$block findBTerm $out_port]
-      check { [llength $next] == 0 && [$out getNet] eq $net } \
+      check { [llength $next] == 0 && [$out getNet] in $reached } \
         "chain $in_port: net [$net getName] feeds [llength $next] scan inputs and not $out_port"
       break
     }
