@@ -8,3 +8,8 @@ back-cts-2,5ce7722,roc_slice,cts,-0.0767,-0.3520,-0.3390,,,3951.2,,placement of 
 back-gr-1,5ce7722,roc_slice,global_route,-0.0784,-0.3058,-0.3452,0,,3975.5,,from back-cts-2; SS; adjustment 0.25 on M2 to M6; area with taps; FF hold -0.2184
 back-cts-3,788615b,roc_slice,cts,-0.3635,-0.8718,-0.3230,,,4144.2,27998,placement of 07:30; SS; rst_n to hasnp_ready is combinational in the RTL; 3614 hold buffers; FF setup -0.3298 hold -0.1954
 back-gr-2,788615b,roc_slice,global_route,-0.3480,-1.3069,-0.3340,0,,4218.5,,from back-cts-3; SS; adjustments 0.6 0.45 0.2 on M2 M3 M4-M6; area with taps; FF setup -0.3143 hold -0.2073
+flow-slice-1,c53e717,roc_slice,detail_place,0.0165,0.0,0.0062,,,330,2366,slice shell RTL; func SS ideal clocks; short macro arrangement 85.97 x 106.38 um
+flow-slice-2,5ceb0a1,roc_slice,detail_place,-0.0034,-0.0096,-0.0075,,,3368.2,21427,full RTL of 05:53; func SS ideal clocks; u_lookup/decided_line to u_pending/list_tail 26 levels; placer overflow estimate 0.29% of tiles
+flow-slice-3,1c5068d,roc_slice,detail_place,-0.3635,-0.3635,-0.0074,,,3651.4,23203,RTL of 07:30 before 12b4b2a; rst_n to hasnp_ready combinational; next worst +0.0034; 111.888 x 138.780 um at 52.5%
+flow-top-0,0bd6868,roc_top,floorplan,,,,,,1708.1,11556,global placement diverged with any fence (GPL-0304); fences moved after global placement
+flow-top-2,1c5068d,roc_top,global_route,,,,553967,,4064.6,24966,congestion map only; M3 overflow 327108 and M2 142135 in gcells over the slices; not traced further

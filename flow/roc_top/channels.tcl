@@ -5,10 +5,13 @@
 # A net loads a channel when it has a slice pin on an edge facing it, and
 # crosses a cut when its pins lie on both sides of the cut's x.
 proc report_channel_wires { path } {
-  global slice_width slice_height column_channel edge_channel spine_channel \
-    slice_columns die_height
+  global column_channel edge_channel spine_channel slice_columns
 
   set block [ord::get_db_block]
+  set slice_master [[ord::get_db] findMaster roc_slice]
+  set slice_width  [um [$slice_master getWidth]]
+  set slice_height [um [$slice_master getHeight]]
+  set die_height   [um [[$block getDieArea] yMax]]
   set spine_south [expr { $edge_channel + $slice_height }]
   set channels [list \
     south [list 0 $edge_channel] \
