@@ -73,12 +73,25 @@ The congestion report places the overflow in gcells over the slices, with
 ``u_snoop_merge/net23889``. The slice abstract blocks M1 to M6 over the whole
 slice, so the top has no horizontal track there, and every route that
 leaves a channel sideways overflows. The channel counts at the cuts stay
-below the usable tracks (section 1 of the top placement record), so the
-overflow is not the channels' budget alone. It has not been traced further:
+below the usable tracks, so the overflow is not the channels' budget alone.
+Counted on the placed top, with the fenced cells where they now stand, the
+cuts carry the wires below.
+
+=========== ========== ========== ==========
+Channel     x = 129.9  x = 253.8  x = 377.7
+=========== ========== ========== ==========
+South       271        292        282
+Spine       64         58         57
+North       275        314        272
+=========== ========== ========== ==========
+ It has not been traced further:
 the candidates are the repair buffers that stand over the slices before
 legalization, the M3 demand of the fenced channels, whose cells all sit in
-11 um wide strips, and the layer adjustment. The map is in
-``roc_top_congestion.png`` beside this record.
+11 um wide strips, and the layer adjustment.
+
+No picture of the map was made. The first run stopped on a script error
+after routing, and the second, beside a CI run, passed the 40-minute limit
+that it was given in its fifth extra iteration.
 
 3. Not checked
 ==============
