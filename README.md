@@ -24,8 +24,8 @@ estimated wires; they are not sign-off figures.
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s, 0 retries | 12b4b2a, bench run (`make bench-top`) |
-| Owned-region hit latency | at most 9 cycles | 7 cycles | 12b4b2a, bench run |
+| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s, 0 retries | b485671, bench run of `make ci` (`bench-top`) |
+| Owned-region hit latency | at most 9 cycles | 7 cycles | b485671, same run |
 | Core clock 1.0 GHz at SS, slice, after placement | WNS at least 0 | +22.7 ps func and bist, 0 TNS | 12b4b2a, run lead-r1 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (this round: -50 ps) | -741.6 ps func, TNS -59.5 ns | RTL of 2b8558a, flow as of 1c5068d, run flow-top-1 |
 | Slice cells at synthesis | planned 24,000, ceiling 48,000 | 23,837 (`TRACKER_ENTRIES` 40) | 12b4b2a, run lead-r1 |
@@ -59,8 +59,10 @@ Closed:
   the synthesized top in every mode.
 - Four-state reset simulation, clock-gating share, SRAM enables and slice
   utilization checks pass.
+- Coverage: 99.6% of lines and 98.7% of branches on the top, 99.5% and 98.4%
+  on the slice (verification plan at bbe9605).
 
-Open (each is also a row of `signoff/pending`):
+Open (the misses among these are rows of `signoff/pending`):
 
 - Top placement timing: -741.6 ps, on the home-agent port's outbound
   selection, whose multiplexers were placed beside the far slices, so the
@@ -72,9 +74,8 @@ Open (each is also a row of `signoff/pending`):
 - Clock trees, routing, GDS, hand-off views, power at three loads, IR maps,
   flat timing and the whole sign-off run of each level: not yet run to the
   end (the slice's clock tree and routing stages exist and are being tried).
-- Coverage is measured by the testbench (99.6% of lines and 98.7% of
-  branches on the top, verification plan at bbe9605) but is not in CI yet;
-  it joins CI at RTL freeze, which has not been declared.
+- Coverage is not in CI yet; it joins CI at RTL freeze, which has not been
+  declared.
 
 ## Using the repository
 
@@ -88,9 +89,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the testbench and the mutants through `signoff`, the slice flow
-through global placement with its placement, floorplan and scan checks, the
-early constraint runs of both levels, and the four-state reset check.
+It runs the testbench and the mutants of both levels through `signoff`, the
+slice flow through global placement with its placement, floorplan and scan
+checks, the early constraint runs of both levels, and the four-state reset
+check. A run from a clean clone at b485671 took 31 minutes on four and eight
+threads.
 
 Other targets:
 
