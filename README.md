@@ -68,6 +68,9 @@ Open (the misses among these are rows of `signoff/pending`):
   selection, whose multiplexers were placed beside the far slices, so the
   select travels west and the data back east across the die. The fix is to
   keep that logic in the east channel and to restructure the selection.
+- Top global route: 553,967 gcells of overflow, mostly on M2 and M3 over the
+  slices, whose abstracts block M1 to M6 (run flow-top-2,
+  `runs/2026-12-20-top-fences.rst`); not traced further yet.
 - Scan: the stitched netlists drive each scan output from both the RTL
   tie-off and the chain, so the scan shift simulation fails.
 - One SLVT flop in the top's placed database.
