@@ -14,7 +14,7 @@ file mkdir $report_dir
 global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $report_dir/congestion.rpt
 
-save_image -width 600 -display_option {Heat Maps/Routing Congestion true} \
+save_image -width 600 -display_option {{Heat Maps/Routing Congestion} true} \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $report_dir/${level}_congestion.png
 

@@ -89,9 +89,11 @@ the candidates are the repair buffers that stand over the slices before
 legalization, the M3 demand of the fenced channels, whose cells all sit in
 11 um wide strips, and the layer adjustment.
 
-No picture of the map was made. The first run stopped on a script error
-after routing, and the second, beside a CI run, passed the 40-minute limit
-that it was given in its fifth extra iteration.
+The map is the picture ``images/roc_top_congestion.png``, drawn by the flow
+after a second and a third global route that gave the same figures. It
+shows every slice at full use, since any route there overflows, and the
+hottest channel gcells in the vertical channels beside the second and fourth
+columns and at the east end of the spine.
 
 3. Not checked
 ==============
