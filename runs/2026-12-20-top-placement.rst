@@ -50,18 +50,20 @@ end at its ``ha_srsp`` and ``ha_req`` data registers, all of them cells of
                 755.9  250.5 1639.9 v u_ha_port/ha_srsp_data[5]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
                              -741.6   slack (VIOLATED)
 
-The select multiplexers (``AO22``) were placed beside the far slices, where
-their data inputs arrive, while the grant and data registers stand in the
-east channel. The select therefore crosses the die westward and the selected
-data crosses it back, about twice the die width in one cycle, and the last
+The placed database shows the select multiplexer ``u_ha_port/_2613_`` inside
+the east fence at y = 3.8 um and a wire buffer of the same path at
+y = 282 um. The east fence spans the whole die height, so the grant
+registers, the multiplexers and the data registers of the home-agent port
+are spread along it, and one cycle carries the select and the data about
+280 um up and down the east channel through 14 to 20 logic levels. The last
 wire is left with a 756 ps slew. The snoop read pointer to the slices' wake
 registers (-600 ps) has the same shape.
 
 3. Fix for the next run
 =======================
 
-Keep every cell of the home-agent port, the multiplexers included, inside the
-east channel's fence, so each slice's data crosses the die once. Where that
-still misses, give each row its own outbound register in the channel beside
-the slices, which moves the crossing into a cycle of its own. Neither has
-been run yet.
+Put a register stage between the slices' ready bits and the arbitration, so
+the arbitration no longer depends on a wire along the whole fence in the
+same cycle, take the wakes from a registered snoop pointer, and keep the
+port's cells in a shorter region of the east channel. None of these has been
+run yet.

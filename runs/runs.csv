@@ -2,7 +2,7 @@ run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,no
 lead-r1,12b4b2a,roc_slice,synthesis,,,,,,3234.6,23837,ORFS synthesis; cells include 6 SRAM macros; area without macros
 lead-r1,12b4b2a,roc_slice,detail_place,0.0227,0.0,-0.0075,,,3650.4,23167,func SS ideal clocks; bist +0.0227; shift +6.638 on ungated registers only; hold before the clock tree
 lead-r1,12b4b2a,roc_top,synthesis,,,,,,1710.1,11559,own cells without the eight slices
-flow-top-1,2b8558a,roc_top,detail_place,-0.7416,-59.486,-0.0053,,,4064.6,24966,RTL of 2b8558a and flow as of 1c5068d; func SS ideal clocks; home-agent outbound selection placed beside the far slices
+flow-top-1,2b8558a,roc_top,detail_place,-0.7416,-59.486,-0.0053,,,4064.6,24966,RTL of 2b8558a and flow as of 1c5068d; func SS ideal clocks; home-agent port paths along the full-height east fence
 back-cts-1,0bd6868,roc_slice,cts,-0.0311,-0.1565,-0.3743,,,4132.5,,placement of 05:58; SS; SRAM clocks on the nearest register leaf; area with taps; FF setup +0.0999 hold -0.2347
 back-cts-2,5ce7722,roc_slice,cts,-0.0767,-0.3520,-0.3390,,,3951.2,,placement of 06:14; SS; one clock buffer per SRAM; area with taps; FF setup +0.0862 hold -0.2147
 back-gr-1,5ce7722,roc_slice,global_route,-0.0784,-0.3058,-0.3452,0,,3975.5,,from back-cts-2; SS; adjustment 0.25 on M2 to M6; area with taps; FF hold -0.2184

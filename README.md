@@ -64,10 +64,12 @@ Closed:
 
 Open (the misses among these are rows of `signoff/pending`):
 
-- Top placement timing: -741.6 ps, on the home-agent port's outbound
-  selection, whose multiplexers were placed beside the far slices, so the
-  select travels west and the data back east across the die. The fix is to
-  keep that logic in the east channel and to restructure the selection.
+- Top placement timing: -741.6 ps, on the home-agent port, whose grant
+  registers, select multiplexers and data registers are spread along the
+  east fence, which spans the die height, so one cycle crosses about 280 um
+  of the east channel through 14 to 20 levels. The fix is a register stage
+  between the slices' ready bits and the arbitration, and wakes from a
+  registered snoop pointer.
 - Top global route: 553,967 gcells of overflow, mostly on M2 and M3 over the
   slices, whose abstracts block M1 to M6 (run flow-top-2,
   `runs/2026-12-20-top-fences.rst`); not traced further yet.
