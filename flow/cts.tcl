@@ -111,8 +111,10 @@ dict for {key iterms} $sram_groups {
       set best_distance $distance
     }
   }
+  # Buffer and net get different names, or the SPEF reader mixes them up
   set name [string map {\\ "" [ _ ] _ . _ / _} [$inst getName]]_clock
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_buffers 1]] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tree_buffers 1]] \
+    ${name}_buffer]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   $buffer setLocation $pin_x $pin_y
@@ -194,7 +196,8 @@ if { $root_gate ne "" } {
       continue
     }
     set name [$bterm getName]_branch
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] \
+      ${name}_buffer]
     set branch_net [odb::dbNet_create $block $name]
     lassign [[lindex $branch 0] getAvgXY] found x y
     $buffer setLocation $x $y
@@ -207,7 +210,7 @@ if { $root_gate ne "" } {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch_net
     $net setDoNotTouch 1
-    puts "[$bterm getName]: [llength $branch] loads off the root gate's enable moved behind $name"
+    puts "[$bterm getName]: [llength $branch] loads moved behind ${name}_buffer"
   }
 }
 

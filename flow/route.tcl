@@ -38,8 +38,9 @@ if { $step eq "global" } {
   global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
   # Repair with the routed parasitics, then reroute what moved
+  # Slew and load keep a margin, since nothing repairs them after routing
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
@@ -108,6 +109,7 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_cell_usage
 
 if { $stage eq "global_route" } {
   write_stage global_route

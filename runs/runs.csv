@@ -13,3 +13,5 @@ flow-slice-2,5ceb0a1,roc_slice,detail_place,-0.0034,-0.0096,-0.0075,,,3368.2,214
 flow-slice-3,1c5068d,roc_slice,detail_place,-0.3635,-0.3635,-0.0074,,,3651.4,23203,RTL of 07:30 before 12b4b2a; rst_n to hasnp_ready combinational; next worst +0.0034; 111.888 x 138.780 um at 52.5%
 flow-top-0,0bd6868,roc_top,floorplan,,,,,,1708.1,11556,global placement diverged with any fence (GPL-0304); fences moved after global placement
 flow-top-2,1c5068d,roc_top,global_route,,,,553967,,4064.6,24966,congestion map only; M3 overflow 327108 and M2 142135 in gcells over the slices; not traced further
+back-route-1,5ce7722,roc_slice,route,-0.0446,-0.1610,-0.3565,0,3,3975.5,,from back-gr-1; SS extracted; 192430 um of wire; 3 M4 spacing markers at stacked SRAMs; FF setup +0.0903 hold -0.2235; 13127 s
+back-final-1,96f2e5a,roc_slice,final,-0.0446,-0.1610,-0.3565,0,3,3975.5,,from back-route-1; filled; GDS and views written; sign-off placement macros grid antenna lvs pass; routing fails on the 3 markers
