@@ -24,6 +24,7 @@ $(FLOW_OUT)/%/global_route.odb: $(FLOW_OUT)/%/cts.odb flow/route.tcl $(BACKEND_C
 
 $(FLOW_OUT)/%/route.odb: $(FLOW_OUT)/%/global_route.odb flow/route.tcl $(BACKEND_COMMON)
 	$(call flow_run,$*,flow/route.tcl,route,ROUTE_STEP=detail)
+	$(call flow_run,$*,flow/route.tcl,route_extract,ROUTE_STEP=extract)
 
 # ------------------------------------------------------------------------------
 # Fill, final database, netlist, DEF and SPEF

@@ -71,7 +71,6 @@ if { $step eq "detail" } {
   read_stage global_route
   set ::clock_tree_built 1
   read_constraints flow
-  set_propagated_clock [all_clocks]
   set_routing_layers -signal $min_routing_layer-$max_routing_layer \
     -clock M4-$max_routing_layer
 
@@ -81,8 +80,23 @@ if { $step eq "detail" } {
     error "unrouted nets remain"
   }
 
-  # The database is written before extraction, which drops the router's patches
+  # The session ends here. After the router, this release misreads later
+  # commands (STA-0521 on report_check_types, a format that got a word for a
+  # number), so extraction and reports run in a session of their own.
   write_stage route
+  report_design_area
+  exit
+}
+
+# ------------------------------------------------------------------------------
+# Extraction of the routed database
+# ------------------------------------------------------------------------------
+
+if { $step eq "extract" } {
+  read_stage route
+  set ::clock_tree_built 1
+  read_constraints flow
+  set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
   write_spef $build_dir/route.spef
   set stage route

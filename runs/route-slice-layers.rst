@@ -42,6 +42,23 @@ wire lengths are not comparable. The pin access pass ahead of global routing
 was dropped as well, since the map leaves room to spare. Global routing with
 its repairs then took 275 s instead of 735 s.
 
-The first pass of detailed routing ran at the same pace with the new
-adjustments (60% after 17 minutes against 15), so the layers do not explain
-its length.
+Detailed routing was not faster. Its passes are compared below. The machine
+carried more load during the second run, so the times show only that the
+layers do not explain the length of the route.
+
+=============================== ================ ================
+Figure                          0.25 everywhere  0.6, 0.45, 0.2
+=============================== ================ ================
+Violations after passes 0 to 3  8797, 1507,      7385, 1004,
+                                1051, 36         622, 22
+Time of passes 0 to 3           37, 53, 53, 28   46, 63, 51, 32
+                                minutes          minutes
+Violations at the end           3                3
+Wire on M2 / M3                 41,572 / 89,187  31,074 / 75,948
+                                um               um
+Wire in all                     192,430 um       203,268 um
+Whole stage                     13,127 s         14,495 s
+=============================== ================ ================
+
+Both runs end with the same three M4 spacing markers at the stacked SRAMs,
+which the first routed record describes.

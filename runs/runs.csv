@@ -15,3 +15,4 @@ flow-top-0,0bd6868,roc_top,floorplan,,,,,,1708.1,11556,global placement diverged
 flow-top-2,1c5068d,roc_top,global_route,,,,553967,,4064.6,24966,congestion map only; M3 overflow 327108 and M2 142135 in gcells over the slices; not traced further
 back-route-1,5ce7722,roc_slice,route,-0.0446,-0.1610,-0.3565,0,3,3975.5,,from back-gr-1; SS extracted; 192430 um of wire; 3 M4 spacing markers at stacked SRAMs; FF setup +0.0903 hold -0.2235; 13127 s
 back-final-1,96f2e5a,roc_slice,final,-0.0446,-0.1610,-0.3565,0,3,3975.5,,from back-route-1; filled; GDS and views written; sign-off placement macros grid antenna lvs pass; routing fails on the 3 markers
+back-route-2,788615b,roc_slice,route,-0.3461,-0.5851,-0.3251,0,3,4166.3,28299,from back-gr-2; SS extracted; 203268 um of wire; 3 M4 spacing markers at stacked SRAMs; FF setup -0.3134 hold -0.2000; 14495 s
