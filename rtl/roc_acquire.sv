@@ -7,7 +7,6 @@ module roc_acquire
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
 
   input  logic                  harsp_valid,
   input  logic [HA_RSP_W-1:0]   harsp_data,
@@ -72,43 +71,16 @@ module roc_acquire
   logic [ENTRIES-1:0] waiting;
 
   // ------------------------------------------------------------------------
-  // Unit clock gate
-  // ------------------------------------------------------------------------
-
-  // The table's registers load only on these terms, so its inferred gates
-  // sit behind this one.
-  logic table_active;
-  logic table_clk;
-  logic response_valid;
-  logic last_allocated;
-
-  assign table_active = !rst_n
-                        || busy
-                        || harsp_valid
-                        || probe_capture
-                        || allocate
-                        || last_allocated
-                        || end_entry
-                        || release_taken
-                        || acquire_taken;
-
-  roc_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (table_active),
-    .test_enable (test_mode),
-    .gated_clk   (table_clk)
-  );
-
-  // ------------------------------------------------------------------------
   // Acquire response
   // ------------------------------------------------------------------------
 
   // The top drops responses with an unknown op, so a response that matches
   // no entry being acquired is the only error left here.
+  logic                response_valid;
   logic [HA_RSP_W-1:0] response_data;
   logic [ENTRIES-1:0]  response_match;
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || harsp_valid || response_valid) begin
       if (!rst_n) begin
         response_valid <= 1'b0;
@@ -118,7 +90,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (harsp_valid) begin
       response_data <= harsp_data;
     end
@@ -140,10 +112,11 @@ module roc_acquire
   // The match is registered with the lookup, then corrected for the entry
   // that the decision one stage ahead allocated in the same region.
   logic [ENTRIES-1:0] probe_match;
+  logic               last_allocated;
   logic [1:0]         last_index;
   logic [ENTRIES-1:0] decide_match;
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (probe_capture) begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
         probe_match[entry] <= valid[entry] && region[entry] == probe_region;
@@ -151,7 +124,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || allocate || last_allocated) begin
       if (!rst_n) begin
         last_allocated <= 1'b0;
@@ -161,7 +134,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (allocate) begin
       last_index <= free_index;
     end
@@ -207,7 +180,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (probe_capture) begin
       held_ways <= probe_held;
     end
@@ -269,7 +242,7 @@ module roc_acquire
 
   assign op_load = finish_found && (!op_request || op_taken);
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || op_load || op_taken) begin
       if (!rst_n) begin
         op_request <= 1'b0;
@@ -279,7 +252,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (op_load) begin
       op_own    <= state[finish_index] == GRANTED;
       op_index  <= finish_index;
@@ -306,7 +279,7 @@ module roc_acquire
     assign issued   = op_load && finish_index == 2'(entry);
     assign waiting[entry] = valid[entry] && state[entry] != SENT;
 
-    always_ff @(posedge table_clk) begin
+    always_ff @(posedge clk) begin
       if (fill && allocate_victim) begin
         state[entry] <= VICTIM;
       end else if (fill || released) begin
@@ -322,7 +295,7 @@ module roc_acquire
       end
     end
 
-    always_ff @(posedge table_clk) begin
+    always_ff @(posedge clk) begin
       if (fill) begin
         region[entry] <= allocate_region;
         way[entry]    <= allocate_way;
@@ -331,7 +304,7 @@ module roc_acquire
     end
   end
 
-  always_ff @(posedge table_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || allocate || end_entry) begin
       if (!rst_n) begin
         valid <= '0;

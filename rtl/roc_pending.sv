@@ -7,7 +7,6 @@ module roc_pending
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
 
   input  logic                  probe_capture,
   input  logic [REGION_W-1:0]   probe_region,
@@ -63,38 +62,6 @@ module roc_pending
 );
 
   localparam int LISTS = 8;
-
-  // ------------------------------------------------------------------------
-  // Unit clock gate
-  // ------------------------------------------------------------------------
-
-  // Every register of the lists loads only on one of these terms, so the
-  // gates inferred from their enables sit behind this one and see no clock
-  // in the cycles without a lookup or list operation.
-  logic list_active;
-  logic list_clk;
-  logic last_created;
-
-  assign list_active = !rst_n
-                       || busy
-                       || probe_capture
-                       || create
-                       || append
-                       || block
-                       || remove
-                       || release_list
-                       || stop
-                       || snoop_handover
-                       || snoop_unstop
-                       || last_created
-                       || stop_reached;
-
-  roc_clock_gate u_list_gate (
-    .clk         (clk),
-    .enable      (list_active),
-    .test_enable (test_mode),
-    .gated_clk   (list_clk)
-  );
 
   // Entry: [63] write, [62:47] tag, [46:7] line, [6] port, [5:0] link.
   // Every list ends in an empty entry that the next append fills, so an
@@ -191,9 +158,10 @@ module roc_pending
   // decision one stage ahead created in the same region.
   logic [LISTS-1:0] probe_match;
   logic [LISTS-1:0] decide_match;
+  logic             last_created;
   logic [2:0]       last_slot;
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (probe_capture) begin
       for (int list = 0; list < LISTS; list++) begin
         probe_match[list] <= list_valid[list] && list_region[list] == probe_region;
@@ -201,7 +169,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || create || last_created) begin
       if (!rst_n) begin
         last_created <= 1'b0;
@@ -211,7 +179,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (create) begin
       last_slot <= free_slot;
     end
@@ -253,7 +221,7 @@ module roc_pending
   assign emptied         = remove && remove_link == list_tail[replay_slot];
   assign removed_to_stop = remove && at_stop;
   // The waiting snoop moves on one cycle after its list stops
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || removed_to_stop || stop_reached) begin
       if (!rst_n) begin
         stop_reached <= 1'b0;
@@ -264,7 +232,7 @@ module roc_pending
   end
   assign stopped_list    = stop_list;
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || stop || removed_to_stop || snoop_handover || snoop_unstop) begin
       if (!rst_n) begin
         stop_armed    <= 1'b0;
@@ -276,7 +244,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (stop) begin
       stop_list  <= release_index;
       stop_entry <= list_tail[release_index];
@@ -305,7 +273,7 @@ module roc_pending
 
   // A replayed command's list is looked up with the lookup, together with
   // the stop that the decision one stage ahead makes at the same edge.
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (probe_capture) begin
       probe_ready <= list_valid[probe_list] && list_ready[probe_list] && !blocked[probe_list];
       replay_slot <= probe_list;
@@ -314,7 +282,7 @@ module roc_pending
 
   assign ready = probe_ready;
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || create || emptied) begin
       if (!rst_n) begin
         list_valid <= '0;
@@ -324,26 +292,26 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if ((created | blocked | released | unstopped) != '0) begin
       list_ready <= (list_ready & ~created & ~blocked) | released | unstopped;
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (create || (release_list && release_deny)) begin
       list_deny <= (list_deny & ~created) | (release_deny ? released : '0);
     end
   end
 
   for (genvar list = 0; list < LISTS; list++) begin : g_list
-    always_ff @(posedge list_clk) begin
+    always_ff @(posedge clk) begin
       if (created[list]) begin
         list_region[list] <= command_line[LINE_W-1:OFFSET_W];
       end
     end
 
-    always_ff @(posedge list_clk) begin
+    always_ff @(posedge clk) begin
       if (created[list]) begin
         list_head[list] <= first_free;
       end else if (removed[list]) begin
@@ -351,7 +319,7 @@ module roc_pending
       end
     end
 
-    always_ff @(posedge list_clk) begin
+    always_ff @(posedge clk) begin
       if (created[list]) begin
         list_tail[list] <= last_free;
       end else if (appended[list]) begin
@@ -385,7 +353,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || create || append || remove) begin
       if (!rst_n) begin
         entry_free <= '1;
@@ -410,7 +378,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || create || append || remove) begin
       if (!rst_n) begin
         free_count <= 7'd64;
@@ -430,7 +398,7 @@ module roc_pending
   logic [5:0]  write_slot;
   logic [63:0] write_word;
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || create || append || write_valid) begin
       if (!rst_n) begin
         write_valid <= 1'b0;
@@ -440,7 +408,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (create || append) begin
       write_slot <= create ? first_free : list_tail[found_index];
       write_word <= {command_write, command_tag, command_line, command_port, create ? last_free : first_free};
@@ -488,7 +456,7 @@ module roc_pending
                      && !(stop_armed && stop_list == replay_current && replay_pointer == stop_entry)
                      && !(write_valid && write_slot == replay_pointer);
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || (!current_open && (replay_active || pick_found))) begin
       if (!rst_n) begin
         replay_active <= 1'b0;
@@ -498,13 +466,13 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!replay_active && pick_found) begin
       replay_current <= pick_list;
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!replay_active && pick_found) begin
       replay_pointer <= list_head[pick_list];
     end else if (reading && current_open) begin
@@ -512,7 +480,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || read_more || reading) begin
       if (!rst_n) begin
         reading <= 1'b0;
@@ -522,7 +490,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || reading || replay_taken || (candidate_valid && !current_open)) begin
       if (!rst_n) begin
         candidate_valid <= 1'b0;
@@ -532,7 +500,7 @@ module roc_pending
     end
   end
 
-  always_ff @(posedge list_clk) begin
+  always_ff @(posedge clk) begin
     if (reading && current_open) begin
       replay_opcode <= read_data[63] ? OP_WRITE : OP_READ;
       replay_tag    <= read_data[62:47];

@@ -7,7 +7,6 @@ module roc_presence_wq
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
 
   input  logic [SET_W-1:0]       lookup_set,
   input  logic [1:0]             lookup_way,
@@ -37,20 +36,6 @@ module roc_presence_wq
   logic [SET_W-1:0]   entry_set [DEPTH];
   logic [1:0]         entry_way [DEPTH];
   logic [63:0]        entry_vector [DEPTH];
-
-  // ------------------------------------------------------------------------
-  // Unit clock gate
-  // ------------------------------------------------------------------------
-
-  // An empty queue changes only on a grant's write
-  logic queue_clk;
-
-  roc_clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      (!rst_n || write || busy),
-    .test_enable (test_mode),
-    .gated_clk   (queue_clk)
-  );
 
   // ------------------------------------------------------------------------
   // Match against the lookup being decided
@@ -145,21 +130,21 @@ module roc_presence_wq
                             && entry_set[entry] == drop_set
                             && entry_way[entry] == drop_way;
 
-    always_ff @(posedge queue_clk) begin
+    always_ff @(posedge clk) begin
       if (fill[entry] && !merge) begin
         entry_set[entry] <= lookup_set;
         entry_way[entry] <= lookup_way;
       end
     end
 
-    always_ff @(posedge queue_clk) begin
+    always_ff @(posedge clk) begin
       if (fill[entry]) begin
         entry_vector[entry] <= write_vector;
       end
     end
   end
 
-  always_ff @(posedge queue_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || fill != '0 || drained != '0 || dropped != '0) begin
       if (!rst_n) begin
         valid <= '0;

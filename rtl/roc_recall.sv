@@ -9,7 +9,6 @@ module roc_recall
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mode,
 
   input  logic                       hasnp_valid,
   output logic                       hasnp_ready,
@@ -81,32 +80,6 @@ module roc_recall
 );
 
   // ========================================================================
-  // Unit clock gate
-  // ========================================================================
-
-  // The engine and the snoop queue load only while one of them is busy, or
-  // on a term that makes one busy, so their inferred gates sit behind this
-  // one. The reset flag is clocked one more edge to fall.
-  logic recall_active;
-  logic recall_clk;
-  logic in_reset;
-
-  assign recall_active = !rst_n
-                         || in_reset
-                         || busy
-                         || start
-                         || record_list
-                         || end_recall
-                         || hasnp_valid;
-
-  roc_clock_gate u_recall_gate (
-    .clk         (clk),
-    .enable      (recall_active),
-    .test_enable (test_mode),
-    .gated_clk   (recall_clk)
-  );
-
-  // ========================================================================
   // Recall engine
   // ========================================================================
 
@@ -173,7 +146,7 @@ module roc_recall
     endcase
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || engine_move) begin
       if (!rst_n) begin
         engine <= IDLE;
@@ -183,7 +156,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (start) begin
       victim        <= start_victim;
       acquire       <= start_acquire;
@@ -194,7 +167,7 @@ module roc_recall
 
   // The serial counts recalls, so an answer from an earlier recall of the
   // same way never matches the running one.
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       if (!rst_n) begin
         serial <= '0;
@@ -204,7 +177,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || start || record_list || end_recall) begin
       if (!rst_n) begin
         engine_list_valid <= 1'b0;
@@ -214,7 +187,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (record_list) begin
       engine_list <= record_index;
     end
@@ -237,7 +210,7 @@ module roc_recall
   // Tracker drain
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (engine == SCANNING && scan_capture) begin
       in_flight <= region_hit;
     end else if (engine == DRAIN && !drained) begin
@@ -277,13 +250,13 @@ module roc_recall
 
   assign send_line = engine == SEND && to_send != '0 && (!snp_valid || snp_ready);
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (presence_done || send_line) begin
       to_send <= presence_done ? presence_vector : to_send & ~(64'd1 << send_offset);
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || send_line || snp_ready) begin
       if (!rst_n) begin
         snp_valid <= 1'b0;
@@ -293,7 +266,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (send_line) begin
       snp_data <= {serial, engine_region, send_offset};
     end
@@ -328,7 +301,7 @@ module roc_recall
   assign answer_error = {(answer_valid[3] && !answer_taken[3]) || (answer_valid[2] && !answer_taken[2]),
                          (answer_valid[1] && !answer_taken[1]) || (answer_valid[0] && !answer_taken[0])};
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (presence_done) begin
       outstanding <= '0;
     end else if (send_line || answer_clear != '0) begin
@@ -340,7 +313,7 @@ module roc_recall
   // Release of a recalled victim
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || (end_recall && victim) || release_taken) begin
       if (!rst_n) begin
         release_valid <= 1'b0;
@@ -350,7 +323,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (end_recall && victim) begin
       release_region  <= engine_region;
       release_acquire <= acquire;
@@ -388,7 +361,9 @@ module roc_recall
 
   // Not ready from the first edge of a reset, from a register so that the
   // reset input has no path to the port
-  always_ff @(posedge recall_clk) begin
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
     in_reset <= !rst_n;
   end
 
@@ -396,7 +371,7 @@ module roc_recall
   assign push        = hasnp_valid && hasnp_ready;
   assign pop         = snoop_answer_taken;
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || push || pop) begin
       if (!rst_n) begin
         count <= '0;
@@ -406,7 +381,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (pop && count == 2'd2) begin
       queue_tag[0]    <= queue_tag[1];
       queue_region[0] <= queue_region[1];
@@ -416,7 +391,7 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (push && count == 2'd1 && !pop) begin
       queue_tag[1]    <= hasnp_data[REGION_W +: HA_SNP_TAG_W];
       queue_region[1] <= hasnp_data[REGION_W-1:0];
@@ -458,7 +433,7 @@ module roc_recall
     endcase
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || pop || head_move) begin
       if (!rst_n) begin
         head <= READY;
@@ -468,13 +443,13 @@ module roc_recall
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (head == LOOKUP && snoop_wait_acquire) begin
       head_acquire <= snoop_acquire;
     end
   end
 
-  always_ff @(posedge recall_clk) begin
+  always_ff @(posedge clk) begin
     if (head_move && head_next == ANSWER) begin
       head_held <= head == RECALLING;
     end

@@ -328,7 +328,6 @@ module roc_slice
   roc_slice_input u_input (
     .clk                (slice_clk),
     .rst_n              (rst_n),
-    .test_mode          (test_mode),
     .init_done          (init_done),
     .cmd0_valid         (cmd0_valid),
     .cmd0_data          (cmd0_data),
@@ -538,7 +537,6 @@ module roc_slice
   ) u_tracker (
     .clk           (slice_clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
     .match_load    (select && select_probe),
     .match_line    (select_line),
     .match_capture (probe_capture),
@@ -563,7 +561,6 @@ module roc_slice
   roc_pending u_pending (
     .clk               (slice_clk),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .probe_capture     (probe_capture),
     .probe_region      (probe_region),
     .ahead_same_region (ahead_same_region),
@@ -619,7 +616,6 @@ module roc_slice
   roc_acquire u_acquire (
     .clk                 (slice_clk),
     .rst_n               (rst_n),
-    .test_mode           (test_mode),
     .harsp_valid         (harsp_valid),
     .harsp_data          (harsp_data),
     .harsp_error         (harsp_error),
@@ -666,7 +662,6 @@ module roc_slice
   ) u_recall (
     .clk                  (slice_clk),
     .rst_n                (rst_n),
-    .test_mode            (test_mode),
     .hasnp_valid          (hasnp_valid),
     .hasnp_ready          (hasnp_ready),
     .hasnp_data           (hasnp_data),
@@ -736,7 +731,6 @@ module roc_slice
   roc_presence_wq u_presence_wq (
     .clk              (slice_clk),
     .rst_n            (rst_n),
-    .test_mode        (test_mode),
     .lookup_set       (wq_set),
     .lookup_way       (wq_way),
     .lookup_may_write (wq_may_write),
@@ -762,7 +756,6 @@ module roc_slice
   roc_slice_output u_output (
     .clk             (slice_clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .response_push   (response_push),
     .response_data   (response_data),
     .response_free   (response_free),
@@ -848,7 +841,6 @@ module roc_slice
   roc_slice_mbist u_mbist (
     .clk                (slice_clk),
     .rst_n              (rst_n),
-    .test_mode          (test_mode),
     .bist_en            (bist_en),
     .array_enable       (bist_array_enable),
     .array_write        (bist_array_write),

@@ -7,7 +7,6 @@ module roc_slice_input
 (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       test_mode,
   input  logic                       init_done,
 
   input  logic                       cmd0_valid,
@@ -102,20 +101,10 @@ module roc_slice_input
     logic [1:0]       write_pointer;
     logic [1:0]       read_pointer;
     logic [2:0]       count;
-    logic             write_clk;
-
-    // The entries' gates and the write pointer see a clock only when a
-    // command arrives
-    roc_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (!rst_n || arrive[port]),
-      .test_enable (test_mode),
-      .gated_clk   (write_clk)
-    );
 
     // The top sends a command only against a credit, so a queue is never
     // written while full.
-    always_ff @(posedge write_clk) begin
+    always_ff @(posedge clk) begin
       if (!rst_n || arrive[port]) begin
         if (!rst_n) begin
           write_pointer <= '0;
@@ -146,7 +135,7 @@ module roc_slice_input
     end
 
     for (genvar slot = 0; slot < QUEUE_DEPTH; slot++) begin : g_entry
-      always_ff @(posedge write_clk) begin
+      always_ff @(posedge clk) begin
         if (arrive[port] && write_pointer == 2'(slot)) begin
           entry[slot] <= arrive_data[port];
         end
@@ -175,21 +164,13 @@ module roc_slice_input
   logic [3:0]                    slot_valid;
   logic [3:0][SLICE_SLOT_W-1:0]  slot_data;
   logic [3:0]                    slot_arrive;
-  logic                          slot_clk;
 
   // Slots 0 and 1 come from request port 0, slots 2 and 3 from port 1. The
   // top drops slots of the reserved kind, so any other kind is a
   // back-invalidate answer.
   assign slot_arrive = {cpl1_valid, cpl0_valid};
 
-  roc_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (!rst_n || slot_arrive != '0 || slot_valid != '0),
-    .test_enable (test_mode),
-    .gated_clk   (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || slot_arrive != '0 || slot_valid != '0) begin
       if (!rst_n) begin
         slot_valid <= '0;
@@ -210,7 +191,7 @@ module roc_slice_input
       assign arriving = cpl1_data[SLICE_SLOT_W*(slot-2) +: SLICE_SLOT_W];
     end
 
-    always_ff @(posedge slot_clk) begin
+    always_ff @(posedge clk) begin
       if (slot_arrive[slot]) begin
         slot_data[slot] <= arriving;
       end

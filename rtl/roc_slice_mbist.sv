@@ -5,7 +5,6 @@
 module roc_slice_mbist (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         bist_en,
 
   output logic         array_enable,
@@ -23,22 +22,6 @@ module roc_slice_mbist (
   output logic         bist_done,
   output logic [5:0]   bist_fail
 );
-
-  // ------------------------------------------------------------------------
-  // Unit clock gate
-  // ------------------------------------------------------------------------
-
-  // Functional traffic never clocks the engine
-  logic bist_active;
-  logic bist_clk;
-  logic check_valid;
-
-  roc_clock_gate u_bist_gate (
-    .clk         (clk),
-    .enable      (bist_active),
-    .test_enable (test_mode),
-    .gated_clk   (bist_clk)
-  );
 
   // ------------------------------------------------------------------------
   // March sequence
@@ -71,7 +54,6 @@ module roc_slice_mbist (
   logic       element_last;
   logic       pending_in_range;
 
-  assign bist_active    = !rst_n || bist_en || state != IDLE || check_valid;
   assign start          = state == IDLE && bist_en;
   assign element_reads  = element != 3'd0;
   assign element_writes = element != LAST_ELEMENT;
@@ -97,7 +79,7 @@ module roc_slice_mbist (
     end
   end
 
-  always_ff @(posedge bist_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || state_next != state) begin
       if (!rst_n) begin
         state <= IDLE;
@@ -107,7 +89,7 @@ module roc_slice_mbist (
     end
   end
 
-  always_ff @(posedge bist_clk) begin
+  always_ff @(posedge clk) begin
     if (start) begin
       element   <= 3'd0;
       address   <= 8'd0;
@@ -140,11 +122,12 @@ module roc_slice_mbist (
   // Read check
   // ------------------------------------------------------------------------
 
+  logic       check_valid;
   logic       check_pending;
   logic       check_pattern;
   logic [5:0] mismatch;
 
-  always_ff @(posedge bist_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || state == RUN || check_valid) begin
       if (!rst_n) begin
         check_valid <= 1'b0;
@@ -154,7 +137,7 @@ module roc_slice_mbist (
     end
   end
 
-  always_ff @(posedge bist_clk) begin
+  always_ff @(posedge clk) begin
     if (state == RUN && op_is_read) begin
       check_pending <= pending_in_range;
       check_pattern <= read_pattern;
@@ -168,7 +151,7 @@ module roc_slice_mbist (
   assign mismatch[4] = presence_read_data[3] != {64{check_pattern}};
   assign mismatch[5] = check_pending && pending_read_data != {64{check_pattern}};
 
-  always_ff @(posedge bist_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || start || check_valid) begin
       if (!rst_n || start) begin
         bist_fail <= 6'd0;

@@ -7,7 +7,6 @@ module roc_slice_output
 (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
 
   input  logic                    response_push,
   input  logic [SLICE_RSP_W-1:0]  response_data,
@@ -51,20 +50,11 @@ module roc_slice_output
   logic [SLICE_RSP_W-1:0] response_entry [RESPONSE_DEPTH];
   logic [2:0]             response_count;
   logic                   response_pop;
-  logic                   response_clk;
 
   assign response_pop  = rsp_valid && rsp_ready;
   assign response_free = 3'(RESPONSE_DEPTH) - response_count;
 
-  // An empty queue changes only on a push
-  roc_clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (!rst_n || response_push || rsp_valid),
-    .test_enable (test_mode),
-    .gated_clk   (response_clk)
-  );
-
-  always_ff @(posedge response_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || response_push != response_pop) begin
       if (!rst_n) begin
         response_count <= 3'd0;
@@ -84,7 +74,7 @@ module roc_slice_output
 
       assign shift_in = response_pop && 3'(slot + 1) < response_count;
 
-      always_ff @(posedge response_clk) begin
+      always_ff @(posedge clk) begin
         if (shift_in) begin
           response_entry[slot] <= response_entry[slot + 1];
         end else if (push_here) begin
@@ -92,7 +82,7 @@ module roc_slice_output
         end
       end
     end else begin : g_last
-      always_ff @(posedge response_clk) begin
+      always_ff @(posedge clk) begin
         if (push_here) begin
           response_entry[slot] <= response_data;
         end

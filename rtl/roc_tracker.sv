@@ -9,7 +9,6 @@ module roc_tracker
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
-  input  logic                    test_mode,
 
   input  logic                    match_load,
   input  logic [LINE_W-1:0]       match_line,
@@ -157,18 +156,8 @@ module roc_tracker
   // ------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] filled;
-  logic               entry_clk;
 
   assign filled = allocate ? ENTRIES'(1) << free_entry : '0;
-
-  // The entries' own gates sit behind this one, so their clock pins see
-  // only the cycles in which a line is granted.
-  roc_clock_gate u_entry_gate (
-    .clk         (clk),
-    .enable      (!rst_n || allocate),
-    .test_enable (test_mode),
-    .gated_clk   (entry_clk)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n || allocate || freed != '0) begin
@@ -191,7 +180,7 @@ module roc_tracker
   end
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    always_ff @(posedge entry_clk) begin
+    always_ff @(posedge clk) begin
       if (filled[entry]) begin
         line[entry] <= allocate_line;
       end
