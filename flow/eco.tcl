@@ -127,7 +127,38 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # Detailed route
 # ------------------------------------------------------------------------------
 
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on the pin of a cell that the repair
+# did not touch. The nets of that cell then lose their wires too, and the
+# route runs again.
+proc route_eco {} {
+  global build_dir
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+}
+
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { tee -variable route_log route_eco } message] } {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if { $message ne "DRT-1231" || $pins eq {} || $attempt == 3 } {
+    error $message
+  }
+  foreach { line pin } $pins {
+    set inst [$block findInst [string range $pin 0 [expr { [string last / $pin] - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: attempt $attempt stopped at $pin, its cell's nets are routed again"
+  }
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco_$attempt.rpt
+}
 if { ![design_is_routed] } {
   error "unrouted nets remain"
 }

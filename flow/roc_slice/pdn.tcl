@@ -33,9 +33,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins run along M4 across the whole macro, and the core M5 straps
 # pass over them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_macros \
+define_pdn_grid -name sram -voltage_domains CORE -macro \
+  -cells [lsearch -all -inline -not $sram_macros fakeregfile_64x64] \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The pending register file draws the most of any macro (5.4 mW at SS) on
+# the narrowest outline (8.36 um), which two core M5 straps a net cross:
+# the whole-run drop was 1.04% there against the slice's 0.6%
+# (signoff-scratch-1). Its own denser M5 straps, joined to the M6 pins, cut
+# the drop at the macro to a third in a grid-only analysis of its SRAMs'
+# power.
+define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid regfile -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
+  -pitch $regfile_m5_pitch -offset $m5_strap_offset
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

@@ -56,6 +56,7 @@ set m5_strap_width      0.12
 set m5_strap_spacing    0.072
 set m5_strap_pitch      5.4
 set m5_strap_offset     0.3
+set regfile_m5_pitch    1.08
 set m6_strap_width      0.288
 set m6_strap_spacing    0.096
 set m6_strap_pitch      5.4
@@ -68,5 +69,8 @@ set m6_strap_offset     0.513
 set tap_distance        25
 set max_displacement    {27 27}
 set place_density       0.55
+# A buffer at each port, so that no port meets logic directly and the
+# views see one known cell at every pin
+set port_buffers        1
 set scan_chains         {{scan_in scan_out}}
 set sync_modules        {roc_sync*}
