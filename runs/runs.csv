@@ -83,3 +83,4 @@ scratch-final-1,0983db9,roc_slice,final,-0.0163,-0.0309,0.0242,0,,4140.6,28995,f
 flow-top-13,beb8ec6,roc_top,detail_place,-0.0593,-0.1310,0.0163,,,5005.3,26591,RTL of 469b3a5 merged; 250 ps transition limit on the whole design in the flow SDC; worst router word[72] to idle_ctrl wake[7] (14 levels) and the core reset synchronizer to u_slice7 and u_slice3 rst_n; shift +0.9507
 flow-top-13,beb8ec6,roc_top,global_route,,,,29721,,5005.3,26591,congestion map; M6 14851 M2 4733 M4 3648 M3 2594 M7 1978 M5 1917; horizontal over the slices 8969 gcells; vertical in the edge and closed channels 3718; wire length 1.41 m
 signoff-scratch-1,0983db9,roc_slice,signoff,-0.0228,,-0.0016,0,0,4087.8,27198,signoff run on the scratch-final-1 slice in a checkout of 0983db9: FAIL; real misses ir (VDD 1.04% against 0.6% at the pending SRAM), slack (clock_stopped output -22.8 ps SS, tracker gate enable -14.6 ps SS, wake to busy hold -1.6 ps FF), electrical (14 ports meet logic unbuffered), record; 16 checks passed under stale pending rows (drc lvs antenna routing among them); 1681 s
+back-cts-10,d23f203,roc_slice,cts,-0.1992,-1.1022,-0.3051,,,,,RTL of 469b3a5 with the port buffers and register-file straps of 666ace4 on 8 threads: mean register latency 471.6 ps SS; unit gate enables from input ports miss setup (hasnp_valid to the recall gate -301.7 ps before repair); hold repair stopped at 5325 buffers (RSZ-0060) with busy D at -305.1 ps; no database; unit gates taken out in eefea7f
