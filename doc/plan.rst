@@ -93,8 +93,7 @@ input register, and the home-agent port does the same for its messages. The
 root gate is clocked ahead of the slice's insertion delay, so the wake path
 from the top register is timed against the gate's own clock arrival. Behind
 the root gate, fine-grained ICGs gate the queue, pipeline and tracker
-registers, and the units that work only now and then have a unit gate of
-their own in front of their fine-grained gates (section 7.3). The
+registers (section 7.3). The
 synchronized core reset is ORed into every clock-gate enable, so that gated
 flops see their reset edges.
 
@@ -666,43 +665,18 @@ gate. No SRAM is enabled in an idle cycle.
 Every slice has a root gate, and at least 90% of all flops sit behind a gate
 other than a root gate. While the root gate is open, every clock gate behind
 it draws power at its clock pin whether or not it opens, and a register
-whose enable synthesis cannot share with others runs on the root clock. The
-units listed below therefore have a unit gate between the root gate and
-their fine-grained gates. Its enable is the OR of the enables of the
-registers behind it, so it changes no register, only the cycles in which
-their gates see a clock.
+whose enable synthesis cannot share with others runs on the root clock.
 
-====================== ============================ ==========================
-Unit                   Gate                         Open for
-====================== ============================ ==========================
-Input queue entries,   ``u_input/g_queue[*].``      a command arriving on
-one per port           ``u_write_gate``             that port
-Completion slots       ``u_input/u_slot_gate``      a completion arriving or
-                                                    held
-Tracker line entries   ``u_tracker/u_entry_gate``   a grant
-Presence write queue   ``u_presence_wq/``           a grant, a queued write
-                       ``u_queue_gate``
-Response queue         ``u_output/``                an answer pushed or held
-                       ``u_response_gate``
-Pending list           ``u_pending/u_list_gate``    a lookup, a list
-                                                    operation, a replay, the
-                                                    cycle after a create or
-                                                    a stop
-Acquire table          ``u_acquire/u_table_gate``   a lookup, an acquire
-                                                    response, an allocation
-                                                    and the cycle after, a
-                                                    waiting entry, a request
-                                                    or release that leaves
-Recall engine, snoops  ``u_recall/u_recall_gate``   a recall, a queued or
-                                                    arriving snoop, a waiting
-                                                    release or back-invalidate,
-                                                    the edge after a reset
-Memory BIST            ``u_mbist/u_bist_gate``      ``bist_en``, until the
-                                                    engine is idle again
-====================== ============================ ==========================
+Unit gates between the root gate and the fine-grained gates of the
+occasional units (pending list, acquire table, recall engine, BIST engine,
+tracker entries, queues) were tried and taken out again. Their enables take
+input ports and the core reset in the same cycle, while a unit gate is
+clocked about one subtree ahead of its registers. After the clock tree the
+recall gate's enable from ``hasnp_valid`` missed setup by 301.7 ps at SS and
+hold repair ran out of buffers (run back-cts-10). A unit gate needs an
+enable from registers outside its own domain.
 
-Every unit gate's enable contains the synchronized core reset, and
-``test_mode`` holds it open. At the top, the router's skid, steering and
+At the top, the router's skid, steering and
 credit registers and the home-agent port's channel, credit, response, snoop
 queue and credit-return registers load only when their port or channel has
 work, so synthesis gives them inferred gates. They had run on the ungated
