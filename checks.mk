@@ -282,6 +282,7 @@ POWER_SLICE_NETLIST ?= $(FLOW_OUT)/roc_slice/final.v
 POWER_SLICE_SPEF    ?= $(FLOW_OUT)/roc_slice/final.spef
 POWER_TOP_NETLIST   ?= $(FLOW_OUT)/roc_top/final.v
 POWER_TOP_SPEF      ?= $(FLOW_OUT)/roc_top/final.spef
+POWER_SLICE_VIEWS   ?= $(FLOW_OUT)/roc_slice/views
 
 $(POWER_OUT)/liberty_cells.v: scripts/liberty_models.tcl
 	@mkdir -p $(@D)
@@ -293,7 +294,7 @@ $(POWER_OUT)/kit_cells.v: scripts/kit_models.tcl
 
 # Netlist runs and power of a level: level, run folder, netlists simulated,
 # traced scope, scopes left untraced, netlists linked, SPEF, cells left out,
-# results of the slice for the block's figure
+# results of the slice for the block's figure, slice views linked
 define power_level
 	start=$$(date +%s); \
 	POWER_DIR=$(2) POWER_NETLISTS="$(3)" POWER_TRACE_SCOPE=$(4) POWER_QUIET_SCOPES="$(5)" \
@@ -304,7 +305,7 @@ define power_level
 	if ! grep -q "^FAIL" $(2)/check.log; then \
 	  POWER_LEVEL=$(1) POWER_NETLISTS="$(6)" POWER_SPEF="$(7)" POWER_SCOPE=$(subst .,/,$(4)) \
 	    POWER_DIR=$(2) POWER_RTL_LOGS=$(SRAM_OUT) POWER_EXCLUDE="$(8)" POWER_SLICE_LOG=$(9) \
-	    $(call sta_check,scripts/power_ratios.tcl) >> $(2)/check.log 2>&1; \
+	    POWER_SLICE_VIEWS=$(10) $(call openroad_check,scripts/power_ratios.tcl) >> $(2)/check.log 2>&1; \
 	fi; \
 	grep -B1 -A4 "^load" $(2)/check.log | grep -v "^--"
 endef
@@ -317,15 +318,17 @@ power-ratios-slice: $(POWER_MODELS) $(SRAM_OUT)/traces.done
 	  $(POWER_SLICE_NETLIST),$(POWER_SLICE_SPEF),); \
 	$(call verdict,$(POWER_OUT)/roc_slice/check.log,power-ratios)
 
-# The top's own cells, with the slices simulated as RTL and linked as
-# netlists, and the block with the slice's results, so the slice runs first
+# The top's own cells, with the slices simulated as RTL and linked as their
+# routed views, and the block with the slice's results, so the slice runs
+# first
 power-ratios-top: $(POWER_MODELS) $(SRAM_OUT)/traces.done
 	@$(call power_level,roc_top,$(POWER_OUT)/roc_top,$(POWER_TOP_NETLIST),roc_tb.dut,roc_tb.dut.u_slice*,\
-	  $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST),$(POWER_TOP_SPEF),u_slice*,$(POWER_OUT)/roc_slice/check.log); \
+	  $(POWER_TOP_NETLIST),$(POWER_TOP_SPEF),u_slice*,$(POWER_OUT)/roc_slice/check.log,$(POWER_SLICE_VIEWS)); \
 	$(call verdict,$(POWER_OUT)/roc_top/check.log,power-ratios)
 
 # The idle run of the slice replaced by its workload run, traces and logs,
-# which must put idle at full load
+# which must put idle at full load, and the SPEF cut after its first 1,000
+# nets
 power-ratios-fault:
 	@rm -rf $(POWER_OUT)/fault; mkdir -p $(POWER_OUT)/fault/rtl
 	@start=$$(date +%s); \
@@ -336,10 +339,11 @@ power-ratios-fault:
 	cp $(POWER_OUT)/roc_slice/workload.vcd $(POWER_OUT)/fault/idle.vcd 2>/dev/null; \
 	cp $(POWER_OUT)/roc_slice/workload.log $(POWER_OUT)/fault/idle.log 2>/dev/null; \
 	cp $(SRAM_OUT)/workload.log $(POWER_OUT)/fault/rtl/idle.log 2>/dev/null; \
-	POWER_LEVEL=roc_slice POWER_NETLISTS="$(POWER_SLICE_NETLIST)" POWER_SPEF="$(POWER_SLICE_SPEF)" \
+	awk '/^\*D_NET/ && ++nets > 1000 { exit } { print }' $(POWER_SLICE_SPEF) > $(POWER_OUT)/fault/cut.spef; \
+	POWER_LEVEL=roc_slice POWER_NETLISTS="$(POWER_SLICE_NETLIST)" POWER_SPEF=$(POWER_OUT)/fault/cut.spef \
 	  POWER_SCOPE=roc_tb/dut/u_slice0 POWER_DIR=$(POWER_OUT)/fault POWER_RTL_LOGS=$(POWER_OUT)/fault/rtl \
-	  POWER_EXCLUDE= $(call sta_check,scripts/power_ratios.tcl) > $(POWER_OUT)/fault/check.log 2>&1; \
-	$(call fault_verdict,$(POWER_OUT)/fault/check.log,power-ratios,"idle at 100.0% of full load")
+	  POWER_EXCLUDE= $(call openroad_check,scripts/power_ratios.tcl) > $(POWER_OUT)/fault/check.log 2>&1; \
+	$(call fault_verdict,$(POWER_OUT)/fault/check.log,power-ratios,"idle at 100.0% of full load" "drivers unannotated")
 
 # ------------------------------------------------------------------------------
 # IR drop maps per rail

@@ -41,7 +41,14 @@ proc window_of { log } {
 # Inputs
 # ------------------------------------------------------------------------------
 
-foreach path [concat $netlists [expr { $spef eq "" ? {} : [list $spef] }]] {
+# At the top the slices are linked as their routed views, as in the top's
+# own database, whose parasitics end at the slice pins
+set slice_views [expr { [info exists ::env(POWER_SLICE_VIEWS)] ? $::env(POWER_SLICE_VIEWS) : "" }]
+set slice_view_files {}
+if { $slice_views ne "" } {
+  set slice_view_files [list $slice_views/roc_slice.lef $slice_views/roc_slice_ss.lib]
+}
+foreach path [concat $netlists $slice_view_files [expr { $spef eq "" ? {} : [list $spef] }]] {
   if { ![file exists $path] } {
     fail "$path not found"
   }
@@ -50,7 +57,20 @@ if { $failures > 0 } {
   exit 1
 }
 
-suppress_msg 1212
+suppress_message STA 1212
+
+# ------------------------------------------------------------------------------
+# Views and netlists
+# ------------------------------------------------------------------------------
+
+read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_macros {fakeram_256x128 fakeram_256x64 fakeregfile_64x64}
+foreach macro $sram_macros {
+  read_lef $kit_dir/lef/$macro.lef
+}
 
 # SS libraries of every Vt, ahead of the SRAMs, since the first library sets
 # the SDC's units and the SRAM views are in ns and pF
@@ -65,17 +85,53 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $kit_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date$suffix
   }
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_64x64} {
+foreach macro $sram_macros {
   read_liberty $kit_dir/lib/NLDM/$macro.lib
 }
+if { $slice_views ne "" } {
+  read_lef $slice_views/roc_slice.lef
+  read_liberty $slice_views/roc_slice_ss.lib
+}
+
+# The netlists are linked flat, as the flow links them, because the SDC
+# finds the divider's gate by a pattern on its flat name
+# (u_clock_divider/u_divider_gate/u_icg). In a hierarchical netlist that
+# cell is u_icg, which the pattern misses.
 foreach netlist $netlists {
   read_verilog $netlist
 }
 link_design $level
 read_sdc [file join [file dirname [info script]] .. constraints $level.func.sdc]
 set_propagated_clock [all_clocks]
+
+# A SPEF that misses nets of the netlist would leave them on pin loads, so
+# every driver must be annotated. The clock tree's dummy loads drive no net
+# and are not counted.
 if { $spef ne "" } {
   read_spef $spef
+  tee -quiet -variable annotation { report_parasitic_annotation -report_unannotated }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation]
+       || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
+    fail "no annotation count after reading $spef"
+    exit 1
+  }
+  set unannotated {}
+  set open_outputs 0
+  foreach line [split $annotation \n] {
+    if { [regexp {^\s+(\S+)$} $line -> pin_name] } {
+      set pin [get_pins -quiet $pin_name]
+      if { $pin ne "" && [[sta::sta_to_db_pin $pin] getNet] eq "NULL" } {
+        incr open_outputs
+      } else {
+        lappend unannotated $pin_name
+      }
+    }
+  }
+  puts "parasitics: [llength $unannotated] of the drivers of nets unannotated, $partial partially, $open_outputs outputs on no net"
+  if { [llength $unannotated] + $partial > 0 } {
+    fail "[llength $unannotated] drivers unannotated and $partial partially annotated by [file tail $spef],\
+      [join [lrange $unannotated 0 4] {, }] first"
+  }
   set parasitics "parasitics from [file tail $spef]"
 } else {
   set parasitics "no parasitics (pin loads only)"
@@ -96,7 +152,7 @@ foreach inst [sta::network_leaf_instances] {
   if { $skip } {
     continue
   }
-  if { [string match fake* [get_property $inst ref_name]] } {
+  if { [get_property $inst ref_name] in $sram_macros } {
     incr macros
     continue
   }
@@ -162,9 +218,7 @@ foreach run $runs {
   puts $channel "#$end_ps"
   close $channel
 
-  sta::redirect_string_begin
-  read_vcd -scope $scope $cut
-  set annotation [sta::redirect_string_end]
+  tee -quiet -variable annotation [list read_vcd -scope $scope $cut]
   if { ![regexp {Annotated (\d+) pin activities} $annotation -> annotated] || $annotated == 0 } {
     fail "$run: no pin of $level found in $cut under $scope"
     continue
@@ -176,6 +230,14 @@ foreach run $runs {
   }
   dict set power $run $sums
   puts [format "window %-9s %8.1f to %8.1f ns, %7d pins annotated" $run $start_ns $end_ns $annotated]
+
+  # Power groups of the whole netlist, macros included, for the diagnosis
+  tee -quiet -variable groups { report_power -digits 4 }
+  foreach line [split $groups \n] {
+    if { [regexp {^(Sequential|Combinational|Clock|Macro|Total)\s} $line] } {
+      puts [format "group %-9s %s" $run $line]
+    }
+  }
 }
 
 # ------------------------------------------------------------------------------
