@@ -98,8 +98,8 @@ reset-xcheck-netlist: $(CHECKS_OUT)/asap7_models.v
 # Clock gating
 # ------------------------------------------------------------------------------
 
-GATING_SLICE ?= $(FLOW_OUT)/roc_slice/synth.v
-GATING_TOP   ?= $(FLOW_OUT)/roc_top/synth.v
+GATING_SLICE ?= $(FLOW_OUT)/roc_slice/final.v
+GATING_TOP   ?= $(FLOW_OUT)/roc_top/final.v
 
 clock-gating:
 	@mkdir -p $(CHECKS_OUT)
@@ -123,12 +123,8 @@ clock-gating-fault:
 # Threshold voltage
 # ------------------------------------------------------------------------------
 
-SLVT_SLICE_DB ?= $(FLOW_OUT)/roc_slice/detail_place.odb
-SLVT_TOP_DB   ?= $(FLOW_OUT)/roc_top/detail_place.odb
-
-# The bad input needs some top database for the flat figure, placed or not
-SLVT_FAULT_TOP_DB ?= $(lastword $(wildcard $(addprefix $(FLOW_OUT)/roc_top/,floorplan.odb scan_insert.odb \
-                     detail_place.odb)))
+SLVT_SLICE_DB ?= $(FLOW_OUT)/roc_slice/final.odb
+SLVT_TOP_DB   ?= $(FLOW_OUT)/roc_top/final.odb
 
 slvt-share:
 	@mkdir -p $(CHECKS_OUT)
@@ -144,7 +140,7 @@ slvt-share-fault:
 	@start=$$(date +%s); \
 	SLICE_DB=$(SLVT_SLICE_DB) FAULT_DB=$(CHECKS_OUT)/slvt_fault.odb \
 	  $(call openroad_check,tests/cases/checks_slvt_fault.tcl) > $(CHECKS_OUT)/slvt_share_fault.log 2>&1; \
-	SLICE_DB=$(CHECKS_OUT)/slvt_fault.odb TOP_DB=$(SLVT_FAULT_TOP_DB) \
+	SLICE_DB=$(CHECKS_OUT)/slvt_fault.odb TOP_DB=$(SLVT_TOP_DB) \
 	  $(call openroad_check,scripts/slvt_share.tcl) >> $(CHECKS_OUT)/slvt_share_fault.log 2>&1; \
 	$(call fault_verdict,$(CHECKS_OUT)/slvt_share_fault.log,slvt-share,"cells are SLVT" "SLVT flops" "SLVT clock")
 
@@ -197,7 +193,7 @@ sram-enables-fault: $(SRAM_OUT)/traces.done
 # ------------------------------------------------------------------------------
 
 SCAN_OUT   = $(CHECKS_OUT)/scan
-SCAN_STAGE ?= scan_stitch
+SCAN_STAGE ?= final
 
 # Chains and netlist of a level, then the shift bench: level, database,
 # output directory, slice chain table
@@ -245,14 +241,16 @@ scan-shift-fault: $(CHECKS_OUT)/asap7_models.v
 # Utilization and channels
 # ------------------------------------------------------------------------------
 
+# The sizing rule holds at the floorplan, before the clock tree and repair
+# add cells. The routed slice and the channels are measured on final.
 UTIL_SLICE_DB  ?= $(FLOW_OUT)/roc_slice/floorplan.odb
-UTIL_PLACED_DB ?= $(FLOW_OUT)/roc_slice/detail_place.odb
-UTIL_TOP_DB    ?= $(FLOW_OUT)/roc_top/floorplan.odb
+UTIL_ROUTED_DB ?= $(FLOW_OUT)/roc_slice/final.odb
+UTIL_TOP_DB    ?= $(FLOW_OUT)/roc_top/final.odb
 
 utilization:
 	@mkdir -p $(CHECKS_OUT)
 	@start=$$(date +%s); \
-	SLICE_DB=$(UTIL_SLICE_DB) SLICE_PLACED_DB=$(UTIL_PLACED_DB) TOP_DB=$(UTIL_TOP_DB) \
+	SLICE_DB=$(UTIL_SLICE_DB) SLICE_ROUTED_DB=$(UTIL_ROUTED_DB) TOP_DB=$(UTIL_TOP_DB) \
 	  $(call openroad_check,scripts/utilization.tcl) > $(CHECKS_OUT)/utilization.log 2>&1; \
 	grep -v "^\(PASS\|FAIL\|\[INFO\|OpenROAD\|Features\|This program\|Components\)" $(CHECKS_OUT)/utilization.log; \
 	$(call verdict,$(CHECKS_OUT)/utilization.log,utilization)
@@ -264,10 +262,10 @@ utilization-fault:
 	SLICE_DB=$(UTIL_SLICE_DB) TOP_DB=$(UTIL_TOP_DB) FAULT_SLICE_DB=$(CHECKS_OUT)/utilization_fault_slice.odb \
 	  FAULT_TOP_DB=$(CHECKS_OUT)/utilization_fault_top.odb \
 	  $(call openroad_check,tests/cases/checks_utilization_fault.tcl) > $(CHECKS_OUT)/utilization_fault.log 2>&1; \
-	SLICE_DB=$(CHECKS_OUT)/utilization_fault_slice.odb SLICE_PLACED_DB=$(UTIL_PLACED_DB) \
+	SLICE_DB=$(CHECKS_OUT)/utilization_fault_slice.odb SLICE_ROUTED_DB=$(UTIL_ROUTED_DB) \
 	  TOP_DB=$(CHECKS_OUT)/utilization_fault_top.odb \
 	  $(call openroad_check,scripts/utilization.tcl) >> $(CHECKS_OUT)/utilization_fault.log 2>&1; \
-	$(call fault_verdict,$(CHECKS_OUT)/utilization_fault.log,utilization,"at sizing" "channel is 15.000 um")
+	$(call fault_verdict,$(CHECKS_OUT)/utilization_fault.log,utilization,"at sizing" "routed outline" "channel is 15.000 um")
 
 # ------------------------------------------------------------------------------
 # Standard-cell power at three loads

@@ -55,6 +55,13 @@ set block [ord::get_db_block]
 # Clock tracing
 # ------------------------------------------------------------------------------
 
+# A flat netlist written by the flow keeps the hierarchy in escaped names,
+# which the link leaves as u_slice0/u_root_gate\/u_icg, so the separator is
+# unescaped before names are compared
+proc inst_name { inst } {
+  string map {\\/ /} [$inst getName]
+}
+
 # Driver of the net on a clock pin: a gate, a port, or a failure
 proc clock_driver { iterm } {
   set net [$iterm getNet]
@@ -81,7 +88,7 @@ proc clock_driver { iterm } {
     set inst [[lindex $driver 0] getInst]
     set master [[$inst getMaster] getName]
     if { [string match ICG* $master] } {
-      return [list gate [$inst getName]]
+      return [list gate [inst_name $inst]]
     }
     if { ![regexp {^(BUF|INV|HB|CKINV)} $master] } {
       return [list cell "[$inst getName] ($master)"]
@@ -110,9 +117,9 @@ set parent [dict create]
 foreach gate $gates {
   lassign [clock_driver [$gate findITerm CLK]] kind name
   if { $kind ni {gate port} } {
-    fail "clock of gate [$gate getName] comes from $kind $name"
+    fail "clock of gate [inst_name $gate] comes from $kind $name"
   }
-  dict set parent [$gate getName] [list $kind $name]
+  dict set parent [inst_name $gate] [list $kind $name]
 }
 
 # Level of an instance: u_sliceN for slice content, top otherwise
@@ -153,7 +160,7 @@ for { set slice 0 } { $slice < $slice_count } { incr slice } {
 
   # Every other gate of the slice must sit behind the root gate
   foreach gate $gates {
-    set name [$gate getName]
+    set name [inst_name $gate]
     if { [level_of $name] ne "u_slice$slice" || $name eq $root } {
       continue
     }
@@ -177,7 +184,7 @@ for { set slice 0 } { $slice < $slice_count } { incr slice } {
 
 set counts [dict create]
 foreach flop $flops {
-  set name [$flop getName]
+  set name [inst_name $flop]
   set level [level_of $name]
   lassign [clock_driver [$flop findITerm CLK]] kind driver
   dict incr counts "$level flops"

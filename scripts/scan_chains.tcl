@@ -176,7 +176,16 @@ puts $channel "localparam logic \[32*CHAINS-1:0\] CHAIN_LENGTHS = {[join [lmap c
 puts $channel "localparam logic \[CHAINS-1:0\] CHAIN_INVERTS = {[join [lmap chain $reversed { format "1'b%d" [lindex $chain 3] }] {, }]};"
 close $channel
 
-write_verilog $output/netlist.v
+# Taps, fillers and end caps are left out, as in the flow's own netlist,
+# because the kit has simulation models for the RVT ones alone
+set physical_only {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} && [$master getName] ni $physical_only } {
+    lappend physical_only [$master getName]
+  }
+}
+write_verilog -remove_cells $physical_only $output/netlist.v
 if { $failures > 0 } {
   puts "FAIL scan-shift: $failures failures in the chains of $level"
   exit 1

@@ -66,8 +66,9 @@ proc slice_utilization { path } {
   return $used
 }
 
+set outlines [dict create]
 puts [format "%-24s %9s %7s %8s %9s %-18s %6s" stage cells taps macros area outline used]
-foreach {role path} [list sizing $::env(SLICE_DB) placed $::env(SLICE_PLACED_DB)] {
+foreach {role path} [list sizing $::env(SLICE_DB) routed $::env(SLICE_ROUTED_DB)] {
   set used [slice_utilization $path]
   if { [dict size $used] == 0 } {
     continue
@@ -77,13 +78,21 @@ foreach {role path} [list sizing $::env(SLICE_DB) placed $::env(SLICE_PLACED_DB)
   puts [format "%-24s %9.1f %7.1f %8.1f %9.1f %-18s %5.1f%%" [file tail $path] \
     [dict get $used cells] [dict get $used taps] [dict get $used macros] [dict get $used die] \
     [format "%.3f x %.3f" [dict get $used width] [dict get $used height]] [expr { 100 * $share }]]
+  dict set outlines $role [format "%.3f x %.3f" [dict get $used width] [dict get $used height]]
   if { $role eq "sizing" } {
     set slice_share $share
     if { abs($share - $slice_target) > $slice_tolerance } {
       fail [format "slice utilization %.1f%% at sizing, limit %.0f%% within %.0f point" \
         [expr { 100 * $share }] [expr { 100 * $slice_target }] [expr { 100 * $slice_tolerance }]]
     }
+  } else {
+    set routed_share $share
   }
+}
+
+# The sizing figure holds for the routed slice only if both have one outline
+if { [dict size $outlines] == 2 && [dict get $outlines sizing] ne [dict get $outlines routed] } {
+  fail "routed outline [dict get $outlines routed] um differs from the outline at sizing, [dict get $outlines sizing] um"
 }
 
 # ------------------------------------------------------------------------------
@@ -169,6 +178,6 @@ if { $failures > 0 } {
   puts "FAIL utilization: $failures failures"
   exit 1
 }
-puts [format "PASS utilization: slice %.1f%% at sizing (limit %.0f%% within %.0f point), widest channel between slices %.3f um (limit at most %.0f um)" \
+puts [format "PASS utilization: slice %.1f%% at sizing (limit %.0f%% within %.0f point) and %.1f%% routed, widest channel between slices %.3f um (limit at most %.0f um)" \
   [expr { 100 * $slice_share }] [expr { 100 * $slice_target }] [expr { 100 * $slice_tolerance }] \
-  $widest $channel_limit]
+  [expr { 100 * $routed_share }] $widest $channel_limit]
