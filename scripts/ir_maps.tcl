@@ -241,6 +241,26 @@ foreach net {VDD VSS} {
   }
   set drop_pct [expr { 100.0 * $drop_v * $load_scale / $supply_v }]
   lappend worst $net $drop_pct
+
+  # Worst terminal of a macro and of a standard cell, for the diagnosis
+  set worst_terminal [dict create]
+  set channel [open $output/$net.voltage.csv]
+  gets $channel
+  while { [gets $channel line] >= 0 } {
+    lassign [split $line ,] name terminal layer x y voltage
+    set drop [expr { $net eq "VDD" ? $supply_v - $voltage : $voltage }]
+    set inst [$block findInst $name]
+    set kind [expr { $inst ne "NULL" && [[$inst getMaster] isBlock] ? "macro" : "cell" }]
+    if { ![dict exists $worst_terminal $kind] || $drop > [lindex [dict get $worst_terminal $kind] 0] } {
+      dict set worst_terminal $kind [list $drop $name $x $y]
+    }
+  }
+  close $channel
+  dict for {kind found} $worst_terminal {
+    lassign $found drop name x y
+    puts [format "%s %s worst %-5s %.2f mV at full load, %.3f%% at %.2f times, %s at (%s, %s) um" $level $net \
+      $kind [expr { $drop * 1e3 }] [expr { 100.0 * $drop * $load_scale / $supply_v }] $load_scale $name $x $y]
+  }
   puts [format "%s %s: %.2f mV at full load, %.3f%% of %.2f V at %.2f times full load (limit %.2f%%)" \
     $level $net [expr { $drop_v * 1e3 }] $drop_pct $supply_v $load_scale $limit_pct]
   if { $drop_pct > $limit_pct } {
