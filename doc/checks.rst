@@ -12,11 +12,16 @@ Malachite-ROC design checks
 Nine short scripts hold the design to the targets of the Malachite-ROC
 specification that the sign-off command does not measure. Each reads a
 database, a netlist or a trace that the flow or the testbench has written,
-prints one ``PASS`` or ``FAIL`` line with its figure and its limit, and fails
-when it cannot run. A missing file, a crash, a time-out or a report without
-its ``PASS`` line counts as a failure. Every check has a bad input under
-``tests/cases`` or built from the design, and a make target that passes only
-when the check rejects that input for the expected reason.
+prints one ``PASS`` or ``FAIL`` line with its figure and its limit, and
+fails when it cannot run. The checks of the implementation read what
+``flow/finish.tcl`` writes for each level (``final.odb``, ``final.v`` and
+``final.spef``), which is the routed design after its clock tree, timing
+repair and leakage recovery. None of them falls back to an earlier stage, so
+a check fails until the levels it reads are finished. A missing file, a crash, a
+time-out or a report without its ``PASS`` line counts as a failure. Every
+check has a bad input under ``tests/cases`` or built from the design, and a
+make target that passes only when the check rejects that input for the
+expected reason.
 
 The checks are listed below with their make targets. The targets live in
 ``checks.mk``, and ``make checks`` and ``make checks-fault`` run all of them.
@@ -25,16 +30,16 @@ The checks are listed below with their make targets. The targets live in
 Check              Target                  Reads                                     Limit
 ================== ======================= ========================================= ====================
 Reset unknowns     ``reset-xcheck``        ``roc_top`` RTL, four-state (Icarus)      no unknown output
-Clock gating       ``clock-gating``        slice and top netlists                    at least 90% gated
-Threshold voltage  ``slvt-share``          slice and top placed databases            at most 35% SLVT
+Clock gating       ``clock-gating``        slice and top final netlists              at least 90% gated
+Threshold voltage  ``slvt-share``          slice and top final databases             at most 35% SLVT
 SRAM enables       ``sram-enables``        traces of the workload, quarter and idle  none in idle cycles
                                            runs
-Scan shift         ``scan-shift``          stitched databases, written as Verilog    no wrong bit
-Utilization        ``utilization``         slice and top databases                   53% and 12 um
-Power ratios       ``power-ratios``        final netlists and SPEF, traced netlist   idle 15%, quarter
-                                           runs of the three loads                   40% of full load
-IR maps            ``ir-maps``             final databases, the full-load trace,     slice 0.75%, top
-                                           SRAM enable duties                        2.25% per rail
+Scan shift         ``scan-shift``          final databases, written as Verilog       no wrong bit
+Utilization        ``utilization``         slice floorplan, final databases          53% and 12 um
+Power ratios       ``power-ratios``        final netlists and SPEF, slice views,     idle 15%, quarter
+                                           traced netlist runs of the three loads    40% of full load
+IR maps            ``ir-maps``             final databases and SPEF, the full-load   slice 0.75%, top
+                                           trace, SRAM enable duties                 2.25% per rail
 Flat timing        ``flat-timing``         final netlists and SPEF of both levels    no negative slack
 ================== ======================= ========================================= ====================
 
@@ -103,12 +108,17 @@ Every slice must have its root gate, fed from the ``clk`` port through
 buffers only, and every other gate of the slice must sit behind it. A
 latch, or a cell of no known kind on a clock pin, fails the check.
 
+The final netlists are flat, with the hierarchy kept in escaped names
+(``\u_root_gate/u_icg``). Linked into the top, such a name keeps its
+escaped separator (``u_slice0/u_root_gate\/u_icg``), so the check removes
+the escape before it compares names with the root gate's.
+
 2.3 Threshold voltage
 ---------------------
 
 ``scripts/slvt_share.tcl`` counts the standard cells of the slice and top
-databases by their threshold suffix. Taps, fillers and decaps are left out,
-and so are macros and the slice instances at the top. The flat count is
+final databases by their threshold suffix. Taps, fillers and decaps are left
+out, and so are macros and the slice instances at the top. The flat count is
 eight slices and the top. The check also counts SLVT flops, and SLVT cells
 on clock paths (buffers, inverters and gates, found from every clock pin),
 and both counts must be zero.
@@ -165,9 +175,13 @@ one driver. Synchronizer flops are never swapped to scan flops, so no chain
 starts or ends on a first stage. A scan flop inside a synchronizer stops the
 stage.
 
-``scripts/scan_chains.tcl`` reads a stitched database, follows each chain
-from its ``scan_in`` port through the SI pins to a ``scan_out`` port, and
-writes the netlist with ``write_verilog`` and a table of the chains. Each
+``scripts/scan_chains.tcl`` reads the final database of a level, because
+the clock tree, hold repair and leakage recovery add and swap cells after
+the stitch. It follows each chain from its ``scan_in`` port through the SI
+pins to a ``scan_out`` port, and writes the netlist with ``write_verilog``
+and a table of the chains. The netlist leaves out taps, fillers and end
+caps, as the flow's own final netlist does, because the kit has simulation
+models for the RVT ones alone. Each
 ASAP7 SDFH inverts, as do inverters on the path, so the table gives the
 inversion of each chain as a whole. A chain that forks, loops or ends
 nowhere fails, and so does a scan flop on no chain, or a net left under a
@@ -190,10 +204,13 @@ the pattern, so Icarus is used.
 sizes it: cells, taps and macros over the slice outline, with flops at the
 size of their scan twin. The figure at the floorplan must be 53% within one
 point, which the rounding of the outline to a row pair (0.54 um) and to
-eight sites (0.432 um) leaves room for. The placed figure is reported beside
-it. At the top, every channel between two slices, in a row or between the
-rows, must be at most 12 um wide, and the edge channels and the share of
-the channel area that the top's own cells fill are reported.
+eight sites (0.432 um) leaves room for. The sizing figure is taken from the
+floorplan database, because the clock tree and the repairs add cells later.
+The figure of the final database is reported beside it, and its outline
+must be that of the floorplan. At the top, on its final database, every
+channel between two slices, in a row or between the rows, must be at most
+12 um wide, and the edge channels and the share of the channel area that
+the top's own cells fill are reported.
 
 2.7 Power at three loads
 ------------------------
@@ -214,20 +231,37 @@ bench drives random words on ``pt_in_data`` while ``pt_in_valid`` is low, so
 the probe holds both low, which leaves the pass-through bus idle as the
 target requires.
 
-``scripts/power_ratios.tcl`` runs in OpenSTA at SS with the SDC of mode
+``scripts/power_ratios.tcl`` runs in OpenROAD at SS with the SDC of mode
 ``func``, reads the netlists and the SPEF, annotates the activity of each
 window with ``read_vcd`` and sums the power of every standard cell of the
 level. SRAM macros, and at the top the slices, are left out. Idle must be at
 most 15% of full load and quarter load at most 40%. At the top the block is
 judged as well, as the top's own cells plus eight slices at the power that
-the slice's check measured, so the slice's check runs first. A run that does not end
-with ``BENCH PASS`` fails the check unless its first error comes after the
-window's end, in which case the error is printed with the figures.
+the slice's check measured, so the slice's check runs first. A run that
+does not end with ``BENCH PASS`` fails the check unless its first error
+comes after the window's end, in which case the error is printed with the
+figures.
+
+The netlists are linked flat, as the flow links them, because the top's
+constraints find the divider's gate by a pattern on its flat name. In a
+hierarchical link of the synthesized top that gate is named ``u_icg``
+inside the divider, the pattern matches nothing and ``axil_clk`` is never
+created. At the top the slices are linked as their routed views
+(``roc_slice.lef`` and ``roc_slice_ss.lib``), as in the top's own database,
+whose SPEF ends at the slice pins.
+
+After the SPEF is read, every driver of a net must be annotated, so a SPEF
+of another netlist cannot leave nets on pin loads unnoticed. The dummy loads
+of the clock tree drive no net and are not counted. For each load the check
+also prints the power of the whole netlist by group (sequential,
+combinational, clock and macro) for the diagnosis. The macro group rests on
+the kit's SRAM views, which are typical only, and is not judged.
 
 The routed netlist and its SPEF are the default inputs. A run on an earlier
 netlist is made by setting ``POWER_SLICE_NETLIST`` and an empty
 ``POWER_SLICE_SPEF``. Its figures then rest on pin loads alone and are
-labelled so. ``make power-ratios`` builds the netlist bench of each level
+labelled so. At the top, ``POWER_SLICE_VIEWS`` names the folder of the
+slice's views. ``make power-ratios`` builds the netlist bench of each level
 afresh, which takes about 16 minutes for the slice on two cores.
 
 2.8 IR maps
@@ -253,11 +287,13 @@ get 0.01 per um, of the order of M7's. A grid with shapes that no source
 reaches fails.
 
 The limits are those of the plan, at 1.25 times full load: 0.75% of 0.63 V
-(4.73 mV) in the slice and 2.25% (14.18 mV) at the top. A map of each rail
-(``LEVEL_ir_NET.png``, the drop on M1) and the voltage at every cell
-terminal (``NET.voltage.csv``) are written beside the log. ``make ir-maps``
-reads the power check's outputs, so ``make power-ratios`` must have run on
-the same netlist first.
+(4.73 mV) in the slice and 2.25% (14.18 mV) at the top. The worst terminal
+of a macro and of a standard cell are printed with their places, because a
+macro fed through a weak connection can set the worst drop alone. A map of
+each rail (``LEVEL_ir_NET.png``, the drop on M1) and the voltage at every
+cell terminal (``NET.voltage.csv``) are written beside the log. ``make
+ir-maps`` reads the power check's outputs, so ``make power-ratios`` must
+have run on the same netlist first.
 
 2.9 Flat timing
 ---------------
@@ -285,23 +321,23 @@ Target                   Bad input                                     Findings 
 ======================== ============================================= ============================================
 ``reset-xcheck-fault``   ``checks_reset_divider.sv``, the clock        ``axil_clk_out`` unknown at power-up
                          divider without the reset of its phase flop
-``clock-gating-fault``   ``checks_clock_gating_fault.tcl``, a slice    no root gate, share below 90%
-                         netlist with the root gate made a buffer and
-                         the tracker's gates bypassed
-``slvt-share-fault``     ``checks_slvt_fault.tcl``, the placed slice   SLVT share, SLVT flops, SLVT clock cells
+``clock-gating-fault``   ``checks_clock_gating_fault.tcl``, the flat   no root gate, share below 90%
+                         final slice netlist with the root gate made a
+                         buffer and the tracker's gates bypassed
+``slvt-share-fault``     ``checks_slvt_fault.tcl``, the final slice    SLVT share, SLVT flops, SLVT clock cells
                          with its logic cells, one flop and the root
                          gate swapped to SLVT
 ``sram-enables-fault``   ``checks_sram_fault.tcl``, the traces with    two presence reads in one lookup, an enable
                          two ways of slice 0 read together and its     in an idle cycle
                          tag SRAM enabled in the idle run
-``scan-shift-fault``     ``checks_scan_fault.tcl``, the stitched       wrong bits at the chain's output
-                         slice with the scan enable of one flop tied
-                         low
-``utilization-fault``    ``checks_utilization_fault.tcl``, the slice   utilization at sizing, a 15 um channel
-                         outline a tenth lower and slice 1 moved 3 um
+``scan-shift-fault``     ``checks_scan_fault.tcl``, the final slice    wrong bits at the chain's output
+                         with the scan enable of one flop tied low
+``utilization-fault``    ``checks_utilization_fault.tcl``, the slice   utilization at sizing, routed outline
+                         outline a tenth lower and slice 1 moved 3 um  unlike the floorplan's, a 15 um channel
                          east
-``power-ratios-fault``   the slice's idle run replaced by its          idle at 100.0% of full load
-                         workload run, trace and logs
+``power-ratios-fault``   the slice's idle run replaced by its          idle at 100.0% of full load, drivers
+                         workload run, trace and logs, and its SPEF    without parasitics
+                         cut after the first 1,000 nets
 ``ir-maps-fault``        ``checks_ir_fault.tcl``, the slice database   VSS grid with shapes that no source reaches
                          with its VSS M5 straps removed
 ``flat-timing-fault``    ``flat_timing_fault/roc_top.func.sdc``, the   negative setup slack, slice parasitics
@@ -315,7 +351,43 @@ and ``ir-maps-slice``, so those run first.
 4. Results
 ==========
 
-4.1 Checks run on the placed design
+4.1 Checks run on a routed slice
+--------------------------------
+
+The results below were measured on the final database, netlist and SPEF of
+the slice of run scratch-final-1, built from the RTL of ``f528ffe`` (before
+the unit clock gates), routed, recovered for leakage and finished without
+its repair stage. The checks came from commits ``ccf6a20`` and ``84e58b6``
+and ran on two cores. Where a check needs the top, it read the placed top
+of run flow-top-13 or its synthesized netlist, since the top has no final
+database. Each figure names its run, a row of ``runs/runs.csv``, and the run
+record ``runs/checks-routed-slice.rst`` gives the details.
+
+================== ======= ================================================================= ========
+Check              Result  Figure                                                            Time
+================== ======= ================================================================= ========
+``power-ratios``   PASS    full load 3.354 mW with the SPEF, quarter 39.8% (limit 40%),      1,200 s
+                           idle 10.8% (limit 15%); on pin loads alone the same netlist
+                           reads 41.4% and 12.8% (checks-power-9)
+``ir-maps``        FAIL    VDD 1.770% and VSS 1.627% at 1.25 times full load (limit 0.75%),  204 s
+                           both at the pending SRAM; the worst standard cell drops 0.571%
+                           and 0.495% (checks-ir-3)
+``scan-shift``     PASS    one chain of 4,423 flops shifts every compared bit on the final   304 s
+                           database (checks-scan-3)
+``slvt-share``     PASS    slice 6.4% of 27,198 cells, flat 6.5% of 244,175 with the placed  8 s
+                           top, no SLVT flop or clock cell (checks-slvt-1)
+``utilization``    PASS    52.5% at sizing, 55.3% routed, every channel between slices       8 s
+                           12.000 um on the placed top (checks-utilization-1)
+``clock-gating``   PASS    97.2% of 39,521 flops flat (slice 97.2%, top 96.7%), root gate    22 s
+                           in all eight slices (checks-clock-gating-2)
+``flat-timing``    FAIL    the top has no final netlist or SPEF                              1 s
+================== ======= ================================================================= ========
+
+The fault target of every check but flat timing caught its bad input on the
+same inputs. ``sram-enables`` and ``reset-xcheck`` passed on the RTL of
+``d23f203``, with the enable duties of section 4.2.
+
+4.2 Checks run on the placed design
 -----------------------------------
 
 The results below were measured on the netlists and databases of the flow
@@ -375,7 +447,7 @@ The SRAM figures rest on the kit's typical-only SRAM models and the
 specification's estimate of power per access, so they are estimates, and so
 are the IR figures that use them.
 
-4.2 Earlier results
+4.3 Earlier results
 -------------------
 
 The checks below were not run again. They ran on the RTL and testbench of
@@ -400,9 +472,17 @@ Check              Result  Figure                                               
 5. Open findings
 ================
 
+The routed slice of scratch-final-1 meets both power ratios with its SPEF,
+quarter load by 0.2 points (run checks-power-9). Idle is leakage (0.331 of
+0.361 mW). At quarter load the clock network draws 0.609 of 1.335 mW, since
+the clock tree and the gates toggle while a slice runs. That netlist has
+the leakage recovery but not the unit clock gates of ``469b3a5``, and the
+slice of the current RTL has not been routed. The paragraph below was
+written before it.
+
 Power at SS is bound by leakage and by clock power that does not scale
-with the work. The figures above are those of the RTL before its clock
-gating. With the unit gates of ``469b3a5`` the placed slice draws 2.392 mW
+with the work. The figures of section 4.2 are those of the RTL before its
+clock gating. With the unit gates of ``469b3a5`` the placed slice draws 2.392 mW
 at full load, and its dynamic power at quarter load fell from 45% to 30% of
 that at full load (run checks-power-6). Quarter load reads 48.6% and idle
 30.4%, because leakage (0.73 mW in idle on this placement) was not yet
@@ -448,5 +528,9 @@ x 63 um), which the channel rows feed from M7 through via stacks. The
 figure rests on an unrepaired, relegalized copy of the top, because the
 flow's own detailed placement of the top did not finish in this session.
 
-Power, IR and flat timing have not run on routed netlists with extracted
-parasitics.
+On the routed slice, the pending SRAM's supply terminal drops 8.9 mV at
+full load on both rails while it draws 0.131 mW, against 1.6 mV at the tag
+SRAM, which draws 2.173 mW (run checks-ir-3). The standard cells stay within
+the slice's 0.75%. The sign-off run on the same slice found its worst drop
+at the pending SRAM too. Flat timing and the top's checks have not run on
+routed netlists, because the top is not routed.

@@ -83,3 +83,9 @@ scratch-final-1,0983db9,roc_slice,final,-0.0163,-0.0309,0.0242,0,,4140.6,28995,f
 flow-top-13,beb8ec6,roc_top,detail_place,-0.0593,-0.1310,0.0163,,,5005.3,26591,RTL of 469b3a5 merged; 250 ps transition limit on the whole design in the flow SDC; worst router word[72] to idle_ctrl wake[7] (14 levels) and the core reset synchronizer to u_slice7 and u_slice3 rst_n; shift +0.9507
 flow-top-13,beb8ec6,roc_top,global_route,,,,29721,,5005.3,26591,congestion map; M6 14851 M2 4733 M4 3648 M3 2594 M7 1978 M5 1917; horizontal over the slices 8969 gcells; vertical in the edge and closed channels 3718; wire length 1.41 m
 signoff-scratch-1,0983db9,roc_slice,signoff,-0.0228,,-0.0016,0,0,4087.8,27198,signoff run on the scratch-final-1 slice in a checkout of 0983db9: FAIL; real misses ir (VDD 1.04% against 0.6% at the pending SRAM), slack (clock_stopped output -22.8 ps SS, tracker gate enable -14.6 ps SS, wake to busy hold -1.6 ps FF), electrical (14 ports meet logic unbuffered), record; 16 checks passed under stale pending rows (drc lvs antenna routing among them); 1681 s
+checks-power-9,ccf6a20,roc_slice,final,,,,,,,27198,power-ratios on final.v and final.spef of scratch-final-1 (RTL of f528ffe; leakage recovered; no repair stage): full 3.354 mW quarter 39.8% idle 10.8% (limits 40% and 15%) PASS; leakage 0.281 to 0.331 mW; clock group 0.609 mW of 1.335 at quarter; same netlist on pin loads 2.822 mW 41.4% 12.8%; fault target caught
+checks-ir-3,84e58b6,roc_slice,final,,,,,,,27198,ir-maps on the routed grid of scratch-final-1 with final.spef at 1.25x full load: VDD 1.770% VSS 1.627% (limit 0.75%) both at the pending SRAM's terminal (0.131 mW); worst standard cell 0.571% VDD 0.495% VSS; cells 3.308 mW SRAMs 4.765 mW; fault target caught
+checks-scan-3,ccf6a20,roc_slice,final,,,,,,,27198,scan-shift on final.odb of scratch-final-1: one chain of 4423 flops shifts every compared bit after the clock tree and leakage recovery (304 s); fault target caught
+checks-slvt-1,ccf6a20,roc_slice,final,,,,,,,27198,slvt-share on final.odb of scratch-final-1: 1728 of 27198 cells SLVT (6.4%); no SLVT flop or clock cell; flat 6.5% of 244175 with the placed top of flow-top-13 (no final top); fault target caught
+checks-utilization-1,ccf6a20,roc_slice,final,,,,,,4087.8,27198,utilization: 52.5% at sizing on a floorplan of the same outline from an earlier build and 55.3% on final.odb of scratch-final-1; channels between slices 12.000 um and top cells 14.0% of the channel area on the placed top of flow-top-13; fault target caught
+checks-clock-gating-2,ccf6a20,roc_top,final,,,,,,,39521,clock-gating on final.v of scratch-final-1 linked into the synthesized top of flow-top-13: 97.2% flat (slice 97.2% with 120 flops on the root gate alone; top 96.7%); root gate in all 8 slices once the escaped flat names were read; fault target caught
