@@ -369,6 +369,9 @@ Check              Result  Figure                                               
 ``power-ratios``   PASS    full load 3.354 mW with the SPEF, quarter 39.8% (limit 40%),      1,200 s
                            idle 10.8% (limit 15%); on pin loads alone the same netlist
                            reads 41.4% and 12.8% (checks-power-9)
+``power-ratios``   FAIL    top, synthesized and not flattened, on pin loads: its own         360 s
+                           cells 54.2% and 28.9% of 2.714 mW, the block with the slice
+                           above 41.1% and 12.4% of 29.546 mW (checks-power-10)
 ``ir-maps``        FAIL    VDD 1.770% and VSS 1.627% at 1.25 times full load (limit 0.75%),  204 s
                            both at the pending SRAM; the worst standard cell drops 0.571%
                            and 0.495% (checks-ir-3)
@@ -477,8 +480,11 @@ quarter load by 0.2 points (run checks-power-9). Idle is leakage (0.331 of
 0.361 mW). At quarter load the clock network draws 0.609 of 1.335 mW, since
 the clock tree and the gates toggle while a slice runs. That netlist has
 the leakage recovery but not the unit clock gates of ``469b3a5``, and the
-slice of the current RTL has not been routed. The paragraph below was
-written before it.
+slice of the current RTL has not been routed. With the synthesized top's
+own cells on pin loads, the block reads 41.1% at quarter load and 12.4% in
+idle (run checks-power-10), so the top's cells, at 54.2% of their own full
+load, hold the block over its quarter-load limit. The paragraphs below were
+written before these runs.
 
 Power at SS is bound by leakage and by clock power that does not scale
 with the work. The figures of section 4.2 are those of the RTL before its

@@ -95,6 +95,27 @@ It has the gates that synthesis infers and the leakage recovery. The slice
 of the current RTL has not been routed, so the ratios with both are not
 measured.
 
+The top's own cells were measured on the hierarchical netlist that synthesis
+wrote for run flow-top-13, without flattening, with the slices as the
+views of scratch-final-1 and without parasitics (run checks-power-10). The
+top's cells and the block, judged with the slice's figures above, read as
+below.
+
+========================= ============= ============= =============
+Level                     Full load     Quarter load  Idle
+========================= ============= ============= =============
+Top's own cells           2.714 mW      54.2%         28.9%
+Top's own cells           2.748 mW      53.9%         28.4%
+(checks-power-8)
+Block, eight slices and   29.546 mW     41.1%         12.4%
+the top (checks-power-10)
+========================= ============= ============= =============
+
+The block meets the idle limit and misses quarter load by 1.1 points. At
+quarter load the top's cells draw 1.471 mW of the block's 12.151 mW, and
+their flops draw 0.850 mW of that (0.450 mW in idle). The block's figure mixes a routed slice of an older RTL with a
+synthesized top on pin loads, so it is an estimate.
+
 3. IR drop
 ==========
 
@@ -152,8 +173,9 @@ The changes that the routed data needed are listed below.
 
 The floorplan database of scratch-final-1 was not kept, so the sizing
 figure came from a floorplan of the same outline (111.888 x 138.780 um)
-from an earlier build of the checks. The top checks (``power-ratios-top`` on
-routed data, ``ir-maps-top``, ``scan-shift-top`` and ``flat-timing``) need
-the top's final database, which does not exist. ``reset-xcheck-netlist``,
+from an earlier build of the checks. The top checks on routed data
+(``power-ratios-top`` with the top's SPEF, ``ir-maps-top``,
+``scan-shift-top`` and ``flat-timing``) need the top's final database,
+which does not exist. ``reset-xcheck-netlist``,
 outside ``make checks``, still reads the synthesized netlists and was not
 run.

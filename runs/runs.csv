@@ -89,3 +89,4 @@ checks-scan-3,ccf6a20,roc_slice,final,,,,,,,27198,scan-shift on final.odb of scr
 checks-slvt-1,ccf6a20,roc_slice,final,,,,,,,27198,slvt-share on final.odb of scratch-final-1: 1728 of 27198 cells SLVT (6.4%); no SLVT flop or clock cell; flat 6.5% of 244175 with the placed top of flow-top-13 (no final top); fault target caught
 checks-utilization-1,ccf6a20,roc_slice,final,,,,,,4087.8,27198,utilization: 52.5% at sizing on a floorplan of the same outline from an earlier build and 55.3% on final.odb of scratch-final-1; channels between slices 12.000 um and top cells 14.0% of the channel area on the placed top of flow-top-13; fault target caught
 checks-clock-gating-2,ccf6a20,roc_top,final,,,,,,,39521,clock-gating on final.v of scratch-final-1 linked into the synthesized top of flow-top-13: 97.2% flat (slice 97.2% with 120 flops on the root gate alone; top 96.7%); root gate in all 8 slices once the escaped flat names were read; fault target caught
+checks-power-10,ccf6a20,roc_top,synthesis,,,,,,,12666,power-ratios-top on the hierarchical synth.v of flow-top-13 without flattening (the divider's gate found in the flat link) and slices as the views of scratch-final-1: top cells full 2.714 mW quarter 54.2% idle 28.9% on pin loads; block with checks-power-9 29.546 mW quarter 41.1% idle 12.4% (limits 40% and 15%)
