@@ -111,9 +111,12 @@ Block, eight slices and   29.546 mW     41.1%         12.4%
 the top (checks-power-10)
 ========================= ============= ============= =============
 
-The block meets the idle limit and misses quarter load by 1.1 points. At
-quarter load the top's cells draw 1.471 mW of the block's 12.151 mW, and
-their flops draw 0.850 mW of that (0.450 mW in idle). The block's figure mixes a routed slice of an older RTL with a
+The block meets the idle limit and misses quarter load by 1.1 points, or
+0.333 mW over its limit of 11.818 mW. At quarter load the top's cells draw
+1.471 mW of the block's 12.151 mW, which is 0.385 mW more than 40% of their
+own full load, and their flops draw 0.850 mW of that (0.450 mW in idle).
+The slices' clock networks draw 4.87 mW and the leakage of the block
+2.69 mW at quarter load. The block's figure mixes a routed slice of an older RTL with a
 synthesized top on pin loads, so it is an estimate.
 
 3. IR drop
