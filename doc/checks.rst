@@ -355,9 +355,9 @@ and ``ir-maps-slice``, so those run first.
 --------------------------------
 
 The results below were measured on the final database, netlist and SPEF of
-the slice of run scratch-final-1, built from the RTL of ``f528ffe`` (before
-the unit clock gates), routed, recovered for leakage and finished without
-its repair stage. The checks came from commits ``ccf6a20`` and ``84e58b6``
+the slice of run scratch-final-1, built from the RTL of ``f528ffe`` (the
+slice RTL that ``eefea7f`` restored), routed, recovered for leakage and
+finished without its repair stage. The checks came from commits ``ccf6a20`` and ``84e58b6``
 and ran on two cores. Where a check needs the top, it read the placed top
 of run flow-top-13 or its synthesized netlist, since the top has no final
 database. Each figure names its run, a row of ``runs/runs.csv``, and the run
@@ -477,14 +477,14 @@ Check              Result  Figure                                               
 
 The routed slice of scratch-final-1 meets both power ratios with its SPEF,
 quarter load by 0.2 points (run checks-power-9). Idle is leakage (0.331 of
-0.361 mW). At quarter load the clock network draws 0.609 of 1.335 mW, since
-the clock tree and the gates toggle while a slice runs. That netlist has
-the leakage recovery but not the unit clock gates of ``469b3a5``, and the
-slice of the current RTL has not been routed. With the synthesized top's
-own cells on pin loads, the block reads 41.1% at quarter load and 12.4% in
-idle (run checks-power-10), so the top's cells, at 54.2% of their own full
-load, hold the block over its quarter-load limit. The paragraphs below were
-written before these runs.
+0.361 mW). At quarter load the clock network draws 0.609 of 1.335 mW, 48% of
+its figure at full load. That netlist has the slice RTL that stands now and
+the leakage recovery, but not the port buffers and the pending register
+file's straps of ``666ace4``. With the synthesized top's own cells on pin
+loads, the block reads 41.1% at quarter load and 12.4% in idle (run
+checks-power-10), so the top's cells, at 54.2% of their own full load, hold
+the block over its quarter-load limit. The paragraphs below were written
+before these runs.
 
 Power at SS is bound by leakage and by clock power that does not scale
 with the work. The figures of section 4.2 are those of the RTL before its
@@ -538,5 +538,6 @@ On the routed slice, the pending SRAM's supply terminal drops 8.9 mV at
 full load on both rails while it draws 0.131 mW, against 1.6 mV at the tag
 SRAM, which draws 2.173 mW (run checks-ir-3). The standard cells stay within
 the slice's 0.75%. The sign-off run on the same slice found its worst drop
-at the pending SRAM too. Flat timing and the top's checks have not run on
+at the pending SRAM too, and the straps that ``666ace4`` adds over it are
+not in this database. Flat timing and the top's checks have not run on
 routed netlists, because the top is not routed.

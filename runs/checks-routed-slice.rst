@@ -10,10 +10,12 @@ The project's checks had run on placed or synthesized netlists. Their
 defaults now take the final database, netlist and SPEF that
 ``flow/finish.tcl`` writes for each level, with no fallback to an earlier
 stage. The slice checks were run on the routed slice of run
-scratch-final-1. It was built from the RTL of ``f528ffe``, before the unit
-clock gates of ``469b3a5``, routed without a marker (back-route-7), recovered
-for leakage (power-recovery-2) and finished in a scratch folder without the
-repair stage. Its ``final.odb``, ``final.v``, ``final.spef`` and views were
+scratch-final-1. It was built from the RTL of ``f528ffe``, routed without a
+marker (back-route-7), recovered for leakage (power-recovery-2) and finished
+in a scratch folder without the repair stage. Its slice RTL is that of the
+current slice, since ``eefea7f`` took the unit clock gates of ``469b3a5``
+out again. It lacks the port buffers and the denser straps over the pending
+register file that the slice flow gained in ``666ace4``. Its ``final.odb``, ``final.v``, ``final.spef`` and views were
 copied into the checks' own build folder and named through ``FLOW_OUT``.
 The top has no final database, so the checks that need one read the placed
 top of run flow-top-13 and its synthesized netlist, named by their make
@@ -63,7 +65,7 @@ load, so the ratios fall with the parasitics.
 ====================== ============= ============= =============
 Input                  Full load     Quarter load  Idle
 ====================== ============= ============= =============
-Placed, current RTL    2.392 mW      48.6%         30.4%
+Placed, unit gates     2.392 mW      48.6%         30.4%
 (checks-power-6)
 Routed, pin loads      2.822 mW      41.4%         12.8%
 Routed, SPEF           3.354 mW      39.8%         10.8%
@@ -89,11 +91,13 @@ of its full-load figure while the work falls to a quarter. The SRAMs are left
 out of the target. The kit's typical-only SRAM views put them at 19.1 mW at
 full load, against 4.765 mW per slice from the specification's estimate.
 
-This netlist has none of the unit clock gates of ``469b3a5``, which cut the
-placed slice's dynamic power at quarter load from 45% to 30% of full load.
-It has the gates that synthesis infers and the leakage recovery. The slice
-of the current RTL has not been routed, so the ratios with both are not
-measured.
+The placed run of the table had the unit clock gates of ``469b3a5`` and no
+leakage recovery. The routed slice has the root gate and the gates that
+synthesis infers, as the slice RTL that stands now does, and the leakage
+recovery.
+The repair stage and the port buffers of ``666ace4`` are not in these
+figures, so the 0.2 points of margin at quarter load must be measured again
+on the rebuilt slice.
 
 The top's own cells were measured on the hierarchical netlist that synthesis
 wrote for run flow-top-13, without flattening, with the slices as the
@@ -139,6 +143,8 @@ SRAM's, near the outer edge, although it draws 0.131 mW. The tag SRAM draws
 A drop of 8.9 mV at 0.131 mW points to a connection of some tens of ohms
 between the pending SRAM's supply pins and the grid, which is where the
 sign-off run on this slice found its worst drop too (signoff-scratch-1).
+The slice flow of ``666ace4`` adds M5 straps over that register file, and
+this database does not have them.
 The standard cells stay within 0.75%. The grid near the pending SRAM was not
 examined further here. The check's own sum of cell power is 3.308 mW against
 3.354 mW in the power check on the same trace, and the difference was not
