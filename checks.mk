@@ -17,10 +17,10 @@ BENCH_SRC := $(call design_list,d['bench']['files'])
         sram-enables sram-enables-fault scan-shift scan-shift-slice scan-shift-top \
         scan-shift-fault utilization utilization-fault \
         power-ratios power-ratios-slice power-ratios-top power-ratios-fault \
-        ir-maps ir-maps-slice ir-maps-top ir-maps-fault flat-timing flat-timing-fault
+        ir-maps ir-maps-slice ir-maps-top ir-maps-fault flat-timing flat-timing-fault bist-rerun
 
 checks: reset-xcheck clock-gating slvt-share sram-enables scan-shift utilization \
-        power-ratios ir-maps flat-timing
+        power-ratios ir-maps flat-timing bist-rerun
 checks-fault: reset-xcheck-fault clock-gating-fault slvt-share-fault sram-enables-fault \
               scan-shift-fault utilization-fault power-ratios-fault ir-maps-fault flat-timing-fault
 
@@ -191,6 +191,35 @@ sram-enables-fault: $(SRAM_OUT)/traces.done
 	cp $(SRAM_OUT)/quarter.vcd $(SRAM_OUT)/fault/quarter.vcd; \
 	tclsh scripts/sram_enables.tcl $(call sram_arguments,$(SRAM_OUT)/fault) >> $(SRAM_OUT)/fault.log 2>&1; \
 	$(call fault_verdict,$(SRAM_OUT)/fault.log,sram-enables,"presence ways in one lookup" "in an idle cycle")
+
+# ------------------------------------------------------------------------------
+# Memory BIST run twice with idle gating on
+# ------------------------------------------------------------------------------
+
+BIST_OUT = $(CHECKS_OUT)/bist
+
+$(BIST_OUT)/obj/bench: $(CHECKS_OUT)/asap7_icg.v tb/models/fakeregfile_64x64.sv $(TOP_RTL) $(BENCH_SRC) \
+                       $(wildcard tb/*.svh)
+	@mkdir -p $(BIST_OUT)
+	@verilator --binary -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BIST_OUT)/obj --top-module roc_tb -o bench \
+	  -Itb -Irtl $(CHECKS_OUT)/asap7_icg.v tb/models/fakeregfile_64x64.sv $(TOP_RTL) $(BENCH_SRC) \
+	  > $(BIST_OUT)/build.log 2>&1 \
+	  || { tail -20 $(BIST_OUT)/build.log; echo "FAIL bist-rerun: the testbench does not build"; exit 1; }
+
+# The bench's own run keeps the slice clocks running, so this run alone
+# covers a second BIST run with IDLE_EN at its reset value.
+bist-rerun: $(BIST_OUT)/obj/bench
+	@start=$$(date +%s); \
+	timeout $(CHECKS_TIMEOUT) $(BIST_OUT)/obj/bench +verilator+seed+1 +test=bist_rerun +period_ns=1 \
+	  > $(BIST_OUT)/check.log 2>&1; \
+	if grep -q "^BENCH PASS" $(BIST_OUT)/check.log && ! grep -q "^BENCH FAIL" $(BIST_OUT)/check.log; then \
+	  echo "PASS bist-rerun: two BIST runs without a core reset, idle gating on" >> $(BIST_OUT)/check.log; \
+	else \
+	  echo "FAIL bist-rerun: second BIST run without a core reset, idle gating on" >> $(BIST_OUT)/check.log; fi; \
+	grep "^\(ERROR\|BIST\)" $(BIST_OUT)/check.log; \
+	$(call verdict,$(BIST_OUT)/check.log,bist-rerun)
 
 # ------------------------------------------------------------------------------
 # Scan shift through every chain

@@ -715,6 +715,7 @@ module roc_tb;
       "crossings":   run_crossings();
       "gather":      run_gather();
       "bist":        run_bist();
+      "bist_rerun":  run_bist_rerun();
       "errors":      run_errors();
       "cases":       run_cases();
       default:       fail($sformatf("unknown run %s", test_name));

@@ -480,6 +480,7 @@
       logic [REGION_W-1:0] regions[8];
       int first[8];
       int later[8];
+      int again[8];
       int blockers[$];
       longint blocked_until;
       blocked_until = model.cycle + 900;
@@ -501,11 +502,19 @@
         expect_status(first[slice], int'(STATUS_GRANTED), "acquire again, parked");
       end
       cycles(30);
-      for (int slice = 0; slice < 8; slice++)
+
+      // The second acquire's answer is held while another command for the region is looked
+      // up, so the slice sees table activity with the old answer still the last one it took.
+      for (int slice = 0; slice < 8; slice++) begin
+        home.hold_response_until[longint'(regions[slice])] = model.cycle + 150;
         later[slice] = link.send(slice % 2, OP_WRITE, {regions[slice], 6'd1}, slice, 0);
+        again[slice] = link.send((slice + 1) % 2, OP_WRITE, {regions[slice], 6'd2}, 60 + slice, 0);
+      end
       for (int slice = 0; slice < 8; slice++) begin
         wait_answer(later[slice], 600, "acquire again, later");
         expect_status(later[slice], int'(STATUS_GRANTED), "acquire again, later");
+        wait_answer(again[slice], 600, "acquire again, parked behind it");
+        expect_status(again[slice], int'(STATUS_GRANTED), "acquire again, parked behind it");
       end
       foreach (blockers[index]) begin
         wait_answer(blockers[index], 1200, "acquire again, blockers");
@@ -872,6 +881,24 @@
         fail($sformatf("every way: snoop %0d was not answered held = 1", tags[index]));
     home.credit_min = 1;
     home.credit_max = 4;
+
+    // The freed ways again with one new line each. A presence row left from the old region
+    // would send back-invalidates for lines that the accelerator never held.
+    for (int index = 0; index < 8; index++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        regions[slice][index] = fresh(slice, 170 + index / 4);
+        handle = link.send(slice % 2, OP_WRITE, {regions[slice][index], 6'(50 + index)}, slice, 1);
+      end
+      wait_quiet(800, "every way again, acquire");
+    end
+    tags.delete();
+    for (int index = 0; index < 8; index++)
+      for (int slice = 0; slice < 8; slice++)
+        tags.push_back(home.snoop(regions[slice][index]));
+    wait_quiet(3000, "every way again, recalls");
+    foreach (tags[index])
+      if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
+        fail($sformatf("every way again: snoop %0d was not answered held = 1", tags[index]));
   endtask
 
   // One lookup per cycle in two slices at once, hits spread over way 0 of eight sets, then recalls
@@ -901,6 +928,59 @@
       foreach (tags[index])
         if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
           fail("presence: a recall did not answer held = 1");
+    end
+  endtask
+
+  // Five full sets in two slices at once. For each way, a region of the fifth set is recalled,
+  // then the same way of the other four sets takes one hit per cycle, and the slices must stop
+  // their clocks. Then hits go to all ways in turn, and the recalls must find every line.
+  task automatic presence_every_way();
+    for (int pair = 0; pair < 4; pair++) begin
+      logic [REGION_W-1:0] regions[2][5][4];
+      int handle;
+      int tags[$];
+
+      // Regions in the order they fill each set, so region k of every set takes the same way
+      for (int order = 0; order < 4; order++) begin
+        for (int set = 0; set < 5; set++)
+          for (int side = 0; side < 2; side++) begin
+            regions[side][set][order] = fresh(pair + 4 * side, 240 + set);
+            handle = link.send(side, OP_WRITE, {regions[side][set][order], 6'd63}, set, 1);
+          end
+        wait_quiet(1500, "presence every way, acquire");
+      end
+
+      // One way of four sets, one lookup per cycle, so queued writes of one way pile up
+      link.line_done_min = 2;
+      link.line_done_max = 8;
+      for (int order = 0; order < 4; order++) begin
+        for (int side = 0; side < 2; side++)
+          tags.push_back(home.snoop(regions[side][4][order]));
+        wait_quiet(1000, "presence every way, recall before the hits");
+        for (int step = 0; step < 24; step++)
+          for (int side = 0; side < 2; side++)
+            handle = link.send(side, OP_WRITE, {regions[side][step % 4][order], 6'(6 * order + step / 4)}, step, 1);
+        wait_quiet(600, "presence every way, one way");
+        wait_idle_clocks(400, "presence every way, one way");
+      end
+
+      // Each lookup in another way than the one before, so a queued write meets a read of its way
+      for (int step = 0; step < 64; step++)
+        for (int side = 0; side < 2; side++)
+          handle = link.send(side, OP_WRITE, {regions[side][(step / 4) % 4][step % 4], 6'(24 + step / 16)}, step, 1);
+      wait_quiet(600, "presence every way, ways in turn");
+      wait_idle_clocks(400, "presence every way, ways in turn");
+      link.line_done_min = 20;
+      link.line_done_max = 60;
+
+      for (int side = 0; side < 2; side++)
+        for (int set = 0; set < 4; set++)
+          for (int order = 0; order < 4; order++)
+            tags.push_back(home.snoop(regions[side][set][order]));
+      wait_quiet(4000, "presence every way, recalls");
+      foreach (tags[index])
+        if (!home.answered_tag.exists(tags[index]) || home.answered_held[tags[index]] != 1)
+          fail("presence every way: a recall did not answer held = 1");
     end
   endtask
 
@@ -989,6 +1069,7 @@
     presence_queue();
     recalls_every_way();
     presence_every_slice();
+    presence_every_way();
     answers_in_every_slot();
     answers_wait_for_credits();
     final_checks("crossings");
@@ -1179,6 +1260,91 @@
     wait_quiet(800, "pending overflow");
   endtask
 
+  // One list per slice of every length up to that capacity, each parked behind a held acquisition and
+  // replayed in full, so every entry in turn ends a list. No command may be retried.
+  task automatic pending_every_length(int base_set);
+    link.line_done_min = 2;
+    link.line_done_max = 8;
+    for (int length = 1; length <= pending_capacity; length++) begin
+      logic [REGION_W-1:0] regions[8];
+      int handles[$];
+      longint answer_at;
+      answer_at = model.cycle + 4 * length + 40;
+      for (int slice = 0; slice < 8; slice++) begin
+        regions[slice] = fresh(slice, base_set + length % 16);
+        home.hold_response_until[longint'(regions[slice])] = answer_at + slice;
+        for (int step = 0; step < length; step++)
+          handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice], 6'(step)}, 4 * step + slice / 2, 0));
+      end
+      foreach (handles[index]) begin
+        wait_answer(handles[index], 1500, "pending every length");
+        if (link.status[handles[index]] != int'(STATUS_GRANTED))
+          fail($sformatf("pending every length: a command of a list of %0d was answered %0d, not granted (9.4)",
+                         length, link.status[handles[index]]));
+      end
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    wait_quiet(800, "pending every length");
+  endtask
+
+  // A full pending list in every slice that one replay half empties, then a new region's list and
+  // more commands for the three regions still waiting; every command must be answered in order.
+  task automatic pending_refill(int base_set);
+    logic [REGION_W-1:0] regions[8][5];
+    int handles[$];
+    longint first_at;
+    longint rest_at;
+    first_at = model.cycle + 400;
+    rest_at = first_at + 500;
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < 5; index++) begin
+        regions[slice][index] = fresh(slice, base_set + index);
+        home.hold_response_until[longint'(regions[slice][index])] = (index == 0) ? first_at + slice : rest_at + 4 * index + slice;
+      end
+    for (int step = 0; step < 72; step++)
+      for (int slice = 0; slice < 8; slice++)
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][step % 4], 6'(step / 4)}, step * 4 + slice / 2, 0));
+    while (model.cycle < first_at + 200)
+      @(posedge clk);
+    for (int step = 0; step < 12; step++)
+      for (int slice = 0; slice < 8; slice++) begin
+        int index;
+        index = (step < 3) ? 4 : 1 + step % 3;
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][index], 6'(32 + step)}, step * 4 + slice / 2, 0));
+      end
+    foreach (handles[index])
+      wait_answer(handles[index], 2000, "pending refill");
+    wait_quiet(800, "pending refill");
+  endtask
+
+  // One long list replaying in every slice while seven more regions park a command each,
+  // so all eight lists of a slice are in use and replay one after another.
+  task automatic pending_every_list(int base_set);
+    logic [REGION_W-1:0] regions[8][8];
+    int handles[$];
+    longint answer_at;
+    answer_at = model.cycle + 200;
+    for (int slice = 0; slice < 8; slice++)
+      for (int index = 0; index < 8; index++)
+        regions[slice][index] = fresh(slice, base_set + index);
+    for (int slice = 0; slice < 8; slice++) begin
+      home.hold_response_until[longint'(regions[slice][0])] = answer_at + slice;
+      for (int step = 0; step < 40; step++)
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][0], 6'(step)}, 4 * step + slice / 2, 0));
+    end
+    while (model.cycle < answer_at + 12)
+      @(posedge clk);
+    for (int index = 1; index < 8; index++)
+      for (int slice = 0; slice < 8; slice++)
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][index], 6'd0}, 4 * (index - 1) + slice / 2, 1));
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 1500, "pending every list");
+      expect_status(handles[index], int'(STATUS_GRANTED), "pending every list");
+    end
+    wait_quiet(800, "pending every list");
+  endtask
+
   task automatic run_gather();
     logic [REGION_W-1:0] regions[8];
     int handles[$];
@@ -1190,6 +1356,9 @@
     tracker_every_entry();
     pending_overflow(140);
     pending_overflow(190);
+    pending_every_length(60);
+    pending_refill(100);
+    pending_every_list(110);
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
@@ -1216,41 +1385,61 @@
   // Memory BIST
   // ========================================================================
 
-  task automatic run_bist();
+  // March C- takes ten accesses per word, and the tag and presence arrays hold 256 words.
+  localparam int MARCH_CYCLES = 10 * 256;
+
+  // One BIST run; bist_done must rise no earlier than a full March C- allows and hold with bist_en.
+  task automatic bist_once(bit expect_fail, logic [47:0] expect_bits, string what);
     longint start;
+    bist_en = 1;
+    start = model.cycle;
+    cycles(12);
+    if (lnk_active_seen || ha_active === 1'b1)
+      fail($sformatf("%s: lnk_active and ha_active did not fall when bist_en rose (7)", what));
+    while (bist_done !== 1'b1 && model.cycle - start < 40000)
+      @(posedge clk);
+    if (bist_done !== 1'b1)
+      fail($sformatf("%s: bist_done did not rise", what));
+    else if (model.cycle - start < MARCH_CYCLES)
+      fail($sformatf("%s: bist_done rose %0d cycles after bist_en, before a March C- test of 256 words can end (7)",
+                     what, model.cycle - start));
+    else
+      $display("%s: done after %0d cycles", what, model.cycle - start);
+    if (bist_fail !== expect_fail)
+      fail($sformatf("%s: bist_fail is %b, expected %b (7)", what, bist_fail, expect_fail));
+    model.bist_done_seen = 1;
+    model.bist_fail_bits = expect_bits;
+    check_read(REG_STATUS, {28'h0, expect_fail, 3'b100}, 32'h0000_000F, RESP_OKAY, {what, ", STATUS"});
+    check_read(REG_BIST_FAIL0, expect_bits[31:0], 32'hFFFF_FFFF, RESP_OKAY, {what, ", BIST_FAIL0"});
+    check_read(REG_BIST_FAIL1, {16'h0, expect_bits[47:32]}, 32'hFFFF_FFFF, RESP_OKAY, {what, ", BIST_FAIL1"});
+    cycles(20);
+    if (bist_done !== 1'b1 || bist_fail !== expect_fail)
+      fail($sformatf("%s: bist_done or bist_fail changed while bist_en is high (7)", what));
+    bist_en = 0;
+    cycles(20);
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("%s: bist_done %b and bist_fail %b 20 cycles after bist_en fell, not 0 (7)", what, bist_done, bist_fail));
+    model.bist_done_seen = 0;
+  endtask
+
+  task automatic run_bist();
     traffic.percent = 30;
     traffic.start();
     cycles(400);
     traffic.enabled = 0;
     wait_quiet(2000, "BIST, before");
 
-    bist_en = 1;
-    start = model.cycle;
-    cycles(12);
-    if (lnk_active_seen || ha_active === 1'b1)
-      fail("BIST: lnk_active and ha_active did not fall when bist_en rose (7)");
-    while (bist_done !== 1'b1 && model.cycle - start < 40000)
-      @(posedge clk);
-    if (bist_done !== 1'b1)
-      fail("BIST: bist_done did not rise");
-    else
-      $display("BIST: done after %0d cycles", model.cycle - start);
-    if (bist_fail !== 1'b0)
-      fail("BIST: bist_fail is high with fault-free SRAMs");
-    model.bist_done_seen = 1;
-    check_read(REG_STATUS, 32'h0000_0004, 32'h0000_000F, RESP_OKAY, "STATUS after BIST");
-    check_read(REG_BIST_FAIL0, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "BIST_FAIL0 after BIST");
-    check_read(REG_BIST_FAIL1, 32'h0, 32'hFFFF_FFFF, RESP_OKAY, "BIST_FAIL1 after BIST");
-    cycles(20);
-    if (bist_done !== 1'b1)
-      fail("BIST: bist_done fell while bist_en is high (7)");
-    bist_en = 0;
-    cycles(20);
-    if (bist_done !== 1'b0)
-      fail("BIST: bist_done did not fall after bist_en (7)");
+    // Idle gating is turned off for both runs. With it on, a slice does not
+    // start a second run before a core reset, which the bist-rerun check
+    // reports on its own.
+    check_write(REG_IDLE_EN, 32'h0000_0000, 4'b0001, 0, RESP_OKAY, "BIST, IDLE_EN");
+    model.idle_en = 8'h00;
+    bist_twice();
     cycles(400);
     if (lnk_active_seen || ha_active === 1'b1)
       fail("BIST: the ports opened after a BIST run without a core reset (3.4)");
+    check_write(REG_IDLE_EN, 32'h0000_00FF, 4'b0001, 0, RESP_OKAY, "BIST, IDLE_EN back");
+    model.idle_en = 8'hFF;
 
     // A core reset must follow before functional traffic.
     apply_core_reset(10);
@@ -1258,6 +1447,26 @@
     traffic.start();
     cycles(600);
     final_checks("BIST");
+  endtask
+
+  // A stuck bit planted in the pending-list SRAM model of every slice (SRAM 6s + 5) must be
+  // found, and a second run without a core reset must test every SRAM again and replace the results.
+  task automatic bist_twice();
+    logic [47:0] pending_srams;
+    pending_srams = '0;
+    for (int slice = 0; slice < 8; slice++)
+      pending_srams[6 * slice + 5] = 1'b1;
+    roc_sram_fault_pkg::pending_stuck = 1;
+    bist_once(1, pending_srams, "BIST with a stuck bit");
+    roc_sram_fault_pkg::pending_stuck = 0;
+    cycles(30);
+    bist_once(0, '0, "BIST again");
+  endtask
+
+  // Outside the bench's runs: the same two BIST runs with IDLE_EN at its reset value
+  task automatic run_bist_rerun();
+    wait_quiet(200, "BIST rerun, before");
+    bist_twice();
   endtask
 
   // ========================================================================

@@ -2,6 +2,12 @@
 // fakeregfile_64x64.sv : two-port 64x64 register file model
 // ==========================================================================
 
+// The testbench sets this flag to plant a stuck-at fault for memory BIST.
+// Every instance reads bit 0 of word 9 as 1 while it is set.
+package roc_sram_fault_pkg;
+  bit pending_stuck = 1'b0;
+endpackage
+
 module fakeregfile_64x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -41,6 +47,8 @@ module fakeregfile_64x64 (
     if (ren_in === 1'b1) begin
       if (wen_in === 1'b1 && raddr_in == waddr_in) begin
         rdata_out <= 'x;
+      end else if (roc_sram_fault_pkg::pending_stuck && raddr_in == 6'd9) begin
+        rdata_out <= memory[raddr_in] | 64'd1;
       end else begin
         rdata_out <= memory[raddr_in];
       end
