@@ -83,3 +83,8 @@ scratch-final-1,0983db9,roc_slice,final,-0.0163,-0.0309,0.0242,0,,4140.6,28995,f
 flow-top-13,beb8ec6,roc_top,detail_place,-0.0593,-0.1310,0.0163,,,5005.3,26591,RTL of 469b3a5 merged; 250 ps transition limit on the whole design in the flow SDC; worst router word[72] to idle_ctrl wake[7] (14 levels) and the core reset synchronizer to u_slice7 and u_slice3 rst_n; shift +0.9507
 flow-top-13,beb8ec6,roc_top,global_route,,,,29721,,5005.3,26591,congestion map; M6 14851 M2 4733 M4 3648 M3 2594 M7 1978 M5 1917; horizontal over the slices 8969 gcells; vertical in the edge and closed channels 3718; wire length 1.41 m
 signoff-scratch-1,0983db9,roc_slice,signoff,-0.0228,,-0.0016,0,0,4087.8,27198,signoff run on the scratch-final-1 slice in a checkout of 0983db9: FAIL; real misses ir (VDD 1.04% against 0.6% at the pending SRAM), slack (clock_stopped output -22.8 ps SS, tracker gate enable -14.6 ps SS, wake to busy hold -1.6 ps FF), electrical (14 ports meet logic unbuffered), record; 16 checks passed under stale pending rows (drc lvs antenna routing among them); 1681 s
+bench-top-4,6e4e6ac,roc_top,rtl,,,,,,,,make bench-top on 2 threads with the steps for the mutant survivors: 12 runs pass in 5.1 s of processor time (crossings 44032 cycles 1.70 s; gather 21278 cycles 1.39 s; bist 7502 cycles 0.27 s); 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
+bench-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make bench-slice on 2 threads: 12 runs pass in 5.6 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+bench-mut-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 9 29 100 101 108 caught by the new steps; survivors 25 (pending entry 42 for 46 as highest free; not reached) and 96 (busy without the credit term; equivalent by argument); 465 s
+bench-mut-top-3,6e4e6ac,roc_top,rtl,,,,,,,,make mutants-top on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 1 9 100 102 110 111 caught by the new steps; survivors 4 (tag address bit 0 at every functional access) and 90 (last created slot loaded every cycle); both equivalent by argument; 1435 s
+checks-bist-rerun-1,6e4e6ac,roc_top,rtl,,,,,,,,make bist-rerun on 2 threads: FAIL; the second BIST run without a core reset and with IDLE_EN at its reset value reports done 12 cycles after bist_en with the first run's results (BIST_FAIL0 20820820 BIST_FAIL1 8208); the first run finds the planted stuck bit in all 8 pending-list SRAMs after 2563 cycles
