@@ -16,22 +16,31 @@ inside the design. The slice partition is tested where it stands, as
 ``dut.u_slice0`` to ``dut.u_slice7``, so both sign-off configurations run the
 same bench.
 
+Memory BIST needs a faulty SRAM to show that it finds one. The model of the
+pending-list SRAM therefore reads bit 0 of word 9 as 1 while the flag
+``pending_stuck`` of the package ``roc_sram_fault_pkg``, defined beside the
+model, is set. Only the BIST run sets it, and only for its first BIST run. No
+other run and no other script changes the flag, so the model is fault-free
+everywhere else.
+
 The files of the bench are listed below.
 
-=============================== ==========================================================
-File                            Content
-=============================== ==========================================================
-``model/roc_ref_pkg.sv``        reference model and scoreboard, field helpers, register map
-``tb/roc_link_agent.sv``        accelerator and link layer: request words, completions,
-                                back-invalidate answers, flush
-``tb/roc_home_agent.sv``        home agent: credits, acquire answers, conflict snoops,
-                                another owner with line data versions
-``tb/roc_traffic.sv``           streaming workload over regions and slices
-``tb/roc_tb.sv``                design ports, clock, per-cycle step of all agents,
-                                AXI4-Lite master, reset and BIST drivers
-``tb/roc_tests.svh``            the runs
-``tb/roc_cases.svh``            the protocol counterexamples as directed runs
-=============================== ==========================================================
+=================================== ==========================================================
+File                                Content
+=================================== ==========================================================
+``model/roc_ref_pkg.sv``            reference model and scoreboard, field helpers, register map
+``tb/roc_link_agent.sv``            accelerator and link layer: request words, completions,
+                                    back-invalidate answers, flush
+``tb/roc_home_agent.sv``            home agent: credits, acquire answers, conflict snoops,
+                                    another owner with line data versions
+``tb/roc_traffic.sv``               streaming workload over regions and slices
+``tb/roc_tb.sv``                    design ports, clock, per-cycle step of all agents,
+                                    AXI4-Lite master, reset and BIST drivers
+``tb/roc_tests.svh``                the runs
+``tb/roc_cases.svh``                the protocol counterexamples as directed runs
+``tb/models/fakeregfile_64x64.sv``  two-port model of the pending-list SRAM, with a stuck bit
+                                    that the BIST run plants through ``roc_sram_fault_pkg``
+=================================== ==========================================================
 
 1.1 Sampling and driving
 ------------------------
@@ -268,7 +277,14 @@ Run                  Content
                      every slice, and a region acquired again in each acquire entry;
                      in every slice, three snoop answers waiting at once (one in the
                      home-agent port, one in the slice, one in its snoop queue)
-                     while the home agent returns no ``ha_srsp`` credit
+                     while the home agent returns no ``ha_srsp`` credit; in every
+                     slice, the second acquire of a region held while another
+                     command for it is looked up; the eight recalled ways of two
+                     sets acquired again with one new line each and recalled; in
+                     every slice, five full sets, and for each way a recall in the
+                     fifth set followed by hits at one per cycle to that way of the
+                     other four, each followed by a stop of every slice clock, then
+                     hits to all ways in turn and a recall of every region
 ``test=gather``      48 commands on port 0 and 16 on port 1 parked behind eight
                      acquisitions, one per slice, answered in one burst; the same
                      with refusals; a replay burst beside hits on both ports; four
@@ -276,9 +292,20 @@ Run                  Content
                      entry refused once; every tracker entry of every slice valid
                      but one, then one more grant and a retry when full; 72
                      commands per slice parked behind slow acquisitions, the rest
-                     answered retry, twice, every slice parking the same number
-``test=bist``        memory BIST after traffic, its outputs and registers, the ports
-                     closed after it until the core reset, then traffic
+                     answered retry, twice, every slice parking the same number;
+                     one list per slice of every length from 1 to that number, none
+                     retried; a full list half emptied by one replay, then a new
+                     region's list and more commands for the three regions still
+                     waiting; one list of 40 replaying while seven more regions
+                     park a command each, so all eight lists of a slice are in use
+``test=bist``        memory BIST after traffic with idle gating off and a stuck bit
+                     planted in every pending-list SRAM, which must be reported in
+                     ``bist_fail`` and in the SRAM's bit of ``BIST_FAIL0`` or
+                     ``BIST_FAIL1``; a second run without a core reset and without
+                     the fault, which must test again (``bist_done`` no earlier than
+                     2,560 cycles, ten accesses per word of a 256-word array) and
+                     clear the results; the ports closed until the core reset, then
+                     traffic
 ``test=errors``      reserved opcode, reserved completion kind, duplicate and stale
                      line dones, back-invalidate answers with a wrong serial or for a
                      line without a snoop in every slice, ``ha_rsp`` with op 0 or 3
@@ -403,9 +430,13 @@ The items below are not checked by this testbench.
 
 * SRAM enables in idle cycles and per lookup are checked by assertions in the
   slice RTL.
-* ``bist_fail`` high and non-zero ``BIST_FAIL0`` and ``BIST_FAIL1`` need a
-  faulty SRAM, which the bench cannot place without reaching inside the
-  design. Only the fault-free outcome is checked.
+* A faulty SRAM is modelled only in the pending-list SRAM, the one macro
+  whose model the project keeps. Faults in the tag and presence arrays are
+  not planted, because their models are the kit's.
+* A second BIST run without a core reset is checked in the bench with idle
+  gating off. With ``IDLE_EN`` at its reset value it is checked by the
+  separate script ``make bist-rerun``, which fails on the current RTL
+  (section 8.2).
 * A tag parity error cannot be caused from the ports, so its ``retry`` answer
   and count are not checked.
 * Scan shift and ``test_mode`` are held low. Scan chains are checked by the
@@ -433,30 +464,30 @@ The items below are not checked by this testbench.
 --------
 
 Both sign-off configurations pass the lock, design, bench and coverage checks
-with the runs below, at commit ``5961f1b`` (runs bench-top-1 and
-bench-slice-1 of the runs table). The times are the processor seconds of each
+with the runs below, at commit ``6e4e6ac`` (runs bench-top-4 and
+bench-slice-3 of the runs table). The times are the processor seconds of each
 run of the top on the RTL, and the cycles are those of the core clock at
 1.0 ns.
 
 ================== ========= ======== ===============================================
 Run                Cycles    Seconds  Figures
 ================== ========= ======== ===============================================
-``workload``       4,680     0.45     ``throughput_gbps`` 128.00, ``workload_retries``
+``workload``       4,680     0.41     ``throughput_gbps`` 128.00, ``workload_retries``
                                       0, ``line_completion_cycles`` 19.9
-``quarter``        4,278     0.17
-``idle``           3,469     0.05
-``latency``        3,716     0.06     ``hit_latency_cycles`` 7
-``core_reset``     5,882     0.37
-``axil_reset``     1,941     0.10
-``registers``      2,786     0.09
-``crossings``      30,272    0.75
-``gather``         5,026     0.19
-``bist``           4,820     0.13
-``errors``         3,548     0.06
-``cases``          11,000    0.26
+``quarter``        4,278     0.19
+``idle``           3,469     0.07
+``latency``        3,716     0.09     ``hit_latency_cycles`` 7
+``core_reset``     5,882     0.41
+``axil_reset``     1,941     0.11
+``registers``      2,786     0.11
+``crossings``      44,032    1.70
+``gather``         21,278    1.39
+``bist``           7,502     0.27
+``errors``         3,548     0.10
+``cases``          11,000    0.29
 ================== ========= ======== ===============================================
 
-The twelve runs take 2.7 seconds together, against the 40 seconds allowed.
+The twelve runs take 5.1 seconds together, against the 40 seconds allowed.
 The workload window holds 6,000 granted lines in 3,000 cycles with no stalled
 port cycle and no retry, 9 snoops and 2 victim recalls. The gather run finds
 a tracker of 40 entries and 60 commands parked per slice before the first
@@ -466,64 +497,57 @@ retry.
 -----------
 
 Mutants were drawn and run by the sign-off command for each configuration
-at commit ``5961f1b``, with four threads (runs bench-mut-top-1 and
-bench-mut-slice-1 of the runs table). Both pass, with the counts below.
-Mutants that the command proved to change no output were replaced and are
-not counted.
+at commit ``6e4e6ac``, with two threads (runs bench-mut-top-3 and
+bench-mut-slice-3 of the runs table). Both pass, with the counts below.
+Mutants that the command proved to change no output, or set aside by its
+rule, were replaced and are not counted.
 
 =========== ================= ==================
 Level       All modules       Control logic
 =========== ================= ==================
-roc_top     27 of 30 caught   17 of 20 caught
-roc_slice   26 of 30 caught   16 of 20 caught
+roc_top     29 of 30 caught   19 of 20 caught
+roc_slice   29 of 30 caught   19 of 20 caught
 =========== ================= ==================
 
-After the home-agent port was given landing registers, the same draw on the
-top caught 25 of 30 and 16 of 20 (run bench-mut-top-0). Two directed steps
-were added for the survivors: three snoop answers per slice held by
-``ha_srsp`` credits (crossings run) and a core reset with every pending list
-full (core reset run). Between them they catch the slice's snoop answer
-register loading while its word waits, the pending list's free entries kept
-through a core reset, and a recall head state that left a snoop of a region
-the slice does not own unanswered. Earlier steps added for survivors were
-back-invalidate answers in all four completion slots, an acquire in each
-acquire entry, two full sets per slice, the pending list after a core reset,
-and slow request credits.
+The same draw on the RTL of ``469b3a5`` left survivors at both levels (runs
+bench-mut-slice-2 and bench-mut-top-2). Steps for them were added at
+``6e4e6ac``: a stuck bit planted in the pending-list SRAM model and a second
+BIST run (BIST run), every way of five sets with hits per way followed by a
+stop of every slice clock, freed ways acquired again, and a second acquire
+held behind table activity (crossings run), and pending lists of every
+length, refilled, and all eight in use (gather run). The run record "Bench
+steps for the mutant survivors" gives each survivor's change and the step
+that catches it. Earlier steps added for survivors were three snoop
+answers per slice held by ``ha_srsp`` credits, a core reset with every
+pending list full, back-invalidate answers in all four completion slots, an
+acquire in each acquire entry, two full sets per slice, the pending list
+after a core reset, and slow request credits.
 
-With the unit clock gates of commit ``469b3a5`` the draw gave 27 of 30 and
-16 of 20 for the slice and 27 of 30 and 15 of 20 for the top (runs
-bench-mut-slice-2 and bench-mut-top-2), with four new survivors in the top's
-control draw. One is in the gates themselves: with the BIST gate's
-``state != IDLE`` term stuck at 0, ``bist_done`` stays high from the fall of
-``bist_en`` until the next core reset, which no run reads. It is listed
-below and waits for a check in the BIST run.
-
-The survivors are listed below, each with the reason why no run reaches it.
+The survivors left are listed below, each with its reason.
 
 =========== ============================================================ ==================================================
 Level       Survivor                                                     Reason
 =========== ============================================================ ==================================================
-roc_top     ready pending list pick, one list term stuck at 1            an unready list is never replayed, so no change
-roc_top     tag array address bit 0 inverted at every functional access  reads and writes move together
-roc_top     BIST element and operation steps in one slice                a shortened March test still passes fault-free
-                                                                         SRAMs, and ``bist_done`` waits for the other
-                                                                         slices
-roc_top     presence read enable stuck at 1                              power only; the SRAM enable assertions cover it,
-                                                                         and mutants run without assertions
-roc_top     pending write valid after reset                              writes a free entry that is never read
-roc_slice   presence write queue drains a second entry in one cycle      not reached by any run so far
-roc_slice   root clock gate's test enable stuck at 0                     shows only in scan, with ``test_mode`` high
-roc_slice   pending list, last free entry and returned entry 37          capacity and order stay the same in every run
-roc_slice   slice busy without the command credit term                   the credit leaves in the cycle after its command
-                                                                         is taken, while that command keeps the lookup
-                                                                         pipeline busy
-roc_slice   presence drain held back as if a lookup were decided         only delays a drain; lookups take queued bits by
-                                                                         bypass
-roc_slice   zeroing write of presence way 3                              not reached by any run so far
-roc_slice   BIST check register reset                                    needs a faulty SRAM
-roc_top     BIST unit gate without its state term                        ``bist_done`` is not read after ``bist_en``
-                                                                         falls and before the next core reset
+roc_top     tag array address bit 0 inverted at every functional access  equivalent: reads and writes go to the same
+                                                                         swapped row, initialization writes every row
+roc_slice   slice busy without the command credit term                   equivalent: a credit is high only in the cycle
+                                                                         after its command was selected, when that
+                                                                         command's lookup keeps the slice busy
+roc_slice   pending list, entry 42 given as the highest free entry       not reached: needs entry 46 free with every
+            instead of 46                                                entry above it taken
+roc_top     pending list's last created slot loaded in every cycle       equivalent: the slot is read only in the cycle
+                                                                         after a list was created, and then holds the
+                                                                         same value
 =========== ============================================================ ==================================================
+
+The second BIST run found a miss in the RTL. With ``IDLE_EN`` at its reset
+value a slice's root gate closes once ``bist_en`` falls, so its BIST engine
+stays done until a core reset, and a second run without a core reset reports
+done 12 cycles after ``bist_en`` with the results of the first (run
+checks-bist-rerun-1). The bench's BIST run therefore keeps ``IDLE_EN`` at
+zero for its two BIST runs, and the separate check ``make bist-rerun`` runs
+them with idle gating on. It fails until the RTL is fixed and is listed in
+signoff/pending.
 
 8.3 Coverage
 ------------
@@ -611,4 +635,28 @@ no snoop answered while ``ha_srsp`` has no credit               the same
 every slice answered retry before the second core reset         8 commands per slice instead of 72
 every command parked after that reset is answered               mutant of the pending list's free entries kept
                                                                 through the reset (27)
+=============================================================== ===================================================
+
+The checks of the steps added at commit ``6e4e6ac`` were seen to fail on the
+mutants below, each run alone on a bench built from the changed testbench
+and the saved mutated netlists of the same draw at ``d23f203``.
+
+=============================================================== ===================================================
+Check                                                           Fault that made it fail
+=============================================================== ===================================================
+every pending-list SRAM reported after a run with a stuck bit   BIST read check never loading (slice 108); March
+                                                                test ending after one element (top 9); March test
+                                                                without reads (top 102)
+a second BIST run tests again and clears the results            BIST engine staying done (top 110); the RTL itself
+                                                                with idle gating on (``make bist-rerun``)
+``bist_done`` no earlier than a full March C- allows            the RTL itself with idle gating on
+every slice clock stops after hits to one way of four sets      queued presence write held back (slice 100), or
+                                                                drained without a write (slice 9); one presence
+                                                                way read in every cycle (top 111)
+no back-invalidate for a line that the accelerator never held,  freed way 3 keeping its presence row (slice 101)
+in a freed way acquired again
+every parked command answered, in order, after a refill         pending entry 37 never given back (slice 29)
+every command of eight lists in one slice answered              replay picking list 6 for list 7 (top 1)
+no grant before the home agent answers a second acquire         acquire entry taking the old answer again (top
+                                                                100)
 =============================================================== ===================================================
