@@ -91,3 +91,8 @@ checks-slvt-1,ccf6a20,roc_slice,final,,,,,,,27198,slvt-share on final.odb of scr
 checks-utilization-1,ccf6a20,roc_slice,final,,,,,,4087.8,27198,utilization: 52.5% at sizing on a floorplan of the same outline from an earlier build and 55.3% on final.odb of scratch-final-1; channels between slices 12.000 um and top cells 14.0% of the channel area on the placed top of flow-top-13; fault target caught
 checks-clock-gating-2,ccf6a20,roc_top,final,,,,,,,39521,clock-gating on final.v of scratch-final-1 linked into the synthesized top of flow-top-13: 97.2% flat (slice 97.2% with 120 flops on the root gate alone; top 96.7%); root gate in all 8 slices once the escaped flat names were read; fault target caught
 checks-power-10,ccf6a20,roc_top,synthesis,,,,,,,12666,power-ratios-top on the hierarchical synth.v of flow-top-13 without flattening (the divider's gate found in the flat link) and slices as the views of scratch-final-1: top cells full 2.714 mW quarter 54.2% idle 28.9% on pin loads; block with checks-power-9 29.546 mW quarter 41.1% idle 12.4% (limits 40% and 15%)
+bench-top-4,6e4e6ac,roc_top,rtl,,,,,,,,make bench-top on 2 threads with the steps for the mutant survivors: 12 runs pass in 5.1 s of processor time (crossings 44032 cycles 1.70 s; gather 21278 cycles 1.39 s; bist 7502 cycles 0.27 s); 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
+bench-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make bench-slice on 2 threads: 12 runs pass in 5.6 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+bench-mut-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 9 29 100 101 108 caught by the new steps; survivors 25 (pending entry 42 for 46 as highest free; not reached) and 96 (busy without the credit term; equivalent by argument); 465 s
+bench-mut-top-3,6e4e6ac,roc_top,rtl,,,,,,,,make mutants-top on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 1 9 100 102 110 111 caught by the new steps; survivors 4 (tag address bit 0 at every functional access) and 90 (last created slot loaded every cycle); both equivalent by argument; 1435 s
+checks-bist-rerun-1,6e4e6ac,roc_top,rtl,,,,,,,,make bist-rerun on 2 threads: FAIL; the second BIST run without a core reset and with IDLE_EN at its reset value reports done 12 cycles after bist_en with the first run's results (BIST_FAIL0 20820820 BIST_FAIL1 8208); the first run finds the planted stuck bit in all 8 pending-list SRAMs after 2563 cycles
