@@ -5,7 +5,7 @@
 # A net loads a channel when it has a slice pin on an edge facing it, and
 # crosses a cut when its pins lie on both sides of the cut's x.
 proc report_channel_wires { path } {
-  global column_channel edge_channel spine_channel slice_columns
+  global column_channel side_channel edge_channel spine_channel slice_columns
 
   set block [ord::get_db_block]
   set slice_master [[ord::get_db] findMaster roc_slice]
@@ -19,7 +19,7 @@ proc report_channel_wires { path } {
     north [list [expr { $die_height - $edge_channel }] $die_height]]
   set cuts {}
   for { set column 1 } { $column < $slice_columns } { incr column } {
-    lappend cuts [expr { $column * ($slice_width + $column_channel) + $column_channel / 2.0 }]
+    lappend cuts [expr { $side_channel + $column * ($slice_width + $column_channel) - $column_channel / 2.0 }]
   }
 
   set counts [dict create]

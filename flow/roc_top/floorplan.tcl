@@ -18,7 +18,8 @@ set db    [ord::get_db]
 set slice_master [$db findMaster roc_slice]
 set slice_width  [um [$slice_master getWidth]]
 set slice_height [um [$slice_master getHeight]]
-set die_width    [expr { $slice_columns * $slice_width + ($slice_columns + 1) * $column_channel }]
+set die_width    [expr { $slice_columns * $slice_width + ($slice_columns - 1) * $column_channel \
+                        + 2 * $side_channel }]
 set die_height   [expr { 2 * $slice_height + 2 * $edge_channel + $spine_channel }]
 set die_width    [expr { round($die_width * 1000.0) / 1000.0 }]
 set die_height   [expr { round($die_height * 1000.0) / 1000.0 }]
@@ -41,7 +42,7 @@ set closed_channels {}
 for { set index 0 } { $index < 2 * $slice_columns } { incr index } {
   set name   [format $slice_pattern $index]
   set column [expr { $index % $slice_columns }]
-  set x [expr { $column_channel + $column * ($slice_width + $column_channel) }]
+  set x [expr { $side_channel + $column * ($slice_width + $column_channel) }]
   if { $index < $north_row_first } {
     set y $edge_channel
     set orient R0
@@ -108,7 +109,7 @@ foreach gap $closed_channels {
 
 set centre_x [expr { $die_width / 2.0 }]
 set passthrough_west [expr { $centre_x - $passthrough_span / 2.0 }]
-set first_column_east [expr { $column_channel + $slice_width }]
+set first_column_east [expr { $side_channel + $slice_width }]
 
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
 set_io_pin_constraint -pin_names [port_names $spine_link_ports] \

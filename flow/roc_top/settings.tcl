@@ -6,9 +6,15 @@
 # Floorplan
 # ------------------------------------------------------------------------------
 
+# The channels between slices are 12 um. The edge channels are wider, since
+# at 12 um (west, east) and 14 um (north, south) global routing overflowed
+# where the router's wires turn into the north channel and where the
+# home-agent traffic runs down to its port. The two widths hold the die at
+# an aspect of 1.6.
 set slice_columns       4
 set column_channel      12.0
-set edge_channel        14.0
+set side_channel        21.6
+set edge_channel        19.71
 set spine_channel       12.0
 set core_margin         {0.432 0.54}
 set slice_halo          1.0
@@ -28,8 +34,8 @@ set north_ports         {s_axil_* axil_clk_out}
 set south_ports         {clk rst_n axil_rst_n test_mode scan_en scan_in* scan_out* bist_*}
 set passthrough_ports   {pt_in_valid pt_in_data*}
 set passthrough_outputs {pt_out_valid pt_out_data*}
-set passthrough_span    220.0
-set passthrough_slots   22
+set passthrough_span    400.0
+set passthrough_slots   40
 set passthrough_layers  {M3 M5 M7}
 
 # Home-agent pins and port share the middle of the east edge
@@ -47,19 +53,25 @@ set spine_link_span     100.0
 # Each area keeps clear of the slice halos and is clipped to the core.
 # The pass-through stages sit in the spine under the bus pins' span, so each
 # bit runs straight up on M7 over the middle slices from pin to flop.
+# Only the snoop merge's output queue is fenced. Its slice grants and the
+# gates that select a slice's word are left to the placer, so they settle
+# beside their slices and about one word per row runs along the spine, where
+# the fenced merge had drawn all eight slices' words to the west end. The
+# registers start east of the corner where the north row's link wires turn.
 set regions {
   link_west  {u_router/* u_gather/*}
-             {0 0 11 H}
-  link_spine {u_snoop_merge/*}
-             {11 H/2-5 C-112 H/2+5}
+             {0 0 20.6 H}
+  link_spine {u_snoop_merge/lnk_snp_* u_snoop_merge/skid_* u_snoop_merge/after_last*
+              u_snoop_merge/grant_slice* u_snoop_merge/u_head_gate/* u_snoop_merge/u_skid_gate/*}
+             {20.6 H/2-5 C-202 H/2+5}
   agent_east {u_ha_port/*}
-             {W-11 H/2-80 W H/2+80}
+             {W-20.6 H/2-80 W H/2+80}
   registers  {u_regs/* u_clock_divider/*}
-             {13 H-13 124 H}
+             {44 H-18.71 155 H}
   passthrough_south {u_passthrough/stage1_* u_passthrough/u_stage1_gate/*}
-             {C-110 H/2-5 C+110 H/2}
+             {C-200 H/2-5 C+200 H/2}
   passthrough_north {u_passthrough/pt_out_* u_passthrough/u_stage2_gate/*}
-             {C-110 H/2 C+110 H/2+5}
+             {C-200 H/2 C+200 H/2+5}
 }
 
 # Stage flops stand at the x of their bit's pins: instance prefix, port prefix
