@@ -96,3 +96,9 @@ bench-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make bench-slice on 2 threads: 12 run
 bench-mut-slice-3,6e4e6ac,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 9 29 100 101 108 caught by the new steps; survivors 25 (pending entry 42 for 46 as highest free; not reached) and 96 (busy without the credit term; equivalent by argument); 465 s
 bench-mut-top-3,6e4e6ac,roc_top,rtl,,,,,,,,make mutants-top on 2 threads: 29 of 30 (bar 26) and 19 of 20 (bar 14); 1 9 100 102 110 111 caught by the new steps; survivors 4 (tag address bit 0 at every functional access) and 90 (last created slot loaded every cycle); both equivalent by argument; 1435 s
 checks-bist-rerun-1,6e4e6ac,roc_top,rtl,,,,,,,,make bist-rerun on 2 threads: FAIL; the second BIST run without a core reset and with IDLE_EN at its reset value reports done 12 cycles after bist_en with the first run's results (BIST_FAIL0 20820820 BIST_FAIL1 8208); the first run finds the planted stuck bit in all 8 pending-list SRAMs after 2563 cycles
+flow-top-20,f97ac23,roc_top,detail_place,-0.0585,-0.2291,0.0175,,,,,edge channels 16.8 um west and east and 16.74 um north and south (die 517.152 x 323.040 um); worst the core reset to u_slice3 and u_slice7 rst_n; slice abstract of f528ffe; 3 threads
+flow-top-20,f97ac23,roc_top,global_route,,,,9152,,,,congestion map; most overflow in the spine (snoop words of all eight slices drawn to the fenced merge) and the north end of the west channel; wire length 1.417 m
+flow-top-21,f97ac23,roc_top,detail_place,-0.0314,-0.1264,0.0169,,,5012.4,26817,as flow-top-20 with only the snoop merge's output queue fenced and the registers east of the north-west corner; worst the router word to the idle control's wake[7]
+flow-top-21,f97ac23,roc_top,global_route,,,,3638,,5012.4,26817,congestion map; M2 1391 M6 971 M4 678; spine cut at x 150 um 81 routed wires (was 100); rest at the spine's centre under the pass-through stages; wire length 1.392 m
+flow-top-22,89d6c6e,roc_top,detail_place,-0.0676,-0.2914,0.0014,,,5034.6,27030,edge channels 21.6 um and 19.71 um (die 526.752 x 328.980 um); pass-through over 400 um in 40 slots; worst the core reset to u_slice3 rst_n
+flow-top-22,89d6c6e,roc_top,global_route,,,,501,,5034.6,27030,congestion map; M2 255 M6 125 M4 102; mostly the spine at x 375 to 425 um where the snoop select pairs of the east columns meet; wire length 1.376 m
