@@ -417,6 +417,17 @@ Slice cells   Slice (um)         Die (um)          Macro columns
 These are estimates. The outline is fixed at RTL freeze from the measured cell
 area and then joins the specification's limits.
 
+The edge channels were later widened, because global routing of the placed
+top overflowed where the router's wires turn into the north channel and
+beside the home-agent port (runs flow-top-13 to flow-top-22). The west and
+east edge channels are 21.6 um and the north and south 19.71 um, which keeps
+the die at an aspect of 1.6, and the channels between slices stay at 12 um.
+The die is then 4 *w* + 79.2 um wide and 2 *h* + 51.42 um high, so the slice
+shape follows *w* = 0.8 *h* + 0.77 um. With the slice of run flow-slice-5
+(111.888 x 138.780 um) the die is 526.752 x 328.980 um. The slice's own
+outline script still uses the earlier relation, which differs by less than
+one 0.432 um step.
+
 5.2 Macros
 ----------
 
@@ -460,9 +471,10 @@ section 5.4.
 
 The router and the gather sit in the west channel beside the link pins, and
 the gather takes each row's answers from the west end of its outer channel.
-The snoop merge is fenced in the west end of the spine, with the link's snoop
-pins in the middle 100 um of the west edge, so the slices' snoop buses run
-straight along the spine. The home-agent port sits in the east channel. The registers and the divider sit at the west end of the
+The snoop merge's output queue is fenced in the west end of the spine, with
+the link's snoop pins in the middle 100 um of the west edge. Each row's snoop
+word passes from slice to slice westwards through a chain stage beside each
+slice, so one word per row runs along the spine. The home-agent port sits in the east channel. The registers and the divider sit at the west end of the
 north channel. The top routes on M1 to M7 and the slices on M1 to M6, so the
 top can cross a slice only vertically on M7.
 
@@ -547,21 +559,24 @@ or narrowed where a channel runs over.
 5.5 Pass-through
 ----------------
 
-The pass-through bus enters on pins that span 220 um at the middle of the
+The pass-through bus enters on pins that span 400 um at the middle of the
 south edge and leaves on pins at the same x on the north edge. The bits are
-dealt in order to 22 slots of 10 um, so that the pins spread evenly over the
+dealt in order to 40 slots of 10 um, so that the pins spread evenly over the
 span. Both stages
 sit in the spine between the two rows of slices, and each stage flop stands
 at the x of its own pin, so every bit runs straight up on M7 over the slices
-of the second and third columns. The inverter or buffer that each stage flop
+it passes. The inverter or buffer that each stage flop
 drives stands beside it, because the scan flop has only an inverted output.
 The spine keeps the 1,154 flops out of the vertical channels, which carry no
 rows beside the inner slices.
 
 With 0.25 of M7 held back, the global router gave M7 over a slice about
 three tracks per gcell of 0.57 um. A span of 120 um was too narrow for the
-bus (run flow-top-8), so the span is 220 um and the top holds back 0.1 of
-M7, since M7 carries long straight runs there with few vias. The figures of
+bus (run flow-top-8), so the span became 220 um and the top holds back 0.1 of
+M7, since M7 carries long straight runs there with few vias. At 220 um the
+stage flops and their via stacks from M7 crowded the spine's centre, and
+global routing overflowed there (run flow-top-21), so the span is now 400 um
+(run flow-top-22). The figures of
 the placed top are estimates until the top is routed.
 
 6. Power grid and IR drop
