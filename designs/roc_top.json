@@ -21,6 +21,7 @@
     "rtl/roc_clock_divider.sv",
     "rtl/roc_router.sv",
     "rtl/roc_gather.sv",
+    "rtl/roc_snoop_stage.sv",
     "rtl/roc_snoop_merge.sv",
     "rtl/roc_ha_port.sv",
     "rtl/roc_regs.sv",

@@ -92,12 +92,31 @@ module roc_snoop_merge
   // Shared bus per row
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    row_word = '0;
-    for (int slice = 0; slice < SLICES; slice++) begin
-      row_word[slice / ROW_SLICES] = row_word[slice / ROW_SLICES]
-                                   | (snp_data[slice] & {SLICE_SNP_W{grant[slice]}});
+  // Each row's word passes from its east slice to its west slice, one stage
+  // beside each slice, so that one word per row runs along the spine. The
+  // stages are modules of their own to keep synthesis from balancing the
+  // chain into a tree that gathers every slice's word at one place.
+  logic [SLICES-1:0][SLICE_SNP_W-1:0] chain;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_chain
+    logic [SLICE_SNP_W-1:0] upstream;
+
+    if (slice % ROW_SLICES == ROW_SLICES - 1) begin : g_east
+      assign upstream = '0;
+    end else begin : g_inner
+      assign upstream = chain[slice + 1];
     end
+
+    roc_snoop_stage u_stage (
+      .upstream (upstream),
+      .word     (snp_data[slice]),
+      .select   (grant[slice]),
+      .merged   (chain[slice])
+    );
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    assign row_word[row] = chain[row * ROW_SLICES];
   end
 
   assign merged   = row_word[0] | row_word[1];
