@@ -77,14 +77,23 @@ Figure                      flow-top-13  flow-top-20  flow-top-21  flow-top-22  
 =========================== ============ ============ ============ ============ ============
 Die (um)                    507.6 x      517.2 x      517.2 x      526.8 x      526.8 x
                             317.6        323.0        323.0        329.0        329.0
-Overflow, gcells            29,721       9,152        3,638        501          see runs
-Overflow on M6              14,851       n/a          971          125          table
-WNS func, ps                -59.3        -58.5        -31.4        -67.6
-Wire length, m              1.41         1.42         1.39         1.38
+Overflow, gcells            29,721       9,152        3,638        501          105
+Overflow on M6              14,851       n/a          971          125          23
+WNS func, ps                -59.3        -58.5        -31.4        -67.6        -97.1
+Wire length, m              1.41         1.42         1.39         1.38         1.35
 =========================== ============ ============ ============ ============ ============
 
+The last column is run flow-top-24. Its first attempt (flow-top-23) stopped
+in legalization with DPL-0017 on a home-agent port flop: the port's fence,
+160 um tall beside its pins, had filled with repair buffers of the east
+channel, which join the fence they stand in. The fence is now 200 um tall.
+The spine's routed wires at the three column cuts fell from 82, 50 and 65
+to 6, 19 and 42.
+
 The worst paths are the core reset to the far slices' ``rst_n`` and the
-router word to the idle control's wake, which the RTL now addresses (a reset
+router word to the idle control's wake. Their slack moves by tens of
+picoseconds from run to run with the placement of the reset buffers, and the
+RTL now addresses both (a reset
 copy beside each destination, and the slice targets decoded ahead of the
 router's port register).
 

@@ -102,3 +102,6 @@ flow-top-21,f97ac23,roc_top,detail_place,-0.0314,-0.1264,0.0169,,,5012.4,26817,a
 flow-top-21,f97ac23,roc_top,global_route,,,,3638,,5012.4,26817,congestion map; M2 1391 M6 971 M4 678; spine cut at x 150 um 81 routed wires (was 100); rest at the spine's centre under the pass-through stages; wire length 1.392 m
 flow-top-22,89d6c6e,roc_top,detail_place,-0.0676,-0.2914,0.0014,,,5034.6,27030,edge channels 21.6 um and 19.71 um (die 526.752 x 328.980 um); pass-through over 400 um in 40 slots; worst the core reset to u_slice3 rst_n
 flow-top-22,89d6c6e,roc_top,global_route,,,,501,,5034.6,27030,congestion map; M2 255 M6 125 M4 102; mostly the spine at x 375 to 425 um where the snoop select pairs of the east columns meet; wire length 1.376 m
+flow-top-23,4de92bf,roc_top,detail_place,,,,,,,,synthesis with the row-chained snoop merge; legalization after repair stopped with DPL-0017 on a home-agent port flop, because the port's fence beside its 160 um of pins had filled with repair buffers of the east channel that join it; no database
+flow-top-24,4de92bf,roc_top,detail_place,-0.0971,-1.1648,0.0008,,,5034.6,27266,as flow-top-23 with the home-agent port's fence 200 um tall; worst the core reset to u_slice7 and u_slice3 rst_n (-97.1 and -89.4 ps) and to the register counters' gates
+flow-top-24,4de92bf,roc_top,global_route,,,,105,,5034.6,27266,congestion map; M2 54 M6 23 M4 14; spine cuts 6 19 42 routed wires (were 82 50 65); remaining overflow at the spine between the third and fourth columns and the north-west corner; wire length 1.348 m

@@ -65,7 +65,7 @@ set regions {
               u_snoop_merge/grant_slice* u_snoop_merge/u_head_gate/* u_snoop_merge/u_skid_gate/*}
              {20.6 H/2-5 C-202 H/2+5}
   agent_east {u_ha_port/*}
-             {W-20.6 H/2-80 W H/2+80}
+             {W-20.6 H/2-100 W H/2+100}
   registers  {u_regs/* u_clock_divider/*}
              {44 H-18.71 155 H}
   passthrough_south {u_passthrough/stage1_* u_passthrough/u_stage1_gate/*}
