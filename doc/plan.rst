@@ -192,8 +192,9 @@ valid and ready on its port in cycle 0, and edge *k* ends cycle *k*.
 ====== ====== ====== ==========================================================
 Cycle  Level  Edge   Result registered at the edge
 ====== ====== ====== ==========================================================
-0      top    0      port register (skid buffer of two words)
-1      top    1      hash and steering onto the row, wake register of the slice
+0      top    0      port register (skid buffer of two words), with the slice
+                     targets that the hash and slot decode give
+1      top    1      steering onto the row, wake register of the slice
 2      slice  2      slice input register, clocked because the wake opened the
                      root gate
 3      slice  3      arbiter choice, tag SRAM address, tracker match of the line

@@ -58,7 +58,8 @@ specification, section 3.2.
 ====== =============== =========================================================
 Edge   Unit            Registered result
 ====== =============== =========================================================
-0      router          port register, one of two skid entries
+0      router          port register, one of two skid entries, and the
+                       word's slice targets
 1      router          command and completion slots on the target row, valid
                        per slice, credit count
 1      idle control    wake of every slice that gets a word at edge 2
@@ -115,7 +116,10 @@ each channel need no change.
 ----------
 
 Each request port has a skid buffer of two entries. The incoming word is
-written into the entry at the write pointer without logic, and
+written into the entry at the write pointer, beside one-hot slice targets of
+its command and of its two completion slots, which are decoded from the
+incoming word ahead of the register. The send, steering and wake decisions of
+the next cycle therefore start from registered targets and take no hash.
 ``lnk_reqN_ready`` is a register that is high when an entry will be free and
 ``lnk_active`` will be high in the next cycle. The head word leaves when it
 carries no command or when its command's slice holds a credit for that port.

@@ -30,11 +30,9 @@ module roc_router
 
   logic [1:0]                           send;
   logic [1:0][REQ_W-1:0]                head_data;
-  logic [1:0]                           command_present;
-  logic [1:0][SLICE_W-1:0]              command_slice;
-  logic [1:0][1:0]                      slot_present;
+  logic [1:0][SLICES-1:0]               command_target;
+  logic [1:0][1:0][SLICES-1:0]          slot_target;
   logic [1:0][1:0]                      slot_reserved;
-  logic [1:0][1:0][SLICE_W-1:0]         slot_slice;
   logic [1:0][1:0][SLICE_SLOT_W-1:0]    slot_stripped;
   logic [1:0][SLICES-1:0]               cmd_valid_next;
   logic [1:0][SLICES-1:0][1:0]          cpl_valid_next;
@@ -43,21 +41,58 @@ module roc_router
 
   for (genvar port = 0; port < 2; port++) begin : g_port
 
+    logic [SLICES-1:0]            incoming_command_target;
+    logic [1:0][SLICES-1:0]       incoming_slot_target;
     logic [1:0]                   entry_valid;
     logic [1:0][REQ_W-1:0]        entry_data;
     logic [1:0]                   entry_clk;
-    logic [1:0]                   entry_command;
-    logic [1:0][SLICE_W-1:0]      entry_slice;
+    logic [1:0][SLICES-1:0]       entry_command_target;
+    logic [1:0][1:0][SLICES-1:0]  entry_slot_target;
     logic [1:0]                   entry_sendable;
-    logic [1:0][1:0]              entry_slot_present;
     logic [1:0][1:0]              entry_slot_reserved;
-    logic [1:0][1:0][SLICE_W-1:0] entry_slot_slice;
     logic [1:0]                   entry_valid_next;
     logic                         write_pointer;
     logic                         read_pointer;
     logic                         head_is_first;
     logic                         ready;
     logic                         accept;
+
+    // ------------------------------------------------------------------------
+    // Targets of the arriving word
+    // ------------------------------------------------------------------------
+
+    // The hash and the slot decode are done ahead of the port register and
+    // held beside the word as one-hot slice targets, which keeps them off
+    // the credit, steering and wake paths of the next cycle.
+    logic [SLICE_W-1:0] incoming_slice;
+    logic               incoming_command;
+
+    assign incoming_slice   = slice_of(req_data[port][77:44]);
+    assign incoming_command = req_data[port][95:94] != OP_NONE;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_incoming
+      assign incoming_command_target[slice] = incoming_command && incoming_slice == slice[SLICE_W-1:0];
+    end
+
+    // Line done carries a grant id {phase, slice, entry}, a back-invalidate
+    // done a snoop id {serial, slice}
+    for (genvar slot = 0; slot < 2; slot++) begin : g_incoming_slot
+
+      logic               slot_valid;
+      logic [1:0]         kind;
+      logic [SLICE_W-1:0] slot_slice;
+
+      assign slot_valid = req_data[port][slot*SLOT_W + 18];
+      assign kind       = req_data[port][slot*SLOT_W + 16 +: 2];
+      assign slot_slice = kind == CPL_LINE_DONE ? req_data[port][slot*SLOT_W + 12 +: 3]
+                                                : req_data[port][slot*SLOT_W + 6 +: 3];
+
+      for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+        assign incoming_slot_target[slot][slice] = slot_valid && kind != 2'd3
+                                                && slot_slice == slice[SLICE_W-1:0];
+      end
+
+    end
 
     // ------------------------------------------------------------------------
     // Port register, two-word skid buffer
@@ -67,7 +102,9 @@ module roc_router
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
 
-      logic [REQ_W-1:0] word;
+      logic [REQ_W-1:0]       word;
+      logic [SLICES-1:0]      command_word_target;
+      logic [1:0][SLICES-1:0] slot_word_target;
 
       roc_clock_gate u_entry_gate (
         .clk         (clk),
@@ -77,31 +114,20 @@ module roc_router
       );
 
       always_ff @(posedge entry_clk[entry]) begin
-        word <= req_data[port];
+        word                <= req_data[port];
+        command_word_target <= incoming_command_target;
+        slot_word_target    <= incoming_slot_target;
       end
 
-      assign entry_data[entry] = word;
+      assign entry_data[entry]           = word;
+      assign entry_command_target[entry] = command_word_target;
+      assign entry_slot_target[entry]    = slot_word_target;
 
-      // Hash per entry ahead of the head select
-      assign entry_command[entry]  = entry_data[entry][95:94] != OP_NONE;
-      assign entry_slice[entry]    = slice_of(entry_data[entry][77:44]);
-      assign entry_sendable[entry] = !entry_command[entry] || credit_available[port][entry_slice[entry]];
+      // A command waits for a credit of its slice, a word without one does not
+      assign entry_sendable[entry] = (command_word_target & ~credit_available[port]) == '0;
 
-      // Slot targets per entry. Line done carries a grant id {phase, slice,
-      // entry}, a back-invalidate done a snoop id {serial, slice}.
       for (genvar slot = 0; slot < 2; slot++) begin : g_entry_slot
-
-        logic       slot_valid;
-        logic [1:0] kind;
-
-        assign slot_valid = entry_data[entry][slot*SLOT_W + 18];
-        assign kind       = entry_data[entry][slot*SLOT_W + 16 +: 2];
-
-        assign entry_slot_present[entry][slot]  = slot_valid && kind != 2'd3;
-        assign entry_slot_reserved[entry][slot] = slot_valid && kind == 2'd3;
-        assign entry_slot_slice[entry][slot]    = kind == CPL_LINE_DONE ? entry_data[entry][slot*SLOT_W + 12 +: 3]
-                                                                        : entry_data[entry][slot*SLOT_W + 6 +: 3];
-
+        assign entry_slot_reserved[entry][slot] = word[slot*SLOT_W + 18] && word[slot*SLOT_W + 16 +: 2] == 2'd3;
       end
 
       assign entry_valid_next[entry] = (entry_valid[entry] && !(send[port] && read_pointer == entry[0]))
@@ -141,14 +167,11 @@ module roc_router
 
     // head_is_first is the inverse of read_pointer and drives only the wide
     // data select, which keeps its load off the send and steering decisions.
-    assign send[port]            = entry_valid[read_pointer] && entry_sendable[read_pointer];
-    assign head_data[port]       = head_is_first ? entry_data[0] : entry_data[1];
-    assign command_present[port] = entry_command[read_pointer];
-    assign command_slice[port]   = entry_slice[read_pointer];
-
-    assign slot_present[port]  = entry_slot_present[read_pointer];
-    assign slot_reserved[port] = entry_slot_reserved[read_pointer];
-    assign slot_slice[port]    = entry_slot_slice[read_pointer];
+    assign send[port]           = entry_valid[read_pointer] && entry_sendable[read_pointer];
+    assign head_data[port]      = head_is_first ? entry_data[0] : entry_data[1];
+    assign command_target[port] = entry_command_target[read_pointer];
+    assign slot_target[port]    = entry_slot_target[read_pointer];
+    assign slot_reserved[port]  = entry_slot_reserved[read_pointer];
 
     // Completion slots without the slice number
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
@@ -172,11 +195,9 @@ module roc_router
     // ------------------------------------------------------------------------
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_steer
-      assign cmd_valid_next[port][slice] = send[port] && command_present[port]
-                                        && command_slice[port] == slice[SLICE_W-1:0];
+      assign cmd_valid_next[port][slice] = send[port] && command_target[port][slice];
       for (genvar slot = 0; slot < 2; slot++) begin : g_slot_steer
-        assign cpl_valid_next[port][slice][slot] = send[port] && slot_present[port][slot]
-                                                && slot_slice[port][slot] == slice[SLICE_W-1:0];
+        assign cpl_valid_next[port][slice][slot] = send[port] && slot_target[port][slot][slice];
       end
     end
 
