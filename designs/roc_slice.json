@@ -35,6 +35,7 @@
     "top": "roc_tb",
     "instance": "dut.u_slice0",
     "files": [
+      "rtl/roc_reset_copy.sv",
       "rtl/roc_reset_sync.sv",
       "rtl/roc_clock_divider.sv",
       "rtl/roc_router.sv",

@@ -17,6 +17,7 @@
     "rtl/roc_presence_wq.sv",
     "rtl/roc_slice_output.sv",
     "rtl/roc_slice.sv",
+    "rtl/roc_reset_copy.sv",
     "rtl/roc_reset_sync.sv",
     "rtl/roc_clock_divider.sv",
     "rtl/roc_router.sv",

@@ -404,8 +404,12 @@ functional traffic.
 =========
 
 Both reset pins are asynchronous and are each taken through a two-flop
-synchronizer on ``clk``. All registers are reset synchronously. No port
-accepts a transfer while the logic behind it is in reset.
+synchronizer on ``clk``. The synchronized core reset is then registered once
+more beside each slice and each unit of the top, because a single flop cannot
+carry it across the die to every slice within one cycle at the slow corner.
+All copies load at the same edge, so every register of the core domain enters
+and leaves reset in the same cycle. All registers are reset synchronously. No
+port accepts a transfer while the logic behind it is in reset.
 
 8.1 Core reset alone
 --------------------
@@ -435,9 +439,10 @@ that the accelerator held before the reset are written back by the link
 layer before ``lnk_active`` rises, and the home agent takes this block's
 regions as released when ``ha_active`` rises. Snoops that the home agent
 dropped while ``ha_active`` was low must not be completed before it rises.
-``lnk_req0_ready`` and ``lnk_req1_ready`` are low from the third ``clk`` edge
-after ``rst_n`` falls; words taken before then are lost with the rest of the
-state, as the link layer drops everything when ``lnk_active`` falls.
+``lnk_req0_ready`` and ``lnk_req1_ready`` are low from the fourth ``clk`` edge
+after ``rst_n`` falls, which is two synchronizer stages and the copy register.
+Words taken before then are lost with the rest of the state, as the link
+layer drops everything when ``lnk_active`` falls.
 
 8.2 AXI4-Lite reset alone
 -------------------------
@@ -596,8 +601,8 @@ snoop id that leaves the slice.
 Port                Dir   Width Edge  Description
 =================== ===== ===== ===== ==========================================
 ``clk``             in    1     inner core clock, into the slice's root gate
-``rst_n``           in    1     inner core reset from the top's synchronizer,
-                                      synchronous, active low
+``rst_n``           in    1     inner core reset, the top's copy for this
+                                      slice, synchronous, active low
 ``test_mode``       in    1     inner holds clock gates open
 ``scan_en``         in    1     inner scan shift
 ``scan_in``         in    1     inner scan chain input

@@ -125,6 +125,17 @@ The divider is held only while both synchronized resets are asserted. Both
 synchronizers are clocked by ``clk``, because a synchronizer on the divided
 clock would see no edge while the divider is held.
 
+The synchronized core reset is registered once more beside each slice and
+each unit of the top (``roc_reset_copy``), and the divider alone takes the
+synchronizer's output. From the synchronizer at the south edge to the slices'
+inner edges a single flop took 654 to 661 ps at SS after placement (run
+flow-top-13), against 628 ps allowed by the 342 ps setup of the slice's
+reset pin. The copies all load from the second synchronizer stage at the
+same edge, so the core domain still enters and leaves reset in one cycle, one
+cycle later than with a single flop. Copies of the second stage itself would
+save that cycle, but a first stage that is still settling could then be read
+differently by different copies.
+
 2.3 Modes
 ---------
 
@@ -347,7 +358,7 @@ AXI4-Lite registers                    ``roc_regs``
 Per-slice idle control                 ``roc_idle_ctrl``
 Memory BIST controller                 ``roc_mbist_ctrl``
 Clock divider, AXI clock forwarding    ``roc_clock_divider``
-Reset synchronizers and AXI stretch    ``roc_reset_sync``
+Reset synchronizers, copies, stretch   ``roc_reset_sync``
 Pass-through, two stages               ``roc_passthrough``
 ====================================== ========================
 

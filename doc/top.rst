@@ -288,8 +288,10 @@ active low.
 ======================= ================================= ===========================
 Reset                   Source                            Used by
 ======================= ================================= ===========================
-core reset              ``rst_n`` through two flops       every core-domain register,
-                        on ``clk``                        every slice
+core reset              ``rst_n`` through two flops       divider
+                        on ``clk``
+core reset copies       one register per slice and per    that slice or unit
+                        unit, loaded from the core reset
 AXI pin reset           ``axil_rst_n`` through two        divider, AXI reset stretch
                         flops on ``clk``
 AXI-domain reset        stretch counter on ``clk``        AXI registers

@@ -1,15 +1,18 @@
 // ==========================================================================
-// roc_reset_sync.sv : reset synchronizers and AXI-domain reset stretch
+// roc_reset_sync.sv : reset synchronizers, distribution and AXI stretch
 // ==========================================================================
 
-module roc_reset_sync (
-  input  logic clk,
-  input  logic rst_n,
-  input  logic axil_rst_n,
-  output logic core_rst_n_sync,
-  output logic axil_rst_n_sync,
-  output logic axil_domain_rst_n,
-  output logic axil_open
+module roc_reset_sync #(
+  parameter int CORE_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   axil_rst_n,
+  output logic                   core_rst_n_sync,
+  output logic [CORE_COPIES-1:0] core_rst_n,
+  output logic                   axil_rst_n_sync,
+  output logic                   axil_domain_rst_n,
+  output logic                   axil_open
 );
 
   logic [3:0] hold_count;
@@ -29,6 +32,24 @@ module roc_reset_sync (
     .async_in (axil_rst_n),
     .sync_out (axil_rst_n_sync)
   );
+
+  // --------------------------------------------------------------------------
+  // Core reset distribution
+  // --------------------------------------------------------------------------
+
+  // The synchronized core reset is registered once more beside each slice
+  // and unit, so that it crosses the die in a cycle of its own and every
+  // destination leaves reset at the same edge. The copies sample the second
+  // stage, never the first, because copies of a metastable first stage
+  // could resolve apart. Each copy is a module instance of its own, since
+  // synthesis merges identical flops inside one module.
+  for (genvar copy = 0; copy < CORE_COPIES; copy++) begin : g_core_copy
+    roc_reset_copy u_copy (
+      .clk         (clk),
+      .reset_in_n  (core_rst_n_sync),
+      .reset_out_n (core_rst_n[copy])
+    );
+  end
 
   // --------------------------------------------------------------------------
   // AXI-domain reset stretch

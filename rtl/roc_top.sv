@@ -82,25 +82,42 @@ module roc_top
   // Clocks and resets
   // --------------------------------------------------------------------------
 
-  logic core_rst_n;
-  logic axil_rst_n_sync;
-  logic axil_clk;
-  logic axil_domain_rst_n;
-  logic axil_open;
+  // Core reset copies: one per slice, then one per unit of the top
+  localparam int RESET_ROUTER      = SLICES;
+  localparam int RESET_GATHER      = SLICES + 1;
+  localparam int RESET_SNOOP_MERGE = SLICES + 2;
+  localparam int RESET_HA_PORT     = SLICES + 3;
+  localparam int RESET_IDLE_CTRL   = SLICES + 4;
+  localparam int RESET_REGS        = SLICES + 5;
+  localparam int RESET_MBIST       = SLICES + 6;
+  localparam int RESET_PASSTHROUGH = SLICES + 7;
+  localparam int RESET_COPIES      = SLICES + 8;
 
-  roc_reset_sync u_reset_sync (
+  logic                    core_rst_n_sync;
+  logic [RESET_COPIES-1:0] core_rst_n;
+  logic                    axil_rst_n_sync;
+  logic                    axil_clk;
+  logic                    axil_domain_rst_n;
+  logic                    axil_open;
+
+  roc_reset_sync #(
+    .CORE_COPIES (RESET_COPIES)
+  ) u_reset_sync (
     .clk               (clk),
     .rst_n             (rst_n),
     .axil_rst_n        (axil_rst_n),
-    .core_rst_n_sync   (core_rst_n),
+    .core_rst_n_sync   (core_rst_n_sync),
+    .core_rst_n        (core_rst_n),
     .axil_rst_n_sync   (axil_rst_n_sync),
     .axil_domain_rst_n (axil_domain_rst_n),
     .axil_open         (axil_open)
   );
 
+  // The divider is held while both synchronizers read reset, so it takes
+  // the synchronizer output and not a copy
   roc_clock_divider u_clock_divider (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_n_sync),
     .axil_rst_n_sync (axil_rst_n_sync),
     .test_mode       (test_mode),
     .axil_clk        (axil_clk),
@@ -156,7 +173,7 @@ module roc_top
 
   roc_router u_router (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_rst_n[RESET_ROUTER]),
     .test_mode    (test_mode),
     .active_next  (active_next),
     .req_valid    ({lnk_req1_valid, lnk_req0_valid}),
@@ -173,7 +190,7 @@ module roc_top
 
   roc_gather u_gather (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_rst_n[RESET_GATHER]),
     .test_mode   (test_mode),
     .active_next (active_next),
     .rsp_valid   (rsp_valid),
@@ -185,7 +202,7 @@ module roc_top
 
   roc_snoop_merge u_snoop_merge (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_n[RESET_SNOOP_MERGE]),
     .test_mode     (test_mode),
     .active_next   (active_next),
     .snp_valid     (snp_valid),
@@ -202,7 +219,7 @@ module roc_top
 
   roc_ha_port u_ha_port (
     .clk            (clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_n[RESET_HA_PORT]),
     .test_mode      (test_mode),
     .active_next    (active_next),
     .ha_active      (ha_active),
@@ -239,7 +256,7 @@ module roc_top
 
   roc_idle_ctrl u_idle_ctrl (
     .clk                 (clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_rst_n[RESET_IDLE_CTRL]),
     .axil_domain_rst_n   (axil_domain_rst_n),
     .bist_en             (bist_en),
     .lnk_flush_done      (lnk_flush_done),
@@ -258,7 +275,7 @@ module roc_top
 
   roc_regs u_regs (
     .clk            (clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (core_rst_n[RESET_REGS]),
     .test_mode      (test_mode),
     .axil_clk       (axil_clk),
     .axil_rst_n     (axil_domain_rst_n),
@@ -294,7 +311,7 @@ module roc_top
 
   roc_mbist_ctrl u_mbist_ctrl (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (core_rst_n[RESET_MBIST]),
     .test_mode       (test_mode),
     .bist_en         (bist_en),
     .slice_bist_done (slice_bist_done),
@@ -310,7 +327,7 @@ module roc_top
 
   roc_passthrough u_passthrough (
     .clk          (clk),
-    .core_rst_n   (core_rst_n),
+    .core_rst_n   (core_rst_n[RESET_PASSTHROUGH]),
     .test_mode    (test_mode),
     .pt_in_valid  (pt_in_valid),
     .pt_in_data   (pt_in_data),
@@ -327,7 +344,7 @@ module roc_top
 
   roc_slice u_slice0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[0]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[0]),
@@ -370,7 +387,7 @@ module roc_top
 
   roc_slice u_slice1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[1]),
@@ -413,7 +430,7 @@ module roc_top
 
   roc_slice u_slice2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[2]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[2]),
@@ -456,7 +473,7 @@ module roc_top
 
   roc_slice u_slice3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[3]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3]),
@@ -499,7 +516,7 @@ module roc_top
 
   roc_slice u_slice4 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[4]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[4]),
@@ -542,7 +559,7 @@ module roc_top
 
   roc_slice u_slice5 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[5]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5]),
@@ -585,7 +602,7 @@ module roc_top
 
   roc_slice u_slice6 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[6]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[6]),
@@ -628,7 +645,7 @@ module roc_top
 
   roc_slice u_slice7 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[7]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7]),

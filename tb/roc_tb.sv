@@ -163,7 +163,7 @@ module roc_tb;
     bit   request_credit;
     bit   response_credit;
 
-    core_window = core_in_reset && model.cycle >= core_reset_at + 4 && model.cycle <= core_release_at + 1;
+    core_window = core_in_reset && model.cycle >= core_reset_at + 5 && model.cycle <= core_release_at + 1;
 
     // Outputs held at reset values
     if (core_window) begin
