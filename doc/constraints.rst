@@ -187,12 +187,15 @@ setup at SS. Three groups of ports differ from this rule:
   ``hasrsp_ready``) pop queues, so they pass several gates in the slice
   before a register. They get 600 ps, which leaves the slice 370 ps and the
   top 600 ps for a register's output across up to 570 um.
-* ``rst_n`` comes from the top's synchronizer and reaches every register and
-  every fine-grained clock-gate enable. It fans out along the spine and lands
-  on the inner edge, so it gets 500 ps. The slice keeps 470 ps for its reset
-  tree. It reaches the root gate's enable only through the busy register,
-  because 470 ps less the insertion delay leaves too little for the route
-  to the gate.
+* ``rst_n`` comes from the top's copy of the synchronized core reset for
+  that slice and reaches every register and every fine-grained clock-gate
+  enable. It gets 500 ps, a budget set while one synchronizer flop fed all
+  eight slices along the spine. The copy now stands beside the inner edge,
+  and the top's path to the pin has at least 432.7 ps of slack after
+  placement (run flow-top-14). The slice keeps 470 ps for its reset tree. It
+  reaches the root gate's enable only through the busy register, because
+  470 ps less the insertion delay leaves too little for the route to the
+  gate.
 * ``wake`` and ``idle_en`` reach the root gate's enable, which is clocked at
   the ``clk`` pin ahead of the slice's tree, and the busy and stopped
   registers on the ungated clock. They count from the clock edge at the
