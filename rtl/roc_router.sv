@@ -279,19 +279,25 @@ module roc_router
 
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
 
+      logic [2:0] credit_next;
+
+      assign credit_next = credit[port][slice]
+                         - 3'(cmd_valid_next[port][slice])
+                         + 3'(cmd_credit[slice][port]);
+
+      // The nonzero flag is registered beside the count, which keeps the
+      // compare off the send, steering and wake paths
       always_ff @(posedge clk) begin
         if (!core_rst_n || credit_active) begin
           if (!core_rst_n) begin
-            credit[port][slice] <= 3'(QUEUE_ENTRIES);
+            credit[port][slice]           <= 3'(QUEUE_ENTRIES);
+            credit_available[port][slice] <= 1'b1;
           end else begin
-            credit[port][slice] <= credit[port][slice]
-                                 - 3'(cmd_valid_next[port][slice])
-                                 + 3'(cmd_credit[slice][port]);
+            credit[port][slice]           <= credit_next;
+            credit_available[port][slice] <= credit_next != 3'd0;
           end
         end
       end
-
-      assign credit_available[port][slice] = credit[port][slice] != 3'd0;
 
     end
 
