@@ -128,7 +128,8 @@ recall.
 
 The router keeps a credit count per slice and port. It is 4 after reset,
 falls by one for each command sent and rises by one for each ``cmd_credit``
-pulse. A command goes to the slice given by the region hash of the interface
+pulse. A register beside each count holds whether it is nonzero, so the send
+decision reads no compare. A command goes to the slice given by the region hash of the interface
 specification, section 1.1. A line done goes to slice ``id[8:6]`` and a
 back-invalidate done to slice ``id[2:0]``, and the slice number is removed
 from the id. A slot of kind 3 is dropped. A word that carries one or two such

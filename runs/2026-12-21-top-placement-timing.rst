@@ -16,7 +16,7 @@ f528ffe (run flow-top-14, commit 00c846f). Timing is the flow's own report
 at SS with 5% OCV, estimated wires and ideal clocks. Two more placements
 (runs flow-top-15 and flow-top-16) tried a fence for the idle control on
 the same netlist, with the top's settings changed in a scratch checkout
-only.
+only, and a last one (run flow-top-17) took one more cell off the wake path.
 
 1. Cause
 ========
@@ -173,21 +173,55 @@ Cells after placement                 26,537         26,630         26,546
 The wake register merges sources at both ends of the die, so a fence at
 either end leaves one of them on a wire across it. No fence is proposed, and
 the register stays free to sit beside its slice's wake pin, where its output
-keeps more than 380 ps of slack. If the router's side needs more margin
-after the clock tree, the credit count can be held as a registered
-credit-available flag, which takes one cell off that path.
+keeps more than 380 ps of slack.
 
-5. Function
+5. Registered credit flag
+=========================
+
+The cell that turned each credit count into its nonzero flag was the first
+on the worst wake path of run flow-top-14. The flag is now a register beside
+the count, loaded with the compare of the count's next value, so the two
+always agree (commit ed278cc). The top was placed again without its global
+route (run flow-top-17).
+
+===================================== ============== ==============
+Figure                                flow-top-14    flow-top-17
+===================================== ============== ==============
+Commit                                00c846f        ed278cc
+WNS, ``func`` and ``bist``            -3.2 ps        -7.3 ps
+TNS, ``func`` and ``bist``            -6.2 ps        -12.0 ps
+WNS, ``shift``                        +954.3 ps      +937.1 ps
+Worst path into a wake register       +41.7 ps       +66.5 ps
+Core reset copies to the slices       +432.7 ps      +405.3 ps
+Core reset copy into ``u_regs``       +339.0 ps      +205.9 ps
+Cells after placement                 26,537         26,427
+Cell area                             5,025.0 um2    5,039.1 um2
+===================================== ============== ==============
+
+The worst wake path now starts at a port's read pointer, which selects the
+head entry for the send decision at a fanout of 27. The top's worst paths
+are again the home-agent port's, which moved by a few picoseconds between
+the two placements:
+
+.. code-block:: text
+
+   flow-top-17
+      -7.3 ps  7 levels  u_ha_port/g_landing[3].srsp_word_held[7]$_DFF_P_/QN -> scan_out[9]
+      -4.7 ps  6 levels  u_ha_port/hareq_ready[0]$_SDFFCE_PN0P_/QN -> u_slice0/hareq_ready
+      +3.4 ps  7 levels  u_ha_port/hasrsp_ready[0]$_SDFFCE_PN0P_/QN -> u_slice0/hasrsp_ready
+
+6. Function
 ===========
 
 Both levels' benches pass at the new RTL (runs bench-top-4 and
-bench-slice-3), with the hit latency of 7 cycles and 128.0 GB/s unchanged.
-The mutants of the top are caught at 27 of 30 and 16 of 20 (run
-bench-mut-top-3). ``make reset-xcheck`` passes with no unknown output after
+bench-slice-3, and bench-top-5 and bench-slice-4 with the credit flag), with
+the hit latency of 7 cycles and 128.0 GB/s unchanged. The mutants of the top
+are caught at 27 of 30 and 16 of 20 at commit 00c846f (run bench-mut-top-3),
+and were not run again with the credit flag. ``make reset-xcheck`` passes with no unknown output after
 reset in its four phases. It judges outputs from five cycles after power-up,
 one cycle after the copies have made them known.
 
-6. Not checked
+7. Not checked
 ==============
 
 The figures rest on the slice abstract and timing views and on estimated

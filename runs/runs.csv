@@ -90,3 +90,6 @@ flow-top-14,00c846f,roc_top,global_route,,,,30258,,5025.0,26537,congestion map; 
 flow-top-15,00c846f,roc_top,detail_place,-0.2502,-0.6926,0.0173,,,5040.4,26630,netlist of flow-top-14 with the eight wake flops added to the west fence in uncommitted settings; the OA21 in front of each stayed in the spine so router to wake[3] went east and back (-250.2 ps); not adopted
 flow-top-16,00c846f,roc_top,detail_place,-0.0030,-0.0049,0.0166,,,5031.1,26546,netlist of flow-top-14 with the whole u_idle_ctrl in the west fence in uncommitted settings; home-agent head_valid to wake[7] +3.8 ps and active_next to u_ha_port gate enables +20.1 ps take the long wire instead; not adopted
 bench-mut-top-3,00c846f,roc_top,rtl,,,,,,,,make mutants-top on 3 threads after the router targets and the core reset copies: 27 of 30 (bar 26) and 16 of 20 (bar 14); survivors 1 4 9 and 100 102 110 111 (90 of bench-mut-top-2 now caught); 1178 s
+bench-top-5,ed278cc,roc_top,rtl,,,,,,,,make bench-top on 3 threads with the registered credit flag: 12 runs pass in 3.8 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
+bench-slice-4,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+flow-top-17,ed278cc,roc_top,detail_place,-0.0073,-0.0120,0.0173,,,5039.1,26427,registered credit flag in the router; worst into a wake register +66.5 ps (read_pointer to wake[6]; +41.7 in flow-top-14); core reset copies to the slices at least +405.3 ps; worst u_ha_port landing register to scan_out[9] and hareq_ready to u_slice0 (-4.7); bist same; shift +0.9371; congestion not run; mutants not rerun
