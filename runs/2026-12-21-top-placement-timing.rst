@@ -213,10 +213,10 @@ the two placements:
 6. Function
 ===========
 
-Both levels' benches pass at the new RTL (runs bench-top-4 and
-bench-slice-3, and bench-top-5 and bench-slice-4 with the credit flag), with
+Both levels' benches pass at the new RTL (runs bench-top-5 and
+bench-slice-4, and bench-top-6 and bench-slice-5 with the credit flag), with
 the hit latency of 7 cycles and 128.0 GB/s unchanged. The mutants of the top
-are caught at 27 of 30 and 16 of 20 at commit 00c846f (run bench-mut-top-3),
+are caught at 27 of 30 and 16 of 20 at commit 00c846f (run bench-mut-top-4),
 and were not run again with the credit flag. ``make reset-xcheck`` passes with no unknown output after
 reset in its four phases. It judges outputs from five cycles after power-up,
 one cycle after the copies have made them known.
@@ -225,7 +225,9 @@ one cycle after the copies have made them known.
 ==============
 
 The figures rest on the slice abstract and timing views and on estimated
-wires with ideal clocks, and are estimates. The top's clock tree and routing
+wires with ideal clocks, and are estimates. All four placements used the
+top floorplan of commit d23f203 (die about 508 by 318 um) and were not
+repeated on a later floorplan. The top's clock tree and routing
 were not run, so the wake register's margin against the skew between the
 router and the register, and the copies' hold with a built tree, are not
 known. The crossing check runs on a final netlist and was not run, so the

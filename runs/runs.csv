@@ -83,13 +83,13 @@ scratch-final-1,0983db9,roc_slice,final,-0.0163,-0.0309,0.0242,0,,4140.6,28995,f
 flow-top-13,beb8ec6,roc_top,detail_place,-0.0593,-0.1310,0.0163,,,5005.3,26591,RTL of 469b3a5 merged; 250 ps transition limit on the whole design in the flow SDC; worst router word[72] to idle_ctrl wake[7] (14 levels) and the core reset synchronizer to u_slice7 and u_slice3 rst_n; shift +0.9507
 flow-top-13,beb8ec6,roc_top,global_route,,,,29721,,5005.3,26591,congestion map; M6 14851 M2 4733 M4 3648 M3 2594 M7 1978 M5 1917; horizontal over the slices 8969 gcells; vertical in the edge and closed channels 3718; wire length 1.41 m
 signoff-scratch-1,0983db9,roc_slice,signoff,-0.0228,,-0.0016,0,0,4087.8,27198,signoff run on the scratch-final-1 slice in a checkout of 0983db9: FAIL; real misses ir (VDD 1.04% against 0.6% at the pending SRAM), slack (clock_stopped output -22.8 ps SS, tracker gate enable -14.6 ps SS, wake to busy hold -1.6 ps FF), electrical (14 ports meet logic unbuffered), record; 16 checks passed under stale pending rows (drc lvs antenna routing among them); 1681 s
-bench-top-4,00c846f,roc_top,rtl,,,,,,,,make bench on 3 threads (both levels) after the router targets and the core reset copies: top 12 runs pass in 3.7 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches; signoff --only lock design bench passes; the reset window starts one cycle later (fourth clk edge)
-bench-slice-3,00c846f,roc_slice,rtl,,,,,,,,make bench on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+bench-top-5,00c846f,roc_top,rtl,,,,,,,,make bench on 3 threads (both levels) after the router targets and the core reset copies: top 12 runs pass in 3.7 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches; signoff --only lock design bench passes; the reset window starts one cycle later (fourth clk edge)
+bench-slice-4,00c846f,roc_slice,rtl,,,,,,,,make bench on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
 flow-top-14,00c846f,roc_top,detail_place,-0.0032,-0.0062,0.0176,,,5025.0,26537,router slice targets registered with the word and a core reset copy beside each slice and unit; router to wake[7] +41.7 ps (was -59.3); core reset to u_slice7 rst_n +432.7 ps (was -32.8); worst u_ha_port landing register to scan_out[9] and harsp_valid to u_slice0; bist same; shift +0.9543; slice views of f528ffe; 3 threads
 flow-top-14,00c846f,roc_top,global_route,,,,30258,,5025.0,26537,congestion map; M6 15396 M2 4434 M4 3682 M3 2901 M7 1966 M5 1879; wire length 1.42 m
 flow-top-15,00c846f,roc_top,detail_place,-0.2502,-0.6926,0.0173,,,5040.4,26630,netlist of flow-top-14 with the eight wake flops added to the west fence in uncommitted settings; the OA21 in front of each stayed in the spine so router to wake[3] went east and back (-250.2 ps); not adopted
 flow-top-16,00c846f,roc_top,detail_place,-0.0030,-0.0049,0.0166,,,5031.1,26546,netlist of flow-top-14 with the whole u_idle_ctrl in the west fence in uncommitted settings; home-agent head_valid to wake[7] +3.8 ps and active_next to u_ha_port gate enables +20.1 ps take the long wire instead; not adopted
-bench-mut-top-3,00c846f,roc_top,rtl,,,,,,,,make mutants-top on 3 threads after the router targets and the core reset copies: 27 of 30 (bar 26) and 16 of 20 (bar 14); survivors 1 4 9 and 100 102 110 111 (90 of bench-mut-top-2 now caught); 1178 s
-bench-top-5,ed278cc,roc_top,rtl,,,,,,,,make bench-top on 3 threads with the registered credit flag: 12 runs pass in 3.8 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
-bench-slice-4,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+bench-mut-top-4,00c846f,roc_top,rtl,,,,,,,,make mutants-top on 3 threads after the router targets and the core reset copies: 27 of 30 (bar 26) and 16 of 20 (bar 14); survivors 1 4 9 and 100 102 110 111 (90 of bench-mut-top-2 now caught); 1178 s
+bench-top-6,ed278cc,roc_top,rtl,,,,,,,,make bench-top on 3 threads with the registered credit flag: 12 runs pass in 3.8 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
+bench-slice-5,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
 flow-top-17,ed278cc,roc_top,detail_place,-0.0073,-0.0120,0.0173,,,5039.1,26427,registered credit flag in the router; worst into a wake register +66.5 ps (read_pointer to wake[6]; +41.7 in flow-top-14); core reset copies to the slices at least +405.3 ps; worst u_ha_port landing register to scan_out[9] and hareq_ready to u_slice0 (-4.7); bist same; shift +0.9371; congestion not run; mutants not rerun
