@@ -58,7 +58,8 @@ specification, section 3.2.
 ====== =============== =========================================================
 Edge   Unit            Registered result
 ====== =============== =========================================================
-0      router          port register, one of two skid entries
+0      router          port register, one of two skid entries, and the
+                       word's slice targets
 1      router          command and completion slots on the target row, valid
                        per slice, credit count
 1      idle control    wake of every slice that gets a word at edge 2
@@ -115,7 +116,10 @@ each channel need no change.
 ----------
 
 Each request port has a skid buffer of two entries. The incoming word is
-written into the entry at the write pointer without logic, and
+written into the entry at the write pointer, beside one-hot slice targets of
+its command and of its two completion slots, which are decoded from the
+incoming word ahead of the register. The send, steering and wake decisions of
+the next cycle therefore start from registered targets and take no hash.
 ``lnk_reqN_ready`` is a register that is high when an entry will be free and
 ``lnk_active`` will be high in the next cycle. The head word leaves when it
 carries no command or when its command's slice holds a credit for that port.
@@ -124,7 +128,8 @@ recall.
 
 The router keeps a credit count per slice and port. It is 4 after reset,
 falls by one for each command sent and rises by one for each ``cmd_credit``
-pulse. A command goes to the slice given by the region hash of the interface
+pulse. A register beside each count holds whether it is nonzero, so the send
+decision reads no compare. A command goes to the slice given by the region hash of the interface
 specification, section 1.1. A line done goes to slice ``id[8:6]`` and a
 back-invalidate done to slice ``id[2:0]``, and the slice number is removed
 from the id. A slot of kind 3 is dropped. A word that carries one or two such
@@ -284,8 +289,10 @@ active low.
 ======================= ================================= ===========================
 Reset                   Source                            Used by
 ======================= ================================= ===========================
-core reset              ``rst_n`` through two flops       every core-domain register,
-                        on ``clk``                        every slice
+core reset              ``rst_n`` through two flops       divider
+                        on ``clk``
+core reset copies       one register per slice and per    that slice or unit
+                        unit, loaded from the core reset
 AXI pin reset           ``axil_rst_n`` through two        divider, AXI reset stretch
                         flops on ``clk``
 AXI-domain reset        stretch counter on ``clk``        AXI registers
