@@ -221,7 +221,7 @@ foreach iterm $chained_pins {
     [$inst getName] $links [expr { $arrival * 1e12 }] [expr { [dict get $means ss] * 1e12 }]]
 }
 join_fences
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -362,7 +362,7 @@ foreach endpoint $endpoints {
 puts "hold pad: $pad_count buffers"
 
 join_fences
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 global_connect
 

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 join_fences
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

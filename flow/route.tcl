@@ -49,7 +49,7 @@ if { $step eq "global" } {
   repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   join_fences
-  detailed_placement
+  detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
   # Same hold margin as after the tree, for flat timing of the chip
@@ -59,7 +59,7 @@ if { $step eq "global" } {
   repair_timing -hold -hold_margin $hold_margin -verbose
   global_route -start_incremental
   join_fences
-  detailed_placement
+  detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
   check_placement -verbose
   global_connect
