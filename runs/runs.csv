@@ -115,3 +115,4 @@ bench-mut-top-4,00c846f,roc_top,rtl,,,,,,,,make mutants-top on 3 threads after t
 bench-top-6,ed278cc,roc_top,rtl,,,,,,,,make bench-top on 3 threads with the registered credit flag: 12 runs pass in 3.8 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
 bench-slice-5,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
 flow-top-17,ed278cc,roc_top,detail_place,-0.0073,-0.0120,0.0173,,,5039.1,26427,registered credit flag in the router; worst into a wake register +66.5 ps (read_pointer to wake[6]; +41.7 in flow-top-14); core reset copies to the slices at least +405.3 ps; worst u_ha_port landing register to scan_out[9] and hareq_ready to u_slice0 (-4.7); bist same; shift +0.9371; congestion not run; mutants not rerun
+flow-top-25,6649c03,roc_top,cts,,,,,,,,first clock tree of the top on flow-top-24 with the routed slice views of scratch-final-1: legalization stopped with DPL-0036 on 33 router clock buffers (fixed in 492e976); the rerun built the tree but hold repair went to 4447 buffers with s_axil_rdata outputs at -1436 ps (axil_clk domain) and was stopped by hand; no database
