@@ -1345,6 +1345,72 @@
     wait_quiet(800, "pending every list");
   endtask
 
+  // Every slice's pending list filled by a long list with a short one in its middle, so that the
+  // short list's replay frees a run of words below words that the long list keeps. Two new regions
+  // then park in those words while the long list still waits. highest is the last word freed.
+  task automatic pending_hole(int base_set, int highest);
+    logic [REGION_W-1:0] regions[8][4];
+    int short_handles[$];
+    int handles[$];
+    int long_first;
+    int long_rest;
+    longint start;
+
+    // Regions: long, short, two new
+    link.line_done_min = 2;
+    link.line_done_max = 8;
+    long_first = highest - 4;
+    long_rest = 61 - highest;
+    start = model.cycle;
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int index = 0; index < 4; index++)
+        regions[slice][index] = fresh(slice, base_set + index);
+      home.hold_response_until[longint'(regions[slice][0])] = start + 700 + slice;
+      home.hold_response_until[longint'(regions[slice][1])] = start + 330 + slice;
+    end
+
+    // Each slice takes one port, so its commands are looked up in the order sent.
+    for (int step = 0; step < long_first; step++)
+      for (int slice = 0; slice < 8; slice++)
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][0], 6'(step)}, 0, 0));
+    for (int step = 0; step < 5; step++)
+      for (int slice = 0; slice < 8; slice++)
+        short_handles.push_back(link.send(slice % 2, OP_READ, {regions[slice][1], 6'(step)}, 0, 0));
+    for (int step = 0; step < long_rest; step++)
+      for (int slice = 0; slice < 8; slice++)
+        handles.push_back(link.send(slice % 2, OP_READ, {regions[slice][0], 6'(long_first + step)}, 0, 0));
+
+    // Short list replayed
+    foreach (short_handles[index]) begin
+      wait_answer(short_handles[index], 600, "pending hole, short list");
+      expect_status(short_handles[index], int'(STATUS_GRANTED), "pending hole, short list");
+    end
+    if (model.cycle > start + 600)
+      fail($sformatf("pending hole at %0d: the short list was answered %0d cycles after the start, too late to park ahead of the long list's answer",
+                     highest, model.cycle - start));
+    cycles(10);
+
+    // Two new lists in the freed words
+    for (int slice = 0; slice < 8; slice++) begin
+      home.hold_response_until[longint'(regions[slice][2])] = model.cycle + 60 + slice;
+      home.hold_response_until[longint'(regions[slice][3])] = model.cycle + 70 + slice;
+    end
+    for (int slice = 0; slice < 8; slice++)
+      handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][2], 6'd7}, 0, 0));
+    for (int step = 0; step < 2; step++)
+      for (int slice = 0; slice < 8; slice++)
+        handles.push_back(link.send(slice % 2, OP_WRITE, {regions[slice][3], 6'(9 + step)}, 0, 0));
+
+    // Every list replayed in order
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 1500, $sformatf("pending hole at %0d", highest));
+      expect_status(handles[index], int'(STATUS_GRANTED), $sformatf("pending hole at %0d", highest));
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    wait_quiet(800, "pending hole");
+  endtask
+
   task automatic run_gather();
     logic [REGION_W-1:0] regions[8];
     int handles[$];
@@ -1359,6 +1425,8 @@
     pending_every_length(60);
     pending_refill(100);
     pending_every_list(110);
+    for (int highest = 6; highest <= 54; highest += 8)
+      pending_hole(200 + highest / 2, highest);
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
@@ -1447,20 +1515,28 @@
     traffic.start();
     cycles(600);
     final_checks("BIST");
+
+    // test_mode holds every clock gate open, so no slice clock stops when
+    // bist_en falls, and the second run must test again with IDLE_EN at its
+    // reset value. The run ends here, since gated registers of the top load
+    // in every cycle while test_mode is high.
+    test_mode = 1;
+    cycles(4);
+    bist_twice("BIST in test mode");
   endtask
 
   // A stuck bit planted in the pending-list SRAM model of every slice (SRAM 6s + 5) must be
   // found, and a second run without a core reset must test every SRAM again and replace the results.
-  task automatic bist_twice();
+  task automatic bist_twice(string what = "BIST");
     logic [47:0] pending_srams;
     pending_srams = '0;
     for (int slice = 0; slice < 8; slice++)
       pending_srams[6 * slice + 5] = 1'b1;
     roc_sram_fault_pkg::pending_stuck = 1;
-    bist_once(1, pending_srams, "BIST with a stuck bit");
+    bist_once(1, pending_srams, {what, " with a stuck bit"});
     roc_sram_fault_pkg::pending_stuck = 0;
     cycles(30);
-    bist_once(0, '0, "BIST again");
+    bist_once(0, '0, {what, " again"});
   endtask
 
   // Outside the bench's runs: the same two BIST runs with IDLE_EN at its reset value
