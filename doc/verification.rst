@@ -297,7 +297,11 @@ Run                  Content
                      retried; a full list half emptied by one replay, then a new
                      region's list and more commands for the three regions still
                      waiting; one list of 40 replaying while seven more regions
-                     park a command each, so all eight lists of a slice are in use
+                     park a command each, so all eight lists of a slice are in use;
+                     in seven passes, a full pending list made of a long list and a
+                     short one parked between its commands, the short list answered
+                     first, and two new regions parked in the freed words while the
+                     long list still waits
 ``test=bist``        memory BIST after traffic with idle gating off and a stuck bit
                      planted in every pending-list SRAM, which must be reported in
                      ``bist_fail`` and in the SRAM's bit of ``BIST_FAIL0`` or
@@ -305,7 +309,9 @@ Run                  Content
                      the fault, which must test again (``bist_done`` no earlier than
                      2,560 cycles, ten accesses per word of a 256-word array) and
                      clear the results; the ports closed until the core reset, then
-                     traffic
+                     traffic; at the end, the same two BIST runs with ``test_mode``
+                     high and ``IDLE_EN`` at its reset value, where the second must
+                     test again because no clock gate may close
 ``test=errors``      reserved opcode, reserved completion kind, duplicate and stale
                      line dones, back-invalidate answers with a wrong serial or for a
                      line without a snoop in every slice, ``ha_rsp`` with op 0 or 3
@@ -453,9 +459,17 @@ The items below are not checked by this testbench.
 * The pending list and acquire table sizes are not stated at the ports, so the
   bench checks only that overflow is answered ``retry`` and loses nothing.
   The tracker size is found by the first retry and must lie in 24 to 48.
+  The gather run's passes that free words inside a full list are sized for
+  the plan's pending SRAM of 64 words. With another size they still check
+  that every command is answered in order, but free other words.
 * ``test_mode`` is static. With it high every gated register loads in every
-  cycle, so only the clock rate of ``axil_clk_out`` is checked, at the end of
-  the idle run.
+  cycle, so it is raised only at the end of a run. The idle run then checks
+  the clock rate of ``axil_clk_out`` and that ``STATUS`` shows no slice clock
+  stopped, and the BIST run makes two BIST runs without a core reset. The
+  root gates' test input shows at the ports only in that second BIST run,
+  because with idle gating on a slice's BIST engine leaves its done state
+  only on a slice clock edge after ``bist_en`` falls (section 8.2). Scan
+  shift through the gates is checked by the scan shift simulation.
 
 8. Results
 ==========
@@ -464,32 +478,32 @@ The items below are not checked by this testbench.
 --------
 
 Both sign-off configurations pass the lock, design, bench and coverage checks
-with the runs below, at commit ``6e4e6ac`` (runs bench-top-4 and
-bench-slice-3 of the runs table). The times are the processor seconds of each
+with the runs below, at commit ``25f45ab`` (runs bench-top-7 and
+bench-slice-6 of the runs table). The times are the processor seconds of each
 run of the top on the RTL, and the cycles are those of the core clock at
 1.0 ns.
 
 ================== ========= ======== ===============================================
 Run                Cycles    Seconds  Figures
 ================== ========= ======== ===============================================
-``workload``       4,680     0.41     ``throughput_gbps`` 128.00, ``workload_retries``
-                                      0, ``line_completion_cycles`` 19.9
-``quarter``        4,278     0.19
-``idle``           3,469     0.07
-``latency``        3,716     0.09     ``hit_latency_cycles`` 7
-``core_reset``     5,882     0.41
-``axil_reset``     1,941     0.11
-``registers``      2,786     0.11
-``crossings``      44,032    1.70
-``gather``         21,278    1.39
-``bist``           7,502     0.27
-``errors``         3,548     0.10
-``cases``          11,000    0.29
+``workload``       4,630     0.37     ``throughput_gbps`` 128.00, ``workload_retries``
+                                      0, ``line_completion_cycles`` 20.2
+``quarter``        4,316     0.17
+``idle``           3,478     0.05
+``latency``        3,720     0.05     ``hit_latency_cycles`` 7
+``core_reset``     5,898     0.36
+``axil_reset``     1,933     0.09
+``registers``      2,772     0.09
+``crossings``      44,032    1.53
+``gather``         27,280    1.56
+``bist``           12,781    0.56
+``errors``         3,514     0.09
+``cases``          11,000    0.20
 ================== ========= ======== ===============================================
 
 The twelve runs take 5.1 seconds together, against the 40 seconds allowed.
 The workload window holds 6,000 granted lines in 3,000 cycles with no stalled
-port cycle and no retry, 9 snoops and 2 victim recalls. The gather run finds
+port cycle and no retry, 8 snoops and 2 victim recalls. The gather run finds
 a tracker of 40 entries and 60 commands parked per slice before the first
 retry.
 
@@ -659,4 +673,18 @@ every parked command answered, in order, after a refill         pending entry 37
 every command of eight lists in one slice answered              replay picking list 6 for list 7 (top 1)
 no grant before the home agent answers a second acquire         acquire entry taking the old answer again (top
                                                                 100)
+=============================================================== ===================================================
+
+The checks of the steps added at commit ``25f45ab`` were seen to fail on the
+slice mutants below, each run alone on a bench built from the changed
+testbench and a saved mutated netlist of the same slice RTL.
+
+=============================================================== ===================================================
+Check                                                           Fault that made it fail
+=============================================================== ===================================================
+a second BIST run with ``test_mode`` high and ``IDLE_EN`` at    root gate's test input stuck at 0 (slice 13)
+its reset value tests again and clears the results
+an acquire only for a region that the block neither owns nor    entry 42 given instead of 46 as the highest free
+acquires, after two new lists park in words freed inside a      entry (slice 25)
+full pending list
 =============================================================== ===================================================

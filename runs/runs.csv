@@ -115,3 +115,5 @@ bench-mut-top-4,00c846f,roc_top,rtl,,,,,,,,make mutants-top on 3 threads after t
 bench-top-6,ed278cc,roc_top,rtl,,,,,,,,make bench-top on 3 threads with the registered credit flag: 12 runs pass in 3.8 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
 bench-slice-5,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 runs pass in 3.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
 flow-top-17,ed278cc,roc_top,detail_place,-0.0073,-0.0120,0.0173,,,5039.1,26427,registered credit flag in the router; worst into a wake register +66.5 ps (read_pointer to wake[6]; +41.7 in flow-top-14); core reset copies to the slices at least +405.3 ps; worst u_ha_port landing register to scan_out[9] and hareq_ready to u_slice0 (-4.7); bist same; shift +0.9371; congestion not run; mutants not rerun
+bench-top-7,25f45ab,roc_top,rtl,,,,,,,,make bench on 2 threads (both levels) with the steps for slice survivors 13 and 25: top 12 runs pass in 5.1 s of processor time (gather 27280 cycles 1.56 s; bist 12781 cycles 0.56 s); 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
+bench-slice-6,25f45ab,roc_slice,rtl,,,,,,,,make bench on 2 threads: 12 runs pass in 5.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
