@@ -511,17 +511,17 @@ retry.
 -----------
 
 Mutants were drawn and run by the sign-off command for each configuration
-at commit ``6e4e6ac``, with two threads (runs bench-mut-top-3 and
-bench-mut-slice-3 of the runs table). Both pass, with the counts below.
-Mutants that the command proved to change no output, or set aside by its
-rule, were replaced and are not counted.
+with two threads, the top at commit ``6e4e6ac`` and the slice at ``25f45ab``
+(runs bench-mut-top-3 and bench-mut-slice-4 of the runs table). Both pass,
+with the counts below. Mutants that the command proved to change no output,
+or set aside by its rule, were replaced and are not counted.
 
-=========== ================= ==================
-Level       All modules       Control logic
-=========== ================= ==================
-roc_top     29 of 30 caught   19 of 20 caught
-roc_slice   29 of 30 caught   19 of 20 caught
-=========== ================= ==================
+=========== ================= ================== ===========
+Level       All modules       Control logic      Commit
+=========== ================= ================== ===========
+roc_top     29 of 30 caught   19 of 20 caught    ``6e4e6ac``
+roc_slice   30 of 30 caught   19 of 20 caught    ``25f45ab``
+=========== ================= ================== ===========
 
 The same draw on the RTL of ``469b3a5`` left survivors at both levels (runs
 bench-mut-slice-2 and bench-mut-top-2). Steps for them were added at
@@ -537,6 +537,13 @@ pending list full, back-invalidate answers in all four completion slots, an
 acquire in each acquire entry, two full sets per slice, the pending list
 after a core reset, and slow request credits.
 
+A slice run on ``4de92bf``, after the slice's unit clock gates were taken
+out again, left two more survivors over all modules: the root gate's test
+input stuck at 0, and the pending list giving entry 42 instead of 46 as the
+highest free entry. Steps for them were added at ``25f45ab``: two BIST runs
+with ``test_mode`` high and ``IDLE_EN`` at its reset value (BIST run), and
+new lists parked in words freed inside a full pending list (gather run).
+
 The survivors left are listed below, each with its reason.
 
 =========== ============================================================ ==================================================
@@ -547,8 +554,6 @@ roc_top     tag array address bit 0 inverted at every functional access  equival
 roc_slice   slice busy without the command credit term                   equivalent: a credit is high only in the cycle
                                                                          after its command was selected, when that
                                                                          command's lookup keeps the slice busy
-roc_slice   pending list, entry 42 given as the highest free entry       not reached: needs entry 46 free with every
-            instead of 46                                                entry above it taken
 roc_top     pending list's last created slot loaded in every cycle       equivalent: the slot is read only in the cycle
                                                                          after a list was created, and then holds the
                                                                          same value
@@ -561,7 +566,9 @@ done 12 cycles after ``bist_en`` with the results of the first (run
 checks-bist-rerun-1). The bench's BIST run therefore keeps ``IDLE_EN`` at
 zero for its two BIST runs, and the separate check ``make bist-rerun`` runs
 them with idle gating on. It fails until the RTL is fixed and is listed in
-signoff/pending.
+signoff/pending. The BIST run ends with the same two runs made with
+``test_mode`` high, where no gate may close, and they pass. This step
+catches the root gate's test input stuck at 0 only while the miss stands.
 
 8.3 Coverage
 ------------

@@ -229,3 +229,113 @@ and has not yet been seen to pass, because that needs the RTL fix. Its
 steps are those of the BIST run, which passes with idle gating off and fails
 on mutants 9, 102 and 110. Each new step was run against the other mutants
 only in the full mutant runs above.
+
+7. Slice survivors at ``4de92bf``
+=================================
+
+With the unit clock gates taken out again (commit eefea7f), a mutant run of
+the slice on ``4de92bf`` left three survivors: 13 and 25 over all modules and
+96 in control logic. Mutant 96 is the one argued equivalent in section 3 and
+is left. Steps for 13 and 25 were added to the BIST and gather runs at
+``25f45ab``. Each mutant was first reproduced alone with
+``+signoff_mutant=N`` on a bench built from the changed testbench and a saved
+mutated netlist of the same slice RTL, and then the full mutant run was
+repeated (run bench-mut-slice-4).
+
+The two survivors are listed below with their fate.
+
+====== ================================================== ==================================================
+Number Change                                             Fate
+====== ================================================== ==================================================
+13     test input of the slice's root clock gate stuck at caught by the BIST run, two BIST runs with
+       0, so the gate ignores ``test_mode``               ``test_mode`` high (results of the first kept)
+25     pending list gives entry 42 instead of 46 as the   caught by the gather run, new lists in a freed run
+       highest free entry                                 of words ending at 46 (acquire of a region that is
+                                                          being acquired)
+====== ================================================== ==================================================
+
+7.1 Root gate in test mode
+--------------------------
+
+Section 7 of the interface specification states that ``test_mode`` holds
+every clock gate open, and the plan lists it among the root gate's enable
+terms. The stopped flag of a slice (``STATUS`` [15:8]) is formed from the
+gate's enable and ``test_mode``, not from the gated clock, so it reads zero
+with mutant 13 too, and the idle run's read of ``STATUS`` with ``test_mode``
+high passes. No other port is known to show a slice clock that stops while
+its slice has nothing to do, apart from the case of section 4: the BIST
+engine leaves its done state only on a slice clock edge after ``bist_en``
+falls.
+
+With ``test_mode`` high no gate may close, so a second BIST run without a
+core reset must test again even with ``IDLE_EN`` at its reset value. The BIST
+run now ends with the two BIST runs of section 2 made with ``test_mode`` high
+and ``IDLE_EN`` at its reset value, after its final register checks, because
+the top's gated registers load in every cycle while ``test_mode`` is high.
+The design reports done after 2,563 cycles in both runs. Mutant 13 closes
+every slice clock once ``bist_en`` falls:
+
+.. code-block:: text
+
+   ERROR cycle 10179: BIST in test mode again: bist_done rose 12 cycles after bist_en, before a March C- test of 256 words can end (7)
+   ERROR cycle 10179: BIST in test mode again: bist_fail is 1, expected 0 (7)
+   ERROR cycle 10187: BIST in test mode again, BIST_FAIL0: read of 010 gave 20820820, expected 00000000 under mask ffffffff (5)
+
+The step catches the mutant only while the miss of section 4 stands. Once
+the BIST engine leaves its done state without a slice clock edge, a stopped
+slice clock changes no port outside scan shift, which the bench does not
+run, and the mutant will need another argument.
+
+7.2 New lists in freed pending words
+------------------------------------
+
+As section 3 explains, a new list takes its first word from the bottom of the
+free words and its empty end from the top. The new step of the gather run
+builds the state that mutant 25 needs in every slice. A long list parks
+``h - 4`` commands, a short list five, and the long list then fills the
+rest of the 64 words. The short list's acquisition is answered first, so its
+replay frees words ``h - 4`` to ``h`` and word 62, its empty end when it was
+created, while the long list keeps every other word above ``h``. Two new
+regions then park one and two commands. The first takes words ``h - 4`` and
+62, and the second takes word ``h - 3`` and, as its empty end, word ``h``.
+The step runs seven passes with ``h`` at 6, 14 and so on to 54, one position
+in each group of eight words that the search for the highest free word
+forms. With ``h`` at 46, mutant 25 gives word 42 as the second list's end,
+which holds the first new list's command. The second region's next command
+overwrites it, and the first list replays a command of the second region,
+whose acquisition still runs:
+
+.. code-block:: text
+
+   ERROR cycle 25342: acquire of region 2db65b3e2, which the block already owns or is acquiring
+
+The region's low byte (``e2``, set 226) is the second new region of the pass
+at 46. The design answers every command of the seven passes granted and in
+order.
+
+7.3 Figures
+-----------
+
+The figures before and after are compared below. The mutant counts before
+are those of the run on ``4de92bf``, the cycles those of bench-top-4
+(``6e4e6ac``, the last run that recorded them) and the processor time that
+of bench-top-6 (``ed278cc``). The figures after come from bench-mut-slice-4
+and bench-top-7. Processor times vary with the machine's load.
+
+===================================== ================== ==================
+Figure                                Before             ``25f45ab``
+===================================== ================== ==================
+Slice mutants, all modules (bar 26)   28 of 30           30 of 30
+Slice mutants, control logic (bar 14) 19 of 20           19 of 20
+Gather run                            21,278 cycles      27,280 cycles
+BIST run                              7,502 cycles       12,781 cycles
+Bench processor time, twelve runs     3.8 s              5.1 s
+===================================== ================== ==================
+
+7.4 Not checked
+---------------
+
+The top's mutants were not run again, although its bench runs the same steps.
+Gate-level runs of the bench were not repeated. The pending step is directed,
+and its seven positions follow the search for the highest free word. A
+seeded-random stress of the pending list was not written.

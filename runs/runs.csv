@@ -117,3 +117,4 @@ bench-slice-5,ed278cc,roc_slice,rtl,,,,,,,,make bench-slice on 3 threads: 12 run
 flow-top-17,ed278cc,roc_top,detail_place,-0.0073,-0.0120,0.0173,,,5039.1,26427,registered credit flag in the router; worst into a wake register +66.5 ps (read_pointer to wake[6]; +41.7 in flow-top-14); core reset copies to the slices at least +405.3 ps; worst u_ha_port landing register to scan_out[9] and hareq_ready to u_slice0 (-4.7); bist same; shift +0.9371; congestion not run; mutants not rerun
 bench-top-7,25f45ab,roc_top,rtl,,,,,,,,make bench on 2 threads (both levels) with the steps for slice survivors 13 and 25: top 12 runs pass in 5.1 s of processor time (gather 27280 cycles 1.56 s; bist 12781 cycles 0.56 s); 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
 bench-slice-6,25f45ab,roc_slice,rtl,,,,,,,,make bench on 2 threads: 12 runs pass in 5.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
+bench-mut-slice-4,25f45ab,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 30 of 30 (bar 26) and 19 of 20 (bar 14); 13 (root gate test input stuck at 0) caught by bist in its test_mode pair; 25 (pending entry 42 for 46 as highest free) caught by gather in the new lists parked in freed words; survivor 96 (busy without the credit term; equivalent by argument); 440 s
