@@ -297,7 +297,11 @@ Run                  Content
                      retried; a full list half emptied by one replay, then a new
                      region's list and more commands for the three regions still
                      waiting; one list of 40 replaying while seven more regions
-                     park a command each, so all eight lists of a slice are in use
+                     park a command each, so all eight lists of a slice are in use;
+                     in seven passes, a full pending list made of a long list and a
+                     short one parked between its commands, the short list answered
+                     first, and two new regions parked in the freed words while the
+                     long list still waits
 ``test=bist``        memory BIST after traffic with idle gating off and a stuck bit
                      planted in every pending-list SRAM, which must be reported in
                      ``bist_fail`` and in the SRAM's bit of ``BIST_FAIL0`` or
@@ -305,7 +309,9 @@ Run                  Content
                      the fault, which must test again (``bist_done`` no earlier than
                      2,560 cycles, ten accesses per word of a 256-word array) and
                      clear the results; the ports closed until the core reset, then
-                     traffic
+                     traffic; at the end, the same two BIST runs with ``test_mode``
+                     high and ``IDLE_EN`` at its reset value, where the second must
+                     test again because no clock gate may close
 ``test=errors``      reserved opcode, reserved completion kind, duplicate and stale
                      line dones, back-invalidate answers with a wrong serial or for a
                      line without a snoop in every slice, ``ha_rsp`` with op 0 or 3
@@ -453,9 +459,17 @@ The items below are not checked by this testbench.
 * The pending list and acquire table sizes are not stated at the ports, so the
   bench checks only that overflow is answered ``retry`` and loses nothing.
   The tracker size is found by the first retry and must lie in 24 to 48.
+  The gather run's passes that free words inside a full list are sized for
+  the plan's pending SRAM of 64 words. With another size they still check
+  that every command is answered in order, but free other words.
 * ``test_mode`` is static. With it high every gated register loads in every
-  cycle, so only the clock rate of ``axil_clk_out`` is checked, at the end of
-  the idle run.
+  cycle, so it is raised only at the end of a run. The idle run then checks
+  the clock rate of ``axil_clk_out`` and that ``STATUS`` shows no slice clock
+  stopped, and the BIST run makes two BIST runs without a core reset. The
+  root gates' test input shows at the ports only in that second BIST run,
+  because with idle gating on a slice's BIST engine leaves its done state
+  only on a slice clock edge after ``bist_en`` falls (section 8.2). Scan
+  shift through the gates is checked by the scan shift simulation.
 
 8. Results
 ==========
@@ -464,32 +478,32 @@ The items below are not checked by this testbench.
 --------
 
 Both sign-off configurations pass the lock, design, bench and coverage checks
-with the runs below, at commit ``6e4e6ac`` (runs bench-top-4 and
-bench-slice-3 of the runs table). The times are the processor seconds of each
+with the runs below, at commit ``25f45ab`` (runs bench-top-7 and
+bench-slice-6 of the runs table). The times are the processor seconds of each
 run of the top on the RTL, and the cycles are those of the core clock at
 1.0 ns.
 
 ================== ========= ======== ===============================================
 Run                Cycles    Seconds  Figures
 ================== ========= ======== ===============================================
-``workload``       4,680     0.41     ``throughput_gbps`` 128.00, ``workload_retries``
-                                      0, ``line_completion_cycles`` 19.9
-``quarter``        4,278     0.19
-``idle``           3,469     0.07
-``latency``        3,716     0.09     ``hit_latency_cycles`` 7
-``core_reset``     5,882     0.41
-``axil_reset``     1,941     0.11
-``registers``      2,786     0.11
-``crossings``      44,032    1.70
-``gather``         21,278    1.39
-``bist``           7,502     0.27
-``errors``         3,548     0.10
-``cases``          11,000    0.29
+``workload``       4,630     0.37     ``throughput_gbps`` 128.00, ``workload_retries``
+                                      0, ``line_completion_cycles`` 20.2
+``quarter``        4,316     0.17
+``idle``           3,478     0.05
+``latency``        3,720     0.05     ``hit_latency_cycles`` 7
+``core_reset``     5,898     0.36
+``axil_reset``     1,933     0.09
+``registers``      2,772     0.09
+``crossings``      44,032    1.53
+``gather``         27,280    1.56
+``bist``           12,781    0.56
+``errors``         3,514     0.09
+``cases``          11,000    0.20
 ================== ========= ======== ===============================================
 
 The twelve runs take 5.1 seconds together, against the 40 seconds allowed.
 The workload window holds 6,000 granted lines in 3,000 cycles with no stalled
-port cycle and no retry, 9 snoops and 2 victim recalls. The gather run finds
+port cycle and no retry, 8 snoops and 2 victim recalls. The gather run finds
 a tracker of 40 entries and 60 commands parked per slice before the first
 retry.
 
@@ -497,17 +511,17 @@ retry.
 -----------
 
 Mutants were drawn and run by the sign-off command for each configuration
-at commit ``6e4e6ac``, with two threads (runs bench-mut-top-3 and
-bench-mut-slice-3 of the runs table). Both pass, with the counts below.
-Mutants that the command proved to change no output, or set aside by its
-rule, were replaced and are not counted.
+with two threads, the top at commit ``6e4e6ac`` and the slice at ``25f45ab``
+(runs bench-mut-top-3 and bench-mut-slice-4 of the runs table). Both pass,
+with the counts below. Mutants that the command proved to change no output,
+or set aside by its rule, were replaced and are not counted.
 
-=========== ================= ==================
-Level       All modules       Control logic
-=========== ================= ==================
-roc_top     29 of 30 caught   19 of 20 caught
-roc_slice   29 of 30 caught   19 of 20 caught
-=========== ================= ==================
+=========== ================= ================== ===========
+Level       All modules       Control logic      Commit
+=========== ================= ================== ===========
+roc_top     29 of 30 caught   19 of 20 caught    ``6e4e6ac``
+roc_slice   30 of 30 caught   19 of 20 caught    ``25f45ab``
+=========== ================= ================== ===========
 
 The same draw on the RTL of ``469b3a5`` left survivors at both levels (runs
 bench-mut-slice-2 and bench-mut-top-2). Steps for them were added at
@@ -523,6 +537,13 @@ pending list full, back-invalidate answers in all four completion slots, an
 acquire in each acquire entry, two full sets per slice, the pending list
 after a core reset, and slow request credits.
 
+A slice run on ``4de92bf``, after the slice's unit clock gates were taken
+out again, left two more survivors over all modules: the root gate's test
+input stuck at 0, and the pending list giving entry 42 instead of 46 as the
+highest free entry. Steps for them were added at ``25f45ab``: two BIST runs
+with ``test_mode`` high and ``IDLE_EN`` at its reset value (BIST run), and
+new lists parked in words freed inside a full pending list (gather run).
+
 The survivors left are listed below, each with its reason.
 
 =========== ============================================================ ==================================================
@@ -533,8 +554,6 @@ roc_top     tag array address bit 0 inverted at every functional access  equival
 roc_slice   slice busy without the command credit term                   equivalent: a credit is high only in the cycle
                                                                          after its command was selected, when that
                                                                          command's lookup keeps the slice busy
-roc_slice   pending list, entry 42 given as the highest free entry       not reached: needs entry 46 free with every
-            instead of 46                                                entry above it taken
 roc_top     pending list's last created slot loaded in every cycle       equivalent: the slot is read only in the cycle
                                                                          after a list was created, and then holds the
                                                                          same value
@@ -547,7 +566,9 @@ done 12 cycles after ``bist_en`` with the results of the first (run
 checks-bist-rerun-1). The bench's BIST run therefore keeps ``IDLE_EN`` at
 zero for its two BIST runs, and the separate check ``make bist-rerun`` runs
 them with idle gating on. It fails until the RTL is fixed and is listed in
-signoff/pending.
+signoff/pending. The BIST run ends with the same two runs made with
+``test_mode`` high, where no gate may close, and they pass. This step
+catches the root gate's test input stuck at 0 only while the miss stands.
 
 8.3 Coverage
 ------------
@@ -659,4 +680,18 @@ every parked command answered, in order, after a refill         pending entry 37
 every command of eight lists in one slice answered              replay picking list 6 for list 7 (top 1)
 no grant before the home agent answers a second acquire         acquire entry taking the old answer again (top
                                                                 100)
+=============================================================== ===================================================
+
+The checks of the steps added at commit ``25f45ab`` were seen to fail on the
+slice mutants below, each run alone on a bench built from the changed
+testbench and a saved mutated netlist of the same slice RTL.
+
+=============================================================== ===================================================
+Check                                                           Fault that made it fail
+=============================================================== ===================================================
+a second BIST run with ``test_mode`` high and ``IDLE_EN`` at    root gate's test input stuck at 0 (slice 13)
+its reset value tests again and clears the results
+an acquire only for a region that the block neither owns nor    entry 42 given instead of 46 as the highest free
+acquires, after two new lists park in words freed inside a      entry (slice 25)
+full pending list
 =============================================================== ===================================================
