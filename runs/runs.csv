@@ -119,3 +119,5 @@ flow-top-25,6649c03,roc_top,cts,,,,,,,,first clock tree of the top on flow-top-2
 bench-top-7,25f45ab,roc_top,rtl,,,,,,,,make bench on 2 threads (both levels) with the steps for slice survivors 13 and 25: top 12 runs pass in 5.1 s of processor time (gather 27280 cycles 1.56 s; bist 12781 cycles 0.56 s); 128.0 GB/s; hit latency 7 cycles; coverage 99.6% lines 98.7% branches
 bench-slice-6,25f45ab,roc_slice,rtl,,,,,,,,make bench on 2 threads: 12 runs pass in 5.3 s of processor time; 128.0 GB/s; hit latency 7 cycles; coverage 99.5% lines 98.4% branches
 bench-mut-slice-4,25f45ab,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 30 of 30 (bar 26) and 19 of 20 (bar 14); 13 (root gate test input stuck at 0) caught by bist in its test_mode pair; 25 (pending entry 42 for 46 as highest free) caught by gather in the new lists parked in freed words; survivor 96 (busy without the credit term; equivalent by argument); 440 s
+flow-top-26,492e976,roc_top,detail_place,-0.0099,-0.0166,0.0006,,,5084.5,27406,RTL with the reset copies and the router's registered slice targets on the floorplan of flow-top-24; worst scan_in[7] to u_slice7 scan_in in func and bist (-9.9 ps) and the home-agent port's harsp_valid[4] to u_slice4 (-2.6 ps); shift +933.1 ps
+flow-top-26,492e976,roc_top,global_route,,,,105,,5084.5,27406,congestion map; M2 68 M6 16 M4 15; spine cuts 19 14 41 routed wires; wire length 1.347 m
