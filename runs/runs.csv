@@ -121,3 +121,9 @@ bench-slice-6,25f45ab,roc_slice,rtl,,,,,,,,make bench on 2 threads: 12 runs pass
 bench-mut-slice-4,25f45ab,roc_slice,rtl,,,,,,,,make mutants-slice on 2 threads: 30 of 30 (bar 26) and 19 of 20 (bar 14); 13 (root gate test input stuck at 0) caught by bist in its test_mode pair; 25 (pending entry 42 for 46 as highest free) caught by gather in the new lists parked in freed words; survivor 96 (busy without the credit term; equivalent by argument); 440 s
 flow-top-26,492e976,roc_top,detail_place,-0.0099,-0.0166,0.0006,,,5084.5,27406,RTL with the reset copies and the router's registered slice targets on the floorplan of flow-top-24; worst scan_in[7] to u_slice7 scan_in in func and bist (-9.9 ps) and the home-agent port's harsp_valid[4] to u_slice4 (-2.6 ps); shift +933.1 ps
 flow-top-26,492e976,roc_top,global_route,,,,105,,5084.5,27406,congestion map; M2 68 M6 16 M4 15; spine cuts 19 14 41 routed wires; wire length 1.347 m
+back-cts-11,666ace4,roc_slice,cts,-0.0199,-0.0199,0.0233,,,,,RTL of eefea7f (no unit gates) with port buffers and register-file straps on 8 threads in 539 s: 674 hold buffers; mean latency 342.7 ps SS and 187.8 ps FF; FF hold +7.8 ps
+back-gr-7,666ace4,roc_slice,global_route,-0.0219,-0.0606,0.0191,0,,8608.5,29262,no overflow; worst cpl1_valid[1] to busy (-21.9 ps) and u_input done_id to a tracker gate enable (-18.8 ps); FF hold +7.6 ps; 186 s; design area includes the six SRAMs
+back-route-8,666ace4,roc_slice,route,-0.0180,-0.0247,-0.0031,,0,,,detailed route on 8 threads in 6749 s with 0 violations after four passes (4950 1048 743 15 0); SS hold +20.0 ps; FF hold -3.1 ps
+scratch-final-2,666ace4,roc_slice,final,-0.0176,-0.0234,-0.0032,0,,4108.8,,finish on a copy of back-route-8 in a scratch folder with leakage recovery and no repair stage: leakage 0.6263 to 0.2557 mW SS; mean latency 305.6 ps SS and 171.1 ps FF; GDS 54.1 MB in 11 s; views 59 to 65 s a corner
+signoff-scratch-2,8ad5ee0,roc_slice,signoff,-0.0176,,-0.0032,0,0,4108.8,23897,signoff run on scratch-final-2 in a checkout of 8ad5ee0 on 6 threads in about 2100 s: FAIL; real misses slack (tracker gate enable -17.6 ps and clock_stopped output -11.6 ps at SS; wake to busy hold -3.2 ps at FF), electrical (scan_out unbuffered) and record; IR DRC LVS antenna gatesim equiv crossings clocks power and the rest pass (failing only on stale pending rows); power 22.475 mW
+checks-power-11,8ad5ee0,roc_slice,final,,,,,,,,power-ratios-slice on scratch-final-2 with its SPEF: idle 11.3% and quarter 39.4% of full load (limits 15% and 40%); 1525 s

@@ -72,3 +72,52 @@ the pending SRAM near the outer edge, which needs more grid or a source
 closer to it. The slack misses are those the repair stage was to fix. The
 port buffers need ``port_buffers`` in the slice's settings, which the top
 already has. None of this was run on the RTL of 469b3a5.
+
+4. Second run on the rebuilt slice
+==================================
+
+The slice was built again from the RTL of eefea7f, with a buffer at every
+port and the denser straps over the pending register file (runs back-cts-11
+to back-route-8). Its routed database was copied to a scratch folder and
+finished there with leakage recovery but without the repair stage, which was
+still rerouting in the build (run scratch-final-2). The whole sign-off run on
+it, in a checkout of 8ad5ee0, gave the result below (run signoff-scratch-2).
+
+.. code-block:: text
+
+   OPEN  slack        48 of 54 items passed
+         fail setup/func/SS: -0.017587 ns, u_input/done_id[21]$_DFFE_PP_/QN to u_tracker/_12574_/ENA
+         fail output_setup/func/SS: -0.011573 ns, clock_stopped$_DFF_P_/QN to clock_stopped
+         fail hold/func/FF: -0.003158 ns, wake to busy$_SDFF_PN1_/D
+   OPEN  electrical   18 of 19 items passed
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out
+   OPEN  record       runs/signoff.csv has no row for roc_slice
+
+Every other check passed, IR, DRC, LVS, antenna, gate-level simulation,
+equivalence and crossings among them. They are reported as failed only
+because their pending rows still named the slice, and those rows now name the
+top alone. The register-file straps took the IR drop from 1.04% to 0.45%
+(2.8 mV). The scan stitch connects ``scan_out`` to its last flop after the
+port buffers are placed, so that port still meets a flop directly.
+
+The table below compares the two runs.
+
+============================= ================== ==================
+Figure                        signoff-scratch-1  signoff-scratch-2
+============================= ================== ==================
+Setup slack, func, SS         -22.8 ps           -17.6 ps
+Hold slack, func, FF          -1.6 ps            -3.2 ps
+Clock latency, SS             309.6 ps           305.6 ps
+Port skew                     42.0 ps            46.0 ps
+Placed cells                  27,198             27,465
+Cell area                     4,087.8 um2        4,108.8 um2
+Wire                          203,726 um         206,484 um
+Power, workload               22.67 mW           22.48 mW
+IR drop                       1.04%              0.45%
+Unbuffered ports              14                 1 (scan_out)
+============================= ================== ==================
+
+The repair stage on the build's routed database (run back-route-8) resized
+19 cells and added 60 hold buffers. Its router stopped once on DRT-1231 at
+a scan enable pin and, as the stage now provides, routed that cell's nets
+again and continued. It had not finished when this record was written.
