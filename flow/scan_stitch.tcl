@@ -163,24 +163,27 @@ foreach chain $scan_chains {
     }
   }
 
-  # The port keeps its own net, which takes over the chain's last net, so
-  # write_verilog sees one net of the port's name with one driver.
+  # The tie-off and its port buffer go, and a new buffer at the port drives
+  # it from the chain's last flop, as every other port has one. The port
+  # keeps its own net with that buffer as its one driver.
   set out_bterm [connect_port_net $out_port]
   set port_net [$out_bterm getNet]
   if { $port_net eq "NULL" } {
-    $out_bterm connect $in_net
-  } elseif { $port_net ne $in_net } {
+    set port_net [odb::dbNet_create $block [string map {[ _ ] _} $out_port]_port]
+    $out_bterm connect $port_net
+  } else {
     remove_constant_drivers $port_net $out_port
-    foreach iterm [$in_net getITerms] {
-      $iterm disconnect
-      $iterm connect $port_net
-    }
-    foreach bterm [$in_net getBTerms] {
-      $bterm disconnect
-      $bterm connect $port_net
-    }
-    odb::dbNet_destroy $in_net
   }
+  set name [string map {[ _ ] _} $out_port]_buffer
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_vt] $name]
+  lassign [$out_bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr { min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm Y] connect $port_net
   puts "Chain $in_port -> $out_port: [llength $order] flops"
 }
 
