@@ -79,7 +79,7 @@ Open (the misses among these are rows of `signoff/pending`):
 - Slice: the repair stage on the routed database (back-route-8) was still
   rerouting its 1,138 nets at the end of this work; it must finish, followed
   by recovery, finish, views and the sign-off run with `--record`. The scan
-  stitch must buffer `scan_out`.
+  stitch now buffers `scan_out` (2ea3433), which the routed slice predates.
 - Top: the first clock tree, built on the routed slice views of an earlier
   build, left the AXI read-data outputs 1.4 ns short of hold (run
   flow-top-25). The top needs that clock domain's tree and constraints
