@@ -187,6 +187,8 @@ foreach chain $scan_chains {
   puts "Chain $in_port -> $out_port: [llength $order] flops"
 }
 
+global_connect
+
 if { $assigned != [llength $scan_flops] } {
   error "[expr { [llength $scan_flops] - $assigned }] scan flops left off every chain"
 }
