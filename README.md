@@ -114,8 +114,9 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement, floorplan and scan
 checks, the early constraint runs of both levels, and the four-state reset
-check. Three targets run side by side. A run from a clean clone at 7c79fc1
-took 16 minutes (987 s) on a machine that was running other flows too.
+check. Three targets run side by side. A run of the same targets from a clean clone at
+ad2eb1d, three side by side with two threads each, took 22 minutes (1,309 s)
+while the slice's repair stage ran on eight threads.
 
 Other targets:
 
