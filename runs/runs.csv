@@ -128,3 +128,4 @@ scratch-final-2,666ace4,roc_slice,final,-0.0176,-0.0234,-0.0032,0,,4108.8,,finis
 signoff-scratch-2,8ad5ee0,roc_slice,signoff,-0.0176,,-0.0032,0,0,4108.8,23897,signoff run on scratch-final-2 in a checkout of 8ad5ee0 on 6 threads in about 2100 s: FAIL; real misses slack (tracker gate enable -17.6 ps and clock_stopped output -11.6 ps at SS; wake to busy hold -3.2 ps at FF), electrical (scan_out unbuffered) and record; IR DRC LVS antenna gatesim equiv crossings clocks power and the rest pass (failing only on stale pending rows); power 22.475 mW
 checks-power-11,8ad5ee0,roc_slice,final,,,,,,,,power-ratios-slice on scratch-final-2 with its SPEF: idle 11.3% and quarter 39.4% of full load (limits 15% and 40%); 1525 s
 checks-ir-4,c91dc5c,roc_slice,final,,,,,,,,ir-maps-slice on scratch-final-2 with its SPEF and the sources at the top strap crossings: VDD 0.887% and VSS 0.617% at 1.25x full load (limit 0.75%); worst at the pending SRAM terminal (84.6 14.5 um) as before (1.770% in checks-ir-3); worst standard cell 0.560%
+back-eco-3,666ace4,roc_slice,eco,,,,,,,,repair on back-route-8: 19 cells resized and 60 hold buffers, 1138 nets to reroute; the router stopped once on DRT-1231 at a scan enable pin and went on as the stage provides; its violations fell 8539 2250 1903 1208 1175 and then stayed at 1175 for 60 more passes; stopped by hand as not converging; no database

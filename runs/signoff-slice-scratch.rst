@@ -120,4 +120,6 @@ Unbuffered ports              14                 1 (scan_out)
 The repair stage on the build's routed database (run back-route-8) resized
 19 cells and added 60 hold buffers. Its router stopped once on DRT-1231 at
 a scan enable pin and, as the stage now provides, routed that cell's nets
-again and continued. It had not finished when this record was written.
+again and continued. Its violations then fell from 8,539 to 1,175 in five
+passes and stayed there for 60 more (shorts and spacing on M2 to M4), so it
+was stopped without a database (run back-eco-3).

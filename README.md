@@ -76,9 +76,11 @@ Closed:
 
 Open (the misses among these are rows of `signoff/pending`):
 
-- Slice: the repair stage on the routed database (back-route-8) was still
-  rerouting its 1,138 nets at the end of this work; it must finish, followed
-  by recovery, finish, views and the sign-off run with `--record`. The scan
+- Slice: the repair stage on the routed database (back-route-8) rerouted its
+  1,138 nets down to 1,175 violations and then made no progress for 60
+  passes, so it was stopped (back-eco-3). Closing the last 18 ps of setup and
+  3 ps of hold needs a repair that the router can finish, before recovery,
+  finish, views and the sign-off run with `--record`. The scan
   stitch now buffers `scan_out` (2ea3433), which the routed slice predates.
 - Top: the first clock tree, built on the routed slice views of an earlier
   build, left the AXI read-data outputs 1.4 ns short of hold (run
