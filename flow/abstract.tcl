@@ -17,5 +17,9 @@ write_timing_model -library_name roc_slice_$corner -cell_name roc_slice \
   $build_dir/roc_slice_$corner.lib
 
 if { $corner eq "ss" } {
+  # The pins as the ECO stage leaves them on the routed slice (this session
+  # writes no database)
+  eco_block_pins
   write_abstract_lef -bloat_occupied_layers $build_dir/roc_slice.lef
+  clip_abstract_obstructions $build_dir/roc_slice.lef
 }

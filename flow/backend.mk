@@ -6,6 +6,7 @@
   final.odb final.gds)
 
 .PHONY: $(foreach l,$(FLOW_LEVELS),$(l)-cts $(l)-route $(l)-recovery $(l)-eco $(l)-final $(l)-gds) \
+        check-slice-pin-access check-slice-pin-access-fault \
   roc_slice-views
 
 BACKEND_COMMON = $(FLOW_COMMON) $(wildcard constraints/*.sdc)
@@ -108,6 +109,24 @@ $(FLOW_SLICE)/views/views.done: $(FLOW_SLICE)/final.odb $(FLOW_SLICE)/final.gds 
 	$(call flow_run,roc_slice,flow/views.tcl,views_ff,CORNER=ff)
 	@cp $(FLOW_SLICE)/final.gds $(FLOW_SLICE)/views/roc_slice.gds
 	@touch $@
+
+# Pin access of the slice's abstract with the eight slices placed as in the
+# top: the top's detailed route stops at the first pin without an access
+# point (DRT-0073)
+check-slice-pin-access: $(FLOW_SLICE)/views/views.done scripts/slice_pin_access.tcl
+	$(call flow_run,roc_slice,scripts/slice_pin_access.tcl,slice_pin_access,SLICE_LEF=$(FLOW_SLICE)/views/roc_slice.lef)
+
+# The bad input must be caught, or this target fails
+check-slice-pin-access-fault: $(FLOW_SLICE)/views/views.done scripts/slice_pin_access.tcl \
+                              tests/cases/slice_pin_access_fault.py
+	python3 tests/cases/slice_pin_access_fault.py $(FLOW_SLICE)/views/roc_slice.lef \
+	  $(FLOW_SLICE)/logs/slice_pin_access_fault.lef
+	@if $(call flow_env,roc_slice) SLICE_LEF=$(FLOW_SLICE)/logs/slice_pin_access_fault.lef \
+	  openroad -exit -no_init -threads $(FLOW_CORES) scripts/slice_pin_access.tcl \
+	  > $(FLOW_SLICE)/logs/slice_pin_access_fault.log 2>&1; then \
+	  echo "slice_pin_access passed the bad abstract"; exit 1; fi
+	@grep "^FAIL" $(FLOW_SLICE)/logs/slice_pin_access_fault.log
+	@echo "slice_pin_access caught the bad abstract"
 
 # ------------------------------------------------------------------------------
 # Entry points

@@ -110,6 +110,130 @@ proc clock_buffer_ahead { iterm master name } {
   return $buffer
 }
 
+# The ECO stage's changes to a block's pins. Each signal pin shape is ended
+# at the outline, and the shapes that the level's settings name in
+# eco_pin_shapes (pin, layer, box in um) are added to their pins; such a
+# shape must lie on the pin's own routed wire, which sign-off's DRC and LVS
+# of the block then judge. Returns the names of the pins changed. The ECO
+# stage (flow/eco.tcl) runs it on the routed database, and the
+# placement-stage abstract (flow/abstract.tcl) is written after it, so that
+# the top sees the pins that the routed block will have.
+proc eco_block_pins {} {
+  global eco_pin_shapes
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set added [dict create]
+  if { [info exists eco_pin_shapes] } {
+    foreach {pin layer box} $eco_pin_shapes {
+      dict lappend added $pin [list $layer $box]
+    }
+  }
+  set changed {}
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set name [$bterm getName]
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      set change 0
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set x0 [expr { max([$box xMin], [$die xMin]) }]
+        set y0 [expr { max([$box yMin], [$die yMin]) }]
+        set x1 [expr { min([$box xMax], [$die xMax]) }]
+        set y1 [expr { min([$box yMax], [$die yMax]) }]
+        if { [list $x0 $y0 $x1 $y1] ne [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] } {
+          set change 1
+          puts [format "pin %s on %s: %.3f %.3f %.3f %.3f ended at the outline: %.3f %.3f %.3f %.3f" \
+            $name [$layer getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] \
+            [um [$box yMax]] [um $x0] [um $y0] [um $x1] [um $y1]]
+        }
+        lappend boxes [list $layer $x0 $y0 $x1 $y1]
+      }
+      if { [dict exists $added $name] } {
+        foreach item [dict get $added $name] {
+          lassign $item layer_name coordinates
+          set layer [$tech findLayer $layer_name]
+          if { $layer eq "NULL" } {
+            error "eco_pin_shapes: no layer $layer_name"
+          }
+          set box [list $layer]
+          foreach value $coordinates {
+            lappend box [dbu $value]
+          }
+          lappend boxes $box
+          set change 1
+          puts [format "pin %s on %s: shape added at %.3f %.3f %.3f %.3f" $name $layer_name {*}$coordinates]
+        }
+        dict unset added $name
+      }
+      if { $change } {
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set bpin [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+          odb::dbBox_create $bpin {*}$box
+        }
+        $bpin setPlacementStatus $status
+        lappend changed $name
+      }
+    }
+  }
+  if { [dict size $added] > 0 } {
+    error "eco_pin_shapes: no signal pin [join [dict keys $added] {, }]"
+  }
+  return [lsort -unique $changed]
+}
+
+# write_abstract_lef draws each obstruction over the block's bounding box,
+# which reaches past the outline wherever a shape does. With the slice's clk
+# pin 0.096 um beyond its north edge, every layer's obstruction reached there
+# too, and the top's router found no access point for bist_done of the west
+# column's slices (DRT-0073); with the obstructions ended at the outline it
+# found one. Pins are now ended at the outline (eco_block_pins), but in the
+# session that changes them the abstract still reached past the edge, so
+# the clip stays. It rewrites the abstract in place.
+proc clip_abstract_obstructions { lef } {
+  set in [open $lef r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set width ""
+  set height ""
+  set in_obs 0
+  set clipped 0
+  set out {}
+  foreach line $lines {
+    if { [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height] } {
+    } elseif { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    } elseif { $in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line \
+                 -> lead x0 y0 x1 y1] } {
+      if { $width eq "" } {
+        error "$lef: obstruction ahead of SIZE"
+      }
+      set box [list [expr { max($x0, 0.0) }] [expr { max($y0, 0.0) }] \
+                 [expr { min($x1, $width) }] [expr { min($y1, $height) }]]
+      if { $box ne [list [expr { double($x0) }] [expr { double($y0) }] \
+                      [expr { double($x1) }] [expr { double($y1) }]] } {
+        incr clipped
+      }
+      set line [format "%s%.3f %.3f %.3f %.3f ;" $lead {*}$box]
+    }
+    lappend out $line
+  }
+  if { $width eq "" } {
+    error "$lef: no SIZE"
+  }
+  set fh [open $lef w]
+  puts -nonewline $fh [join $out "\n"]
+  close $fh
+  puts "abstract $lef: $clipped obstructions clipped to the outline $width x $height"
+}
+
 proc write_stage { stage } {
   global build_dir
   write_db $build_dir/$stage.odb

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl  Timing repair on the routed database by Vt swaps
+# eco.tcl  Changes on the routed database: pin shapes, no timing repair
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -24,6 +24,16 @@ proc report_slack { label } {
   }
 }
 report_slack before
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Pin shapes are ended at the outline and the level's added shapes placed
+# (eco_block_pins in common.tcl). Neither needs routing: the part beyond the
+# outline carries no wire, and an added shape lies on the pin's own wire.
+set changed [eco_block_pins]
+puts "eco: pins changed: [expr { [llength $changed] > 0 ? [join $changed {, }] : {none} }]"
 
 # ------------------------------------------------------------------------------
 # Repair

@@ -31,6 +31,7 @@ puts [format "views %s: mean clock latency %.1f ps" $corner [mean_clock_arrival 
 # These do not depend on the corner, so the slow session writes them.
 if { $corner eq "ss" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/roc_slice.lef
+  clip_abstract_obstructions $view_dir/roc_slice.lef
   file copy -force $build_dir/final.v $view_dir/roc_slice.v
   file copy -force $build_dir/final.spef $view_dir/roc_slice.spef
   write_sdc -no_timestamp $view_dir/roc_slice.sdc

@@ -57,6 +57,16 @@ set chain_fractions     {clock_stopped* 0.5}
 set min_routing_layer   M2
 set max_routing_layer   M6
 
+# Shapes that the ECO stage adds to pins of the routed slice: pin, layer,
+# box in um. The floorplan places clk 0.012 um west of the M5 tracks and
+# half beyond the north edge, and the top's router found no access point for
+# it (run record of the top's pin access). Its wire comes up on the M5 track
+# at 56.22 um and reaches the pin by an M6 jog, so a shape on that track at
+# the edge gives the top a pin on the track, with no new routing.
+set eco_pin_shapes {
+  clk M5 {56.208 139.236 56.232 139.320}
+}
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
