@@ -191,3 +191,6 @@ ci-clean-2,d4b86e1,all,ci,,,,,,,,.ci/run on a clean clone with an empty HOME: pa
 checks-sram-2,d4b86e1,roc_top,rtl,,,,,,,,make sram-enables on the frozen RTL: 0 SRAM enables in idle cycles, at most one presence read per lookup in 3 runs, 0 accesses in the idle window
 flow-slice-9,d39660a,roc_slice,detail_place,0.0077,0.0,0.0121,,,,,timing after placement per mode at SS on the placed rebuild (make timing.done): func and bist +7.7 ps, shift +6704.4 ps, hold func +12.1 ps
 ci-clean-3,1c733a7,all,ci,,,,,,,,.ci/run on a clean clone with an empty HOME after the clock-buffer refactor: passed (exit 0) in 1130 s (18 min 50 s) with make -j3 ci THREADS=4, beside scratch clock-tree reruns
+scratch-top-pa-2,1c733a7,roc_top,route,,,,,,,,pin access alone on eight slices placed from an abstract as in the top (scripts/slice_pin_access.tcl): the abstract of back-top-gr-1 fails with DRT-0073 on bist_done of u_slice0 and u_slice4; obstructions ended at the outline: clk of u_slice0 and u_slice4 fails; clk also on its M5 track inside the outline, or kept and given a second shape on its wire's track at 56.22 um: passes; west column moved 36 54 or 64 nm east: failures move between bist_done and clk and between the first two columns
+scratch-top-pa-3,1c733a7,roc_top,route,,,,,,,,pin access alone on the top database of back-top-gr-1 written as DEF and read with the abstract whose obstructions end at the outline: clk of u_slice0 and u_slice4 fails (DRT-0073); with clk also given its second shape on the M5 track at 56.22 um: passes
+back-eco-9,8f598b3,roc_slice,eco,-0.0271,-0.1841,-0.0036,,,,,ECO stage on back-route-10: clk ended at the outline (56.148 139.224 56.172 139.320) and given a second shape on its wire's M5 track (56.208 139.236 56.232 139.320); no routing; extracted figures with both corners loaded

@@ -27,9 +27,20 @@ if not pin:
 rects = re.findall(r"(\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;)", pin.group(1))
 if len(rects) != 2:
     sys.exit("clk has %d shapes, expected the floorplan's and the ECO stage's" % len(rects))
-# The floorplan's shape, as it stood before the ECO stage ended it at the edge
-first, x0, y0, x1, y1 = rects[0][0], float(rects[0][1]), float(rects[0][2]), float(rects[0][3]), float(rects[0][4])
-bad_pin = pin.group(1).replace(rects[1][0], "")
+# The floorplan's shape is the one off the M5 tracks (centres at 0.012 um
+# plus a multiple of 0.048 um), as it stood before the ECO stage ended it at
+# the edge; the ECO stage's shape goes.
+def off_track(rect):
+    centre = (float(rect[1]) + float(rect[3])) / 2.0
+    steps = (centre - 0.012) / 0.048
+    return abs(steps - round(steps)) > 1e-6
+floorplan = [r for r in rects if off_track(r)]
+added = [r for r in rects if not off_track(r)]
+if len(floorplan) != 1 or len(added) != 1:
+    sys.exit("clk: expected one shape off the M5 tracks and one on them")
+first, x0, y0, x1, y1 = floorplan[0][0], float(floorplan[0][1]), float(floorplan[0][2]), \
+    float(floorplan[0][3]), float(floorplan[0][4])
+bad_pin = pin.group(1).replace(added[0][0], "")
 bad_pin = bad_pin.replace(first, "\n        RECT  %.3f %.3f %.3f %.3f ;" % (x0, y0, x1, beyond))
 text = text.replace(pin.group(1), bad_pin)
 
