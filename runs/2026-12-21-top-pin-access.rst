@@ -107,7 +107,22 @@ and drop the added shape.
 5. Results
 ==========
 
-To be filled from the runs below.
+* ``make check-slice-pin-access`` on the rebuilt slice's hand-off abstract:
+  PASS, every one of the 3,592 signal pins of the eight slices has an
+  access point; ``make check-slice-pin-access-fault`` fails the old
+  abstract with the same DRT-0073 on ``bist_done`` of ``u_slice0`` and
+  ``u_slice4`` (checks-pinaccess-1).
+* The slice's ECO stage (back-eco-9) changed only ``clk``; its extracted
+  figures equal those before it (SS setup -27.1 ps, FF hold -3.6 ps, both
+  corners loaded), and the finished slice reads SS -27.7 ps and FF hold
+  -0.6 ps, as before. The hand-off views' mean clock latency is 302.8 ps
+  SS, 217.7 ps TT and 169.9 ps FF.
+* The top, placed again on the new abstract (flow-top-31), had its tree
+  built (back-top-cts-2) and was routed globally with 20 gcells of overflow
+  (back-top-gr-2), against 2,528 on the old abstract (back-top-gr-1). Its
+  detailed route got through pin access; the router warns with DRT-6000
+  ("Macro pin has more than 1 polygon") for each slice's ``clk``, since the
+  pin now has two shapes.
 
 6. Not checked
 ==============
