@@ -10,10 +10,10 @@ roc_slice,core_area_um2,15407.7
 roc_slice,die_area_um2,15648.4
 roc_slice,excepted_endpoints,0
 roc_slice,exceptions,9
-roc_slice,hold_slack_ns,-0.001116
+roc_slice,hold_slack_ns,-0.001057
 roc_slice,period_ns,1
 roc_slice,power_mw,22.4428
-roc_slice,setup_slack_ns,-0.024929
+roc_slice,setup_slack_ns,-0.024911
 roc_slice,synth_cells,23968
 roc_slice,timed_endpoints,29051
 roc_slice,wire_length_um,209485
