@@ -21,9 +21,10 @@ BENCH_SRC := $(call design_list,d['bench']['files'])
         short-reset
 
 checks: reset-xcheck clock-gating slvt-share sram-enables scan-shift utilization \
-        power-ratios ir-maps flat-timing bist-rerun short-reset
+        power-ratios ir-maps flat-timing bist-rerun short-reset check-slice-pin-access
 checks-fault: reset-xcheck-fault clock-gating-fault slvt-share-fault sram-enables-fault \
-              scan-shift-fault utilization-fault power-ratios-fault ir-maps-fault flat-timing-fault
+              scan-shift-fault utilization-fault power-ratios-fault ir-maps-fault flat-timing-fault \
+              check-slice-pin-access-fault
 
 # ------------------------------------------------------------------------------
 # Verdicts

@@ -119,6 +119,11 @@ $(FLOW_OUT)/%/images.done: $(FLOW_OUT)/%/detail_place.odb flow/images.tcl
 	$(call flow_run,$*,flow/images.tcl,images)
 	@touch $@
 
+# The routed and filled layout
+$(FLOW_OUT)/%/images_final.done: $(FLOW_OUT)/%/final.odb flow/images.tcl
+	$(call flow_run,$*,flow/images.tcl,images_final,IMAGE_STAGE=final)
+	@touch $@
+
 $(FLOW_OUT)/roc_top/congestion.done: $(FLOW_OUT)/roc_top/detail_place.odb flow/congestion.tcl
 	$(call flow_run,roc_top,flow/congestion.tcl,congestion)
 	@touch $@
