@@ -1,0 +1,71 @@
+.. ==========================================================================
+.. 2026-12-21-top-route.rst : the top's first routed database
+.. ==========================================================================
+
+==========================================
+Top: first detailed route, GDS and sign-off
+==========================================
+
+1. Input
+========
+
+The top was placed again on the slice's abstract with ``clk``'s ECO shapes
+(flow-top-31: func and bist -6.2 ps, shift +961.9 ps, hold +18.6 ps at SS),
+its tree built on the rebuilt slice's views (back-top-cts-2) and routed
+globally (back-top-gr-2). The same scripts on the old abstract had given
+-39.6 ps after placement and 2,528 gcells of overflow after global routing
+(flow-top-30, back-top-gr-1); on the new one global routing ends with 20
+gcells of overflow and 1.36 m of wire against 1.61 m.
+
+2. Setup after global routing
+=============================
+
+Setup after global routing misses by 501.1 ps at SS (TNS -34.3 ns). The
+worst paths start at the link inputs and run through the hold buffers that
+the fast-corner session put on them after the tree:
+
+.. code-block:: text
+
+   Startpoint: lnk_req0_data[57] (input port clocked by clk)
+   Endpoint: u_router/g_port[0].g_entry[0].command_word_target[6]$_DFF_P_
+     886.5 1286.5 v input external delay   (400 ps from the register mean)
+     ... 16 hold buffers (hold36341 ... hold31880), about 600 ps at SS ...
+   -501.1   slack (VIOLATED)
+
+The cause was read on the tree's database before hold repair, at FF with
+placement parasitics (a scratch session). The input's budget counts from the
+register nearest the mean clock arrival, ``u_router/cmd_row_data[14]`` at
+659.4 ps, while the capturing register ``g_entry[0].word[57]`` is clocked at
+931.0 ps, behind its entry gate's subtree with two slow stages (75.5 ps and
+153.8 ps). With the budget's minimum of 0, hold misses by 253.1 ps before
+repair:
+
+.. code-block:: text
+
+   659.4   u_router/cmd_row_data[14]$_DFF_P_/CLK   (reference of the budget)
+   694.2   data arrival time
+   931.0   u_router/g_port[0].g_entry[0].word[57]$_DFF_P_/CLK
+   947.3   data required time
+   -253.1  slack (VIOLATED)
+
+So the top's register spread (775.9 to 1013.8 ps at SS after the tree) is
+what the FF hold buffers pay for, and the FF-only session cannot see what
+they cost at SS. The router sits in a fence 20.6 um wide along the whole
+west edge, and each entry gate's registers spread along it: on the tree's
+database, ``g_port[0].g_entry[0]``'s gate at y = 229.8 um clocks 123
+registers from y = 130.4 to 329.1 um, ``g_entry[1]``'s from 133.4 to 328.9
+um, and ``g_row[0]``'s command row gate 61 registers from 89.4 to 329.1 um,
+all within x = 0.5 to 23.2 um. A fence of that shape cannot give gated
+subtrees a short spread; a more compact home for the router, or registers
+kept near their gate, is the change this points to.
+
+3. Detailed route
+=================
+
+To be filled from the run.
+
+4. Not checked
+==============
+
+The hold reading of section 2 is one path, read in a scratch session with
+placement parasitics, not a sign-off figure.
