@@ -56,8 +56,13 @@ database, ``g_port[0].g_entry[0]``'s gate at y = 229.8 um clocks 123
 registers from y = 130.4 to 329.1 um, ``g_entry[1]``'s from 133.4 to 328.9
 um, and ``g_row[0]``'s command row gate 61 registers from 89.4 to 329.1 um,
 all within x = 0.5 to 23.2 um. A fence of that shape cannot give gated
-subtrees a short spread; a more compact home for the router, or registers
-kept near their gate, is the change this points to.
+subtrees a short spread. A scratch run with the west ports in a 200 um
+window at mid-height and the router's fence cut to that window
+(scratch-top-cts-4) did not help: the registers spread from 854.7 to
+1,076.1 ps at SS (221 ps against 238 ps), and the fast-corner session ran
+out of its buffer bound at -135.1 ps with 8,121 buffers. So the fence's
+height is not the main cause of the spread; the tree's balancing of the
+88 gated subtrees against each other is what is left to read.
 
 3. Detailed route
 =================
