@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 ==========================================
-Top: first detailed route, GDS and sign-off
+Top: first detailed route
 ==========================================
 
 1. Input
@@ -67,10 +67,55 @@ height is not the main cause of the spread; the tree's balancing of the
 3. Detailed route
 =================
 
-To be filled from the run.
+The detailed route of back-top-gr-2 on nine threads (run back-top-route-2)
+got through pin access, with DRT-6000 warnings for each slice's two-shape
+``clk``, and then did not converge:
+
+.. code-block:: text
+
+   iteration 0   27,265 violations   55 min
+   iteration 1   13,658 violations   62 min
+   iteration 2   14,005 violations   15 min
+
+   Viol/Layer     M2     V2     M3     V3     M4     V4     M5     M6   (iteration 2)
+   Short        1343    117   1299     29    726     26    259     92
+   eolKeepOut   1578      0   1609      0   2012      0    676    135
+   Metal Spc.    267      0    917      0    172      0    180     54
+   EOL           376      0    493      0    317      0    132     30
+   CutSpcTbl       0      0      0    539      0    381      0      0
+
+Read by place from the router's report of iteration 2 (``route_drc.rpt-2``),
+the violations are not spread over the die:
+
+========================================== ==========
+Where                                      violations
+========================================== ==========
+north-west corner (x < 40 um, y >= 300 um)      7,856
+east channel (x >= 480 um)                      2,325
+west end of the spine (x < 40, y 140-180)       1,803
+rest of the west channel (x < 40 um)            1,085
+elsewhere                                         936
+========================================== ==========
+
+In the north-west corner, 733 of the gather's 1,648 cells and 548 of the
+router's sit within x < 20 um and y > 310 um, and cell area fills 76 to 91%
+of the 10 x 10 um squares there (``global_route.odb``), against a placement
+target of 45%. Global routing saw no overflow there, since it counts tracks,
+not the pins of a corner packed that tight. In the scratch placement of
+scratch-top-cts-4 (west ports at mid-height) the corner was empty, but the
+west end of the spine reached 95% in one square, and the west fence's cells
+kept to its outer 10 um. So the next change belongs to the placement of the
+west fence (its local density), judged by that square count before any
+detailed route.
+
+The run was left going to read later iterations; the session's last reading
+is in the runs table (back-top-route-2). The top has no routed database, so
+no GDS and no sign-off run.
 
 4. Not checked
 ==============
 
 The hold reading of section 2 is one path, read in a scratch session with
-placement parasitics, not a sign-off figure.
+placement parasitics, not a sign-off figure. The density figures of section
+3 are cell area over 10 x 10 um squares, read in a scratch session; no
+detailed route was run on a changed placement.

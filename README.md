@@ -9,18 +9,23 @@ gather, home-agent port, AXI4-Lite registers, idle control, memory BIST and a
 576-bit pass-through. It is built in ASAP7 at 1.0 GHz from SystemVerilog
 through ORFS synthesis and the project's own OpenROAD stages.
 
-**Status: not signed off.** RTL freeze was declared at 53631d3. The slice is routed to GDS at full size and its whole sign-off run
-(signoff-slice-3) passes every check but slack: setup misses by 24.9 ps at
-SS on 12 of 9,509 endpoints (a home-agent snoop input into the recall
-engine's clock gate) and hold by 1.1 ps at FF on one endpoint. The top is
-placed on the slice's abstract and its clock tree is built on the routed
-slice's views, with fast-corner hold closed after the tree, but its global
-route still overflows (2,528 gcells), its setup after global routing misses
-by 618 ps on detoured long wires, and its detailed route stops in pin access
-on one pin of the two west-column slices. The top therefore has no routed
-database, GDS or sign-off run yet.
+**Status: not signed off.** RTL freeze was declared at 53631d3. The slice is
+routed to GDS at full size and its whole sign-off run (signoff-slice-4)
+passes every check but slack: setup misses by 24.9 ps at SS on 12 of 9,509
+endpoints (a home-agent snoop input into the recall engine's clock gate) and
+hold by 1.1 ps at FF on one endpoint. The top is placed on the slice's
+abstract (-6.2 ps after placement), its clock tree is built on the routed
+slice's views, and global routing ends with 20 gcells of overflow. Its
+detailed route now gets through pin access, which had stopped it before, but
+does not converge: 14,005 violations after three passes, most of them where
+the router and gather are packed into the north-west corner. The top
+therefore has no routed database, GDS or sign-off run yet.
+Setup at the top misses by about 500 ps at SS after global routing, through
+the hold buffers that its fast-corner repair puts on the link inputs; their
+cause is the top's register spread of 776 to 1,014 ps
+(`runs/2026-12-21-top-route.rst`).
 
-![roc_top placed in run flow-top-30: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
+![roc_top placed in run flow-top-31: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
 
 ## Targets and measured results
 
@@ -32,25 +37,26 @@ power and IR figures of the project's own checks are estimates. Only a
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | f99e4bd, signoff-slice-3 |
-| Owned-region hit latency | at most 9 cycles | 7 cycles | f99e4bd, signoff-slice-3 |
-| Slice sign-off | SIGNOFF PASS | OPEN: slack only; 26 checks pass (DRC, LVS, IR, power, electrical, equivalence, gate simulation and the rest) | f99e4bd, signoff-slice-3 |
-| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | -24.9 ps, 12 endpoints, 158.1 ps in all | f99e4bd, signoff-slice-3 |
-| Slice hold at FF | WNS at least 0 | -1.1 ps, one endpoint | f99e4bd, signoff-slice-3 |
+| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | 2fcfdf1, signoff-slice-4 |
+| Owned-region hit latency | at most 9 cycles | 7 cycles | 2fcfdf1, signoff-slice-4 |
+| Slice sign-off | SIGNOFF PASS | OPEN: slack only; 26 checks pass (DRC, LVS, IR, power, electrical, equivalence, gate simulation and the rest) | 2fcfdf1, signoff-slice-4 |
+| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | -24.9 ps, 12 endpoints, 157.9 ps in all | 2fcfdf1, signoff-slice-4 |
+| Slice hold at FF | WNS at least 0 | -1.1 ps, one endpoint | 2fcfdf1, signoff-slice-4 |
 | Slice detailed routing | no marker | 0 markers in 5,765 s on ten threads | fb00e3f, back-route-10 |
 | Slice cells | planned 24,000, ceiling 48,000 | 23,974 at synthesis (23,968 counted by sign-off) | fb00e3f, flow-slice-9 |
 | Slice outline at 53% | derived at RTL freeze | 112.320 x 139.320 um (15,648 um2) | 53631d3, flow-slice-8 |
-| Slice power at full load, SS | reported by sign-off | 22.443 mW | f99e4bd, signoff-slice-3 |
-| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -39.6 ps func and bist, shift +950.9 ps | fb00e3f, flow-top-30 |
-| Top after its clock tree | WNS at least 0 | setup -190.8 ps SS; FF hold +15.8 ps with 5,091 hold buffers | f99e4bd, back-top-cts-1 |
-| Top global route | no overflow | 2,528 gcells after ten extra iterations; setup -618.3 ps SS | f99e4bd, back-top-gr-1 |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 25,333 after placement | fb00e3f, flow-top-30 |
+| Slice power at full load, SS | reported by sign-off | 22.443 mW | 2fcfdf1, signoff-slice-4 |
+| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -6.2 ps func and bist, shift +961.9 ps | 8f598b3, flow-top-31 |
+| Top after its clock tree | WNS at least 0 | setup -237.7 ps SS; FF hold +15.2 ps with 7,029 hold buffers; registers 775.9 to 1,013.8 ps at SS | 8f598b3, back-top-cts-2 |
+| Top global route | no overflow | 20 gcells; setup -501.1 ps SS | 8f598b3, back-top-gr-2 |
+| Top detailed routing | no marker | does not converge: 27,265, 13,658 and 14,005 violations after the first three passes, 7,856 of them in the north-west corner | 2fcfdf1, back-top-route-2 |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,813 after placement | 8f598b3, flow-top-31 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.2% flat, root gate in all 8 slices, on an earlier routed slice | ccf6a20, checks-clock-gating-2 |
 | SLVT share of cells | at most 35%, no SLVT flop | frozen slice 3.9%, no SLVT flop; the top has no final database | d4b86e1, checks-slvt-2 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | d4b86e1, checks-sram-2 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | frozen slice 10.0% and 38.6%; the top has no final netlist | d4b86e1, checks-power-12 |
-| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off; own map at 1.25x full load 0.861% (VDD) at the pending register file | f99e4bd, signoff-slice-3; d4b86e1, checks-ir-5 |
+| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off; own map at 1.25x full load 0.861% (VDD) at the pending register file | 2fcfdf1, signoff-slice-4; d4b86e1, checks-ir-5 |
 
 ## What is closed and what is open
 
@@ -70,27 +76,38 @@ Closed:
   pass on the placed slice and the synthesized top.
 - The slice from a clean build to GDS and hand-off views, and its whole
   sign-off run, in which every check passes except slack
-  (`runs/2026-12-21-slice-freeze.rst`). Its scan chain shifts on the final
-  database (checks-scan-4).
+  (`runs/2026-12-21-slice-freeze.rst`; run again as signoff-slice-4 after
+  the ECO stage gave `clk` its second shape). Its scan chain shifts on the
+  final database (checks-scan-4).
+- The top's pin access to the slices: the abstract's obstructions end at the
+  slice outline and `clk` has a shape on its M5 track, so every slice pin
+  has an access point (`make check-slice-pin-access`, checks-pinaccess-1;
+  `runs/2026-12-21-top-pin-access.rst`).
 
 Open (the misses are rows of `signoff/pending`):
 
 - Slice slack: 24.9 ps of setup at SS into the recall engine's clock gate
-  from a home-agent snoop input, and 1.1 ps of hold at FF into `busy`. The
+  from a home-agent snoop input, and 1.1 ps of hold at FF into `busy`
+  (signoff-slice-4). The
   repair stage on the routed database makes no change, since sizing and
   buffering there did not reroute and Vt swaps left nets open
   (`runs/2026-12-21-slice-freeze.rst`).
-- Top: the clock tree's registers spread from 774 to 981 ps at SS; global
-  routing overflows at the east end of the spine and in the east channel,
-  and the detoured long wires miss setup by hundreds of picoseconds. The
-  detailed router finds no access point for `bist_done` of `u_slice0` and
-  `u_slice4` (DRT-0073), while the same pin of the other six slices has one,
-  so the top has no routed database, GDS or sign-off run
-  (`runs/2026-12-21-top-clock-tree.rst`, section 5).
-- The top's placement timing (-39.6 ps) and congestion map (9,142 gcells
-  with the old layer reserve) are worse than on the netlist before the
-  reset stretch (-8.2 ps and 57 gcells, flow-top-29), which shows how little
-  margin the floorplan has at the spine's ends.
+- Top: its detailed route does not converge (14,005 violations after three
+  passes, back-top-route-2); 7,856 of them lie in the north-west corner,
+  where 733 gather and 548 router cells fill 76 to 91% of the area, so the
+  top has no routed database, GDS or sign-off run. The tree's registers spread from 776 to 1,014 ps at
+  SS, since the router's gated registers spread over 200 um of its west
+  fence; the fast-corner hold repair then put 7,029 buffers in, on the link
+  inputs among others, and setup after global routing misses by 501.1 ps at
+  SS through them (`runs/2026-12-21-top-route.rst`).
+- The top's placement moves a lot with small changes: on the abstract with
+  `clk`'s second shape, the same scripts gave -6.2 ps after placement and 20
+  gcells of overflow after global routing (flow-top-31, back-top-gr-2),
+  against -39.6 ps and 2,528 gcells on the abstract before (flow-top-30,
+  back-top-gr-1).
+- The slice's floorplan still places `clk` off its track and half beyond
+  the north edge; the ECO stage adds the on-track shape
+  (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`).
 - The project's own checks of the whole block (flat timing, clock gating,
   SLVT share, utilization, power ratios and IR maps of the top) wait for the
   top's final database. The slice's own IR map reads 0.861% at the pending
@@ -114,7 +131,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 1c733a7 with an empty HOME passed in 18 minutes 50 seconds (run ci-clean-3); the commits after it change only documents and run records.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 1873251 with an empty HOME passed in 21 minutes 8 seconds, at low priority beside a nine-thread detailed route (run ci-clean-4); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3).
 
 Other targets:
 
