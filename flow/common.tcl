@@ -505,7 +505,6 @@ proc apply_regions {} {
     set tall [expr { $north - $south > $east - $west }]
     if { $tall } {
       set members [lsort -integer -index 1 $members]
-      set quota [expr { $width_sum / [llength $rows] + $site_width }]
     } else {
       set members [lsort -integer -index 0 $members]
     }
@@ -533,23 +532,34 @@ proc apply_regions {} {
       set members [lsort -integer -index 0 $targets]
     }
 
-    # A tall fence fills each row to an even share from the west. A wide one
-    # spreads its members evenly along x and deals them to its rows in turn.
+    # A tall fence fills each row to an even share from the west: a member
+    # goes to the row that its place in the running sum of widths falls in.
+    # Filling each row up to the mean share and moving on had left every
+    # row's shortfall to the last one, where some hundreds of cells were set
+    # beyond the fence's east side and clamped to its corner (the top's
+    # router and gather filled 76 to 91% of the north-west corner, and the
+    # detailed route stalled there, back-top-route-2). A wide fence spreads
+    # its members evenly along x and deals them to its rows in turn.
     set aligned {}
     set row_index 0
     set used 0
+    set dealt 0
+    set widest 0
     set position 0
     set count [llength $members]
     foreach member $members {
       set inst [lindex $member 2]
       set width [[$inst getMaster] getWidth]
       if { $tall } {
-        if { $used + $width > $quota && $row_index < [llength $rows] - 1 } {
-          incr row_index
+        set row [expr { min([llength $rows] - 1, (wide($dealt) * [llength $rows]) / $width_sum) }]
+        if { $row != $row_index } {
+          set row_index $row
           set used 0
         }
         set x [expr { $west + $used }]
         incr used $width
+        incr dealt $width
+        set widest [expr { max($widest, $used) }]
       } elseif { [lindex $member 1] < 0 } {
         set x [expr { max($west, [lindex $member 0]) }]
         set row_index [expr { $position % [llength $rows] }]
@@ -564,6 +574,9 @@ proc apply_regions {} {
     }
     puts [format "Region %-18s %6d instances spread over %d rows" \
       $name [llength $members] [llength $rows]]
+    if { $tall } {
+      puts [format "Region %-18s widest row %.3f um of %.3f um" $name [um $widest] [um [expr { $east - $west }]]]
+    }
 
     # The inverter or buffer that an aligned flop drives follows it, since
     # the flops of this kit have only an inverted output
