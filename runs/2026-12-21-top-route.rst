@@ -108,11 +108,48 @@ kept to its outer 10 um. So the next change belongs to the placement of the
 west fence (its local density), judged by that square count before any
 detailed route.
 
-The run was left going to read later iterations; the session's last reading
-is in the runs table (back-top-route-2). The top has no routed database, so
-no GDS and no sign-off run.
+The run was stopped at 30% of pass 3 (12,599 violations), as not
+converging.
 
-4. Not checked
+4. Cause of the packed corner
+=============================
+
+The cells were packed there before any timing repair: on the database after
+global placement and the fences (``global_place.odb``) the square at x = 10
+to 20 um, y = 320 to 330 um already held 109.9 um2 of cells. The fences are
+applied after global placement by ``apply_regions`` (flow/common.tcl), which
+deals a tall fence's members to its rows in order of height. It filled each
+row up to the mean share and then moved on, so each row ended up to one
+cell short of the mean, and the last row took the sum of those shortfalls:
+its cells were set past the fence's east side and clamped to its corner.
+For the router and gather (4,459 cells over 1,218 rows of the west fence)
+that is the north-west corner; for the home-agent port (2,891 cells over 740
+rows of the east fence) it is the fence's north end, in the east channel,
+where the next most violations lay.
+
+Each member now goes to the row that its place in the running sum of widths
+falls in, so no row takes more than its share and one cell. The stage
+prints each tall fence's widest row. A scratch placement of the top with the
+change (scratch-top-place-1):
+
+.. code-block:: text
+
+   Region link_west          widest row 3.726 um of 20.168 um
+   Region agent_east         widest row 4.428 um of 20.132 um
+
+   densest 10 x 10 um squares   before (flow-top-31)   after
+                                 91.6 um2 (x 10-20, y 320-330)   42.6 um2
+   squares over 60 um2           1                      0
+
+The top was then placed, its tree built and routed again with the change
+(section 5).
+
+5. The top again, with the fix
+==============================
+
+To be filled from the runs.
+
+6. Not checked
 ==============
 
 The hold reading of section 2 is one path, read in a scratch session with

@@ -53,10 +53,10 @@ power and IR figures of the project's own checks are estimates. Only a
 | Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,813 after placement | 8f598b3, flow-top-31 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.2% flat, root gate in all 8 slices, on an earlier routed slice | ccf6a20, checks-clock-gating-2 |
-| SLVT share of cells | at most 35%, no SLVT flop | frozen slice 3.9%, no SLVT flop; the top has no final database | d4b86e1, checks-slvt-2 |
+| SLVT share of cells | at most 35%, no SLVT flop | frozen slice 3.9%, no SLVT flop; the top has no final database | 837865c, checks-slvt-3 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | d4b86e1, checks-sram-2 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | frozen slice 10.0% and 38.6%; the top has no final netlist | d4b86e1, checks-power-12 |
-| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off; own map at 1.25x full load 0.861% (VDD) at the pending register file | 2fcfdf1, signoff-slice-4; d4b86e1, checks-ir-5 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | frozen slice 10.0% and 38.6%; the top has no final netlist | 09562ee, checks-power-13 |
+| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off; own map at 1.25x full load 0.861% (VDD) at the pending register file | 2fcfdf1, signoff-slice-4; 09562ee, checks-ir-6 |
 
 ## What is closed and what is open
 
@@ -78,7 +78,7 @@ Closed:
   sign-off run, in which every check passes except slack
   (`runs/2026-12-21-slice-freeze.rst`; run again as signoff-slice-4 after
   the ECO stage gave `clk` its second shape). Its scan chain shifts on the
-  final database (checks-scan-4).
+  final database (checks-scan-5).
 - The top's pin access to the slices: the abstract's obstructions end at the
   slice outline and `clk` has a shape on its M5 track, so every slice pin
   has an access point (`make check-slice-pin-access`, checks-pinaccess-1;
@@ -111,7 +111,7 @@ Open (the misses are rows of `signoff/pending`):
 - The project's own checks of the whole block (flat timing, clock gating,
   SLVT share, utilization, power ratios and IR maps of the top) wait for the
   top's final database. The slice's own IR map reads 0.861% at the pending
-  register file against the 0.75% share (checks-ir-5), while the sign-off
+  register file against the 0.75% share (checks-ir-6), while the sign-off
   run's IR check on the same slice passes.
 - Mutant survivor 13 of the slice is argued equivalent without a formal
   proof (`runs/bench-mutants-survivors.rst`).
