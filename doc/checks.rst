@@ -41,6 +41,8 @@ Power ratios       ``power-ratios``        final netlists and SPEF, slice views,
 IR maps            ``ir-maps``             final databases and SPEF, the full-load   slice 0.75%, top
                                            trace, SRAM enable duties                 2.25% per rail
 Flat timing        ``flat-timing``         final netlists and SPEF of both levels    no negative slack
+Slice pin access   check-slice-pin-        the slice's hand-off abstract, placed     an access point for
+                   access                  eight times as in the top                 every signal pin
 ================== ======================= ========================================= ====================
 
 The kit's Verilog models are prepared for simulation by
@@ -309,6 +311,17 @@ clock (its paths would be untimed), and on any missing input, parasitics
 included, so it cannot pass before both levels are routed.
 
 
+2.10 Slice pin access
+---------------------
+
+``scripts/slice_pin_access.tcl`` places eight slices from the hand-off
+abstract at the top's places and orientations, with the top's die, tracks
+and channel widths from its settings, puts every signal pin on a net of its
+own, and runs the router's pin access alone. The top's detailed route stops
+at the first pin without an access point (DRT-0073), and so does this check.
+It takes a few seconds where the whole top takes minutes.
+
+
 3. Bad inputs
 =============
 
@@ -343,6 +356,10 @@ Target                   Bad input                                     Findings 
 ``flat-timing-fault``    ``flat_timing_fault/roc_top.func.sdc``, the   negative setup slack, slice parasitics
                          func constraints with 900 ps of setup         missing
                          uncertainty, and no slice SPEF
+check-slice-pin-         ``slice_pin_access_fault.py``, the abstract   no access point for a slice pin
+access-fault             with ``clk`` only in its floorplan shape,     (DRT-0073)
+                         reaching past the outline, and every
+                         obstruction reaching there too
 ======================== ============================================= ============================================
 
 The power and IR fault targets read the outputs of ``power-ratios-slice``

@@ -147,7 +147,21 @@ The top was then placed, its tree built and routed again with the change
 5. The top again, with the fix
 ==============================
 
-To be filled from the runs.
+========================== ============================ ============================
+                           before (flow-top-31 and on)  with the fix (flow-top-32 and on)
+========================== ============================ ============================
+after placement, SS        -6.2 ps                      +1.0 ps
+densest 10 x 10 um square  91.6 um2                     42.6 um2
+registers after the tree   775.9 to 1,013.8 ps          747.4 to 985.9 ps
+FF hold after its session  +15.2 ps, 7,029 buffers      -144.9 ps, 8,085 buffers (bound)
+global route overflow      20 gcells                    0
+setup after global route   -501.1 ps                    -418.8 ps
+detailed route             stalled at 14,005            started again (back-top-route-3)
+========================== ============================ ============================
+
+The fast-corner hold session now stops at its buffer bound (25% of the
+cells) with hold still short by 144.9 ps, so the register spread, not the
+placement, is what the top's timing waits on.
 
 6. Not checked
 ==============

@@ -14,18 +14,19 @@ routed to GDS at full size and its whole sign-off run (signoff-slice-4)
 passes every check but slack: setup misses by 24.9 ps at SS on 12 of 9,509
 endpoints (a home-agent snoop input into the recall engine's clock gate) and
 hold by 1.1 ps at FF on one endpoint. The top is placed on the slice's
-abstract (-6.2 ps after placement), its clock tree is built on the routed
-slice's views, and global routing ends with 20 gcells of overflow. Its
-detailed route now gets through pin access, which had stopped it before, but
-does not converge: 14,005 violations after three passes, most of them where
-the router and gather are packed into the north-west corner. The top
-therefore has no routed database, GDS or sign-off run yet.
-Setup at the top misses by about 500 ps at SS after global routing, through
-the hold buffers that its fast-corner repair puts on the link inputs; their
-cause is the top's register spread of 776 to 1,014 ps
+abstract (+1.0 ps after placement), its clock tree is built on the routed
+slice's views, and global routing ends without overflow. Its first detailed
+route got through pin access, which had stopped it before, but did not
+converge (14,005 violations after three passes), mostly in the north-west
+corner, where a fault in the flow's fence dealing had packed the router and
+gather; with the fault fixed, the top was placed and routed globally again,
+and its detailed route was started again (back-top-route-3); its reading when this was written is in the runs table. The top therefore has no routed database,
+GDS or sign-off run yet. Setup at the top misses by 419 ps at SS after
+global routing, through the hold buffers that its fast-corner repair puts on
+the link inputs; their cause is the top's register spread of 747 to 986 ps
 (`runs/2026-12-21-top-route.rst`).
 
-![roc_top placed in run flow-top-31: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
+![roc_top placed in run flow-top-32: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
 
 ## Targets and measured results
 
@@ -46,11 +47,11 @@ power and IR figures of the project's own checks are estimates. Only a
 | Slice cells | planned 24,000, ceiling 48,000 | 23,974 at synthesis (23,968 counted by sign-off) | fb00e3f, flow-slice-9 |
 | Slice outline at 53% | derived at RTL freeze | 112.320 x 139.320 um (15,648 um2) | 53631d3, flow-slice-8 |
 | Slice power at full load, SS | reported by sign-off | 22.443 mW | 2fcfdf1, signoff-slice-4 |
-| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -6.2 ps func and bist, shift +961.9 ps | 8f598b3, flow-top-31 |
-| Top after its clock tree | WNS at least 0 | setup -237.7 ps SS; FF hold +15.2 ps with 7,029 hold buffers; registers 775.9 to 1,013.8 ps at SS | 8f598b3, back-top-cts-2 |
-| Top global route | no overflow | 20 gcells; setup -501.1 ps SS | 8f598b3, back-top-gr-2 |
+| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | +1.0 ps func and bist, shift +961.9 ps, hold +18.1 ps | 09562ee, flow-top-32 |
+| Top after its clock tree | WNS at least 0 | setup -252.7 ps SS; FF hold -144.9 ps with 8,085 hold buffers, at the repair's bound; registers 747.4 to 985.9 ps at SS | 09562ee, back-top-cts-3 |
+| Top global route | no overflow | 0 gcells; setup -418.8 ps SS | 09562ee, back-top-gr-3 |
 | Top detailed routing | no marker | does not converge: 27,265, 13,658 and 14,005 violations after the first three passes, 7,856 of them in the north-west corner | 2fcfdf1, back-top-route-2 |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,813 after placement | 8f598b3, flow-top-31 |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement | 09562ee, flow-top-32 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.2% flat, root gate in all 8 slices, on an earlier routed slice | ccf6a20, checks-clock-gating-2 |
 | SLVT share of cells | at most 35%, no SLVT flop | frozen slice 3.9%, no SLVT flop; the top has no final database | 837865c, checks-slvt-3 |
@@ -92,19 +93,24 @@ Open (the misses are rows of `signoff/pending`):
   repair stage on the routed database makes no change, since sizing and
   buffering there did not reroute and Vt swaps left nets open
   (`runs/2026-12-21-slice-freeze.rst`).
-- Top: its detailed route does not converge (14,005 violations after three
-  passes, back-top-route-2); 7,856 of them lie in the north-west corner,
-  where 733 gather and 548 router cells fill 76 to 91% of the area, so the
-  top has no routed database, GDS or sign-off run. The tree's registers spread from 776 to 1,014 ps at
-  SS, since the router's gated registers spread over 200 um of its west
-  fence; the fast-corner hold repair then put 7,029 buffers in, on the link
-  inputs among others, and setup after global routing misses by 501.1 ps at
-  SS through them (`runs/2026-12-21-top-route.rst`).
-- The top's placement moves a lot with small changes: on the abstract with
-  `clk`'s second shape, the same scripts gave -6.2 ps after placement and 20
-  gcells of overflow after global routing (flow-top-31, back-top-gr-2),
-  against -39.6 ps and 2,528 gcells on the abstract before (flow-top-30,
-  back-top-gr-1).
+- Top: no routed database, GDS or sign-off run. The first detailed route
+  (back-top-route-2) stalled at 14,005 violations, 7,856 of them in the
+  north-west corner, where the flow's dealing of a tall fence's cells to its
+  rows had clamped every row's shortfall into the fence's far corner (76 to
+  91% cell area there). With the dealing fixed, no 10 x 10 um square holds
+  more than 43% cells, the top meets setup after placement (+1.0 ps,
+  flow-top-32) and global routing ends without overflow (back-top-gr-3);
+  its detailed route was started again (back-top-route-3); its reading when this was written is in the runs table (`runs/2026-12-21-top-route.rst`).
+- Top timing: the tree's registers spread from 747 to 986 ps at SS, and the
+  fast-corner hold repair runs out of its bound at -144.9 ps after 8,085
+  buffers, many of them on the link inputs, whose budgets count from the
+  register mean; setup after global routing misses by 418.8 ps at SS
+  through them (back-top-gr-3). Cutting the router's fence to a 200 um
+  window did not narrow the spread (scratch-top-cts-4).
+- The top's placement moved a lot with small changes before the fence fix:
+  on the abstract with `clk`'s second shape the same scripts gave -6.2 ps
+  and 20 gcells of overflow (flow-top-31, back-top-gr-2), against -39.6 ps
+  and 2,528 gcells on the abstract before (flow-top-30, back-top-gr-1).
 - The slice's floorplan still places `clk` off its track and half beyond
   the north edge; the ECO stage adds the on-track shape
   (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`).
