@@ -210,6 +210,8 @@ proc clip_abstract_obstructions { lef } {
       set in_obs 1
     } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
       set in_obs 0
+    } elseif { $in_obs && ![regexp {^\s*(LAYER\s|RECT\s)} $line] } {
+      error "$lef: obstruction line not understood: $line"
     } elseif { $in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line \
                  -> lead x0 y0 x1 y1] } {
       if { $width eq "" } {
