@@ -161,7 +161,30 @@ detailed route             stalled at 14,005            started again (back-top-
 
 The fast-corner hold session now stops at its buffer bound (25% of the
 cells) with hold still short by 144.9 ps, so the register spread, not the
-placement, is what the top's timing waits on.
+placement, is what the top's timing waits on. Read on the tree's database
+of back-top-cts-3 at SS with placement parasitics (a scratch session; these
+arrivals include the wire estimate, so they sit above the stage's own
+figures), the registers' clock arrivals are:
+
+.. code-block:: text
+
+   u_ha_port      1277 registers  866.9 to 1122.0 ps, mean 903.4 ps
+   u_router        958            910.2 to 1051.2 ps, mean 954.3 ps
+   u_passthrough  1154            924.3 to 1001.3 ps, mean 965.7 ps
+   u_gather        348            918.8 to 1070.6 ps, mean 952.2 ps
+   u_regs          216            960.4 to 1026.8 ps, mean 972.6 ps
+   u_snoop_merge   121            901.7 to  947.0 ps, mean 914.7 ps
+
+   per 25 ps:  850: 90  875: 464  900: 880  925: 1019  950: 1197
+               975: 400  1000: 42  1025: 71  1050: 20  1100: 5
+
+   latest:  u_ha_port/snp_entry_valid[0..3] and ha_active  1116 to 1122 ps
+            u_gather pointer and slice ready registers      1056 to 1071 ps
+
+Most registers lie within 125 ps (875 to 1,000 ps), and about a hundred
+stand 50 to 250 ps later; the ha_port's are both the earliest and the
+latest. The units' own means differ by 70 ps. Both the tail and the spread
+between units are for the next tree.
 
 6. Not checked
 ==============
