@@ -156,12 +156,20 @@ registers after the tree   775.9 to 1,013.8 ps          747.4 to 985.9 ps
 FF hold after its session  +15.2 ps, 7,029 buffers      -144.9 ps, 8,085 buffers (bound)
 global route overflow      20 gcells                    0
 setup after global route   -501.1 ps                    -418.8 ps
-detailed route             stalled at 14,005            started again (back-top-route-3)
+route, first pass          27,265, 55 min, 9 threads    28,464, 43 min, 12 threads
+detailed route             stalled at 14,005            still running at the session's end
 ========================== ============================ ============================
 
 The fast-corner hold session now stops at its buffer bound (25% of the
 cells) with hold still short by 144.9 ps, so the register spread, not the
-placement, is what the top's timing waits on. Read on the tree's database
+placement, is what the top's timing waits on.
+
+The detailed route's first pass on the fixed placement ended with as many
+violations as on the old one (28,464 against 27,265), with shorts and
+end-of-line keep-outs on M2 to M4 again the most. So the packed corner was
+not what made the first pass heavy, and whether the route now converges
+was not seen: its second pass was still running when this record was
+written (back-top-route-3). Read on the tree's database
 of back-top-cts-3 at SS with placement parasitics (a scratch session; these
 arrivals include the wire estimate, so they sit above the stage's own
 figures), the registers' clock arrivals are:
