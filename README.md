@@ -142,7 +142,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 54abba5 with an empty HOME passed in 32 minutes 18 seconds, at the lowest priority beside a twelve-thread detailed route (run ci-clean-5); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3). The commits after 54abba5 change run records, documents and one abstract-writing procedure that CI does not run.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 54abba5 with an empty HOME passed in 32 minutes 18 seconds, at the lowest priority beside a twelve-thread detailed route (run ci-clean-5); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3). The commits after 54abba5 change run records, documents and the abstract stage's obstruction reader; that stage was run again on its own with it, and its abstract passes the slice pin access check.
 
 Other targets:
 
