@@ -210,10 +210,11 @@ proc clip_abstract_obstructions { lef } {
       set in_obs 1
     } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
       set in_obs 0
-    } elseif { $in_obs && ![regexp {^\s*(LAYER\s|RECT\s)} $line] } {
+    } elseif { $in_obs && [regexp {^\s*LAYER\s+\S+\s*;\s*$} $line] } {
+    } elseif { $in_obs && ![regexp {^(\s*RECT\s+)([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$} \
+                 $line -> lead x0 y0 x1 y1] } {
       error "$lef: obstruction line not understood: $line"
-    } elseif { $in_obs && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line \
-                 -> lead x0 y0 x1 y1] } {
+    } elseif { $in_obs } {
       if { $width eq "" } {
         error "$lef: obstruction ahead of SIZE"
       }
