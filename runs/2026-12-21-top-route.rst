@@ -157,7 +157,7 @@ FF hold after its session  +15.2 ps, 7,029 buffers      -144.9 ps, 8,085 buffers
 global route overflow      20 gcells                    0
 setup after global route   -501.1 ps                    -418.8 ps
 route, first pass          27,265, 55 min, 9 threads    28,464, 43 min, 12 threads
-detailed route             stalled at 14,005            still running at the session's end
+detailed route             stalled at 14,005            stopped at 26,840, pass 2
 ========================== ============================ ============================
 
 The fast-corner hold session now stops at its buffer bound (25% of the
@@ -168,8 +168,8 @@ The detailed route's first pass on the fixed placement ended with as many
 violations as on the old one (28,464 against 27,265), with shorts and
 end-of-line keep-outs on M2 to M4 again the most. So the packed corner was
 not what made the first pass heavy, and whether the route now converges
-was not seen: its second pass was still running when this record was
-written (back-top-route-3). Read on the tree's database
+was not seen: its second pass read 26,840 at 10%, against 25,057 at the
+same point of back-top-route-2, and it was stopped there (back-top-route-3). Read on the tree's database
 of back-top-cts-3 at SS with placement parasitics (a scratch session; these
 arrivals include the wire estimate, so they sit above the stage's own
 figures), the registers' clock arrivals are:

@@ -22,11 +22,11 @@ corner, where a fault in the flow's fence dealing had packed the router and
 gather; with the fault fixed, the top was placed and routed globally again,
 and its detailed route was started again (back-top-route-3): its first pass
 ended with 28,464 violations, as many as on the old placement (27,265), and
-it was still running when this was written. The top therefore has no routed
-database, GDS or sign-off run yet. Setup at the top misses by 419 ps at SS
-after global routing, through the hold buffers that its fast-corner repair
-puts on the link inputs; their cause is the top's register spread of 747 to
-986 ps (`runs/2026-12-21-top-route.rst`).
+it was stopped at 10% of its second pass (26,840). The top therefore has no
+routed database, GDS or sign-off run yet. Setup at the top misses by 419 ps
+at SS after global routing, through the hold buffers that its fast-corner
+repair puts on the link inputs; their cause is the top's register spread of
+747 to 986 ps (`runs/2026-12-21-top-route.rst`).
 
 ![roc_top placed in run flow-top-32: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
 
@@ -53,7 +53,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Top after its clock tree | WNS at least 0 | setup -252.7 ps SS; FF hold -144.9 ps with 8,085 hold buffers, at the repair's bound; registers 747.4 to 985.9 ps at SS | 09562ee, back-top-cts-3 |
 | Top global route | no overflow | 0 gcells; setup -418.8 ps SS | 09562ee, back-top-gr-3 |
 | Top detailed routing | no marker | on the placement before the fence fix: did not converge (27,265, 13,658 and 14,005 violations after three passes, 7,856 of them in the north-west corner) | 2fcfdf1, back-top-route-2 |
-| Top detailed routing, fence dealing fixed | no marker | 28,464 violations after the first pass; still running when this was written | 09562ee, back-top-route-3 |
+| Top detailed routing, fence dealing fixed | no marker | 28,464 violations after the first pass, 26,840 at 10% of the second, then stopped as not converging | 09562ee, back-top-route-3 |
 | Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement | 09562ee, flow-top-32 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.2% flat, root gate in all 8 slices, on an earlier routed slice | ccf6a20, checks-clock-gating-2 |
@@ -101,11 +101,12 @@ Open (the misses are rows of `signoff/pending`):
   north-west corner, where the flow's dealing of a tall fence's cells to its
   rows had clamped every row's shortfall into the fence's far corner (76 to
   91% cell area there). With the dealing fixed, no 10 x 10 um square holds
-  more than 43% cells, the top meets setup after placement (+1.0 ps, flow-
-  top-32) and global routing ends without overflow (back-top-gr-3); its
+  more than 43% cells, the top meets setup after placement (+1.0 ps,
+  flow-top-32) and global routing ends without overflow (back-top-gr-3); its
   detailed route was started again (back-top-route-3), and its first pass
-  ended with 28,464 violations, as many as on the old placement, so whether
-  it converges now is not known (`runs/2026-12-21-top-route.rst`).
+  ended with 28,464 violations, as many as on the old placement; it was
+  stopped at 10% of its second pass (26,840), so whether it converges now is
+  not known (`runs/2026-12-21-top-route.rst`).
 - Top timing: the tree's registers spread from 747 to 986 ps at SS, and the
   fast-corner hold repair runs out of its bound at -144.9 ps after 8,085
   buffers, many of them on the link inputs, whose budgets count from the
@@ -142,7 +143,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 54abba5 with an empty HOME passed in 32 minutes 18 seconds, at the lowest priority beside a twelve-thread detailed route (run ci-clean-5); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3). The commits after 54abba5 change run records, documents and the abstract stage's obstruction reader; that stage was run again on its own with it, and its abstract passes the slice pin access check.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 54abba5 with an empty HOME passed in 32 minutes 18 seconds, at the lowest priority beside a twelve-thread detailed route (run ci-clean-5); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3). The run at the final commit is row ci-clean-6 of the runs table.
 
 Other targets:
 
