@@ -143,7 +143,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 54abba5 with an empty HOME passed in 32 minutes 18 seconds, at the lowest priority beside a twelve-thread detailed route (run ci-clean-5); on an otherwise idle machine it took 18 minutes 50 seconds at 1c733a7 (ci-clean-3). The run at the final commit is row ci-clean-6 of the runs table.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 08ee807 with an empty HOME passed in 16 minutes 44 seconds on an idle machine (run ci-clean-6); the commit after it adds that row and this sentence.
 
 Other targets:
 
