@@ -99,10 +99,13 @@ set max_routing_layer   M7
 # north row's home-agent wires come down to the port's fence (congestion map
 # on the placement of flow-top-30, with this level's layer adjustments in
 # flow/route.tcl). Global routing may end with that overflow after ten extra
-# iterations, which took about two minutes each, and the detailed router
-# has 30 passes, so the stage ends with its markers reported.
+# iterations, which took about two minutes each, so the stage ends with its
+# overflow reported. The detailed router stops after nine passes (0 to 8) and
+# the stage writes its database with the markers that are left: the top's
+# first pass took 43 minutes on 12 threads and its second about an hour
+# (back-top-route-3), and a run stopped by hand leaves no database at all.
 set global_route_options {-allow_congestion -congestion_iterations 10}
-set detail_route_options {-droute_end_iter 30}
+set detail_route_options {-droute_end_iter 8}
 # No repair after global routing (flow/route.tcl): setup was repaired after
 # the tree, and repair_design on the globally routed top did not finish its
 # first tenth of the nets in 20 minutes (scratch-top-gr-3)
