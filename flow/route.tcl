@@ -38,14 +38,14 @@ if { $step eq "global" } {
   # map overflowed by 9,142 gcells with 0.25 held back on M2 to M6 and 0.1
   # on M7, by 3,410 with 0.15 and by 1,728 with 0.10 and 0.05. With 0.1 the
   # fixed placement of flow-top-32 routed globally without overflow, but the
-  # router then put 453,000 um of wire on M2 and 519,000 on M3, and the
-  # detailed route's first pass left 28,464 markers, most of them shorts and
-  # end-of-line keep-outs on M2 to M4 (back-top-route-3). On the same tree
-  # database, 0.3 on M2, 0.35 on M3, 0.15 on M4 and M5 and 0.1 on M6 moved
-  # about 56,000 um off M2 and 100,000 um onto M5, for 41 gcells of
-  # overflow, on the horizontal layers at the west end of the spine; 0.3 on
-  # M2 to M3 with 0.2 on M4 left 152, and 0.5, 0.4 and 0.25 left 1,537
-  # (scratch-top-gr-4).
+  # detailed route's first pass then left 28,464 markers, most of them
+  # shorts and end-of-line keep-outs on M2 to M4 (back-top-route-3). On the
+  # same tree database, 0.3 on M2, 0.35 on M3, 0.15 on M4 and M5 and 0.1 on
+  # M6 cut the global router's demand on M2 from 452,870 to 397,740 and on
+  # M3 from 519,257 to 497,506 and raised it on M5 from 254,931 to 357,494,
+  # for 41 gcells of overflow, on the horizontal layers at the west end of
+  # the spine; 0.3 on M2 and M3 with 0.2 on M4 left 152, and 0.5, 0.4 and
+  # 0.25 left 1,537 (scratch-top-gr-4).
   set layer_adjustments [dict get {
     roc_slice {M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
     roc_top   {M2 0.3 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.05}

@@ -4,6 +4,9 @@
 
 include = ["signoff/roc_top.limits.toml", "signoff/roc_top.timing.toml"]
 design = "designs/roc_top.json"
+# The top reads eight slices' layouts with its own, about nine times the
+# slice's cells and area, so every tool's time-out is stretched fourfold
+patience = 4
 
 [vars]
 slice_dir = "build/flow/roc_slice/views"
