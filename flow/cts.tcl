@@ -77,8 +77,13 @@ if { $root_gate ne "" } {
 
 # Tree buffers come from the primary Vt (LVT), never SLVT
 set tree_buffers [lmap drive {4 8 12} { string cat BUFx${drive}_ASAP7_75t_ $primary_vt }]
+# A level may add options of its own (cts_options in its settings)
+set level_cts_options {}
+if { [info exists cts_options] } {
+  set level_cts_options $cts_options
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}$level_cts_options
 
 # A level may put the tree's nets back on the default rule (clock_default_rule
 # in its settings). The tree builder gives the root net of each gate's

@@ -44,6 +44,71 @@ proc serpentine { flops direction } {
   return $order
 }
 
+# A level may keep each clock net's flops together along its chains
+# (scan_clock_groups in its settings). A scan hop between registers of two
+# gates' subtrees carries the skew between them and needs hold delay, while
+# neighbours on one subtree share its leaves. The groups follow each other
+# in the serpentine order of their centroids, each group's flops in
+# serpentine order of their own.
+proc clock_net_name { flop } {
+  set net [[$flop findITerm CLK] getNet]
+  if { $net eq "NULL" } {
+    return ""
+  }
+  return [$net getName]
+}
+
+proc grouped_serpentine { flops direction } {
+  global band_height scan_group_band
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [clock_net_name $flop] $flop
+  }
+  # Each group stands at its centroid in the order of the groups
+  set centroids {}
+  dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+      lassign [flop_location $flop] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set count [llength $members]
+    lappend centroids [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $name]
+  }
+  set bands [dict create]
+  foreach entry $centroids {
+    lassign $entry x y name
+    dict lappend bands [expr { int($y / $scan_group_band) }] [list $x $name]
+  }
+  set band_keys [lsort -integer [dict keys $bands]]
+  if { $direction eq "down" } {
+    set band_keys [lreverse $band_keys]
+  }
+  set order {}
+  set east_to_west 0
+  foreach key $band_keys {
+    set row [lsort -real -index 0 [dict get $bands $key]]
+    if { $east_to_west } {
+      set row [lreverse $row]
+    }
+    foreach pair $row {
+      lappend order {*}[serpentine [dict get $groups [lindex $pair 1]] $direction]
+    }
+    set east_to_west [expr { !$east_to_west }]
+  }
+  puts "scan_stitch: [dict size $groups] clock groups, $direction"
+  return $order
+}
+
+proc chain_order { flops direction } {
+  if { [info exists ::scan_clock_groups] && $::scan_clock_groups } {
+    return [grouped_serpentine $flops $direction]
+  }
+  return [serpentine $flops $direction]
+}
+
 proc compare_x { a b } {
   expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
 }
@@ -143,9 +208,9 @@ foreach chain $scan_chains {
   # Leave from the edge that holds the scan ports, and come back to it
   set port_box [[connect_port_net $in_port] getBBox]
   if { [um [$port_box yMin]] < $die_y / 2 } {
-    set order [concat [serpentine $west_half up] [serpentine $east_half down]]
+    set order [concat [chain_order $west_half up] [chain_order $east_half down]]
   } else {
-    set order [concat [serpentine $west_half down] [serpentine $east_half up]]
+    set order [concat [chain_order $west_half down] [chain_order $east_half up]]
   }
 
   # Scan in to the first SI, each QN to the next SI, the last QN to scan out

@@ -111,7 +111,24 @@ set centre_x [expr { $die_width / 2.0 }]
 set passthrough_west [expr { $centre_x - $passthrough_span / 2.0 }]
 set first_column_east [expr { $side_channel + $slice_width }]
 
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:*
+# The link ports are dealt in name order to equal slots of a window of the
+# west edge (west_port_span, centred on the spine), since the pin placer
+# otherwise packs them where the router's logic has its centroid: 233 of
+# its 366 west pins stood within 10 um beside the spine, the input and hold
+# buffers behind them filled 77% of the 10 x 25 um next to them, and 4,347
+# of the 7,854 markers after the second pass of the detailed route lay in
+# that 25 x 25 um (back-top-route-4)
+set west_names [lsort -dictionary [port_names $west_ports]]
+set west_south [expr { $die_height / 2.0 - $west_port_span / 2.0 }]
+set west_slot  [expr { $west_port_span / $west_port_slots }]
+set west_count [llength $west_names]
+for { set slot 0 } { $slot < $west_port_slots } { incr slot } {
+  set first [expr { $slot * $west_count / $west_port_slots }]
+  set last  [expr { ($slot + 1) * $west_count / $west_port_slots - 1 }]
+  set slot_south [expr { $west_south + $slot * $west_slot }]
+  set_io_pin_constraint -pin_names [lrange $west_names $first $last] \
+    -region left:$slot_south-[expr { $slot_south + $west_slot }]
+}
 set_io_pin_constraint -pin_names [port_names $spine_link_ports] \
   -region left:[expr { $die_height / 2.0 - $spine_link_span / 2.0 }]-[expr { $die_height / 2.0 + $spine_link_span / 2.0 }]
 set agent_south [expr { $die_height / 2.0 - $agent_span / 2.0 }]

@@ -41,6 +41,10 @@ set passthrough_span    400.0
 set passthrough_slots   40
 set passthrough_layers  {M3 M5 M7}
 
+# The link ports' window on the west edge and its slots (flow/roc_top/floorplan.tcl)
+set west_port_span      240.0
+set west_port_slots     40
+
 # Home-agent pins and port share the middle of the east edge
 set agent_span          160.0
 
@@ -147,6 +151,13 @@ set port_buffers        1
 set place_density       0.45
 set scan_chains         {{scan_in[8] scan_out[8]} {scan_in[9] scan_out[9]}}
 set sync_modules        {roc_sync*}
+# Each chain keeps a clock net's flops together, in bands of 40 um for the
+# groups (flow/scan_stitch.tcl): on the tree of back-top-cts-3, 830 of the
+# 2,625 endpoints that missed fast-corner hold before repair were scan
+# inputs, most of them hops between registers of different gates' subtrees
+# (scratch-top-cts-5)
+set scan_clock_groups   1
+set scan_group_band     40.0
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -174,6 +185,14 @@ set hold_repair_corner  ff
 # (stage_corners in flow/common.tcl)
 set timing_corners      {ss}
 set clock_default_rule  1
+# The tree builder clusters the clock gates and slice clock pins of the
+# core clock (its macro sinks) in groups of up to 4 within 279 um by
+# default, so one buffer drives gates across half the die. Within 60 um the
+# registers' mean came 56 ps earlier at SS (790.3 against 846.0 ps, nearer
+# the slices' registers), the slices' clock pins 23 to 41 ps earlier, and
+# fast-corner hold before repair missed at 1,683 endpoints against 2,625
+# (scratch-top-cts-5).
+set cts_options         {-macro_clustering_max_diameter 60 -macro_clustering_size 4}
 set hold_buffer_percent 25
 set forwarded_clocks    {axil_clk_out}
 
