@@ -688,8 +688,15 @@ module roc_lookup
   // ------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
+  // Checked from the first reset on: before it the registers hold their
+  // power-up values, and in the top the slice's reset comes from registers
+  // of the top, which read high until their first clock edge
+  logic checks_armed = 1'b0;
   always @(posedge clk) begin
-    if (rst_n && !bist_en) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && !bist_en) begin
       assert ($onehot0(presence_read));
     end
   end

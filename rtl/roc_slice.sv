@@ -927,9 +927,14 @@ module roc_slice
   // ------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // No SRAM is enabled while the slice has nothing to do
+  // No SRAM is enabled while the slice has nothing to do. Checked from the
+  // first reset on, as in the lookup stage.
+  logic checks_armed = 1'b0;
   always @(posedge slice_clk) begin
-    if (rst_n && !bist_en) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+    if (checks_armed && rst_n && !bist_en) begin
       assert (unit_busy || !(tag_enable || presence_enable != 4'b0000 || pending_read || pending_write));
     end
   end

@@ -34,6 +34,27 @@ name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]    # two-port model; the kit's Verilog has the single-port pins
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+# The register slave ignores address bits [1:0], and its one writable
+# register, IDLE_EN, takes byte lane 0 only (Malachite-ROC interface
+# specification, section 5)
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]",
+         "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+         "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "address bits [1:0] are ignored and IDLE_EN uses byte strobe 0 and data bits [7:0] only (interface specification, section 5)"
+
+# Every answer is OKAY (2'b00) or SLVERR (2'b10), so bit 0 of each response
+# is always 0 (the same section)
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) or SLVERR (2'b10), so response bit 0 is always 0 (interface specification, section 5)"
+
+# ---------------------------------------------------------------------------
 # Power over the workload run's steady-state window
 # ---------------------------------------------------------------------------
 
