@@ -180,9 +180,74 @@ well, 4,527 buffers and -526.7 ps, whose worst path ran from the input
 same kind: hold buffers that the fast-corner session puts on shared input
 nets cost setup at SS, which that session does not see.
 
-NEXT_ROUTE_RESULTS
+Its detailed route on four threads ended the first pass with 14,783
+markers (scratch-top-next-route-1), against 19,986 for back-top-route-4 and
+28,464 for back-top-route-3, and was then stopped to free the cores for the
+top's sign-off run; it left no database. These changes are the top's flow
+now; the routed database, GDS and sign-off run of section 6 come from the
+flow before them (494a738).
 
-6. Not checked
+6. The first routed top and its sign-off run
+===========================================
+
+The routed database of back-top-route-4 went through the ECO stage (pin
+shapes only), leakage recovery and fill to ``final.odb`` and ``final.gds``
+(final-top-1) and then through ``signoff run signoff/roc_top.toml -j 8
+--record`` (signoff-top-1, 95 minutes). Its verdict is FAIL only because
+ten pending rows, written while the top had no database, now have nothing
+failing under them; those checks pass. What each check found:
+
+=============== ========================================================================
+check           result (signoff-top-1)
+=============== ========================================================================
+passes          lock, size, design, bench, coverage, mutants, equiv, rtl, crossings,
+                placement, macros, grid, antenna, power (195.52 mW), corners,
+                parasitics, sdc, constrained, exceptions, goals
+gatesim         0 of 24: from all-ones registers, the slices' bench assertions fire at
+                the first clock edge, since a slice's reset comes from top registers
+                that read high until then; from random seeds the runs pass
+structure       31 AXI4-Lite inputs that no cell reads and 2 constant response bits,
+                as the interface specification has them, not yet listed
+routing         3,185 markers, 3,001 in the square of section 3, 141 at the east edge
+drc             41,109 markers in 14 rules in 361 of 1,802 windows: 40,773 V6 spacing
+                at the grid's rail-to-M7 stacks (cuts 66 nm apart), 336 in the squares
+lvs             151 shorts, in the same squares
+ir              VDD 1.959% (limit 1.8%) at u_router/cmd_valid[0] in the square
+slack           setup -468.4 ps at SS (797 of 10,775 endpoints), output setup -51.3 ps,
+                hold -166.7 ps at FF (301 endpoints)
+clocks          port registers up to 130.0 ps from the mean (limit 50 ps), worst
+                u_ha_port/snp_entry_valid[3]; clock pin slew 243.6 ps at TT (limit 60 ps)
+electrical      slew over the limit on 764 pins at SS, worst 745.6 ps (limit 320 ps)
+levels          the slice's whole run is OPEN
+=============== ========================================================================
+
+Three of these were acted on in the flow and configuration:
+
+- The two bench assertions (lookup stage and slice) now start at the first
+  reset. They are simulation-only code; the netlist does not change.
+- The sign-off configuration lists the unread AXI4-Lite inputs (address bits
+  [1:0], byte strobes 1 to 3, data bits [31:8]) and the constant response
+  bit 0, each with the interface specification's section.
+- The grid's rail-to-M7 connection gets a cut pitch of 0.34 by 0.08 um. On
+  the grid database rebuilt with it, the V6 cuts of those stacks stand
+  340 nm apart in x, against 66 nm before; no DRC has been run on it.
+
+A run of the two checks alone on the same databases with these changes
+(``signoff run ... --only gatesim,structure``, its own output folder, no
+sign-off) passed gate simulation in 24 of 24 runs and the structure check
+with the 31 inputs and 2 outputs listed; each failed only on its pending
+row, which is gone since.
+
+The project's own checks on the same databases: the scan chains shift (10
+of 10, checks-scan-6), 97.1% of flops sit behind a clock gate other than a
+root gate (checks-clock-gating-3), and the channels measure 12.000 um
+(checks-utilization-4); SLVT share fails on 43 SLVT clock buffers that the
+repair put on clock nets (checks-slvt-4); standard-cell power at idle and
+quarter load is 15.7% and 43.1% of full load for the block (checks-power-14);
+the own IR map reads 2.560% (VDD) and 2.938% (VSS) at 1.25x full load
+(checks-ir-7); flat timing misses in every mode (checks-flat-1).
+
+7. Not checked
 ==============
 
 - The scratch sessions of sections 1 and 4 read the slice's abstract-stage

@@ -27,7 +27,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_sp
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 keep their V6 cuts 0.34 um apart, as the
+# slice grid's M6 to M7 vias do: at pdngen's default the cuts stood 66 nm
+# apart (34 nm of spacing) and the top's sign-off DRC found 40,773 V6
+# spacing markers (limit 45 nm) in the windows it read (signoff-top-1)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -12,23 +12,26 @@ through ORFS synthesis and the project's own OpenROAD stages.
 **Status: not signed off.** RTL freeze was declared at 53631d3. The slice is
 routed to GDS at full size and its whole sign-off run (signoff-slice-4)
 passes every check but slack: setup misses by 24.9 ps at SS on 12 of 9,509
-endpoints (a home-agent snoop input into the recall engine's clock gate) and
-hold by 1.1 ps at FF on one endpoint. The top is placed on the slice's
-abstract (+1.0 ps after placement), its clock tree is built on the routed
-slice's views, and global routing ends without overflow. Its first detailed
-route got through pin access, which had stopped it before, but did not
-converge (14,005 violations after three passes), mostly in the north-west
-corner, where a fault in the flow's fence dealing had packed the router and
-gather; with the fault fixed, the top was placed and routed globally again,
-and its detailed route was started again (back-top-route-3): its first pass
-ended with 28,464 violations, as many as on the old placement (27,265), and
-it was stopped at 10% of its second pass (26,840). The top therefore has no
-routed database, GDS or sign-off run yet. Setup at the top misses by 419 ps
-at SS after global routing, through the hold buffers that its fast-corner
-repair puts on the link inputs; their cause is the top's register spread of
-747 to 986 ps (`runs/2026-12-21-top-route.rst`).
+endpoints and hold by 1.1 ps at FF on one endpoint. The top is now routed to
+a database and GDS for the first time, and its first whole sign-off run
+(signoff-top-1) measured every check. Its verdict was FAIL because ten
+pending rows, written before the top had a database, had nothing failing
+under them any more (those rows are gone); every other miss stood on a
+pending row. It passes the logic, bench, coverage, mutants, equivalence,
+crossings, constraints, grid, power and parasitics checks, and misses
+slack (setup -468.4 ps at SS, hold -166.7 ps at FF), clocks, electrical,
+IR, routing, DRC and LVS; 40,773 of its 41,109 DRC markers are V6 spacing
+at the grid's rail-to-M7 via stacks, whose cut pitch the flow now sets. The routing
+misses sit almost all in one 25 um square at the west edge beside the
+spine, where the pin placer had packed the link pins and the hold repair
+its buffers (3,001 of 3,185 markers). The committed flow now deals those
+pins over 240 um, clusters the tree's gates within 60 um and keeps scan
+chains by clock net: its top needs half the hold buffers, routes globally
+without overflow at -297.8 ps, and its first detailed pass left 26% fewer
+markers; it has not been routed to the end
+(`runs/2026-12-22-top-second-route.rst`).
 
-![roc_top placed in run flow-top-32: eight slices in two rows (north row mirrored), router and gather fenced in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, registers in the north channel; drawn by flow/images.tcl](runs/images/roc_top_placed.png)
+![roc_top routed in run final-top-1: eight slices in two rows (north row mirrored), router and gather in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, M7 over the slices; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
 ## Targets and measured results
 
@@ -52,15 +55,20 @@ power and IR figures of the project's own checks are estimates. Only a
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | +1.0 ps func and bist, shift +961.9 ps, hold +18.1 ps | 09562ee, flow-top-32 |
 | Top after its clock tree | WNS at least 0 | setup -252.7 ps SS; FF hold -144.9 ps with 8,085 hold buffers, at the repair's bound; registers 747.4 to 985.9 ps at SS | 09562ee, back-top-cts-3 |
 | Top global route | no overflow | 0 gcells; setup -418.8 ps SS | 09562ee, back-top-gr-3 |
-| Top detailed routing | no marker | on the placement before the fence fix: did not converge (27,265, 13,658 and 14,005 violations after three passes, 7,856 of them in the north-west corner) | 2fcfdf1, back-top-route-2 |
-| Top detailed routing, fence dealing fixed | no marker | 28,464 violations after the first pass, 26,840 at 10% of the second, then stopped as not converging | 09562ee, back-top-route-3 |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement | 09562ee, flow-top-32 |
+| Top global route, layers held back 0.3/0.35/0.15/0.15/0.1 | no overflow | 39 gcells; setup -441.4 ps SS | c6ecc75, back-top-gr-4 |
+| Top detailed routing | no marker | 3,183 markers after nine passes (19,986 after the first), 2,999 of them in one 25 um square at the west edge | c6ecc75, back-top-route-4 |
+| Top sign-off | SIGNOFF PASS | FAIL, on ten stale pending rows; open: gate simulation, structure, slack, clocks, electrical, IR, routing, DRC, LVS, levels; the rest passes | 494a738, signoff-top-1 |
+| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -468.4 ps, 797 of 10,775 endpoints (link inputs into the router), 71.06 ns in all | 494a738, signoff-top-1 |
+| Top hold at FF | WNS at least 0 | -166.7 ps, 301 endpoints | 494a738, signoff-top-1 |
+| Top DRC | no violation | 41,109 DRC markers in the windows read, 40,773 of them V6 spacing at the grid's rail-to-M7 via stacks | 494a738, signoff-top-1 |
+| Top, committed flow, after global routing | no overflow, WNS at least 0 | 0 gcells; setup -297.8 ps SS; FF hold closed with 4,307 buffers | 2185140, scratch-top-next-1 |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement, 34,037 routed, with the 8,085 hold buffers of its tree stage | 494a738, final-top-1 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
-| Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.2% flat, root gate in all 8 slices, on an earlier routed slice | ccf6a20, checks-clock-gating-2 |
-| SLVT share of cells | at most 35%, no SLVT flop | frozen slice 3.9%, no SLVT flop; the top has no final database | 837865c, checks-slvt-3 |
+| Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | 494a738, checks-clock-gating-3 |
+| SLVT share of cells | at most 35%, no SLVT flop or clock cell | 3.8% flat, no SLVT flop; 43 SLVT clock buffers at the top | 494a738, checks-slvt-4 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | d4b86e1, checks-sram-2 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | frozen slice 10.0% and 38.6%; the top has no final netlist | 09562ee, checks-power-13 |
-| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off; own map at 1.25x full load 0.861% (VDD) at the pending register file | 2fcfdf1, signoff-slice-4; 09562ee, checks-ir-6 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | slice 10.0% and 38.6%; block (top and slices) 15.7% and 43.1% of 38.321 mW | 09562ee, checks-power-13; 494a738, checks-power-14 |
+| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off, own map 0.861% (VDD); top sign-off VDD 1.959% (limit 1.8%), own map VDD 2.560% and VSS 2.938% at 1.25x full load | 2fcfdf1, signoff-slice-4; 09562ee, checks-ir-6; 494a738, signoff-top-1, checks-ir-7 |
 
 ## What is closed and what is open
 
@@ -83,6 +91,10 @@ Closed:
   (`runs/2026-12-21-slice-freeze.rst`; run again as signoff-slice-4 after
   the ECO stage gave `clk` its second shape). Its scan chain shifts on the
   final database (checks-scan-5).
+- The top's scan chains shift on its final database (10 of 10 chains,
+  checks-scan-6), 97.1% of all flops sit behind a clock gate other than a
+  root gate (checks-clock-gating-3), and the channels between slices are
+  12.000 um (checks-utilization-4).
 - The top's pin access to the slices: the abstract's obstructions end at the
   slice outline and `clk` has a shape on its M5 track, so every slice pin
   has an access point (`make check-slice-pin-access`, checks-pinaccess-1;
@@ -92,39 +104,43 @@ Open (the misses are rows of `signoff/pending`):
 
 - Slice slack: 24.9 ps of setup at SS into the recall engine's clock gate
   from a home-agent snoop input, and 1.1 ps of hold at FF into `busy`
-  (signoff-slice-4). The
-  repair stage on the routed database makes no change, since sizing and
-  buffering there did not reroute and Vt swaps left nets open
-  (`runs/2026-12-21-slice-freeze.rst`).
-- Top: no routed database, GDS or sign-off run. The first detailed route
-  (back-top-route-2) stalled at 14,005 violations, 7,856 of them in the
-  north-west corner, where the flow's dealing of a tall fence's cells to its
-  rows had clamped every row's shortfall into the fence's far corner (76 to
-  91% cell area there). With the dealing fixed, no 10 x 10 um square holds
-  more than 43% cells, the top meets setup after placement (+1.0 ps,
-  flow-top-32) and global routing ends without overflow (back-top-gr-3); its
-  detailed route was started again (back-top-route-3), and its first pass
-  ended with 28,464 violations, as many as on the old placement; it was
-  stopped at 10% of its second pass (26,840), so whether it converges now is
-  not known (`runs/2026-12-21-top-route.rst`).
-- Top timing: the tree's registers spread from 747 to 986 ps at SS, and the
-  fast-corner hold repair runs out of its bound at -144.9 ps after 8,085
-  buffers, many of them on the link inputs, whose budgets count from the
-  register mean; setup after global routing misses by 418.8 ps at SS
-  through them (back-top-gr-3). Cutting the router's fence to a 200 um
-  window did not narrow the spread (scratch-top-cts-4).
-- The top's placement moved a lot with small changes before the fence fix:
-  on the abstract with `clk`'s second shape the same scripts gave -6.2 ps
-  and 20 gcells of overflow (flow-top-31, back-top-gr-2), against -39.6 ps
-  and 2,528 gcells on the abstract before (flow-top-30, back-top-gr-1).
+  (signoff-slice-4). The repair stage on the routed database makes no
+  change, since sizing and buffering there did not reroute and Vt swaps
+  left nets open (`runs/2026-12-21-slice-freeze.rst`). The slice's whole
+  run is to be repeated: its two bench assertions now start at the first
+  reset (simulation-only code; the top's gate simulation had stopped on
+  them from all-ones registers), so the top's `levels` check waits for it.
+- Top routing, DRC and LVS: the first routed top (back-top-route-4,
+  final-top-1) keeps 3,185 router markers, 151 shorts and 41,109 DRC markers in the windows read, 40,773 of them V6 spacing at the grid's rail-to-M7 via stacks
+  (signoff-top-1), 3,001 of the markers in one 25 um square at the west
+  edge beside the spine, where 233 link pins stood within 10 um and 1,112
+  hold buffers behind them filled 77% of the cells' room. The committed
+  flow deals the link pins over 240 um; its first detailed pass left 14,783
+  markers against 19,986, and it has not been routed to the end.
+- Top timing (signoff-top-1): setup -468.4 ps at SS on 797 endpoints, most
+  of them link inputs into the router through hold buffers that the
+  fast-corner repair put on shared input nets; hold -166.7 ps at FF on 301
+  endpoints; port registers up to 130 ps from the mean (limit 50 ps) and
+  255 clock pins over 60 ps of slew at TT; 764 pins over the slew limit on
+  long-wire buffers. The tree's causes are read in
+  `runs/2026-12-22-top-second-route.rst` (section 4): gates clustered
+  across half the die, ungated registers on one tree with long leaves, and
+  gated subtrees spread along the west fence. The committed flow fixes the
+  first and closes FF hold with 4,307 buffers; the rest is open.
+- Top IR: sign-off VDD 1.959% against 1.8% at the packed square; the own
+  map reads 2.560% (VDD) and 2.938% (VSS) at 1.25x full load against
+  2.25% (checks-ir-7). The slice's own map reads 0.861% at the pending
+  register file against its 0.75% share (checks-ir-6), while its sign-off
+  IR check passes.
+- Own checks of the block: standard-cell power at idle and quarter load is
+  15.7% and 43.1% of full load (limits 15% and 40%, checks-power-14), and
+  the check also fails on the 31 unread AXI4-Lite inputs, which the SPEF
+  does not annotate; 43 SLVT clock buffers at the top (checks-slvt-4); flat
+  timing misses in every mode (checks-flat-1), and its output figure
+  (-941.3 ps) disagrees with sign-off's (-51.3 ps) for a cause not yet read.
 - The slice's floorplan still places `clk` off its track and half beyond
   the north edge; the ECO stage adds the on-track shape
   (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`).
-- The project's own checks of the whole block (flat timing, clock gating,
-  SLVT share, utilization, power ratios and IR maps of the top) wait for the
-  top's final database. The slice's own IR map reads 0.861% at the pending
-  register file against the 0.75% share (checks-ir-6), while the sign-off
-  run's IR check on the same slice passes.
 - Mutant survivor 13 of the slice is argued equivalent without a formal
   proof (`runs/bench-mutants-survivors.rst`).
 
@@ -143,7 +159,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 08ee807 with an empty HOME passed in 16 minutes 44 seconds on an idle machine (run ci-clean-6); the commit after it adds that row and this sentence.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 1f593a9 with an empty HOME passed in 27 minutes 54 seconds at low priority beside the top's sign-off run (ci-clean-7; 16 minutes 44 seconds on an idle machine for 08ee807, ci-clean-6); the commits after it change records, the pending list, the README and the top's grid script, which CI does not run.
 
 Other targets:
 
