@@ -188,7 +188,7 @@ now; the routed database, GDS and sign-off run of section 6 come from the
 flow before them (494a738).
 
 6. The first routed top and its sign-off run
-===========================================
+============================================
 
 The routed database of back-top-route-4 went through the ECO stage (pin
 shapes only), leakage recovery and fill to ``final.odb`` and ``final.gds``
