@@ -489,6 +489,42 @@ Check              Result  Figure                                               
                            between slices 12.000 um, top cells in 5.6% of the channel area
 ================== ======= ================================================================= ========
 
+4.4 Checks run on the first routed top
+--------------------------------------
+
+The checks below ran on the final databases, netlists and SPEFs of the
+frozen slice (final-slice-3) and of the first routed top (final-top-1, from
+the flow of ``494a738``), each named by its row of ``runs/runs.csv``. Run
+times are those of a machine busy with the top's sign-off run.
+
+================== ======= ================================================================= ========
+Check              Result  Figure                                                            Time
+================== ======= ================================================================= ========
+``scan-shift``     PASS    top: 10 of 10 chains shift through, 4,423 flops in the longest    2,844 s
+                           (checks-scan-6)
+``clock-gating``   PASS    97.1% of 39,651 flops flat (top 96.4%), a root gate in all eight  22 s
+                           slices (checks-clock-gating-3)
+``utilization``    PASS    every channel between slices 12.000 um, the top's cells in 12.2%  24 s
+                           of the channel area (checks-utilization-4)
+``slvt-share``     FAIL    3.8% SLVT flat and no SLVT flop, but 43 SLVT clock buffers at     25 s
+                           the top, put on clock nets by the repair after the tree
+                           (checks-slvt-4)
+``power-ratios``   FAIL    block idle 15.7% and quarter 43.1% of 38.321 mW (limits 15% and   538 s
+                           40%); the check also fails on the 31 AXI4-Lite inputs that no
+                           cell reads, whose nets the SPEF does not annotate
+                           (checks-power-14)
+``ir-maps``        FAIL    top VDD 2.560% and VSS 2.938% at 1.25 times full load (limit      523 s
+                           2.25%) (checks-ir-7)
+``flat-timing``    FAIL    func setup -941.3 ps and hold -843.7 ps at SS, setup -492.9 ps    848 s
+                           and hold -577.0 ps at FF (checks-flat-1)
+================== ======= ================================================================= ========
+
+A weakness found here: ``power-ratios`` counts a driver whose net has no load
+as unannotated, so an input that the specification leaves unread fails it.
+The flat timing check's output figure (-941.3 ps on the pass-through
+outputs) disagrees with sign-off's -51.3 ps on the same ports
+(signoff-top-1), and its cause has not been read.
+
 5. Open findings
 ================
 
