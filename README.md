@@ -159,7 +159,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 1f593a9 with an empty HOME passed in 27 minutes 54 seconds at low priority beside the top's sign-off run (ci-clean-7; 16 minutes 44 seconds on an idle machine for 08ee807, ci-clean-6); the commits after it change records, the pending list, the README and the top's grid script, which CI does not run.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of f5ab23f with an empty HOME passed in 16 minutes 35 seconds on an idle machine (run ci-clean-8); the commits after it change the checks document, this sentence and the runs table.
 
 Other targets:
 
