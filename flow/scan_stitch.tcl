@@ -18,12 +18,13 @@ proc flop_location { inst } {
   list [um $x] [um $y]
 }
 
-proc serpentine { flops direction } {
-  global band_height
+# Items of {x y value} in bands of a height, up or down, each band west to
+# east and the next back: their values in that order
+proc banded_order { items height direction } {
   set bands [dict create]
-  foreach flop $flops {
-    lassign [flop_location $flop] x y
-    dict lappend bands [expr { int($y / $band_height) }] [list $x $flop]
+  foreach item $items {
+    lassign $item x y value
+    dict lappend bands [expr { int($y / $height) }] [list $x $value]
   }
   set order {}
   set band_keys [lsort -integer [dict keys $bands]]
@@ -44,6 +45,15 @@ proc serpentine { flops direction } {
   return $order
 }
 
+proc serpentine { flops direction } {
+  global band_height
+  set items {}
+  foreach flop $flops {
+    lappend items [list {*}[flop_location $flop] $flop]
+  }
+  return [banded_order $items $band_height $direction]
+}
+
 # A level may keep each clock net's flops together along its chains
 # (scan_clock_groups in its settings). A scan hop between registers of two
 # gates' subtrees carries the skew between them and needs hold delay, while
@@ -59,7 +69,7 @@ proc clock_net_name { flop } {
 }
 
 proc grouped_serpentine { flops direction } {
-  global band_height scan_group_band
+  global scan_group_band
   set groups [dict create]
   foreach flop $flops {
     dict lappend groups [clock_net_name $flop] $flop
@@ -77,26 +87,9 @@ proc grouped_serpentine { flops direction } {
     set count [llength $members]
     lappend centroids [list [expr { $sum_x / $count }] [expr { $sum_y / $count }] $name]
   }
-  set bands [dict create]
-  foreach entry $centroids {
-    lassign $entry x y name
-    dict lappend bands [expr { int($y / $scan_group_band) }] [list $x $name]
-  }
-  set band_keys [lsort -integer [dict keys $bands]]
-  if { $direction eq "down" } {
-    set band_keys [lreverse $band_keys]
-  }
   set order {}
-  set east_to_west 0
-  foreach key $band_keys {
-    set row [lsort -real -index 0 [dict get $bands $key]]
-    if { $east_to_west } {
-      set row [lreverse $row]
-    }
-    foreach pair $row {
-      lappend order {*}[serpentine [dict get $groups [lindex $pair 1]] $direction]
-    }
-    set east_to_west [expr { !$east_to_west }]
+  foreach name [banded_order $centroids $scan_group_band $direction] {
+    lappend order {*}[serpentine [dict get $groups $name] $direction]
   }
   puts "scan_stitch: [dict size $groups] clock groups, $direction"
   return $order

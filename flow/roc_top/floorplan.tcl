@@ -111,6 +111,20 @@ set centre_x [expr { $die_width / 2.0 }]
 set passthrough_west [expr { $centre_x - $passthrough_span / 2.0 }]
 set first_column_east [expr { $side_channel + $slice_width }]
 
+# Deals names in their order to equal slots of a span of an edge, from start
+# on, each slot taking the same share of the names
+proc deal_pins_to_slots { names edge start span slots } {
+  set slot_width [expr { $span / $slots }]
+  set count [llength $names]
+  for { set slot 0 } { $slot < $slots } { incr slot } {
+    set first [expr { $slot * $count / $slots }]
+    set last  [expr { ($slot + 1) * $count / $slots - 1 }]
+    set slot_start [expr { $start + $slot * $slot_width }]
+    set_io_pin_constraint -pin_names [lrange $names $first $last] \
+      -region $edge:$slot_start-[expr { $slot_start + $slot_width }]
+  }
+}
+
 # The link ports are dealt in name order to equal slots of a window of the
 # west edge (west_port_span, centred on the spine), since the pin placer
 # otherwise packs them where the router's logic has its centroid: 233 of
@@ -118,17 +132,8 @@ set first_column_east [expr { $side_channel + $slice_width }]
 # buffers behind them filled 77% of the 10 x 25 um next to them, and 4,347
 # of the 7,854 markers after the second pass of the detailed route lay in
 # that 25 x 25 um (back-top-route-4)
-set west_names [lsort -dictionary [port_names $west_ports]]
-set west_south [expr { $die_height / 2.0 - $west_port_span / 2.0 }]
-set west_slot  [expr { $west_port_span / $west_port_slots }]
-set west_count [llength $west_names]
-for { set slot 0 } { $slot < $west_port_slots } { incr slot } {
-  set first [expr { $slot * $west_count / $west_port_slots }]
-  set last  [expr { ($slot + 1) * $west_count / $west_port_slots - 1 }]
-  set slot_south [expr { $west_south + $slot * $west_slot }]
-  set_io_pin_constraint -pin_names [lrange $west_names $first $last] \
-    -region left:$slot_south-[expr { $slot_south + $west_slot }]
-}
+deal_pins_to_slots [lsort -dictionary [port_names $west_ports]] left \
+  [expr { $die_height / 2.0 - $west_port_span / 2.0 }] $west_port_span $west_port_slots
 set_io_pin_constraint -pin_names [port_names $spine_link_ports] \
   -region left:[expr { $die_height / 2.0 - $spine_link_span / 2.0 }]-[expr { $die_height / 2.0 + $spine_link_span / 2.0 }]
 set agent_south [expr { $die_height / 2.0 - $agent_span / 2.0 }]
@@ -155,15 +160,7 @@ foreach chain $scan_chains x [list [expr { $die_width / 4.0 }] [expr { 3.0 * $di
 # since the pin placer otherwise packs them at the end nearest their logic.
 # Each output stands at the x of its input.
 set passthrough_names [lsort -dictionary [port_names $passthrough_ports]]
-set slot_width [expr { $passthrough_span / $passthrough_slots }]
-set bit_count  [llength $passthrough_names]
-for { set slot 0 } { $slot < $passthrough_slots } { incr slot } {
-  set first [expr { $slot * $bit_count / $passthrough_slots }]
-  set last  [expr { ($slot + 1) * $bit_count / $passthrough_slots - 1 }]
-  set slot_west [expr { $passthrough_west + $slot * $slot_width }]
-  set_io_pin_constraint -pin_names [lrange $passthrough_names $first $last] \
-    -region bottom:$slot_west-[expr { $slot_west + $slot_width }]
-}
+deal_pins_to_slots $passthrough_names bottom $passthrough_west $passthrough_span $passthrough_slots
 set mirrored {}
 foreach name $passthrough_names {
   lappend mirrored $name [string map {pt_in_ pt_out_} $name]
