@@ -159,7 +159,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of f5ab23f with an empty HOME passed in 16 minutes 35 seconds on an idle machine (run ci-clean-8); the commits after it change the checks document, this sentence and the runs table.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of a3bfaf0 with an empty HOME passed in 16 minutes 29 seconds on an idle machine (run ci-clean-9); the commit after it adds that row and this sentence.
 
 Other targets:
 
