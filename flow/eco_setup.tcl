@@ -15,7 +15,15 @@
 # on the paths they capture, and their clock within the bound of the mean.
 # A capture pin with setup to spare (a scan input) may take hold buffers of
 # its own to keep the hold margin.
+#
+# The plan aims at setup_target (ps) at SS, or at the level's
+# eco_setup_target where its settings give one: the routing that follows
+# the plan moves the slack of the planned paths by some picoseconds either
+# way, so the plan needs that much in hand.
 set setup_target    5.0
+if { [info exists eco_setup_target] } {
+  set setup_target $eco_setup_target
+}
 set clock_bound     40.0
 set gate_chain_max  2
 set pad_chain_max   3

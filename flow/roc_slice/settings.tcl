@@ -67,8 +67,11 @@ set eco_pin_shapes {
   clk M5 {56.208 139.236 56.232 139.320}
 }
 # Setup misses left after routing are repaired on the routed database
-# (flow/eco_setup.tcl)
+# (flow/eco_setup.tcl). The plan aims at 15 ps: on the first plan, aimed at
+# 5 ps, the full route that follows it took the worst path from a planned
+# +3.8 ps to -6.4 ps at SS (back-eco-12).
 set eco_setup_repair 1
+set eco_setup_target 15.0
 
 # ------------------------------------------------------------------------------
 # Power grid
