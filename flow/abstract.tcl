@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] abstract_lef.tcl]
 
 # One corner per session, because a session with several gives the fast view
 # the slow clock-to-output.
@@ -22,4 +23,5 @@ if { $corner eq "ss" } {
   eco_block_pins
   write_abstract_lef -bloat_occupied_layers $build_dir/roc_slice.lef
   clip_abstract_obstructions $build_dir/roc_slice.lef
+  cover_outline_obstructions $build_dir/roc_slice.lef
 }

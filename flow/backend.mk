@@ -106,7 +106,7 @@ $(FLOW_OUT)/roc_top/final.gds: $(FLOW_SLICE)/views/views.done
 
 # One corner per session, since a session with both gives the fast view the
 # slow clock-to-output.
-$(FLOW_SLICE)/views/views.done: $(FLOW_SLICE)/final.odb $(FLOW_SLICE)/final.gds flow/views.tcl \
+$(FLOW_SLICE)/views/views.done: $(FLOW_SLICE)/final.odb $(FLOW_SLICE)/final.gds flow/views.tcl flow/abstract_lef.tcl \
                                 flow/common.tcl flow/roc_slice/settings.tcl \
                                 constraints/roc_slice.views.sdc
 	@mkdir -p $(FLOW_SLICE)/views

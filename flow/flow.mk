@@ -104,7 +104,8 @@ $(FLOW_OUT)/%/placement_checks.done: $(FLOW_OUT)/%/scan_stitch.odb flow/placemen
 
 FLOW_SLICE = $(FLOW_OUT)/roc_slice
 
-$(FLOW_SLICE)/roc_slice.lef: $(FLOW_SLICE)/detail_place.odb flow/abstract.tcl flow/common.tcl
+$(FLOW_SLICE)/roc_slice.lef: $(FLOW_SLICE)/detail_place.odb flow/abstract.tcl flow/common.tcl \
+                             flow/abstract_lef.tcl
 	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_ss,CORNER=ss)
 	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_ff,CORNER=ff)
 	$(call flow_run,roc_slice,flow/abstract.tcl,abstract_tt,CORNER=tt)

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] abstract_lef.tcl]
 
 # One corner per session, because with both loaded the fast view gets the
 # slow clock-to-output and hides hold misses at the top.
@@ -32,6 +33,7 @@ puts [format "views %s: mean clock latency %.1f ps" $corner [mean_clock_arrival 
 if { $corner eq "ss" } {
   write_abstract_lef -bloat_occupied_layers $view_dir/roc_slice.lef
   clip_abstract_obstructions $view_dir/roc_slice.lef
+  cover_outline_obstructions $view_dir/roc_slice.lef
   file copy -force $build_dir/final.v $view_dir/roc_slice.v
   file copy -force $build_dir/final.spef $view_dir/roc_slice.spef
   write_sdc -no_timestamp $view_dir/roc_slice.sdc
