@@ -81,15 +81,22 @@ include checks.mk
 # --------------------------------------------------------------------------
 
 # The slice runs whole first, since the top's check of levels reads its
-# report. Use make -k to run the top and the own checks after a slice miss.
-.PHONY: signoff signoff-slice signoff-top
+# report. The top waits for the slice's run to end, not for it to pass:
+# signoff-slice-run keeps the command's exit status and signoff-slice fails
+# on it. Use make -k so that the own checks run after a miss.
+.PHONY: signoff signoff-slice signoff-slice-run signoff-top
 
 signoff: signoff-slice signoff-top checks
 
-signoff-slice: $(FLOW_SLICE)/views/views.done
-	signoff run signoff/roc_slice.toml -j $(THREADS) --out $(OUT)/signoff/roc_slice
+signoff-slice-run: $(FLOW_SLICE)/views/views.done
+	@mkdir -p $(OUT)/signoff
+	signoff run signoff/roc_slice.toml -j $(THREADS) --out $(OUT)/signoff/roc_slice; \
+	  echo $$? > $(OUT)/signoff/roc_slice.rc
 
-signoff-top: $(FLOW_OUT)/roc_top/final.gds signoff-slice
+signoff-slice: signoff-slice-run
+	@rc=$$(cat $(OUT)/signoff/roc_slice.rc); echo "signoff: roc_slice exit $$rc"; [ "$$rc" = 0 ]
+
+signoff-top: $(FLOW_OUT)/roc_top/final.gds signoff-slice-run
 	signoff run signoff/roc_top.toml -j $(THREADS) -D slice_dir=$(FLOW_SLICE)/views \
 	  --out $(OUT)/signoff/roc_top
 

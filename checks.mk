@@ -6,6 +6,11 @@ CHECKS_OUT     ?= build/checks
 FLOW_OUT       ?= build/flow
 CHECKS_TIMEOUT ?= 1800
 
+# The flow's results that the checks read, so that make -j runs each check
+# after its level is finished
+CHECKS_SLICE_DONE ?= $(FLOW_OUT)/roc_slice/views/views.done
+CHECKS_TOP_DONE   ?= $(FLOW_OUT)/roc_top/final.gds $(CHECKS_SLICE_DONE)
+
 design_list = $(shell python3 -c "import json; d = json.load(open('designs/roc_top.json')); \
   print(' '.join($(1)))")
 TOP_RTL   := $(call design_list,d['files'])
@@ -103,7 +108,7 @@ reset-xcheck-netlist: $(CHECKS_OUT)/asap7_models.v
 GATING_SLICE ?= $(FLOW_OUT)/roc_slice/final.v
 GATING_TOP   ?= $(FLOW_OUT)/roc_top/final.v
 
-clock-gating:
+clock-gating: $(CHECKS_TOP_DONE)
 	@mkdir -p $(CHECKS_OUT)
 	@start=$$(date +%s); \
 	SLICE_NETLIST=$(GATING_SLICE) TOP_NETLIST=$(GATING_TOP) \
@@ -128,7 +133,7 @@ clock-gating-fault:
 SLVT_SLICE_DB ?= $(FLOW_OUT)/roc_slice/final.odb
 SLVT_TOP_DB   ?= $(FLOW_OUT)/roc_top/final.odb
 
-slvt-share:
+slvt-share: $(CHECKS_TOP_DONE)
 	@mkdir -p $(CHECKS_OUT)
 	@start=$$(date +%s); \
 	SLICE_DB=$(SLVT_SLICE_DB) TOP_DB=$(SLVT_TOP_DB) \
@@ -263,14 +268,14 @@ endef
 
 scan-shift: scan-shift-slice scan-shift-top
 
-scan-shift-slice: $(CHECKS_OUT)/asap7_models.v
+scan-shift-slice: $(CHECKS_OUT)/asap7_models.v $(CHECKS_SLICE_DONE)
 	@$(call scan_shift,roc_slice,$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb,$(SCAN_OUT)/roc_slice,); \
 	$(call verdict,$(SCAN_OUT)/roc_slice/check.log,scan-shift)
 
 # The top's chains 0 to 7 run through the slice netlist, traced here again.
 # Icarus takes more than half an hour for all ten chains.
 scan-shift-top: CHECKS_TIMEOUT = 5400
-scan-shift-top: $(CHECKS_OUT)/asap7_models.v
+scan-shift-top: $(CHECKS_OUT)/asap7_models.v $(CHECKS_TOP_DONE)
 	@mkdir -p $(SCAN_OUT)/roc_top_slice
 	@SCAN_DB=$(FLOW_OUT)/roc_slice/$(SCAN_STAGE).odb SCAN_OUT=$(SCAN_OUT)/roc_top_slice \
 	  $(call openroad_check,scripts/scan_chains.tcl) > $(SCAN_OUT)/roc_top_slice/check.log 2>&1; \
@@ -296,7 +301,7 @@ UTIL_SLICE_DB  ?= $(FLOW_OUT)/roc_slice/floorplan.odb
 UTIL_ROUTED_DB ?= $(FLOW_OUT)/roc_slice/final.odb
 UTIL_TOP_DB    ?= $(FLOW_OUT)/roc_top/final.odb
 
-utilization:
+utilization: $(CHECKS_TOP_DONE)
 	@mkdir -p $(CHECKS_OUT)
 	@start=$$(date +%s); \
 	SLICE_DB=$(UTIL_SLICE_DB) SLICE_ROUTED_DB=$(UTIL_ROUTED_DB) TOP_DB=$(UTIL_TOP_DB) \
@@ -359,18 +364,29 @@ endef
 
 power-ratios: power-ratios-slice power-ratios-top
 
+# The runs of a level (power-runs-*) are apart from its verdict, so that the
+# top's runs and the IR maps, which read their results, follow them whether
+# or not they pass. Their results stand in check.log, which the verdict reads.
+.PHONY: power-runs-slice power-runs-top
+
 # Slice 0 in the top's bench, the other slices with it
-power-ratios-slice: $(POWER_MODELS) $(SRAM_OUT)/traces.done
+power-runs-slice: $(POWER_MODELS) $(SRAM_OUT)/traces.done $(CHECKS_SLICE_DONE)
 	@$(call power_level,roc_slice,$(POWER_OUT)/roc_slice,$(POWER_SLICE_NETLIST),roc_tb.dut.u_slice0,,\
-	  $(POWER_SLICE_NETLIST),$(POWER_SLICE_SPEF),); \
+	  $(POWER_SLICE_NETLIST),$(POWER_SLICE_SPEF),); true
+
+power-ratios-slice: power-runs-slice
+	@start=$$(date +%s); \
 	$(call verdict,$(POWER_OUT)/roc_slice/check.log,power-ratios)
 
 # The top's own cells, with the slices simulated as RTL and linked as their
 # routed views, and the block with the slice's results, so the slice runs
 # first
-power-ratios-top: $(POWER_MODELS) $(SRAM_OUT)/traces.done
+power-runs-top: $(POWER_MODELS) $(SRAM_OUT)/traces.done $(CHECKS_TOP_DONE) power-runs-slice
 	@$(call power_level,roc_top,$(POWER_OUT)/roc_top,$(POWER_TOP_NETLIST),roc_tb.dut,roc_tb.dut.u_slice*,\
-	  $(POWER_TOP_NETLIST),$(POWER_TOP_SPEF),u_slice*,$(POWER_OUT)/roc_slice/check.log,$(POWER_SLICE_VIEWS)); \
+	  $(POWER_TOP_NETLIST),$(POWER_TOP_SPEF),u_slice*,$(POWER_OUT)/roc_slice/check.log,$(POWER_SLICE_VIEWS)); true
+
+power-ratios-top: power-runs-top
+	@start=$$(date +%s); \
 	$(call verdict,$(POWER_OUT)/roc_top/check.log,power-ratios)
 
 # The idle run of the slice replaced by its workload run, traces and logs,
@@ -422,11 +438,14 @@ endef
 
 ir-maps: ir-maps-slice ir-maps-top
 
-ir-maps-slice:
+IR_SLICE_AFTER ?= power-runs-slice
+IR_TOP_AFTER   ?= power-runs-top
+
+ir-maps-slice: $(IR_SLICE_AFTER)
 	@$(call ir_level,roc_slice,$(IR_SLICE_DB),$(IR_SLICE_SPEF),roc_tb/dut/u_slice0,$(IR_SLICE_LIMIT)); \
 	$(call verdict,$(IR_OUT)/roc_slice/check.log,ir-maps)
 
-ir-maps-top:
+ir-maps-top: $(IR_TOP_AFTER)
 	@$(call ir_level,roc_top,$(IR_TOP_DB),$(IR_TOP_SPEF),roc_tb/dut,$(IR_TOP_LIMIT)); \
 	$(call verdict,$(IR_OUT)/roc_top/check.log,ir-maps)
 
@@ -436,7 +455,7 @@ ir-maps-fault:
 	@start=$$(date +%s); \
 	IR_DB=$(IR_SLICE_DB) FAULT_DB=$(IR_OUT)/fault.odb \
 	  $(call openroad_check,tests/cases/checks_ir_fault.tcl) > $(IR_OUT)/fault_input.log 2>&1; \
-	$(MAKE) --no-print-directory ir-maps-slice IR_SLICE_DB=$(IR_OUT)/fault.odb IR_OUT=$(IR_OUT)/fault \
+	$(MAKE) --no-print-directory ir-maps-slice IR_SLICE_AFTER= IR_SLICE_DB=$(IR_OUT)/fault.odb IR_OUT=$(IR_OUT)/fault \
 	  > /dev/null 2>&1; \
 	$(call fault_verdict,$(IR_OUT)/fault/roc_slice/check.log,ir-maps,"VSS: the grid has shapes")
 
@@ -470,7 +489,7 @@ define flat_timing
 	grep -h "^\(mode\|func\|shift\|bist\) " $(1)/check.log | sort -u -k1,2
 endef
 
-flat-timing:
+flat-timing: $(CHECKS_TOP_DONE)
 	@$(call flat_timing,$(FLAT_OUT)); \
 	$(call verdict,$(FLAT_OUT)/check.log,flat-timing)
 
@@ -478,6 +497,6 @@ flat-timing:
 # slice's parasitics missing
 flat-timing-fault:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_SLICE_SPEF=$(FLAT_OUT)_fault/none.spef \
+	$(MAKE) --no-print-directory flat-timing CHECKS_TOP_DONE= FLAT_MODES=func FLAT_SLICE_SPEF=$(FLAT_OUT)_fault/none.spef \
 	  FLAT_OUT=$(FLAT_OUT)_fault FLAT_SDC_DIR=tests/cases/flat_timing_fault > /dev/null 2>&1; \
 	$(call fault_verdict,$(FLAT_OUT)_fault/check.log,flat-timing,"setup WNS" "slice parasitics")
