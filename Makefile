@@ -90,14 +90,14 @@ signoff: signoff-slice signoff-top checks
 
 signoff-slice-run: $(FLOW_SLICE)/views/views.done
 	@mkdir -p $(OUT)/signoff
-	signoff run signoff/roc_slice.toml -j $(THREADS) --out $(OUT)/signoff/roc_slice; \
+	signoff run signoff/roc_slice.toml -j $(THREADS) --record --out $(OUT)/signoff/roc_slice; \
 	  echo $$? > $(OUT)/signoff/roc_slice.rc
 
 signoff-slice: signoff-slice-run
 	@rc=$$(cat $(OUT)/signoff/roc_slice.rc); echo "signoff: roc_slice exit $$rc"; [ "$$rc" = 0 ]
 
 signoff-top: $(FLOW_OUT)/roc_top/final.gds signoff-slice-run
-	signoff run signoff/roc_top.toml -j $(THREADS) -D slice_dir=$(FLOW_SLICE)/views \
+	signoff run signoff/roc_top.toml -j $(THREADS) --record -D slice_dir=$(FLOW_SLICE)/views \
 	  --out $(OUT)/signoff/roc_top
 
 # --------------------------------------------------------------------------
