@@ -10,20 +10,20 @@ gather, home-agent port, AXI4-Lite registers, idle control, memory BIST and a
 through ORFS synthesis and the project's own OpenROAD stages.
 
 **Status: not signed off.** RTL freeze was declared at 53631d3. The build
-machine was replaced on 2026-12-22 and both levels were built again from
-committed files. The slice is routed to GDS at full size, and its latest
-whole sign-off run (signoff-slice-8) passes every check but slack: setup
-misses by 6.1 ps at SS on three input paths, against 22.8 ps on 27
-endpoints before the ECO stage's new setup repair, which is planned on the
-routed timing and followed by a second route of the slice
-(`runs/2026-12-22-slice-setup-eco.rst`). The top has been routed once
-(final-top-1, lost with the old machine); its sign-off run (signoff-top-1)
-missed slack, clocks, electrical, IR, routing, DRC and LVS. The committed
-flow now builds the top's clock tree for skew and slew, and at global route
-reads port registers within 41.6 ps of the mean, 45.1 ps of clock-pin slew
-and setup at -205.4 ps at SS without overflow (scratch-top-clock-9,
-`runs/2026-12-22-top-clock-skew.rst`). No top from it has been routed in
-detail, since its setup at the link inputs is far from met.
+machine was replaced again on 2026-12-22, with an empty build folder, and
+`make signoff` was started on it from committed files
+(`runs/2026-12-22-full-pass.rst`). The slice went from synthesis to GDS and
+hand-off views, and its whole sign-off run (signoff-slice-9) passes every
+check but slack: setup misses by 0.36 ps at SS on one endpoint, `busy`,
+behind an input path whose cells are all SLVT already. The top was placed,
+its clock tree built and routed globally without overflow with the
+corrected slice abstract (back-top-gr-10, setup -182.4 ps at SS);
+its detailed route ended after nine passes with 46 markers (back-top-route-6),
+none of them at the slices' edges. The top's sign-off and the block-level checks did not run
+in this pass: the new machine takes 2.2 to 3 times as long per stage, and
+the whole pass is longer than one working session. The last sign-off
+figures of a routed top are those of signoff-top-1, on a top lost with an
+earlier machine.
 
 ![roc_top routed in run final-top-1: eight slices in two rows (north row mirrored), router and gather in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, M7 over the slices; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
@@ -37,30 +37,30 @@ power and IR figures of the project's own checks are estimates. Only a
 
 | Target (specification) | Limit | Measured | Commit, run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | 21facd3, signoff-slice-8 |
-| Owned-region hit latency | at most 9 cycles | 7 cycles | 21facd3, signoff-slice-8 |
-| Slice sign-off | SIGNOFF PASS | OPEN: slack only; 26 checks pass (DRC, LVS, IR, power, electrical, parasitics, equivalence, gate simulation and the rest) | 21facd3, signoff-slice-8 |
-| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | -6.1 ps, 3 endpoints, 6.4 ps in all (-22.8 ps on 27 endpoints before the setup repair, signoff-slice-6) | 21facd3, signoff-slice-8 |
-| Slice hold at FF | WNS at least 0 | +1.2 ps | 21facd3, signoff-slice-8 |
-| Slice detailed routing | no marker | 0 markers in 1,677 s on ten threads, and again in 1,863 s on twelve after the setup repair | 398600a, back-route-11; 21facd3, back-eco-12 |
-| Slice cells | planned 24,000, ceiling 48,000 | 23,974 at synthesis (23,968 counted by sign-off) | 398600a, flow-slice-10 |
+| Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | f132791, signoff-slice-9 |
+| Owned-region hit latency | at most 9 cycles | 7 cycles | f132791, signoff-slice-9 |
+| Slice sign-off | SIGNOFF PASS | OPEN: slack only; 26 checks pass (DRC, LVS, IR, power, electrical, parasitics, equivalence, gate simulation and the rest) | f132791, signoff-slice-9 |
+| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | -0.36 ps, 1 endpoint (`busy`); -6.1 ps on 3 endpoints at signoff-slice-8 and -22.8 ps on 27 before the setup repair (signoff-slice-6) | f132791, signoff-slice-9 |
+| Slice hold at FF | WNS at least 0 | +1.5 ps | f132791, signoff-slice-9 |
+| Slice detailed routing | no marker | 0 markers in 4,931 s on ten threads, and again in 3,705 s on fourteen after the setup repair | d7bcf63, back-route-12; f132791, back-eco-13 |
+| Slice cells | planned 24,000, ceiling 48,000 | 23,974 at synthesis (23,968 counted by sign-off) | d7bcf63, flow-slice-11 |
 | Slice outline at 53% | derived at RTL freeze | 112.320 x 139.320 um (15,648 um2) | 53631d3, flow-slice-8 |
-| Slice power at full load, SS | reported by sign-off | 22.459 mW | 21facd3, signoff-slice-8 |
-| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -8.7 ps func and bist on one endpoint, hold +15.1 ps | 8800f48, flow-top-33 (398600a, flow-top-34: the same) |
-| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | setup -271.7 ps SS; registers 883.0 to 1,001.5 ps at SS (mean 925.3 ps); port registers within 42.3 ps of the mean; clock-pin slew 26.0 ps at TT | 2f2fc08, scratch-top-clock-9 |
-| Top detailed routing | no marker | 3,183 markers after nine passes (19,986 after the first), 2,999 of them in one 25 um square at the west edge | c6ecc75, back-top-route-4 |
+| Slice power at full load, SS | reported by sign-off | 22.434 mW | f132791, signoff-slice-9 |
+| Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
+| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | setup -177.4 ps SS; registers 834.3 to 995.5 ps at SS (mean 883.1 ps); spread and slew last measured on scratch-top-clock-9: port registers within 42.3 ps of the mean, clock-pin slew 26.0 ps at TT | f132791, back-top-cts-8; 2f2fc08, scratch-top-clock-9 |
+| Top detailed routing | no marker | 46 markers after nine passes (13,375 after the first) in 5,483 s on fourteen threads: 37 in a 3 x 4 um patch at the die's east edge (x 510.1 to 512.5, y 170.8 to 174.4 um), 6 at the west edge, 3 elsewhere; none at the slice edges (35 there at back-top-route-5) | f132791, back-top-route-6 |
 | Top sign-off | SIGNOFF PASS | FAIL, on ten stale pending rows; open: gate simulation, structure, slack, clocks, electrical, IR, routing, DRC, LVS, levels; the rest passes | 494a738, signoff-top-1 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -468.4 ps, 797 of 10,775 endpoints (link inputs into the router), 71.06 ns in all | 494a738, signoff-top-1 |
 | Top hold at FF | WNS at least 0 | -166.7 ps, 301 endpoints | 494a738, signoff-top-1 |
 | Top DRC | no violation | 41,109 DRC markers in the windows read, 40,773 of them V6 spacing at the grid's rail-to-M7 via stacks | 494a738, signoff-top-1 |
-| Top global route, committed flow | no overflow, WNS at least 0, slew at most 320 ps | 0 gcells; setup -205.4 ps SS (TNS -8.54 ns), SS hold +10.2 ps; port registers within 41.6 ps of the mean at SS; clock-pin slew 45.1 ps at TT; 2 pins over 320 ps | 2f2fc08, scratch-top-clock-9 |
+| Top global route, committed flow | no overflow, WNS at least 0, slew at most 320 ps | 0 gcells; setup -182.4 ps SS (TNS -8.74 ns), SS hold -10.9 ps (TNS -0.11 ns) | f132791, back-top-gr-10 |
 | Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement, 34,037 routed, with the 8,085 hold buffers of its tree stage | 494a738, final-top-1 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | 494a738, checks-clock-gating-3 |
 | SLVT share of cells | at most 35%, no SLVT flop or clock cell | 3.8% flat, no SLVT flop; 43 SLVT clock buffers at the first routed top (the committed flow leaves none at global route, scratch-top-clock-9) | 494a738, checks-slvt-4 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | d4b86e1, checks-sram-2 |
-| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | slice 9.9% and 38.6%; block (top and slices) 15.7% and 43.1% of 38.321 mW on the first routed top | 21facd3, checks-power-16; 494a738, checks-power-14 |
-| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off (signoff-slice-8), own map 0.861% (VDD) on final-slice-6; top sign-off VDD 1.959% (limit 1.8%), own map VDD 2.560% and VSS 2.938% at 1.25x full load | 21facd3, signoff-slice-8; dc71c0e, checks-ir-8; 494a738, signoff-top-1, checks-ir-7 |
+| Idle and quarter-load standard-cell power | at most 15% and 40% of full load | slice 9.5% and 38.4%; block (top and slices) 15.7% and 43.1% of 38.321 mW on the first routed top | f132791, checks-power-17; 494a738, checks-power-14 |
+| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off (0.421%, signoff-slice-9), own map 0.861% (VDD) on final-slice-7; top sign-off VDD 1.959% (limit 1.8%), own map VDD 2.560% and VSS 2.938% at 1.25x full load | f132791, signoff-slice-9, checks-ir-9; 494a738, signoff-top-1, checks-ir-7 |
 
 ## What is closed and what is open
 
@@ -78,12 +78,12 @@ Closed:
   survivor 13 argued equivalent, runs bench-mut-top-6 and bench-mut-slice-8).
 - Constraints for both levels in func, shift and bist; early constraint runs
   pass on the placed slice and the synthesized top.
-- The slice from a clean build to GDS and hand-off views, twice from
-  committed files (`runs/2026-12-21-slice-freeze.rst`; flow-slice-10 on the
-  replaced machine), and its whole sign-off run, in which every check passes
-  except slack (signoff-slice-8). Its scan chain shifted on the final
-  database of final-slice-3 (checks-scan-5); the check has not been run on
-  final-slice-6.
+- The slice from a clean build to GDS and hand-off views, three times from
+  committed files (`runs/2026-12-21-slice-freeze.rst`; flow-slice-10 and,
+  within `make signoff` on an empty build folder, flow-slice-11 to
+  final-slice-7), and its whole sign-off run, in which every check passes
+  except slack (signoff-slice-9). Its scan chain of 4,423 flops shifts on
+  final-slice-7 (`make scan-shift-slice` in the same run).
 - The top's scan chains shift on its final database (10 of 10 chains,
   checks-scan-6), 97.1% of all flops sit behind a clock gate other than a
   root gate (checks-clock-gating-3), and the channels between slices are
@@ -95,20 +95,34 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- Slice slack: 6.1 ps of setup at SS on three input paths from `cpl0_data`
-  into `u_input/done_offset`, behind hold buffers (signoff-slice-8). The
-  ECO stage's setup repair had planned +3.8 ps on the routed timing; the
-  second route of the slice that carries it out moved paths the plan had
-  not touched. A plan with a larger target or a second plan on the repaired
-  database is the next step (`runs/2026-12-22-slice-setup-eco.rst`). Until
-  the slice passes, the top's `levels` check cannot.
+- Slice slack: 0.36 ps of setup at SS on one endpoint, `busy`, from
+  `cpl1_valid[0]` through an input buffer and five OR gates that are all
+  SLVT already (signoff-slice-9). The ECO stage's plan, now aimed at 15 ps,
+  took the three misses of signoff-slice-8 away and reached +2.6 ps at
+  `busy`, its best there; the full route after it took 2.9 ps. A swap on
+  the routed database has nothing left to speed up, so the path needs
+  another structure of the `busy` OR tree or sizing with a new route
+  (`runs/2026-12-22-full-pass.rst`). Until the slice passes, the top's
+  `levels` check cannot.
 - Top routing, DRC and LVS: the first routed top (back-top-route-4,
   final-top-1) keeps 3,185 router markers, 151 shorts and 41,109 DRC markers in the windows read, 40,773 of them V6 spacing at the grid's rail-to-M7 via stacks
   (signoff-top-1), 3,001 of the markers in one 25 um square at the west
   edge beside the spine, where 233 link pins stood within 10 um and 1,112
   hold buffers behind them filled 77% of the cells' room. The committed
   flow deals the link pins over 240 um; its first detailed pass left 14,783
-  markers against 19,986, and it has not been routed to the end.
+  markers against 19,986. Its first route to the end (back-top-route-5)
+  kept 60 markers, 35 of them M6 shorts in a strip inside the east edges of
+  two slices, which the slice abstract left open and now covers
+  (015f24d), and 11 at the die's west edge against VSS rails.
+  With the abstract covering the outline, the next route ended at 46
+  markers (back-top-route-6): 37 of them in a 3 x 4 um patch at the die's east
+  edge (x 510.1 to 512.5, y 170.8 to 174.4 um), near the middle where the
+  home-agent port stands, 6 at the west edge against the rails and 3
+  elsewhere. Its extraction with both corners loaded reads setup -167.9 ps
+  at SS and hold -371.8 ps at SS and -423.8 ps at FF; the hold figures mix
+  the divided AXI clock's latency between corners, as at back-top-route-5,
+  and sign-off times each corner alone. The top's leakage recovery, finish,
+  GDS and sign-off had not run when this pass stopped.
 - Top timing (signoff-top-1): setup -468.4 ps at SS on 797 endpoints, most
   of them link inputs into the router through hold buffers that the
   fast-corner repair put on shared input nets; hold -166.7 ps at FF on 301
@@ -123,12 +137,13 @@ Open (the misses are rows of `signoff/pending`):
   link inputs is the main open item: the input budgets count from a
   register about 900 ps into the tree, and the 5% derate on that latency
   and on the capture register's costs about 90 ps on every such path. The
-  mean register latency rose to 925 ps with the new tree. No top from the
-  committed flow has been routed in detail.
+  mean register latency was 923 ps with the new tree at back-top-cts-7 and
+  883 ps at back-top-cts-8; global route reads setup at -182.4 ps at SS
+  there (back-top-gr-10).
 - Top IR: sign-off VDD 1.959% against 1.8% at the packed square; the own
   map reads 2.560% (VDD) and 2.938% (VSS) at 1.25x full load against
   2.25% (checks-ir-7). The slice's own map reads 0.861% at the pending
-  register file against its 0.75% share (checks-ir-8 on final-slice-6), while its sign-off
+  register file against its 0.75% share (checks-ir-9 on final-slice-7), while its sign-off
   IR check passes.
 - Own checks of the block: standard-cell power at idle and quarter load is
   15.7% and 43.1% of full load (limits 15% and 40%, checks-power-14), and
@@ -159,7 +174,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of a0e75ac with an empty HOME passed in 8 minutes 22 seconds, beside a four-thread ECO session (run ci-clean-12); the commit after it adds that row and this sentence.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of f132791 with an empty HOME passed in 18 minutes 27 seconds on the replaced machine, beside the top's detailed route on fourteen threads (run ci-clean-13); the commit after it adds that row and this sentence.
 
 Other targets:
 
