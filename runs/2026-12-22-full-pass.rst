@@ -34,7 +34,8 @@ slice detailed route            2,680 s, 6         4,931 s, 10
 top global placement            156 s, 8 threads   553 s, 10 threads
 =============================== ================== ===================
 
-Both slice figures at 10 threads ran beside the top's placement stages.
+The slice's tree and global route ran beside the top's placement stages;
+its detailed route ran alone.
 Since the detailed routes set the length of the run, the run was stopped
 once the slice's route was saved and started again from the ECO stage as
 ``make -k -j2 THREADS=14 signoff`` at f132791, which also makes the
@@ -127,8 +128,13 @@ Extraction with both corners loaded read setup -167.9 ps at SS (TNS
 -20.15 ns) and hold -371.8 ps at SS and -423.8 ps at FF. As at
 back-top-route-5, the hold figures of this session mix the divided AXI
 clock's latency between the corners; sign-off times each corner in a
-session of its own and has not run on this top. The ECO stage, whose hold
-repair the top leaves off, passed the database on in 62 s.
+session of its own. The ECO stage, whose hold repair the top leaves off,
+passed the database on in 62 s. Leakage recovery cut leakage at SS from
+0.654 to 0.411 mW (SLVT cells 3,406 to 1,229) and the finish stage read
+setup -177.9 ps at SS with registers 889.4 to 1,039.2 ps into the tree
+(mean 940.3 ps); GDS followed (final-top-2). The picture in the README,
+``runs/images/roc_top_routed.png``, is this database, drawn by
+``flow/images.tcl``.
 
 4. Own checks
 =============
@@ -155,17 +161,21 @@ full load, and feeds the slice at the top's strap crossings only.
 5. What this run did not reach
 ==============================
 
-When the working session ended, the make run stood in the top's extraction
-after the ECO stage; it was stopped there. Not run on this pass:
+The top reached GDS, and on it the quick checks ran in a make run of their
+own beside the main one (``make clock-gating slvt-share utilization``): clock gating 97.1%
+of 39,651 flops (checks-clock-gating-4), SLVT 3.1% with no SLVT flop or
+clock cell (checks-slvt-5, against 43 SLVT clock buffers at checks-slvt-4)
+and channels of 12.000 um (checks-utilization-5); all pass.
 
-- the top's leakage recovery, finish, GDS and hand-off views;
+When the working session ended, the make run was stopped with the top's
+sign-off run (signoff-top-2) and ``scan-shift-top`` unfinished. Not run or
+not finished on this pass:
+
 - ``signoff run signoff/roc_top.toml``, so every top row of
   ``signoff/pending`` still quotes signoff-top-1, on a top lost with an
   earlier machine;
-- the checks that read the routed top: clock gating, SLVT share,
-  utilization, scan shift of the top, the top's power and IR maps, and flat
-  timing.
+- the top's scan shift, power and IR maps, and flat timing.
 
-The run therefore does not complete ``make signoff`` at both levels. The
-stages up to the top's route are saved in the build folder; ``make -k -j2
-THREADS=14 signoff`` goes on from the first stage whose inputs changed.
+The run therefore does not complete ``make signoff`` at both levels. Every
+stage up to the top's GDS is saved in the build folder; ``make -k -j2
+THREADS=14 signoff`` goes on from there.

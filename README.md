@@ -19,13 +19,16 @@ behind an input path whose cells are all SLVT already. The top was placed,
 its clock tree built and routed globally without overflow with the
 corrected slice abstract (back-top-gr-10, setup -182.4 ps at SS);
 its detailed route ended after nine passes with 46 markers (back-top-route-6),
-none of them at the slices' edges. The top's sign-off and the block-level checks did not run
-in this pass: the new machine takes 2.2 to 3 times as long per stage, and
-the whole pass is longer than one working session. The last sign-off
+none of them at the slices' edges, and it went on to GDS (final-top-2). On
+it, clock gating, SLVT share (now with no SLVT clock cell) and utilization
+pass. The top's sign-off run, its scan, power and IR checks and flat timing
+were started or queued but did not finish in this pass: the new machine
+takes 2.2 to 3 times as long per stage, and the whole pass is longer than
+one working session. The last sign-off
 figures of a routed top are those of signoff-top-1, on a top lost with an
 earlier machine.
 
-![roc_top routed in run final-top-1: eight slices in two rows (north row mirrored), router and gather in the west channel, the snoop merge's queue and the pass-through stages in the spine, home-agent port in the middle of the east edge, M7 over the slices; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
+![roc_top routed in run final-top-2: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
 ## Targets and measured results
 
@@ -54,10 +57,10 @@ power and IR figures of the project's own checks are estimates. Only a
 | Top hold at FF | WNS at least 0 | -166.7 ps, 301 endpoints | 494a738, signoff-top-1 |
 | Top DRC | no violation | 41,109 DRC markers in the windows read, 40,773 of them V6 spacing at the grid's rail-to-M7 via stacks | 494a738, signoff-top-1 |
 | Top global route, committed flow | no overflow, WNS at least 0, slew at most 320 ps | 0 gcells; setup -182.4 ps SS (TNS -8.74 ns), SS hold -10.9 ps (TNS -0.11 ns) | f132791, back-top-gr-10 |
-| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis, 24,397 after placement, 34,037 routed, with the 8,085 hold buffers of its tree stage | 494a738, final-top-1 |
+| Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis; 35,190 routed with the hold buffers of its tree stage (34,037 at final-top-1) | 494a738, final-top-1; f132791, final-top-2, checks-slvt-5 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
-| Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | 494a738, checks-clock-gating-3 |
-| SLVT share of cells | at most 35%, no SLVT flop or clock cell | 3.8% flat, no SLVT flop; 43 SLVT clock buffers at the first routed top (the committed flow leaves none at global route, scratch-top-clock-9) | 494a738, checks-slvt-4 |
+| Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | f132791, checks-clock-gating-4 |
+| SLVT share of cells | at most 35%, no SLVT flop or clock cell | 3.1% flat (8,517 of 271,270), no SLVT flop or clock cell (43 SLVT clock buffers at the first routed top, checks-slvt-4) | f132791, checks-slvt-5 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | d4b86e1, checks-sram-2 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | slice 9.5% and 38.4%; block (top and slices) 15.7% and 43.1% of 38.321 mW on the first routed top | f132791, checks-power-17; 494a738, checks-power-14 |
 | Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | slice passes in sign-off (0.421%, signoff-slice-9), own map 0.861% (VDD) on final-slice-7; top sign-off VDD 1.959% (limit 1.8%), own map VDD 2.560% and VSS 2.938% at 1.25x full load | f132791, signoff-slice-9, checks-ir-9; 494a738, signoff-top-1, checks-ir-7 |
@@ -84,10 +87,12 @@ Closed:
   final-slice-7), and its whole sign-off run, in which every check passes
   except slack (signoff-slice-9). Its scan chain of 4,423 flops shifts on
   final-slice-7 (`make scan-shift-slice` in the same run).
-- The top's scan chains shift on its final database (10 of 10 chains,
-  checks-scan-6), 97.1% of all flops sit behind a clock gate other than a
-  root gate (checks-clock-gating-3), and the channels between slices are
-  12.000 um (checks-utilization-4).
+- The top's scan chains shifted on the final database of final-top-1 (10 of
+  10 chains, checks-scan-6; not yet finished on final-top-2). On
+  final-top-2, 97.1% of all flops sit behind a clock gate other than a root
+  gate (checks-clock-gating-4), 3.1% of cells are SLVT with no SLVT flop or
+  clock cell (checks-slvt-5), and the channels between slices are 12.000 um
+  (checks-utilization-5).
 - The top's pin access to the slices: the abstract's obstructions end at the
   slice outline and `clk` has a shape on its M5 track, so every slice pin
   has an access point (`make check-slice-pin-access`, checks-pinaccess-1;
@@ -121,8 +126,10 @@ Open (the misses are rows of `signoff/pending`):
   elsewhere. Its extraction with both corners loaded reads setup -167.9 ps
   at SS and hold -371.8 ps at SS and -423.8 ps at FF; the hold figures mix
   the divided AXI clock's latency between corners, as at back-top-route-5,
-  and sign-off times each corner alone. The top's leakage recovery, finish,
-  GDS and sign-off had not run when this pass stopped.
+  and sign-off times each corner alone. Leakage recovery, finish and GDS
+  followed (final-top-2: setup -177.9 ps at SS); its sign-off run was
+  started and stopped unfinished at the end of the session (signoff-top-2,
+  no verdict).
 - Top timing (signoff-top-1): setup -468.4 ps at SS on 797 endpoints, most
   of them link inputs into the router through hold buffers that the
   fast-corner repair put on shared input nets; hold -166.7 ps at FF on 301
@@ -148,11 +155,12 @@ Open (the misses are rows of `signoff/pending`):
 - Own checks of the block: standard-cell power at idle and quarter load is
   15.7% and 43.1% of full load (limits 15% and 40%, checks-power-14), and
   the check also fails on the 31 unread AXI4-Lite inputs, which the SPEF
-  does not annotate; 43 SLVT clock buffers at the top (checks-slvt-4); flat
-  timing misses in every mode, with figures that now agree with sign-off
-  (func setup -393.4 ps and FF hold -166.7 ps, checks-flat-3). These ran on
-  final-slice-3 and final-top-1, both lost with the old machine; the
-  block-level checks need a routed top again.
+  does not annotate; flat timing misses in every mode, with figures that
+  agree with sign-off (func setup -393.4 ps and FF hold -166.7 ps,
+  checks-flat-3). These ran on final-slice-3 and final-top-1, both lost
+  with the old machine, and have not run on final-top-2. On final-top-2
+  clock gating, SLVT share and utilization pass (checks-clock-gating-4,
+  checks-slvt-5, checks-utilization-5).
 - The slice's floorplan still places `clk` off its track and half beyond
   the north edge; the ECO stage adds the on-track shape
   (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`).
