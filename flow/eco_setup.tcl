@@ -28,6 +28,7 @@ set clock_bound     40.0
 set gate_chain_max  2
 set pad_chain_max   3
 set pad_setup_spare 50.0
+set pad_setup_keep  10.0
 set gate_master     [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 set setup_plan_file $build_dir/eco_setup_plan.txt
 
@@ -404,9 +405,8 @@ if { $step eq "setup" } {
   # (signoff-slice-9: -0.36 ps at SS, with +1.5 ps of hold at FF on an input
   # two levels from busy). A moved pin's net has no wire in the SPEF, so
   # each change is judged on placement parasitics before and after, and the
-  # difference is added to the routed slack of each input. An input moved up
-  # that falls under the hold margin takes hold buffers at its new pin while
-  # its setup keeps pad_setup_spare over the target.
+  # difference is added to the routed slack of each input. The tree's
+  # inputs under the hold margin then take hold buffers (below).
   set trees {}
   foreach name $left {
     set endpoint [get_pins -quiet $name]
@@ -512,22 +512,36 @@ if { $step eq "setup" } {
         list $leaf_pin $depth
       }]
     }
-    # Hold buffers at the pins whose inputs moved up
-    estimate_parasitics -placement
-    foreach pin [lsort -unique $moved_up] {
-      set count 0
-      while { $count < $pad_chain_max } {
-        lassign [dict get [predicted [list $pin] $sources $routed $base $endpoint] $pin] setup hold
-        if { $hold >= $hold_margin || $setup < $setup_target + $pad_setup_spare } {
-          break
+    # Hold buffers. Once a tree has a swap, every input of it under the hold
+    # margin takes buffers at its pin, one at a time, each kept only while
+    # the input's setup stays pad_setup_keep over the target. The route after
+    # the plan moves hold at such an input by some picoseconds: on
+    # final-slice-8, harsp_valid, two levels from busy and not moved, went
+    # from +1.5 ps to -1.3 ps at FF (signoff-scratch-3), where the plan had
+    # padded only the two inputs it moved up.
+    if { [llength $moved_up] > 0 } {
+      estimate_parasitics -placement
+      foreach pin [dict keys $routed] {
+        set count 0
+        while { $count < $pad_chain_max } {
+          lassign [dict get [predicted [list $pin] $sources $routed $base $endpoint] $pin] setup hold
+          if { $hold >= $hold_margin } {
+            break
+          }
+          set pad [get_name [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $pin] \
+                               -buffer_name eco_hold -net_name eco_hold_net]]
+          estimate_parasitics -placement
+          lassign [dict get [predicted [list $pin] $sources $routed $base $endpoint] $pin] setup hold
+          if { $setup < $setup_target + $pad_setup_keep } {
+            remove_buffers $pad
+            estimate_parasitics -placement
+            break
+          }
+          incr count
         }
-        insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $pin] \
-          -buffer_name eco_hold -net_name eco_hold_net
-        estimate_parasitics -placement
-        incr count
-      }
-      if { $count > 0 } {
-        lappend plan [list pad $pin $count]
+        if { $count > 0 } {
+          lappend plan [list pad $pin $count]
+        }
       }
     }
     dict for {pin slacks} [predicted [dict keys $routed] $sources $routed $base $endpoint] {
