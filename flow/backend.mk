@@ -9,7 +9,8 @@
         check-slice-pin-access check-slice-pin-access-fault \
   roc_slice-views
 
-BACKEND_COMMON = $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+BACKEND_COMMON = $(FLOW_COMMON)
+$(call sdc_stages,cts.odb global_route.odb route.odb eco.odb eco_recovered.odb final.odb)
 
 # From the clock tree on, the top reads the routed slice's views, whose
 # clock tree paths give the tree builder each slice's insertion delay

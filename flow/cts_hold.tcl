@@ -72,6 +72,27 @@ proc report_hold { label } {
 }
 report_hold before
 
+# Setup again with the routed wires' resistance and capacitance (a level's
+# derated_wire_rc: ohm and fF per um, with the kit's per-layer figures
+# restored for the hold repair that follows). On the top the estimate with
+# the kit's mean signal figures left the long wires from the router, the
+# home-agent port and the gather to the far slices 50 to 170 ps faster than
+# the routed database: those endpoints read +11.6 to +60.6 ps after the tree
+# and -39.7 to -88.4 ps on final-top-3, at SS.
+if { $pass eq "core" && [info exists derated_wire_rc] } {
+  lassign $derated_wire_rc resistance capacitance
+  set_wire_rc -signal -resistance [expr { $resistance * 1e-3 }] -capacitance $capacitance
+  estimate_parasitics -placement
+  report_hold "derated wires"
+  repair_design
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
+  report_hold "derated wires, repaired"
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  report_hold "kit wires"
+}
+
 # The top repairs hold only here, so this margin is the global route stage's
 # (16 ps: 8 ps for flat timing of the chip, 8 ps for what routing takes).
 # The buffer count is bounded so that a miss the repair cannot close ends the
@@ -85,6 +106,133 @@ if { [catch { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 
     error $message
   }
   puts "cts_hold: repair stopped at the bound of $hold_buffer_percent% buffers ($message)"
+}
+
+# Loads that do not need the hold buffers ahead of them. The repair buffers
+# a net once for all the loads that need hold, and the loads that share the
+# buffered net take its delay too: on final-top-3, 111 of the 397 endpoints
+# that missed setup at SS had hold buffers on their worst path, among them
+# the enables of the router's and the home-agent port's entry gates, whose
+# clock comes about 280 ps before the registers' mean (lnk_req0_valid into
+# the router's entry gate, -125.9 ps with 97.5 ps of one hold buffer). Each
+# load whose setup slack is under setup_keep moves up the chain of hold
+# buffers, as far as its hold slack, less the delay it skips, stays over the
+# margin. Every moved load is timed again and goes back if its hold misses.
+# Slacks and arrivals are read in the libraries' unit, ps.
+proc hold_buffer_driver { net } {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if { ![regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+    return NULL
+  }
+  return $inst
+}
+
+proc pin_of { iterm } {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc min_arrival { pin } {
+  return [expr { min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) }]
+}
+
+# Loads of hold buffers whose setup slack is under setup_keep
+proc setup_critical_hold_loads { setup_keep } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if { ![regexp {(^|/)hold[0-9]+$} [$inst getName]] } {
+      continue
+    }
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if { [$load isOutputSignal] || [regexp {(^|/)hold[0-9]+$} [[$load getInst] getName]] } {
+        continue
+      }
+      set setup [get_property [pin_of $load] slack_max]
+      if { [string is double -strict $setup] && $setup < $setup_keep } {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+
+proc unshare_hold_buffers { hold_margin loads } {
+  set moves {}
+  foreach load $loads {
+    set out_net [$load getNet]
+    set inst [hold_buffer_driver $out_net]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set pin [pin_of $load]
+    set hold [get_property $pin slack_min]
+    if { ![string is double -strict $hold] } {
+      continue
+    }
+    set here [min_arrival $pin]
+    # Up the chain: the net ahead of each hold buffer, nearest first
+    set target NULL
+    set buffer $inst
+    while { $buffer ne "NULL" } {
+      set input [$buffer findITerm A]
+      set skipped [expr { $here - [min_arrival [pin_of $input]] }]
+      if { $hold - $skipped < $hold_margin } {
+        break
+      }
+      set target [$input getNet]
+      set buffer [hold_buffer_driver $target]
+    }
+    if { $target ne "NULL" } {
+      lappend moves [list $load $out_net $target]
+    }
+  }
+  foreach move $moves {
+    lassign $move load from to
+    $load disconnect
+    $load connect $to
+  }
+  estimate_parasitics -placement
+  set kept 0
+  set back 0
+  foreach move $moves {
+    lassign $move load from to
+    set hold [get_property [pin_of $load] slack_min]
+    if { ![string is double -strict $hold] || $hold < $hold_margin } {
+      $load disconnect
+      $load connect $from
+      incr back
+    } else {
+      incr kept
+      puts [format "unshare_hold_buffers: %s from %s to %s, hold %.1f ps" [get_full_name [pin_of $load]] \
+              [$from getName] [$to getName] $hold]
+    }
+  }
+  puts "unshare_hold_buffers: [llength $loads] loads under the setup slack kept, [llength $moves] moved up past hold buffers, $back moved back for hold, $kept kept"
+  return $kept
+}
+
+# The loads are chosen on the derated wires where the level gives them, and
+# their hold is judged on the kit's.
+if { $pass eq "core" } {
+  report_hold "after repair"
+  if { [info exists derated_wire_rc] } {
+    lassign $derated_wire_rc resistance capacitance
+    set_wire_rc -signal -resistance [expr { $resistance * 1e-3 }] -capacitance $capacitance
+    estimate_parasitics -placement
+  }
+  set loads [setup_critical_hold_loads 15]
+  source $kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  if { [unshare_hold_buffers $hold_margin $loads] > 0 } {
+    puts "unshare_hold_buffers: [remove_unloaded_buffers] buffers without a load taken out"
+    estimate_parasitics -placement
+  }
+  report_hold "after unsharing"
 }
 
 join_fences

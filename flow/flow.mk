@@ -62,6 +62,13 @@ $(foreach l,$(FLOW_LEVELS),$(eval $(FLOW_OUT)/$(l)/synth.v: $(call level_rtl,$(l
 
 FLOW_COMMON = flow/common.tcl flow/%/settings.tcl
 
+# A stage that reads constraints depends on its own level's files only, so
+# that a change to the top's constraints does not restart the slice. The
+# pattern rules give the recipes; these lines add each level's files.
+level_sdc = $(wildcard constraints/$(1).*.sdc)
+sdc_stages = $(foreach l,$(FLOW_LEVELS),$(foreach s,$(1),$(eval $(FLOW_OUT)/$(l)/$(s): $(call level_sdc,$(l)))))
+$(call sdc_stages,global_place.odb placement_checks.done)
+
 $(FLOW_OUT)/%/floorplan.odb: $(FLOW_OUT)/%/synth.v flow/%/floorplan.tcl $(FLOW_COMMON)
 	$(call flow_run,$*,flow/$*/floorplan.tcl,floorplan)
 
@@ -71,8 +78,7 @@ $(FLOW_OUT)/%/scan_insert.odb: $(FLOW_OUT)/%/floorplan.odb flow/scan_insert.tcl 
 $(FLOW_OUT)/%/pdn.odb: $(FLOW_OUT)/%/scan_insert.odb flow/%/pdn.tcl $(FLOW_COMMON)
 	$(call flow_run,$*,flow/$*/pdn.tcl,pdn)
 
-$(FLOW_OUT)/%/global_place.odb: $(FLOW_OUT)/%/pdn.odb flow/global_place.tcl $(FLOW_COMMON) \
-                                $(wildcard constraints/*.sdc)
+$(FLOW_OUT)/%/global_place.odb: $(FLOW_OUT)/%/pdn.odb flow/global_place.tcl $(FLOW_COMMON)
 	$(call flow_run,$*,flow/global_place.tcl,global_place)
 
 $(FLOW_OUT)/%/scan_stitch.odb: $(FLOW_OUT)/%/global_place.odb flow/scan_stitch.tcl $(FLOW_COMMON)
@@ -92,7 +98,7 @@ $(FLOW_OUT)/%/timing.done: $(FLOW_OUT)/%/detail_place.odb flow/report_timing.tcl
 
 # Placement checks of CI: constraints in each sign-off mode, macros, supplies
 $(FLOW_OUT)/%/placement_checks.done: $(FLOW_OUT)/%/scan_stitch.odb flow/placement_checks.tcl \
-                                     $(FLOW_COMMON) $(wildcard constraints/*.sdc)
+                                     $(FLOW_COMMON)
 	$(call flow_run,$*,flow/placement_checks.tcl,checks_func,STAGE=scan_stitch MODE=func)
 	$(call flow_run,$*,flow/placement_checks.tcl,checks_shift,STAGE=scan_stitch MODE=shift)
 	$(call flow_run,$*,flow/placement_checks.tcl,checks_bist,STAGE=scan_stitch MODE=bist)

@@ -104,10 +104,14 @@ set max_routing_layer   M7
 # on the placement of flow-top-30, with this level's layer adjustments in
 # flow/route.tcl). Global routing may end with that overflow after ten extra
 # iterations, which took about two minutes each, so the stage ends with its
-# overflow reported. The detailed router stops after nine passes (0 to 8) and
-# the stage writes its database with the markers that are left: the top's
-# first pass took 43 minutes on 12 threads and its second about an hour
-# (back-top-route-3), and a run stopped by hand leaves no database at all.
+# overflow reported. The detailed router stops after thirteen passes (0 to
+# 12) and the stage writes its database with the markers that are left: the
+# top's first pass took 43 minutes on 12 threads and its second about an
+# hour (back-top-route-3), and a run stopped by hand leaves no database at
+# all. On back-top-route-7 passes 5 to 8 took about two minutes each and
+# left 214, 199, 167 and 163 markers, 120 of them in one 10 um square where
+# the home-agent port's buses turn into the spine, so four more passes are
+# given there.
 # The top's timing misses lie on wires across the die, and the global router
 # had laid them mostly on M2 and M3, whose resistance is two to four times
 # that of M6 and M7 (the kit's layer RC): on final-top-2 the six long-wire
@@ -120,7 +124,7 @@ set max_routing_layer   M7
 # from 1.333 to 1.308 m, with no overflow (scratch-top-gr-5); with the
 # worst 30% the figures were the same (-73.4 ps, scratch-top-gr-6).
 set global_route_options {-allow_congestion -congestion_iterations 10 -critical_nets_percentage 10 -resistance_aware}
-set detail_route_options {-droute_end_iter 8}
+set detail_route_options {-droute_end_iter 12}
 # No repair after global routing (flow/route.tcl): setup was repaired after
 # the tree, and repair_design on the globally routed top did not finish its
 # first tenth of the nets in 20 minutes (scratch-top-gr-3)
@@ -202,6 +206,13 @@ set hold_repair_corner  ff
 # The core clock's own paths are repaired with the slow corner loaded as
 # well, so that their hold buffers keep setup there (flow/cts_hold.tcl)
 set hold_setup_corner   ss
+# Setup is repaired once more before hold, with the signal wires at 45 ohm
+# and 0.21 fF per um against the kit's mean of 32.3 ohm and 0.173 fF
+# (flow/cts_hold.tcl). A 170 um wire that crosses a north slice read
+# 7,395 ohm and 38.4 fF in the routed parasitics of final-top-3 (43.5 ohm
+# and 0.226 fF per um of its bounding box), and one laid on M7 read 14.2 ohm
+# and 0.114 fF.
+set derated_wire_rc     {45 0.21}
 # The tree, its setup repair and global routing load the slow corner alone
 # (stage_corners in flow/common.tcl)
 set timing_corners      {ss}
