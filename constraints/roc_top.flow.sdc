@@ -34,18 +34,8 @@ port_budget $core 500 $test_pins
 set_max_delay 10000 -from $test_pins
 
 # --------------------------------------------------------------------------
-# Hold cases of the sign-off modes that this SDC does not time
+# Hold margin for what routing takes
 # --------------------------------------------------------------------------
-
-# In shift the tester drives every port against the scan clock at the core
-# registers' mean (roc_top.shift.sdc), and the AXI4-Lite inputs reach the
-# register file's flops on the divided clock's tree, about 150 ps after
-# that mean. Here those inputs count from the forwarded clock alone, so the
-# hold repair never saw the shift case, and sign-off's shift mode missed hold
-# by 96.8 ps at SS on s_axil_wdata and s_axil_awaddr into the register file
-# (41 endpoints, on final-top-3). A min-only delay from the core clock's
-# mean adds that case to the repair; being min only, it adds no setup path.
-set_input_delay {*}$core -min 0 -add_delay [get_ports s_axil_* -filter "direction == input"]
 
 # The pass-through's input stage lost up to 42 ps of hold between the
 # repair's 16 ps margin and the routed database (sign-off at FF: -25.8 ps on

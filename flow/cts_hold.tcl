@@ -47,6 +47,19 @@ estimate_parasitics -placement
 read_constraints flow
 set_propagated_clock [all_clocks]
 
+# In shift the tester drives every port against the scan clock at the core
+# registers' mean (roc_top.shift.sdc), and the AXI4-Lite inputs reach the
+# register file's flops on the divided clock's tree, about 150 ps after
+# that mean. The flow's SDC times those inputs against the forwarded clock
+# only, so the hold repair never saw the shift case, and sign-off's shift
+# mode missed hold by 96.8 ps at SS on s_axil_wdata and s_axil_awaddr into
+# the register file (41 endpoints, on final-top-3). A min-only delay from
+# the core clock's mean adds that case to this repair; being min only, it
+# adds no setup path. It stands here and not in the flow SDC, which the
+# global route stage reads twice in one session: the second reading of the
+# forwarded clock's budget cannot replace a delay with a reference pin.
+set_input_delay {*}[at_mean_arrival clk] -min 0 -add_delay [get_ports s_axil_* -filter "direction == input"]
+
 # Paths left to the other pass
 set core_clock [get_clocks clk]
 set other_clocks [lsearch -all -inline -not -exact [lmap clock [all_clocks] { get_name $clock }] clk]
