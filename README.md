@@ -9,32 +9,39 @@ gather, home-agent port, AXI4-Lite registers, idle control, memory BIST and a
 576-bit pass-through. It is built in ASAP7 at 1.0 GHz from SystemVerilog
 through ORFS synthesis and the project's own OpenROAD stages.
 
-**Status: not signed off.** RTL freeze was declared at 53631d3. One
-`make signoff` has now run to its end at both levels on one build from
-committed files: the flow from an empty build folder to both GDS
-(`runs/2026-12-22-full-pass.rst`), then at a61076d the sign-off runs and
-every own check (`runs/2026-12-23-full-pass-signoff.rst`). The slice's
-sign-off (signoff-slice-10) passes every check but slack: setup misses by
-0.36 ps at SS on one endpoint, `busy`. The top's (signoff-top-3) passes 21
-checks, IR among them, and fails on one stale pending row; it is open on
-setup (-167.7 ps at SS on paths across the die), hold (-25.8 ps at FF in
-func, -86.1 ps at SS in shift), port-register skew (98.9 ps), slew (134
-pins), the router's 46 markers with the 9 LVS shorts and 2 DRC markers
-among them, and the slice's open run.
+**Status: the slice is signed off (SIGNOFF PASS, signoff-slice-13); the
+top is not.** RTL freeze was declared at 53631d3. One
+`make signoff` has run to its end at both levels on one build from
+committed files (`runs/2026-12-22-full-pass.rst`,
+`runs/2026-12-23-full-pass-signoff.rst`).
 
-Three flow changes followed that run. Leaf swaps in the slice's ECO plan
-(0fe954d) moved `busy`'s two latest inputs nearer it; routed
-(final-slice-8), the slice passes setup in sign-off's slack check at
-+1.34 ps and misses hold at FF by 1.31 ps on one endpoint, `harsp_valid`
-to `busy`, its only open check (signoff-slice-11). The top's tree no longer
-keeps clock buffers without a load (8154ed2), and its global router routes
-the most critical nets with the layers' resistance in view (2038298):
--75.4 ps at global route against -182.4 ps (back-top-gr-11). Routed again
-with these changes and the views of final-slice-8 (final-top-3), the top
-reads -125.3 ps at SS in the flow's own timing, now on inputs into clock
-gate enables, and keeps 163 router markers, 128 of them in one 20 um
-square of the home-agent port's fence (back-top-route-7). The top's
-sign-off run on it had not ended when this was written.
+The slice, routed again with hold buffers at every input of the OR trees
+whose inputs the ECO plan swaps (682ffa1, final-slice-9), passes every
+check of its sign-off run, setup at +0.638 ps at SS and hold at +4.758 ps
+at FF among them (signoff-slice-12); that run ended in FAIL only on the
+pending slack row, under which nothing failed any more. Run again with the
+row narrowed to the top, it ends in SIGNOFF PASS with 27 checks passing
+(signoff-slice-13, verdict lines in `runs/signoff-slice-13-summary.txt`).
+
+The top's latest routed database is final-top-3 (back-top-route-7). Its
+sign-off run (signoff-top-4) was stopped with the working session before
+its end, with setup -125.9 ps at SS on 397 endpoints, FF hold -14.6 ps,
+shift hold -96.8 ps, 149 slew pins and 19 LVS shorts when it stopped; the
+last whole top run is signoff-top-3. The reasons, read on final-top-3, are
+in `runs/2026-12-23-top-wires-and-hold.rst`: long wires to and from the
+far slices lose 50 to 170 ps between the tree's estimate and the routed
+wires, hold buffers shared with setup-critical loads, gate enables taken
+straight from input ports, the shift case of the AXI4-Lite inputs that the
+flow never timed, and one 10 um square where the home-agent port's buses
+turn into the spine. The next build of the top (1dc6163, 4c7fb7d) repairs
+setup on derated wires, moves loads past hold buffers they do not need,
+repairs the shift case and gives the pass-through inputs more hold margin;
+it has been placed and its tree built (flow-top-38, back-top-cts-10); its
+global route, run again after 4c7fb7d mended an SDC reading that stopped
+the stage, ends with no overflow and setup -73.0 ps at SS, TNS -0.805 ns
+(back-top-gr-13, against -75.4 ps and -0.92 ns at back-top-gr-11). It is
+not routed in detail yet; the routed wires decide whether the derated
+repair holds.
 
 ![roc_top routed in run final-top-3: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
@@ -50,24 +57,24 @@ power and IR figures of the project's own checks are estimates. Only a
 |---|---|---|---|
 | Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | a61076d, signoff-slice-10 |
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
-| Slice sign-off | SIGNOFF PASS | OPEN: slack only, 26 checks pass (DRC, LVS, IR, power, electrical, parasitics, equivalence, gate simulation and the rest); on final-slice-8 the slack miss is hold at FF by 1.31 ps on one endpoint, setup passes | a61076d, signoff-slice-10; 1d009ca, signoff-slice-11 |
-| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +1.34 ps on final-slice-8 with the ECO plan's leaf swaps (-0.36 ps, 1 endpoint `busy`, on final-slice-7) | 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
-| Slice hold at FF | WNS at least 0 | -1.31 ps on final-slice-8, one endpoint (`harsp_valid` to `busy`); +1.5 ps on final-slice-7 | 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
+| Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
+| Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +0.638 ps on final-slice-9 (+1.34 ps on final-slice-8; -0.36 ps on `busy` on final-slice-7) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
+| Slice hold at FF | WNS at least 0 | +4.758 ps on final-slice-9 with hold buffers at the swapped trees' inputs (-1.31 ps on final-slice-8, `harsp_valid` to `busy`) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11 |
 | Slice detailed routing | no marker | 0 markers in 4,931 s on ten threads, and again in 3,705 s on fourteen after the setup repair | d7bcf63, back-route-12; f132791, back-eco-13 |
 | Slice cells | planned 24,000, ceiling 48,000 | 23,974 at synthesis (23,968 counted by sign-off) | d7bcf63, flow-slice-11 |
 | Slice outline at 53% | derived at RTL freeze | 112.320 x 139.320 um (15,648 um2) | 53631d3, flow-slice-8 |
-| Slice power at full load, SS | reported by sign-off | 22.436 mW | 1d009ca, signoff-slice-11 |
+| Slice power at full load, SS | reported by sign-off | 22.445 mW | 682ffa1, signoff-slice-12 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
-| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | setup -174.0 ps SS on placement parasitics; registers 833.9 to 994.1 ps at SS (mean 882.8 ps); spread and slew last measured on scratch-top-clock-9: port registers within 42.3 ps of the mean, clock-pin slew 26.0 ps at TT | e579985, back-top-cts-9; 2f2fc08, scratch-top-clock-9 |
+| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | setup -164.4 ps SS on placement parasitics (TNS -1.045 ns against -1.308 ns at back-top-cts-9), FF hold +13.5 ps, after a setup repair on wires derated to the routed figures; spread and slew last measured on scratch-top-clock-9: port registers within 42.3 ps of the mean, clock-pin slew 26.0 ps at TT | 1dc6163, back-top-cts-10; 2f2fc08, scratch-top-clock-9 |
 | Top detailed routing | no marker | 46 markers after nine passes (back-top-route-6): 37 in a 2.4 x 3.6 um patch in the home-agent port's fence, 6 at the west edge against the rails, 3 elsewhere; 163 after the route with the critical nets on the lower-resistance layers (back-top-route-7), 128 of them in one 20 um square of that fence | f132791, back-top-route-6; e579985, back-top-route-7 |
-| Top sign-off | SIGNOFF PASS | FAIL, on the stale pending row of IR, which now passes; open: slack, clocks, electrical, routing, DRC, LVS, levels; 21 checks pass | a61076d, signoff-top-3 |
+| Top sign-off | SIGNOFF PASS | last whole run FAIL, on the stale pending row of IR, which now passes; open: slack, clocks, electrical, routing, DRC, LVS, levels; 21 checks pass. The run on final-top-3 stopped with the session before its end: setup -125.9 ps at SS (397 endpoints), FF hold -14.6 ps, shift hold -96.8 ps, 149 slew pins, 19 LVS shorts | a61076d, signoff-top-3; 1d009ca, signoff-top-4 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -167.7 ps, 524 of 10,773 endpoints, 19.81 ns in all, on paths across the die (-468.4 ps at signoff-top-1) | a61076d, signoff-top-3 |
 | Top hold | WNS at least 0 | func -25.8 ps at FF (112 endpoints, pass-through inputs); shift -86.1 ps at SS (43) and -62.4 ps at FF (144, AXI4-Lite inputs) | a61076d, signoff-top-3 |
 | Top DRC and LVS | no violation | 2 DRC markers (M4.S.2) in the windows read and 9 LVS shorts, all at the router's markers (41,109 and 151 at signoff-top-1) | a61076d, signoff-top-3 |
 | Top clocks and slew | port registers within 50 ps of the mean; slew at most 320 ps | port registers up to 98.9 ps from the mean at SS (48 of 2,143 over); clock-pin slew passes; 134 pins over 320 ps, worst 517.9 ps | a61076d, signoff-top-3 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
-| Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -75.4 ps SS (TNS -0.92 ns), SS hold +13.9 ps, with the critical nets routed with the layers' resistance in view (-182.4 ps at back-top-gr-10 without) | 2038298, back-top-gr-11 |
+| Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -73.0 ps SS (TNS -0.805 ns), SS hold +6.9 ps (-75.4 ps, -0.92 ns and +13.9 ps at back-top-gr-11; -182.4 ps at back-top-gr-10 without the resistance-aware routing) | 4c7fb7d, back-top-gr-13; 2038298, back-top-gr-11 |
 | Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis; 35,190 routed with the hold buffers of its tree stage (34,037 at final-top-1) | 494a738, final-top-1; f132791, final-top-2, checks-slvt-5 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | a61076d, checks-clock-gating-5 |
@@ -95,8 +102,9 @@ Closed:
 - The slice from a clean build to GDS and hand-off views, three times from
   committed files (`runs/2026-12-21-slice-freeze.rst`; flow-slice-10 and,
   within `make signoff` on an empty build folder, flow-slice-11 to
-  final-slice-7), and its whole sign-off run, in which every check passes
-  except slack (signoff-slice-10).
+  final-slice-7), and its sign-off: SIGNOFF PASS on final-slice-9, routed
+  again with hold buffers at the inputs of the OR trees that the ECO plan
+  swaps (signoff-slice-13).
 - The top from the same build to GDS (final-top-2). Its whole sign-off run
   ran (signoff-top-3), and in it IR, gate simulation, structure,
   equivalence, parasitics, power, crossings, corners and the constraint
@@ -112,15 +120,8 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- Slice slack: 0.36 ps of setup at SS on `busy`, whose 24-input OR tree
-  took its two latest inputs at the deepest of five levels
-  (signoff-slice-10). The ECO stage's setup plan now swaps them with inputs
-  nearer `busy` that have hundreds of picoseconds to spare (0fe954d). Routed
-  (final-slice-8), setup passes at +1.34 ps and hold at FF misses by
-  1.31 ps on one endpoint, `harsp_valid` to `busy`, an input the plan did
-  not pad; every other check passes (signoff-slice-11). Until the slice
-  passes, the top's `levels` check cannot.
-- Top setup: -167.7 ps at SS on 524 endpoints, on wires across the die from
+- Top setup: -125.9 ps at SS on 397 endpoints in the stopped run on
+  final-top-3 (signoff-top-4); -167.7 ps at SS on 524 endpoints, on wires across the die from
   the router to `u_slice3` and `u_slice7`, from `u_slice7` to the gather,
   from the home-agent port to `u_slice0` and `u_slice4`, and from the
   home-agent and link inputs (signoff-top-3). Flat timing reads -211.5 ps
@@ -130,7 +131,13 @@ Open (the misses are rows of `signoff/pending`):
   2038298), where the worst paths are now inputs into clock gate enables.
 - Top hold: -25.8 ps at FF from the pass-through inputs into its first
   stage, and in shift mode -86.1 ps at SS from the AXI4-Lite inputs into
-  the register block (signoff-top-3); flat timing reads -69.6 ps at FF.
+  the register block (signoff-top-3; -14.6 ps and -96.8 ps in signoff-top-4);
+  flat timing reads -69.6 ps at FF. The next build repairs the shift case
+  and gives the pass-through inputs 30 ps more margin (4c7fb7d, not routed).
+- The pass-through's stage 1 clock gate takes `pt_in_valid` straight from
+  its pin with the south edge's 500 ps budget, against a gate clock about
+  330 ps ahead of its registers: -80.6 ps with no hold buffer on the path.
+  No flow change reaches it; it needs an RTL or budget change.
 - Top clocks and slew: port registers up to 98.9 ps from the mean at SS,
   behind the home-agent port's snoop entry gate at the east edge (limit
   50 ps); 134 pins over 320 ps of slew on the channels' long-wire buffers.
