@@ -176,7 +176,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of e463e84 with an empty HOME passed in 17 minutes 28 seconds, beside the top's sign-off run on fourteen jobs (run ci-clean-15); the commit after it adds that row and this sentence.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 4c7fb7d with an empty HOME passed in 27 minutes 2 seconds, beside the slice's sign-off run on twelve jobs and the top's global route (run ci-clean-16); the commits after it change only records, the README and `signoff/pending`.
 
 Other targets:
 
