@@ -366,10 +366,12 @@ Address   Name           Type  Reset      Content
 0x034     ``ERRORS``     RO    0x00000000 protocol errors (sections 3.1, 4.1, 9.9)
 ========= ============== ===== ========== ==================================================
 
-``ERRORS`` rises by at least one for each word or message that carries a
-protocol error, and by at most one per source per cycle, so two bad slots of
-one word may count once. The sources are each request port, the home-agent
-port and each slice. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
+``ERRORS`` rises by one for each word or message that carries a protocol
+error, and by at most one per source per cycle, so two bad slots of one word
+may count once. The sources are each request port, the home-agent port and
+each slice. A slice counts one error per cycle and holds up to 15 more, so
+errors that reach one slice faster than that are counted only up to that
+backlog. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
 presence ways 0 to 3, 5 the pending list. A write to ``IDLE_EN`` uses byte
 strobe 0 only. ``STATUS``, the BIST results and the counters read their
 reset values while the core domain is in reset.

@@ -369,7 +369,8 @@ The response queue holds 4 answers, and entry 0 drives ``rsp_data``. The
 answer of the snoop queue's head. ``events`` is a register of one-cycle pulses.
 Protocol errors can arise from both completion words, an acquire response and
 a decision in one cycle. They are counted in a backlog of up to 15 and leave
-one per cycle on ``events[5]``, so each bad word is counted at least once.
+one per cycle on ``events[5]``. Errors beyond the backlog are lost, so 80 bad
+completion words in 40 cycles give 55 pulses.
 
 4.9 Clocking, initialization and BIST
 -------------------------------------
