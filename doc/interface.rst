@@ -163,9 +163,9 @@ slot 1           [37:19]    19     completion slot 1
 slot 0           [18:0]     19     completion slot 0
 ================ ========== ====== ===================================================
 
-Read and write commands are handled alike, and are counted apart. A command
-with the reserved opcode is answered ``denied`` and counted as a protocol
-error. Each completion slot has the layout below.
+Read and write commands are handled alike. A command with the reserved
+opcode is answered ``denied`` and counted as a protocol error. Each
+completion slot has the layout below.
 
 ================ ========== ====== ===================================================
 Field            Bits       Width  Meaning
@@ -497,15 +497,16 @@ Commands from the two ports in the same cycle are looked up in a free order.
 --------------
 
 A region is owned when its tag is valid and owned. A command for an owned
-region that is not under recall is granted, subject to sections 9.1 and 9.4.
-A command for a region that is being acquired or recalled, or that already
-has parked commands, is parked in the pending list and is answered when it
-is replayed. Parked commands of a region are replayed in the order they were
-parked, after the acquisition or recall ends, and a command that arrives
-while they wait is parked behind them, so it never overtakes them. A recall
-blocks grants in its region from the cycle it starts. A command whose tag was
-read before a recall freed its region is parked and replayed, and is never
-granted from that stale tag.
+region that is not under recall is granted, subject to sections 9.1 and 9.4. A
+command for a region that is being acquired or recalled, or that already has
+parked commands, is parked in the pending list and is answered when it is
+replayed. A command with the reserved opcode is denied at once, also while its
+region has parked commands. Parked commands of a region are replayed in the
+order they were parked, after the acquisition or recall ends, and a command
+that arrives while they wait is parked behind them, so it never overtakes
+them. A recall blocks grants in its region from the cycle it starts. A command
+whose tag was read before a recall freed its region is parked and replayed,
+and is never granted from that stale tag.
 
 A command for a region that is not owned starts an acquisition: a way of its
 set is allocated, an acquire is sent, and the command is parked. When the
