@@ -263,7 +263,10 @@ is first seen low.
 
 ``lnk_active`` and ``ha_active`` rise in the same cycle, once every slice has
 written its tag array invalid and its presence vectors zero (256 cycles after
-the synchronized reset ends) and the flush is complete. After a BIST run they
+the synchronized reset ends) and the flush is complete. At the pins,
+``lnk_active`` rises at the 262nd rising edge of ``clk`` at which ``rst_n`` is
+high, counting the first such edge as the first, when the flush is complete
+by then. After a BIST run they
 stay low until the next core reset. The request ports can accept a word in that
 first cycle.
 
@@ -396,7 +399,9 @@ scan shift, during which the chains shift on ``clk`` at 100 MHz.
 out of reset, every slice runs a March C- test on its six SRAMs through their
 wrappers at the core clock, and the link and home-agent ports stop taking
 traffic (``lnk_active`` and ``ha_active`` fall). ``bist_done`` rises when all
-48 SRAMs are tested, and ``bist_fail`` is high with it if any SRAM failed.
+48 SRAMs are tested, at the 2,562nd rising edge of ``clk`` at which
+``bist_en`` is high, counting the first such edge as the first, and
+``bist_fail`` is high with it if any SRAM failed.
 Both hold until ``bist_en`` falls, and the per-SRAM results stay in
 ``BIST_FAIL0`` and ``BIST_FAIL1`` until the next run or core reset. The SRAMs
 hold test patterns afterwards, so a core reset must follow a BIST run before

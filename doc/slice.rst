@@ -398,8 +398,9 @@ After reset the slice writes one set per cycle, tags invalid and presence
 rows zero, and raises ``init_done`` after 256 cycles. While ``bist_en`` is high
 the SRAM wrappers take the BIST engine's port. The engine runs March C- with
 solid patterns on the tag and presence arrays over 256 addresses and on the
-pending list over its 64, in 2,562 cycles, and holds ``bist_done`` and the
-per-SRAM ``bist_fail`` until ``bist_en`` falls.
+pending list over its 64. It raises ``bist_done`` at the 2,561st rising edge
+of ``clk`` at which ``bist_en`` is high, counting the first such edge as the
+first, and holds it and the per-SRAM ``bist_fail`` until ``bist_en`` falls.
 
 5. Decisions
 ============
