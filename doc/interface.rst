@@ -349,7 +349,7 @@ register, is answered SLVERR (``2'b10``) and has no effect, and such a read
 returns zero. All other accesses are answered OKAY.
 
 The register map is shown below. Counters are 32 bits wide, wrap, and are
-cleared by the core reset.
+cleared by the core reset. Bits not listed read as zero and ignore writes.
 
 ========= ============== ===== ========== ==================================================
 Address   Name           Type  Reset      Content
