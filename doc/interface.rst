@@ -565,13 +565,16 @@ region and snooped it again before the response arrives. If the acquire was
 granted, the commands parked before the response are replayed first, and the
 region is then recalled and the snoop answered ``held`` = 1. A snoop for a
 region whose acquire has not yet been sent (its victim is still being
-recalled) is answered ``held`` = 0 at once. If the acquire was refused, the
+recalled) is answered ``held`` = 0 at once. An acquire counts as sent once its
+slice has passed it to the home-agent port. If the acquire was refused, the
 snoop is answered ``held`` = 0 and the parked commands are denied. Because an
 acquire ends a snoop, the home agent can snoop the region again while the
 first snoop still waits. The second snoop then waits at the head of the
 slice's snoop queue until the first is answered. A slice sends no acquire for
 a region while a snoop of that region waits in its snoop queue, so that snoop
-is answered ``held`` = 0 first and never recalls the newly granted region.
+is answered ``held`` = 0 first and never recalls the newly granted region. A
+snoop that still waits in the home-agent port when the acquire leaves its
+slice is handled as a snoop of a sent acquire.
 
 Every write to a way's tag blocks its region, for commands and snoops alike,
 until every lookup that read the tag before the write has been decided. This
