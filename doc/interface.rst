@@ -251,7 +251,8 @@ mutual order.
 initialization that follows, and until the flush handshake below is complete. While it is
 low, ``lnk_req0_ready`` and ``lnk_req1_ready`` are low, no grant or snoop is
 sent, and the link layer must drop every grant, snoop and completion that is
-outstanding with this block. The link layer must then lower ``lnk_flush_done``, write back
+outstanding with this block. The link layer may withdraw a request word that
+it offers while ``lnk_active`` is low. The link layer must then lower ``lnk_flush_done``, write back
 and invalidate every line that the accelerator holds under this block's
 grants, and raise ``lnk_flush_done`` when that is complete. The block takes
 the flush as complete only when it has seen ``lnk_flush_done`` low and then
