@@ -221,8 +221,9 @@ Step                Core domain (``rst_n``)
 =================== ==========================================================
 Assert              ``lnk_req*_ready`` low from the fourth ``clk`` edge;
                     ``lnk_active`` and ``ha_active`` low
-Hold                any length; a synchronized reset of one cycle is
-                    stretched to two inside the block
+Hold                at least two ``clk`` periods while ``clk`` runs; a
+                    synchronized reset of one cycle is stretched to two
+                    inside the block
 Release             the slices write their tags invalid and their presence
                     rows zero in 256 cycles
 Flush               the link layer lowers and then raises ``lnk_flush_done``
@@ -238,6 +239,7 @@ Step                AXI4-Lite domain (``axil_rst_n``)
 =================== ==========================================================
 Assert              the ready and valid outputs of the register port low,
                     ``IDLE_EN`` back to its reset value
+Hold                at least two ``clk`` periods while ``clk`` runs
 Release             the domain stays in reset 8 more ``clk`` cycles (4
                     ``axil_clk`` edges); a transfer offered from the first
                     ``axil_clk`` edge is accepted at most 8 ``axil_clk``

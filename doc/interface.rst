@@ -412,7 +412,8 @@ functional traffic.
 =========
 
 Both reset pins are asynchronous and are each taken through a two-flop
-synchronizer on ``clk``. A synchronized core reset of a single cycle is
+synchronizer on ``clk``. Each pin must be low for at least two ``clk``
+periods while ``clk`` runs. A synchronized core reset of a single cycle is
 held low for a second cycle, because a slice whose clock is stopped opens its
 root gate at the first edge of its reset and resets its registers at the
 second. A longer reset ends at the same edge as without that stretch. The
