@@ -163,9 +163,9 @@ slot 1           [37:19]    19     completion slot 1
 slot 0           [18:0]     19     completion slot 0
 ================ ========== ====== ===================================================
 
-Read and write commands are handled alike, and are counted apart. A command
-with the reserved opcode is answered ``denied`` and counted as a protocol
-error. Each completion slot has the layout below.
+Read and write commands are handled alike. A command with the reserved
+opcode is answered ``denied`` and counted as a protocol error. Each
+completion slot has the layout below.
 
 ================ ========== ====== ===================================================
 Field            Bits       Width  Meaning
@@ -251,7 +251,8 @@ mutual order.
 initialization that follows, and until the flush handshake below is complete. While it is
 low, ``lnk_req0_ready`` and ``lnk_req1_ready`` are low, no grant or snoop is
 sent, and the link layer must drop every grant, snoop and completion that is
-outstanding with this block. The link layer must then lower ``lnk_flush_done``, write back
+outstanding with this block. The link layer may withdraw a request word that
+it offers while ``lnk_active`` is low. The link layer must then lower ``lnk_flush_done``, write back
 and invalidate every line that the accelerator holds under this block's
 grants, and raise ``lnk_flush_done`` when that is complete. The block takes
 the flush as complete only when it has seen ``lnk_flush_done`` low and then
@@ -263,7 +264,10 @@ is first seen low.
 
 ``lnk_active`` and ``ha_active`` rise in the same cycle, once every slice has
 written its tag array invalid and its presence vectors zero (256 cycles after
-the synchronized reset ends) and the flush is complete. After a BIST run they
+the synchronized reset ends) and the flush is complete. At the pins,
+``lnk_active`` rises at the 262nd rising edge of ``clk`` at which ``rst_n`` is
+high, counting the first such edge as the first, when the flush is complete
+by then. After a BIST run they
 stay low until the next core reset. The request ports can accept a word in that
 first cycle.
 
@@ -346,7 +350,7 @@ register, is answered SLVERR (``2'b10``) and has no effect, and such a read
 returns zero. All other accesses are answered OKAY.
 
 The register map is shown below. Counters are 32 bits wide, wrap, and are
-cleared by the core reset.
+cleared by the core reset. Bits not listed read as zero and ignore writes.
 
 ========= ============== ===== ========== ==================================================
 Address   Name           Type  Reset      Content
@@ -366,10 +370,12 @@ Address   Name           Type  Reset      Content
 0x034     ``ERRORS``     RO    0x00000000 protocol errors (sections 3.1, 4.1, 9.9)
 ========= ============== ===== ========== ==================================================
 
-``ERRORS`` rises by at least one for each word or message that carries a
-protocol error, and by at most one per source per cycle, so two bad slots of
-one word may count once. The sources are each request port, the home-agent
-port and each slice. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
+``ERRORS`` rises by one for each word or message that carries a protocol
+error, and by at most one per source per cycle, so two bad slots of one word
+may count once. The sources are each request port, the home-agent port and
+each slice. A slice counts one error per cycle and holds up to 15 more, so
+errors that reach one slice faster than that are counted only up to that
+backlog. SRAM number ``6s + k`` is SRAM ``k`` of slice ``s``: 0 the tag array, 1 to 4
 presence ways 0 to 3, 5 the pending list. A write to ``IDLE_EN`` uses byte
 strobe 0 only. ``STATUS``, the BIST results and the counters read their
 reset values while the core domain is in reset.
@@ -394,7 +400,9 @@ scan shift, during which the chains shift on ``clk`` at 100 MHz.
 out of reset, every slice runs a March C- test on its six SRAMs through their
 wrappers at the core clock, and the link and home-agent ports stop taking
 traffic (``lnk_active`` and ``ha_active`` fall). ``bist_done`` rises when all
-48 SRAMs are tested, and ``bist_fail`` is high with it if any SRAM failed.
+48 SRAMs are tested, at the 2,562nd rising edge of ``clk`` at which
+``bist_en`` is high, counting the first such edge as the first, and
+``bist_fail`` is high with it if any SRAM failed.
 Both hold until ``bist_en`` falls, and the per-SRAM results stay in
 ``BIST_FAIL0`` and ``BIST_FAIL1`` until the next run or core reset. The SRAMs
 hold test patterns afterwards, so a core reset must follow a BIST run before
@@ -404,7 +412,8 @@ functional traffic.
 =========
 
 Both reset pins are asynchronous and are each taken through a two-flop
-synchronizer on ``clk``. A synchronized core reset of a single cycle is
+synchronizer on ``clk``. Each pin must be low for at least two ``clk``
+periods while ``clk`` runs. A synchronized core reset of a single cycle is
 held low for a second cycle, because a slice whose clock is stopped opens its
 root gate at the first edge of its reset and resets its registers at the
 second. A longer reset ends at the same edge as without that stretch. The
@@ -495,15 +504,16 @@ Commands from the two ports in the same cycle are looked up in a free order.
 --------------
 
 A region is owned when its tag is valid and owned. A command for an owned
-region that is not under recall is granted, subject to sections 9.1 and 9.4.
-A command for a region that is being acquired or recalled, or that already
-has parked commands, is parked in the pending list and is answered when it
-is replayed. Parked commands of a region are replayed in the order they were
-parked, after the acquisition or recall ends, and a command that arrives
-while they wait is parked behind them, so it never overtakes them. A recall
-blocks grants in its region from the cycle it starts. A command whose tag was
-read before a recall freed its region is parked and replayed, and is never
-granted from that stale tag.
+region that is not under recall is granted, subject to sections 9.1 and 9.4. A
+command for a region that is being acquired or recalled, or that already has
+parked commands, is parked in the pending list and is answered when it is
+replayed. A command with the reserved opcode is denied at once, also while its
+region has parked commands. Parked commands of a region are replayed in the
+order they were parked, after the acquisition or recall ends, and a command
+that arrives while they wait is parked behind them, so it never overtakes
+them. A recall blocks grants in its region from the cycle it starts. A command
+whose tag was read before a recall freed its region is parked and replayed,
+and is never granted from that stale tag.
 
 A command for a region that is not owned starts an acquisition: a way of its
 set is allocated, an acquire is sent, and the command is parked. When the
@@ -557,13 +567,16 @@ region and snooped it again before the response arrives. If the acquire was
 granted, the commands parked before the response are replayed first, and the
 region is then recalled and the snoop answered ``held`` = 1. A snoop for a
 region whose acquire has not yet been sent (its victim is still being
-recalled) is answered ``held`` = 0 at once. If the acquire was refused, the
+recalled) is answered ``held`` = 0 at once. An acquire counts as sent once its
+slice has passed it to the home-agent port. If the acquire was refused, the
 snoop is answered ``held`` = 0 and the parked commands are denied. Because an
 acquire ends a snoop, the home agent can snoop the region again while the
 first snoop still waits. The second snoop then waits at the head of the
 slice's snoop queue until the first is answered. A slice sends no acquire for
 a region while a snoop of that region waits in its snoop queue, so that snoop
-is answered ``held`` = 0 first and never recalls the newly granted region.
+is answered ``held`` = 0 first and never recalls the newly granted region. A
+snoop that still waits in the home-agent port when the acquire leaves its
+slice is handled as a snoop of a sent acquire.
 
 Every write to a way's tag blocks its region, for commands and snoops alike,
 until every lookup that read the tag before the write has been decided. This

@@ -369,7 +369,8 @@ The response queue holds 4 answers, and entry 0 drives ``rsp_data``. The
 answer of the snoop queue's head. ``events`` is a register of one-cycle pulses.
 Protocol errors can arise from both completion words, an acquire response and
 a decision in one cycle. They are counted in a backlog of up to 15 and leave
-one per cycle on ``events[5]``, so each bad word is counted at least once.
+one per cycle on ``events[5]``. Errors beyond the backlog are lost, so 80 bad
+completion words in 40 cycles give 55 pulses.
 
 4.9 Clocking, initialization and BIST
 -------------------------------------
@@ -397,8 +398,9 @@ After reset the slice writes one set per cycle, tags invalid and presence
 rows zero, and raises ``init_done`` after 256 cycles. While ``bist_en`` is high
 the SRAM wrappers take the BIST engine's port. The engine runs March C- with
 solid patterns on the tag and presence arrays over 256 addresses and on the
-pending list over its 64, in 2,562 cycles, and holds ``bist_done`` and the
-per-SRAM ``bist_fail`` until ``bist_en`` falls.
+pending list over its 64. It raises ``bist_done`` at the 2,561st rising edge
+of ``clk`` at which ``bist_en`` is high, counting the first such edge as the
+first, and holds it and the per-SRAM ``bist_fail`` until ``bist_en`` falls.
 
 5. Decisions
 ============
