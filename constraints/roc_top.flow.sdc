@@ -4,7 +4,8 @@
 
 # The functional clocks and budgets with test_mode, scan_en and bist_en left
 # free, so that one SDC carries the BIST and scan paths through placement,
-# tree and repair. Sign-off holds them per mode instead.
+# tree and repair. Sign-off holds them per mode instead, except scan_en in
+# shift, where it is a clocked input.
 set sdc_dir [file dirname [info script]]
 source $sdc_dir/roc_top.common.sdc
 source $sdc_dir/roc_top.clocks.sdc
@@ -24,13 +25,14 @@ set_max_transition 250 [current_design]
 # Test controls, south edge
 # --------------------------------------------------------------------------
 
-# The three pins change only between modes, and scan_en at most once a
-# shift cycle. They take the south-edge budget of the other test pins, so
-# they are clocked inputs with a hold check, and a bound of one shift period
-# replaces the core cycle for setup, because the slices' own scan-enable
-# trees take longer than a core cycle and are only used at the shift clock.
+# test_mode and bist_en change only between modes, and scan_en at most once
+# a scan_clk cycle, which this SDC does not create. Each keeps a hold check
+# against clk, and a bound of one scan_clk period replaces the core cycle for
+# setup. scan_en takes its shift budget, so that with the bound the flow
+# meets the check of shift mode on the slices' scan-enable pins.
 set test_pins [get_ports {test_mode scan_en bist_en}]
-port_budget $core 500 $test_pins
+port_budget $core 500  {test_mode bist_en}
+port_budget $core 2000 scan_en
 set_max_delay 10000 -from $test_pins
 
 # --------------------------------------------------------------------------

@@ -25,8 +25,6 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Every clock gate open, the divider's too
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops shift
-set_case_analysis 1 [get_ports scan_en]
 # SRAMs on their functional ports
 set_case_analysis 0 [get_ports bist_en]
 
@@ -36,6 +34,8 @@ source $sdc_dir/roc_top.drivers.sdc
 # Port budgets
 # --------------------------------------------------------------------------
 
-# The tester drives and samples every port against scan_clk
+# The tester drives and samples every port against scan_clk. scan_en is
+# left free and timed with them, since it switches between shift and
+# capture, and the capture pulses come on scan_clk with test_mode high.
 set shift [at_mean_arrival scan_clk]
-port_budget $shift 2000 {lnk_* ha_* s_axil_* pt_* scan_in* scan_out* bist_done bist_fail}
+port_budget $shift 2000 {lnk_* ha_* s_axil_* pt_* scan_* bist_done bist_fail}

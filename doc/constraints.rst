@@ -95,23 +95,39 @@ generated clock on the port covers that case.
 3. Modes and case analysis
 ==========================
 
-Each mode holds the three test pins by case analysis, as shown below.
+Each mode holds the test pins by case analysis, as shown below. In shift
+``scan_en`` is not held but timed as an input against ``scan_clk``.
 
 ======== ============== ============= =========== =========== =========================
 Mode     Clock          ``test_mode`` ``scan_en`` ``bist_en`` Timed
 ======== ============== ============= =========== =========== =========================
 func     ``clk``        0             0           0           functional paths, AXI at
                                                               500 MHz
-shift    ``scan_clk``   1             1           0           scan chains at 100 MHz
+shift    ``scan_clk``   1             input       0           scan chains, capture and
+                                                              ``scan_en`` at 100 MHz
 bist     ``clk``        0             0           1           BIST paths to the SRAMs
                                                               at 1.0 GHz
 ======== ============== ============= =========== =========== =========================
 
-``test_mode`` and ``bist_en`` are static pins. ``scan_en`` takes both values
-over the modes, and no mode holds a reset pin, so every reset and scan path
-is timed in some mode. The implementation SDC leaves all three test pins
-free, so one SDC carries the functional, BIST and scan paths through
-placement, the clock tree and hold repair.
+``test_mode`` and ``bist_en`` are static pins. ``scan_en`` changes during a
+scan test, from shift to capture and back. A scan test keeps ``test_mode``
+high and clocks both shift and capture on ``clk`` at the scan clock's period
+(Malachite-ROC integration notes, section 9.1), so every edge that samples
+the scan-enable pins of the scan flops and of the inferred clock gates is a
+``scan_clk`` edge with the clock network of shift mode. Shift mode therefore
+times ``scan_en`` from its port to those pins, setup and hold, with the
+budget of the other scan pins (section 4). With ``scan_en`` free, the scan
+flops of that mode time their functional inputs as well as their scan inputs,
+which covers the capture paths at the same clock. Func and bist cannot time
+the change, because ``scan_en`` is constant in them and their clock is the
+1.0 GHz ``clk``. No mode holds a reset pin, so every reset and scan path is
+timed in some mode.
+
+The implementation SDC holds none of the three test pins, so one SDC carries
+the functional, BIST and scan paths through placement, the clock tree and
+hold repair. It has no ``scan_clk``, so ``scan_en`` is timed against ``clk``
+with its shift budget and a hold check, and is bounded to one ``scan_clk``
+period for setup (section 8).
 
 4. Port budgets of roc_top
 ==========================
@@ -131,8 +147,9 @@ Ports                                    Counted from       func, bist shift
 ``pt_*``                                 mean of ``clk``    500 ps     2000 ps
 ``bist_done``, ``bist_fail``             mean of ``clk``    500 ps     2000 ps
 ``scan_in``, ``scan_out``                mean of ``clk``    500 ps     2000 ps
+``scan_en``                              mean of ``clk``    section 3  2000 ps
 ``rst_n``, ``axil_rst_n``                none               section 6  section 6
-``test_mode``, ``scan_en``, ``bist_en``  none               section 3  section 3
+``test_mode``, ``bist_en``               none               section 3  section 3
 ======================================== ================== ========== =========
 
 In shift every port counts from the mean arrival of ``scan_clk``. Outside
@@ -240,7 +257,8 @@ Status and test ``clock_stopped``, ``init_done``,            mean of clock  700 
                 ``scan_in``, ``scan_out``
 Reset           ``rst_n``                                    mean of clock  500 ps     3000 ps
 Root gate       ``wake``, ``idle_en``                        ``clk`` pin    700 ps     3000 ps
-Static          ``test_mode``, ``scan_en``, ``bist_en``      none           section 3  section 3
+Scan enable     ``scan_en``                                  mean of clock  section 3  3000 ps
+Static          ``test_mode``, ``bist_en``                   none           section 3  section 3
 =============== ============================================ ============== ========== =========
 
 Drivers and loads are those of the top, ``BUFx4_ASAP7_75t_R`` and 10 fF.
@@ -263,16 +281,17 @@ Reset bound     ``set_max_delay 1000 -ignore_clock_latency``   top   ``rst_n`` a
 Reset hold      ``set_false_path -hold`` from ``rst_n`` and    top   The synchronizer takes the pin's
                 ``axil_rst_n``                                       change in any cycle, so a hold
                                                                      check has no meaning there.
-Test pins       ``set_case_analysis`` on ``test_mode``,        both  Section 3.
-                ``scan_en`` and ``bist_en``
+Test pins       ``set_case_analysis`` on ``test_mode`` and     both  Section 3.
+                ``bist_en``, and on ``scan_en`` in func and
+                bist
 AXI clock       ``create_generated_clock`` on the divider's    top   Section 2.2.
                 gate
 =============== ============================================== ===== ==================================
 
 There is no multicycle path, no false path inside one clock, no clock group
 and no disabled arc, so no proof or testbench assertion is needed for one.
-The longest ``set_max_delay`` is 1.0 ns, which the top's configuration states
-as its bound.
+The longest ``set_max_delay`` of the sign-off SDCs is 1.0 ns, which the top's
+configuration states as its bound.
 
 7. Sign-off configuration
 =========================
@@ -296,10 +315,10 @@ Entry               Content
 =================== ========================================================
 
 The reset entry applies in every mode. No mode bypasses the synchronizers,
-and a muxed scan flop keeps their two-stage structure. An entry for shift
-alone would match nothing once the chains are stitched, because sign-off
-does not search a mode that only shifts. Every functional port of the slice is
-timed against ``clk``, so the slice has no crossing.
+and a muxed scan flop keeps their two-stage structure. In shift, where
+``scan_en`` is free, the crossing check takes it as 0 and searches the
+capture paths. Every functional port of the slice is timed against ``clk``,
+so the slice has no crossing.
 
 8. Use in the flow
 ==================
@@ -311,6 +330,12 @@ The flow must read the files as follows.
   budgets take their reference registers from the built tree before timing
   repair. It is sourced once there, because a port delay with a reference
   register can't be replaced in the same session.
+* Implementation has no ``scan_clk``. ``scan_en`` takes its shift budget
+  against ``clk`` (3000 ps at the slice, 2000 ps at the top) with its hold
+  check, and ``set_max_delay 10000`` from the pin, one ``scan_clk`` period,
+  replaces the core cycle for setup. Repair then buffers its net to the
+  scan-enable pins as shift mode times it. At the top ``test_mode`` and
+  ``bist_en`` take the south edge's 500 ps and the same bound.
 * The slice's timing views are written from ``roc_slice.views.sdc``, which
   leaves out ``roc_slice.drivers.sdc``, because ``write_timing_model`` would
   count the clock port's driver into every arc. Each view is written in a

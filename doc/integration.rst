@@ -255,11 +255,15 @@ not start a transfer before ``axil_rst_n`` is released.
 --------
 
 ``test_mode`` is static and holds every clock gate open, the AXI clock
-divider's included. ``scan_en`` selects shift, and the chains shift on
-``clk`` at 100 MHz. The block has ten chains of muxed scan flops, each from
-``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chain ``k`` for ``k``
-from 0 to 7 runs through ``u_slice<k>``, and chains 8 and 9 through the top's
-own registers. The chains below were traced on final-top-2 by run
+divider's included. ``scan_en`` selects shift, and the chains shift on ``clk``
+at 100 MHz. Capture is made with ``test_mode`` still high and ``scan_en`` low,
+by pulses of ``clk`` at the same 10 ns period. ``scan_en`` is timed against
+that clock with the 2.0 ns budget of the scan pins (interface specification,
+section 2), so a change of ``scan_en`` must come between 0 and 2.0 ns after a
+rising edge of ``clk``. The block has ten chains of muxed scan flops, each
+from ``scan_in[k]`` to ``scan_out[k]`` on the south edge. Chain ``k`` for
+``k`` from 0 to 7 runs through ``u_slice<k>``, and chains 8 and 9 through the
+top's own registers. The chains below were traced on final-top-2 by run
 checks-scan-9, which shifted a pattern through every chain; final-top-3 has
 not been traced. A chain that inverts gives the inverse of its input at its
 output.
