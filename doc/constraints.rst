@@ -315,9 +315,8 @@ Entry               Content
 =================== ========================================================
 
 The reset entry applies in every mode. No mode bypasses the synchronizers,
-and a muxed scan flop keeps their two-stage structure. In shift, where
-``scan_en`` is free, the crossing check takes it as 0 and searches the
-capture paths. Every functional port of the slice is timed against ``clk``,
+and a muxed scan flop keeps their two-stage structure. Shift mode holds the
+capture paths as well, because ``scan_en`` is free there. Every functional port of the slice is timed against ``clk``,
 so the slice has no crossing.
 
 8. Use in the flow

@@ -174,6 +174,14 @@ Open (the misses are rows of `signoff/pending`):
   (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`). The fixed floorplan
   (branch `slice-rebuild`, recorded in main's history) gave a slice that
   missed setup by 23.3 ps after its ECO stage (final-slice-10).
+- `scan_en` is timed in shift mode at both levels since f003381, against
+  `scan_clk` with its hold check. The routed databases final-slice-9 and
+  final-top-3 were built before that, and their sign-off has not been run
+  with it, so signoff-slice-13 does not cover that path. On the slice built
+  again to its tree with the new constraints, every path from `scan_en`
+  meets setup and hold at SS, TT and FF (worst hold +12.1 ps at FF;
+  flow-slice-scan-en-1, scratch-scan-en-1,
+  `runs/2026-12-24-scan-enable-timing.rst`).
 - Mutant survivor 13 of the slice is argued equivalent without a proof.
   The formal check `make mutant13-proof` passes its base case of three
   cycles, and its induction fails on a state the design cannot reach
