@@ -6,13 +6,16 @@ module roc_clock_divider (
   input  logic clk,
   input  logic core_rst_n,
   input  logic axil_rst_n_sync,
+  input  logic axil_domain_rst_n,
   input  logic test_mode,
   output logic axil_clk,
+  output logic axil_handshake_clk,
   output logic axil_clk_out
 );
 
   logic divider_reset;
   logic phase;
+  logic handshake_reset_clock;
 
   // Held only while both domains are in reset, so a reset of either domain
   // alone leaves axil_clk running
@@ -36,5 +39,19 @@ module roc_clock_divider (
   );
 
   assign axil_clk_out = axil_clk;
+
+  // Handshake clock
+  // The register port's ready and valid registers would otherwise keep their
+  // power-up values while the divider is held. This gate also passes clk while
+  // the divider is held and the AXI domain reset is applied, when every one
+  // of those registers loads zero.
+  assign handshake_reset_clock = divider_reset && !axil_domain_rst_n;
+
+  roc_clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (phase || handshake_reset_clock),
+    .test_enable (test_mode),
+    .gated_clk   (axil_handshake_clk)
+  );
 
 endmodule

@@ -12,6 +12,7 @@ module roc_regs
   input  logic                            test_mode,
 
   input  logic                            axil_clk,
+  input  logic                            axil_handshake_clk,
   input  logic                            axil_rst_n,
   input  logic                            axil_open,
   input  logic                            s_axil_awvalid,
@@ -157,18 +158,26 @@ module roc_regs
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      aw_held       <= 1'b0;
-      w_held        <= 1'b0;
+      aw_held <= 1'b0;
+      w_held  <= 1'b0;
+    end else begin
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
+    end
+  end
+
+  // The port's valid and ready registers are on axil_handshake_clk, which
+  // also runs while the divider is held, so they are cleared during a
+  // power-up reset. Readies follow axil_open rather than the reset.
+  always_ff @(posedge axil_handshake_clk) begin
+    if (!axil_rst_n) begin
       s_axil_bvalid <= 1'b0;
     end else begin
-      aw_held       <= aw_held_next;
-      w_held        <= w_held_next;
       s_axil_bvalid <= bvalid_next;
     end
   end
 
-  // Readies follow axil_open rather than the reset
-  always_ff @(posedge axil_clk) begin
+  always_ff @(posedge axil_handshake_clk) begin
     aw_ready <= axil_open && !aw_held_next && !bvalid_next;
     w_ready  <= axil_open && !w_held_next && !bvalid_next;
   end
@@ -249,15 +258,21 @@ module roc_regs
 
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
-      ar_held       <= 1'b0;
+      ar_held <= 1'b0;
+    end else begin
+      ar_held <= ar_held_next;
+    end
+  end
+
+  always_ff @(posedge axil_handshake_clk) begin
+    if (!axil_rst_n) begin
       s_axil_rvalid <= 1'b0;
     end else begin
-      ar_held       <= ar_held_next;
       s_axil_rvalid <= rvalid_next;
     end
   end
 
-  always_ff @(posedge axil_clk) begin
+  always_ff @(posedge axil_handshake_clk) begin
     ar_ready <= axil_open && !ar_held_next && !rvalid_next;
   end
 

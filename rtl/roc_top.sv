@@ -97,6 +97,7 @@ module roc_top
   logic [RESET_COPIES-1:0] core_rst_n;
   logic                    axil_rst_n_sync;
   logic                    axil_clk;
+  logic                    axil_handshake_clk;
   logic                    axil_domain_rst_n;
   logic                    axil_open;
 
@@ -116,12 +117,14 @@ module roc_top
   // The divider is held while both synchronizers read reset, so it takes
   // the synchronizer output and not a copy
   roc_clock_divider u_clock_divider (
-    .clk             (clk),
-    .core_rst_n      (core_rst_n_sync),
-    .axil_rst_n_sync (axil_rst_n_sync),
-    .test_mode       (test_mode),
-    .axil_clk        (axil_clk),
-    .axil_clk_out    (axil_clk_out)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n_sync),
+    .axil_rst_n_sync    (axil_rst_n_sync),
+    .axil_domain_rst_n  (axil_domain_rst_n),
+    .test_mode          (test_mode),
+    .axil_clk           (axil_clk),
+    .axil_handshake_clk (axil_handshake_clk),
+    .axil_clk_out       (axil_clk_out)
   );
 
   // --------------------------------------------------------------------------
@@ -274,39 +277,40 @@ module roc_top
   );
 
   roc_regs u_regs (
-    .clk            (clk),
-    .core_rst_n     (core_rst_n[RESET_REGS]),
-    .test_mode      (test_mode),
-    .axil_clk       (axil_clk),
-    .axil_rst_n     (axil_domain_rst_n),
-    .axil_open      (axil_open),
-    .s_axil_awvalid (s_axil_awvalid),
-    .s_axil_awready (s_axil_awready),
-    .s_axil_awaddr  (s_axil_awaddr),
-    .s_axil_wvalid  (s_axil_wvalid),
-    .s_axil_wready  (s_axil_wready),
-    .s_axil_wdata   (s_axil_wdata),
-    .s_axil_wstrb   (s_axil_wstrb),
-    .s_axil_bvalid  (s_axil_bvalid),
-    .s_axil_bready  (s_axil_bready),
-    .s_axil_bresp   (s_axil_bresp),
-    .s_axil_arvalid (s_axil_arvalid),
-    .s_axil_arready (s_axil_arready),
-    .s_axil_araddr  (s_axil_araddr),
-    .s_axil_rvalid  (s_axil_rvalid),
-    .s_axil_rready  (s_axil_rready),
-    .s_axil_rdata   (s_axil_rdata),
-    .s_axil_rresp   (s_axil_rresp),
-    .lnk_active     (lnk_active),
-    .ha_active      (ha_active),
-    .bist_done      (bist_done),
-    .bist_fail      (bist_fail),
-    .clock_stopped  (clock_stopped),
-    .init_done      (init_done),
-    .sram_fail      (sram_fail),
-    .events         (slice_events),
-    .top_error      ({rsp_error, word_error}),
-    .idle_enable    (idle_enable)
+    .clk                (clk),
+    .core_rst_n         (core_rst_n[RESET_REGS]),
+    .test_mode          (test_mode),
+    .axil_clk           (axil_clk),
+    .axil_handshake_clk (axil_handshake_clk),
+    .axil_rst_n         (axil_domain_rst_n),
+    .axil_open          (axil_open),
+    .s_axil_awvalid     (s_axil_awvalid),
+    .s_axil_awready     (s_axil_awready),
+    .s_axil_awaddr      (s_axil_awaddr),
+    .s_axil_wvalid      (s_axil_wvalid),
+    .s_axil_wready      (s_axil_wready),
+    .s_axil_wdata       (s_axil_wdata),
+    .s_axil_wstrb       (s_axil_wstrb),
+    .s_axil_bvalid      (s_axil_bvalid),
+    .s_axil_bready      (s_axil_bready),
+    .s_axil_bresp       (s_axil_bresp),
+    .s_axil_arvalid     (s_axil_arvalid),
+    .s_axil_arready     (s_axil_arready),
+    .s_axil_araddr      (s_axil_araddr),
+    .s_axil_rvalid      (s_axil_rvalid),
+    .s_axil_rready      (s_axil_rready),
+    .s_axil_rdata       (s_axil_rdata),
+    .s_axil_rresp       (s_axil_rresp),
+    .lnk_active         (lnk_active),
+    .ha_active          (ha_active),
+    .bist_done          (bist_done),
+    .bist_fail          (bist_fail),
+    .clock_stopped      (clock_stopped),
+    .init_done          (init_done),
+    .sram_fail          (sram_fail),
+    .events             (slice_events),
+    .top_error          ({rsp_error, word_error}),
+    .idle_enable        (idle_enable)
   );
 
   roc_mbist_ctrl u_mbist_ctrl (
