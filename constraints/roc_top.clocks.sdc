@@ -16,11 +16,21 @@ create_clock -name clk -period 1000 [get_ports clk]
 # created on the gate's output with the edges of clk it keeps. The gate has
 # no arc from its enable to its output, so the latency is traced through the
 # clock pin alone.
-set divider_gate [get_cells -hierarchical *divider* \
+set divider_gate [get_cells -hierarchical *divider_gate* \
   -filter "ref_name == ICGx2_ASAP7_75t_R"]
 set axil_root [get_pins -of_objects $divider_gate -filter "direction == output"]
+
+# The handshake gate drives the register port's ready and valid registers and
+# passes the same pulses, so it is a second root of axil_clk. While the
+# divider is held it passes every pulse of clk, but those registers then load
+# a constant zero from the AXI domain reset or axil_open, so the 2 ns
+# relation stands.
+set handshake_gate [get_cells -hierarchical *handshake_gate* \
+  -filter "ref_name == ICGx2_ASAP7_75t_R"]
+set handshake_root [get_pins -of_objects $handshake_gate -filter "direction == output"]
+
 create_generated_clock -name axil_clk -source [get_ports clk] \
-  -edges {1 2 5} $axil_root
+  -edges {1 2 5} [concat $axil_root $handshake_root]
 
 # The register master takes its clock from axil_clk_out, so the AXI4-Lite
 # budgets count from the forwarded clock at that port.

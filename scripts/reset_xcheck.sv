@@ -85,7 +85,7 @@ module roc_reset_xcheck;
   string phase = "power-up";
   int    errors = 0;
   int    unknown_samples = 0;
-  bit    core_watch = 0;
+  bit    control_watch = 0;
   bit    axil_watch = 0;
   string reported[$];
 
@@ -109,7 +109,7 @@ module roc_reset_xcheck;
   endtask
 
   always @(negedge clk) begin
-    if (core_watch) begin
+    if (control_watch) begin
       known("lnk_req0_ready", lnk_req0_ready);
       known("lnk_req1_ready", lnk_req1_ready);
       known("lnk_gnt0_valid", lnk_gnt0_valid);
@@ -125,14 +125,14 @@ module roc_reset_xcheck;
       known("bist_done", bist_done);
       known("bist_fail", bist_fail);
       known("axil_clk_out", axil_clk_out);
-    end
-    if (axil_watch) begin
       known("s_axil_awready", s_axil_awready);
       known("s_axil_wready", s_axil_wready);
       known("s_axil_bvalid", s_axil_bvalid);
-      known("s_axil_bresp", s_axil_bresp);
       known("s_axil_arready", s_axil_arready);
       known("s_axil_rvalid", s_axil_rvalid);
+    end
+    if (axil_watch) begin
+      known("s_axil_bresp", s_axil_bresp);
       known("s_axil_rdata", s_axil_rdata);
       known("s_axil_rresp", s_axil_rresp);
     end
@@ -142,7 +142,7 @@ module roc_reset_xcheck;
   // unknown, so the forwarded clock is also sampled just after the rising edge.
   always @(posedge clk) begin
     #0.1;
-    if (core_watch)
+    if (control_watch)
       known("axil_clk_out", axil_clk_out);
   end
 
@@ -406,9 +406,11 @@ module roc_reset_xcheck;
     scan_in = '0;
     bist_en = 0;
 
-    // Two synchronizer flops and one output register
+    // Two synchronizer flops and one output register. The register port's
+    // readies and valids are watched from here too, while axil_clk is still
+    // stopped, since they must be cleared without it.
     cycles(5);
-    core_watch = 1;
+    control_watch = 1;
     edges_before = axil_edges;
     @(negedge clk);
     lnk_flush_done = 0;

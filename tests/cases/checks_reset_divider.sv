@@ -6,8 +6,10 @@ module roc_clock_divider (
   input  logic clk,
   input  logic core_rst_n,
   input  logic axil_rst_n_sync,
+  input  logic axil_domain_rst_n,
   input  logic test_mode,
   output logic axil_clk,
+  output logic axil_handshake_clk,
   output logic axil_clk_out
 );
 
@@ -29,5 +31,13 @@ module roc_clock_divider (
   );
 
   assign axil_clk_out = axil_clk;
+
+  // Handshake clock, as in the design
+  roc_clock_gate u_handshake_gate (
+    .clk         (clk),
+    .enable      (phase || (!core_rst_n && !axil_rst_n_sync && !axil_domain_rst_n)),
+    .test_enable (test_mode),
+    .gated_clk   (axil_handshake_clk)
+  );
 
 endmodule
