@@ -75,12 +75,13 @@ is granted, so the command is answered through the tag and presence SRAMs.
 
 From five cycles after power-up on, every control output must be known at
 every falling clock edge: the readies, valids, credits, ``lnk_active``,
-``ha_active``, ``bist_done``, ``bist_fail`` and ``axil_clk_out``. The
-forwarded clock is also sampled just after each rising edge, because a
-gated clock reads low at the falling edge even when its enable is unknown.
-Every AXI4-Lite output must be known from twelve cycles after the release of
-the AXI reset at power-up, and in every later phase. The bench also checks
-the items below.
+``ha_active``, ``bist_done``, ``bist_fail`` and ``axil_clk_out``. This
+includes the readies and valids of the register port, which are watched
+while both resets still hold ``axil_clk``. The forwarded clock is also
+sampled just after each rising edge, because a gated clock reads low at the
+falling edge even when its enable is unknown. The other AXI4-Lite outputs
+must be known from twelve cycles after the release of the AXI reset at
+power-up, and in every later phase. The bench also checks the items below.
 
 * ``axil_clk_out`` makes no edge while both resets are applied.
 * The AXI domain sees at least four ``axil_clk`` edges in reset after its
@@ -102,8 +103,8 @@ with the kit's cell models. It is not part of ``make checks``.
 so all eight slices are counted, and follows the clock pin of every flop
 up through buffers and inverters to the first clock gate or port. A flop
 counts as gated when that gate is neither its slice's root gate
-(``u_root_gate/u_icg``, from the slice's flow settings) nor the gate of the
-AXI clock divider, which makes ``axil_clk`` and so is a clock source. The
+(``u_root_gate/u_icg``, from the slice's flow settings) nor a gate of the
+AXI clock divider, whose gates make ``axil_clk`` and so are clock sources. The
 limit applies to the flat count, and each level is reported beside it.
 
 Every slice must have its root gate, fed from the ``clk`` port through

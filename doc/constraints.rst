@@ -52,8 +52,8 @@ The clocks of each mode are listed below.
 Clock            Created on                         Period    Waveform     Modes
 ================ ================================== ========= ============ ===========
 ``clk``          port ``clk``                       1000 ps   0, 500       func, bist
-``axil_clk``     output ``GCLK`` of the ICGx2 in    2000 ps   0, 500       func, bist
-                 ``roc_clock_divider``
+``axil_clk``     outputs ``GCLK`` of the two ICGx2  2000 ps   0, 500       func, bist
+                 in ``roc_clock_divider``
 ``axil_clk_out`` port ``axil_clk_out``, from        2000 ps   0, 500       func, bist
                  ``axil_clk``
 ``scan_clk``     port ``clk``                       10000 ps  0, 5000      shift
@@ -82,9 +82,19 @@ gate's clock pin alone. A divider built from an AND gate or a multiplexer
 would need a combinational master clock on its output, and this one does not.
 
 The gate is found by query, as the ICGx2 cell whose instance name contains
-``divider``. The clock is created on the gate and not on the divider's
+``divider_gate``. The clock is created on the gate and not on the divider's
 register, because the tree builder fails on a generated clock at a divider
 register's output.
+
+A second gate in the divider, found by the name ``handshake_gate``, clocks
+the five registers behind the register port's readies and valids. It passes
+the same pulses as the divider's gate, and ``axil_clk`` is created on both
+outputs. While the divider is held it also passes every pulse of ``clk``, so
+that these registers are cleared during a power-up reset. They then load zero
+from the AXI domain reset or ``axil_open``, and no register samples them
+until the first ``axil_clk`` edge after the release, 2000 ps after the last
+such pulse. The relation of 2000 ps therefore holds for every path they
+launch.
 
 The register master is clocked from ``axil_clk_out``, so the AXI4-Lite
 budgets count from that clock at its port (section 4). In scan shift
@@ -266,7 +276,7 @@ Reset hold      ``set_false_path -hold`` from ``rst_n`` and    top   The synchro
 Test pins       ``set_case_analysis`` on ``test_mode``,        both  Section 3.
                 ``scan_en`` and ``bist_en``
 AXI clock       ``create_generated_clock`` on the divider's    top   Section 2.2.
-                gate
+                two gates
 =============== ============================================== ===== ==================================
 
 There is no multicycle path, no false path inside one clock, no clock group

@@ -356,9 +356,11 @@ severity uses the scale of section 1.
        power-up values, and the text on when a transfer is taken was
        ambiguous.
      - minor
-     - Power-up asserts both resets, the register master waits for
+     - The port's ready and valid registers take a second gate that also
+       passes ``clk`` while the divider is held, so they are low during the
+       reset. Power-up asserts both resets, the register master waits for
        ``axil_rst_n``, and a transfer offered early is held until ready.
-     - axil_reset run.
+     - Four-state reset simulation. axil_reset run.
    * - R3-11
      - The bit range given for ``cmd_data`` did not match the request word.
      - minor

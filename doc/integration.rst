@@ -236,8 +236,9 @@ Open                ``lnk_active`` and ``ha_active`` rise in one cycle; the
 =================== ==========================================================
 Step                AXI4-Lite domain (``axil_rst_n``)
 =================== ==========================================================
-Assert              the ready and valid outputs of the register port low,
-                    ``IDLE_EN`` back to its reset value
+Assert              the ready and valid outputs of the register port low
+                    from the sixth ``clk`` edge, also while both resets
+                    stop ``axil_clk``; ``IDLE_EN`` back to its reset value
 Release             the domain stays in reset 8 more ``clk`` cycles (4
                     ``axil_clk`` edges); a transfer offered from the first
                     ``axil_clk`` edge is accepted at most 8 ``axil_clk``

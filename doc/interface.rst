@@ -468,9 +468,18 @@ While both synchronized resets are low, the clock divider is held and
 stays in reset for 8 core cycles (4 ``axil_clk`` edges) after the restart, so
 its registers are reset by clock edges even if both pins were released
 together. The divider's clock gate is not opened by the core reset, so
-``axil_clk`` never runs at the core frequency. While ``axil_clk`` is stopped
-the AXI4-Lite outputs keep their values, which are unknown at power-up, so
-power-up must assert both resets and the register master must not start a
+``axil_clk`` never runs at the core frequency.
+
+The registers behind ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are clocked
+through a second gate, which passes the same edges as the divider's gate and
+also passes every ``clk`` edge while the divider is held and the AXI domain
+reset is applied. These five outputs are therefore low from the sixth ``clk``
+edge after ``axil_rst_n`` falls, as with the AXI reset alone, whatever state
+the flops power up in, and they are low at the first ``axil_clk_out`` edge
+after the release. ``s_axil_bresp``, ``s_axil_rdata`` and ``s_axil_rresp``
+keep their values while ``axil_clk`` is stopped and are unknown at power-up.
+Power-up must assert both resets, and the register master must not start a
 transfer before ``axil_rst_n`` is released.
 
 9. Outcomes where requests meet

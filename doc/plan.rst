@@ -115,7 +115,9 @@ BIST run ends         ``lnk_active`` and ``ha_active`` stay low until the
                       next core reset
 AXI reset ends        a counter on ``clk`` holds the AXI-domain reset for
                       8 more core cycles (4 ``axil_clk`` edges)
-Both resets asserted  the divider is held and ``axil_clk`` stops
+Both resets asserted  the divider is held and ``axil_clk`` stops, while the
+                      gate of the AXI port's ready and valid registers
+                      passes ``clk`` until they are cleared
 Either reset ends     the divider restarts, and the same counter holds the
                       AXI domain in reset for 8 core cycles from the restart
 ===================== =======================================================

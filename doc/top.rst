@@ -289,6 +289,13 @@ edge of ``clk``. The same net drives ``axil_clk_out``. ``test_mode`` opens the
 gate. The toggle register is held only while both synchronized resets are
 asserted, and the core reset is not ORed into the gate's enable.
 
+A second gate, ``u_handshake_gate``, clocks the registers of
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+and ``s_axil_rvalid`` (``axil_handshake_clk``). Its enable is the toggle
+register, ORed with the held divider while the AXI-domain reset is applied.
+Those registers then load zero at every ``clk`` edge, so they are low during
+a power-up reset although ``axil_clk`` has no edge.
+
 4.2 Resets
 ----------
 
@@ -304,7 +311,7 @@ core reset copies       one register per slice and per    that slice or unit
                         unit, loaded from the core reset
 AXI pin reset           ``axil_rst_n`` through two        divider, AXI reset stretch
                         flops on ``clk``
-AXI-domain reset        stretch counter on ``clk``        AXI registers
+AXI-domain reset        stretch counter on ``clk``        AXI registers, divider
 AXI open                stretch counter on ``clk``        AXI ready registers
 ======================= ================================= ===========================
 
