@@ -81,6 +81,7 @@ AXI reset alone: ``s_axil_bvalid`` low from ``clk`` edge   5 or 6         5 or 6
 ``make reset-xcheck`` with the new watch                   FAIL           PASS
 ``make bench``, top and slice                              15 of 15 each  15 of 15 each
 ``make mutants-top``, all modules and control logic        30/30, 20/20   30/30, 20/20
+``make mutants-slice``                                     survivor 13    survivor 13
 ========================================================== ============== ==============
 
 The figures of 788b8d1 for the bench come from the same commands on an
