@@ -86,10 +86,9 @@ AXI reset alone: ``s_axil_bvalid`` low from ``clk`` edge   5 or 6         5 or 6
 
 The figures of 788b8d1 for the bench come from the same commands on an
 export of that commit, and those for the mutants from bench-mut-top-7 and
-bench-mut-slice-8. One
-mutant of this run falls in the new logic (``handshake_reset_clock`` stuck at
-1, which opens the handshake gate in every cycle), and the latency run
-catches it.
+bench-mut-slice-8. One mutant of this run falls in the new logic
+(``handshake_reset_clock`` stuck at 1, which opens the handshake gate in
+every cycle), and the latency run catches it.
 
 4. Not checked
 ==============
