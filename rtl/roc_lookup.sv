@@ -69,6 +69,10 @@ module roc_lookup
   output logic                      list_release,
   output logic [2:0]                list_release_index,
   output logic                      list_release_deny,
+  output logic                      list_release_owned,
+  output logic [1:0]                list_release_way,
+  output logic                      list_remove_retry,
+  input  logic [3:0]                list_kept_ways,
   output logic                      list_stop,
   output logic                      snoop_handover,
   output logic                      snoop_unstop,
@@ -454,7 +458,7 @@ module roc_lookup
   logic       last_granted;
   logic       recall_block;
   logic       tracker_busy;
-  logic [3:0] engine_held_ways;
+  logic [3:0] held_ways;
   logic [3:0] invalid_ways;
   logic [3:0] owned_ways;
   logic       victim_invalid;
@@ -465,24 +469,27 @@ module roc_lookup
   assign tracker_busy = tracker_line_hit || (s2_same_line_ahead && last_granted);
 
   // Victim choice: an invalid way first, then an owned one, never a way
-  // that an acquisition or the recall engine holds. The engine's way is
-  // registered with the lookup, with a recall that the decision one stage
-  // ahead starts in the same set.
-  logic [3:0] probe_engine_ways;
+  // that an acquisition or the recall engine holds, nor one still kept for
+  // the commands parked before its tag write. These ways are registered
+  // with the lookup, with a recall that the decision one stage ahead
+  // starts in the same set. A tag write of an acquire is never one stage
+  // ahead of a lookup that reads the tag, so its kept way needs no bypass.
+  logic [3:0] probe_held_ways;
 
   for (genvar way = 0; way < 4; way++) begin : g_held
-    assign probe_engine_ways[way] = (engine_busy && engine_region[SET_W-1:0] == s1_set && engine_way == 2'(way))
-                                    || (recall_start && recall_region[SET_W-1:0] == s1_set && recall_way == 2'(way));
+    assign probe_held_ways[way] = (engine_busy && engine_region[SET_W-1:0] == s1_set && engine_way == 2'(way))
+                                  || (recall_start && recall_region[SET_W-1:0] == s1_set && recall_way == 2'(way))
+                                  || list_kept_ways[way];
   end
 
   always_ff @(posedge clk) begin
     if (s1_lookup) begin
-      engine_held_ways <= probe_engine_ways;
+      held_ways <= probe_held_ways;
     end
   end
 
-  assign invalid_ways   = ~s2_owned & ~acquire_held_ways & ~engine_held_ways;
-  assign owned_ways     = s2_owned & ~acquire_held_ways & ~engine_held_ways;
+  assign invalid_ways   = ~s2_owned & ~acquire_held_ways & ~held_ways;
+  assign owned_ways     = s2_owned & ~acquire_held_ways & ~held_ways;
   assign victim_invalid = invalid_ways != 4'b0000;
   assign victim_owned   = owned_ways != 4'b0000;
 
@@ -614,6 +621,7 @@ module roc_lookup
   assign list_append = park_append;
   assign list_block  = park_again;
   assign list_remove = s2_replay && respond;
+  assign list_remove_retry = s2_replay && respond && status == STATUS_RETRY;
   assign list_index  = s2_replay ? s2_list : (park_append ? list_found_index : list_new_index);
   assign list_tag    = s2_tag;
   assign list_port   = s2_port;
@@ -625,10 +633,12 @@ module roc_lookup
     list_release       = 1'b0;
     list_release_index = acquire_end_list;
     list_release_deny  = 1'b0;
+    list_release_owned = 1'b0;
     list_stop          = 1'b0;
     if (own_decided) begin
-      list_release = 1'b1;
-      list_stop    = snoop_waits_on[s2_acquire];
+      list_release       = 1'b1;
+      list_release_owned = 1'b1;
+      list_stop          = snoop_waits_on[s2_acquire];
     end else if (refused_decided) begin
       list_release      = 1'b1;
       list_release_deny = 1'b1;
@@ -637,6 +647,8 @@ module roc_lookup
       list_release_index = engine_list;
     end
   end
+
+  assign list_release_way = s2_way;
 
   assign acquire_allocate = allocate;
   assign acquire_victim   = allocate_victim;

@@ -24,6 +24,7 @@ module roc_pending
   input  logic                  append,
   input  logic                  block,
   input  logic                  remove,
+  input  logic                  remove_retry,
   input  logic [LINE_W-1:0]     command_line,
   input  logic [REQ_TAG_W-1:0]  command_tag,
   input  logic                  command_port,
@@ -33,12 +34,15 @@ module roc_pending
   input  logic                  release_list,
   input  logic [2:0]            release_index,
   input  logic                  release_deny,
+  input  logic                  release_owned,
+  input  logic [1:0]            release_way,
   input  logic                  stop,
   input  logic                  snoop_handover,
   input  logic                  snoop_unstop,
   output logic                  stopped_valid,
   output logic [2:0]            stopped_list,
   output logic                  stop_reached,
+  output logic [3:0]            kept_ways,
 
   output logic                  replay_request,
   output logic [LINE_W-1:0]     replay_line,
@@ -252,6 +256,30 @@ module roc_pending
   end
 
   // ------------------------------------------------------------------------
+  // Ways kept from the victim choice
+  // ------------------------------------------------------------------------
+
+  // A way owned by a granted acquire is kept until the commands parked up
+  // to its tag write have been answered. Without this a miss in the same
+  // set can recall the way before any of those commands is granted, and a
+  // crowded set then never makes progress.
+  logic [LISTS-1:0] keep_valid;
+  logic [1:0]       keep_way [LISTS];
+  logic [5:0]       keep_last [LISTS];
+  logic             keep_reached;
+
+  always_comb begin
+    kept_ways = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      if (list_valid[list] && keep_valid[list] && list_region[list][SET_W-1:0] == probe_region[SET_W-1:0]) begin
+        kept_ways[keep_way[list]] = 1'b1;
+      end
+    end
+  end
+
+  assign keep_reached = remove && remove_link == keep_last[replay_slot];
+
+  // ------------------------------------------------------------------------
   // List updates
   // ------------------------------------------------------------------------
 
@@ -262,6 +290,8 @@ module roc_pending
   logic [LISTS-1:0] blocked;
   logic [LISTS-1:0] released;
   logic [LISTS-1:0] unstopped;
+  logic [LISTS-1:0] owned;
+  logic [LISTS-1:0] unkept;
 
   assign created   = create ? LISTS'(1) << free_slot : '0;
   assign appended  = append ? LISTS'(1) << found_index : '0;
@@ -270,6 +300,8 @@ module roc_pending
   assign blocked   = block || removed_to_stop ? LISTS'(1) << replay_slot : '0;
   assign released  = release_list ? LISTS'(1) << release_index : '0;
   assign unstopped = snoop_unstop && stopped_valid ? LISTS'(1) << stop_list : '0;
+  assign owned     = release_owned ? released : '0;
+  assign unkept    = created | blocked | freed | (keep_reached ? removed : '0) | (snoop_handover ? decide_match : '0);
 
   // A replayed command's list is looked up with the lookup, together with
   // the stop that the decision one stage ahead makes at the same edge.
@@ -304,10 +336,23 @@ module roc_pending
     end
   end
 
+  always_ff @(posedge clk) begin
+    if ((owned | unkept) != '0) begin
+      keep_valid <= (keep_valid & ~unkept) | owned;
+    end
+  end
+
   for (genvar list = 0; list < LISTS; list++) begin : g_list
     always_ff @(posedge clk) begin
       if (created[list]) begin
         list_region[list] <= command_line[LINE_W-1:OFFSET_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (owned[list]) begin
+        keep_way[list]  <= release_way;
+        keep_last[list] <= list_tail[list];
       end
     end
 
@@ -435,19 +480,60 @@ module roc_pending
   logic       pick_found;
   logic [2:0] pick_list;
   logic       read_more;
+  logic       leave;
+  logic [1:0] replays_in_flight;
 
+  // Lists are taken in turn, from the one after the list last replayed.
+  // The engine leaves a list after a replay answered retry, because that
+  // replay can wait for a victim that only another list's replay frees.
   always_comb begin
-    pick_found = 1'b0;
-    pick_list  = '0;
+    logic [LISTS-1:0] waiting;
+    logic             later_found;
+    logic [2:0]       later_list;
+
+    waiting     = list_valid & list_ready;
+    pick_found  = 1'b0;
+    pick_list   = '0;
+    later_found = 1'b0;
+    later_list  = '0;
     for (int list = LISTS - 1; list >= 0; list--) begin
-      if (list_valid[list] && list_ready[list]) begin
+      if (waiting[list]) begin
         pick_found = 1'b1;
         pick_list  = 3'(list);
+      end
+      if (waiting[list] && 3'(list) > replay_current) begin
+        later_found = 1'b1;
+        later_list  = 3'(list);
+      end
+    end
+    if (later_found) begin
+      pick_list = later_list;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || remove_retry || leave) begin
+      if (!rst_n) begin
+        leave <= 1'b0;
+      end else begin
+        leave <= remove_retry;
       end
     end
   end
 
-  assign current_open = replay_active && list_valid[replay_current] && list_ready[replay_current];
+  // A list is taken only with no replay in the pipeline, so its head
+  // already counts every entry that has been answered.
+  always_ff @(posedge clk) begin
+    if (!rst_n || replay_taken || replays_in_flight != '0) begin
+      if (!rst_n) begin
+        replays_in_flight <= '0;
+      end else begin
+        replays_in_flight <= {replays_in_flight[0], replay_taken};
+      end
+    end
+  end
+
+  assign current_open = replay_active && list_valid[replay_current] && list_ready[replay_current] && !leave;
 
   assign read_more = current_open
                      && !reading
@@ -456,24 +542,28 @@ module roc_pending
                      && !(stop_armed && stop_list == replay_current && replay_pointer == stop_entry)
                      && !(write_valid && write_slot == replay_pointer);
 
+  logic take_list;
+
+  assign take_list = !replay_active && pick_found && replays_in_flight == '0;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || (!current_open && (replay_active || pick_found))) begin
+    if (!rst_n || (replay_active && !current_open) || take_list) begin
       if (!rst_n) begin
         replay_active <= 1'b0;
       end else begin
-        replay_active <= pick_found && !replay_active;
+        replay_active <= take_list;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!replay_active && pick_found) begin
+    if (take_list) begin
       replay_current <= pick_list;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!replay_active && pick_found) begin
+    if (take_list) begin
       replay_pointer <= list_head[pick_list];
     end else if (reading && current_open) begin
       replay_pointer <= read_data[5:0];

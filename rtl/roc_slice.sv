@@ -175,6 +175,7 @@ module roc_slice
   logic                 list_append;
   logic                 list_block;
   logic                 list_remove;
+  logic                 list_remove_retry;
   logic [REQ_TAG_W-1:0] list_tag;
   logic                 list_port;
   logic                 list_write;
@@ -183,12 +184,15 @@ module roc_slice
   logic                 list_release;
   logic [2:0]           list_release_index;
   logic                 list_release_deny;
+  logic                 list_release_owned;
+  logic [1:0]           list_release_way;
   logic                 list_stop;
   logic                 snoop_handover;
   logic                 snoop_unstop;
   logic                 list_stopped_valid;
   logic [2:0]           list_stopped;
   logic                 stop_reached;
+  logic [3:0]           list_kept_ways;
   logic                 replay_request;
   logic [LINE_W-1:0]    replay_line;
   logic [REQ_TAG_W-1:0] replay_tag;
@@ -458,6 +462,10 @@ module roc_slice
     .list_release        (list_release),
     .list_release_index  (list_release_index),
     .list_release_deny   (list_release_deny),
+    .list_release_owned  (list_release_owned),
+    .list_release_way    (list_release_way),
+    .list_remove_retry   (list_remove_retry),
+    .list_kept_ways      (list_kept_ways),
     .list_stop           (list_stop),
     .snoop_handover      (snoop_handover),
     .snoop_unstop        (snoop_unstop),
@@ -575,6 +583,7 @@ module roc_slice
     .append            (list_append),
     .block             (list_block),
     .remove            (list_remove),
+    .remove_retry      (list_remove_retry),
     .command_line      (decided_line),
     .command_tag       (list_tag),
     .command_port      (list_port),
@@ -584,12 +593,15 @@ module roc_slice
     .release_list      (list_release),
     .release_index     (list_release_index),
     .release_deny      (list_release_deny),
+    .release_owned     (list_release_owned),
+    .release_way       (list_release_way),
     .stop              (list_stop),
     .snoop_handover    (snoop_handover),
     .snoop_unstop      (snoop_unstop),
     .stopped_valid     (list_stopped_valid),
     .stopped_list      (list_stopped),
     .stop_reached      (stop_reached),
+    .kept_ways         (list_kept_ways),
     .replay_request    (replay_request),
     .replay_line       (replay_line),
     .replay_tag        (replay_tag),
