@@ -533,7 +533,7 @@ module roc_pending
     end
   end
 
-  assign current_open = replay_active && list_valid[replay_current] && list_ready[replay_current] && !leave;
+  assign current_open = replay_active && list_valid[replay_current] && list_ready[replay_current];
 
   assign read_more = current_open
                      && !reading
@@ -546,8 +546,10 @@ module roc_pending
 
   assign take_list = !replay_active && pick_found && replays_in_flight == '0;
 
+  // A leave takes effect at the next edge, so an entry already offered can
+  // still be taken in that cycle, in its list's order.
   always_ff @(posedge clk) begin
-    if (!rst_n || (replay_active && !current_open) || take_list) begin
+    if (!rst_n || (replay_active && (!current_open || leave)) || take_list) begin
       if (!rst_n) begin
         replay_active <= 1'b0;
       end else begin
