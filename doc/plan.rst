@@ -246,7 +246,12 @@ A miss allocates a way and sends an acquire, and the command is parked until
 the response. An owned victim is recalled and released first. The victim
 choice leaves out every way that the acquire table or the recall engine holds,
 and every way that a decision of the previous two cycles allocated in the same
-set, because the tag read at edge 3 does not yet show them.
+set, because the tag read at edge 3 does not yet show them. It also leaves out
+a way that a granted acquire has just made owned, until the commands parked
+for its region before the tag write have been answered. Parked lists are
+replayed in turn, and the replay moves to the next list after a replay is
+answered retry, so a replay that waits for a victim never holds up the list
+that would free one.
 
 A recall runs in the steps below.
 

@@ -25,7 +25,8 @@ specification, sections 3, 4 and 9.
 -----------------
 
 The slice has one set of one way, so two regions compete for it and every
-miss in an owned set recalls a victim. The accelerator sends commands on one
+miss in an owned set recalls a victim, once the commands parked before that
+way's grant have been answered. A miss before then is answered ``retry``. The accelerator sends commands on one
 request port, takes answers, sends line dones and answers back-invalidates,
 each at any time. Every grant is treated as a write, so a line that the
 accelerator holds is always modified and memory is stale until the line is
@@ -83,7 +84,9 @@ edge 4 with the queued bits of that way. The decision at edge 5 compares the
 region with the acquire table, the recall engine, the pending list and the tag
 writes of the two previous edges, and allocates the tracker entry, the
 presence write, the acquire entry and the answer. Grants decided while a
-lookup is in flight reach its tracker match.
+lookup is in flight reach its tracker match. The victim choice leaves out a
+way that a granted acquire has made owned while any command parked for its
+region before the grant still waits, as the slice does.
 
 The base sizes of the pipeline model are listed below. Regions have one line
 each, so a presence vector is one bit per way.
@@ -330,3 +333,9 @@ effect on the properties at these sizes.
   the presence read bypass. The bypass is covered by the directed bench run of
   DR-15, not by the model.
 - Tag SRAM port conflicts between reads and writes in one cycle.
+- The arbiter may replay any region that is ready, so the slice's turn order
+  between lists is not modelled. The deadlock property asks only that a
+  drained state can be reached, so it cannot show a replay that holds the
+  slice on one list. More regions than ways meet in a set only in the
+  ``-wide`` run, and no fault of the models shows that the kept way of a
+  granted acquire is needed at these sizes.

@@ -160,7 +160,7 @@ tag array              ``fakeram_256x128``     256 x 4 ways     stored tag, owne
 presence               ``fakeram_256x64`` x 4  256 rows per way one bit per line of the region in that way
 tracker                flops                   32 entries       valid, phase, line
 pending list           ``fakeregfile_64x64``   64 entries       parked command and link
-list table             flops                   8 lists          region, head, tail, ready, deny
+list table             flops                   8 lists          region, head, tail, ready, deny, kept way
 acquire table          flops                   4 entries        region, way, list, state
 recall engine          flops                   1 recall         region, way, serial, tracker entries, lines
                                                                 to send, lines outstanding
@@ -244,8 +244,9 @@ any other miss                  retry                                   retry, l
 
 The terms of the table are used as follows. A line is busy when a tracker
 entry holds it or when the decision one stage ahead granted it. A way is free
-when neither the acquire table nor the recall engine holds it, and the victim
-is the lowest free invalid way, else the lowest free owned way. The engine is
+when neither the acquire table nor the recall engine holds it and no list
+keeps it (section 4.4). The victim is the lowest free invalid way, else the
+lowest free owned way. The engine is
 free when the recall engine is idle and no snoop waits for it. A new list
 needs a free list slot and two free entries, and an append needs one. A miss
 also needs a free acquire entry.
@@ -287,7 +288,19 @@ ready once it is released. The replay engine takes one ready list at a time
 and reads its entries in order, one every two cycles. An entry leaves its
 list only when its replay is answered, so a replay that must park again keeps
 its place and stops the list. When the last entry is answered the list and
-its empty entry are freed. A refused acquire marks the list denied, and
+its empty entry are freed.
+
+The engine takes the ready lists in turn, starting after the list it last
+replayed, and only while no replay is in the pipeline. It leaves a list after
+a replay of it is answered ``retry`` and goes on to the next ready list. Such
+a replay may wait for a victim that only another list's replay can free: a
+way that list keeps, or the recall engine while the head snoop waits for that
+list (section 4.6).
+
+The granted acquire that releases a list records its way and the list's
+empty end. The list keeps that way from the victim choice until the entry
+parked last before the tag write is answered. The way is also given up when
+the list stops or is freed, or when a snoop starts a recall of the region. A refused acquire marks the list denied, and
 every entry on it is then answered ``denied``, including entries appended
 while the denial runs.
 
@@ -430,7 +443,8 @@ Malachite-ROC interface specification, and were decided here.
   the queue when the home agent took the acquire is therefore always answered
   before the acquire leaves.
 * Snoops are answered in arrival order from a queue of two.
-* Replays run one list at a time, at one entry every two cycles. The list
+* Replays run one list at a time, at one entry every two cycles, and the
+  lists take turns. The list
   table has 8 slots, and a command that would need a ninth list is answered
   ``retry``, as for a full pending list.
 * A victim recall waits while a snoop needs the engine, and its end waits

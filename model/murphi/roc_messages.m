@@ -40,6 +40,7 @@ type
     tag   : tag_t;
     deny  : boolean;
     first : boolean;
+    keep  : boolean;
   end;
 
   ha_req_t : record
@@ -166,6 +167,17 @@ begin
   return PENDING_ENTRIES;
 end;
 
+-- A granted way is kept while the commands parked before its grant wait
+function way_kept() : boolean;
+begin
+  if way_state != WAY_OWNED then
+    return false;
+  endif;
+  return exists p : 0..PENDING_ENTRIES-1 do
+    p < pending_count & pending[p].keep & cmd_region(pending[p].tag) = way_region
+  endexists;
+end;
+
 function tracker_hit(l : line_t) : boolean;
 begin
   return exists e : entry_t do tracker_valid[e] & tracker_line[e] = l endexists;
@@ -281,6 +293,7 @@ begin
     p < pending_count & cmd_region(pending[p].tag) = cmd_region(t) & pending[p].deny
   endexists;
   pending[pending_count].first := false;
+  pending[pending_count].keep := false;
   pending_count := pending_count + 1;
 end;
 
@@ -391,7 +404,7 @@ var r : region_t;
 begin
   r := cmd_region(t);
   parks := false;
-  if acq_valid | way_state = WAY_ACQUIRING | recall_active then
+  if acq_valid | way_state = WAY_ACQUIRING | recall_active | way_kept() then
     answer(t, RETRY, 0);
     return;
   endif;
@@ -642,6 +655,13 @@ begin
 
   if ha_rsp[0].granted then
     way_state := WAY_OWNED;
+    for p : 0..PENDING_ENTRIES-1 do
+      if p < pending_count then
+        if cmd_region(pending[p].tag) = r then
+          pending[p].keep := true;
+        endif;
+      endif;
+    endfor;
     if acq_snoop then
       acq_state := ACQ_REPLAY;
       for p : 0..PENDING_ENTRIES-1 do

@@ -72,6 +72,7 @@ type
     deny   : boolean;
     replay : boolean;
     first  : boolean;
+    keep   : boolean;
   end;
 
   acquire_t : record
@@ -239,9 +240,32 @@ begin
   return n;
 end;
 
+-- A granted way is kept while the commands parked before its tag write wait
+function way_kept(w : way_t) : boolean;
+begin
+  if tags[w].state != T_OWNED then
+    return false;
+  endif;
+  return exists p : slot_t do
+    p < pending_count & pending[p].keep & cmd_region(pending[p].tag) = tags[w].region
+  endexists;
+end;
+
+procedure unkeep(r : region_t);
+begin
+  for p : slot_t do
+    if p < pending_count then
+      if cmd_region(pending[p].tag) = r then
+        pending[p].keep := false;
+      endif;
+    endif;
+  endfor;
+end;
+
 function way_held(w : way_t) : boolean;
 begin
   return (exists a : acq_t do acquire[a].valid & acquire[a].way = w endexists)
+       | way_kept(w)
        | (recall_phase != R_IDLE & recall_way = w)
        | (exists h : 0..1 do alloc[h].valid & alloc[h].way = w endexists);
 end;
@@ -359,6 +383,7 @@ begin
     pending[pending_count].deny := false;
     pending[pending_count].replay := false;
     pending[pending_count].first := false;
+    pending[pending_count].keep := false;
     pending[pending_count].deny := exists p : slot_t do
       p < pending_count & cmd_region(pending[p].tag) = cmd_region(t) & pending[p].deny
     endexists;
@@ -691,6 +716,7 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
         decide_command(old_s4, slot, parks, line, granted, made);
         if parks then
           pending[slot].replay := false;
+          unkeep(cmd_region(old_s4.tag));
         else
           remove_parked(slot);
         endif;
@@ -721,6 +747,7 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
               endif;
             endfor;
             start_recall(r, w, RECALL_SNOOP);
+            unkeep(r);
             snoop_valid := false;
             undefine snoop_region;
           endif;
@@ -905,6 +932,13 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
       written[0].valid := true;
       written[0].way := w;
       written[0].region := r;
+      for p : slot_t do
+        if p < pending_count then
+          if cmd_region(pending[p].tag) = r then
+            pending[p].keep := true;
+          endif;
+        endif;
+      endfor;
       if acquire[x].snoop then
         acquire[x].state := ACQ_REPLAY;
         for p : slot_t do
