@@ -617,17 +617,17 @@ module roc_lookup
 
   assign wq_write = grant;
 
-  assign list_create = park_new;
-  assign list_append = park_append;
-  assign list_block  = park_again;
-  assign list_remove = s2_replay && respond;
+  assign list_create       = park_new;
+  assign list_append       = park_append;
+  assign list_block        = park_again;
+  assign list_remove       = s2_replay && respond;
   assign list_remove_retry = s2_replay && respond && status == STATUS_RETRY;
-  assign list_index  = s2_replay ? s2_list : (park_append ? list_found_index : list_new_index);
-  assign list_tag    = s2_tag;
-  assign list_port   = s2_port;
-  assign list_write  = s2_opcode == OP_WRITE;
-  assign list_entry  = s2_entry;
-  assign list_link   = s2_link;
+  assign list_index        = s2_replay ? s2_list : (park_append ? list_found_index : list_new_index);
+  assign list_tag          = s2_tag;
+  assign list_port         = s2_port;
+  assign list_write        = s2_opcode == OP_WRITE;
+  assign list_entry        = s2_entry;
+  assign list_link         = s2_link;
 
   always_comb begin
     list_release       = 1'b0;
