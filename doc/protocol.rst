@@ -156,18 +156,19 @@ queue and slots                             pipeline  no presence queue or respo
 ``make model`` generates each checker with ``rumur --threads 4``, compiles it
 with ``cc -std=c11 -O2 -mcx16``, and runs it with a limit of 300 s. It fails
 if Rumur is missing, if a run reports an error, or if a run does not finish.
-The results of the last run are shown below. Times are wall-clock on a shared
-15-core machine.
+The results of the last run, made with three threads
+(``RUMUR_FLAGS="--threads 3 --colour off"``), are shown below. Times are
+wall-clock on a shared 15-core machine.
 
 ======================== ============ ============= ========
 Run                      States       Rules fired   Time
 ======================== ============ ============= ========
-``roc_messages``         6,634,592    33,954,544    156 s
-``roc_pipeline``         177,033      1,341,898     48 s
-``roc_pipeline-wide``    1,968,166    15,419,605    162 s
-``roc_pipeline-stream``  3,101,319    26,971,482    203 s
-``roc_pipeline-queue``   2,087,751    19,996,878    133 s
-``roc_pipeline-slots``   549,773      4,633,680     22 s
+``roc_messages``         10,151,520   52,552,688    212 s
+``roc_pipeline``         189,593      1,427,594     41 s
+``roc_pipeline-wide``    2,038,834    15,928,777    176 s
+``roc_pipeline-stream``  3,422,451    29,660,862    235 s
+``roc_pipeline-queue``   2,308,467    22,063,026    166 s
+``roc_pipeline-slots``   673,373      5,705,000     29 s
 ======================== ============ ============= ========
 
 No run found an error. The liveness property was proved in the message model
@@ -189,6 +190,7 @@ Fault                           Broken rule                                     
 ``roc_messages-dr06``           new command looked up past parked commands             grant overtakes an older command of its line
 ``roc_messages-srsp``           home agent takes a late snoop answer after an acquire  held for a region the block does not own
 ``roc_pipeline-dr03``           victim choice ignores the two previous allocations     victim tag changed since it was read
+                                and the kept way
 ``roc_pipeline-dr06``           new command looked up past parked commands             grant overtakes an older command of its line
 ``roc_pipeline-case1``          freed region unblocked at its tag write                grant from a stale tag
 ``roc_pipeline-case4``          queue stall ignores lookups in flight                  presence write queue overflow
@@ -269,7 +271,11 @@ each gave is in the directed cases.
 - A new command for a region with parked commands joins the list (section
   9.2).
 - The victim choice leaves out ways that the two previous decisions
-  allocated (section 9.3).
+  allocated (section 9.3). In the base pipeline model the kept way of a
+  granted acquire covers the same case, because a response may arrive in
+  the cycle after its allocation and the command parked with it then keeps
+  the way. With the allocations alone ignored the model finds no error, so
+  the fault drops both.
 - A freed region stays blocked until the lookups that read its tag are
   decided (section 9.2).
 - A lookup starts only while the free presence queue entries outnumber the
