@@ -521,10 +521,11 @@ A victim way is chosen among the ways of the set that no acquisition or
 recall holds and that no decision of the two cycles before allocated. A way
 that a granted acquire has made owned is also left out until every command
 parked for its region before its tag write has been answered, unless a
-snoop recalls the region first. An invalid way is taken first, else an owned way, which is then recalled and
-released before its new region is acquired. Two misses to one set therefore
-never take the same way. If no way is available, the command is answered
-``retry``. Which of several eligible owned ways is taken is free.
+snoop recalls the region first. An invalid way is taken first, else an
+owned way, which is then recalled and released before its new region is
+acquired. Two misses to one set therefore never take the same way. If no way
+is available, the command is answered ``retry``. Which of several eligible
+owned ways is taken is free.
 
 9.4 Resources full
 ------------------

@@ -288,7 +288,9 @@ ready once it is released. The replay engine takes one ready list at a time
 and reads its entries in order, one every two cycles. An entry leaves its
 list only when its replay is answered, so a replay that must park again keeps
 its place and stops the list. When the last entry is answered the list and
-its empty entry are freed.
+its empty entry are freed. A refused acquire marks the list denied, and
+every entry on it is then answered ``denied``, including entries appended
+while the denial runs.
 
 The engine takes the ready lists in turn, starting after the list it last
 replayed, and only while no replay is in the pipeline. It leaves a list after
@@ -300,9 +302,7 @@ list (section 4.6).
 The granted acquire that releases a list records its way and the list's
 empty end. The list keeps that way from the victim choice until the entry
 parked last before the tag write is answered. The way is also given up when
-the list stops or is freed, or when a snoop starts a recall of the region. A refused acquire marks the list denied, and
-every entry on it is then answered ``denied``, including entries appended
-while the denial runs.
+the list stops or is freed, or when a snoop starts a recall of the region.
 
 The register-file write of a park leaves from a register one edge after the
 decision. The replay engine never reads an entry while it is written, because
