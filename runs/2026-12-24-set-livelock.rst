@@ -132,7 +132,16 @@ Check                                   Result
 ``make reset-xcheck``                   pass, no unknown output after reset
 slice synthesis, cells                  23,974 before, 24,283 after (``roc_pending`` 3,060 to
                                         3,364, ``roc_lookup`` 2,948 to 2,960)
+synthesized netlist in OpenSTA, SS,     worst +54.2 ps before, +34.3 ps after, at the
+``func``, ideal clocks and no wires     ``init_done`` port in both; worst through ``u_pending``
+                                        +232.7 ps before, +225.4 ps after
 ======================================= ===========================================================
+
+The ``init_done`` path holds no changed logic. Its register drives a
+buffer tree that the two syntheses built differently (a fanout of 6 at the
+register after the change, against 1 before). The netlists were not resized,
+as the placed flow does, so these slacks do not compare with the slice's
+placed margin.
 
 The top's survivor is new and sits in the new logic: mutant 30 inverts bit 1
 of the kept ways of ``u_slice0``, which no run of the testbench notices. The
@@ -178,5 +187,6 @@ The scratch stimulus is not part of the tree. Both patterns were run at the
 top level with 32 tracker entries only, not with 24 or 40 and not on the
 slice alone. The slice has not been placed or timed with the change, so its
 margin of under 1 ps at SS is not confirmed. The gate-level runs, the
-equivalence check and the flow beyond synthesis were not run. No fault of
+equivalence check and the flow beyond synthesis were not run, and the
+timing figures come from a scratch OpenSTA session, not from a flow stage. No fault of
 the protocol models shows the kept way to be needed at their sizes.
