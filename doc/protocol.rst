@@ -158,7 +158,7 @@ with ``cc -std=c11 -O2 -mcx16``, and runs it with a limit of 300 s. It fails
 if Rumur is missing, if a run reports an error, or if a run does not finish.
 The results of the last run, made with three threads
 (``RUMUR_FLAGS="--threads 3 --colour off"``), are shown below. Times are
-wall-clock on a shared 15-core machine.
+wall-clock on a 15-core machine that other jobs also used.
 
 ======================== ============ ============= ========
 Run                      States       Rules fired   Time
