@@ -263,6 +263,97 @@
   endtask
 
   // ========================================================================
+  // Snoop waiting for a replay in a full set
+  // ========================================================================
+
+  // Region Y of a full set is recalled by a snoop with commands parked behind it, and its freed way goes to
+  // a new region X, which the home agent snoops ahead of its granting response. When the replay engine
+  // turns from another list to Y's, X's snoop waits for X's replay and every replay of Y needs a victim.
+  task automatic case_snoop_waits_for_replay();
+    logic [REGION_W-1:0] owned[3];
+    logic [REGION_W-1:0] long_list;
+    logic [REGION_W-1:0] newcomer;
+    logic [REGION_W-1:0] elsewhere;
+    int long_handles[$];
+    int handle;
+    int open;
+    longint start;
+    longint last_long_grant;
+    string what;
+    what = "snoop waiting for a replay";
+
+    // Three owned ways with a line each, and an owned region in another slice
+    elsewhere = fresh(5, 93);
+    own_region(0, elsewhere, what);
+    for (int way = 0; way < 3; way++) begin
+      owned[way] = fresh(2, 93);
+      handle = link.send(way % 2, OP_WRITE, {owned[way], 6'd63}, way, 1);
+    end
+    wait_quiet(800, what);
+    fixed_latencies(6, 2, 1, 4);
+    home.other_owner_cycles = 0;
+    answer_limit = REPLAY_ANSWER_LIMIT;
+    track_start();
+
+    // A list of 24 behind the fourth way's acquisition keeps the replay engine busy later
+    long_list = fresh(2, 93);
+    home.hold_response_until[longint'(long_list)] = model.cycle + 100;
+    for (int line = 0; line < 24; line++)
+      long_handles.push_back(track_send(line % 2, {long_list, 6'(line)}));
+
+    // Y recalled with its answers held, and twelve commands parked behind the recall
+    link.hold_invalidates = 1;
+    track_snoop(home.snoop(owned[2]));
+    start = model.cycle;
+    while (link.held_invalidates.size() == 0 && model.cycle - start < 200)
+      @(posedge clk);
+    for (int line = 0; line < 12; line++)
+      void'(track_send(line % 2, {owned[2], 6'(line)}));
+
+    // Y's recall ends while the long list replays
+    while (model.region_state(long_list).owner != BLOCK_OWNS && model.cycle - start < 400)
+      @(posedge clk);
+    link.hold_invalidates = 0;
+    link.release_invalidates(0);
+    while (!home.answered_tag.exists(tracked_tags[0]) && model.cycle - start < 600)
+      @(posedge clk);
+
+    // X takes Y's way and is snooped ahead of its response
+    newcomer = fresh(2, 93);
+    home.snoop_ahead[longint'(newcomer)] = 1;
+    for (int line = 0; line < 2; line++)
+      void'(track_send(line % 2, {newcomer, 6'(line)}));
+    while (model.region_state(newcomer).owner != ACQUIRING && model.cycle - start < 800)
+      @(posedge clk);
+    track_snoop(home.snoop_tag_of(newcomer));
+    while (model.region_state(newcomer).owner != BLOCK_OWNS && model.cycle - start < 800)
+      @(posedge clk);
+
+    // More snoops queue behind X's, in this slice and in another
+    cycles(10);
+    track_snoop(home.snoop(owned[0]));
+    track_snoop(home.snoop(owned[1]));
+    track_snoop(home.snoop(elsewhere));
+    do begin
+      @(posedge clk);
+      open = track_open(REPLAY_GRANT_LIMIT, REPLAY_SNOOP_LIMIT, what);
+    end while (open != 0);
+    track_finish(SET_STALL_LIMIT, what);
+    usual_latencies();
+
+    // X's response must have come while the long list still replayed, or the step proved nothing.
+    last_long_grant = 0;
+    foreach (long_handles[index])
+      if (link.answered(long_handles[index]) && link.answered_at[long_handles[index]] > last_long_grant)
+        last_long_grant = link.answered_at[long_handles[index]];
+    if (!tracked_overdue && model.region_state(newcomer).responded >= last_long_grant)
+      fail($sformatf("%s: X's acquire was answered at cycle %0d, after the long list's last grant at %0d, so no snoop waited during a replay",
+                     what, model.region_state(newcomer).responded, last_long_grant));
+    if (!tracked_overdue)
+      wait_quiet(600, what);
+  endtask
+
+  // ========================================================================
   // Run
   // ========================================================================
 
@@ -277,5 +368,6 @@
     for (int slice = 0; slice < 8; slice++)
       case_answers_every_cycle(slice);
     case_snoop_at_victim_end();
+    case_snoop_waits_for_replay();
     final_checks("cases");
   endtask

@@ -127,6 +127,8 @@ module roc_tb;
   longint pt_quiet_until = 0;
   int     stall_cycles[2] = '{0, 0};
   bit     count_stalls = 0;
+  int     stall_run[2] = '{0, 0};
+  int     stall_longest[2] = '{0, 0};
   int     invalidates_sent = 0;
   logic [1:0] first_access_ports = 0;
 
@@ -301,6 +303,11 @@ module roc_tb;
       if (lnk_req1_valid && lnk_req1_ready !== 1'b1)
         stall_cycles[1]++;
     end
+    stall_run[0] = (lnk_req0_valid && lnk_req0_ready !== 1'b1) ? stall_run[0] + 1 : 0;
+    stall_run[1] = (lnk_req1_valid && lnk_req1_ready !== 1'b1) ? stall_run[1] + 1 : 0;
+    foreach (stall_run[port])
+      if (stall_run[port] > stall_longest[port])
+        stall_longest[port] = stall_run[port];
     if (lnk_req0_valid && lnk_req0_ready === 1'b1) begin
       model.note($sformatf("request port 0 word %h", lnk_req0_data));
       link.word_taken(0);
@@ -655,6 +662,121 @@ module roc_tb;
     end
     if (status[15:8] != 8'hFF)
       fail($sformatf("%s: STATUS reads %h, not every slice clock stopped while idle (5)", what, status));
+  endtask
+
+  // Bounds of the steps in one set, in cycles
+  localparam int SET_ANSWER_LIMIT     = 300;
+  localparam int SET_GRANT_LIMIT      = 1000;
+  localparam int SET_STALL_LIMIT      = 40;
+  localparam int REPLAY_ANSWER_LIMIT  = 400;
+  localparam int REPLAY_GRANT_LIMIT   = 500;
+  localparam int REPLAY_SNOOP_LIMIT   = 300;
+
+  // Partner latencies held fixed, so a step in one set repeats exactly
+  task automatic fixed_latencies(int line_done, int invalidate, int retry, int response);
+    link.line_done_min = line_done;
+    link.line_done_max = line_done;
+    link.invalidate_min = invalidate;
+    link.invalidate_max = invalidate;
+    link.retry_delay_min = retry;
+    link.retry_delay_max = retry;
+    home.response_min = response;
+    home.response_max = response;
+    home.credit_min = 1;
+    home.credit_max = 1;
+  endtask
+
+  task automatic usual_latencies();
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    link.invalidate_min = 4;
+    link.invalidate_max = 20;
+    link.retry_delay_min = 4;
+    link.retry_delay_max = 16;
+    home.response_min = 8;
+    home.response_max = 30;
+    home.credit_min = 1;
+    home.credit_max = 4;
+    home.other_owner_cycles = 30;
+    answer_limit = 4000;
+  endtask
+
+  // Commands and snoops whose progress a step bounds
+  int     tracked_handles[$];
+  longint tracked_sent[$];
+  bit     tracked_late[$];
+  int     tracked_tags[$];
+  longint tracked_tag_sent[$];
+  bit     tracked_tag_late[$];
+  bit     tracked_overdue;
+
+  function automatic void track_start();
+    tracked_handles.delete();
+    tracked_sent.delete();
+    tracked_late.delete();
+    tracked_tags.delete();
+    tracked_tag_sent.delete();
+    tracked_tag_late.delete();
+    tracked_overdue = 0;
+    stall_longest = '{0, 0};
+  endfunction
+
+  function automatic int track_send(int port, logic [LINE_W-1:0] line);
+    int handle;
+    handle = link.send(port, OP_WRITE, line, 0, 1);
+    tracked_handles.push_back(handle);
+    tracked_sent.push_back(model.cycle);
+    tracked_late.push_back(0);
+    return handle;
+  endfunction
+
+  function automatic void track_snoop(int tag);
+    tracked_tags.push_back(tag);
+    tracked_tag_sent.push_back(model.cycle);
+    tracked_tag_late.push_back(0);
+  endfunction
+
+  // Reports each command or snoop that passes its limit, and counts those still open within it.
+  function automatic int track_open(int grant_limit, int snoop_limit, string what);
+    int open;
+    open = 0;
+    foreach (tracked_handles[index]) begin
+      if (link.answered(tracked_handles[index]) || tracked_late[index])
+        continue;
+      if (model.cycle - tracked_sent[index] > grant_limit) begin
+        tracked_late[index] = 1;
+        tracked_overdue = 1;
+        model.fail($sformatf("%s: command for line %h not granted %0d cycles after it was first sent, %0d retries (3.2, 9.2)",
+                             what, link.by_handle[tracked_handles[index]].line, grant_limit,
+                             link.by_handle[tracked_handles[index]].retries));
+      end else begin
+        open++;
+      end
+    end
+    foreach (tracked_tags[index]) begin
+      if (home.answered_tag.exists(tracked_tags[index]) || tracked_tag_late[index])
+        continue;
+      if (model.cycle - tracked_tag_sent[index] > snoop_limit) begin
+        tracked_tag_late[index] = 1;
+        tracked_overdue = 1;
+        model.fail($sformatf("%s: snoop tag %0d not answered %0d cycles after it was sent, home agent holds %0d snoop credits (4.3)",
+                             what, tracked_tags[index], snoop_limit, model.snp_credits));
+      end else begin
+        open++;
+      end
+    end
+    return open;
+  endfunction
+
+  // Every tracked command granted, and no request word kept waiting too long
+  task automatic track_finish(int stall_limit, string what);
+    foreach (tracked_handles[index])
+      if (link.answered(tracked_handles[index]))
+        expect_status(tracked_handles[index], int'(STATUS_GRANTED), what);
+    foreach (stall_longest[port])
+      if (stall_longest[port] > stall_limit)
+        fail($sformatf("%s: request port %0d held a word without ready for %0d cycles, over %0d (9.4)",
+                       what, port, stall_longest[port], stall_limit));
   endtask
 
   task automatic final_checks(string what);

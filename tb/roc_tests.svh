@@ -660,6 +660,40 @@
     wait_quiet(300, "misses to one set, hits");
   endtask
 
+  // Seven regions take turns in the four ways of one set, each line done 5 cycles after its grant, each
+  // back-invalidate answered after 1 cycle, each acquire granted after 10 and each retry sent again at once.
+  task automatic regions_beyond_ways();
+    logic [REGION_W-1:0] regions[7];
+    int issued[2];
+    int open;
+    foreach (regions[index])
+      regions[index] = fresh(3, 90);
+    fixed_latencies(5, 1, 0, 10);
+    answer_limit = SET_ANSWER_LIMIT;
+    track_start();
+
+    // Port 0 takes R(k mod 7) and port 1 R(k + 3 mod 7), four lines each, at most 24 open
+    issued = '{0, 0};
+    open = 0;
+    do begin
+      for (int port = 0; port < 2; port++) begin
+        int step;
+        step = issued[port];
+        if (issued[0] + issued[1] < 100 && open < 24 && !tracked_overdue && !link.command_ready(port)) begin
+          void'(track_send(port, {regions[(step + 3 * port) % 7], 6'((step / 7) % 4)}));
+          issued[port]++;
+          open++;
+        end
+      end
+      @(posedge clk);
+      open = track_open(SET_GRANT_LIMIT, 0, "seven regions in one set");
+    end while (open != 0 || (issued[0] + issued[1] < 100 && !tracked_overdue));
+    track_finish(SET_STALL_LIMIT, "seven regions in one set");
+    usual_latencies();
+    if (!tracked_overdue)
+      wait_quiet(600, "seven regions in one set");
+  endtask
+
   // A later command for a parked line, timed around the end of the acquisition
   task automatic later_command_parked();
     for (int offset = -4; offset <= 10; offset++) begin
@@ -1061,6 +1095,7 @@
     victim_and_release();
     acquire_refused();
     misses_one_set();
+    regions_beyond_ways();
     later_command_parked();
     stream_then_recall();
     delayed_invalidates();
