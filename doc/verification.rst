@@ -180,7 +180,7 @@ its line done after a delay drawn from a range (20 to 60 cycles, 8 to 32 in
 the workload). Every back-invalidate is answered after 4 to 20 cycles, clean
 or with data according to whether the accelerator wrote the line. A retried
 command is sent again after 4 to 16 cycles, and a directed run can keep the
-first answer instead. ``lnk_snp_ready`` is drawn each cycle from a percentage (always ready, but 40%
+first answer instead. The steps of section 4.1 fix each of these delays. ``lnk_snp_ready`` is drawn each cycle from a percentage (always ready, but 40%
 during the recalls of every way and 60% in the errors run's traffic).
 A directed run can hold a line done or the back-invalidate answers and let
 them go at a chosen cycle.
@@ -269,7 +269,8 @@ Run                  Content
 ``test=crossings``   snoop ahead of a granting and of a refusing acquire response,
                      victim recall with a snoop for the victim, acquire refused, four
                      misses to one set on both ports in consecutive cycles and four
-                     more into the full set, a later command for a parked line timed
+                     more into the full set, seven regions in turn through the four
+                     ways of one set (section 4.1), a later command for a parked line timed
                      around the end of its acquisition, a stream into one region at
                      one line per cycle and its recall, delayed back-invalidate
                      answers with a late answer of the first recall during a second
@@ -331,8 +332,64 @@ Run                  Content
                      answered ``retry`` and counted once, and a command parked
                      behind its region's list while the set fails parity, which must
                      be granted at its replay and not counted; then traffic
-``test=cases``       the protocol counterexamples (section 6.1)
+``test=cases``       the protocol counterexamples (section 6.1), then a snoop that
+                     waits for its region's replay in a full set (section 4.1)
 ==================== ================================================================
+
+4.1 Steps in one set
+--------------------
+
+Two steps check that a set with more regions than ways keeps making progress.
+Every partner delay in them is fixed, so each step repeats exactly, and each
+bounds the wait of every command and snoop that it sends.
+
+In the crossings run, seven regions of one set of slice 3 take turns in its
+four ways. Port 0 sends its command *k* to region *k* mod 7 and port 1 to
+region (*k* + 3) mod 7, over four lines of each region, 100 commands in all
+with at most 24 unanswered. Line dones follow their grants after 5 cycles,
+back-invalidates are answered after 1 cycle, the home agent grants every
+acquire 10 cycles after it arrives, and a retried command is sent again at
+once.
+
+In the cases run, three regions of one set of slice 2 are owned with a line
+each, and a fourth is acquired with 24 commands parked behind it while the
+home agent holds its response for 100 cycles. A snoop recalls the third
+region (Y) with its back-invalidate answers held, and 12 commands for Y park
+behind the recall. Once the long list replays, the answers go, and a new
+region (X) takes Y's freed way. The home agent snoops X ahead of its granting
+response, and then the two other owned regions and an owned region of slice
+5. X's snoop must then wait for X's replay while the replay engine is on
+another list, and the step fails if X's response comes after the long list's
+last grant, since it has then not reached that state. Line dones come 6 cycles
+after their grants, back-invalidate answers after 2 cycles, acquire responses
+after 4 and resent commands after 1.
+
+The bounds follow from these delays. In the crossings step a region's turn
+takes about 125 cycles: a victim recall of at most four present lines, its
+release and the new acquire, and the replay of at most 24 parked commands at
+one entry every two cycles. A parked command waits for at most two turns of
+its own region and the replay of the other lists, about 300 cycles, and a
+command that is retried meanwhile waits for at most the turns of the other
+six regions and its own, about 875 cycles. In the cases step the long list is
+granted within about 170 cycles of its commands, Y's commands wait for the
+held answers, X's replay and recall and Y's new acquire, about 250 cycles, and
+a snoop waits for at most two recalls of one or two lines, about 130 cycles.
+A request port is held only while its slice's input queue is full, and the
+arbiter takes a command from an input queue in at least every second cycle
+while a list replays. The checks allow about twice these figures, as listed
+below.
+
+==================================== ========== ======= ==========
+Bound (cycles)                       Crossings  Cases   Rule
+==================================== ========== ======= ==========
+command answered, from acceptance    500        400     3.2
+command granted, from first send     1,000      500     3.2, 9.2
+snoop answered, from sending         none sent  300     4.3
+request word waiting for ready       40         40      9.4
+==================================== ========== ======= ==========
+
+Each command or snoop past its bound is reported once. The answer bound is
+the model's check of every unanswered command, made every 64 cycles.
 
 5. Figures
 ==========

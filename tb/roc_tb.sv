@@ -665,7 +665,7 @@ module roc_tb;
   endtask
 
   // Bounds of the steps in one set, in cycles
-  localparam int SET_ANSWER_LIMIT     = 300;
+  localparam int SET_ANSWER_LIMIT     = 500;
   localparam int SET_GRANT_LIMIT      = 1000;
   localparam int SET_STALL_LIMIT      = 40;
   localparam int REPLAY_ANSWER_LIMIT  = 400;
