@@ -355,14 +355,14 @@ In the cases run, three regions of one set of slice 2 are owned with a line
 each, and a fourth is acquired with 24 commands parked behind it while the
 home agent holds its response for 100 cycles. A snoop recalls the third
 region (Y) with its back-invalidate answers held, and 12 commands for Y park
-behind the recall. Once the long list replays, the answers go, and a new
-region (X) takes Y's freed way. The home agent snoops X ahead of its granting
-response, and then the two other owned regions and an owned region of slice
-5. X's snoop must then wait for X's replay while the replay engine is on
-another list, and the step fails if X's response comes after the long list's
-last grant, since it has then not reached that state. Line dones come 6 cycles
-after their grants, back-invalidate answers after 2 cycles, acquire responses
-after 4 and resent commands after 1.
+behind the recall. Once the long list replays, the answers are released, and
+a new region (X) takes Y's freed way. The home agent snoops X ahead of its
+granting response, and then the two other owned regions and an owned region
+in slice 5. X's snoop must then wait for X's replay while the replay engine
+is on another list. The step fails if X's response comes after the long
+list's last grant, because it has then missed the state it is meant to
+reach. Line dones come 6 cycles after their grants, back-invalidate answers
+after 2 cycles, acquire responses after 4 and resent commands after 1.
 
 The bounds follow from these delays. In the crossings step a region's turn
 takes about 125 cycles: a victim recall of at most four present lines, its
@@ -374,10 +374,11 @@ six regions and its own, about 875 cycles. In the cases step the long list is
 granted within about 170 cycles of its commands, Y's commands wait for the
 held answers, X's replay and recall and Y's new acquire, about 250 cycles, and
 a snoop waits for at most two recalls of one or two lines, about 130 cycles.
-A request port is held only while its slice's input queue is full, and the
-arbiter takes a command from an input queue in at least every second cycle
-while a list replays. The checks allow about twice these figures, as listed
-below.
+A request port is held only while its slice's input queue of 4 is full, and
+the arbiter takes a command from an input queue in at least every second
+cycle while a list replays, so a word waits about 12 cycles with the credit
+loop. The bounds in the table below add a margin for the port and pipeline
+stages.
 
 ==================================== ========== ======= ==========
 Bound (cycles)                       Crossings  Cases   Rule
