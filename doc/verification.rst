@@ -343,26 +343,26 @@ Two steps check that a set with more regions than ways keeps making progress.
 Every partner delay in them is fixed, so each step repeats exactly, and each
 bounds the wait of every command and snoop that it sends.
 
-In the crossings run, seven regions of one set of slice 3 take turns in its
-four ways. Port 0 sends its command *k* to region *k* mod 7 and port 1 to
-region (*k* + 3) mod 7, over four lines of each region, 100 commands in all
-with at most 24 unanswered. Line dones follow their grants after 5 cycles,
+In the crossings run, seven regions of one set take turns in its four ways, in
+every slice in turn. Port 0 sends its command *k* to region *k* mod 7 and port
+1 to region (*k* + 3) mod 7, over four lines of each region, 100 commands in
+all with at most 24 unanswered. Line dones follow their grants after 5 cycles,
 back-invalidates are answered after 1 cycle, the home agent grants every
 acquire 10 cycles after it arrives, and a retried command is sent again at
 once.
 
-In the cases run, three regions of one set of slice 2 are owned with a line
-each, and a fourth is acquired with 24 commands parked behind it while the
-home agent holds its response for 100 cycles. A snoop recalls the third
-region (Y) with its back-invalidate answers held, and 12 commands for Y park
-behind the recall. Once the long list replays, the answers are released, and
-a new region (X) takes Y's freed way. The home agent snoops X ahead of its
-granting response, and then the two other owned regions and an owned region
-in slice 5. X's snoop must then wait for X's replay while the replay engine
-is on another list. The step fails if X's response comes after the long
-list's last grant, because it has then missed the state it is meant to
-reach. Line dones come 6 cycles after their grants, back-invalidate answers
-after 2 cycles, acquire responses after 4 and resent commands after 1.
+In the cases run, in every slice in turn, three regions of one set are owned
+with a line each, and a fourth is acquired with 24 commands parked behind it
+while the home agent holds its response for 100 cycles. A snoop recalls the
+third region (Y) with its back-invalidate answers held, and 12 commands for Y
+park behind the recall. Once the long list replays, the answers are released,
+and a new region (X) takes Y's freed way. The home agent snoops X ahead of its
+granting response, and then the two other owned regions and an owned region of
+another slice. X's snoop must then wait for X's replay while the replay engine
+is on another list. The step fails if X's response comes after the long list's
+last grant, because it has then missed the state it is meant to reach. Line
+dones come 6 cycles after their grants, back-invalidate answers after 2
+cycles, acquire responses after 4 and resent commands after 1.
 
 The bounds follow from these delays. In the crossings step a region's turn
 takes about 125 cycles: a victim recall of at most four present lines, its

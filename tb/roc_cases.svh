@@ -269,7 +269,7 @@
   // Region Y of a full set is recalled by a snoop with commands parked behind it, and its freed way goes to
   // a new region X, which the home agent snoops ahead of its granting response. When the replay engine
   // turns from another list to Y's, X's snoop waits for X's replay and every replay of Y needs a victim.
-  task automatic case_snoop_waits_for_replay();
+  task automatic case_snoop_waits_for_replay(int slice);
     logic [REGION_W-1:0] owned[3];
     logic [REGION_W-1:0] long_list;
     logic [REGION_W-1:0] newcomer;
@@ -283,10 +283,10 @@
     what = "snoop waiting for a replay";
 
     // Three owned ways with a line each, and an owned region in another slice
-    elsewhere = fresh(5, 93);
+    elsewhere = fresh((slice + 3) % 8, 93);
     own_region(0, elsewhere, what);
     for (int way = 0; way < 3; way++) begin
-      owned[way] = fresh(2, 93);
+      owned[way] = fresh(slice, 93);
       handle = link.send(way % 2, OP_WRITE, {owned[way], 6'd63}, way, 1);
     end
     wait_quiet(800, what);
@@ -296,7 +296,7 @@
     track_start();
 
     // A list of 24 behind the fourth way's acquisition keeps the replay engine busy later
-    long_list = fresh(2, 93);
+    long_list = fresh(slice, 93);
     home.hold_response_until[longint'(long_list)] = model.cycle + 100;
     for (int line = 0; line < 24; line++)
       long_handles.push_back(track_send(line % 2, {long_list, 6'(line)}));
@@ -319,7 +319,7 @@
       @(posedge clk);
 
     // X takes Y's way and is snooped ahead of its response
-    newcomer = fresh(2, 93);
+    newcomer = fresh(slice, 93);
     home.snoop_ahead[longint'(newcomer)] = 1;
     for (int line = 0; line < 2; line++)
       void'(track_send(line % 2, {newcomer, 6'(line)}));
@@ -368,6 +368,7 @@
     for (int slice = 0; slice < 8; slice++)
       case_answers_every_cycle(slice);
     case_snoop_at_victim_end();
-    case_snoop_waits_for_replay();
+    for (int slice = 0; slice < 8; slice++)
+      case_snoop_waits_for_replay(slice);
     final_checks("cases");
   endtask

@@ -662,12 +662,12 @@
 
   // Seven regions take turns in the four ways of one set, each line done 5 cycles after its grant, each
   // back-invalidate answered after 1 cycle, each acquire granted after 10 and each retry sent again at once.
-  task automatic regions_beyond_ways();
+  task automatic regions_beyond_ways(int slice);
     logic [REGION_W-1:0] regions[7];
     int issued[2];
     int open;
     foreach (regions[index])
-      regions[index] = fresh(3, 90);
+      regions[index] = fresh(slice, 90);
     fixed_latencies(5, 1, 0, 10);
     answer_limit = SET_ANSWER_LIMIT;
     track_start();
@@ -1095,7 +1095,8 @@
     victim_and_release();
     acquire_refused();
     misses_one_set();
-    regions_beyond_ways();
+    for (int slice = 0; slice < 8; slice++)
+      regions_beyond_ways(slice);
     later_command_parked();
     stream_then_recall();
     delayed_invalidates();
