@@ -87,6 +87,80 @@
   endtask
 
   // ========================================================================
+  // Lookup rate of one slice
+  // ========================================================================
+
+  // Both ports offer a new line of the regions in turn in every cycle. After
+  // 32 grants of warm-up, 200 grants must leave in at most 202 cycles (0.99
+  // per cycle). No acquire, snoop or recall competes with the stream, so no
+  // idle cycle is due at all. The two cycles allowed are the resolution of
+  // the window, which still separates 1.0 from the 0.8 of the best failing
+  // stream by 40 cycles.
+  localparam int RATE_WARMUP = 32;
+  localparam int RATE_WINDOW = 200;
+  localparam int RATE_SPAN   = 202;
+
+  task automatic lookup_rate(int slice, logic [REGION_W-1:0] regions[], string what);
+    int handles[$];
+    longint times[$];
+    longint span;
+    int count;
+
+    foreach (regions[index])
+      own_region(index % 2, regions[index], what);
+    wait_quiet(300, what);
+
+    // Stream
+    link.line_done_min = 10;
+    link.line_done_max = 10;
+    count = RATE_WARMUP + RATE_WINDOW + 8;
+    for (int step = 0; step < count; step++)
+      handles.push_back(link.send(step % 2, OP_WRITE,
+                                  {regions[step % regions.size()], 6'((step / regions.size()) % 64)}, 0, 0));
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 1200, what);
+      expect_status(handles[index], int'(STATUS_GRANTED), what);
+      times.push_back(link.answered_at[handles[index]]);
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+
+    // Rate over the window
+    times.sort();
+    span = times[RATE_WARMUP + RATE_WINDOW] - times[RATE_WARMUP];
+    $display("lookup rate: slice %0d, %s: %0d grants in %0d cycles, %0.3f per cycle",
+             slice, what, RATE_WINDOW, span, real'(RATE_WINDOW) / span);
+    if (span > RATE_SPAN)
+      fail($sformatf("lookup rate, %s: %0d grants of slice %0d took %0d cycles (%0.3f per cycle), over %0d; a slice does one lookup per cycle (11)",
+                     what, RATE_WINDOW, slice, span, real'(RATE_WINDOW) / span, RATE_SPAN));
+    wait_quiet(300, what);
+  endtask
+
+  // Every region below is the first or second of a set not used before in
+  // the run, so it takes way 0 or way 1.
+  task automatic lookup_rates(int slice);
+    logic [REGION_W-1:0] one[1];
+    logic [REGION_W-1:0] two_sets[2];
+    logic [REGION_W-1:0] one_set[2];
+    logic [REGION_W-1:0] eight_sets[8];
+
+    one[0] = fresh(slice, 60);
+    lookup_rate(slice, one, "one region");
+
+    foreach (two_sets[index])
+      two_sets[index] = fresh(slice, 61 + index);
+    lookup_rate(slice, two_sets, "two regions of two sets in way 0");
+
+    foreach (one_set[index])
+      one_set[index] = fresh(slice, 63);
+    lookup_rate(slice, one_set, "two regions of one set");
+
+    foreach (eight_sets[index])
+      eight_sets[index] = fresh(slice, 64 + index);
+    lookup_rate(slice, eight_sets, "eight regions of eight sets in way 0");
+  endtask
+
+  // ========================================================================
   // Latency, with commands, completions and home-agent words to idle slices
   // ========================================================================
 
@@ -151,6 +225,9 @@
     wait_quiet(600, "latency, lone snoop");
     if (!home.answered_tag.exists(tag) || home.answered_held[tag] != 1)
       fail("latency: snoop of an owned region in an idle slice was not answered held = 1");
+
+    // Lookup rate of one slice
+    lookup_rates(3);
     final_checks("latency");
   endtask
 
