@@ -1488,6 +1488,96 @@
     wait_quiet(800, "pending hole");
   endtask
 
+  // A list of 40 commands replays while both ports offer hits to the same
+  // slice, and the cycles that the replay leaves go to the two input queues
+  // in turn. A hit then has at most five commands of its own port ahead of
+  // it (one in the port register, four in the input queue), each served
+  // once in four cycles, so it is answered within 6 x 4 + 9 = 33 cycles.
+  localparam int REPLAY_WAIT = 33;
+
+  task automatic replay_beside_ports(int slice);
+    string what;
+    logic [REGION_W-1:0] parked;
+    logic [REGION_W-1:0] owned;
+    int replays[$];
+    int hits[$];
+    longint answer_at;
+    longint first;
+    longint last;
+    longint hits_end[2];
+    int taken[2];
+    int longest[2];
+
+    what = "replay beside ports";
+    owned = fresh(slice, 181);
+    own_region(0, owned, what);
+    wait_quiet(300, what);
+    link.line_done_min = 10;
+    link.line_done_max = 10;
+
+    // Forty commands parked behind an acquire held for 200 cycles
+    parked = fresh(slice, 180);
+    answer_at = model.cycle + 200;
+    home.hold_response_until[longint'(parked)] = answer_at;
+    for (int line = 0; line < 40; line++)
+      replays.push_back(link.send(line % 2, OP_WRITE, {parked, 6'(line)}, 0, 0));
+
+    // Hits on both ports from the acquire response on
+    for (int step = 0; step < 96; step++)
+      hits.push_back(link.send(step % 2, OP_WRITE, {owned, 6'(step % 64)}, int'(answer_at - model.cycle), 0));
+
+    foreach (replays[index]) begin
+      wait_answer(replays[index], 800, what);
+      expect_status(replays[index], int'(STATUS_GRANTED), what);
+    end
+    foreach (hits[index]) begin
+      wait_answer(hits[index], 800, what);
+      expect_status(hits[index], int'(STATUS_GRANTED), what);
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+
+    // Replay window
+    first = link.answered_at[replays[0]];
+    last = first;
+    foreach (replays[index]) begin
+      if (link.answered_at[replays[index]] < first)
+        first = link.answered_at[replays[index]];
+      if (link.answered_at[replays[index]] > last)
+        last = link.answered_at[replays[index]];
+    end
+
+    // Hits answered in it, and waits that overlap it
+    taken = '{0, 0};
+    longest = '{0, 0};
+    hits_end = '{0, 0};
+    foreach (hits[index]) begin
+      int port;
+      longint answered;
+      port = index % 2;
+      answered = link.answered_at[hits[index]];
+      if (answered > hits_end[port])
+        hits_end[port] = answered;
+      if (answered > first && answered < last)
+        taken[port]++;
+      if (answered > first && link.accepted_at[hits[index]] < last && answered - link.accepted_at[hits[index]] > longest[port])
+        longest[port] = int'(answered - link.accepted_at[hits[index]]);
+    end
+    $display("%s: %0d replays in %0d cycles, hits of ports 0 and 1 %0d and %0d, longest waits %0d and %0d cycles",
+             what, replays.size(), last - first + 1, taken[0], taken[1], longest[0], longest[1]);
+
+    if (hits_end[0] <= last || hits_end[1] <= last)
+      fail($sformatf("%s: the hits of a port ran out before the replay ended", what));
+    if (taken[0] > taken[1] + 1 || taken[1] > taken[0] + 1)
+      fail($sformatf("%s: ports 0 and 1 had %0d and %0d lookups during the replay; the input queues alternate when both wait (slice datasheet, 2.3)",
+                     what, taken[0], taken[1]));
+    for (int port = 0; port < 2; port++)
+      if (longest[port] > REPLAY_WAIT)
+        fail($sformatf("%s: a hit on port %0d waited %0d cycles for its answer during the replay, over %0d (slice datasheet, 2.3)",
+                       what, port, longest[port], REPLAY_WAIT));
+    wait_quiet(300, what);
+  endtask
+
   task automatic run_gather();
     logic [REGION_W-1:0] regions[8];
     int handles[$];
@@ -1504,6 +1594,7 @@
     pending_every_list(110);
     for (int highest = 6; highest <= 54; highest += 8)
       pending_hole(200 + highest / 2, highest);
+    replay_beside_ports(5);
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
