@@ -146,6 +146,43 @@ module roc_reset_xcheck;
       known("axil_clk_out", axil_clk_out);
   end
 
+  // Response valids must be 0, not unknown, from the eighth cycle of both
+  // resets up to the first axil_clk_out edge after their release, where the
+  // register master samples them.
+  bit    valid_watch = 0;
+  bit    valid_released = 0;
+  string valid_reported[$];
+
+  task automatic low(input string name, input logic value);
+    string key;
+    string when;
+    if (value === 1'b0)
+      return;
+    when = "while both resets are applied";
+    if (valid_released)
+      when = "at the first axil_clk_out edge after both resets";
+    key = {phase, ":", name, ":", when};
+    foreach (valid_reported[index])
+      if (valid_reported[index] == key)
+        return;
+    valid_reported.push_back(key);
+    fail($sformatf("%s is %b at %0.1f ns, %s", name, value, $realtime, when));
+  endtask
+
+  always @(negedge clk) begin
+    if (valid_watch) begin
+      low("s_axil_bvalid", s_axil_bvalid);
+      low("s_axil_rvalid", s_axil_rvalid);
+    end
+  end
+
+  always @(posedge axil_clk_out) begin
+    if (valid_released) begin
+      valid_watch = 0;
+      valid_released = 0;
+    end
+  end
+
   // ========================================================================
   // Clock edges and watchdog
   // ========================================================================
@@ -412,10 +449,13 @@ module roc_reset_xcheck;
     edges_before = axil_edges;
     @(negedge clk);
     lnk_flush_done = 0;
-    cycles(12);
+    cycles(3);
+    valid_watch = 1;
+    cycles(9);
     if (axil_edges != edges_before)
       fail($sformatf("axil_clk_out made %0d edges while both resets were applied", axil_edges - edges_before));
     set_resets(1, 1);
+    valid_released = 1;
     fork
       begin
         cycles(12);
@@ -466,10 +506,13 @@ module roc_reset_xcheck;
     set_resets(0, 0);
     cycles(5);
     edges_before = axil_edges;
-    cycles(11);
+    cycles(3);
+    valid_watch = 1;
+    cycles(8);
     if (axil_edges != edges_before)
       fail($sformatf("axil_clk_out made %0d edges while both resets were applied", axil_edges - edges_before));
     set_resets(1, 1);
+    valid_released = 1;
     fork
       read_after_release("both resets");
       flush_after(40);

@@ -111,6 +111,9 @@ module roc_tb;
   bit     core_in_reset = 0;       // synchronized core reset is known to be low
   bit     core_dropped = 0;
   bit     axil_in_reset = 0;
+  bit     axil_valid_watch = 0;    // both resets, up to the first axil_clk edge after them
+  bit     axil_valid_released = 0;
+  bit     axil_valid_failed = 0;
   longint core_reset_at = 0;
   longint core_release_at = 0;
   longint axil_reset_at = 0;
@@ -140,6 +143,29 @@ module roc_tb;
       model.fail($sformatf("%s is %b during the core reset, not 0 (8.1)", name, value));
   endfunction
 
+  // The response valids are judged from the eighth cycle of both resets,
+  // which covers the synchronizer, the AXI reset register and the wait for
+  // an axil_clk edge. The value in the last cycle before the first
+  // axil_clk_out edge after the release is the one that the master samples.
+  localparam int AXIL_VALID_FROM = 8;
+
+  function automatic void check_response_valids();
+    string when;
+    if (axil_valid_failed || model.cycle < axil_reset_at + AXIL_VALID_FROM)
+      return;
+    if (s_axil_bvalid === 1'b0 && s_axil_rvalid === 1'b0)
+      return;
+    axil_valid_failed = 1;
+    when = axil_valid_released ? "at the first axil_clk_out edge after both resets"
+                               : $sformatf("in cycle %0d of both resets", model.cycle - axil_reset_at);
+    model.fail($sformatf("s_axil_bvalid %b and s_axil_rvalid %b %s, not 0 (8.2, 8.3)",
+                         s_axil_bvalid, s_axil_rvalid, when));
+  endfunction
+
+  always @(posedge axil_clk_out)
+    if (axil_valid_released)
+      axil_valid_watch = 0;
+
   // ========================================================================
   // One cycle of every agent, at the falling edge
   // ========================================================================
@@ -147,6 +173,8 @@ module roc_tb;
   always @(negedge clk) begin
     if (model != null) begin
       model.cycle++;
+      if (axil_valid_watch)
+        check_response_valids();
       if (checking)
         cycle_step();
       if (model.error_count >= model.max_errors)
@@ -558,20 +586,25 @@ module roc_tb;
     scan_in = '0;
     bist_en = 0;
 
-    // Both resets from the first edge; the outputs are judged once they have acted.
+    // Both resets for 12 edges from the first; the outputs are judged once they have acted.
     core_in_reset = 1;
     core_reset_at = 0;
     core_release_at = 64'h7FFF_FFFF_FFFF;
     axil_in_reset = 1;
     axil_reset_at = 0;
+    axil_valid_watch = 1;
+    axil_valid_released = 0;
+    axil_valid_failed = 0;
     pt_valid_history[0] = 1'bx;
     pt_valid_history[1] = 1'bx;
     cycles(4);
     checking = 1;
-    cycles(11);
+    cycles(8);
     #(period_ns * 0.3);
     rst_n = 1;
     axil_rst_n = 1;
+    axil_valid_released = 1;
+    axil_valid_failed = 0;
     core_release_at = model.cycle;
     axil_release_at = model.cycle;
     pt_quiet_until = model.cycle + 3;

@@ -344,6 +344,46 @@
   // AXI reset alone, in mid-traffic, and both resets together
   // ========================================================================
 
+  // A write and a read are answered and the master leaves both responses
+  // waiting, with bready and rready low.
+  task automatic responses_waiting(string what);
+    int edge_count;
+    @(negedge axil_clk_out);
+    s_axil_awvalid = 1;
+    s_axil_awaddr = REG_IDLE_EN;
+    s_axil_wvalid = 1;
+    s_axil_wdata = 32'h0000_0011;
+    s_axil_wstrb = 4'b0001;
+    s_axil_arvalid = 1;
+    s_axil_araddr = REG_ID;
+    edge_count = 0;
+    while ((s_axil_awvalid || s_axil_wvalid || s_axil_arvalid) && edge_count < 20) begin
+      bit address_now;
+      bit data_now;
+      bit read_now;
+      address_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      read_now = s_axil_arvalid && s_axil_arready === 1'b1;
+      @(negedge axil_clk_out);
+      edge_count++;
+      if (address_now)
+        s_axil_awvalid = 0;
+      if (data_now)
+        s_axil_wvalid = 0;
+      if (read_now)
+        s_axil_arvalid = 0;
+    end
+    while ((s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) && edge_count < 20) begin
+      @(negedge axil_clk_out);
+      edge_count++;
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1)
+      fail($sformatf("%s: the write and the read were not both answered within 20 axil_clk edges", what));
+  endtask
+
   task automatic run_axil_reset();
     int edge_count;
     bit taken;
@@ -399,10 +439,11 @@
     model.idle_en = 8'hFF;
     $display("AXI reset: first read taken %0d axil_clk edges after the reset pin rose", edge_count);
 
-    // Both resets together, released in one instant
+    // Both resets together, released in one instant, with a write and a read response waiting
     check_write(REG_IDLE_EN, 32'h0000_0011, 4'b0001, 2, RESP_OKAY, "both resets, IDLE_EN");
     model.idle_en = 8'h11;
     cycles(300);
+    responses_waiting("both resets");
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 0;
@@ -413,6 +454,9 @@
     core_reset_at = model.cycle;
     axil_reset_at = model.cycle;
     core_release_at = 64'h7FFF_FFFF_FFFF;
+    axil_valid_watch = 1;
+    axil_valid_released = 0;
+    axil_valid_failed = 0;
     cycles(6);
     axil_watch_stopped = 1;
     cycles(40);
@@ -420,6 +464,8 @@
     #(period_ns * 0.3);
     rst_n = 1;
     axil_rst_n = 1;
+    axil_valid_released = 1;
+    axil_valid_failed = 0;
     core_release_at = model.cycle;
     axil_release_at = model.cycle;
     pt_quiet_until = model.cycle + 3;
