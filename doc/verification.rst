@@ -159,6 +159,9 @@ Section    Check
 8.2, 8.3   AXI4-Lite readies and responses are low during the AXI reset,
            ``axil_clk_out`` never runs faster than half of ``clk`` and
            stops while both resets are applied
+8.2, 8.3   ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 from the eighth
+           ``clk`` cycle of both resets up to the first ``axil_clk_out``
+           edge after their release, at power-up and in the axil_reset run
 5          registers read as the model expects at the end of every run,
            ``ERRORS`` within its range
 ========== =================================================================
@@ -249,7 +252,9 @@ Run                  Content
 ``test=latency``     single hits to owned regions of all eight slices on both ports,
                      half of them after the slice has stopped its clock; prints
                      ``hit_latency_cycles``; acquire answers, a line done and a snoop
-                     each reach an idle slice alone
+                     each reach an idle slice alone; then the lookup rate of slice 3
+                     for streams into one region, two regions in way 0 of two sets,
+                     two regions of one set and eight regions in way 0 of eight sets
 ``test=core_reset``  core reset alone for 60 cycles in full traffic with snoops
                      and commands parked in every slice, pass-through traffic, a
                      register read during the reset, the flush finished 420 cycles
@@ -261,7 +266,9 @@ Run                  Content
                      slice must park as many commands as after the first reset
 ``test=axil_reset``  AXI reset alone while a read address waits and traffic runs,
                      a read offered from the first edge after the reset, then both
-                     resets together, released in one instant
+                     resets together, released in one instant, applied while a
+                     write response and a read response wait with ``s_axil_bready``
+                     and ``s_axil_rready`` low
 ``test=registers``   every register, reset values, SLVERR for unlisted addresses and
                      writes to read-only registers, byte strobes, write address and
                      data in either order, a read beside a write, idle clock status,
@@ -309,7 +316,8 @@ Run                  Content
                      in seven passes, a full pending list made of a long list and a
                      short one parked between its commands, the short list answered
                      first, and two new regions parked in the freed words while the
-                     long list still waits
+                     long list still waits; a list of 40 in slice 5 replayed while
+                     both ports offer hits to the slice
 ``test=bist``        memory BIST after traffic with idle gating off and a stuck bit
                      planted in every pending-list SRAM, which must be reported in
                      ``bist_fail`` and in the SRAM's bit of ``BIST_FAIL0`` or
@@ -351,6 +359,36 @@ counted as section 11 of the interface specification states, from the cycle
 in which the command is valid and ready on its port to the first cycle in
 which its grant is valid. Every hit is alone in the block. The run fails if
 any hit takes more than 9 cycles.
+
+The lookup rate is measured at one slice with both ports offering a command in
+every cycle, each for a new line of the stream's regions in turn, and each
+line done sent 10 cycles after its grant. The first 32 grants fill the
+pipeline and the queues, and the next 200 must be answered within 202 cycles,
+that is 0.99 grants per cycle or more. The stream meets no acquire, snoop or
+recall, and the response queue and credits sustain one lookup per cycle, so
+no idle cycle is due. The two cycles allowed are the resolution of a window
+of 200 grants, which still separates 1.0 from the 0.8 of the best failing
+stream by 40 cycles.
+
+While a list is replayed, the arbiter takes one replay every two cycles and
+gives the other cycles to the two input queues in turn (slice datasheet,
+section 2.3). The gather run replays 40 parked commands while both ports offer
+hits to the same slice, and counts the hits of each port answered between the
+first and the last replay. The counts may differ by one. A hit then waits
+behind at most five commands of its own port (one in the port register and
+four in the input queue), and its port takes a lookup once in four cycles, so
+every hit whose wait overlaps the replay must be answered within 6 x 4 + 9 =
+33 cycles of its acceptance.
+
+The response valids of the register port are judged from the eighth ``clk``
+cycle of both resets, after two synchronizer stages, the AXI reset register
+and up to two cycles to an ``axil_clk`` edge. In the last cycle before the
+first ``axil_clk_out`` edge after the release they must still be 0, because
+the register master samples them at that edge. Flops start at zero in the
+bench on the RTL, so at power-up the check is decided only by the gate-level
+runs, which start from random values and from all ones. The axil_reset run
+therefore leaves a write response and a read response waiting when it applies
+both resets, so the check is decided on the RTL as well.
 
 6. Coverage of review findings and design cases
 ===============================================
@@ -397,7 +435,8 @@ R2-02    crossings run (a recall waits for a held line done), and the check that
 R2-03    core reset run (lines held at the reset, flush finished after the tag
          arrays are written, regions acquired again)
 R2-04    crossings run (hits to way 0 of eight sets at one per cycle, then a
-         recall of each that must find every line)
+         recall of each that must find every line); latency run (one lookup
+         per cycle in streams over way 0 of two and of eight sets)
 R2-05    axil_reset run (both resets released together, then ``IDLE_EN`` must
          read its reset value)
 R2-06    crossings run (63 lines into one slice within 75 cycles), gather run
@@ -788,6 +827,27 @@ parity is granted at its replay and not counted                 110)
 no slice reads initialized 60 cycles after a core reset of one  root gate's test input stuck at 0 (slice 13); the
 cycle, and ``lnk_active`` waits for the tag arrays              RTL itself in functional operation
                                                                 (``make short-reset``)
+=============================================================== ===================================================
+
+The checks of the lookup rate, the turns of the input queues and the response
+valids in both resets were seen to fail on the RTL at commit ``788b8d1``, as
+listed below. The power-up part of the response check passes on that RTL in
+the bench, whose flops start at zero, and fails with random initial values
+(``+verilator+rand+reset+2``, 6 of seeds 1 to 12) and in the four-state reset
+simulation, where both valids are unknown from the eighth cycle of the reset
+to the first ``axil_clk_out`` edge after it.
+
+=============================================================== ===================================================
+Check                                                           Result on the RTL at ``788b8d1``
+=============================================================== ===================================================
+lookup rate, one region                                         1.000 grants per cycle (passes)
+lookup rate, two regions in way 0 of two sets                   0.667
+lookup rate, two regions of one set                             0.800
+lookup rate, eight regions in way 0 of eight sets               0.444
+lookups of ports 0 and 1 during a replay of 40                  38 and 0 in 116 cycles
+longest wait of a hit during that replay                        136 cycles on port 1
+response valids in cycle 8 of both resets (axil_reset run)      both 1
+response valids at the first ``axil_clk_out`` edge after them   both 1
 =============================================================== ===================================================
 
 8.6 Equivalence of the gate groups

@@ -143,10 +143,7 @@ module roc_tb;
       model.fail($sformatf("%s is %b during the core reset, not 0 (8.1)", name, value));
   endfunction
 
-  // The response valids are judged from the eighth cycle of both resets,
-  // which covers the synchronizer, the AXI reset register and the wait for
-  // an axil_clk edge. The value in the last cycle before the first
-  // axil_clk_out edge after the release is the one that the master samples.
+  // Response valids during both resets and at the first axil_clk edge after them
   localparam int AXIL_VALID_FROM = 8;
 
   function automatic void check_response_valids();

@@ -90,12 +90,7 @@
   // Lookup rate of one slice
   // ========================================================================
 
-  // Both ports offer a new line of the regions in turn in every cycle. After
-  // 32 grants of warm-up, 200 grants must leave in at most 202 cycles (0.99
-  // per cycle). No acquire, snoop or recall competes with the stream, so no
-  // idle cycle is due at all. The two cycles allowed are the resolution of
-  // the window, which still separates 1.0 from the 0.8 of the best failing
-  // stream by 40 cycles.
+  // 200 grants after 32 of warm-up within 202 cycles
   localparam int RATE_WARMUP = 32;
   localparam int RATE_WINDOW = 200;
   localparam int RATE_SPAN   = 202;
@@ -1534,11 +1529,7 @@
     wait_quiet(800, "pending hole");
   endtask
 
-  // A list of 40 commands replays while both ports offer hits to the same
-  // slice, and the cycles that the replay leaves go to the two input queues
-  // in turn. A hit then has at most five commands of its own port ahead of
-  // it (one in the port register, four in the input queue), each served
-  // once in four cycles, so it is answered within 6 x 4 + 9 = 33 cycles.
+  // Input queues in turn beside a replay
   localparam int REPLAY_WAIT = 33;
 
   task automatic replay_beside_ports(int slice);
