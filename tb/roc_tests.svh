@@ -87,6 +87,75 @@
   endtask
 
   // ========================================================================
+  // Lookup rate of one slice
+  // ========================================================================
+
+  // 200 grants after 32 of warm-up within 202 cycles
+  localparam int RATE_WARMUP = 32;
+  localparam int RATE_WINDOW = 200;
+  localparam int RATE_SPAN   = 202;
+
+  task automatic lookup_rate(int slice, logic [REGION_W-1:0] regions[], string what);
+    int handles[$];
+    longint times[$];
+    longint span;
+    int count;
+
+    foreach (regions[index])
+      own_region(index % 2, regions[index], what);
+    wait_quiet(300, what);
+
+    // Stream
+    link.line_done_min = 10;
+    link.line_done_max = 10;
+    count = RATE_WARMUP + RATE_WINDOW + 8;
+    for (int step = 0; step < count; step++)
+      handles.push_back(link.send(step % 2, OP_WRITE,
+                                  {regions[step % regions.size()], 6'((step / regions.size()) % 64)}, 0, 0));
+    foreach (handles[index]) begin
+      wait_answer(handles[index], 1200, what);
+      expect_status(handles[index], int'(STATUS_GRANTED), what);
+      times.push_back(link.answered_at[handles[index]]);
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+
+    // Rate over the window
+    times.sort();
+    span = times[RATE_WARMUP + RATE_WINDOW] - times[RATE_WARMUP];
+    $display("lookup rate: slice %0d, %s: %0d grants in %0d cycles, %0.3f per cycle",
+             slice, what, RATE_WINDOW, span, real'(RATE_WINDOW) / span);
+    if (span > RATE_SPAN)
+      fail($sformatf("lookup rate, %s: %0d grants of slice %0d took %0d cycles (%0.3f per cycle), over %0d; a slice does one lookup per cycle (11)",
+                     what, RATE_WINDOW, slice, span, real'(RATE_WINDOW) / span, RATE_SPAN));
+    wait_quiet(300, what);
+  endtask
+
+  // Every region below is the first or second of a set not used before in
+  // the run, so it takes way 0 or way 1.
+  task automatic lookup_rates(int slice);
+    logic [REGION_W-1:0] one[1];
+    logic [REGION_W-1:0] two_sets[2];
+    logic [REGION_W-1:0] one_set[2];
+    logic [REGION_W-1:0] eight_sets[8];
+
+    one[0] = fresh(slice, 60);
+    lookup_rate(slice, one, "one region");
+
+    foreach (two_sets[index])
+      two_sets[index] = fresh(slice, 61 + index);
+    lookup_rate(slice, two_sets, "two regions of two sets in way 0");
+
+    foreach (one_set[index])
+      one_set[index] = fresh(slice, 63);
+    lookup_rate(slice, one_set, "two regions of one set");
+
+    foreach (eight_sets[index])
+      eight_sets[index] = fresh(slice, 64 + index);
+    lookup_rate(slice, eight_sets, "eight regions of eight sets in way 0");
+  endtask
+
+  // ========================================================================
   // Latency, with commands, completions and home-agent words to idle slices
   // ========================================================================
 
@@ -151,6 +220,9 @@
     wait_quiet(600, "latency, lone snoop");
     if (!home.answered_tag.exists(tag) || home.answered_held[tag] != 1)
       fail("latency: snoop of an owned region in an idle slice was not answered held = 1");
+
+    // Lookup rate of one slice
+    lookup_rates(3);
     final_checks("latency");
   endtask
 
@@ -267,6 +339,46 @@
   // AXI reset alone, in mid-traffic, and both resets together
   // ========================================================================
 
+  // A write and a read are answered and the master leaves both responses
+  // waiting, with bready and rready low.
+  task automatic responses_waiting(string what);
+    int edge_count;
+    @(negedge axil_clk_out);
+    s_axil_awvalid = 1;
+    s_axil_awaddr = REG_IDLE_EN;
+    s_axil_wvalid = 1;
+    s_axil_wdata = 32'h0000_0011;
+    s_axil_wstrb = 4'b0001;
+    s_axil_arvalid = 1;
+    s_axil_araddr = REG_ID;
+    edge_count = 0;
+    while ((s_axil_awvalid || s_axil_wvalid || s_axil_arvalid) && edge_count < 20) begin
+      bit address_now;
+      bit data_now;
+      bit read_now;
+      address_now = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_now = s_axil_wvalid && s_axil_wready === 1'b1;
+      read_now = s_axil_arvalid && s_axil_arready === 1'b1;
+      @(negedge axil_clk_out);
+      edge_count++;
+      if (address_now)
+        s_axil_awvalid = 0;
+      if (data_now)
+        s_axil_wvalid = 0;
+      if (read_now)
+        s_axil_arvalid = 0;
+    end
+    while ((s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1) && edge_count < 20) begin
+      @(negedge axil_clk_out);
+      edge_count++;
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    if (s_axil_bvalid !== 1'b1 || s_axil_rvalid !== 1'b1)
+      fail($sformatf("%s: the write and the read were not both answered within 20 axil_clk edges", what));
+  endtask
+
   task automatic run_axil_reset();
     int edge_count;
     bit taken;
@@ -322,10 +434,11 @@
     model.idle_en = 8'hFF;
     $display("AXI reset: first read taken %0d axil_clk edges after the reset pin rose", edge_count);
 
-    // Both resets together, released in one instant
+    // Both resets together, released in one instant, with a write and a read response waiting
     check_write(REG_IDLE_EN, 32'h0000_0011, 4'b0001, 2, RESP_OKAY, "both resets, IDLE_EN");
     model.idle_en = 8'h11;
     cycles(300);
+    responses_waiting("both resets");
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 0;
@@ -336,6 +449,9 @@
     core_reset_at = model.cycle;
     axil_reset_at = model.cycle;
     core_release_at = 64'h7FFF_FFFF_FFFF;
+    axil_valid_watch = 1;
+    axil_valid_released = 0;
+    axil_valid_failed = 0;
     cycles(6);
     axil_watch_stopped = 1;
     cycles(40);
@@ -343,6 +459,8 @@
     #(period_ns * 0.3);
     rst_n = 1;
     axil_rst_n = 1;
+    axil_valid_released = 1;
+    axil_valid_failed = 0;
     core_release_at = model.cycle;
     axil_release_at = model.cycle;
     pt_quiet_until = model.cycle + 3;
@@ -1447,6 +1565,92 @@
     wait_quiet(800, "pending hole");
   endtask
 
+  // Input queues in turn beside a replay
+  localparam int REPLAY_WAIT = 33;
+
+  task automatic replay_beside_ports(int slice);
+    string what;
+    logic [REGION_W-1:0] parked;
+    logic [REGION_W-1:0] owned;
+    int replays[$];
+    int hits[$];
+    longint answer_at;
+    longint first;
+    longint last;
+    longint hits_end[2];
+    int taken[2];
+    int longest[2];
+
+    what = "replay beside ports";
+    owned = fresh(slice, 181);
+    own_region(0, owned, what);
+    wait_quiet(300, what);
+    link.line_done_min = 10;
+    link.line_done_max = 10;
+
+    // Forty commands parked behind an acquire held for 200 cycles
+    parked = fresh(slice, 180);
+    answer_at = model.cycle + 200;
+    home.hold_response_until[longint'(parked)] = answer_at;
+    for (int line = 0; line < 40; line++)
+      replays.push_back(link.send(line % 2, OP_WRITE, {parked, 6'(line)}, 0, 0));
+
+    // Hits on both ports from the acquire response on
+    for (int step = 0; step < 96; step++)
+      hits.push_back(link.send(step % 2, OP_WRITE, {owned, 6'(step % 64)}, int'(answer_at - model.cycle), 0));
+
+    foreach (replays[index]) begin
+      wait_answer(replays[index], 800, what);
+      expect_status(replays[index], int'(STATUS_GRANTED), what);
+    end
+    foreach (hits[index]) begin
+      wait_answer(hits[index], 800, what);
+      expect_status(hits[index], int'(STATUS_GRANTED), what);
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+
+    // Replay window
+    first = link.answered_at[replays[0]];
+    last = first;
+    foreach (replays[index]) begin
+      if (link.answered_at[replays[index]] < first)
+        first = link.answered_at[replays[index]];
+      if (link.answered_at[replays[index]] > last)
+        last = link.answered_at[replays[index]];
+    end
+
+    // Hits answered in it, and waits that overlap it
+    taken = '{0, 0};
+    longest = '{0, 0};
+    hits_end = '{0, 0};
+    foreach (hits[index]) begin
+      int port;
+      longint answered;
+      port = index % 2;
+      answered = link.answered_at[hits[index]];
+      if (answered > hits_end[port])
+        hits_end[port] = answered;
+      if (answered > first && answered < last)
+        taken[port]++;
+      if (answered > first && link.accepted_at[hits[index]] < last && answered - link.accepted_at[hits[index]] > longest[port])
+        longest[port] = int'(answered - link.accepted_at[hits[index]]);
+    end
+    $display("%s: %0d replays in %0d cycles, hits of ports 0 and 1 %0d and %0d, longest waits %0d and %0d cycles",
+             what, replays.size(), last - first + 1, taken[0], taken[1], longest[0], longest[1]);
+
+    if (hits_end[0] <= last || hits_end[1] <= last)
+      fail($sformatf("%s: the hits of a port ran out before the replay ended", what));
+    if (taken[0] > taken[1] + 1 || taken[1] > taken[0] + 1)
+      fail($sformatf("%s: ports 0 and 1 had %0d and %0d lookups during the replay; the input queues alternate when both wait (slice datasheet, 2.3)",
+                     what, taken[0], taken[1]));
+    for (int port = 0; port < 2; port++)
+      if (longest[port] > REPLAY_WAIT)
+        fail($sformatf("%s: a hit on port %0d waited %0d cycles for its answer during the replay, over %0d (slice datasheet, 2.3)",
+                       what, port, longest[port], REPLAY_WAIT));
+    wait_quiet(300, what);
+  endtask
+
   task automatic run_gather();
     logic [REGION_W-1:0] regions[8];
     int handles[$];
@@ -1463,6 +1667,7 @@
     pending_every_list(110);
     for (int highest = 6; highest <= 54; highest += 8)
       pending_hole(200 + highest / 2, highest);
+    replay_beside_ports(5);
 
     // Hits from both ports to every slice while a replay burst drains
     for (int slice = 0; slice < 8; slice++) begin
