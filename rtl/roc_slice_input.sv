@@ -254,8 +254,10 @@ module roc_slice_input
     end
   end
 
+  // The turn loads only when a queue is taken, because a replay or recall
+  // step can take the cycle while both queues wait.
   always_ff @(posedge clk) begin
-    if (!rst_n || port_want == 2'b11) begin
+    if (!rst_n || (port_want == 2'b11 && take_port != 2'b00)) begin
       if (!rst_n) begin
         favour <= 1'b0;
       end else begin
