@@ -230,8 +230,10 @@ The arbiter chooses among the two input queues, replays from the pending list
 and recall steps. It starts a lookup only when both conditions below hold:
 
 * a response queue entry is free, and the lookup reserves it at once
-* the presence write queue has more free entries than there are lookups
-  selected and not yet decided
+* the presence write queue has more free entries than the lookups selected
+  and not yet decided can take, where a lookup in cycle 5 whose set and hit
+  way were already queued at edge 4 takes none, because its grant merges
+  into that entry
 
 The tracker compares the 40-bit line address against every entry in one
 cycle, and also against the grants still in cycles 4 and 5, so two commands

@@ -132,13 +132,15 @@ lookup with an older tag read is decided by the time the tag write itself is.
 
 The arbiter takes its sources in this order: acquire-response operations,
 recall steps, the head of the snoop queue, replays, and the two input queues,
-which alternate when both wait. Nothing is selected until the arrays are
+which alternate when both wait. The turn passes only in a cycle in which one
+of the queues is taken. Nothing is selected until the arrays are
 initialized. A command or replay starts only when both conditions below hold:
 
 * the response queue has more free entries than there are commands and
   replays in stages 1 and 2
-* the presence write queue has more free entries than there are commands and
-  replays in stages 1 and 2
+* the presence write queue has more free entries than the commands and
+  replays in stages 1 and 2 can take, where one in stage 2 whose set and hit
+  way were queued at the edge that ended stage 1 takes none
 
 Both counts are those of the cycle before the edge, so an entry freed at an
 edge is reserved again one edge later at the earliest. Four response entries

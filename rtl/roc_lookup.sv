@@ -33,6 +33,7 @@ module roc_lookup
   input  logic [1:0]                select_acquire,
 
   output logic [1:0]                lookups_in_flight,
+  output logic [1:0]                queue_claims,
   output logic                      tag_port_taken,
   output logic                      probe_capture,
   output logic [REGION_W-1:0]       probe_region,
@@ -126,6 +127,8 @@ module roc_lookup
   output logic [SET_W-1:0]          wq_drop_set,
   output logic [1:0]                wq_drop_way,
   output logic [3:0]                wq_way_busy,
+  output logic [SET_W-1:0]          wq_next_set,
+  input  logic [3:0]                wq_next_queued,
 
   // Answer and events
   output logic                      response_push,
@@ -346,6 +349,7 @@ module roc_lookup
   logic                   s2_hit;
   logic [1:0]             s2_hit_way;
   logic                   s2_parity_error;
+  logic                   s2_queued;
   logic [3:0]             s2_owned;
   logic [STORED_TAG_W-1:0] s2_stored [4];
   logic                   s2_same_line_ahead;
@@ -399,6 +403,7 @@ module roc_lookup
       s2_hit          <= hit;
       s2_hit_way      <= hit_way;
       s2_parity_error <= way_parity_ok != 4'b1111;
+      s2_queued       <= wq_next_queued[hit_way];
     end
   end
 
@@ -413,6 +418,12 @@ module roc_lookup
   end
 
   assign lookups_in_flight = 2'(s1_lookup) + 2'(s2_valid && (s2_command || s2_replay));
+
+  // A decided lookup whose set and hit way were queued at edge 4 claims no
+  // queue entry, because that entry cannot drain while its way is read or
+  // decided and the grant merges into it.
+  assign wq_next_set  = s1_set;
+  assign queue_claims = 2'(s1_lookup) + 2'(s2_valid && (s2_command || s2_replay) && !s2_queued);
 
   // ========================================================================
   // Edge 5: decision

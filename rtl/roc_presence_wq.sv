@@ -14,6 +14,9 @@ module roc_presence_wq
   output logic                   bypass_hit,
   output logic [63:0]            bypass_vector,
 
+  input  logic [SET_W-1:0]       next_set,
+  output logic [3:0]             next_queued,
+
   input  logic                   write,
   input  logic [63:0]            write_vector,
 
@@ -58,6 +61,19 @@ module roc_presence_wq
       if (lookup_match[entry]) begin
         bypass_hit    = 1'b1;
         bypass_vector = entry_vector[entry];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Ways queued for the lookup one stage behind
+  // ------------------------------------------------------------------------
+
+  always_comb begin
+    next_queued = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (valid[entry] && entry_set[entry] == next_set) begin
+        next_queued[entry_way[entry]] = 1'b1;
       end
     end
   end

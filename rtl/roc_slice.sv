@@ -145,6 +145,7 @@ module roc_slice
 
   // Pipeline state
   logic [1:0]          lookups_in_flight;
+  logic [1:0]          queue_claims;
   logic                tag_port_taken;
   logic                probe_capture;
   logic [REGION_W-1:0] probe_region;
@@ -289,6 +290,8 @@ module roc_slice
   logic [SET_W-1:0]        wq_drop_set;
   logic [1:0]              wq_drop_way;
   logic [3:0]              wq_way_busy;
+  logic [SET_W-1:0]        wq_next_set;
+  logic [3:0]              wq_next_queued;
 
   // Answers and events
   logic                   response_push;
@@ -369,6 +372,7 @@ module roc_slice
     .replay_deny        (replay_deny),
     .replay_taken       (replay_taken),
     .lookups_in_flight  (lookups_in_flight),
+    .queue_claims       (queue_claims),
     .tag_port_taken     (tag_port_taken),
     .response_free      (response_free),
     .wq_free            (wq_free),
@@ -426,6 +430,7 @@ module roc_slice
     .select_deny         (select_deny),
     .select_acquire      (select_acquire),
     .lookups_in_flight   (lookups_in_flight),
+    .queue_claims        (queue_claims),
     .tag_port_taken      (tag_port_taken),
     .probe_capture       (probe_capture),
     .probe_region        (probe_region),
@@ -509,6 +514,8 @@ module roc_slice
     .wq_drop_set         (wq_drop_set),
     .wq_drop_way         (wq_drop_way),
     .wq_way_busy         (wq_way_busy),
+    .wq_next_set         (wq_next_set),
+    .wq_next_queued      (wq_next_queued),
     .response_push       (response_push),
     .response_data       (response_data),
     .event_grant         (event_grant),
@@ -736,6 +743,8 @@ module roc_slice
     .lookup_may_write (wq_may_write),
     .bypass_hit       (wq_bypass_hit),
     .bypass_vector    (wq_bypass_vector),
+    .next_set         (wq_next_set),
+    .next_queued      (wq_next_queued),
     .write            (wq_write),
     .write_vector     (wq_vector),
     .drop             (wq_drop),

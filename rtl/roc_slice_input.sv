@@ -52,6 +52,7 @@ module roc_slice_input
   output logic                       replay_taken,
 
   input  logic [1:0]                 lookups_in_flight,
+  input  logic [1:0]                 queue_claims,
   input  logic                       tag_port_taken,
   input  logic [2:0]                 response_free,
   input  logic [2:0]                 wq_free,
@@ -223,7 +224,7 @@ module roc_slice_input
   logic       favour;
 
   assign tag_free    = !tag_port_taken;
-  assign lookup_room = response_free > 3'(lookups_in_flight) && wq_free > 3'(lookups_in_flight);
+  assign lookup_room = response_free > 3'(lookups_in_flight) && wq_free > 3'(queue_claims);
 
   for (genvar port = 0; port < 2; port++) begin : g_want
     assign port_want[port] = queue_ready[port]
