@@ -1,0 +1,124 @@
+.. ==========================================================================
+.. 2026-12-24-slice-lookup-rate.rst : presence queue stall and queue turn
+.. ==========================================================================
+
+==========================================
+Slice lookup rate and the input-queue turn
+==========================================
+
+Two faults of the slice arbiter held back its lookups. The presence-queue
+stall kept a slice below one lookup per cycle for hits spread over a few
+regions, and the turn between the two input queues went back to port 0
+whenever a replay took a cycle. Both were found at ``roc_top`` with the
+testbench's agents and a throw-away stimulus at slice 2, then checked with
+the testbench runs written for them. The slice has not been synthesized
+into a new layout with these changes.
+
+1. Presence-queue stall
+=======================
+
+A lookup started only when the presence write queue had more free entries
+than there were lookups in stages 1 and 2. Hits to way 0 read that way's
+SRAM in every cycle, so the entries of way 0 never drained. Two regions in
+way 0 of two sets kept two entries, two were free, and a lookup started in
+two cycles of three. The stall itself is needed (design review R2-04), but it
+counted an entry for a lookup in stage 2 that would merge into an entry
+already queued.
+
+The queue now reports, for the set in stage 1, the ways that have a valid
+entry. The lookup registers at edge 4 whether its hit way is among them, and
+a lookup in stage 2 with that flag claims no entry in the stall. The entry
+cannot leave before the merge, because its way is read in stage 1 and
+decided in stage 2, and a drop comes only from a free operation, which is
+not a lookup. The lookup in stage 1 and the one being selected still count
+one entry each, since their ways are not known in time.
+
+The logic added is one 8-bit set compare per entry from registers, a 4:1
+selection by the hit way ahead of one stage 2 flop, and the changed count
+into the arbiter's existing compare. Nothing is added between the tag SRAM's
+output and an SRAM pin.
+
+2. Input-queue turn
+===================
+
+The turn register loaded in every cycle in which both queues waited, and
+took ``take_port[0]``. When a replay or recall step took the cycle, that was
+0, and port 0 won the next free cycle again. It now loads only in a cycle in
+which a queue is taken. The round-robin pointers of the gather, the
+home-agent port and the snoop merge were read for the same pattern. Each
+moves only in a cycle in which its pick is served.
+
+3. Results
+==========
+
+The stimulus at slice 2 sends 400 commands from both ports, a new line of
+each region in turn, with every line done 10 cycles after its grant. The
+rates below are lookups per cycle from the first to the last lookup.
+
+==================================== ======== ========
+Stream                               Before   After
+==================================== ======== ========
+one region                           1.000    1.000
+two regions of one set               0.802    1.000
+two regions in way 0 of two sets     0.669    1.000
+eight regions in way 0 of eight sets 0.446    0.472
+==================================== ======== ========
+
+For the turn, 40 commands parked behind an acquire are replayed while both
+ports offer hits. The table gives the lookups of each port during the replay
+and the longest wait for an answer.
+
+=================================== ============= =============
+Replay beside both ports            Before        After
+=================================== ============= =============
+lookups of port 0 and port 1        43 and 6      25 and 25
+longest wait, port 0 and port 1     20 and 135    25 and 25
+=================================== ============= =============
+
+The testbench's own checks of both faults, in the latency and gather runs,
+were run on the design before and after the change:
+
+.. code-block:: text
+
+   before:
+   ERROR cycle 4525: lookup rate, two regions of two sets in way 0: 200 grants of slice 3
+     took 300 cycles (0.667 per cycle), over 202; a slice does one lookup per cycle (11)
+   ERROR cycle 27119: replay beside ports: ports 0 and 1 had 38 and 0 lookups during the
+     replay; the input queues alternate when both wait (slice datasheet, 2.3)
+   after:
+   lookup rate: slice 3, two regions of two sets in way 0: 200 grants in 200 cycles, 1.000 per cycle
+   replay beside ports: 40 replays in 79 cycles, hits of ports 0 and 1 20 and 19, longest
+     waits 25 and 25 cycles
+   ERROR cycle 5814: lookup rate, eight regions of eight sets in way 0: 200 grants of slice 3
+     took 425 cycles (0.471 per cycle), over 202; a slice does one lookup per cycle (11)
+
+Before the change the latency run had three errors (two sets, one set, eight
+sets) and the gather run two. After it the gather run passes and the latency
+run has the one error above.
+
+4. Eight rows of one way
+========================
+
+The eight-region stream stays below one lookup per cycle, and the latency
+run fails on it. Every grant writes a whole presence row, because the macro
+has no write mask, so a row that leaves the queue costs a write when it
+drains and a read at its next lookup, both on way 0's single port. Of eight
+rows visited in turn, a row that stays queued holds an entry for all eight
+cycles and one that leaves holds an entry for at least one, so with four
+entries at most three rows stay. The other five need ten accesses in eight
+lookups, which bounds the rate at 0.8 however the queue drains. A trial that
+left out the SRAM read of a queued row and drained in its slot reached
+0.573, and was not taken. One lookup per cycle for this stream needs a
+larger queue, reads of queued rows left out, and a claim rule that knows
+the way of the lookup in stage 1. That is a change of the plan's queue and
+is left open.
+
+5. Not done
+===========
+
+- The slice was not placed, routed or timed with the change, so its effect
+  on the 1.0 GHz slack is not known.
+- The pipeline model still starts a lookup only while the free entries
+  outnumber the lookups in flight, the rule before this change. It was not
+  run again.
+- Equivalence and gate-level simulation were not run on the new RTL.
