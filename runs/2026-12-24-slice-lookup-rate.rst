@@ -11,8 +11,8 @@ stall kept a slice below one lookup per cycle for hits spread over a few
 regions, and the turn between the two input queues went back to port 0
 whenever a replay took a cycle. Both were found at ``roc_top`` with the
 testbench's agents and a throw-away stimulus at slice 2, then checked with
-the testbench runs written for them. The slice has not been synthesized
-into a new layout with these changes.
+the testbench runs written for them. The slice has been synthesized with
+the changes but not laid out.
 
 1. Presence-queue stall
 =======================
@@ -95,6 +95,9 @@ were run on the design before and after the change:
 Before the change the latency run had three errors (two sets, one set, eight
 sets) and the gather run two. After it the gather run passes and the latency
 run has the one error above.
+
+The flow's synthesis of the slice with the change (rtl-rate-1) gives 23,978
+cells, against 23,974 at flow-slice-11.
 
 4. Eight rows of one way
 ========================
