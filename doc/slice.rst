@@ -359,9 +359,11 @@ while the slice is in reset.
 Every grant writes the whole new vector of its set and way into the queue,
 merged with an entry of the same set and way if there is one. A lookup takes
 the queued vector instead of the SRAM's when one matches. One entry of each
-way drains in a cycle when that way's SRAM is neither read nor zeroed and
-the lookup being decided cannot write that way. The recall end zeroes its row
-directly and drops a queued write of that set and way.
+way drains in a cycle when that way's SRAM is neither read nor zeroed. The
+entry of the set and way that the lookup being decided may write is held
+back in that cycle, and entries of other sets of that way may drain. The
+set match is registered at the edge that ends stage 1. The recall end
+zeroes its row directly and drops a queued write of that set and way.
 
 4.8 Outbound registers
 ----------------------

@@ -66,13 +66,25 @@ module roc_presence_wq
   end
 
   // ------------------------------------------------------------------------
-  // Ways queued for the lookup one stage behind
+  // Set match for the lookup one stage behind
   // ------------------------------------------------------------------------
+
+  logic [DEPTH-1:0] next_match;
+  logic [DEPTH-1:0] decided_match;
+
+  // An entry filled at the edge takes the set of the lookup being decided
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_next
+    assign next_match[entry] = valid[entry] ? entry_set[entry] == next_set : lookup_set == next_set;
+
+    always_ff @(posedge clk) begin
+      decided_match[entry] <= next_match[entry];
+    end
+  end
 
   always_comb begin
     next_queued = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      if (valid[entry] && entry_set[entry] == next_set) begin
+      if (valid[entry] && next_match[entry]) begin
         next_queued[entry_way[entry]] = 1'b1;
       end
     end
@@ -85,11 +97,15 @@ module roc_presence_wq
   logic [DEPTH-1:0] drainable;
   logic [DEPTH-1:0] drained;
 
-  // Entries of the way that the lookup being decided may write are held
-  // back, so a merge never meets its own entry draining. The way alone is
-  // compared, to keep the set compare off the SRAM's path.
+  // The entry that the lookup being decided may merge into is held back,
+  // so a merge never meets its own entry draining. Its set match is
+  // registered a stage early to keep the set compare off the SRAM's path.
+  // Other sets of that way drain, because a lookup that merges in every
+  // other cycle would otherwise keep them queued and hold the free count
+  // below the arbiter's stall.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_drainable
-    assign drainable[entry] = valid[entry] && !(lookup_may_write && entry_way[entry] == lookup_way);
+    assign drainable[entry] = valid[entry]
+                              && !(lookup_may_write && decided_match[entry] && entry_way[entry] == lookup_way);
   end
 
   always_comb begin
