@@ -28,15 +28,39 @@ already queued.
 The queue now reports, for the set in stage 1, the ways that have a valid
 entry. The lookup registers at edge 4 whether its hit way is among them, and
 a lookup in stage 2 with that flag claims no entry in the stall. The entry
-cannot leave before the merge, because its way is read in stage 1 and
-decided in stage 2, and a drop comes only from a free operation, which is
-not a lookup. The lookup in stage 1 and the one being selected still count
-one entry each, since their ways are not known in time.
+cannot leave before the merge, because its way is read in stage 1 and its
+set and way are held back from draining in stage 2, and a drop comes only
+from a free operation, which is not a lookup. The lookup in stage 1 and the
+one being selected still count one entry each, since their ways are not
+known in time.
 
-The logic added is one 8-bit set compare per entry from registers, a 4:1
-selection by the hit way ahead of one stage 2 flop, and the changed count
-into the arbiter's existing compare. Nothing is added between the tag SRAM's
-output and an SRAM pin.
+This claim rule alone made the workload run worse. The queue held back
+every entry of the way that the decided lookup could write, whatever its
+set. With three rows of way 0 queued and one entry free, the arbiter
+stalled while stage 1 held a lookup and started one while stage 2 held a
+merging lookup. Way 0 was then read by stage 1 or held back by stage 2 in
+every cycle, none of the three rows drained, and the slice ran at one
+lookup in two cycles until the traffic moved on. A trace of slice 3 at
+seed 2 shows the pattern (queue entries as set/way):
+
+.. code-block:: text
+
+   4385  stage 1 set 203  free 1  claims 1  no start   queue 180/0 39/0 203/0
+   4386  stage 2 set 203  free 1  claims 0  start      queue 180/0 39/0 203/0
+   4387  stage 1 set 203  free 1  claims 1  no start   queue 180/0 39/0 203/0
+   4388  stage 2 set 203  free 1  claims 0  start      queue 180/0 39/0 203/0
+
+The rule before the change stalled until both stages were empty, and way 0
+drained in that gap. Now only the entry of the decided lookup's own set and
+way is held back, and other sets of that way drain beside it. The set match
+for each entry is registered at edge 4 from the set in stage 1, and an
+entry filled at that edge takes the set of the lookup that fills it.
+
+The logic added is one 8-bit set compare per entry from registers and a
+4:1 selection by the hit way ahead of one stage 2 flop, the changed count
+into the arbiter's existing compare, and one more 8-bit compare with four
+flops for the registered set match, which adds one AND input to the drain
+condition. Nothing is added between the tag SRAM's output and an SRAM pin.
 
 2. Input-queue turn
 ===================
@@ -61,8 +85,41 @@ Stream                               Before   After
 one region                           1.000    1.000
 two regions of one set               0.802    1.000
 two regions in way 0 of two sets     0.669    1.000
-eight regions in way 0 of eight sets 0.446    0.472
+eight regions in way 0 of eight sets 0.446    0.573
 ==================================== ======== ========
+
+The workload run was repeated with ``+seed`` 1 to 12. The table gives the
+stalled request-port cycles on the RTL before the change, with the claim
+rule alone, and with the claim rule and the drain by set.
+
+======== ======== ============ ==========
+Seed     Before   Claim rule   After
+======== ======== ============ ==========
+1        0        0            0
+2        0        13           0
+3        0        2            0
+4        0        0            0
+5        0        17           0
+6        0        6            0
+7        0        10           0
+8        0        0            0
+9        0        6            0
+10       0        14           0
+11       0        13           0
+12       0        4            0
+======== ======== ============ ==========
+
+With the claim rule alone, every seed with stalls failed with fewer than
+6000 lines granted from the window, for example:
+
+.. code-block:: text
+
+   workload: 5987 lines granted from the window, 0 retries, 13 stalled port cycles, ...
+   ERROR cycle 4636: workload: 5987 lines of 6000 granted from the window; both
+     ports must take a word every cycle (11)
+
+After the change every seed grants 6000 lines. The stalls before the change
+were read at 788b8d1 with the same bench.
 
 For the turn, 40 commands parked behind an acquire are replayed while both
 ports offer hits. The table gives the lookups of each port during the replay
@@ -109,9 +166,9 @@ drains and a read at its next lookup, both on way 0's single port. Of eight
 rows visited in turn, a row that stays queued holds an entry for all eight
 cycles and one that leaves holds an entry for at least one, so with four
 entries at most three rows stay. The other five need ten accesses in eight
-lookups, which bounds the rate at 0.8 however the queue drains. A trial that
-left out the SRAM read of a queued row and drained in its slot reached
-0.573, and was not taken. One lookup per cycle for this stream needs a
+lookups, which bounds the rate at 0.8 however the queue drains. The drain
+by set gives 0.573, and a trial that also left out the SRAM read of a
+queued row gave the same. One lookup per cycle for this stream needs a
 larger queue, reads of queued rows left out, and a claim rule that knows
 the way of the lookup in stage 1. That is a change of the plan's queue and
 is left open.
@@ -125,3 +182,5 @@ is left open.
   outnumber the lookups in flight, the rule before this change. It was not
   run again.
 - Equivalence and gate-level simulation were not run on the new RTL.
+- The workload run was checked with ``+seed`` 1 to 12 only. No property
+  proves that a queued row of another set always drains.
