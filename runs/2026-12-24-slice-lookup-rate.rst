@@ -146,8 +146,8 @@ were run on the design before and after the change:
    lookup rate: slice 3, two regions of two sets in way 0: 200 grants in 200 cycles, 1.000 per cycle
    replay beside ports: 40 replays in 79 cycles, hits of ports 0 and 1 20 and 19, longest
      waits 25 and 25 cycles
-   ERROR cycle 5814: lookup rate, eight regions of eight sets in way 0: 200 grants of slice 3
-     took 425 cycles (0.471 per cycle), over 202; a slice does one lookup per cycle (11)
+   ERROR cycle 5749: lookup rate, eight regions of eight sets in way 0: 200 grants of slice 3
+     took 350 cycles (0.571 per cycle), over 202; a slice does one lookup per cycle (11)
 
 Before the change the latency run had three errors (two sets, one set, eight
 sets) and the gather run two. After it the gather run passes and the latency
