@@ -132,13 +132,15 @@ lookup with an older tag read is decided by the time the tag write itself is.
 
 The arbiter takes its sources in this order: acquire-response operations,
 recall steps, the head of the snoop queue, replays, and the two input queues,
-which alternate when both wait. Nothing is selected until the arrays are
+which alternate when both wait. The turn passes only in a cycle in which one
+of the queues is taken. Nothing is selected until the arrays are
 initialized. A command or replay starts only when both conditions below hold:
 
 * the response queue has more free entries than there are commands and
   replays in stages 1 and 2
-* the presence write queue has more free entries than there are commands and
-  replays in stages 1 and 2
+* the presence write queue has more free entries than the commands and
+  replays in stages 1 and 2 can take, where one in stage 2 whose set and hit
+  way were queued at the edge that ended stage 1 takes none
 
 Both counts are those of the cycle before the edge, so an entry freed at an
 edge is reserved again one edge later at the earliest. Four response entries
@@ -370,9 +372,11 @@ while the slice is in reset.
 Every grant writes the whole new vector of its set and way into the queue,
 merged with an entry of the same set and way if there is one. A lookup takes
 the queued vector instead of the SRAM's when one matches. One entry of each
-way drains in a cycle when that way's SRAM is neither read nor zeroed and
-the lookup being decided cannot write that way. The recall end zeroes its row
-directly and drops a queued write of that set and way.
+way drains in a cycle when that way's SRAM is neither read nor zeroed. The
+entry of the set and way that the lookup being decided may write is held
+back in that cycle, and entries of other sets of that way may drain. The
+set match is registered at the edge that ends stage 1. The recall end
+zeroes its row directly and drops a queued write of that set and way.
 
 4.8 Outbound registers
 ----------------------
