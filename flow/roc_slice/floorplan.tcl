@@ -185,9 +185,32 @@ set_io_pin_constraint -pin_names $inner       -region top:$logic_west-$logic_eas
 set_io_pin_constraint -pin_names $outer_link  -region bottom:$logic_west-$link_east
 set_io_pin_constraint -pin_names $outer_agent -region bottom:$link_east-$outer_east
 
-# The clock pin sits mid-way along the inner edge
+# The clock pin sits mid-way along the inner edge, on the nearest track of
+# its layer and wholly inside the outline. place_pin centres its shape on
+# the location it is given, so a shape at the edge stood half beyond it, and
+# a location on the cell grid (0.432 um) lay 0.012 um off the M5 tracks; the
+# top's router then found no access point and the ECO stage added a shape on
+# the track. The shape is now drawn here, on the track, from the edge down.
+set pin_track_layer [[[ord::get_db] getTech] findLayer $pin_layer]
+set pin_track_grid  [$block findTrackGrid $pin_track_layer]
+lassign [$pin_track_grid getGridPatternX 0] track_origin track_count track_step
 set clock_x [snap [expr { ($logic_west + $logic_east) / 2.0 }] $width_grid]
-place_pin -pin_name clk -layer $pin_layer -location [list $clock_x $height] -pin_size {0.024 0.192}
+set clock_x [expr { [um $track_origin] + round(($clock_x - [um $track_origin]) / [um $track_step]) * [um $track_step] }]
+set clock_pin_width  0.024
+set clock_pin_length 0.192
+place_pin -pin_name clk -layer $pin_layer -location [list $clock_x [expr { $height - $clock_pin_length / 2.0 }]] \
+  -pin_size [list $clock_pin_width $clock_pin_length]
+set clock_bterm [$block findBTerm clk]
+foreach bpin [$clock_bterm getBPins] {
+  odb::dbBPin_destroy $bpin
+}
+set clock_bpin [odb::dbBPin_create $clock_bterm]
+odb::dbBox_create $clock_bpin $pin_track_layer \
+  [dbu [expr { $clock_x - $clock_pin_width / 2.0 }]] [dbu [expr { $height - $clock_pin_length }]] \
+  [dbu [expr { $clock_x + $clock_pin_width / 2.0 }]] [dbu $height]
+$clock_bpin setPlacementStatus FIRM
+puts [format "clk pin on %s at x %.3f um, %.3f to %.3f um" $pin_layer $clock_x \
+  [expr { $height - $clock_pin_length }] $height]
 
 # A quick placement without pins lets the pin placer face each pin to its
 # logic. The placement stage starts afresh.

@@ -58,14 +58,11 @@ set min_routing_layer   M2
 set max_routing_layer   M6
 
 # Shapes that the ECO stage adds to pins of the routed slice: pin, layer,
-# box in um. The floorplan places clk 0.012 um west of the M5 tracks and
-# half beyond the north edge, and the top's router found no access point for
-# it (run record of the top's pin access). Its wire comes up on the M5 track
-# at 56.22 um and reaches the pin by an M6 jog, so a shape on that track at
-# the edge gives the top a pin on the track, with no new routing.
-set eco_pin_shapes {
-  clk M5 {56.208 139.236 56.232 139.320}
-}
+# box in um. None: the floorplan draws clk on its M5 track inside the
+# outline (flow/roc_slice/floorplan.tcl), where the ECO stage once added a
+# shape on the track because the pin stood 0.012 um off it and half beyond
+# the north edge (run record of the top's pin access).
+set eco_pin_shapes {}
 # Setup misses left after routing are repaired on the routed database
 # (flow/eco_setup.tcl). The plan aims at 15 ps: on the first plan, aimed at
 # 5 ps, the full route that follows it took the worst path from a planned
@@ -82,7 +79,12 @@ set m5_strap_width      0.12
 set m5_strap_spacing    0.072
 set m5_strap_pitch      5.4
 set m5_strap_offset     0.3
-set regfile_m5_pitch    1.08
+# The pending register file's own M5 straps. At a 1.08 um pitch its terminal
+# dropped 0.861% at 1.25 times full load against the slice's 0.75% share
+# (checks-ir-9, checks-ir-10), with 7 straps a net across its 8.36 um and
+# its 19 M4 supply pins a net reached only where they cross; at 0.54 um each
+# pin has twice the crossings, vias and parallel straps.
+set regfile_m5_pitch    0.54
 set m6_strap_width      0.288
 set m6_strap_spacing    0.096
 set m6_strap_pitch      5.4
