@@ -469,7 +469,7 @@ Check                                      Result
 and 48 tracker entries
 Yosys elaboration with ``read_slang``      no latch, no multiply driven net, no check problem
 Synthesis at 24, 32 and 48 entries         section 1
-Top-level bench, all 15 runs               pass: 128 GB/s, 7-cycle hits, no workload retry,
+Top-level bench, all twelve runs           pass: 128 GB/s, 7-cycle hits, no workload retry,
                                            line completion time 20 cycles
 Bench line and branch coverage             pass
 Icarus elaboration and reset               no control output unknown after reset
