@@ -354,6 +354,150 @@
   endtask
 
   // ========================================================================
+  // Kept ways beside a held way in a full set
+  // ========================================================================
+
+  task automatic wait_owner(logic [REGION_W-1:0] region, owner_t owner, int limit, string what);
+    longint start;
+    start = model.cycle;
+    while (model.region_state(region).owner != owner && model.cycle - start < limit)
+      @(posedge clk);
+    if (model.region_state(region).owner != owner)
+      fail($sformatf("%s: region %h not %s within %0d cycles", what, region, owner.name(), limit));
+  endtask
+
+  function automatic int unanswered(int handles[$]);
+    int count;
+    count = 0;
+    foreach (handles[index])
+      if (!link.answered(handles[index]))
+        count++;
+    return count;
+  endfunction
+
+  // Way 0 of the set is held by an acquisition, and two regions granted after it wait behind a long
+  // replay with their ways kept, the later one from the slice's sixth list in way 3. The fourth way
+  // holds an older region, the only victim for the next miss. With kept_first set the first kept
+  // region sits in way 1 and the victim in way 2, otherwise the other way round.
+  task automatic case_kept_ways(int slice, bit kept_first);
+    logic [REGION_W-1:0] held;
+    logic [REGION_W-1:0] kept;
+    logic [REGION_W-1:0] victim;
+    logic [REGION_W-1:0] late;
+    logic [REGION_W-1:0] newcomer;
+    logic [REGION_W-1:0] long_list;
+    logic [REGION_W-1:0] fillers[2];
+    int kept_handles[$];
+    int late_handles[$];
+    int long_handles[$];
+    int newcomer_handle;
+    int base;
+    int releases;
+    int open;
+    bit victim_released;
+    longint far;
+    string what;
+    string first;
+    first = kept_first ? "kept region" : "victim";
+    what = $sformatf("kept ways, slice %0d, %s in way 1", slice, first);
+
+    base = kept_first ? 60 : 64;
+    held = fresh(slice, base);
+    kept = fresh(slice, base);
+    victim = fresh(slice, base);
+    late = fresh(slice, base);
+    newcomer = fresh(slice, base);
+    long_list = fresh(slice, base + 1);
+    fillers[0] = fresh(slice, base + 2);
+    fillers[1] = fresh(slice, base + 3);
+    fixed_latencies(5, 1, 1, 4);
+    home.other_owner_cycles = 0;
+    answer_limit = REPLAY_ANSWER_LIMIT;
+    track_start();
+    far = model.cycle + 100000;
+
+    // Way 0 held by an acquisition
+    home.hold_response_until[longint'(held)] = far;
+    void'(track_send(0, {held, 6'd0}));
+    wait_owner(held, ACQUIRING, 100, what);
+
+    // Ways 1 and 2
+    home.hold_response_until[longint'(kept)] = far;
+    if (!kept_first)
+      own_region(1, victim, what);
+    for (int line = 0; line < 4; line++)
+      kept_handles.push_back(track_send(line % 2, {kept, 6'(line)}));
+    wait_owner(kept, ACQUIRING, 100, what);
+    if (kept_first)
+      own_region(1, victim, what);
+
+    // Long list and first filler, granted just ahead of the kept region
+    home.hold_response_until[longint'(long_list)] = far;
+    home.hold_response_until[longint'(fillers[0])] = far;
+    for (int line = 0; line < 36; line++)
+      long_handles.push_back(track_send(line % 2, {long_list, 6'(line)}));
+    void'(track_send(0, {fillers[0], 6'd0}));
+    wait_owner(fillers[0], ACQUIRING, 100, what);
+    while (!link.accepted_at.exists(long_handles[35]) && !tracked_overdue) begin
+      @(posedge clk);
+      void'(track_open(REPLAY_GRANT_LIMIT, 0, what));
+    end
+    home.release_response(long_list, 0);
+    home.release_response(kept, 2);
+    home.release_response(fillers[0], 4);
+    wait_owner(fillers[0], BLOCK_OWNS, 40, what);
+
+    // Second filler, then the region of the sixth list in way 3
+    void'(track_send(0, {fillers[1], 6'd0}));
+    wait_owner(fillers[1], ACQUIRING, 60, what);
+    for (int line = 0; line < 2; line++)
+      late_handles.push_back(track_send(line % 2, {late, 6'(line)}));
+    wait_owner(late, BLOCK_OWNS, 60, what);
+    cycles(10);
+
+    // The miss that needs a victim
+    releases = home.releases_seen;
+    victim_released = 0;
+    newcomer_handle = track_send(0, {newcomer, 6'd0});
+    while (!link.accepted_at.exists(newcomer_handle) && !tracked_overdue) begin
+      @(posedge clk);
+      void'(track_open(REPLAY_GRANT_LIMIT, 0, what));
+    end
+    cycles(12);
+    if (unanswered(kept_handles) != kept_handles.size() || unanswered(late_handles) != late_handles.size())
+      fail($sformatf("%s: a kept region's commands were replayed before the new region's miss, so no way was kept at it", what));
+    home.release_response(held, 0);
+
+    // No kept region released before its parked commands are answered
+    do begin
+      @(posedge clk);
+      if (home.releases_seen != releases) begin
+        releases = home.releases_seen;
+        if (home.last_release == victim)
+          victim_released = 1;
+        if (home.last_release == kept && unanswered(kept_handles) != 0)
+          fail($sformatf("%s: region %h of way %0d released with %0d of its commands parked before its grant unanswered (9.3)",
+                         what, kept, kept_first ? 1 : 2, unanswered(kept_handles)));
+        if (home.last_release == late && unanswered(late_handles) != 0)
+          fail($sformatf("%s: region %h of way 3 released with %0d of its commands parked before its grant unanswered (9.3)",
+                         what, late, unanswered(late_handles)));
+      end
+      open = track_open(REPLAY_GRANT_LIMIT, 0, what);
+    end while (open != 0);
+    track_finish(SET_STALL_LIMIT, what);
+    usual_latencies();
+
+    // The only free way was the victim's, so the miss takes it at once.
+    if (link.by_handle[newcomer_handle].retries != 0)
+      fail($sformatf("%s: command for the new region answered retry %0d times while way %0d was free for it (9.3)",
+                     what, link.by_handle[newcomer_handle].retries, kept_first ? 2 : 1));
+    if (!victim_released)
+      fail($sformatf("%s: the region in way %0d was not released for the new region (9.3)", what, kept_first ? 2 : 1));
+    if (!tracked_overdue)
+      wait_quiet(600, what);
+  endtask
+
+  // ========================================================================
   // Run
   // ========================================================================
 
@@ -370,5 +514,9 @@
     case_snoop_at_victim_end();
     for (int slice = 0; slice < 8; slice++)
       case_snoop_waits_for_replay(slice);
+    for (int slice = 0; slice < 8; slice++) begin
+      case_kept_ways(slice, 1);
+      case_kept_ways(slice, 0);
+    end
     final_checks("cases");
   endtask

@@ -126,6 +126,18 @@ package roc_home_pkg;
       snoop_after_response.delete(longint'(region));
     endfunction
 
+    // A held acquire response of the region leaves after delay cycles.
+    function void release_response(logic [REGION_W-1:0] region, int delay);
+      foreach (responses[index])
+        if (responses[index].data[33:0] == region) begin
+          roc_home_message message;
+          message = responses[index];
+          responses.delete(index);
+          raw_response(message.data[HA_RSP_W-1:0], delay);
+          return;
+        end
+    endfunction
+
     function int snoop_tag_of(logic [REGION_W-1:0] region);
       foreach (snoops[index])
         if (snoops[index].data[33:0] == region)
