@@ -333,13 +333,14 @@ Run                  Content
                      behind its region's list while the set fails parity, which must
                      be granted at its replay and not counted; then traffic
 ``test=cases``       the protocol counterexamples (section 6.1), then a snoop that
-                     waits for its region's replay in a full set (section 4.1)
+                     waits for its region's replay in a full set and a miss beside
+                     two kept ways (section 4.1)
 ==================== ================================================================
 
 4.1 Steps in one set
 --------------------
 
-Two steps check that a set with more regions than ways keeps making progress.
+Three steps check that a set with more regions than ways keeps making progress.
 Every partner delay in them is fixed, so each step repeats exactly, and each
 bounds the wait of every command and snoop that it sends.
 
@@ -363,6 +364,20 @@ is on another list. The step fails if X's response comes after the long list's
 last grant, because it has then missed the state it is meant to reach. Line
 dones come 6 cycles after their grants, back-invalidate answers after 2
 cycles, acquire responses after 4 and resent commands after 1.
+
+The third step, also in the cases run and in every slice, tests the victim
+choice beside kept ways. Way 0 of a set is held by an acquisition whose
+response is withheld, ways 1 and 2 hold an owned region and a region with
+four commands parked behind its acquisition, and way 3 goes to a region whose
+list is the sixth of the slice. Both parked regions are granted while a list
+of 36 commands holds the replay engine, so their ways are still kept when a
+new region misses in the set, and the owned region is its only victim. The
+step runs once with the kept region in way 1 and once with the owned region
+there. It fails if a kept region is released while a command parked before
+its grant is unanswered, if the new command is answered ``retry``, or if the
+owned region is not released. Line dones come 5 cycles after their grants,
+back-invalidate answers after 1 cycle, acquire responses after 4 and resent
+commands after 1, and the bounds are those of the other cases step.
 
 The bounds follow from these delays. In the crossings step a region's turn
 takes about 125 cycles: a victim recall of at most four present lines, its
