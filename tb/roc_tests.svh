@@ -159,6 +159,59 @@
     end
   endtask
 
+  // Rows of eight regions in six sets, in a pseudo-random order from a
+  // 16-bit LFSR, fill the presence write queue with more rows than it holds.
+  // The recall of each region must then back-invalidate every line granted.
+  task automatic queue_then_recall(int slice);
+    logic [REGION_W-1:0] regions[8];
+    int handles[80];
+    int lines[8];
+    logic [15:0] lfsr;
+    int held;
+    int invalidates;
+
+    // Sets 100 and 101 take a second region in way 1
+    foreach (regions[index]) begin
+      regions[index] = fresh(slice, 100 + index % 6);
+      own_region(index % 2, regions[index], "queue then recall");
+      lines[index] = 0;
+    end
+    wait_quiet(300, "queue then recall, owned");
+
+    // Stream
+    link.line_done_min = 10;
+    link.line_done_max = 10;
+    lfsr = 16'h7335;
+    foreach (handles[step]) begin
+      int pick;
+      repeat (4)
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+      pick = int'(lfsr[7:0]) % 8;
+      handles[step] = link.send(lfsr[9] ? 1 - step % 2 : step % 2, OP_WRITE,
+                                {regions[pick], 6'(lines[pick])}, 0, 0);
+      lines[pick]++;
+    end
+    foreach (handles[step]) begin
+      wait_answer(handles[step], 1200, "queue then recall");
+      expect_status(handles[step], int'(STATUS_GRANTED), "queue then recall");
+    end
+    link.line_done_min = 20;
+    link.line_done_max = 60;
+    wait_quiet(300, "queue then recall, stream");
+
+    // Recall of every region
+    held = 0;
+    foreach (regions[index])
+      held += model.region_state(regions[index]).held_lines;
+    invalidates = invalidates_sent;
+    foreach (regions[index])
+      void'(home.snoop(regions[index]));
+    wait_quiet(1500, "queue then recall, recall");
+    if (invalidates_sent - invalidates != held)
+      fail($sformatf("queue then recall: recalls of 8 regions of slice %0d sent %0d back-invalidates for %0d held lines (3.3)",
+                     slice, invalidates_sent - invalidates, held));
+  endtask
+
   // ========================================================================
   // Latency, with commands, completions and home-agent words to idle slices
   // ========================================================================
@@ -227,6 +280,9 @@
 
     // Lookup rate of one slice
     lookup_rates(3);
+
+    // Presence write queue full, then recalls
+    queue_then_recall(0);
     final_checks("latency");
   endtask
 
