@@ -254,7 +254,10 @@ Run                  Content
                      ``hit_latency_cycles``; acquire answers, a line done and a snoop
                      each reach an idle slice alone; then the lookup rate of slice 3
                      for streams into one region, two regions in way 0 of two sets,
-                     two regions of one set and eight regions in way 0 of eight sets
+                     two regions of one set and eight regions in way 0 of eight sets,
+                     then a stream into eight regions in six sets of slice 0, whose
+                     rows outnumber the presence write queue's entries, and a recall
+                     of each region
 ``test=core_reset``  core reset alone for 60 cycles in full traffic with snoops
                      and commands parked in every slice, pass-through traffic, a
                      register read during the reset, the flush finished 420 cycles
@@ -427,6 +430,13 @@ recall, and the response queue and credits sustain one lookup per cycle, so
 no idle cycle is due. The two cycles allowed are the resolution of a window
 of 200 grants, which still separates 1.0 from the 0.8 of the best failing
 stream by 40 cycles.
+
+After the rate streams, 80 commands go to eight regions of slice 0 in six
+sets, in an order taken from a 16-bit LFSR with a fixed start, and their
+eight rows outnumber the four entries of the presence write queue. Every
+region is then recalled, and the recalls must send one back-invalidate for
+each line that the accelerator holds (interface specification, section 3.3),
+a count that a lost queued row fails.
 
 While a list is replayed, the arbiter takes one replay every two cycles and
 gives the other cycles to the two input queues in turn (slice datasheet,
