@@ -9,45 +9,36 @@ gather, home-agent port, AXI4-Lite registers, idle control, memory BIST and a
 576-bit pass-through. It is built in ASAP7 at 1.0 GHz from SystemVerilog
 through ORFS synthesis and the project's own OpenROAD stages.
 
-**Status: the slice is signed off (SIGNOFF PASS, signoff-slice-13); the
-top is not.** RTL freeze was declared at 53631d3. One
-`make signoff` has run to its end at both levels on one build from
-committed files (`runs/2026-12-22-full-pass.rst`,
-`runs/2026-12-23-full-pass-signoff.rst`).
+**Status: nothing is signed off on the current RTL.** Six repairs were
+made to the RTL and the constraints after the last layouts: a way made owned
+by a granted acquire stays out of the victim choice until its parked commands
+are answered (set livelock), the replay engine takes ready lists in turn and
+leaves a list after a retried replay (snoop and replay deadlock), the
+presence write queue's stall and drain let a slice start one lookup per cycle
+for streams into one or two rows of a way, the input queues' turn passes only
+when a queue is taken, the register port's ready and valid registers are
+cleared while both resets hold the divider, and `scan_en` is timed in shift
+mode against `scan_clk` at both levels. Each repair has a testbench step that
+fails on the RTL before it and passes after it (`runs/2026-12-24-set-livelock.rst`,
+`runs/2026-12-24-slice-lookup-rate.rst`, `runs/2026-12-24-axil-reset.rst`,
+`runs/2026-12-24-scan-enable-timing.rst`). One part stays a miss: a stream of
+new lines into three or more rows of one way runs below one lookup per cycle
+(0.571 for eight rows, `make lookup-rate-eight`).
 
-The slice, routed again with hold buffers at every input of the OR trees
-whose inputs the ECO plan swaps (682ffa1, final-slice-9), passes every
-check of its sign-off run, setup at +0.638 ps at SS and hold at +4.758 ps
-at FF among them (signoff-slice-12); that run ended in FAIL only on the
-pending slack row, under which nothing failed any more. Run again with the
-row narrowed to the top, it ends in SIGNOFF PASS with 27 checks passing
-(signoff-slice-13, verdict lines in `runs/signoff-slice-13-summary.txt`).
+The repaired RTL is being laid out again from synthesis. The slice (16dea9d,
+with `clk` on its M5 track inside the outline and the register file's straps
+at 0.54 um) is placed at +1.0 ps at SS (flow-slice-13) and routed in detail
+with no marker at -32.1 ps at SS and FF hold -4.1 ps before its ECO stage
+(back-route-14); the top is placed at -8.6 ps (flow-top-40). Neither level has
+a finished database or a sign-off run of this RTL yet.
 
-The top's latest routed database is final-top-3 (back-top-route-7). Its
-sign-off run (signoff-top-4) was stopped with an earlier working session
-before its end, with setup -125.9 ps at SS on 397 endpoints, FF hold
--14.6 ps, shift hold -96.8 ps, 149 slew pins and 19 LVS shorts; the last
-whole top run is signoff-top-3. The reasons are in
-`runs/2026-12-23-top-wires-and-hold.rst`. The top's next build has a clock
-plan in place of the tree builder's whole-die tree: the clock enters at the
-die's centre line, a hand-built trunk reaches one point above each slice
-column, which drives its slices and taps for the top's gates, and the tree
-builder builds only below the taps (`runs/2026-12-23-top-clock-plan.rst`).
-The top's registers sit at a mean of 527.4 ps at SS against 883.1 ps, the
-slices' clock pins at 261 to 270 ps against 485 to 525 ps, with 3,832 hold
-buffers against 7,333 (checks-clock-1, checks-clock-3). The same build has
-the clock gates with enables from input ports split into groups of at most
-32 bits (a4071ab). Its global route has no overflow and misses setup by
-25.2 ps at SS on 9 endpoints, all in the home-agent port (back-top-gr-15,
-against -73.0 ps and TNS -0.805 ns at back-top-gr-13). It is not routed in
-detail yet.
-
-The slice was built once more with its clock pin on its track inside the
-outline and denser straps at the register file (final-slice-10): the pins
-are right and the register file's drop fell from 0.861% to 0.780%, but the
-build missed setup by 23.3 ps after its ECO stage, so the committed flow
-keeps the signed-off slice of final-slice-9
-(`runs/2026-12-23-slice-pin-and-grid.rst`).
+The figures of the table below that name earlier commits come from the
+layouts of the RTL before the repairs: the slice signed off at SIGNOFF PASS
+on final-slice-9 (signoff-slice-13) and the top's last routed database
+final-top-3, whose sign-off run (signoff-top-4) stopped with setup -125.9 ps
+at SS. The top's clock plan (`runs/2026-12-23-top-clock-plan.rst`) had
+reached global route with no overflow and -25.2 ps at SS on the RTL before
+the repairs (back-top-gr-15) and was not routed in detail.
 
 ![roc_top routed in run final-top-3: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
@@ -63,6 +54,9 @@ power and IR figures of the project's own checks are estimates. Only a
 |---|---|---|---|
 | Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | a61076d, signoff-slice-10 |
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
+| Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | 8e9acee, bench-mut-slice-10 run of the latency run; 3ebb1af, `make lookup-rate-eight` |
+| Every command and snoop answered (set livelock, snoop and replay deadlock) | answered | seven regions in one set: grants within 431 cycles, answers within 254; snoop waiting for a replay answered within 118 (never, before the repairs) | 47c586d, crossings and cases runs (`runs/2026-12-24-set-livelock.rst`) |
+| Repaired RTL, slice after detailed routing | no marker, WNS at least 0 | 0 markers; setup -32.1 ps at SS, FF hold -4.1 ps before the ECO stage (placement +1.0 ps) | 16dea9d, back-route-14, flow-slice-13 |
 | Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
 | Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +0.638 ps on final-slice-9 (+1.34 ps on final-slice-8; -0.36 ps on `busy` on final-slice-7) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
 | Slice hold at FF | WNS at least 0 | +4.758 ps on final-slice-9 with hold buffers at the swapped trees' inputs (-1.31 ps on final-slice-8, `harsp_valid` to `busy`) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11 |
@@ -101,12 +95,15 @@ Closed:
   and finding DR-13 of the design review, and the clock gates with enables
   from input ports split into groups of at most 32 bits (a4071ab), for the
   setup misses on those enables (`runs/2026-12-23-top-gate-enables.rst`,
-  proved equivalent by `make equiv-gates`).
-- The self-checking testbench: twelve runs pass on the RTL of both levels,
-  coverage 99.8% of lines and 98.6% to 98.9% of branches, in CI. Mutants pass
-  their bars (top 30 of 30 and 20 of 20, slice 29 of 30 and 20 of 20 with
-  survivor 13 argued equivalent but not proved, runs bench-mut-top-6 and
-  bench-mut-slice-8; `make mutant13-proof` is undecided, checks-mutant13-1).
+  proved equivalent by `make equiv-gates`). The six repairs of the status
+  above followed (merged at ab2db89, cf7f8ec, 9676a96 and ffa6941).
+- The self-checking testbench: twelve runs pass on the repaired RTL of both
+  levels, coverage 99.9% of lines and 99.0% of branches, in CI (ci-clean-20).
+  Mutants pass their bars (top 30 of 30 and 20 of 20, slice 29 of 30 and
+  20 of 20 with survivor 13 argued equivalent but not proved, runs
+  bench-mut-top-9 and bench-mut-slice-10; the two mutants that survived in
+  the repairs' new logic, top 30 and slice 3, are caught by steps added for
+  them; `make mutant13-proof` is undecided, checks-mutant13-1).
 - Constraints for both levels in func, shift and bist; early constraint runs
   pass on the placed slice and the synthesized top.
 - The slice from a clean build to GDS and hand-off views, three times from
@@ -129,6 +126,17 @@ Closed:
   (`runs/2026-12-22-full-pass.rst`, `runs/2026-12-23-full-pass-signoff.rst`).
 
 Open (the misses are rows of `signoff/pending`):
+
+- The repaired RTL has no finished layout and no sign-off run at either
+  level: its slice is routed before its ECO stage (back-route-14) and its
+  top is placed (flow-top-40). Every layout figure below comes from the RTL
+  before the repairs.
+- Lookup rate: a stream of new lines into eight regions in way 0 of eight
+  sets runs at 0.571 lookups per cycle, and one into three such regions,
+  tried outside the bench, at 0.752. Each new line reads and writes its row
+  of the way's single-port presence SRAM, so the rate falls once a stream's
+  rows in one way outnumber what the four-entry presence write queue keeps
+  (`make lookup-rate-eight` fails, outside CI).
 
 - Top setup: -125.9 ps at SS on 397 endpoints in the stopped run on
   final-top-3 (signoff-top-4); -167.7 ps at SS on 524 endpoints, on wires across the die from
@@ -202,7 +210,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of c92c3ac with an empty HOME passed in 15 minutes 59 seconds (run ci-clean-19); the commits after it change records, the README and the top's clock plan script, which CI does not run (tidied with the same trunk, taps and tree nets).
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 8e9acee with an empty HOME passed in 16 minutes 41 seconds beside a detailed route (run ci-clean-20).
 
 Other targets:
 
