@@ -54,7 +54,7 @@ power and IR figures of the project's own checks are estimates. Only a
 |---|---|---|---|
 | Throughput, sustained workload | at least 128 GB/s | 128.0 GB/s | a61076d, signoff-slice-10 |
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
-| Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | 8e9acee, bench-mut-slice-10 run of the latency run; 3ebb1af, `make lookup-rate-eight` |
+| Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | cf7f8ec, checks-lookup-rate-1 (`make lookup-rate-eight`, which runs all four streams) |
 | Every command and snoop answered (set livelock, snoop and replay deadlock) | answered | seven regions in one set: grants within 431 cycles, answers within 254; snoop waiting for a replay answered within 118 (never, before the repairs) | 47c586d, crossings and cases runs (`runs/2026-12-24-set-livelock.rst`) |
 | Repaired RTL, slice after detailed routing | no marker, WNS at least 0 | 0 markers; setup -32.1 ps at SS, FF hold -4.1 ps before the ECO stage (placement +1.0 ps) | 16dea9d, back-route-14, flow-slice-13 |
 | Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
