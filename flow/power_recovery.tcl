@@ -183,6 +183,40 @@ foreach threshold {150 80 40} {
   if { $round == 40 } {
     error "Vt recovery at $threshold ps: swapped cells still on paths under $margin ps after 40 rounds of undo"
   }
+  # A swap that leaves a pin over its slew limit is undone at the pin's
+  # driver, since the timing undo above sees only setup. An INVx2 driving
+  # twenty loads in the BIST controller went to 378 ps at SS (final-slice-11).
+  for { set round 0 } { $round < 10 } { incr round } {
+    tee -variable text {report_check_types -max_slew -violators}
+    set undo {}
+    foreach line [split $text \n] {
+      if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      set pin [get_pins -quiet $pin_name]
+      if { [llength $pin] == 0 } {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if { [dict exists $swapped $inst] } {
+          dict set undo $inst 1
+        }
+      }
+    }
+    if { [dict size $undo] == 0 } {
+      break
+    }
+    foreach inst [dict keys $undo] {
+      replace_cell {*}[dict get $swapped $inst]
+      dict unset swapped $inst
+      incr undone
+    }
+    refresh_parasitics
+  }
+  if { $round == 10 } {
+    error "Vt recovery at $threshold ps: swapped drivers still over their slew limit after 10 rounds of undo"
+  }
   puts "Vt recovery at $threshold ps: [dict size $swapped] cells moved up, $undone undone"
   summary "$threshold ps"
 }
