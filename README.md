@@ -25,12 +25,15 @@ fails on the RTL before it and passes after it (`runs/2026-12-24-set-livelock.rs
 new lines into three or more rows of one way runs below one lookup per cycle
 (0.571 for eight rows, `make lookup-rate-eight`).
 
-The repaired RTL is being laid out again from synthesis. The slice (16dea9d,
-with `clk` on its M5 track inside the outline and the register file's straps
-at 0.54 um) is placed at +1.0 ps at SS (flow-slice-13) and routed in detail
-with no marker at -32.1 ps at SS and FF hold -4.1 ps before its ECO stage
-(back-route-14); the top is placed at -8.6 ps (flow-top-40). Neither level has
-a finished database or a sign-off run of this RTL yet.
+The repaired RTL was laid out again from synthesis
+(`runs/2026-12-24-repaired-rtl-layout.rst`). Its slice (with `clk` on its M5
+track inside the outline and the register file's straps at 0.54 um) went to
+GDS and views, and its sign-off ends in SIGNOFF OPEN: 27 checks pass and
+setup misses by 4.68 ps at SS on four input-to-gate-enable paths of the
+snoop queue (final-slice-12, signoff-slice-14). The top is placed
+(-8.6 ps, flow-top-40) and globally routed without overflow, missing setup by
+131.0 ps on five enables of home-agent port gates (back-top-gr-17); it is
+not routed in detail.
 
 The figures of the table below that name earlier commits come from the
 layouts of the RTL before the repairs: the slice signed off at SIGNOFF PASS
@@ -56,7 +59,8 @@ power and IR figures of the project's own checks are estimates. Only a
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
 | Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | cf7f8ec, checks-lookup-rate-1 (`make lookup-rate-eight`, which runs all four streams) |
 | Every command and snoop answered (set livelock, snoop and replay deadlock) | answered | seven regions in one set: grants within 431 cycles, answers within 254; snoop waiting for a replay answered within 118 (never, before the repairs) | 47c586d, crossings and cases runs (`runs/2026-12-24-set-livelock.rst`) |
-| Repaired RTL, slice after detailed routing | no marker, WNS at least 0 | 0 markers; setup -32.1 ps at SS, FF hold -4.1 ps before the ECO stage (placement +1.0 ps) | 16dea9d, back-route-14, flow-slice-13 |
+| Repaired RTL, slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, setup -4.68 ps at SS on 4 of 9,679 endpoints (hasnp_valid into the snoop queue's gates); FF hold +8.5 ps; 0 routing markers | 6bd9112, signoff-slice-14, final-slice-12 |
+| Repaired RTL, top global route | no overflow, WNS at least 0 | 0 gcells; setup -131.0 ps at SS on 5 endpoints, enables of home-agent port gates (u_slice4/hasrsp_valid into _4233_) | 3ebb1af, back-top-gr-17 |
 | Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
 | Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +0.638 ps on final-slice-9 (+1.34 ps on final-slice-8; -0.36 ps on `busy` on final-slice-7) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
 | Slice hold at FF | WNS at least 0 | +4.758 ps on final-slice-9 with hold buffers at the swapped trees' inputs (-1.31 ps on final-slice-8, `harsp_valid` to `busy`) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11 |
@@ -127,10 +131,14 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- The repaired RTL has no finished layout and no sign-off run at either
-  level: its slice is routed before its ECO stage (back-route-14) and its
-  top is placed (flow-top-40). Every layout figure below comes from the RTL
-  before the repairs.
+- The repaired RTL's slice misses setup by 4.68 ps at SS (signoff-slice-14):
+  the snoop queue's gates in `u_recall` take their enable from `hasnp_valid`
+  with their clock 107 ps ahead of the registers' mean, and the ECO plan
+  could not move their clock later without breaking FF hold at the
+  registers that capture `hasnp_data` or the gates' own launch paths. Its
+  top is globally routed at -131.0 ps and not routed in detail
+  (back-top-gr-17). The layout figures below that name commits before
+  6bd9112 come from the RTL before the repairs.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
