@@ -18,7 +18,7 @@ slice's views of that build. Each repair has its own run record.
 ========
 
 The slice went from synthesis to hand-off views in 95 minutes on twelve
-threads, beside CI and helpers' mutant runs. The detailed route took 1,495 s
+threads, beside CI and two mutant runs. The detailed route took 1,495 s
 and the ECO route 1,572 s, against 5,172 s and 5,451 s on seven threads for
 final-slice-10.
 
