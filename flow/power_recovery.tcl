@@ -132,6 +132,17 @@ summary before
 # Swap by slack, then undo swaps on paths under the margin
 # ------------------------------------------------------------------------------
 
+# Swapped cells back to their flavour before the swap
+proc undo_swaps { insts } {
+  global swapped undone
+  foreach inst $insts {
+    replace_cell {*}[dict get $swapped $inst]
+    dict unset swapped $inst
+    incr undone
+  }
+  refresh_parasitics
+}
+
 foreach threshold {150 80 40} {
   # Slack of every candidate first, since each swap invalidates the timing
   set chosen {}
@@ -173,12 +184,7 @@ foreach threshold {150 80 40} {
     if { [dict size $undo] == 0 } {
       break
     }
-    foreach inst [dict keys $undo] {
-      replace_cell {*}[dict get $swapped $inst]
-      dict unset swapped $inst
-      incr undone
-    }
-    refresh_parasitics
+    undo_swaps [dict keys $undo]
   }
   if { $round == 40 } {
     error "Vt recovery at $threshold ps: swapped cells still on paths under $margin ps after 40 rounds of undo"
@@ -207,12 +213,7 @@ foreach threshold {150 80 40} {
     if { [dict size $undo] == 0 } {
       break
     }
-    foreach inst [dict keys $undo] {
-      replace_cell {*}[dict get $swapped $inst]
-      dict unset swapped $inst
-      incr undone
-    }
-    refresh_parasitics
+    undo_swaps [dict keys $undo]
   }
   if { $round == 10 } {
     error "Vt recovery at $threshold ps: swapped drivers still over their slew limit after 10 rounds of undo"
