@@ -218,7 +218,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 84863da with an empty HOME passed in 8 minutes 34 seconds (run ci-clean-21); the commits after it change run records and this README alone.
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 84863da with an empty HOME passed in 8 minutes 34 seconds (run ci-clean-21); the commits after it change run records, this README and the leakage recovery script, which CI does not run (restructured with the same swaps and undos on the slice).
 
 Other targets:
 
