@@ -27,7 +27,7 @@ $(FLOW_OUT)/%/cts.odb: $(FLOW_OUT)/%/detail_place.odb flow/cts.tcl $(BACKEND_COM
 	$(call flow_run,$*,flow/cts.tcl,cts,$(BACKEND_ENV))
 
 # The top repairs hold after its tree in two sessions (flow/cts_hold.tcl)
-$(FLOW_OUT)/roc_top/cts.odb: $(FLOW_OUT)/roc_top/detail_place.odb flow/cts.tcl flow/cts_hold.tcl \
+$(FLOW_OUT)/roc_top/cts.odb: $(FLOW_OUT)/roc_top/detail_place.odb flow/cts.tcl flow/cts_hold.tcl flow/timing_moves.tcl \
                              $(subst %,roc_top,$(BACKEND_COMMON))
 	$(call flow_run,roc_top,flow/cts.tcl,cts,$(BACKEND_ENV))
 	$(call flow_run,roc_top,flow/cts_hold.tcl,cts_hold_core,$(BACKEND_ENV) HOLD_PASS=core)
@@ -53,7 +53,8 @@ $(FLOW_OUT)/%/route.odb: $(FLOW_OUT)/%/global_route.odb flow/route.tcl $(BACKEND
 # level with setup repair plans its changes in a session with both corners;
 # for any other level those sessions end at once. The database is extracted in a
 # session of its own, as after the main route.
-$(FLOW_OUT)/%/eco.odb: $(FLOW_OUT)/%/route.odb flow/eco.tcl flow/eco_setup.tcl flow/route.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/%/eco.odb: $(FLOW_OUT)/%/route.odb flow/eco.tcl flow/eco_setup.tcl flow/timing_moves.tcl \
+                       flow/route.tcl $(BACKEND_COMMON)
 	$(call flow_run,$*,flow/eco.tcl,eco_hold,$(BACKEND_ENV) ECO_STEP=hold)
 	$(call flow_run,$*,flow/eco.tcl,eco_setup,$(BACKEND_ENV) ECO_STEP=setup)
 	$(call flow_run,$*,flow/eco.tcl,eco,$(BACKEND_ENV))

@@ -9,12 +9,22 @@
 # Every endpoint under the target at SS is taken in turn, worst first. Hold
 # buffers on its worst path come out first, each only where the worst hold
 # slack through it, less the buffer's own delay at SS, keeps the hold margin.
-# A path without such a buffer that ends at a clock gate's enable, or at a
-# register behind a gate, gets clock buffers ahead of that gate, one at a
-# time, while the gate's registers keep setup on the paths they launch, hold
-# on the paths they capture, and their clock within the bound of the mean.
-# A capture pin with setup to spare (a scan input) may take hold buffers of
-# its own to keep the hold margin.
+# A path that ends at a clock gate's enable then tries the gate's LVT
+# flavour (flow/timing_moves.tcl). A path still short that ends at a clock
+# gate's enable, or at a register behind a gate, gets clock buffers ahead
+# of that gate, one at a time, while the gate's registers keep hold on the
+# paths they capture and their clock within the bound of the mean, and the
+# worst of the endpoint's slack, the setup on the paths the registers
+# launch and the setup at padded pins gains on the endpoint's slack before
+# the buffer, or stays at the target. Held to the target alone, the launch paths of a snoop queue gate
+# at 12.2 ps kept its enable at -2.2 ps (back-eco-17).
+# A capture pin may take hold buffers of its own to keep the hold margin,
+# each kept while the pin's setup stays at 5 ps, and the padded pins' setup
+# counts with the launch paths' against the endpoint. A fixed spare of
+# 50 ps of setup before the first buffer kept a second clock buffer from
+# the gate of the snoop queue whose enable missed most, where a register
+# capturing hasnp_data was 1.1 ps short of the hold margin with 37.8 ps of
+# setup (back-eco-17).
 #
 # The plan aims at setup_target (ps) at SS, or at the level's
 # eco_setup_target where its settings give one: the routing that follows
@@ -24,23 +34,26 @@ set setup_target    5.0
 if { [info exists eco_setup_target] } {
   set setup_target $eco_setup_target
 }
-set clock_bound     40.0
+# Port registers must stand within 50 ps of the mean (sign-off's clocks
+# check). The route after the plan moved them by under a picosecond: the
+# plan's farthest gate stood 38.1 ps from the mean and sign-off read a port
+# skew of 37.6 ps (back-eco-17, signoff-slice-14).
+set clock_bound     45.0
 set gate_chain_max  2
 set pad_chain_max   3
-set pad_setup_spare 50.0
 set pad_setup_keep  10.0
+set pad_setup_floor 5.0
 set gate_master     [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
 set setup_plan_file $build_dir/eco_setup_plan.txt
+# Tree inputs with setup to spare do not count in a swap's judgement
+set vector_cap      [expr { $setup_target + $pad_setup_keep }]
+
+source [file join [file dirname [info script]] timing_moves.tcl]
 
 proc setup_misses {} {
   global setup_target
   return [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
-}
-
-proc endpoint_slack { pin } {
-  set path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]
-  return [get_property $path slack]
 }
 
 # Hold buffers on the worst path to a pin, with their delay on it
@@ -144,99 +157,8 @@ proc gate_buffer_name { gate link } {
 }
 
 # ------------------------------------------------------------------------------
-# Trees of like gates
+# Trees of like gates (flow/timing_moves.tcl)
 # ------------------------------------------------------------------------------
-
-# An OR or AND of two to five inputs; inputs of one such cell may be
-# exchanged with inputs of another of the same kind when each cell between
-# them drives only the next one, since the function is then unchanged.
-proc tree_family { inst } {
-  if { [regexp {^(OR|AND)[2-5]x} [[$inst getMaster] getName] all family] } {
-    return $family
-  }
-  return ""
-}
-
-# The cell that drives a net, when the net has that one load and no port
-proc private_driver { net } {
-  if { $net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 2 } {
-    return NULL
-  }
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" } {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
-# Input pins of the tree that ends at a cell, as {pin depth}, depth being the
-# number of tree cells from the pin to the endpoint. A buffer between two
-# cells of the tree belongs to it.
-proc tree_leaves { root } {
-  set family [tree_family $root]
-  set leaves {}
-  set pending [list [list $root 1]]
-  while { [llength $pending] > 0 } {
-    lassign [lindex $pending 0] inst depth
-    set pending [lrange $pending 1 end]
-    foreach iterm [$inst getITerms] {
-      if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
-        continue
-      }
-      set inner [private_driver [$iterm getNet]]
-      if { $inner ne "NULL" && [string match BUF* [[$inner getMaster] getName]] } {
-        set upper [private_driver [[$inner findITerm A] getNet]]
-        if { $upper ne "NULL" && [tree_family $upper] eq $family } {
-          lappend pending [list $upper [expr { $depth + 2 }]]
-          continue
-        }
-      } elseif { $inner ne "NULL" && [tree_family $inner] eq $family } {
-        lappend pending [list $inner [expr { $depth + 1 }]]
-        continue
-      }
-      lappend leaves [list [$inst getName]/[[$iterm getMTerm] getName] $depth]
-    }
-  }
-  return $leaves
-}
-
-proc pin_iterm { name } {
-  global block
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 [expr { $split - 1 }]]]
-  return [$inst findITerm [string range $name [expr { $split + 1 }] end]]
-}
-
-# The pin or port that drives the net at a tree input
-proc leaf_source { pin_name } {
-  set net [[pin_iterm $pin_name] getNet]
-  set driver [$net getFirstOutput]
-  if { $driver ne "NULL" } {
-    return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  }
-  return [get_ports [[lindex [$net getBTerms] 0] getName]]
-}
-
-proc swap_pin_nets { a b } {
-  set first [pin_iterm $a]
-  set second [pin_iterm $b]
-  set first_net [$first getNet]
-  set second_net [$second getNet]
-  $first disconnect
-  $second disconnect
-  $first connect $second_net
-  $second connect $first_net
-}
-
-# Setup and hold slack from a source through the tree to its endpoint
-proc source_slacks { source endpoint } {
-  set result {}
-  foreach kind {max min} {
-    set path [lindex [find_timing_paths -through $source -to $endpoint -path_delay $kind -group_path_count 1] 0]
-    lappend result [expr { $path eq "" ? 1e9 : [get_property $path slack] }]
-  }
-  return $result
-}
 
 # Predicted routed slacks of the sources, keyed by the pin each now
 # drives, after a change measured as now against base
@@ -295,11 +217,20 @@ if { $step eq "setup" } {
       continue
     }
 
-    # Clock buffers ahead of the endpoint's gate
+    # The gate's own flavour, then clock buffers ahead of it
     set gate [endpoint_gate $endpoint]
     if { $gate eq "NULL" } {
       lappend left $endpoint_name
       continue
+    }
+    if { [string match */ENA $endpoint_name] } {
+      set swapped [gate_fast_flavour $gate $endpoint $hold_margin "eco setup"]
+      if { $swapped ne "" } {
+        lappend plan [list size [$gate getName] $swapped]
+      }
+      if { [endpoint_slack $endpoint] >= $setup_target } {
+        continue
+      }
     }
     set registers [gate_subtree_registers $gate]
     set clock_pin [$gate findITerm CLK]
@@ -311,19 +242,28 @@ if { $step eq "setup" } {
       if { $links >= $gate_chain_max } {
         break
       }
+      set before [endpoint_slack $endpoint]
       set buffer [clock_buffer_ahead $clock_pin $gate_master [gate_buffer_name $gate [expr { $links + 1 }]]]
 
       # Hold pads on capture pins with setup to spare
       set pads {}
       set pad_pins {}
       set short {}
+      set padded 1e9
       foreach pin [gate_capture_pins $gate $registers] {
         set count 0
-        while { [get_property $pin slack_min] < $hold_margin && $count < $pad_chain_max
-                && [get_property $pin slack_max] >= $setup_target + $pad_setup_spare } {
-          lappend pads [get_name [insert_buffer -buffer_cell $chain_cell -load_pins $pin \
-                                    -buffer_name eco_hold -net_name eco_hold_net]]
+        while { [get_property $pin slack_min] < $hold_margin && $count < $pad_chain_max } {
+          set pad [get_name [insert_buffer -buffer_cell $chain_cell -load_pins $pin \
+                               -buffer_name eco_hold -net_name eco_hold_net]]
+          if { [get_property $pin slack_max] < $pad_setup_floor } {
+            remove_buffers $pad
+            break
+          }
+          lappend pads $pad
           incr count
+        }
+        if { $count > 0 } {
+          set padded [expr { min($padded, [get_property $pin slack_max]) }]
         }
         if { [get_property $pin slack_min] < $hold_margin } {
           lappend short [format "%s %.1f ps" [get_full_name $pin] [get_property $pin slack_min]]
@@ -332,7 +272,9 @@ if { $step eq "setup" } {
         }
       }
       lassign [gate_launch_and_distance $registers] launch distance
-      if { $launch < $setup_target || [llength $short] > 0 || $distance > $clock_bound } {
+      set after [endpoint_slack $endpoint]
+      if { min($launch, $after, $padded) < min($setup_target, $before + 0.5) || [llength $short] > 0
+           || $distance > $clock_bound } {
         if { [llength $pads] > 0 } {
           remove_buffers {*}$pads
         }
@@ -399,14 +341,18 @@ if { $step eq "setup" } {
 
   # Leaf swaps. An endpoint still under the target whose data comes from a
   # tree of like gates gets its latest input moved to a pin nearer the
-  # endpoint, in exchange for the input there, while the worst input of the
-  # tree gains half a picosecond or more. On the slice, busy ORs 24 inputs
+  # endpoint, in exchange for the input there, while the tree's inputs,
+  # taken worst first, gain half a picosecond or more (slack_vector in
+  # flow/timing_moves.tcl). On the slice, busy ORs 24 inputs
   # in five levels, and its two latest inputs entered at the deepest cell
   # (signoff-slice-9: -0.36 ps at SS, with +1.5 ps of hold at FF on an input
   # two levels from busy). A moved pin's net has no wire in the SPEF, so
   # each change is judged on placement parasitics before and after, and the
-  # difference is added to the routed slack of each input. The tree's
-  # inputs under the hold margin then take hold buffers (below).
+  # difference is added to the routed slack of each input. A pin keeps its
+  # depth whichever input it takes; with depths exchanged along with the
+  # inputs, busy's third round found no shallower pin for its input at
+  # 1.4 ps (back-eco-20, stopped after its plan). The tree's inputs under
+  # the hold margin then take hold buffers (below).
   set trees {}
   foreach name $left {
     set endpoint [get_pins -quiet $name]
@@ -460,6 +406,7 @@ if { $step eq "setup" } {
         break
       }
       set best_score $worst
+      set best_vector [slack_vector [dict values $routed] $vector_cap]
       set best {}
       foreach leaf $leaves {
         lassign $leaf pin depth
@@ -473,13 +420,11 @@ if { $step eq "setup" } {
         set trial_routed [dict replace $routed $worst_pin [dict get $routed $pin] $pin [dict get $routed $worst_pin]]
         set trial_base [dict replace $base $worst_pin [dict get $base $pin] $pin [dict get $base $worst_pin]]
         set trial [predicted [dict keys $routed] $trial_sources $trial_routed $trial_base $endpoint]
-        set score 1e9
-        dict for {trial_pin slacks} $trial {
-          set score [expr { min($score, [lindex $slacks 0]) }]
-        }
+        set vector [slack_vector [dict values $trial] $vector_cap]
         swap_pin_nets $worst_pin $pin
-        if { $score > $best_score + 0.5 } {
-          set best_score $score
+        if { [vector_better $vector $best_vector] } {
+          set best_score [lindex $vector 0]
+          set best_vector $vector
           set best [list $pin $trial_sources $trial]
         }
       }
@@ -502,15 +447,6 @@ if { $step eq "setup" } {
         dict set routed $trial_pin [list $setup $hold]
         dict set base $trial_pin [list $base_setup $base_hold]
       }
-      set leaves [lmap leaf $leaves {
-        lassign $leaf leaf_pin depth
-        if { $leaf_pin eq $pin } {
-          set depth [dict get $depths $worst_pin]
-        } elseif { $leaf_pin eq $worst_pin } {
-          set depth [dict get $depths $pin]
-        }
-        list $leaf_pin $depth
-      }]
     }
     # Hold buffers. Once a tree has a swap, every input of it under the hold
     # margin takes buffers at its pin, one at a time, each kept only while
