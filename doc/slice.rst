@@ -17,48 +17,63 @@ slice is made by the decision at edge 5. Recall steps, acquire responses and
 snoops pass through the same pipeline as commands, so all decisions of a
 slice fall in one order.
 
-The units are listed below with their size after synthesis at
-``TRACKER_ENTRIES`` = 32 (Yosys with the flow's clock gating and ABC, ASAP7
-RVT at SS, SRAMs as black boxes, before placement, scan insertion and
-buffering).
+The units are listed below with their size after the flow's synthesis at
+``TRACKER_ENTRIES`` = 40 (``make build/flow/roc_slice/synth.v``). The counts
+are read per unit from the Yosys report of that synthesis by ``tclsh
+scripts/unit_sizes.tcl build/flow/roc_slice/synth_stat.txt``, which fails
+unless they add up to the report's own total. They are ASAP7 cells of the
+three threshold voltages that the flow maps to, at SS, with a clock gate on
+every enable that two or more flops share. They are taken before floorplan,
+scan insertion, placement and repair, which add cells. The six SRAM macros are
+not counted, and a clock gate is counted with the unit that instantiates it.
 
 ======================== ======================= ======= ====== ===========
 Unit                     Module                  Cells   Flops  Clock gates
 ======================== ======================= ======= ====== ===========
-Input queues, arbiter    ``roc_slice_input``     1,560   549    19
-Lookup and decision      ``roc_lookup``          2,228   304    6
-In-flight tracker        ``roc_tracker``         5,314   1,385  35
-Pending list             ``roc_pending``         2,670   655    36
-Acquire table            ``roc_acquire``         1,365   260    13
-Recall engine, snoops    ``roc_recall``          1,949   398    12
-Presence write queue     ``roc_presence_wq``     1,866   300    9
-Outbound registers       ``roc_slice_output``    488     194    8
-Memory BIST engine       ``roc_slice_mbist``     529     23     3
-SRAM wrappers            ``roc_sram_tag``,       588     0      0
+Input queues, arbiter    ``roc_slice_input``     1,909   549    19
+Lookup and decision      ``roc_lookup``          2,929   305    6
+In-flight tracker        ``roc_tracker``         7,248   1,721  43
+Pending list             ``roc_pending``         3,405   730    46
+Acquire table            ``roc_acquire``         1,295   260    13
+Recall engine, snoops    ``roc_recall``          2,815   407    13
+Presence write queue     ``roc_presence_wq``     2,244   304    9
+Outbound registers       ``roc_slice_output``    754     194    8
+Memory BIST engine       ``roc_slice_mbist``     607     23     3
+SRAM wrappers            ``roc_sram_tag``,       688     0      0
                          ``roc_sram_presence``,
                          ``roc_sram_pending``
-Shell, root gate, busy   ``roc_slice``           65      10     3
-Total                                            18,622  4,078  144
+Shell, root gate, busy   ``roc_slice``           124     10     3
+Total                                            24,018  4,503  163
 ======================== ======================= ======= ====== ===========
 
-Of the 4,078 flops, 3,957 (97.0%) sit behind a clock gate other than the
-root gate. The others are the busy and clock-stopped flags on the ungated
-clock and flops whose enable no other flop shares.
+Of the 4,503 flops, 4,376 (97.2%) sit behind a clock gate other than the
+root gate, as ``scripts/clock_gating.tcl`` counts them on the synthesized
+netlists. The root gate alone clocks 125 flops, and the busy and
+clock-stopped flags are on the ungated clock.
 
-The size moves with the tracker as shown below.
+The Malachite-ROC specification, section 3.5, sets ``TRACKER_ENTRIES`` to the
+accepted size that brings the slice nearest its estimate of 24,000 cells.
+That rule counts the total of the same report for ``roc_slice``, which adds
+the six SRAM macros to the 24,018 cells above. At 40 entries the slice has
+24,024 cells by that count, 24 (0.1%) above the estimate. The estimate is a
+target and not a limit. The limit is 48,000 cells (Malachite-ROC
+specification, section 7.5), which the slice meets.
+
+The size moves with the tracker as shown below. Each size was synthesized
+from a copy of the RTL with only the parameter's default changed, and the
+counts are those of the table above, without the macros.
 
 =================== ======= ====== ===========
 ``TRACKER_ENTRIES`` Cells   Flops  Area (um2)
 =================== ======= ====== ===========
-24                  17,232  3,734  2,781
-32                  18,622  4,078  3,027
-48                  21,273  4,766  3,503
+24                  21,256  3,815  2,939
+32                  22,424  4,159  3,144
+40                  24,018  4,503  3,380
+48                  25,189  4,847  3,579
 =================== ======= ====== ===========
 
-Every accepted size stays below the 24,000 cells that the Malachite-ROC
-specification, section 3.5, plans, so on these counts its sizing rule gives
-the largest accepted size, 48 entries. The figures are estimates until the
-slice is placed and buffered, which adds cells.
+Of these sizes, 40 entries stay nearest the estimate. The sizes between them
+were not synthesized on this RTL.
 
 2. Pipeline
 ===========
