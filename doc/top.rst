@@ -16,40 +16,38 @@ reaches a slice is broadcast on its row's bus with a valid per slice. Slices
 0 to 3 form the south row and slices 4 to 7 the north row, and each row has
 its own command, completion, response and snoop buses.
 
-The units are listed below with their size after synthesis (Yosys and ABC,
-ASAP7 RVT at SS, slice as a black box, before scan insertion and buffering).
-Clock gates are counted with the unit that instantiates them.
+The units are listed below with their size after the flow's synthesis (``make
+build/flow/roc_top/synth.v``), read per unit from its Yosys report by ``tclsh
+scripts/unit_sizes.tcl build/flow/roc_top/synth_stat.txt``. The counts are
+ASAP7 cells of the flow's three threshold voltages at SS, with the flow's
+clock gating, taken before floorplan, scan insertion, placement and repair.
+The slices are black boxes and are not counted. A clock gate is counted with
+the unit that instantiates it.
 
 ===================== ========================== ======= ====== ===========
 Unit                  Module                     Cells   Flops  Clock gates
 ===================== ========================== ======= ====== ===========
-Router                ``roc_router``             2,065   846    12
-Gather                ``roc_gather``             1,316   348    10
-Snoop merge           ``roc_snoop_merge``        523     121    2
-Home-agent port       ``roc_ha_port``            1,472   518    11
-Registers             ``roc_regs``               1,345   295    11
-Idle control          ``roc_idle_ctrl``          69      36     0
-BIST results          ``roc_mbist_ctrl``         136     50     1
-Clock divider         ``roc_clock_divider``      4       1      1
-Reset synchronizers   ``roc_reset_sync``         25      9      0
-Pass-through          ``roc_passthrough``        1,158   1,154  2
-Total                                            8,113   3,378  50
+Router                ``roc_router``             3,049   958    30
+Gather                ``roc_gather``             1,920   348    10
+Snoop merge           ``roc_snoop_merge``        873     121    2
+Home-agent port       ``roc_ha_port``            3,060   1,277  44
+Registers             ``roc_regs``               1,744   295    11
+Idle control          ``roc_idle_ctrl``          117     36     0
+BIST results          ``roc_mbist_ctrl``         182     50     1
+Clock divider         ``roc_clock_divider``      8       1      2
+Reset synchronizers   ``roc_reset_sync``         68      27     0
+Pass-through          ``roc_passthrough``        2,346   1,154  36
+Top shell             ``roc_top``                3       0      0
+Total                                            13,370  4,267  136
 ===================== ========================== ======= ====== ===========
 
-The total is within the specification's estimate of 14,000 cells for the
-top. Of the 3,378 flops, 3,066 (91%) are clocked through a gate of the RTL,
-and the flow's clock gating can add more. These figures are estimates
-until the top is placed and buffered. The table predates the home-agent
-port's landing, steering and head registers (section 3.4), which raise that
-unit from 518 to 1,277 flops and from 11 to 29 clock gates, every added flop
-behind a gate. With the flow's synthesis settings the top's own cells went
-from 11,559 to 12,494 (runs rtl-ha-0 and rtl-ha-1 of the runs table).
-
-The gate groups of section 4.3 raise the RTL's clock gates from 68 to 118
-and leave the flops at 4,267 and the gates of the flow's clock gating at 17.
-The top's own cells went from 13,047 to 13,415 after synthesis (runs
-rtl-gates-0 and rtl-gates-1), 50 of them gates. Most of the rest, 283 cells,
-is a different mapping of the gather, whose RTL did not change.
+The clock divider holds the toggle register and two gates, the divider gate
+that makes ``axil_clk`` and the handshake gate of section 4.1. The total is
+below the estimate of 14,000 cells for the top in the Malachite-ROC
+specification, section 7.5. Of the 4,267 flops, 4,112 (96.4%) sit behind a
+clock gate other than the divider's two gates, as ``scripts/clock_gating.tcl``
+counts them on the synthesized netlists. The divider's gates alone clock 9
+flops, and 146 are on the ungated clock.
 
 2. Pipeline
 ===========
