@@ -590,8 +590,8 @@ The items below are not checked by this testbench.
   since the BIST engine holds the root gate open (run checks-bist-rerun-2).
 * A core reset whose synchronized copy is low for one edge is made in the
   bench only in test mode. In functional operation with every slice clock
-  stopped it is the separate script ``make short-reset``, which fails on the
-  current RTL (section 8.2).
+  stopped it is the separate script ``make short-reset``, which passes
+  (section 8.2).
 * The planted tag parity error sits in an invalid way. A parity error in the
   way that holds the command's region, a snoop that meets one, and a command
   for a region under recall whose set fails parity are not run. For the last
@@ -630,103 +630,74 @@ The items below are not checked by this testbench.
 --------
 
 Both sign-off configurations pass the lock, design, bench and coverage checks
-with the runs below, at commit ``271fb7b`` (runs bench-top-9 and
-bench-slice-8 of the runs table). The times are the processor seconds of each
-run of the top on the RTL, and the cycles are those of the core clock at
-1.0 ns.
+with the runs below, at commit ``63e321a`` (runs bench-docs-1 and
+bench-docs-2 of the runs table). The cycles are those of the core clock at
+1.0 ns, and the seconds are the processor time of each run of the top on the
+RTL.
 
 ================== ========= ======== ===============================================
 Run                Cycles    Seconds  Figures
 ================== ========= ======== ===============================================
-``workload``       4,630     0.38     ``throughput_gbps`` 128.00, ``workload_retries``
-                                      0, ``line_completion_cycles`` 20.2
-``quarter``        4,316     0.18
-``idle``           3,478     0.05
-``latency``        3,720     0.05     ``hit_latency_cycles`` 7
-``core_reset``     5,898     0.34
-``axil_reset``     1,933     0.10
-``registers``      2,772     0.10
-``crossings``      44,032    1.35
-``gather``         27,280    1.45
-``bist``           18,779    0.67
-``errors``         4,278     0.07
-``cases``          11,000    0.13
+``workload``       4,689     0.33     ``throughput_gbps`` 128.00, ``workload_retries``
+                                      0, ``line_completion_cycles`` 19.9
+``quarter``        4,295     0.15
+``idle``           3,474     0.05
+``latency``        6,009     0.08     ``hit_latency_cycles`` 7
+``core_reset``     5,961     0.24
+``axil_reset``     1,942     0.06
+``registers``      2,809     0.09
+``crossings``      48,991    1.21
+``gather``         27,757    0.93
+``bist``           18,783    0.45
+``errors``         4,183     0.08
+``cases``          18,969    0.25
 ================== ========= ======== ===============================================
 
-The twelve runs take 4.9 seconds together, against the 40 seconds allowed.
+The twelve runs take 3.9 seconds together, against the 40 seconds allowed.
 The workload window holds 6,000 granted lines in 3,000 cycles with no stalled
-port cycle and no retry, 8 snoops and 2 victim recalls. The gather run finds
-a tracker of 40 entries and 60 commands parked per slice before the first
-retry.
+port cycle and no retry, 9 snoops and 2 victim recalls. The latency run's
+three lookup-rate streams each give 200 grants in 200 cycles. The gather run
+finds a tracker of 40 entries and 60 commands parked per slice before the
+first retry. Its replay of 40 commands takes 79 cycles, in which 20 hits of
+port 0 and 19 of port 1 are answered, and no hit waits longer than 25
+cycles.
 
-With the clock gates of the pass-through, the router's skid entries and the
-snoop queue split into groups (commit ``a4071ab``), the twelve runs pass with
-the same figures, and each run takes the same number of cycles as in the
-top's sign-off run signoff-top-4 on the RTL before the change (run
-bench-top-10).
+The stream into eight regions in way 0 of eight sets fails in ``make
+lookup-rate-eight`` on the same commit with the figure of section 5, as
+listed in signoff/pending (run bench-docs-5).
 
 8.2 Mutants
 -----------
 
 Mutants were drawn and run by the sign-off command for each configuration
-with two threads, the top at commit ``2b50b50`` and the slice at ``271fb7b``
-(runs bench-mut-top-5 and bench-mut-slice-7 of the runs table). Both pass,
-with the counts below. Mutants that the command proved to change no output,
-or set aside by its rule, were replaced and are not counted. The top's run
-was made before the reset step of the BIST run was added.
+with two threads at commit ``63e321a`` (runs bench-docs-3 and bench-docs-4 of
+the runs table). Both pass, with the counts below against bars of 26 of 30
+and 14 of 20. Mutants that the command proved to change no output were
+replaced and are not counted. These were 4 over all modules and 2 in control
+logic at the top, and 1 in control logic at the slice.
 
-=========== ================= ================== ===========
-Level       All modules       Control logic      Commit
-=========== ================= ================== ===========
-roc_top     30 of 30 caught   20 of 20 caught    ``2b50b50``
-roc_slice   30 of 30 caught   20 of 20 caught    ``271fb7b``
-=========== ================= ================== ===========
+=========== ================= ==================
+Level       All modules       Control logic
+=========== ================= ==================
+roc_top     30 of 30 caught   20 of 20 caught
+roc_slice   29 of 30 caught   20 of 20 caught
+=========== ================= ==================
 
-The same draw on the RTL of ``469b3a5`` left survivors at both levels (runs
-bench-mut-slice-2 and bench-mut-top-2). Steps for them were added at
-``6e4e6ac``: a stuck bit planted in the pending-list SRAM model and a second
-BIST run (BIST run), every way of five sets with hits per way followed by a
-stop of every slice clock, freed ways acquired again, and a second acquire
-held behind table activity (crossings run), and pending lists of every
-length, refilled, and all eight in use (gather run). The run record "Bench
-steps for the mutant survivors" gives each survivor's change and the step
-that catches it. Earlier steps added for survivors were three snoop
-answers per slice held by ``ha_srsp`` credits, a core reset with every
-pending list full, back-invalidate answers in all four completion slots, an
-acquire in each acquire entry, two full sets per slice, the pending list
-after a core reset, and slow request credits.
+The top's mutant 30, bit 1 of the kept ways of ``u_slice0`` inverted, is
+caught by the cases run's step beside two kept ways. The slice's mutant 3,
+entry 2's set match read from entry 3 in the presence write queue, is caught
+by the latency run's recall count after its stream into eight regions in six
+sets. The slice's one survivor is mutant 13, the root gate's test input stuck
+at 0.
 
-A slice run on ``4de92bf``, after the slice's unit clock gates were taken
-out again, left two more survivors over all modules: the root gate's test
-input stuck at 0, and the pending list giving entry 42 instead of 46 as the
-highest free entry. Steps for them were added at ``25f45ab``: two BIST runs
-with ``test_mode`` high and ``IDLE_EN`` at its reset value (BIST run), and
-new lists parked in words freed inside a full pending list (gather run).
-
-A slice run on ``77cd098`` (bench-mut-slice-5), after the RTL fix described
-below, left the root gate's test input stuck at 0 again, and an error event
-that counts the tag parity error of every lookup that is not a snoop. Steps
-for them were added at ``2b50b50`` and ``271fb7b``: a parity error planted in
-the tag SRAM model under a lookup and under a command parked behind its
-region's list (errors run), and a core reset of one cycle in test mode (BIST
-run). The planted fault also catches the top's mutant of the tag array
-address, whose set 144 then lands in an unfaulted word.
-
-The top's draw on ``a4071ab``, with the gate groups, catches 30 of 30 over
-all modules and 20 of 20 in control logic, with 6 more proved equivalent and
-replaced (run bench-mut-top-7). Two of its mutants lie in the changed units, a
-stage 1 data bit of the pass-through stuck at 0 and the load of a router
-skid entry inverted, and the axil_reset run catches both.
-
-No survivor is left. The mutants argued equivalent before are listed below.
-The command proved the second and third equivalent in these runs.
+Two mutants that earlier draws left as survivors are proved equivalent in
+these runs. Their reasons are listed below. The top's mutant 4, the tag array
+address bit 0 inverted at every functional access, is caught by the errors
+run, because set 144 then lands in a word without the planted parity fault.
 
 =========== ============================================================ ==================================================
 Level       Mutant                                                       Reason
 =========== ============================================================ ==================================================
-roc_top     tag array address bit 0 inverted at every functional access  equivalent with fault-free SRAMs: reads and
-                                                                         writes go to the same swapped row,
-                                                                         initialization writes every row
 roc_slice   slice busy without the command credit term                   equivalent: a credit is high only in the cycle
                                                                          after its command was selected, when that
                                                                          command's lookup keeps the slice busy
@@ -734,6 +705,49 @@ roc_top     pending list's last created slot loaded in every cycle       equival
                                                                          after a list was created, and then holds the
                                                                          same value
 =========== ============================================================ ==================================================
+
+A closed root gate is opened by the core reset through the slice's busy
+register, one edge after the reset begins. A core reset whose synchronized
+copy is low for one edge would therefore leave a slice with a stopped clock
+unreset, so the top holds a core reset of one cycle for a second cycle, and
+``make short-reset`` passes (run checks-short-reset-3). With the reset held
+for two cycles, no run catches mutant 13. It is not proved equivalent. ``make
+mutant13-proof`` compares the slice and the mutant from one shared state in
+every cycle out of reset, with the SRAM contents free, under the environment
+that sections 7, 8 and 10 of the interface specification state. Its base
+case of three cycles passes, and its induction fails on a state that the
+design cannot reach, so the check fails and is listed in signoff/pending (run
+checks-mutant13-1). Its fault target finds a counterexample in a slice whose
+busy term is dropped from the root gate's enable in test mode (run
+checks-mutant13-fault-1). The cycle after the first edge of a core reset, in
+which the slice's outputs differ, is covered only by the reading in the run
+record "Bench steps for the mutant survivors", section 8.2.
+
+The steps that catch the survivors of earlier draws are given with each
+survivor's change in the run record "Bench steps for the mutant survivors".
+The draw on the RTL of ``469b3a5`` left survivors at both levels (runs
+bench-mut-slice-2 and bench-mut-top-2). Steps for them were added at
+``6e4e6ac``: a stuck bit planted in the pending-list SRAM model and a second
+BIST run (BIST run), every way of five sets with hits per way followed by a
+stop of every slice clock, freed ways acquired again, and a second acquire
+held behind table activity (crossings run), and pending lists of every
+length, refilled, and all eight in use (gather run). Earlier steps added for
+survivors were three snoop answers per slice held by ``ha_srsp`` credits, a
+core reset with every pending list full, back-invalidate answers in all four
+completion slots, an acquire in each acquire entry, two full sets per slice,
+the pending list after a core reset, and slow request credits.
+
+A slice run on ``4de92bf`` left the root gate's test input stuck at 0 and the
+pending list giving entry 42 instead of 46 as the highest free entry. Steps
+for them were added at ``25f45ab``: two BIST runs with ``test_mode`` high and
+``IDLE_EN`` at its reset value (BIST run), and new lists parked in words
+freed inside a full pending list (gather run). A slice run on ``77cd098``
+(bench-mut-slice-5) left the root gate's test input stuck at 0 again, and an
+error event that counts the tag parity error of every lookup that is not a
+snoop. Steps for them were added at ``2b50b50`` and ``271fb7b``: a parity
+error planted in the tag SRAM model under a lookup and under a command parked
+behind its region's list (errors run), and a core reset of one cycle in test
+mode (BIST run).
 
 The second BIST run found a miss in the RTL. With ``IDLE_EN`` at its reset
 value a slice's root gate closed once ``bist_en`` fell, so its BIST engine
@@ -744,65 +758,37 @@ gate open until it leaves its done state, the BIST run makes its two BIST
 runs with idle gating off and on, and ``make bist-rerun`` passes (run
 checks-bist-rerun-2).
 
-The root gate's test input was then caught only by a reset that exposes
-another miss. A closed root gate is opened by the core reset through the
-slice's busy register, one edge after the reset begins, so a core reset whose
-synchronized copy is low for one edge leaves every slice with a stopped
-clock unreset. In test mode the design's gates are open and every slice is
-reset, which the BIST run now checks. In functional operation with idle
-gating on, ``STATUS`` shows every slice initialized 60 cycles after the
-reset, ``lnk_active`` rises after 44 cycles, and lines are granted in
-regions that the home agent has taken back (run checks-short-reset-1). The
-separate check ``make short-reset`` fails until the RTL is fixed and is
-listed in signoff/pending. The reset step of the BIST run catches the root
-gate's test input stuck at 0 only while this miss stands.
-
-Since the top holds a core reset of one cycle for a second cycle (commit
-``84b52b7``), the slice's mutant run leaves the root gate's test input stuck
-at 0 as its one survivor (bench-mut-slice-8, 29 of 30 and 20 of 20). It is
-not proved equivalent. ``make mutant13-proof`` compares the slice and the
-mutant from one shared state in every cycle out of reset, with the SRAM
-contents free, under the environment that sections 7, 8 and 10 of the
-interface specification state. Its base case of three cycles passes, and
-its induction fails on a state that the design cannot reach, so the check
-fails and is listed in signoff/pending (run checks-mutant13-1). Its fault
-target finds a counterexample in a slice whose busy term is dropped from the
-root gate's enable in test mode (run checks-mutant13-fault-1). The cycle
-after the first edge of a core reset, in which the slice's outputs differ,
-is covered only by the reading in the run record "Bench steps for the mutant
-survivors", section 8.2.
-
 8.3 Coverage
 ------------
 
 The sign-off coverage check, run on the RTL with all twelve runs (runs
-bench-top-9 and bench-slice-8), gives the figures below. Both lie above the
+bench-docs-1 and bench-docs-2), gives the figures below. Both lie above the
 90% bar.
 
-=========== =========== ==============
-Level       Lines       Branches
-=========== =========== ==============
-roc_top     99.8%       98.9%
-roc_slice   99.8%       98.6%
-=========== =========== ==============
+=========== ========================== ==========================
+Level       Lines                      Branches
+=========== ========================== ==========================
+roc_top     99.86% (1,391 of 1,393)    99.05% (728 of 735)
+roc_slice   99.80% (1,017 of 1,019)    98.84% (595 of 602)
+=========== ========================== ==========================
 
-On ``a4071ab`` the top reaches 99.85% of lines and 98.87% of branches, and
-none of the lines and branches not reached lies in the changed units (run
-bench-top-10).
-
-The branches not reached are the saturation of the slice's error backlog,
-the release of a list stopped for a snoop, and the arms of the recall
-engine's state decoder that wait for a step that is always taken at once.
-The tag parity error of a lookup is reached since the errors run plants one.
+The lines and branches not reached are the same at both levels, and all lie in
+the slice. They are the saturation of the slice's error backlog, the release
+of a list stopped for a snoop, the default arms of two case statements in the
+recall engine, and the arms of its state decoder that wait for a step that is
+always taken at once. The tag parity error of a lookup is reached since the
+errors run plants one.
 
 8.4 Gate-level runs
 -------------------
 
-The twelve runs pass on the synthesized netlist of ``roc_slice``, placed in
-the top as every slice, from three random starts and from all ones, in the
-sign-off gate simulation run with a configuration that named that netlist.
-The final netlists of both levels do not exist yet, so those runs have not
-been made, and the top's netlist has not been simulated.
+The twelve runs pass on the synthesized netlist of ``roc_slice`` and on its
+final netlist (final-slice-12), each placed in the top as every slice, from
+three random starts and from all ones. They were run by the gate simulation
+of the slice's sign-off run at commit ``6bd9112`` (run signoff-slice-14,
+24 of 24), whose RTL and testbench are those of section 8.1. The top's
+netlist of this RTL has not been simulated, because the top has not been
+taken past global route on it.
 
 8.5 Checks seen to fail
 -----------------------
