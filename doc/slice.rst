@@ -52,12 +52,13 @@ netlists. The root gate alone clocks 125 flops, and the busy and
 clock-stopped flags are on the ungated clock.
 
 The Malachite-ROC specification, section 3.5, sets ``TRACKER_ENTRIES`` to the
-accepted size that brings the slice nearest its estimate of 24,000 cells.
-That rule counts the total of the same report for ``roc_slice``, which adds
-the six SRAM macros to the 24,018 cells above. At 40 entries the slice has
-24,024 cells by that count, 24 (0.1%) above the estimate. The estimate is a
-target and not a limit. The limit is 48,000 cells (Malachite-ROC
-specification, section 7.5), which the slice meets.
+accepted size that brings the slice nearest its estimate of 24,000 cells. The
+estimate is compared here with the count of the sizing sweep in the run record
+"Tracker sizing at first synthesis", the total of the same report for
+``roc_slice``, which adds the six SRAM macros to the 24,018 cells above. At 40
+entries the slice has 24,024 cells by that count, 24 (0.1%) above the
+estimate. The estimate is a target and not a limit. The limit is 48,000 cells
+(Malachite-ROC specification, section 7.5), which the slice meets.
 
 The size moves with the tracker as shown below. Each size was synthesized
 from a copy of the RTL with only the parameter's default changed, and the
