@@ -351,7 +351,7 @@ if { $step eq "setup" } {
   # difference is added to the routed slack of each input. A pin keeps its
   # depth whichever input it takes; with depths exchanged along with the
   # inputs, busy's third round found no shallower pin for its input at
-  # 1.4 ps (back-eco-20, stopped after its plan). The tree's inputs under
+  # 1.4 ps (back-eco-22, stopped after its plan). The tree's inputs under
   # the hold margin then take hold buffers (below).
   set trees {}
   foreach name $left {

@@ -52,7 +52,7 @@ proc gate_register_slacks { registers } {
 # (back-top-gr-17). SLVT is not used: the plan keeps flops and clock
 # buffers off SLVT for leakage, and the project's slvt-share check counts
 # gates among the clock cells. A trial of SLVT gates on the slice's ECO
-# plan (back-eco-19, stopped after its plan) moved the snoop queue's gate
+# plan (back-eco-19, stopped in its route) moved the snoop queue's gate
 # enables by 6 to 10 ps. The faster gate also clocks its registers
 # earlier, so the swap is kept only where the worse of the enable's slack
 # and the registers' setup on the paths they capture gains half a
