@@ -98,6 +98,17 @@ if { $pass eq "core" && [info exists derated_wire_rc] } {
   estimate_parasitics -placement
   report_hold "derated wires"
   repair_design
+
+  # Moves that the repair does not make (flow/timing_moves.tcl), where a
+  # level's settings ask for them (cts_setup_moves). On the top's repaired
+  # RTL the enables of the home-agent port's gates missed by up to 131.0 ps
+  # at global route (back-top-gr-17): u_slice4's hasrsp_valid, arriving
+  # across the die, entered the deepest of four OR levels, and the RTL's
+  # RVT gates showed 77 ps of setup time.
+  if { [info exists cts_setup_moves] && $cts_setup_moves } {
+    source [file join [file dirname [info script]] timing_moves.tcl]
+    placed_setup_moves 10 200
+  }
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
   report_hold "derated wires, repaired"
   source $kit_dir/setRC.tcl
@@ -246,6 +257,16 @@ if { $pass eq "core" } {
     estimate_parasitics -placement
   }
   report_hold "after unsharing"
+
+  # The hold repair puts buffers on input paths into gate enables, so the
+  # gate swaps are tried again, with 40 ps in hand: on the top, ha_snp_valid
+  # took a 27 ps hold buffer ahead of snoop entry gates that then read more
+  # than 10 ps on the kit's wires here and -9.1 ps at global route
+  # (scratch-top-moves-2)
+  if { [info exists cts_setup_moves] && $cts_setup_moves } {
+    placed_setup_moves 40 400 0 $hold_margin
+    report_hold "after gate swaps"
+  }
 }
 
 join_fences

@@ -137,6 +137,7 @@ set detail_route_options {-droute_end_iter 12}
 # first tenth of the nets in 20 minutes (scratch-top-gr-3)
 set global_route_repairs 0
 
+
 # Hold repair on the routed database (flow/eco.tcl) stays off. On the routed
 # top of back-top-route-4 it took FF hold from -175.2 to -30.9 ps before
 # routing, but the incremental detailed route opened every worker of the
@@ -208,6 +209,10 @@ set hold_repair_corner  ff
 # The core clock's own paths are repaired with the slow corner loaded as
 # well, so that their hold buffers keep setup there (flow/cts_hold.tcl)
 set hold_setup_corner   ss
+# That pass makes the moves of flow/timing_moves.tcl before its setup
+# repair with derated wires: LVT gates for the RTL's RVT gates whose
+# enables miss, and late inputs of OR and AND trees moved nearer the end
+set cts_setup_moves     1
 # Setup is repaired once more before hold, with the signal wires at 45 ohm
 # and 0.21 fF per um against the kit's mean of 32.3 ohm and 0.173 fF
 # (flow/cts_hold.tcl). A 170 um wire that crosses a north slice read
