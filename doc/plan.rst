@@ -34,8 +34,8 @@ Top level                 ``roc_top``, about 14,000 cells of its own
 Hardened partition        ``roc_slice``, instances ``u_slice0`` to
                           ``u_slice7``
 Slice content             about 24,000 cells and six SRAM macros
-Sizing parameter          ``TRACKER_ENTRIES`` of ``roc_slice``, 32 planned,
-                          24 to 48 accepted
+Sizing parameter          ``TRACKER_ENTRIES`` of ``roc_slice``, 40 (section
+                          3.5), 24 to 48 accepted
 Modes                     ``func``, ``shift`` (scan shift), ``bist``
                           (memory BIST at speed)
 Sign-off corner           SS, 0.63 V, 100 C, 5% OCV, hold also at FF
@@ -776,7 +776,7 @@ The size budgets are listed below.
 =================== ================================= ======================
 Item                Estimate                          Limit
 =================== ================================= ======================
-Slice cells         24,000 at 32 tracker entries      48,000
+Slice cells         24,000 at 40 tracker entries      48,000
 Top cells           14,000, with 1,154 pass-through   28,000
                     flops
 Macros              48, six per slice                 48

@@ -176,7 +176,7 @@ input queues           flops                   4 per port       opcode, tag, lin
 completion registers   flops                   4 slots          kind, id, line in region
 tag array              ``fakeram_256x128``     256 x 4 ways     stored tag, owned, parity
 presence               ``fakeram_256x64`` x 4  256 rows per way one bit per line of the region in that way
-tracker                flops                   32 entries       valid, phase, line
+tracker                flops                   40 entries       valid, phase, line
 pending list           ``fakeregfile_64x64``   64 entries       parked command and link
 list table             flops                   8 lists          region, head, tail, ready, deny, kept way
 acquire table          flops                   4 entries        region, way, list, state
@@ -484,7 +484,7 @@ Check                                      Result
 ``verilator --lint-only -Wall``, 24, 32    clean, except unused parameters of the shared package
 and 48 tracker entries
 Yosys elaboration with ``read_slang``      no latch, no multiply driven net, no check problem
-Synthesis at 24, 32 and 48 entries         section 1
+Synthesis at 24, 32, 40 and 48 entries     section 1
 Top-level bench, all twelve runs           pass: 128 GB/s, 7-cycle hits, no workload retry,
                                            line completion time 20 cycles
 Bench line and branch coverage             pass
