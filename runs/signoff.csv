@@ -5,18 +5,18 @@ roc_slice,bench_throughput_gbps,128
 roc_slice,bench_window_end_ns,4482.5
 roc_slice,bench_window_start_ns,1482.5
 roc_slice,bench_workload_retries,0
-roc_slice,cell_area_um2,4374.47
+roc_slice,cell_area_um2,4380.04
 roc_slice,core_area_um2,15407.7
 roc_slice,die_area_um2,15648.4
 roc_slice,excepted_endpoints,0
 roc_slice,exceptions,8
-roc_slice,hold_slack_ns,0.008502
+roc_slice,hold_slack_ns,0.009442
 roc_slice,period_ns,1
-roc_slice,power_mw,22.587
-roc_slice,setup_slack_ns,-0.00468
+roc_slice,power_mw,22.5813
+roc_slice,setup_slack_ns,0.005803
 roc_slice,synth_cells,24018
 roc_slice,timed_endpoints,34226
-roc_slice,wire_length_um,212456
+roc_slice,wire_length_um,212919
 roc_top,bench_hit_latency_cycles,7
 roc_top,bench_line_completion_cycles,20.2
 roc_top,bench_throughput_gbps,128
