@@ -78,6 +78,17 @@ back-eco-23     ECO               +6.3 ps      +2.5 ps, no marker
 final-slice-13  final             +5.9 ps      +9.5 ps, leakage 0.2299 mW at SS
 =============== ================= ============ ==================================
 
+Sign-off on final-slice-13 passes every check (signoff-slice-16, 22 minutes
+on five threads)::
+
+    SIGNOFF PASS roc_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+It reads setup +5.8 ps at SS, hold +9.4 ps, port registers within 38.9 ps
+of the mean, and 22.58 mW at full load. The run before it
+(signoff-slice-15) failed only because the pending row of the slice's
+slack had nothing left to cover.
+
 2. Top gate enables
 ===================
 
@@ -109,3 +120,22 @@ Its global route had no overflow and missed setup at SS by 24.7 ps (TNS
 into ``_4230_`` (-24.7 ps, through an inverter and two AND4 cells behind a
 31 ps hold buffer) and ``ha_snp_valid`` into four snoop entry gates (-9.1 to
 -2.7 ps) that had not been under the margin when the moves ran.
+
+The build of the committed flow, with the views of final-slice-13 and the
+second gate pass after the hold repair, is listed below.
+
+=============== ================= ============ ==================================
+Run             Stage             Setup (SS)   Notes
+=============== ================= ============ ==================================
+flow-top-41     placement         -8.6 ps      as flow-top-40
+back-top-cts-17 tree, hold passes -88.3 ps     24 moves before the repair, 3 gate
+                                               swaps after it; FF hold +14.8 ps
+back-top-gr-18  global route      -31.3 ps     0 overflow, 4 endpoints, TNS
+                                               -44.3 ps
+=============== ================= ============ ==================================
+
+The second pass moved three snoop entry gates to LVT, their enables from
++17.1, +31.3 and +35.9 ps to +62.1, +80.2 and +118.4 ps on the kit's wires.
+At global route ``ha_rsp_valid`` into ``_4230_`` is left at -31.3 ps. That
+gate is an LVT gate of synthesis, and its enable passes an inverter and two
+AND4 cells, which are no tree of like gates, behind a hold buffer.

@@ -9,39 +9,35 @@ gather, home-agent port, AXI4-Lite registers, idle control, memory BIST and a
 576-bit pass-through. It is built in ASAP7 at 1.0 GHz from SystemVerilog
 through ORFS synthesis and the project's own OpenROAD stages.
 
-**Status: nothing is signed off on the current RTL.** Six repairs were
-made to the RTL and the constraints after the last layouts: a way made owned
-by a granted acquire stays out of the victim choice until its parked commands
-are answered (set livelock), the replay engine takes ready lists in turn and
-leaves a list after a retried replay (snoop and replay deadlock), the
-presence write queue's stall and drain let a slice start one lookup per cycle
-for streams into one or two rows of a way, the input queues' turn passes only
-when a queue is taken, the register port's ready and valid registers are
-cleared while both resets hold the divider, and `scan_en` is timed in shift
-mode against `scan_clk` at both levels. Each repair has a testbench step that
-fails on the RTL before it and passes after it (`runs/2026-12-24-set-livelock.rst`,
-`runs/2026-12-24-slice-lookup-rate.rst`, `runs/2026-12-24-axil-reset.rst`,
-`runs/2026-12-24-scan-enable-timing.rst`). One part stays a miss: a stream of
-new lines into three or more rows of one way runs below one lookup per cycle
-(0.571 for eight rows, `make lookup-rate-eight`).
+**Status: the slice is signed off on the current RTL; the top is not.**
+Six repairs were made to the RTL and the constraints after the last layouts:
+a way made owned by a granted acquire stays out of the victim choice until
+its parked commands are answered (set livelock), the replay engine takes
+ready lists in turn and leaves a list after a retried replay (snoop and
+replay deadlock), the presence write queue's stall and drain let a slice
+start one lookup per cycle for streams into one or two rows of a way, the
+input queues' turn passes only when a queue is taken, the register port's
+ready and valid registers are cleared while both resets hold the divider,
+and `scan_en` is timed in shift mode against `scan_clk` at both levels. Each
+repair has a testbench step that fails on the RTL before it and passes after
+it (`runs/2026-12-24-set-livelock.rst`, `runs/2026-12-24-slice-lookup-rate.rst`,
+`runs/2026-12-24-axil-reset.rst`, `runs/2026-12-24-scan-enable-timing.rst`).
+One part stays a miss: a stream of new lines into three or more rows of one
+way runs below one lookup per cycle (0.571 for eight rows,
+`make lookup-rate-eight`).
 
-The repaired RTL was laid out again from synthesis
-(`runs/2026-12-24-repaired-rtl-layout.rst`). Its slice (with `clk` on its M5
-track inside the outline and the register file's straps at 0.54 um) went to
-GDS and views, and its sign-off ends in SIGNOFF OPEN: 27 checks pass and
-setup misses by 4.68 ps at SS on four input-to-gate-enable paths of the
-snoop queue (final-slice-12, signoff-slice-14). The top is placed
-(-8.6 ps, flow-top-40) and globally routed without overflow, missing setup by
-131.0 ps on five enables of home-agent port gates (back-top-gr-17); it is
-not routed in detail.
+The repaired RTL's slice went from synthesis to GDS and views, and with the
+ECO stage's revised setup plan (`runs/2026-12-24-setup-moves.rst`) its
+sign-off ends in SIGNOFF PASS with 28 checks: setup +5.8 ps at SS and hold
++9.4 ps (final-slice-13, signoff-slice-16). The top, with the tree stage's
+new moves on its gate enables, is globally routed without overflow at
+-31.3 ps at SS on four endpoints (back-top-gr-18, against -131.0 ps at
+back-top-gr-17).
 
-The figures of the table below that name earlier commits come from the
-layouts of the RTL before the repairs: the slice signed off at SIGNOFF PASS
-on final-slice-9 (signoff-slice-13) and the top's last routed database
-final-top-3, whose sign-off run (signoff-top-4) stopped with setup -125.9 ps
-at SS. The top's clock plan (`runs/2026-12-23-top-clock-plan.rst`) had
-reached global route with no overflow and -25.2 ps at SS on the RTL before
-the repairs (back-top-gr-15) and was not routed in detail.
+The top-level figures of the table below that name commits before 6bd9112
+come from the layouts of the RTL before the repairs, whose last routed top
+(final-top-3) had a sign-off run (signoff-top-4) that stopped with setup
+-125.9 ps at SS.
 
 ![roc_top routed in run final-top-3: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
@@ -59,8 +55,8 @@ power and IR figures of the project's own checks are estimates. Only a
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
 | Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | cf7f8ec, checks-lookup-rate-1 (`make lookup-rate-eight`, which runs all four streams) |
 | Every command and snoop answered (set livelock, snoop and replay deadlock) | answered | seven regions in one set: grants within 431 cycles, answers within 254; snoop waiting for a replay answered within 118 (never, before the repairs) | 47c586d, crossings and cases runs (`runs/2026-12-24-set-livelock.rst`) |
-| Repaired RTL, slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, setup -4.68 ps at SS on 4 of 9,679 endpoints (hasnp_valid into the snoop queue's gates); FF hold +8.5 ps; 0 routing markers | 6bd9112, signoff-slice-14, final-slice-12 |
-| Repaired RTL, top global route | no overflow, WNS at least 0 | 0 gcells; setup -131.0 ps at SS on 5 endpoints, enables of home-agent port gates (u_slice4/hasrsp_valid into _4233_) | 3ebb1af, back-top-gr-17 |
+| Repaired RTL, slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +5.8 ps at SS, FF hold +9.4 ps, port registers within 38.9 ps of the mean, 0 routing markers, 22.58 mW at full load (SIGNOFF OPEN at -4.68 ps on final-slice-12, signoff-slice-14) | 6d269f6, signoff-slice-16, final-slice-13 |
+| Repaired RTL, top global route | no overflow, WNS at least 0 | 0 gcells; setup -31.3 ps at SS on 4 endpoints, TNS -44.3 ps (ha_rsp_valid into the gate _4230_); -131.0 ps on 5 before the tree stage's gate moves (back-top-gr-17) | 6d269f6, back-top-gr-18 |
 | Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
 | Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +0.638 ps on final-slice-9 (+1.34 ps on final-slice-8; -0.36 ps on `busy` on final-slice-7) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
 | Slice hold at FF | WNS at least 0 | +4.758 ps on final-slice-9 with hold buffers at the swapped trees' inputs (-1.31 ps on final-slice-8, `harsp_valid` to `busy`) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11 |
@@ -113,9 +109,10 @@ Closed:
 - The slice from a clean build to GDS and hand-off views, three times from
   committed files (`runs/2026-12-21-slice-freeze.rst`; flow-slice-10 and,
   within `make signoff` on an empty build folder, flow-slice-11 to
-  final-slice-7), and its sign-off: SIGNOFF PASS on final-slice-9, routed
-  again with hold buffers at the inputs of the OR trees that the ECO plan
-  swaps (signoff-slice-13).
+  final-slice-7), and its sign-off on the repaired RTL: SIGNOFF PASS on
+  final-slice-13, built from synthesis with the repairs and routed again
+  from the ECO stage's revised plan (signoff-slice-16; before the repairs
+  on final-slice-9, signoff-slice-13).
 - The top from the same build to GDS (final-top-2). Its whole sign-off run
   ran (signoff-top-3), and in it IR, gate simulation, structure,
   equivalence, parasitics, power, crossings, corners and the constraint
@@ -131,14 +128,9 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- The repaired RTL's slice misses setup by 4.68 ps at SS (signoff-slice-14):
-  the snoop queue's gates in `u_recall` take their enable from `hasnp_valid`
-  with their clock 107 ps ahead of the registers' mean, and the ECO plan
-  could not move their clock later without breaking FF hold at the
-  registers that capture `hasnp_data` or the gates' own launch paths. Its
-  top is globally routed at -131.0 ps and not routed in detail
-  (back-top-gr-17). The layout figures below that name commits before
-  6bd9112 come from the RTL before the repairs.
+- The repaired RTL's top is globally routed at -31.3 ps at SS
+  (back-top-gr-18) and has no sign-off run yet. The layout figures below
+  that name commits before 6bd9112 come from the RTL before the repairs.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
