@@ -210,7 +210,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of db5bbaf with an empty HOME passed in 7 minutes 29 seconds (run ci-clean-22).
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 4680193 with an empty HOME passed in 11 minutes 36 seconds beside a routing run (run ci-clean-23).
 
 Other targets:
 
