@@ -98,7 +98,7 @@ Closed:
   proved equivalent by `make equiv-gates`). The six repairs of the status
   above followed (merged at ab2db89, cf7f8ec, 9676a96 and ffa6941).
 - The self-checking testbench: twelve runs pass on the repaired RTL of both
-  levels, coverage 99.9% of lines and 99.0% of branches, in CI (ci-clean-22).
+  levels, coverage 99.9% of lines and 99.0% of branches, in CI (ci-clean-23).
   Mutants pass their bars (top 30 of 30 and 20 of 20, slice 29 of 30 and
   20 of 20 with survivor 13 argued equivalent but not proved, runs
   bench-mut-top-9 and bench-mut-slice-10; the two mutants that survived in
