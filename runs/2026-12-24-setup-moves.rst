@@ -139,3 +139,46 @@ The second pass moved three snoop entry gates to LVT, their enables from
 At global route ``ha_rsp_valid`` into ``_4230_`` is left at -31.3 ps. That
 gate is an LVT gate of synthesis, and its enable passes an inverter and two
 AND4 cells, which are no tree of like gates, behind a hold buffer.
+
+3. Top route and sign-off
+=========================
+
+The top was routed in detail from back-top-gr-18 on eleven threads beside
+CI (back-top-route-8, 4,003 s). Thirteen passes left 261 markers::
+
+    20313 7463 6396 1464 841 652 513 437 372 337 316 294 261
+
+Of these, 219 are 'Rect Only' on M4 and M5 where the clock trunk's nets
+(``clock_centre_net``, ``clock_column*_net``) turn along the spine at y
+about 165 um. Those nets carry the clock plan's wide rule, 0.048 um on M4
+and M5 and 0.064 um on M6 and M7. Both are even multiples of the layers'
+minimum widths, which the kit's deck forbids, and sign-off's DRC reads 344
+markers of width and bend rules on them. The rest are shorts and spacing on
+M6 at the east edges of ``u_slice3`` and ``u_slice7`` beside the home-agent
+port's fence, and a few on M3 against the rails. The rule needs odd
+multiples of the minimum widths, or spacing alone, before the next route.
+
+Sign-off on final-top-4 with the views of final-slice-13 (signoff-top-5)
+passed 22 checks and failed only on the pending row of the levels check,
+which had nothing left to cover once the slice passed. The open checks are
+listed below.
+
+============ ==========================================================
+Check        Figure (signoff-top-5)
+============ ==========================================================
+slack        setup -84.0 ps at SS on 99 of 10,824 endpoints (1.808 ns),
+             worst ``u_slice5/hasrsp_valid`` into a landing gate; FF hold
+             -6.1 ps on ``scan_in[8]``; shift hold +38.6 ps
+clocks       clk port registers up to 70.0 ps from the mean (37 over
+             50 ps); the handshake gate's registers 108.0 ps from
+             ``axil_clk``'s mean; 10 clock pins at 110.1 ps at TT
+electrical   191 pins over 320 ps of slew at SS, worst 709.2 ps
+routing      the 261 router markers
+drc          344 width and bend markers at the trunk's wide wires
+lvs          3 shorts at the router's markers
+============ ==========================================================
+
+Setup at sign-off is 52.7 ps worse than at global route, on the wires
+across the die into the home-agent port and the router. Flat timing, the
+power ratios and the IR maps of the project's own checks were not run on
+this build.

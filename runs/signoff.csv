@@ -18,21 +18,22 @@ roc_slice,synth_cells,24018
 roc_slice,timed_endpoints,34226
 roc_slice,wire_length_um,212919
 roc_top,bench_hit_latency_cycles,7
-roc_top,bench_line_completion_cycles,20.2
+roc_top,bench_line_completion_cycles,19.9
 roc_top,bench_throughput_gbps,128
-roc_top,bench_window_end_ns,4485.5
-roc_top,bench_window_start_ns,1485.5
+roc_top,bench_window_end_ns,4482.5
+roc_top,bench_window_start_ns,1482.5
 roc_top,bench_workload_retries,0
-roc_top,cell_area_um2,6324.05
+roc_top,cell_area_um2,6474.77
 roc_top,core_area_um2,173500
 roc_top,die_area_um2,174430
+roc_top,die_aspect,1.60116
 roc_top,excepted_endpoints,12
-roc_top,exceptions,11
-roc_top,hold_slack_ns,-0.08605
+roc_top,exceptions,10
+roc_top,hold_slack_ns,-0.00609
 roc_top,max_delays_ns,1
 roc_top,period_ns,1
-roc_top,power_mw,194.848
-roc_top,setup_slack_ns,-0.167742
-roc_top,synth_cells,13039
-roc_top,timed_endpoints,34965
-roc_top,wire_length_um,1.26719e+06
+roc_top,power_mw,196.01
+roc_top,setup_slack_ns,-0.083991
+roc_top,synth_cells,13370
+roc_top,timed_endpoints,39406
+roc_top,wire_length_um,1.26356e+06

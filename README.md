@@ -30,16 +30,18 @@ The repaired RTL's slice went from synthesis to GDS and views, and with the
 ECO stage's revised setup plan (`runs/2026-12-24-setup-moves.rst`) its
 sign-off ends in SIGNOFF PASS with 28 checks: setup +5.8 ps at SS and hold
 +9.4 ps (final-slice-13, signoff-slice-16). The top, with the tree stage's
-new moves on its gate enables, is globally routed without overflow at
+new moves on its gate enables, was globally routed without overflow at
 -31.3 ps at SS on four endpoints (back-top-gr-18, against -131.0 ps at
-back-top-gr-17).
+back-top-gr-17) and routed to GDS (final-top-4). Its sign-off passes 22
+checks and is open on setup (-84.0 ps at SS on 99 endpoints), FF hold
+(-6.1 ps on one), clocks, slew, routing, DRC and LVS (signoff-top-5,
+signoff-top-6). Most of its routing and DRC markers lie on the clock
+trunk's wide wires, whose widths ASAP7 forbids.
 
 The top-level figures of the table below that name commits before 6bd9112
-come from the layouts of the RTL before the repairs, whose last routed top
-(final-top-3) had a sign-off run (signoff-top-4) that stopped with setup
--125.9 ps at SS.
+come from the layouts of the RTL before the repairs.
 
-![roc_top routed in run final-top-3: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
+![roc_top routed in run final-top-4: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
 ## Targets and measured results
 
@@ -66,12 +68,12 @@ power and IR figures of the project's own checks are estimates. Only a
 | Slice power at full load, SS | reported by sign-off | 22.445 mW | 682ffa1, signoff-slice-12 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
-| Top detailed routing | no marker | 46 markers after nine passes (back-top-route-6): 37 in a 2.4 x 3.6 um patch in the home-agent port's fence, 6 at the west edge against the rails, 3 elsewhere; 163 after the route with the critical nets on the lower-resistance layers (back-top-route-7), 128 of them in one 20 um square of that fence | f132791, back-top-route-6; e579985, back-top-route-7 |
-| Top sign-off | SIGNOFF PASS | last whole run FAIL, on the stale pending row of IR, which now passes; open: slack, clocks, electrical, routing, DRC, LVS, levels; 21 checks pass. The run on final-top-3 stopped with the session before its end: setup -125.9 ps at SS (397 endpoints), FF hold -14.6 ps, shift hold -96.8 ps, 149 slew pins, 19 LVS shorts | a61076d, signoff-top-3; 1d009ca, signoff-top-4 |
-| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -167.7 ps, 524 of 10,773 endpoints, 19.81 ns in all, on paths across the die (-468.4 ps at signoff-top-1) | a61076d, signoff-top-3 |
-| Top hold | WNS at least 0 | func -25.8 ps at FF (112 endpoints, pass-through inputs); shift -86.1 ps at SS (43) and -62.4 ps at FF (144, AXI4-Lite inputs) | a61076d, signoff-top-3 |
-| Top DRC and LVS | no violation | 2 DRC markers (M4.S.2) in the windows read and 9 LVS shorts, all at the router's markers (41,109 and 151 at signoff-top-1) | a61076d, signoff-top-3 |
-| Top clocks and slew | port registers within 50 ps of the mean; slew at most 320 ps | port registers up to 98.9 ps from the mean at SS (48 of 2,143 over); clock-pin slew passes; 134 pins over 320 ps, worst 517.9 ps | a61076d, signoff-top-3 |
+| Top detailed routing | no marker | 261 markers after thirteen passes: 219 'Rect Only' at the clock trunk's wide-rule wires, 27 shorts and 15 spacing, most at the east edges of u_slice3 and u_slice7 (46 on the RTL before the repairs, back-top-route-6) | 6d269f6, back-top-route-8 |
+| Top sign-off | SIGNOFF PASS | open on slack, clocks, electrical, routing, DRC and LVS; 22 checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the pending row of the levels check, which now passes) | 6d269f6, signoff-top-5; signoff-top-6 |
+| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -84.0 ps, 99 of 10,824 endpoints, 1.808 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); -125.9 ps on 397 before the repairs | 6d269f6, signoff-top-5; 1d009ca, signoff-top-4 |
+| Top hold | WNS at least 0 | func -6.1 ps at FF on one endpoint (scan_in[8] into a gather skid register's scan input); shift +38.6 ps at SS (-96.8 ps before the repairs) | 6d269f6, signoff-top-5 |
+| Top DRC and LVS | no violation | DRC: no bends (M4, M5) and even-multiple widths (M4 to M7) at the clock trunk's wide-rule wires, 344 markers; LVS: 3 shorts at the router's markers | 6d269f6, signoff-top-5 |
+| Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 70.0 ps (37 of 2,141 over); handshake-gate registers 108.0 ps from axil_clk's mean; 10 clock pins at 110.1 ps at TT; 191 pins over 320 ps, worst 709.2 ps | 6d269f6, signoff-top-5 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
 | Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -25.2 ps SS on 9 endpoints (TNS -0.145 ns), SS hold -5.6 ps, with the clock plan and grouped gates (-73.0 ps, TNS -0.805 ns at back-top-gr-13 before them) | 4699229, back-top-gr-15; 4c7fb7d, back-top-gr-13 |
@@ -128,9 +130,9 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- The repaired RTL's top is globally routed at -31.3 ps at SS
-  (back-top-gr-18) and has no sign-off run yet. The layout figures below
-  that name commits before 6bd9112 come from the RTL before the repairs.
+- The repaired RTL's top is routed to GDS (final-top-4) and its sign-off
+  is open on slack, clocks, electrical, routing, DRC and LVS, with 22 checks
+  passing (signoff-top-5, signoff-top-6). The rows below name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
@@ -138,38 +140,30 @@ Open (the misses are rows of `signoff/pending`):
   rows in one way outnumber what the four-entry presence write queue keeps
   (`make lookup-rate-eight` fails, outside CI).
 
-- Top setup: -125.9 ps at SS on 397 endpoints in the stopped run on
-  final-top-3 (signoff-top-4); -167.7 ps at SS on 524 endpoints, on wires across the die from
-  the router to `u_slice3` and `u_slice7`, from `u_slice7` to the gather,
-  from the home-agent port to `u_slice0` and `u_slice4`, and from the
-  home-agent and link inputs (signoff-top-3). Flat timing reads -211.5 ps
-  (checks-flat-4). The router had laid those wires mostly on M2 and M3;
-  routing the worst tenth of the nets with the layers' resistance in view
-  reads -73.3 ps at global route against -182.4 ps (scratch-top-gr-5,
-  2038298), where the worst paths are now inputs into clock gate enables.
-- Top hold: -25.8 ps at FF from the pass-through inputs into its first
-  stage, and in shift mode -86.1 ps at SS from the AXI4-Lite inputs into
-  the register block (signoff-top-3; -14.6 ps and -96.8 ps in signoff-top-4);
-  flat timing reads -69.6 ps at FF. The next build repairs the shift case
-  and gives the pass-through inputs 30 ps more margin (4c7fb7d, not routed).
-- The pass-through's stage 1 clock gate took `pt_in_valid` straight from
-  its pin with the south edge's 500 ps budget, against a gate clock about
-  330 ps ahead of its registers: -80.6 ps with no hold buffer on the path.
-  The router's and snoop queue's entry gates missed the same way. These
-  gates are now split into groups of at most 32 bits, each placed with its
-  registers (a4071ab, bench-top-10, bench-mut-top-7, checks-equiv-gates-1);
-  placed and routed globally with the clock plan, the router's entry gates
-  and the pass-through's stage 1 gates no longer miss, while the snoop
-  entry gates still miss by up to 25.2 ps (back-top-gr-15).
-- Top clocks and slew: port registers up to 98.9 ps from the mean at SS,
-  behind the home-agent port's snoop entry gate at the east edge (limit
-  50 ps); 134 pins over 320 ps of slew on the channels' long-wire buffers.
-- Top routing, DRC and LVS: 46 router markers (37 in one patch in the
-  home-agent port's fence, 6 at the west edge against the rails), and the
-  9 LVS shorts and 2 DRC markers among them (signoff-top-3). Routed again
-  with the critical nets on the lower-resistance layers, the top keeps 163
-  markers, 128 of them in one 20 um square of that fence
-  (back-top-route-7): that square needs a placement change.
+- Top setup: -84.0 ps at SS on 99 of 10,824 endpoints, 1.808 ns in all
+  (signoff-top-5; -125.9 ps on 397 endpoints before the repairs,
+  signoff-top-4). The worst are slice outputs into the home-agent port's
+  landing gates (`u_slice5/hasrsp_valid`), `ha_rsp_valid` into the gate
+  `_4230_`, and link inputs into the router's entry registers. The same
+  database read -31.3 ps on 4 endpoints at global route (back-top-gr-18),
+  so about 50 ps come from the detailed route's wires. Flat timing was not
+  run on this build (last: -211.5 ps, checks-flat-4 on final-top-2).
+- Top hold: -6.1 ps at FF on one endpoint, `scan_in[8]` into a gather skid
+  register's scan input; shift hold now passes at +38.6 ps (signoff-top-5).
+- Top clocks and slew: port registers up to 70.0 ps from the mean at SS (37
+  of 2,141 over 50 ps); the register port's five handshake-gate registers
+  up to 108.0 ps from `axil_clk`'s mean, since the clock plan moves only the
+  divider's gate; 10 clock pins at 110.1 ps of slew at TT behind a
+  home-agent landing gate; 191 data pins over 320 ps on the channels'
+  long-wire buffers (signoff-top-5).
+- Top routing, DRC and LVS: 261 router markers, 219 of them 'Rect Only' on
+  M4 and M5 at the clock trunk's wide-rule wires along the spine, the rest
+  shorts and spacing on M6 at the east edges of `u_slice3` and `u_slice7`
+  and on M3 against the rails; the deck flags the trunk rule's widths
+  (0.048 um on M4 and M5, 0.064 um on M6 and M7), which are even multiples
+  of the minimum widths that ASAP7 forbids, and their bends; 3 LVS shorts
+  at the router's markers (back-top-route-8, signoff-top-5). The trunk
+  rule needs odd multiples or spacing alone, and a new route.
 - Power ratios: the block idles at 15.8% and runs at quarter load at 43.0%
   of full load (limits 15% and 40%); the top's clock tree draws 2.574 mW of
   its 3.407 mW at idle (checks-power-19 on final-slice-9 and final-top-3).
@@ -177,19 +171,9 @@ Open (the misses are rows of `signoff/pending`):
   (VDD 2.103%, VSS 2.341%), but the slice's VDD 0.861% misses its 0.75%
   share and the top's VSS 2.341% its 2.25% (checks-ir-11), while both
   sign-off IR checks pass.
-- The slice's committed floorplan still places `clk` off its track and half
-  beyond the north edge; the ECO stage adds the on-track shape
-  (`eco_pin_shapes` in `flow/roc_slice/settings.tcl`). The fixed floorplan
-  (branch `slice-rebuild`, recorded in main's history) gave a slice that
-  missed setup by 23.3 ps after its ECO stage (final-slice-10).
-- `scan_en` is timed in shift mode at both levels since f003381, against
-  `scan_clk` with its hold check. The routed databases final-slice-9 and
-  final-top-3 were built before that, and their sign-off has not been run
-  with it, so signoff-slice-13 does not cover that path. On the slice built
-  again to its tree with the new constraints, every path from `scan_en`
-  meets setup and hold at SS, TT and FF (worst hold +12.1 ps at FF;
-  flow-slice-scan-en-1, scratch-scan-en-1,
-  `runs/2026-12-24-scan-enable-timing.rst`).
+- `scan_en` is timed in shift mode at both levels since f003381, and the
+  routed databases of the repaired RTL pass their sign-off's constraint
+  checks with it (signoff-slice-16, signoff-top-5).
 - Mutant survivor 13 of the slice is argued equivalent without a proof.
   The formal check `make mutant13-proof` passes its base case of three
   cycles, and its induction fails on a state the design cannot reach
