@@ -160,8 +160,9 @@ multiples of the minimum widths, or spacing alone, before the next route.
 
 Sign-off on final-top-4 with the views of final-slice-13 (signoff-top-5)
 passed 22 checks and failed only on the pending row of the levels check,
-which had nothing left to cover once the slice passed. The open checks are
-listed below.
+which had nothing left to cover once the slice passed. With the row removed
+the run ends in SIGNOFF OPEN with 23 checks passing (signoff-top-6). The
+open checks are listed below.
 
 ============ ==========================================================
 Check        Figure (signoff-top-5)

@@ -32,8 +32,8 @@ sign-off ends in SIGNOFF PASS with 28 checks: setup +5.8 ps at SS and hold
 +9.4 ps (final-slice-13, signoff-slice-16). The top, with the tree stage's
 new moves on its gate enables, was globally routed without overflow at
 -31.3 ps at SS on four endpoints (back-top-gr-18, against -131.0 ps at
-back-top-gr-17) and routed to GDS (final-top-4). Its sign-off passes 22
-checks and is open on setup (-84.0 ps at SS on 99 endpoints), FF hold
+back-top-gr-17) and routed to GDS (final-top-4). Its sign-off ends in SIGNOFF
+OPEN with 23 checks passing, open on setup (-84.0 ps at SS on 99 endpoints), FF hold
 (-6.1 ps on one), clocks, slew, routing, DRC and LVS (signoff-top-5,
 signoff-top-6). Most of its routing and DRC markers lie on the clock
 trunk's wide wires, whose widths ASAP7 forbids.
@@ -69,7 +69,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
 | Top detailed routing | no marker | 261 markers after thirteen passes: 219 'Rect Only' at the clock trunk's wide-rule wires, 27 shorts and 15 spacing, most at the east edges of u_slice3 and u_slice7 (46 on the RTL before the repairs, back-top-route-6) | 6d269f6, back-top-route-8 |
-| Top sign-off | SIGNOFF PASS | open on slack, clocks, electrical, routing, DRC and LVS; 22 checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the pending row of the levels check, which now passes) | 6d269f6, signoff-top-5; signoff-top-6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks, electrical, routing, DRC and LVS; 23 checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the pending row of the levels check, which now passes) | 6d269f6, signoff-top-5; signoff-top-6 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -84.0 ps, 99 of 10,824 endpoints, 1.808 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); -125.9 ps on 397 before the repairs | 6d269f6, signoff-top-5; 1d009ca, signoff-top-4 |
 | Top hold | WNS at least 0 | func -6.1 ps at FF on one endpoint (scan_in[8] into a gather skid register's scan input); shift +38.6 ps at SS (-96.8 ps before the repairs) | 6d269f6, signoff-top-5 |
 | Top DRC and LVS | no violation | DRC: no bends (M4, M5) and even-multiple widths (M4 to M7) at the clock trunk's wide-rule wires, 344 markers; LVS: 3 shorts at the router's markers | 6d269f6, signoff-top-5 |
@@ -131,8 +131,8 @@ Closed:
 Open (the misses are rows of `signoff/pending`):
 
 - The repaired RTL's top is routed to GDS (final-top-4) and its sign-off
-  is open on slack, clocks, electrical, routing, DRC and LVS, with 22 checks
-  passing (signoff-top-5, signoff-top-6). The rows below name each.
+  ends in SIGNOFF OPEN on slack, clocks, electrical, routing, DRC and LVS,
+  with 23 checks passing (signoff-top-6; figures of signoff-top-5). The rows below name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
