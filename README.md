@@ -100,7 +100,7 @@ Closed:
   proved equivalent by `make equiv-gates`). The six repairs of the status
   above followed (merged at ab2db89, cf7f8ec, 9676a96 and ffa6941).
 - The self-checking testbench: twelve runs pass on the repaired RTL of both
-  levels, coverage 99.9% of lines and 99.0% of branches, in CI (ci-clean-23).
+  levels, coverage 99.9% of lines and 99.0% of branches, in CI (ci-clean-24).
   Mutants pass their bars (top 30 of 30 and 20 of 20, slice 29 of 30 and
   20 of 20 with survivor 13 argued equivalent but not proved, runs
   bench-mut-top-9 and bench-mut-slice-10; the two mutants that survived in
@@ -194,7 +194,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 4680193 with an empty HOME passed in 11 minutes 36 seconds beside a routing run (run ci-clean-23).
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of b36cbe3 with an empty HOME passed in 8 minutes 5 seconds (run ci-clean-24).
 
 Other targets:
 
