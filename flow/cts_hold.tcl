@@ -18,6 +18,10 @@
 # link input nets, whose setup then missed by 450.5 ps at global route.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] timing_moves.tcl]
+if { ![info exists cts_setup_moves] } {
+  set cts_setup_moves 0
+}
 
 if { ![info exists hold_repair_corner] } {
   error "cts_hold: $level has no hold_repair_corner in its settings"
@@ -105,8 +109,7 @@ if { $pass eq "core" && [info exists derated_wire_rc] } {
   # at global route (back-top-gr-17): u_slice4's hasrsp_valid, arriving
   # across the die, entered the deepest of four OR levels, and the RTL's
   # RVT gates showed 77 ps of setup time.
-  if { [info exists cts_setup_moves] && $cts_setup_moves } {
-    source [file join [file dirname [info script]] timing_moves.tcl]
+  if { $cts_setup_moves } {
     placed_setup_moves 10 200
   }
   repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp -verbose
@@ -263,7 +266,7 @@ if { $pass eq "core" } {
   # took a 27 ps hold buffer ahead of snoop entry gates that then read more
   # than 10 ps on the kit's wires here and -9.1 ps at global route
   # (scratch-top-moves-2)
-  if { [info exists cts_setup_moves] && $cts_setup_moves } {
+  if { $cts_setup_moves } {
     placed_setup_moves 40 400 0 $hold_margin
     report_hold "after gate swaps"
   }
