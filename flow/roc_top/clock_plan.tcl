@@ -618,9 +618,14 @@ proc after_clock_tree {} {
   set target [dict get [lindex [::clock_arrival::measure clk] 2] ss]
   clock_plan_slice_delay $target $slice_latency 10e-12
 
-  # The trunk's nets at twice the width and spacing from M4 up, against the
-  # resistance of its long runs up the central channel and along the spine
-  create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+  # The trunk's nets keep twice the spacing from M4 up, at the layers'
+  # minimum widths. A rule of twice the width (0.048 um on M4 and M5, 0.064 um
+  # on M6 and M7) left 219 router markers where those wires met vias and
+  # turned (the layers take rectangles only) and 344 markers of the kit's
+  # deck, since a width of an even multiple of the minimum is forbidden and
+  # the tech LEF's width tables allow only the minimum or five times it
+  # (back-top-route-8, signoff-top-5)
+  create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6:M7 0.064}
   set rule [$block findNonDefaultRule clock_trunk]
   set trunk_nets 0
   foreach net [$block getNets] {
@@ -680,6 +685,36 @@ proc after_clock_tree {} {
   }
   puts [format "after_clock_tree: %d clock buffers ahead of the divider, AXI registers %.1f ps against core registers %.1f ps at SS" \
     $links [expr { $axil * 1e12 }] [expr { $core * 1e12 }]]
+
+  # The handshake gate's clock pin joins the divider gate's net, and buffers
+  # below it bring its registers up to the AXI registers' mean at SS
+  global axil_handshake_gate
+  set handshake [$block findInst $axil_handshake_gate]
+  if { $handshake eq "NULL" } {
+    error "after_clock_tree: no handshake gate $axil_handshake_gate"
+  }
+  set handshake_pin [$handshake findITerm CLK]
+  if { [$handshake_pin getNet] ne [$clock_pin getNet] } {
+    $handshake_pin disconnect
+    $handshake_pin connect [$clock_pin getNet]
+    estimate_parasitics -placement
+  }
+  set handshake_registers [gate_subtree_registers $handshake]
+  if { [llength $handshake_registers] == 0 } {
+    error "after_clock_tree: no registers behind $axil_handshake_gate"
+  }
+  for { set links 0 } { $links < 12 } { incr links } {
+    sta::worst_slack_cmd max
+    set mean [lindex [gate_subtree_mean $handshake_registers] 1]
+    set axil [dict get [lindex [::clock_arrival::measure axil_clk] 2] ss]
+    if { $mean > $axil - 13e-12 } {
+      break
+    }
+    clock_buffer_below $handshake $master handshake_clock_$links
+    estimate_parasitics -placement
+  }
+  puts [format "after_clock_tree: %d clock buffers below the handshake gate, its registers %.1f ps against AXI registers %.1f ps at SS" \
+    $links [expr { $mean * 1e12 }] [expr { $axil * 1e12 }]]
 
   # The AXI4-Lite budgets count from the forwarded clock at its port, so the
   # port is brought up to the AXI registers' mean at SS with a chain ahead of

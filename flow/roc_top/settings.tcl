@@ -137,13 +137,21 @@ set detail_route_options {-droute_end_iter 12}
 # first tenth of the nets in 20 minutes (scratch-top-gr-3)
 set global_route_repairs 0
 
-
 # Hold repair on the routed database (flow/eco.tcl) stays off. On the routed
 # top of back-top-route-4 it took FF hold from -175.2 to -30.9 ps before
 # routing, but the incremental detailed route opened every worker of the
 # die, and its first pass would have taken about 140 minutes on three
 # threads (back-top-eco-1).
 set eco_hold_repair     0
+# Setup misses left after routing are repaired on the routed database
+# (flow/eco_setup.tcl) as on the slice, and the top is routed again from its
+# global route. The routed top of back-top-route-8 missed by 84.0 ps on 99
+# endpoints where its global route had read -31.3 ps on 4: slice outputs and
+# link inputs into clock gate enables and into registers behind gates, with
+# hold buffers on several of them (signoff-top-5). The plan aims at 15 ps,
+# as the slice's does.
+set eco_setup_repair    1
+set eco_setup_target    15.0
 
 proc global_route_ceiling {} {
   global min_routing_layer
@@ -197,6 +205,12 @@ set scan_group_band     40.0
 # A chain of clock buffers ahead of the gate brings the AXI registers' mean
 # arrival to the core registers' mean at SS, since paths cross both ways.
 set axil_divider_gate        u_clock_divider/u_divider_gate/u_icg
+# The handshake gate beside it drives the register port's ready and valid
+# registers on the same clock; its clock pin joins the divider gate's at the
+# end of that chain and buffers below it bring its registers to the AXI
+# registers' mean. Left on the core tree, they stood 108.0 ps after that
+# mean at SS against a limit of 100 ps (signoff-top-5 on final-top-4).
+set axil_handshake_gate      u_clock_divider/u_handshake_gate/u_icg
 # Hold is repaired in a session with the fast corner alone (flow/cts_hold.tcl),
 # since with both corners loaded the divided clock's latency up to the divider
 # read at the slow corner's value at FF too (-413.5 ps against -169.5 ps,
