@@ -377,7 +377,8 @@ above each slice column. Each column point drives the clock pins of its two
 slices and a tap for the top's own clock gates and register groups in that
 quarter of the die, so that a slice and the top's registers beside it share
 the clock down to the column point. The trunk's nets are routed at twice the
-width and spacing of the default rule from M4 up.
+default spacing from M4 up, at the layers' minimum widths, because the kit
+allows no other width below five times the minimum.
 
 The tree builder builds only the nets below the taps, each as a tree of its
 own. A gate's subtree that comes out early is brought to the mean of the
@@ -385,18 +386,24 @@ top's registers by buffers between the gate and its registers, which stop
 with the gate, and a late one has its gate's clock moved up the tree. The
 slices' registers sit at the clock pin's arrival plus the slice's own mean
 latency, and buffers after a column point bring them to the top's mean if
-they fall short. The figures of the tree stage are listed below.
+they fall short.
 
-=============================================== ==================== ====================
-Figure at SS, tree stage                        back-top-cts-10      back-top-cts-13
-=============================================== ==================== ====================
-Mean register latency                           883.1 ps             527.4 ps
-Register latency range                          834.0 to 996.8 ps    483.9 to 601.0 ps
-Slice clock pins                                485.3 to 525.0 ps    260.6 to 269.5 ps
-Delay buffers ahead of the gates                165                  0
-Clock cells ahead of the gates, with the gates  2.539 mW             2.274 mW
-Hold buffers                                    7,333                3,832
-=============================================== ==================== ====================
+The divider gate of ``axil_clk`` and the handshake gate beside it share one
+clock net, which is moved up the tree until the AXI4-Lite registers reach the
+core registers' mean. Buffers below the handshake gate bring its five
+registers to the mean of the AXI4-Lite registers. The figures of the tree
+stage are listed below.
+
+=============================================== ==================== ==================== ====================
+Figure at SS, tree stage                        back-top-cts-10      back-top-cts-13      back-top-cts-18
+=============================================== ==================== ==================== ====================
+Mean register latency                           883.1 ps             527.4 ps             515.0 ps
+Register latency range                          834.0 to 996.8 ps    483.9 to 601.0 ps    475.3 to 601.6 ps
+Slice clock pins                                485.3 to 525.0 ps    260.6 to 269.5 ps    246.2 to 252.7 ps
+Delay buffers ahead of the gates                165                  0                    0
+Clock cells ahead of the gates, with the gates  2.539 mW             2.274 mW             not measured
+Hold buffers                                    7,333                3,832                3,378
+=============================================== ==================== ==================== ====================
 
 5. Decisions
 ============

@@ -50,6 +50,38 @@ set vector_cap      [expr { $setup_target + $pad_setup_keep }]
 
 source [file join [file dirname [info script]] timing_moves.tcl]
 
+# The top holds its clock nets and buffers against later repairs
+# (flow/roc_top/clock_plan.tcl). The hold is lifted for the change and put
+# back, and a buffer put on a held net is held as well.
+proc gate_buffer_ahead { gate master name } {
+  set pin [$gate findITerm CLK]
+  set source [$pin getNet]
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  set buffer [clock_buffer_ahead $pin $master $name]
+  if { $held } {
+    $source setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [$pin getNet] setDoNotTouch 1
+  }
+  return $buffer
+}
+
+proc gate_buffer_undo { gate buffer } {
+  set pin [$gate findITerm CLK]
+  set net [$pin getNet]
+  set source [[$buffer findITerm A] getNet]
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  $net setDoNotTouch 0
+  $buffer setDoNotTouch 0
+  $pin disconnect
+  $pin connect $source
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  $source setDoNotTouch $held
+}
+
 proc setup_misses {} {
   global setup_target
   return [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 10000 \
@@ -84,7 +116,11 @@ proc endpoint_gate { pin } {
   if { [catch { get_full_name [get_cells -of_objects $pin] } name] } {
     return NULL
   }
+  # The database keeps the brackets of generate blocks escaped
   set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
   if { $inst eq "NULL" } {
     return NULL
   }
@@ -141,12 +177,19 @@ proc gate_launch_and_distance { registers } {
       set launch [expr { min($launch, [get_property $pin slack_max]) }]
     }
   }
-  lassign [::clock_arrival::measure clk] name pins means
+  # Each register against the mean of its own clock
+  set clock_means [dict create]
   set distance 0.0
   foreach clock_pin $registers {
     set arrivals [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise]
-    dict for {corner time} [dict get $arrivals clk] {
-      set distance [expr { max($distance, abs($time - [dict get $means $corner]) * 1e12) }]
+    dict for {clock times} $arrivals {
+      if { ![dict exists $clock_means $clock] } {
+        dict set clock_means $clock [lindex [::clock_arrival::measure $clock] 2]
+      }
+      set means [dict get $clock_means $clock]
+      dict for {corner time} $times {
+        set distance [expr { max($distance, abs($time - [dict get $means $corner]) * 1e12) }]
+      }
     }
   }
   return [list $launch $distance]
@@ -220,6 +263,7 @@ if { $step eq "setup" } {
     # The gate's own flavour, then clock buffers ahead of it
     set gate [endpoint_gate $endpoint]
     if { $gate eq "NULL" } {
+      puts "eco setup: no clock gate to move for $endpoint_name"
       lappend left $endpoint_name
       continue
     }
@@ -233,7 +277,6 @@ if { $step eq "setup" } {
       }
     }
     set registers [gate_subtree_registers $gate]
-    set clock_pin [$gate findITerm CLK]
     while { [endpoint_slack $endpoint] < $setup_target } {
       set links 0
       if { [dict exists $gate_chains [$gate getName]] } {
@@ -243,7 +286,7 @@ if { $step eq "setup" } {
         break
       }
       set before [endpoint_slack $endpoint]
-      set buffer [clock_buffer_ahead $clock_pin $gate_master [gate_buffer_name $gate [expr { $links + 1 }]]]
+      set buffer [gate_buffer_ahead $gate $gate_master [gate_buffer_name $gate [expr { $links + 1 }]]]
 
       # Hold pads on capture pins with setup to spare
       set pads {}
@@ -278,11 +321,7 @@ if { $step eq "setup" } {
         if { [llength $pads] > 0 } {
           remove_buffers {*}$pads
         }
-        set net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        gate_buffer_undo $gate $buffer
         puts [format "eco setup: no clock buffer on %s: launch %.1f ps, %.1f ps from the mean, hold short at %s" \
           [$gate getName] $launch $distance [expr { [llength $short] > 0 ? [join $short {, }] : {none} }]]
         break
@@ -511,8 +550,7 @@ while { [gets $file line] >= 0 } {
     gate {
       set gate [$block findInst $name]
       dict incr gate_links $name
-      set buffer [clock_buffer_ahead [$gate findITerm CLK] $gate_master \
-                    [gate_buffer_name $gate [dict get $gate_links $name]]]
+      set buffer [gate_buffer_ahead $gate $gate_master [gate_buffer_name $gate [dict get $gate_links $name]]]
       lappend new_cells [$buffer getName]
     }
     size {
