@@ -149,8 +149,10 @@ set eco_hold_repair     0
 # endpoints where its global route had read -31.3 ps on 4: slice outputs and
 # link inputs into clock gate enables and into registers behind gates, with
 # hold buffers on several of them (signoff-top-5). The plan aims at 15 ps,
-# as the slice's does.
-set eco_setup_repair    1
+# as the slice's does. It stays off until the new route after the plan has
+# been run with the first route's layer adjustments: without them it read
+# -205.2 ps at SS where the plan had reached -45.1 ps (back-top-eco-1).
+set eco_setup_repair    0
 set eco_setup_target    15.0
 
 proc global_route_ceiling {} {
