@@ -65,8 +65,10 @@ set spine_link_span     100.0
 # Name: instance patterns, then the area as west, south, east, north in um,
 # where W and H stand for the die width and height and C for the centre x.
 # Each area keeps clear of the slice halos and is clipped to the core.
-# The pass-through stages sit in the spine under the bus pins' span, so each
-# bit runs straight up on M7 over the middle slices from pin to flop.
+# The pass-through stages sit in the spine under the bus pins' span. A bit's
+# wire from its pin to its flop runs about 140 um down a column channel,
+# mostly on M3, because the global router takes most of M7 over a slice as
+# used (runs/2026-12-24-top-slew.rst).
 # Only the snoop merge's output queue is fenced. Its slice grants and the
 # gates that select a slice's word are left to the placer, so they settle
 # beside their slices and about one word per row runs along the spine, where
@@ -105,6 +107,7 @@ set max_routing_layer   M7
 # abstract covers every lower layer as unreachable, so with M7 on top it
 # gives M7 over the slices no capacity and sends the top's wires across them
 # on M2 and M3. It is given M8 as its top layer, with no capacity there.
+# It still counts about two thirds of M7's tracks over a slice as used.
 # Global routing of the placed top still overflowed by 1,728 gcells at the
 # east end of the spine and in the east channel's north half, where the
 # north row's home-agent wires come down to the port's fence (congestion map

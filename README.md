@@ -29,19 +29,19 @@ way runs below one lookup per cycle (0.571 for eight rows,
 The repaired RTL's slice went from synthesis to GDS and views, and with the
 ECO stage's revised setup plan (`runs/2026-12-24-setup-moves.rst`) its
 sign-off ends in SIGNOFF PASS with 28 checks: setup +5.8 ps at SS and hold
-+9.4 ps (final-slice-13, signoff-slice-16). The top, with the tree stage's
-new moves on its gate enables, was globally routed without overflow at
--31.3 ps at SS on four endpoints (back-top-gr-18, against -131.0 ps at
-back-top-gr-17) and routed to GDS (final-top-4). Its sign-off ends in SIGNOFF
-OPEN with 23 checks passing, open on setup (-84.0 ps at SS on 99 endpoints), FF hold
-(-6.1 ps on one), clocks, slew, routing, DRC and LVS (signoff-top-5,
-signoff-top-6). Most of its routing and DRC markers lie on the clock
-trunk's wide wires, whose widths ASAP7 forbids.
++9.4 ps (final-slice-13, signoff-slice-16). The top's clock trunk now keeps
+the layers' minimum widths and its handshake gate sits with the divider
+gate (`runs/2026-12-24-top-trunk-rule.rst`). Routed again, the top keeps 36
+router markers instead of 261, all at the die's edges, and its DRC check
+passes (final-top-5). Its sign-off is open on setup (-88.3 ps at SS on 95
+endpoints), FF hold (-15.1 ps on 5), clk port-register skew, slew, routing
+and LVS (signoff-top-7, signoff-top-8). The ECO stage's setup plan reached
+-45.1 ps on the routed top, but the route after it is not yet in the build.
 
 The top-level figures of the table below that name commits before 6bd9112
 come from the layouts of the RTL before the repairs.
 
-![roc_top routed in run final-top-4: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
+![roc_top routed in run final-top-5: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
 ## Targets and measured results
 
@@ -68,12 +68,12 @@ power and IR figures of the project's own checks are estimates. Only a
 | Slice power at full load, SS | reported by sign-off | 22.445 mW | 682ffa1, signoff-slice-12 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
-| Top detailed routing | no marker | 261 markers after thirteen passes: 219 'Rect Only' at the clock trunk's wide-rule wires, 27 shorts and 15 spacing, most at the east edges of u_slice3 and u_slice7 (46 on the RTL before the repairs, back-top-route-6) | 6d269f6, back-top-route-8 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks, electrical, routing, DRC and LVS; 23 checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the pending row of the levels check, which now passes) | 6d269f6, signoff-top-5; signoff-top-6 |
-| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -84.0 ps, 99 of 10,824 endpoints, 1.808 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); -125.9 ps on 397 before the repairs | 6d269f6, signoff-top-5; 1d009ca, signoff-top-4 |
-| Top hold | WNS at least 0 | func -6.1 ps at FF on one endpoint (scan_in[8] into a gather skid register's scan input); shift +38.6 ps at SS (-96.8 ps before the repairs) | 6d269f6, signoff-top-5 |
-| Top DRC and LVS | no violation | DRC: no bends (M4, M5) and even-multiple widths (M4 to M7) at the clock trunk's wide-rule wires, 344 markers; LVS: 3 shorts at the router's markers | 6d269f6, signoff-top-5 |
-| Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 70.0 ps (37 of 2,141 over); handshake-gate registers 108.0 ps from axil_clk's mean; 10 clock pins at 110.1 ps at TT; 191 pins over 320 ps, worst 709.2 ps | 6d269f6, signoff-top-5 |
+| Top detailed routing | no marker | 36 markers after thirteen passes, on M3 against the rails at the die's west and east edges and 4 on M6 at the east edges of u_slice3 and u_slice7 (261 with the trunk's former wide rule, 219 of them at its wires, back-top-route-8) | 957e222, back-top-route-9 |
+| Top sign-off | SIGNOFF PASS | open on slack, clocks, electrical, routing and LVS; DRC and 23 further checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the stale DRC row) | f56a21a, signoff-top-7; signoff-top-8 |
+| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -88.3 ps, 95 of 10,824 endpoints, 1.733 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); the ECO stage's plan reached -45.1 ps, not yet routed in the build; -84.0 ps on final-top-4 | f56a21a, signoff-top-7; cf2f522, scratch-top-eco-plan-2; 6d269f6, signoff-top-5 |
+| Top hold | WNS at least 0 | func -15.1 ps at FF on 5 endpoints (u_regs/increment[22] into a scan input of u_idle_ctrl/wake[5]); shift passes at SS (-6.1 ps at FF on one endpoint on final-top-4) | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
+| Top DRC and LVS | no violation | DRC passes on the deck's 361 sampled windows (344 markers at the trunk's wide wires on final-top-4); LVS: 2 shorts at the router's markers | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
+| Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 85.7 ps at SS (135 of 2,141 over; 70.0 ps on final-top-4); the handshake-gate registers pass (108.0 ps on final-top-4); 9 clock pins at 109.1 ps at TT; 182 pins over 320 ps at SS, worst 740 ps | f56a21a, signoff-top-7 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
 | Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -25.2 ps SS on 9 endpoints (TNS -0.145 ns), SS hold -5.6 ps, with the clock plan and grouped gates (-73.0 ps, TNS -0.805 ns at back-top-gr-13 before them) | 4699229, back-top-gr-15; 4c7fb7d, back-top-gr-13 |
@@ -130,9 +130,10 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- The repaired RTL's top is routed to GDS (final-top-4) and its sign-off
-  ends in SIGNOFF OPEN on slack, clocks, electrical, routing, DRC and LVS,
-  with 23 checks passing (signoff-top-6; figures of signoff-top-5). The rows below name each.
+- The repaired RTL's top is routed to GDS (final-top-5) and its sign-off
+  is open on slack, clocks, electrical, routing and LVS, with DRC and 23
+  further checks passing (signoff-top-7, signoff-top-8). The rows below
+  name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
@@ -140,30 +141,35 @@ Open (the misses are rows of `signoff/pending`):
   rows in one way outnumber what the four-entry presence write queue keeps
   (`make lookup-rate-eight` fails, outside CI).
 
-- Top setup: -84.0 ps at SS on 99 of 10,824 endpoints, 1.808 ns in all
-  (signoff-top-5; -125.9 ps on 397 endpoints before the repairs,
-  signoff-top-4). The worst are slice outputs into the home-agent port's
-  landing gates (`u_slice5/hasrsp_valid`), `ha_rsp_valid` into the gate
-  `_4230_`, and link inputs into the router's entry registers. The same
-  database read -31.3 ps on 4 endpoints at global route (back-top-gr-18),
-  so about 50 ps come from the detailed route's wires. Flat timing was not
-  run on this build (last: -211.5 ps, checks-flat-4 on final-top-2).
-- Top hold: -6.1 ps at FF on one endpoint, `scan_in[8]` into a gather skid
-  register's scan input; shift hold now passes at +38.6 ps (signoff-top-5).
-- Top clocks and slew: port registers up to 70.0 ps from the mean at SS (37
-  of 2,141 over 50 ps); the register port's five handshake-gate registers
-  up to 108.0 ps from `axil_clk`'s mean, since the clock plan moves only the
-  divider's gate; 10 clock pins at 110.1 ps of slew at TT behind a
-  home-agent landing gate; 191 data pins over 320 ps on the channels'
-  long-wire buffers (signoff-top-5).
-- Top routing, DRC and LVS: 261 router markers, 219 of them 'Rect Only' on
-  M4 and M5 at the clock trunk's wide-rule wires along the spine, the rest
-  shorts and spacing on M6 at the east edges of `u_slice3` and `u_slice7`
-  and on M3 against the rails; the deck flags the trunk rule's widths
-  (0.048 um on M4 and M5, 0.064 um on M6 and M7), which are even multiples
-  of the minimum widths that ASAP7 forbids, and their bends; 3 LVS shorts
-  at the router's markers (back-top-route-8, signoff-top-5). The trunk
-  rule needs odd multiples or spacing alone, and a new route.
+- Top setup: -88.3 ps at SS on 95 of 10,824 endpoints, 1.733 ns in all,
+  and `pt_out_data[186]` by 28.6 ps (signoff-top-7). The worst is
+  `u_slice5/hasrsp_valid` into its landing gate at the home-agent port,
+  a wire across the die. The ECO stage's setup plan (clock buffers ahead of
+  gates, gate flavours, hold buffers out, sizing) reached -45.1 ps on the
+  routed top (scratch-top-eco-plan-2); the route after it read -205.2 ps
+  because its global route lacked the first route's layer adjustments
+  (back-top-eco-1). The ECO stage now applies them, and that route has not
+  been run, so the top's setup repair is off in this build. Flat timing was
+  not run on this build (last: -211.5 ps, checks-flat-4 on final-top-2).
+- Top hold: -15.1 ps at FF on 5 endpoints, `u_regs/increment[22]` into a
+  scan input of `u_idle_ctrl/wake[5]` (signoff-top-7).
+- Top clocks and slew: clk port registers up to 85.7 ps from the mean at SS
+  (135 of 2,141 over 50 ps; 70.0 ps with the trunk's former wide wires); 9
+  clock pins at 109.1 ps of slew at TT behind a home-agent landing gate;
+  182 data pins over 320 ps at SS on runs of about 140 um across a slice,
+  which the router lays on M3 down column channels without rows
+  (`runs/2026-12-24-top-slew.rst`, signoff-top-7). A prototype with rows in
+  the column channels and a buffer in each run brought them under 320 ps at
+  global route (scratch-top-slew-2); it is not in the flow.
+- Top routing and LVS: 36 router markers on M3 against the rails at the
+  die's west edge and in the home-agent port's fence, 4 on M6 at the east
+  edges of `u_slice3` and `u_slice7`; 2 LVS shorts at those markers
+  (back-top-route-9, signoff-top-7).
+- The slice's ECO plan changed with the top's (gates under generate blocks
+  are now found), so a build of the slice from its ECO stage makes a larger
+  plan (25 gates and 357 hold pads, against 14 and 127) than the signed-off
+  final-slice-13 carries (scratch-slice-eco-plan-1); that slice has not
+  been routed or signed off.
 - Power ratios: the block idles at 15.8% and runs at quarter load at 43.0%
   of full load (limits 15% and 40%); the top's clock tree draws 2.574 mW of
   its 3.407 mW at idle (checks-power-19 on final-slice-9 and final-top-3).
