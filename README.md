@@ -69,7 +69,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
 | Top detailed routing | no marker | 36 markers after thirteen passes, on M3 against the rails at the die's west and east edges and 4 on M6 at the east edges of u_slice3 and u_slice7 (261 with the trunk's former wide rule, 219 of them at its wires, back-top-route-8) | 957e222, back-top-route-9 |
-| Top sign-off | SIGNOFF PASS | open on slack, clocks, electrical, routing and LVS; DRC and 23 further checks pass, among them IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the stale DRC row) | f56a21a, signoff-top-7; signoff-top-8 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks, electrical, routing and LVS; 24 checks pass, among them DRC, IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the stale DRC row) | f56a21a, signoff-top-7; 2c72814, signoff-top-8 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -88.3 ps, 95 of 10,824 endpoints, 1.733 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); the ECO stage's plan reached -45.1 ps, not yet routed in the build; -84.0 ps on final-top-4 | f56a21a, signoff-top-7; cf2f522, scratch-top-eco-plan-2; 6d269f6, signoff-top-5 |
 | Top hold | WNS at least 0 | func -15.1 ps at FF on 5 endpoints (u_regs/increment[22] into a scan input of u_idle_ctrl/wake[5]); shift passes at SS (-6.1 ps at FF on one endpoint on final-top-4) | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
 | Top DRC and LVS | no violation | DRC passes on the deck's 361 sampled windows (344 markers at the trunk's wide wires on final-top-4); LVS: 2 shorts at the router's markers | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
@@ -131,9 +131,9 @@ Closed:
 Open (the misses are rows of `signoff/pending`):
 
 - The repaired RTL's top is routed to GDS (final-top-5) and its sign-off
-  is open on slack, clocks, electrical, routing and LVS, with DRC and 23
-  further checks passing (signoff-top-7, signoff-top-8). The rows below
-  name each.
+  ends in SIGNOFF OPEN on slack, clocks, electrical, routing and LVS, with
+  24 checks passing, DRC among them (signoff-top-8; figures of
+  signoff-top-7). The rows below name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
@@ -200,7 +200,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of b36cbe3 with an empty HOME passed in 8 minutes 5 seconds (run ci-clean-24).
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 2c72814 with an empty HOME, beside a sign-off run, passed in 10 minutes 56 seconds (run ci-clean-26).
 
 Other targets:
 
