@@ -226,6 +226,11 @@ if { $step eq "setup" } {
   set removed 0
   set gate_chains [dict create]
   set left {}
+  # Hold buffers that the plan makes take numbered names, which the main
+  # session's own buffers do not repeat. Each is known in the plan by its pin
+  # and its place in that pin's chain, so that a later size change finds it.
+  set pad_origin [dict create]
+  set pad_totals [dict create]
 
   # Path objects do not outlive a netlist change, so the endpoints are named first
   set misses [lmap path [setup_misses] { get_full_name [get_property $path endpoint] }]
@@ -303,6 +308,9 @@ if { $step eq "setup" } {
             break
           }
           lappend pads $pad
+          set pin_name [get_full_name $pin]
+          set done [expr { [dict exists $pad_totals $pin_name] ? [dict get $pad_totals $pin_name] : 0 }]
+          dict set pad_origin $pad [list $pin_name [expr { $done + $count }]]
           incr count
         }
         if { $count > 0 } {
@@ -330,6 +338,7 @@ if { $step eq "setup" } {
       lappend plan [list gate [$gate getName]]
       foreach entry $pad_pins {
         lappend plan [list pad {*}$entry]
+        dict incr pad_totals {*}$entry
       }
       puts [format "eco setup: clock buffer %d on %s (%d registers, %d hold buffers): launch %.1f ps, %.1f ps from the mean" \
         [expr { $links + 1 }] [$gate getName] [llength $registers] [llength $pads] $launch $distance]
@@ -351,7 +360,11 @@ if { $step eq "setup" } {
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if { [dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master } {
-        lappend plan [list size [$inst getName] $master]
+        if { [dict exists $pad_origin [$inst getName]] } {
+          lappend plan [list size_pad {*}[dict get $pad_origin [$inst getName]] $master]
+        } else {
+          lappend plan [list size [$inst getName] $master]
+        }
         incr sized
       }
     }
@@ -539,24 +552,45 @@ if { $step eq "setup" } {
 # Changes of the plan
 # ------------------------------------------------------------------------------
 
+# A name of the plan that the database lacks stops the stage
+proc plan_inst { name } {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco setup: $name of the plan not found"
+  }
+  return $inst
+}
+
 set gate_links [dict create]
+set applied_pads [dict create]
 set file [open $setup_plan_file]
 while { [gets $file line] >= 0 } {
-  lassign $line kind name count
+  lassign $line kind name count master
   switch $kind {
     remove {
       remove_buffers $name
     }
     gate {
-      set gate [$block findInst $name]
+      set gate [plan_inst $name]
       dict incr gate_links $name
       set buffer [gate_buffer_ahead $gate $gate_master [gate_buffer_name $gate [dict get $gate_links $name]]]
       lappend new_cells [$buffer getName]
     }
     size {
       # A larger cell may overlap its neighbours until it is legalized
-      set inst [$block findInst $name]
+      set inst [plan_inst $name]
       $inst swapMaster [[ord::get_db] findMaster $count]
+      $inst setPlacementStatus PLACED
+    }
+    size_pad {
+      # The plan's hold buffer number count on pin name, counted from the
+      # first made there
+      set pads [expr { [dict exists $applied_pads $name] ? [dict get $applied_pads $name] : {} }]
+      if { $count >= [llength $pads] } {
+        error "eco setup: hold buffer $count of $name not made"
+      }
+      set inst [plan_inst [lindex $pads $count]]
+      $inst swapMaster [[ord::get_db] findMaster $master]
       $inst setPlacementStatus PLACED
     }
     swap {
@@ -564,8 +598,10 @@ while { [gets $file line] >= 0 } {
     }
     pad {
       for { set i 0 } { $i < $count } { incr i } {
-        lappend new_cells [get_name [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name] \
-                                       -buffer_name eco_hold -net_name eco_hold_net]]
+        set pad [get_name [insert_buffer -buffer_cell $chain_cell -load_pins [get_pins $name] \
+                             -buffer_name eco_hold -net_name eco_hold_net]]
+        lappend new_cells $pad
+        dict lappend applied_pads $name $pad
       }
     }
   }
