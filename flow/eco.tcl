@@ -158,23 +158,11 @@ if { $eco_setup_repair } {
   check_placement -verbose
   global_connect
 
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock M4-$max_routing_layer
-  if { [info procs global_route_ceiling] ne "" } {
-    global_route_ceiling
-  }
-
-  # The same capacity held back per layer as in the first global route
-  # (flow/route.tcl). Without it the top's second route laid a wire of
-  # u_slice6's cmd_credit over about 300 um with 52.9 fF, and setup fell
-  # from a planned -45.1 ps to -205.2 ps at SS (back-top-eco-1).
-  set layer_adjustments [dict get {
-    roc_slice {M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
-    roc_top   {M2 0.3 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.05}
-  } $level]
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
+  # The same layers and capacity as the first global route. Without the
+  # layer adjustments the top's second route laid a wire of u_slice6's
+  # cmd_credit over about 300 um with 52.9 fF, and setup fell from a planned
+  # -45.1 ps to -205.2 ps at SS (back-top-eco-1).
+  global_route_setup
   set route_options {}
   if { [info exists global_route_options] } {
     set route_options $global_route_options

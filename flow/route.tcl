@@ -18,41 +18,8 @@ if { $step eq "global" } {
   read_constraints flow
   set_propagated_clock [all_clocks]
 
-  # Clock nets stay on M4 and above, matching the M5 wire estimate of the tree
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock M4-$max_routing_layer
-  # The top gives its global router a layer above its own, without capacity,
-  # so that M7 over the slices is not taken as blocked (the top's settings)
-  if { $level eq "roc_top" && [info procs global_route_ceiling] ne "" } {
-    global_route_ceiling
-  }
+  global_route_setup
   set_wire_rc -clock -layer M5
-
-  # Capacity held back per layer for pin access and the detailed router. With
-  # 0.25 on every layer the slice's routes sat on M2 and M3 (33% and 42% used,
-  # M4 to M6 under 20%) and the first detailed pass took 37 minutes, so the
-  # lower layers hold back more and the upper ones less. The top's M7 carries
-  # long straight runs over the slices with few vias and holds back 0.1.
-  # The top's channels carry long wires and few pins outside its fences. On
-  # the placement of flow-top-30 (north-west corner packed) its congestion
-  # map overflowed by 9,142 gcells with 0.25 held back on M2 to M6 and 0.1
-  # on M7, by 3,410 with 0.15 and by 1,728 with 0.10 and 0.05. With 0.1 the
-  # fixed placement of flow-top-32 routed globally without overflow, but the
-  # detailed route's first pass then left 28,464 markers, most of them
-  # shorts and end-of-line keep-outs on M2 to M4 (back-top-route-3). On the
-  # same tree database, 0.3 on M2, 0.35 on M3, 0.15 on M4 and M5 and 0.1 on
-  # M6 cut the global router's demand on M2 from 452,870 to 397,740 and on
-  # M3 from 519,257 to 497,506 and raised it on M5 from 254,931 to 357,494,
-  # for 41 gcells of overflow, on the horizontal layers at the west end of
-  # the spine; 0.3 on M2 and M3 with 0.2 on M4 left 152, and 0.5, 0.4 and
-  # 0.25 left 1,537 (scratch-top-gr-4).
-  set layer_adjustments [dict get {
-    roc_slice {M2 0.6 M3 0.45 M4 0.2 M5 0.2 M6 0.2}
-    roc_top   {M2 0.3 M3 0.35 M4 0.15 M5 0.15 M6 0.1 M7 0.05}
-  } $level]
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
 
   # A level may let global routing end with overflow (global_route_options in
   # its settings) and leave the rest to the detailed router

@@ -152,11 +152,46 @@ set eco_hold_repair     0
 # endpoints where its global route had read -31.3 ps on 4: slice outputs and
 # link inputs into clock gate enables and into registers behind gates, with
 # hold buffers on several of them (signoff-top-5). The plan aims at 15 ps,
-# as the slice's does. It stays off until the new route after the plan has
-# been run with the first route's layer adjustments: without them it read
-# -205.2 ps at SS where the plan had reached -45.1 ps (back-top-eco-1).
-set eco_setup_repair    0
+# as the slice's does. The new route after the plan applies the first
+# route's layer adjustments: without them it read -205.2 ps at SS where the
+# plan had reached -45.1 ps (back-top-eco-1).
+set eco_setup_repair    1
 set eco_setup_target    15.0
+
+# Vertical runs in the column channels between the slices of a row are
+# sent up to M7: these channels have no rows, so a wire from the spine to an
+# edge channel has no buffer along its 140 um, and on M3 (about three times
+# M7's resistance) 183 of the 191 pins over the slew limit of final-top-4
+# lay on such runs (runs/2026-12-24-top-slew.rst). On the tree database of
+# back-top-cts-18, with global-route parasitics at SS, the route of
+# back-top-gr-19 had 87 pins over 320 ps, worst 647 ps (scratch-top-gr-7);
+# with 0.9 of M3 held back in the channels 72, worst 542 ps, as the demand
+# moved to M5 (scratch-top-gr-8); with 0.9 of M3 and of M5, 36, worst
+# 461 ps, 26 of them pass-through first-stage inputs, with M7's demand from
+# 313,116 to 387,523 and no overflow (scratch-top-gr-9).
+set channel_route_adjustments {M3 0.9 M5 0.9}
+
+proc global_route_regions {} {
+  global channel_route_adjustments column_channel
+  set block [ord::get_db_block]
+  set slices {}
+  foreach inst [insts_of_master roc_slice] {
+    set box [$inst getBBox]
+    lappend slices [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  foreach west $slices {
+    foreach east $slices {
+      lassign $west west_x0 south west_x1 north
+      set east_x0 [lindex $east 0]
+      if { [lindex $east 1] == $south && $east_x0 > $west_x1 && $east_x0 - $west_x1 <= $column_channel + 0.01 } {
+        foreach {layer adjustment} $channel_route_adjustments {
+          set_global_routing_region_adjustment [list $west_x1 $south $east_x0 $north] \
+            -layer $layer -adjustment $adjustment
+        }
+      }
+    }
+  }
+}
 
 proc global_route_ceiling {} {
   global min_routing_layer
@@ -172,7 +207,17 @@ set rail_width          0.018
 set m7_strap_width      0.544
 set m7_strap_spacing    4.8
 set m7_strap_pitch      10.8
-set m7_strap_offset     2.0
+# Each M7 strap over the rows has a via stack down to the rails at every
+# row, whose pads on M3 to M6 close those layers' tracks under the strap.
+# At an offset of 2.0 um the first strap stood 2.2 um from the west edge,
+# beside the link pins, and a strap stood 2.9 um inside the home-agent
+# port's fence, beside the slices' east edges: 31 of the 36 markers that the
+# router left on back-top-route-9 were M3 wires against those two columns
+# of stacks, and no other column had one. At 4.7 um the first strap stands
+# 4.9 um from the west edge, the strap by the slices' east edges falls in
+# their halo, where no row and so no stack lies, and the next one stands
+# 4.6 um inside the fence.
+set m7_strap_offset     4.7
 set m8_strap_width      1.6
 set m8_strap_spacing    10.9
 set m8_strap_pitch      25.0
