@@ -405,6 +405,18 @@ Clock cells ahead of the gates, with the gates  2.539 mW             2.274 mW   
 Hold buffers                                    7,333                3,832                3,378
 =============================================== ==================== ==================== ====================
 
+4.5 Straps and column channels
+------------------------------
+
+Each M7 strap over the rows drops to the rails through a via stack at every
+row, whose pads close M3 to M6 under the strap. The straps stand at an
+offset of 4.7 um, so that none lies within 4.8 um of the link pins on the
+west edge and the one beside the east edges of ``u_slice3`` and
+``u_slice7`` falls in their halo, where no row lies. The column channels
+between the slices of a row have no rows, so the global router holds back
+0.9 of M3 and of M5 there and the long runs from the spine to the edge
+channels go up to M7.
+
 5. Decisions
 ============
 

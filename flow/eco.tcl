@@ -156,7 +156,22 @@ if { $eco_setup_repair } {
     }
   }
   check_placement -verbose
+  # The plan's clock buffers on held clock nets are held as well, and
+  # global_connect skips a held instance (ODB-0383): on final-top-6 the
+  # supply pins of 30 such buffers were on no net, and sign-off's grid and
+  # IR checks stopped on them (signoff-top-9). The hold is lifted while the
+  # supplies are joined.
+  set held [lmap inst [$block getInsts] {
+    if { ![$inst isDoNotTouch] } { continue }
+    set inst
+  }]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
 
   # The same layers and capacity as the first global route. Without the
   # layer adjustments the top's second route laid a wire of u_slice6's
@@ -168,11 +183,18 @@ if { $eco_setup_repair } {
     set route_options $global_route_options
   }
   global_route -congestion_report_file $build_dir/reports/congestion_eco.rpt -verbose {*}$route_options
+  # The detailed router keeps to the level's own layers, as in the route
+  # stage: the global route's ceiling layer above them has no capacity but
+  # stays open to the router, and on final-top-6 it laid 755 nets partly on
+  # M8 (signoff-top-9)
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock M4-$max_routing_layer
   set route_options {}
   if { [info exists detail_route_options] } {
     set route_options $detail_route_options
   }
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 {*}$route_options
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer {*}$route_options
   check_antennas -report_file $build_dir/reports/antenna_eco.rpt
   if { ![design_is_routed] } {
     error "unrouted nets remain"

@@ -1,0 +1,103 @@
+.. ==========================================================================
+.. 2026-12-25-top-grid-and-channels.rst : top grid, column channels, ECO
+.. ==========================================================================
+
+=================================================================
+Top strap offset, column-channel routing and the routed ECO route
+=================================================================
+
+Figures come from the runs named with them (rows of ``runs/runs.csv`` and
+``runs/signoff.csv``). The starting point is final-top-5 and its sign-off
+(signoff-top-8): 36 router markers, 2 LVS shorts, setup -88.3 ps at SS,
+FF hold -15.1 ps, clk port registers up to 85.7 ps from their mean and
+182 pins over the 320 ps slew limit.
+
+1. Router markers at two columns of via stacks
+==============================================
+
+Each M7 strap over the rows drops to the M1 and M2 rails through a stack of
+vias at every row. The stack's pads on M3 (0.38 x 0.034 um) and on M4 to
+M6 close those layers' tracks under the strap at every other row. Of the 36
+markers left on back-top-route-9, 31 were M3 wires against VSS stacks at
+two straps: the one at x 2.16 to 2.70 um, 2.2 um from the west edge where
+the link pins stand, and the one at x 509.76 to 510.30 um, 2.9 um inside
+the home-agent port's fence beside the east edges of ``u_slice3`` and
+``u_slice7``. No other strap had a marker. At an offset of 4.7 um instead
+of 2.0 um the first strap stands 4.9 um from the west edge, the strap by
+the slices' east edges (x 507.0 to 507.5 um) falls in their halo, where no
+row and so no stack lies, and the next one stands 4.6 um inside the fence
+(the grid of the build below, read back from its database).
+
+2. Column channels
+==================
+
+The three inner column channels of each row have no rows, so a wire from
+the spine to an edge channel has no buffer along its 140 um, and the
+global router laid such wires on M3 (``runs/2026-12-24-top-slew.rst``).
+The global routes below start from the tree database of back-top-cts-18
+and were judged with global-route parasitics at SS; they ran outside the
+flow on one thread each.
+
+=============================== ============= ============= =============
+Global route                    scratch-7     scratch-8     scratch-9
+=============================== ============= ============= =============
+Held back in the channels       none          M3 0.9        M3 and M5 0.9
+Overflow                        0             0             0
+M3 demand                       448,270       381,040       378,834
+M5 demand                       273,211       351,170       269,546
+M7 demand                       313,116       304,906       387,523
+Pins over 320 ps                87            72            36
+Worst slew                      647.0 ps      542.1 ps      461.3 ps
+=============================== ============= ============= =============
+
+(scratch-7 is the database of back-top-gr-19 read again; scratch-8 and
+scratch-9 are scratch-top-gr-8 and scratch-top-gr-9.) The flow now holds
+back 0.9 of M3 and of M5 in those channels, in the route stage and in the
+ECO stage's new route alike (``global_route_setup`` in
+``flow/common.tcl``, ``global_route_regions`` in the top's settings).
+
+3. Port registers of clk
+========================
+
+Sign-off wants every register that takes an input port or drives an
+output port within 50 ps of those registers' mean. Their clock arrivals at
+SS on final-top-5, read with its SPEF outside the flow
+(scratch-top-portregs-1), are listed by unit below.
+
+===================================== ======= ========= =================
+Unit                                  Count   Mean      Range
+===================================== ======= ========= =================
+Pass-through stages                   1,172   437.0 ps  289.2 to 462.0 ps
+Home-agent port                       319     438.6 ps  327.6 to 465.2 ps
+Router entry groups (four)            496     489.3 to  357.4 to 551.6 ps
+                                              505.9 ps
+Gather                                117     492.4 ps  460.7 to 524.7 ps
+Snoop merge                           73      438.4 ps  358.7 to 458.0 ps
+All                                   2,194   454.8 ps  289.2 to 551.6 ps
+===================================== ======= ========= =================
+
+The clock plan brings each gate's subtree to the mean of all the top's
+registers at the tree stage (515.0 ps at back-top-cts-18). Routed, the
+pass-through and the home-agent port, most of the port registers, come in
+about 50 ps under the router's entry groups, and the entry groups alone
+spread over 194 ps. Of the 269 registers more than 50 ps from the mean,
+232 are router entry registers. Moving subtrees by the ECO stage's clock
+buffers alone cannot close this, since the late entry groups would have to
+come earlier; the clock plan would have to balance the port registers
+among themselves on routed wires. Not attempted here.
+
+4. The slice from its ECO stage
+===============================
+
+The slice's setup plan has found gates under generate blocks since
+cf2f522, so a build from its ECO stage makes a larger plan than the one
+that the signed-off final-slice-13 carries. Rebuilt in a build folder of
+its own from the route database of final-slice-13, the stage stopped in
+its main session (back-eco-24): the plan had sized ``eco_hold8448``, a hold
+buffer the plan itself had made, and the main session numbers its buffers
+anew. The plan now names such a buffer by its pin and its place in that
+pin's chain, and a plan name that the database lacks stops the stage with
+that name. Run again (back-eco-25), the stage made the plan's 25 gate
+buffers and 357 hold pads and routed the slice in 3,934 s on five threads
+with no marker: setup +3.8 ps at SS and hold -4.5 ps at FF in the stage's
+own report, and +4.4 ps and +3.4 ps after power recovery (final-slice-14).
