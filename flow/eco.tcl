@@ -193,8 +193,7 @@ if { $eco_setup_repair } {
   if { [info exists detail_route_options] } {
     set route_options $detail_route_options
   }
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer {*}$route_options
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 {*}$route_options
   check_antennas -report_file $build_dir/reports/antenna_eco.rpt
   if { ![design_is_routed] } {
     error "unrouted nets remain"

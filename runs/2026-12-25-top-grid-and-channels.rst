@@ -101,3 +101,39 @@ that name. Run again (back-eco-25), the stage made the plan's 25 gate
 buffers and 357 hold pads and routed the slice in 3,934 s on five threads
 with no marker: setup +3.8 ps at SS and hold -4.5 ps at FF in the stage's
 own report, and +4.4 ps and +3.4 ps after power recovery (final-slice-14).
+
+5. The top built again
+======================
+
+The top was built from its floorplan with both changes on ten threads
+(flow-top-43 to final-top-6), with final-slice-13's views up to its first
+route and final-slice-14's from its ECO stage on (the two abstracts are the
+same file). The first route left 38 markers, all at the VSS strap's stacks
+where the home-agent port's buses turn into the spine; a route of the same
+tree database with those stacks taken out for y 150 to 182 um left 3, none
+there (scratch-top-stacks-1, five threads). The ECO stage's setup plan took
+the worst landing gate from -132.6 ps to a planned -89.3 ps, and its new
+route left 1 marker.
+
+========================================== ================ ================
+Figure                                     final-top-5      final-top-6
+========================================== ================ ================
+Global route overflow, setup at SS         0, -26.6 ps      2, -34.8 ps
+Markers after the first route              36               38
+Markers after the ECO stage's route        (no ECO route)   1
+Setup at SS, sign-off                      -88.3 ps         -115.0 ps
+Endpoints under 0, in all                  95, 1.733 ns     121, 3.242 ns
+FF hold, sign-off                          -15.1 ps on 5    -3.6 ps on 3
+Output setup (``pt_out_data``)             -28.6 ps         passes
+clk port registers from their mean         85.7 ps, 135     56.2 ps, 71
+Clock-pin slew at TT                       109.1 ps, 9      102.0 ps, 29
+Pins over 320 ps of slew at SS             182, 740 ps      53, 559 ps
+========================================== ================ ================
+
+The sign-off figures of final-top-5 are signoff-top-7's, those of
+final-top-6 signoff-top-9's, a run stopped in its DRC check. That run found
+two faults of the ECO stage: the detailed route kept the global route's
+ceiling layer and laid 755 nets partly on M8, and the plan's 30 clock
+buffers on held clock nets had their supply pins on no net, because
+global_connect skips a held instance, so the grid check failed and the IR
+check stopped. Both are mended in ``flow/eco.tcl``.

@@ -216,7 +216,12 @@ set m7_strap_pitch      10.8
 # of stacks, and no other column had one. At 4.7 um the first strap stands
 # 4.9 um from the west edge, the strap by the slices' east edges falls in
 # their halo, where no row and so no stack lies, and the next one stands
-# 4.6 um inside the fence.
+# 4.6 um inside the fence. The first route with it (back-top-route-10) kept
+# 38 markers, none at the west edge, all at that strap's stacks where the
+# home-agent port's buses turn into the spine (x 507 to 514 um, y 160 to
+# 181 um); the ECO stage's route kept 1 there (back-top-eco-3), and a route
+# of the same tree with those stacks taken out for y 150 to 182 um kept
+# none there (scratch-top-stacks-1).
 set m7_strap_offset     4.7
 set m8_strap_width      1.6
 set m8_strap_spacing    10.9
