@@ -115,25 +115,51 @@ there (scratch-top-stacks-1, five threads). The ECO stage's setup plan took
 the worst landing gate from -132.6 ps to a planned -89.3 ps, and its new
 route left 1 marker.
 
-========================================== ================ ================
-Figure                                     final-top-5      final-top-6
-========================================== ================ ================
-Global route overflow, setup at SS         0, -26.6 ps      2, -34.8 ps
-Markers after the first route              36               38
-Markers after the ECO stage's route        (no ECO route)   1
-Setup at SS, sign-off                      -88.3 ps         -115.0 ps
-Endpoints under 0, in all                  95, 1.733 ns     121, 3.242 ns
-FF hold, sign-off                          -15.1 ps on 5    -3.6 ps on 3
-Output setup (``pt_out_data``)             -28.6 ps         passes
-clk port registers from their mean         85.7 ps, 135     56.2 ps, 71
-Clock-pin slew at TT                       109.1 ps, 9      102.0 ps, 29
-Pins over 320 ps of slew at SS             182, 740 ps      53, 559 ps
-========================================== ================ ================
+========================================== ============= ============= =============
+Figure                                     final-top-5   final-top-6   final-top-7
+========================================== ============= ============= =============
+Global route overflow, setup at SS         0, -26.6 ps   2, -34.8 ps   2, -34.8 ps
+Markers after the first route              36            38            38
+Markers after the ECO stage's route        (none run)    1             48
+Setup at SS, sign-off                      -88.3 ps      -115.0 ps     -118.5 ps
+Endpoints under 0, in all                  95, 1.733 ns  121, 3.242 ns 120, 3.289 ns
+FF hold, sign-off                          -15.1 ps, 5   -3.6 ps, 3    -7.5 ps, 4
+Output setup (``pt_out_data``)             -28.6 ps      passes        passes
+clk port registers from their mean         85.7 ps, 135  56.2 ps, 71   56.5 ps, 65
+Clock-pin slew at TT                       109.1 ps, 9   102.0 ps, 29  102.1 ps, 29
+Pins over 320 ps of slew at SS             182, 740 ps   53, 559 ps    53, 560 ps
+VDD static drop, sign-off (limit 1.8%)     1.695%        not run       2.279%
+LVS shorts                                 2             1             3
+========================================== ============= ============= =============
 
-The sign-off figures of final-top-5 are signoff-top-7's, those of
-final-top-6 signoff-top-9's, a run stopped in its DRC check. That run found
+The sign-off figures of final-top-5 are signoff-top-7's (VDD drop signoff-top-8's, at u_slice4), those of
+final-top-6 signoff-top-9's, a run stopped in its DRC check, and those of
+final-top-7 signoff-top-10's. final-top-6 and final-top-7 share the first
+route (back-top-route-10); their ECO routes differ in the router's thread
+count (ten and fifteen) and in the two mends below. That run found
 two faults of the ECO stage: the detailed route kept the global route's
 ceiling layer and laid 755 nets partly on M8, and the plan's 30 clock
 buffers on held clock nets had their supply pins on no net, because
 global_connect skips a held instance, so the grid check failed and the IR
 check stopped. Both are mended in ``flow/eco.tcl``.
+
+With both mended, the ECO stage's route of final-top-7 kept to M2 to M7,
+and sign-off's grid check passes. Its 48 markers lie at the same strap as
+the first route's 38, so that strap's stacks, not the run, set the
+markers there; the one marker of back-top-eco-3 was the router's luck.
+Sign-off found the VDD drop over its limit by the west edge: the straps'
+new offset leaves the first VDD strap 10.2 um from the edge instead of
+7.5 um, so that the rails there run further to their stacks.
+
+6. Not done
+===========
+
+- The stacks of the VSS strap at the east end of the spine are not taken
+  out in the flow; scratch-top-stacks-1 took them out of a copy of the
+  tree database by a script outside the flow.
+- The west edge's VDD drop is not mended. Straps at the former offset with
+  the stacks taken out of the two windows that carried the markers, or a
+  VDD strap added by the west edge, were not tried.
+- Rows and buffers in the column channels, flat timing, the power ratios
+  and the own IR maps were not run on this build.
+- The top was not built with final-slice-14's views from its tree on.

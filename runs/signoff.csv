@@ -23,17 +23,17 @@ roc_top,bench_throughput_gbps,128
 roc_top,bench_window_end_ns,4482.5
 roc_top,bench_window_start_ns,1482.5
 roc_top,bench_workload_retries,0
-roc_top,cell_area_um2,6423.83
+roc_top,cell_area_um2,6439.65
 roc_top,core_area_um2,173500
 roc_top,die_area_um2,174430
 roc_top,die_aspect,1.60116
 roc_top,excepted_endpoints,12
 roc_top,exceptions,10
-roc_top,hold_slack_ns,-0.015136
+roc_top,hold_slack_ns,-0.0036
 roc_top,max_delays_ns,1
 roc_top,period_ns,1
-roc_top,power_mw,195.96
-roc_top,setup_slack_ns,-0.088291
+roc_top,power_mw,15.4949
+roc_top,setup_slack_ns,-0.114986
 roc_top,synth_cells,13370
 roc_top,timed_endpoints,39406
-roc_top,wire_length_um,1.26055e+06
+roc_top,wire_length_um,1.29903e+06

@@ -26,22 +26,28 @@ One part stays a miss: a stream of new lines into three or more rows of one
 way runs below one lookup per cycle (0.571 for eight rows,
 `make lookup-rate-eight`).
 
-The repaired RTL's slice went from synthesis to GDS and views, and with the
-ECO stage's revised setup plan (`runs/2026-12-24-setup-moves.rst`) its
-sign-off ends in SIGNOFF PASS with 28 checks: setup +5.8 ps at SS and hold
-+9.4 ps (final-slice-13, signoff-slice-16). The top's clock trunk now keeps
-the layers' minimum widths and its handshake gate sits with the divider
-gate (`runs/2026-12-24-top-trunk-rule.rst`). Routed again, the top keeps 36
-router markers instead of 261, all at the die's edges, and its DRC check
-passes (final-top-5). Its sign-off is open on setup (-88.3 ps at SS on 95
-endpoints), FF hold (-15.1 ps on 5), clk port-register skew, slew, routing
-and LVS (signoff-top-7, signoff-top-8). The ECO stage's setup plan reached
--45.1 ps on the routed top, but the route after it is not yet in the build.
+The repaired RTL's slice, rebuilt by the committed flow from its ECO stage
+with the revised setup plan (`runs/2026-12-24-setup-moves.rst`), ends its
+sign-off in SIGNOFF PASS with 28 checks: setup +4.5 ps at SS and hold
++3.2 ps (final-slice-14, signoff-slice-17). The top was built again from
+its floorplan with its M7 straps moved away from the link pins and with M3
+and M5 held back in the column channels, and routed again after the ECO
+stage's setup plan (`runs/2026-12-25-top-grid-and-channels.rst`): 53 pins
+over the slew limit instead of 182, clk port registers 56.5 ps from their
+mean instead of 85.7 ps, no router marker at the die's west edge, FF hold
+-7.5 ps instead of -15.1 ps, but setup -118.5 ps at SS instead of -88.3 ps
+and 48 router markers at one column of via stacks at the east end of the
+spine (final-top-7). Its sign-off ends in SIGNOFF FAIL: IR fails without a
+pending row, VDD 2.279% against 1.8% by the west edge, where the moved
+straps left the first VDD strap 10.2 um from the edge; slack, clocks,
+electrical, routing and LVS are open; 23 checks pass (signoff-top-10).
+The top's stages up to its first route read final-slice-13's views and its
+ECO stage and later final-slice-14's; the two abstracts are the same file.
 
 The top-level figures of the table below that name commits before 6bd9112
 come from the layouts of the RTL before the repairs.
 
-![roc_top routed in run final-top-5: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
+![roc_top routed in run final-top-7: eight slices in two rows (north row mirrored), router and gather in the west channel, the pass-through stages in the spine, home-agent port in the middle of the east edge; drawn by flow/images.tcl](runs/images/roc_top_routed.png)
 
 ## Targets and measured results
 
@@ -57,7 +63,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Owned-region hit latency | at most 9 cycles | 7 cycles | a61076d, signoff-slice-10 |
 | Slice lookup rate | one lookup per cycle | 1.000 for one region, two regions in way 0 of two sets and two of one set (0.667 and 0.800 before the repair); 0.571 for eight regions in way 0 of eight sets (miss) | cf7f8ec, checks-lookup-rate-1 (`make lookup-rate-eight`, which runs all four streams) |
 | Every command and snoop answered (set livelock, snoop and replay deadlock) | answered | seven regions in one set: grants within 431 cycles, answers within 254; snoop waiting for a replay answered within 118 (never, before the repairs) | 47c586d, crossings and cases runs (`runs/2026-12-24-set-livelock.rst`) |
-| Repaired RTL, slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup +5.8 ps at SS, FF hold +9.4 ps, port registers within 38.9 ps of the mean, 0 routing markers, 22.58 mW at full load (SIGNOFF OPEN at -4.68 ps on final-slice-12, signoff-slice-14) | 6d269f6, signoff-slice-16, final-slice-13 |
+| Repaired RTL, slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the slice that the committed flow makes from its ECO stage; setup +4.5 ps at SS, FF hold +3.2 ps, 0 routing markers, 22.60 mW at full load (final-slice-13 before it: SIGNOFF PASS, +5.8 ps and +9.4 ps, signoff-slice-16) | 5745f9c, signoff-slice-17, final-slice-14 |
 | Repaired RTL, top global route | no overflow, WNS at least 0 | 0 gcells; setup -31.3 ps at SS on 4 endpoints, TNS -44.3 ps (ha_rsp_valid into the gate _4230_); -131.0 ps on 5 before the tree stage's gate moves (back-top-gr-17) | 6d269f6, back-top-gr-18 |
 | Slice sign-off | SIGNOFF PASS | every check passes on final-slice-9 and the verdict FAIL came from the stale pending slack row alone (signoff-slice-12); run again with the row narrowed to the top: SIGNOFF PASS, 27 checks pass | 682ffa1, signoff-slice-12; 4c7fb7d, signoff-slice-13 |
 | Core clock 1.0 GHz, slice setup at SS | WNS at least 0 | +0.638 ps on final-slice-9 (+1.34 ps on final-slice-8; -0.36 ps on `busy` on final-slice-7) | 682ffa1, signoff-slice-12; 1d009ca, signoff-slice-11; a61076d, signoff-slice-10 |
@@ -68,12 +74,12 @@ power and IR figures of the project's own checks are estimates. Only a
 | Slice power at full load, SS | reported by sign-off | 22.445 mW | 682ffa1, signoff-slice-12 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
-| Top detailed routing | no marker | 36 markers after thirteen passes, on M3 against the rails at the die's west and east edges and 4 on M6 at the east edges of u_slice3 and u_slice7 (261 with the trunk's former wide rule, 219 of them at its wires, back-top-route-8) | 957e222, back-top-route-9 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on slack, clocks, electrical, routing and LVS; 24 checks pass, among them DRC, IR, gate simulation, equivalence, crossings, power, parasitics and the constraint checks (the first run failed only on the stale DRC row) | f56a21a, signoff-top-7; 2c72814, signoff-top-8 |
-| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -88.3 ps, 95 of 10,824 endpoints, 1.733 ns in all (u_slice5/hasrsp_valid into a home-agent landing gate); the ECO stage's plan reached -45.1 ps, not yet routed in the build; -84.0 ps on final-top-4 | f56a21a, signoff-top-7; cf2f522, scratch-top-eco-plan-2; 6d269f6, signoff-top-5 |
-| Top hold | WNS at least 0 | func -15.1 ps at FF on 5 endpoints (u_regs/increment[22] into a scan input of u_idle_ctrl/wake[5]); shift passes at SS (-6.1 ps at FF on one endpoint on final-top-4) | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
-| Top DRC and LVS | no violation | DRC passes on the deck's 361 sampled windows (344 markers at the trunk's wide wires on final-top-4); LVS: 2 shorts at the router's markers | f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
-| Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 85.7 ps at SS (135 of 2,141 over; 70.0 ps on final-top-4); the handshake-gate registers pass (108.0 ps on final-top-4); 9 clock pins at 109.1 ps at TT; 182 pins over 320 ps at SS, worst 740 ps | f56a21a, signoff-top-7 |
+| Top detailed routing | no marker | 48 markers after the ECO stage's route, 47 at the via stacks of one VSS strap at the east end of the spine, none at the west edge (38 after the first route of the build; 36 on back-top-route-9 with the straps at 2.0 um, 31 of them at the west edge and in the home-agent fence); the same tree routed with that strap's stacks taken out there kept 3, none there | 17e3be3, back-top-eco-4; f1a571b, back-top-route-10, scratch-top-stacks-1 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: IR fails with no pending row (VDD 2.279% by the west edge); open on slack, clocks, electrical, routing and LVS; grid, power, gate simulation, equivalence, crossings, parasitics and the constraint checks pass (signoff-top-9 on final-top-6 was stopped in its DRC check after finding the ECO stage's M8 wires and unjoined supply pins) | 17e3be3, signoff-top-10 |
+| Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -118.5 ps, 120 of 10,824 endpoints, 3.289 ns in all (u_slice4/hareq_valid into a home-agent landing gate); the ECO stage's plan took the routed -132.6 ps to a planned -89.3 ps; -88.3 ps on final-top-5, -84.0 ps on final-top-4 | 17e3be3, signoff-top-10; f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
+| Top hold | WNS at least 0 | func -7.5 ps at FF on 4 endpoints (ha_snp_data[23] into a snoop entry); -15.1 ps on 5 on final-top-5 | 17e3be3, signoff-top-10; f56a21a, signoff-top-7 |
+| Top DRC and LVS | no violation | DRC: see signoff-top-10; LVS: 3 shorts at the router's markers at the east end of the spine (2 on final-top-5) | 17e3be3, signoff-top-10 |
+| Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 56.5 ps at SS (65 of 2,141 over; 85.7 ps with 135 over on final-top-5); axil_clk passes; 29 clock pins at 102.1 ps at TT behind a home-agent landing gate; 53 pins over 320 ps at SS, worst 560 ps (182, worst 740 ps, on final-top-5) | 17e3be3, signoff-top-10; f56a21a, signoff-top-7 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
 | Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -25.2 ps SS on 9 endpoints (TNS -0.145 ns), SS hold -5.6 ps, with the clock plan and grouped gates (-73.0 ps, TNS -0.805 ns at back-top-gr-13 before them) | 4699229, back-top-gr-15; 4c7fb7d, back-top-gr-13 |
@@ -83,7 +89,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | SLVT share of cells | at most 35%, no SLVT flop or clock cell | 3.1% flat (8,517 of 271,270), no SLVT flop or clock cell | a61076d, checks-slvt-6 |
 | SRAM enables | none in idle cycles, at most one presence read per lookup | 0 in idle cycles, at most 1 | a61076d, checks-sram-3 |
 | Idle and quarter-load standard-cell power | at most 15% and 40% of full load | slice 9.7% and 38.5% of 3.268 mW (pass); block (top and slices) 15.8% and 43.0% of 37.549 mW; the top's own cells 29.9% and 53.3% (final-slice-9, final-top-3) | 590ddeb, checks-power-19 |
-| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | sign-off passes at both levels (slice 0.421%; top VDD 1.686%, VSS 1.562%); own maps at 1.25x full load on final-slice-9 and final-top-3: block VDD 2.103% and VSS 2.341% (pass), slice VDD 0.861% (fail), top VDD 2.103% and VSS 2.341% (fail); slice rebuilt with denser register-file straps, not taken into the flow: VDD 0.780% | a61076d, signoff-slice-10, signoff-top-3; 12f7b38, checks-ir-11; 0c47c52, checks-ir-12 |
+| Static IR drop per rail | at most 3% (slice 0.75%, top 2.25%) | sign-off: slice passes (0.421%); top VDD 2.279% on final-top-7 fails against 1.8% with the straps moved (1.695% and VSS 1.572% on final-top-5, signoff-top-8); own maps at 1.25x full load on final-slice-9 and final-top-3: block VDD 2.103% and VSS 2.341% (pass), slice VDD 0.861% (fail), top VDD 2.103% and VSS 2.341% (fail); slice rebuilt with denser register-file straps, not taken into the flow: VDD 0.780% | a61076d, signoff-slice-10; 2c72814, signoff-top-8; 17e3be3, signoff-top-10; 12f7b38, checks-ir-11; 0c47c52, checks-ir-12 |
 
 ## What is closed and what is open
 
@@ -113,7 +119,10 @@ Closed:
   within `make signoff` on an empty build folder, flow-slice-11 to
   final-slice-7), and its sign-off on the repaired RTL: SIGNOFF PASS on
   final-slice-13, built from synthesis with the repairs and routed again
-  from the ECO stage's revised plan (signoff-slice-16; before the repairs
+  from the ECO stage's revised plan (signoff-slice-16), and again on
+  final-slice-14, the slice that the committed flow makes from its ECO
+  stage since the plan finds gates under generate blocks
+  (signoff-slice-17; before the repairs
   on final-slice-9, signoff-slice-13).
 - The top from the same build to GDS (final-top-2). Its whole sign-off run
   ran (signoff-top-3), and in it IR, gate simulation, structure,
@@ -130,10 +139,10 @@ Closed:
 
 Open (the misses are rows of `signoff/pending`):
 
-- The repaired RTL's top is routed to GDS (final-top-5) and its sign-off
-  ends in SIGNOFF OPEN on slack, clocks, electrical, routing and LVS, with
-  24 checks passing, DRC among them (signoff-top-8; figures of
-  signoff-top-7). The rows below name each.
+- The repaired RTL's top is routed to GDS (final-top-7) and its sign-off
+  ends in SIGNOFF FAIL on IR, which has no pending row, and is open on
+  slack, clocks, electrical, routing and LVS (signoff-top-10). The rows
+  below name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
@@ -141,35 +150,45 @@ Open (the misses are rows of `signoff/pending`):
   rows in one way outnumber what the four-entry presence write queue keeps
   (`make lookup-rate-eight` fails, outside CI).
 
-- Top setup: -88.3 ps at SS on 95 of 10,824 endpoints, 1.733 ns in all,
-  and `pt_out_data[186]` by 28.6 ps (signoff-top-7). The worst is
-  `u_slice5/hasrsp_valid` into its landing gate at the home-agent port,
-  a wire across the die. The ECO stage's setup plan (clock buffers ahead of
-  gates, gate flavours, hold buffers out, sizing) reached -45.1 ps on the
-  routed top (scratch-top-eco-plan-2); the route after it read -205.2 ps
-  because its global route lacked the first route's layer adjustments
-  (back-top-eco-1). The ECO stage now applies them, and that route has not
-  been run, so the top's setup repair is off in this build. Flat timing was
-  not run on this build (last: -211.5 ps, checks-flat-4 on final-top-2).
-- Top hold: -15.1 ps at FF on 5 endpoints, `u_regs/increment[22]` into a
-  scan input of `u_idle_ctrl/wake[5]` (signoff-top-7).
-- Top clocks and slew: clk port registers up to 85.7 ps from the mean at SS
-  (135 of 2,141 over 50 ps; 70.0 ps with the trunk's former wide wires); 9
-  clock pins at 109.1 ps of slew at TT behind a home-agent landing gate;
-  182 data pins over 320 ps at SS on runs of about 140 um across a slice,
-  which the router lays on M3 down column channels without rows
-  (`runs/2026-12-24-top-slew.rst`, signoff-top-7). A prototype with rows in
-  the column channels and a buffer in each run brought them under 320 ps at
-  global route (scratch-top-slew-2); it is not in the flow.
-- Top routing and LVS: 36 router markers on M3 against the rails at the
-  die's west edge and in the home-agent port's fence, 4 on M6 at the east
-  edges of `u_slice3` and `u_slice7`; 2 LVS shorts at those markers
-  (back-top-route-9, signoff-top-7).
-- The slice's ECO plan changed with the top's (gates under generate blocks
-  are now found), so a build of the slice from its ECO stage makes a larger
-  plan (25 gates and 357 hold pads, against 14 and 127) than the signed-off
-  final-slice-13 carries (scratch-slice-eco-plan-1); that slice has not
-  been routed or signed off.
+- Top setup: -118.5 ps at SS on 120 of 10,824 endpoints, 3.289 ns in all
+  (signoff-top-10). The worst are slice outputs (`u_slice4/hareq_valid`,
+  `u_slice5/hasrsp_valid`) into landing gates fenced at the home-agent
+  port, about 300 um away. Three attempts stand: the tree stage's gate
+  moves, the clock plan, and the ECO stage's setup plan with a new route,
+  which moves a gate's clock by two buffers at most (routed -132.6 ps,
+  planned -89.3 ps, routed again -118.5 ps, back-top-route-10 and
+  back-top-eco-4). Best sign-off figure -84.0 ps (final-top-4,
+  signoff-top-5). Flat timing was not run on this build (last: -211.5 ps,
+  checks-flat-4 on final-top-2).
+- Top hold: -7.5 ps at FF on 4 endpoints, `ha_snp_data[23]` into a snoop
+  entry (signoff-top-10).
+- Top IR: VDD 2.279% against sign-off's 1.8% at a clock buffer 1.1 um from
+  the west edge; with the straps at 4.7 um the first VDD strap stands
+  10.2 um from that edge (7.5 um before; 1.695% at u_slice4 on final-top-5,
+  signoff-top-8).
+- Top clocks and slew: clk port registers up to 56.5 ps from their mean at
+  SS (65 of 2,141 over 50 ps); on final-top-5 the pass-through and
+  home-agent port registers stood about 50 ps under the router's entry
+  groups, which the clock plan does not balance among the port registers
+  (scratch-top-portregs-1). 29 clock pins at 102.1 ps of slew at TT behind
+  a home-agent landing gate. 53 data pins over 320 ps at SS, among them
+  pass-through first-stage inputs whose bits run down a column channel,
+  which has no rows for a buffer (a prototype with rows there and a buffer
+  in each run brought all under 320 ps at global route, scratch-top-slew-2;
+  not in the flow).
+- Top routing and LVS: 48 router markers, 47 at the via stacks of the VSS
+  strap at x 512.5 um where the home-agent port's buses turn into the
+  spine; 3 LVS shorts there (back-top-eco-4, signoff-top-10). The same tree
+  routed with that strap's stacks taken out there kept none there
+  (scratch-top-stacks-1); the flow does not yet take them out.
+- In this build folder the top's stages from floorplan to detailed
+  placement were run again by a make started by hand for the picture,
+  stopped after it had also run the slice's stages from scan insertion to
+  global route; the slice's databases were put back from its own build
+  folder, and the top's tree and later stages are those of the build
+  (flow-top-43 to final-top-7). The ECO stage's commands were run by hand
+  as make writes them, and the stages' dates were set by hand; a clean
+  `make` rebuilds everything from committed files.
 - Power ratios: the block idles at 15.8% and runs at quarter load at 43.0%
   of full load (limits 15% and 40%); the top's clock tree draws 2.574 mW of
   its 3.407 mW at idle (checks-power-19 on final-slice-9 and final-top-3).
