@@ -144,7 +144,12 @@ global_connect skips a held instance, so the grid check failed and the IR
 check stopped. Both are mended in ``flow/eco.tcl``.
 
 With both mended, the ECO stage's route of final-top-7 kept to M2 to M7,
-and sign-off's grid check passes. Its 48 markers lie at the same strap as
+and sign-off's grid check passes. signoff-top-10 ends in SIGNOFF FAIL
+with 21 checks passing: IR, DRC (2 of M4.S.2 at (512.02, 171.37) um,
+among the router's markers) and levels fail with no pending row, the last
+because the slice's own run, signoff-slice-17, lay in the slice's build
+folder and not under ``build/signoff``; for the same reason its power
+figure (15.5 mW) is the top's own cells alone. Its 48 markers lie at the same strap as
 the first route's 38, so that strap's stacks, not the run, set the
 markers there; the one marker of back-top-eco-3 was the router's luck.
 Sign-off found the VDD drop over its limit by the west edge: the straps'

@@ -37,10 +37,14 @@ over the slew limit instead of 182, clk port registers 56.5 ps from their
 mean instead of 85.7 ps, no router marker at the die's west edge, FF hold
 -7.5 ps instead of -15.1 ps, but setup -118.5 ps at SS instead of -88.3 ps
 and 48 router markers at one column of via stacks at the east end of the
-spine (final-top-7). Its sign-off ends in SIGNOFF FAIL: IR fails without a
-pending row, VDD 2.279% against 1.8% by the west edge, where the moved
-straps left the first VDD strap 10.2 um from the edge; slack, clocks,
-electrical, routing and LVS are open; 23 checks pass (signoff-top-10).
+spine (final-top-7). Its sign-off ends in SIGNOFF FAIL with 21 checks
+passing (signoff-top-10). Three checks fail with no pending row: IR, VDD
+2.279% against 1.8% by the west edge, where the moved straps left the
+first VDD strap 10.2 um from the edge; DRC, 2 M4 spacing markers at the
+router's markers at the east end of the spine; and levels, because the
+slice's own sign-off run lay outside `build/signoff` (it has been copied
+there since, not run again). Slack, clocks, electrical, routing and LVS
+are open.
 The top's stages up to its first route read final-slice-13's views and its
 ECO stage and later final-slice-14's; the two abstracts are the same file.
 
@@ -75,10 +79,10 @@ power and IR figures of the project's own checks are estimates. Only a
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
 | Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
 | Top detailed routing | no marker | 48 markers after the ECO stage's route, 47 at the via stacks of one VSS strap at the east end of the spine, none at the west edge (38 after the first route of the build; 36 on back-top-route-9 with the straps at 2.0 um, 31 of them at the west edge and in the home-agent fence); the same tree routed with that strap's stacks taken out there kept 3, none there | 17e3be3, back-top-eco-4; f1a571b, back-top-route-10, scratch-top-stacks-1 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: IR fails with no pending row (VDD 2.279% by the west edge); open on slack, clocks, electrical, routing and LVS; grid, power, gate simulation, equivalence, crossings, parasitics and the constraint checks pass (signoff-top-9 on final-top-6 was stopped in its DRC check after finding the ECO stage's M8 wires and unjoined supply pins) | 17e3be3, signoff-top-10 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass: IR (VDD 2.279% by the west edge), DRC (2 M4 spacing markers at the east end of the spine) and levels (the slice's run lay outside build/signoff) fail with no pending row; open on slack, clocks, electrical, routing and LVS; grid, power, gate simulation, equivalence, crossings, parasitics and the constraint checks pass (signoff-top-9 on final-top-6 was stopped in its DRC check after finding the ECO stage's M8 wires and unjoined supply pins) | 17e3be3, signoff-top-10 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -118.5 ps, 120 of 10,824 endpoints, 3.289 ns in all (u_slice4/hareq_valid into a home-agent landing gate); the ECO stage's plan took the routed -132.6 ps to a planned -89.3 ps; -88.3 ps on final-top-5, -84.0 ps on final-top-4 | 17e3be3, signoff-top-10; f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
 | Top hold | WNS at least 0 | func -7.5 ps at FF on 4 endpoints (ha_snp_data[23] into a snoop entry); -15.1 ps on 5 on final-top-5 | 17e3be3, signoff-top-10; f56a21a, signoff-top-7 |
-| Top DRC and LVS | no violation | DRC: see signoff-top-10; LVS: 3 shorts at the router's markers at the east end of the spine (2 on final-top-5) | 17e3be3, signoff-top-10 |
+| Top DRC and LVS | no violation | DRC: 2 of M4.S.2 at (512.02, 171.37) um on the deck's 361 sampled windows (passed on final-top-5, signoff-top-8); LVS: 3 shorts at the router's markers at the east end of the spine (2 on final-top-5) | 17e3be3, signoff-top-10 |
 | Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 56.5 ps at SS (65 of 2,141 over; 85.7 ps with 135 over on final-top-5); axil_clk passes; 29 clock pins at 102.1 ps at TT behind a home-agent landing gate; 53 pins over 320 ps at SS, worst 560 ps (182, worst 740 ps, on final-top-5) | 17e3be3, signoff-top-10; f56a21a, signoff-top-7 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
@@ -140,9 +144,11 @@ Closed:
 Open (the misses are rows of `signoff/pending`):
 
 - The repaired RTL's top is routed to GDS (final-top-7) and its sign-off
-  ends in SIGNOFF FAIL on IR, which has no pending row, and is open on
-  slack, clocks, electrical, routing and LVS (signoff-top-10). The rows
-  below name each.
+  ends in SIGNOFF FAIL on IR, DRC and levels, which had no pending row,
+  and is open on slack, clocks, electrical, routing and LVS
+  (signoff-top-10). Rows for IR and DRC were added after the run; the
+  slice's run was copied under `build/signoff` for levels. The rows below
+  name each.
 - Lookup rate: a stream of new lines into eight regions in way 0 of eight
   sets runs at 0.571 lookups per cycle, and one into three such regions,
   tried outside the bench, at 0.752. Each new line reads and writes its row
@@ -180,7 +186,8 @@ Open (the misses are rows of `signoff/pending`):
   strap at x 512.5 um where the home-agent port's buses turn into the
   spine; 3 LVS shorts there (back-top-eco-4, signoff-top-10). The same tree
   routed with that strap's stacks taken out there kept none there
-  (scratch-top-stacks-1); the flow does not yet take them out.
+  (scratch-top-stacks-1); the flow does not yet take them out. The deck
+  finds 2 M4 spacing markers there (signoff-top-10).
 - In this build folder the top's stages from floorplan to detailed
   placement were run again by a make started by hand for the picture,
   stopped after it had also run the slice's stages from scan insertion to
