@@ -77,7 +77,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Slice outline at 53% | derived at RTL freeze | 112.320 x 139.320 um (15,648 um2) | 53631d3, flow-slice-8 |
 | Slice power at full load, SS | reported by sign-off | 22.445 mW | 682ffa1, signoff-slice-12 |
 | Core clock 1.0 GHz at SS, top, after placement | WNS at least 0 (at placement: -50 ps) | -5.6 ps | d7bcf63, flow-top-36 (8800f48, flow-top-33: -8.7 ps, hold +15.1 ps) |
-| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 483.9 to 601.0 ps, mean 527.4 ps (834.0 to 996.8 ps, mean 883.1 ps at back-top-cts-10); setup -105.5 ps SS on placement parasitics after hold (-164.4 ps), FF hold +14.0 ps; port-register spread and slew not measured on this build | 4699229, back-top-cts-13, checks-clock-3; 5593950, checks-clock-1 |
+| Top after its clock tree, committed flow | WNS at least 0; port registers within 50 ps of the mean; clock-pin slew at most 60 ps | register latency at SS 471.6 to 626.5 ps, mean 514.1 ps; setup -202.6 ps at SS after the tree and -124.9 ps after the hold pass on derated wires, FF hold +13.2 ps (core) and +16.2 ps (divided), 3,309 hold buffers; port-register spread and clock-pin slew are judged routed (signoff-top-10) | f1a571b, back-top-cts-19 |
 | Top detailed routing | no marker | 48 markers after the ECO stage's route, 47 at the via stacks of one VSS strap at the east end of the spine, none at the west edge (38 after the first route of the build; 36 on back-top-route-9 with the straps at 2.0 um, 31 of them at the west edge and in the home-agent fence); the same tree routed with that strap's stacks taken out there kept 3, none there | 17e3be3, back-top-eco-4; f1a571b, back-top-route-10, scratch-top-stacks-1 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass: IR (VDD 2.279% by the west edge), DRC (2 M4 spacing markers at the east end of the spine) and levels (the slice's run lay outside build/signoff) fail with no pending row; open on slack, clocks, electrical, routing and LVS; grid, power, gate simulation, equivalence, crossings, parasitics and the constraint checks pass (signoff-top-9 on final-top-6 was stopped in its DRC check after finding the ECO stage's M8 wires and unjoined supply pins) | 17e3be3, signoff-top-10 |
 | Core clock 1.0 GHz, top setup at SS | WNS at least 0 | -118.5 ps, 120 of 10,824 endpoints, 3.289 ns in all (u_slice4/hareq_valid into a home-agent landing gate); the ECO stage's plan took the routed -132.6 ps to a planned -89.3 ps; -88.3 ps on final-top-5, -84.0 ps on final-top-4 | 17e3be3, signoff-top-10; f56a21a, signoff-top-7; 6d269f6, signoff-top-5 |
@@ -86,7 +86,7 @@ power and IR figures of the project's own checks are estimates. Only a
 | Top clocks and slew | port registers within 50 ps of the mean (axil_clk 100 ps); clock-pin slew at most 60 ps; slew at most 320 ps | clk port registers up to 56.5 ps at SS (65 of 2,141 over; 85.7 ps with 135 over on final-top-5); axil_clk passes; 29 clock pins at 102.1 ps at TT behind a home-agent landing gate; 53 pins over 320 ps at SS, worst 560 ps (182, worst 740 ps, on final-top-5) | 17e3be3, signoff-top-10; f56a21a, signoff-top-7 |
 | Flat timing of both levels | WNS at least 0 in every mode and corner | func setup -211.5 ps at SS, hold -69.6 ps at FF; bist setup -112.9 ps; shift passes | a61076d, checks-flat-4 |
 | Scan chains shift | every chain | slice 1 of 1, top 10 of 10 (4,423 flops in the longest) | a61076d, checks-scan-8, checks-scan-9 |
-| Top global route, committed flow | no overflow, WNS at least 0 | 0 gcells; setup -25.2 ps SS on 9 endpoints (TNS -0.145 ns), SS hold -5.6 ps, with the clock plan and grouped gates (-73.0 ps, TNS -0.805 ns at back-top-gr-13 before them) | 4699229, back-top-gr-15; 4c7fb7d, back-top-gr-13 |
+| Top global route, committed flow | no overflow, WNS at least 0 | 2 gcells (one on M2, one on M6); setup -34.8 ps at SS, TNS -0.368 ns, SS hold +6.6 ps, with M3 and M5 held back in the column channels (0 gcells and -26.6 ps at back-top-gr-19 before them) | f1a571b, back-top-gr-20; 957e222, back-top-gr-19 |
 | Top cells of its own | planned 14,000, ceiling 28,000 | 13,039 at synthesis; 35,190 routed with the hold buffers of its tree stage (34,037 at final-top-1) | 494a738, final-top-1; f132791, final-top-2, checks-slvt-5 |
 | Die outline | aspect 1.6, channels between slices at most 12 um | 528.480 x 330.060 um, 174,430 um2 (aspect 1.601), 12 um between slices | 53631d3, flow-slice-8 (`doc/plan.rst`, section 5.1) |
 | Flops behind a clock gate other than a root gate | at least 90%, root gate per slice | 97.1% of 39,651 flops flat (top 96.4%), root gate in all 8 slices | a61076d, checks-clock-gating-5 |
