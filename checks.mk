@@ -23,7 +23,7 @@ BENCH_SRC := $(call design_list,d['bench']['files'])
         scan-shift-fault utilization utilization-fault \
         power-ratios power-ratios-slice power-ratios-top power-ratios-fault \
         ir-maps ir-maps-slice ir-maps-top ir-maps-fault flat-timing flat-timing-fault bist-rerun \
-        short-reset equiv-gates equiv-gates-fault mutant13-proof mutant13-proof-fault lookup-rate-eight
+        short-reset equiv-gates equiv-gates-fault mutant13-proof mutant13-proof-fault
 
 checks: reset-xcheck clock-gating slvt-share sram-enables scan-shift utilization \
         power-ratios ir-maps flat-timing bist-rerun short-reset mutant13-proof check-slice-pin-access
@@ -602,19 +602,3 @@ equiv-gates:
 equiv-gates-fault:
 	@$(call equiv_gates,$(EQUIV_OUT)_fault,tests/cases/equiv_gates_%s_fault.sv); \
 	$(call fault_verdict,$(EQUIV_OUT)_fault/check.log,equiv-gates,"roc_passthrough" "roc_router" "roc_ha_port")
-
-# ------------------------------------------------------------------------------
-# Lookup rate over eight rows of one way
-# ------------------------------------------------------------------------------
-
-# The latency run with its eight-region stream, a listed miss outside the
-# bench's runs and CI. It reuses the bench that bench-slice builds.
-lookup-rate-eight: bench-slice
-	@mkdir -p $(CHECKS_OUT); start=$$(date +%s); \
-	timeout $(CHECKS_TIMEOUT) $(OUT)/signoff/bench_slice/bench/obj/bench +verilator+seed+1 \
-	  +test=latency +rate_eight +period_ns=1 > $(CHECKS_OUT)/lookup_rate_eight.log 2>&1; \
-	grep -h "^lookup rate\|rate,.*eight" $(CHECKS_OUT)/lookup_rate_eight.log | head -8; \
-	if grep -q "BENCH FAIL\|ERROR\|%Error" $(CHECKS_OUT)/lookup_rate_eight.log || \
-	   ! grep -q "^BENCH PASS" $(CHECKS_OUT)/lookup_rate_eight.log; then \
-	  echo "FAIL lookup-rate-eight: see $(CHECKS_OUT)/lookup_rate_eight.log, $$(( $$(date +%s) - start )) s"; exit 1; fi; \
-	echo "PASS lookup-rate-eight: $$(( $$(date +%s) - start )) s"

@@ -253,11 +253,11 @@ Run                  Content
                      half of them after the slice has stopped its clock; prints
                      ``hit_latency_cycles``; acquire answers, a line done and a snoop
                      each reach an idle slice alone; then the lookup rate of slice 3
-                     for streams into one region, two regions in way 0 of two sets
-                     and two regions of one set (eight regions in way 0 of eight
-                     sets only with ``+rate_eight``, a listed miss), then a stream into eight regions in six sets of slice 0, whose
-                     rows outnumber the presence write queue's entries, and a recall
-                     of each region
+                     for streams into one region, two regions of one set, and the
+                     first regions of two, three, four and eight sets; then a stream
+                     into eight regions in six sets of slice 0, whose rows
+                     outnumber the presence write queue's entries, and a recall of
+                     each region
 ``test=core_reset``  core reset alone for 60 cycles in full traffic with snoops
                      and commands parked in every slice, pass-through traffic, a
                      register read during the reset, the flush finished 420 cycles
@@ -436,23 +436,16 @@ in which the command is valid and ready on its port to the first cycle in
 which its grant is valid. Every hit is alone in the block. The run fails if
 any hit takes more than 9 cycles.
 
-The lookup rate is measured at one slice with both ports offering a command in
-every cycle, each for a new line of the stream's regions in turn, and each
-line done sent 10 cycles after its grant. The first 32 grants fill the
-pipeline and the queues, and the next 200 must be answered within 202 cycles,
-that is 0.99 grants per cycle or more. The stream meets no acquire, snoop or
-recall, and the response queue and credits sustain one lookup per cycle, so
-no idle cycle is due. The two cycles allowed are the resolution of a window
-of 200 grants, which still separates 1.0 from the 0.8 of the best failing
-stream by 40 cycles.
-
-The stream into eight regions in way 0 of eight sets reads 0.571 grants per
-cycle on the repaired RTL and runs only in ``make lookup-rate-eight``, outside
-the bench's runs, where it fails. A stream into three regions in way 0 of
-three sets, tried outside the bench, read 0.752. Each new line reads and
-writes its row of the way's single-port presence SRAM, so the rate falls once
-the rows of one way in a stream outnumber what the four-entry presence write
-queue keeps.
+The lookup rate is measured at slice 3 in six streams, into one region, two
+regions of one set, and the first regions of two, three, four and eight sets.
+No set of a stream was used before in the run, and the sets of the last three
+streams lie 17 apart. Both ports offer a command in every cycle, the *k*-th
+command of a stream into *n* regions is for line (*k* / *n*) mod 64 of region
+*k* mod *n*, and each line done is sent 10 cycles after its grant. The first
+200 grants fill the pipeline and the queues, and the next 3,000 must be
+answered within 3,002 cycles. The stream meets no acquire, snoop or recall,
+and the response queue and credits sustain one lookup per cycle, so no idle
+cycle is due.
 
 After the rate streams, 80 commands go to eight regions of slice 0 in six
 sets, in an order taken from a 16-bit LFSR with a fixed start, and their
@@ -527,7 +520,7 @@ R2-03    core reset run (lines held at the reset, flush finished after the tag
          arrays are written, regions acquired again)
 R2-04    crossings run (hits to way 0 of eight sets at one per cycle, then a
          recall of each that must find every line); latency run (one lookup
-         per cycle in streams over way 0 of two sets)
+         per cycle in streams over the first regions of two to eight sets)
 R2-05    axil_reset run (both resets released together, then ``IDLE_EN`` must
          read its reset value)
 R2-06    crossings run (63 lines into one slice within 75 cycles), gather run
@@ -662,9 +655,20 @@ first retry. Its replay of 40 commands takes 79 cycles, in which 20 hits of
 port 0 and 19 of port 1 are answered, and no hit waits longer than 25
 cycles.
 
-The stream into eight regions in way 0 of eight sets fails in ``make
-lookup-rate-eight`` on the same commit with the figure of section 5, as
-listed in signoff/pending (run bench-docs-5).
+With the six streams of section 5, the latency run fails in both sign-off
+configurations on the RTL of commit ``ecaae07``, and the other eleven runs
+pass there. The rates of slice 3 are listed below and are the same in both.
+
+======================================= ==================
+Stream                                  Grants per cycle
+======================================= ==================
+one region                              1.000
+two regions, first of two sets          1.000
+two regions of one set                  1.000
+three regions, first of three sets      0.750
+four regions, first of four sets        0.667
+eight regions, first of eight sets      0.571
+======================================= ==================
 
 8.2 Mutants
 -----------

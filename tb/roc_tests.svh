@@ -90,10 +90,10 @@
   // Lookup rate of one slice
   // ========================================================================
 
-  // 200 grants after 32 of warm-up within 202 cycles
-  localparam int RATE_WARMUP = 32;
-  localparam int RATE_WINDOW = 200;
-  localparam int RATE_SPAN   = 202;
+  // 3,000 grants after 200 of warm-up within 3,002 cycles
+  localparam int RATE_WARMUP = 200;
+  localparam int RATE_WINDOW = 3000;
+  localparam int RATE_SPAN   = 3002;
 
   task automatic lookup_rate(int slice, logic [REGION_W-1:0] regions[], string what);
     int handles[$];
@@ -131,32 +131,42 @@
     wait_quiet(300, what);
   endtask
 
-  // Every region below is the first or second of a set not used before in
-  // the run, so it takes way 0 or way 1.
+  // One new region in each of the sets first, first + 17 and so on
+  function automatic void first_of_sets(int slice, int first, ref logic [REGION_W-1:0] regions[]);
+    foreach (regions[index])
+      regions[index] = fresh(slice, first + 17 * index);
+  endfunction
+
+  // No set below was used before in the run, so every region is the first of
+  // its set but the second one of set 63.
   task automatic lookup_rates(int slice);
     logic [REGION_W-1:0] one[1];
     logic [REGION_W-1:0] two_sets[2];
     logic [REGION_W-1:0] one_set[2];
-    logic [REGION_W-1:0] eight_sets[8];
+    logic [REGION_W-1:0] regions[];
 
     one[0] = fresh(slice, 60);
     lookup_rate(slice, one, "one region");
 
     foreach (two_sets[index])
       two_sets[index] = fresh(slice, 61 + index);
-    lookup_rate(slice, two_sets, "two regions of two sets in way 0");
+    lookup_rate(slice, two_sets, "two regions, first of two sets");
 
     foreach (one_set[index])
       one_set[index] = fresh(slice, 63);
     lookup_rate(slice, one_set, "two regions of one set");
 
-    // Eight rows of one way outrun the presence write queue, a listed miss,
-    // so this stream runs only with +rate_eight (make lookup-rate-eight)
-    if ($test$plusargs("rate_eight")) begin
-      foreach (eight_sets[index])
-        eight_sets[index] = fresh(slice, 64 + index);
-      lookup_rate(slice, eight_sets, "eight regions of eight sets in way 0");
-    end
+    regions = new[3];
+    first_of_sets(slice, 64, regions);
+    lookup_rate(slice, regions, "three regions, first of three sets");
+
+    regions = new[4];
+    first_of_sets(slice, 65, regions);
+    lookup_rate(slice, regions, "four regions, first of four sets");
+
+    regions = new[8];
+    first_of_sets(slice, 66, regions);
+    lookup_rate(slice, regions, "eight regions, first of eight sets");
   endtask
 
   // Rows of eight regions in six sets, in a pseudo-random order from a
