@@ -154,9 +154,10 @@ initialized. A command or replay starts only when both conditions below hold:
 
 * the response queue has more free entries than there are commands and
   replays in stages 1 and 2
-* the presence write queue has more free entries than the commands and
-  replays in stages 1 and 2 can take, where one in stage 2 whose set and hit
-  way were queued at the edge that ended stage 1 takes none
+* the presence write queue has more entries that are not dirty than the
+  commands and replays in stages 1 and 2 can take, where one in stage 2 whose
+  row was dirty in the queue at the edge that ended stage 1, and stayed dirty
+  there, takes none
 
 Both counts are those of the cycle before the edge, so an entry freed at an
 edge is reserved again one edge later at the earliest. Four response entries
@@ -184,7 +185,7 @@ recall engine          flops                   1 recall         region, way, ser
                                                                 to send, lines outstanding
 release register       flops                   1                victim region and its acquire entry
 snoop queue            flops                   2 snoops         snoop tag, region, state of the head
-presence write queue   flops                   4 entries        set, way, 64-bit vector
+presence write queue   flops                   4 entries        valid, dirty, set, way, 64-bit vector
 response queue         flops                   4 answers        port, tag, status, grant id
 ====================== ======================= ================ =============================================
 
@@ -263,8 +264,10 @@ any other miss                  retry                                   retry, l
 The terms of the table are used as follows. A line is busy when a tracker
 entry holds it or when the decision one stage ahead granted it. A way is free
 when neither the acquire table nor the recall engine holds it and no list
-keeps it (section 4.4). The victim is the lowest free invalid way, else the
-lowest free owned way. The engine is
+keeps it (section 4.4). The victim is the first free invalid way, else the
+first free owned way, in the order that starts at way (set mod 4) and wraps
+from way 3 to way 0, so the first regions of neighbouring sets use different
+presence SRAMs. The engine is
 free when the recall engine is idle and no snoop waits for it. A new list
 needs a free list slot and two free entries, and an append needs one. A miss
 also needs a free acquire entry.
@@ -386,13 +389,28 @@ while the slice is in reset.
 ------------------------
 
 Every grant writes the whole new vector of its set and way into the queue,
-merged with an entry of the same set and way if there is one. A lookup takes
-the queued vector instead of the SRAM's when one matches. One entry of each
-way drains in a cycle when that way's SRAM is neither read nor zeroed. The
-entry of the set and way that the lookup being decided may write is held
-back in that cycle, and entries of other sets of that way may drain. The
-set match is registered at the edge that ends stage 1. The recall end
-zeroes its row directly and drops a queued write of that set and way.
+merged with an entry of the same set and way if there is one, and the entry
+is then dirty. One dirty entry of each way drains in a cycle when that way's
+SRAM is neither read nor zeroed, and stays in the queue as a clean copy of
+the row. A new row takes an empty entry, else the lowest clean one, and the
+arbiter's stall leaves one for it (section 2.3).
+
+A lookup takes the queued vector instead of the SRAM's when one matches. The
+hit way's presence SRAM is not read at all when the queue holds the row at
+the edge that ends stage 1 and either the entry is dirty or stage 2 holds no
+lookup that can bring a new row (none, or one that uses a row the queue
+held), since then no entry can give way before the decision. A stream into up to four rows of one way therefore runs
+at one lookup per cycle once its rows are held in the queue. Each row of
+that way that the queue does not hold costs a read and a drain of the way's
+single-port SRAM. A stream into five or more rows of one way runs slower
+(0.625 lookups per cycle for five such rows and 0.571 for eight), and so can
+one whose rows share the queue with rows of other ways, since a new row
+takes the lowest clean entry whether or not that row is still in use
+(0.833 for three rows of one way, one of another and commands answered
+retry; 0.857 and 0.800 for new rows of one way beside two or three held
+rows of another). These figures were measured with stimulus outside the
+testbench. The recall end zeroes its row directly and drops a queued row of
+that set and way.
 
 4.8 Outbound registers
 ----------------------

@@ -124,7 +124,6 @@ module roc_lookup
   input  logic [3:0][63:0]          wq_drain_vector,
   output logic [SET_W-1:0]          wq_set,
   output logic [1:0]                wq_way,
-  output logic                      wq_may_write,
   output logic                      wq_write,
   output logic [63:0]               wq_vector,
   output logic                      wq_drop,
@@ -133,6 +132,8 @@ module roc_lookup
   output logic [3:0]                wq_way_busy,
   output logic [SET_W-1:0]          wq_next_set,
   input  logic [3:0]                wq_next_queued,
+  input  logic [3:0]                wq_next_dirty,
+  input  logic [3:0]                wq_next_kept,
 
   // Answer and events
   output logic                      response_push,
@@ -303,14 +304,21 @@ module roc_lookup
   // Presence SRAMs
   // ------------------------------------------------------------------------
 
-  // Only the hit way is read. A freed way's row is zeroed in the slot of
-  // its tag write, and its queued write is dropped so it cannot land later.
+  // Only the hit way is read, and not even that when the queue holds the
+  // row until the decision. A clean entry can give way to a new row at the
+  // edge that ends stage 1, so it is used only when the lookup being
+  // decided brings no new row. A freed way's row is zeroed in the slot of
+  // its tag write, and its queued row is dropped.
+  logic       s2_takes_row;
+  logic       s2_may_fill;
+  logic [3:0] queued_row;
   logic [3:0] presence_read;
   logic [3:0] presence_zero;
   logic [3:0] presence_drain;
 
   for (genvar way = 0; way < 4; way++) begin : g_presence
-    assign presence_read[way]  = (s1_lookup && s1_reads_tag && way_match[way])
+    assign queued_row[way]     = wq_next_queued[way] && (wq_next_dirty[way] || !s2_may_fill);
+    assign presence_read[way]  = (s1_lookup && s1_reads_tag && way_match[way] && !queued_row[way])
                                  || (s1_valid && s1_presence && s1_way == 2'(way));
     assign presence_zero[way]  = s1_valid && s1_free && s1_way == 2'(way);
     assign wq_way_busy[way]    = presence_read[way] || presence_zero[way] || init_running;
@@ -407,7 +415,8 @@ module roc_lookup
       s2_hit          <= hit;
       s2_hit_way      <= hit_way;
       s2_parity_error <= way_parity_ok != 4'b1111;
-      s2_queued       <= wq_next_queued[hit_way];
+      s2_queued       <= wq_next_kept[hit_way];
+      s2_takes_row    <= s1_lookup && queued_row[hit_way];
     end
   end
 
@@ -423,10 +432,10 @@ module roc_lookup
 
   assign lookups_in_flight = 2'(s1_lookup) + 2'(s2_valid && (s2_command || s2_replay));
 
-  // A decided lookup whose set and hit way were queued at edge 4 claims no
-  // queue entry, because that entry cannot drain while its way is read or
-  // decided and the grant merges into it.
+  // A decided lookup whose row was dirty in the queue at edge 4 and did not
+  // drain there claims no free entry, because its grant merges into it.
   assign wq_next_set  = s1_set;
+  assign s2_may_fill  = s2_valid && (s2_command || s2_replay) && !s2_takes_row;
   assign queue_claims = 2'(s1_lookup) + 2'(s2_valid && (s2_command || s2_replay) && !s2_queued);
 
   // ========================================================================
@@ -457,10 +466,9 @@ module roc_lookup
   assign read_way        = s2_presence ? s2_way : s2_hit_way;
   assign presence_vector = wq_bypass_hit ? wq_bypass_vector : presence_read_data[read_way];
 
-  assign wq_set       = s2_set;
-  assign wq_way       = read_way;
-  assign wq_may_write = s2_lookup;
-  assign wq_vector    = presence_vector | (64'd1 << s2_offset);
+  assign wq_set    = s2_set;
+  assign wq_way    = read_way;
+  assign wq_vector = presence_vector | (64'd1 << s2_offset);
 
   // ------------------------------------------------------------------------
   // Region checks
@@ -485,6 +493,8 @@ module roc_lookup
   // with the lookup, with a recall that the decision one stage ahead
   // starts in the same set. A tag write of an acquire is never one stage
   // ahead of a lookup that reads the tag, so its kept way needs no bypass.
+  // The search starts at way (set mod 4), so that the first regions of
+  // neighbouring sets use different presence SRAMs.
   logic [3:0] probe_held_ways;
 
   for (genvar way = 0; way < 4; way++) begin : g_held
@@ -507,10 +517,10 @@ module roc_lookup
   always_comb begin
     logic [3:0] candidates;
     candidates = victim_invalid ? invalid_ways : owned_ways;
-    victim_way = 2'd0;
-    for (int way = 3; way >= 0; way--) begin
-      if (candidates[way]) begin
-        victim_way = 2'(way);
+    victim_way = s2_set[1:0];
+    for (int step = 3; step >= 0; step--) begin
+      if (candidates[2'(s2_set[1:0] + 2'(step))]) begin
+        victim_way = 2'(s2_set[1:0] + 2'(step));
       end
     end
   end

@@ -10,12 +10,13 @@ module roc_presence_wq
 
   input  logic [SET_W-1:0]       lookup_set,
   input  logic [1:0]             lookup_way,
-  input  logic                   lookup_may_write,
   output logic                   bypass_hit,
   output logic [63:0]            bypass_vector,
 
   input  logic [SET_W-1:0]       next_set,
   output logic [3:0]             next_queued,
+  output logic [3:0]             next_dirty,
+  output logic [3:0]             next_kept,
 
   input  logic                   write,
   input  logic [63:0]            write_vector,
@@ -35,7 +36,11 @@ module roc_presence_wq
 
   localparam int DEPTH = 4;
 
+  // A valid entry holds the row of its set and way. A dirty one still has
+  // to be written to the SRAM; a clean one equals the SRAM's row and stays
+  // for the bypass until a new row needs its place.
   logic [DEPTH-1:0]   valid;
+  logic [DEPTH-1:0]   dirty;
   logic [SET_W-1:0]   entry_set [DEPTH];
   logic [1:0]         entry_way [DEPTH];
   logic [63:0]        entry_vector [DEPTH];
@@ -66,47 +71,14 @@ module roc_presence_wq
   end
 
   // ------------------------------------------------------------------------
-  // Set match for the lookup one stage behind
+  // Drain, one dirty entry per way
   // ------------------------------------------------------------------------
 
-  logic [DEPTH-1:0] next_match;
-  logic [DEPTH-1:0] decided_match;
-
-  // An entry filled at the edge takes the set of the lookup being decided
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_next
-    assign next_match[entry] = valid[entry] ? entry_set[entry] == next_set : lookup_set == next_set;
-
-    always_ff @(posedge clk) begin
-      decided_match[entry] <= next_match[entry];
-    end
-  end
-
-  always_comb begin
-    next_queued = '0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (valid[entry] && next_match[entry]) begin
-        next_queued[entry_way[entry]] = 1'b1;
-      end
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Drain, one entry per way
-  // ------------------------------------------------------------------------
-
+  // A merge may meet its own entry draining, since the entry stays valid
   logic [DEPTH-1:0] drainable;
   logic [DEPTH-1:0] drained;
 
-  // The entry that the lookup being decided may merge into is held back,
-  // so a merge never meets its own entry draining. Its set match is
-  // registered a stage early to keep the set compare off the SRAM's path.
-  // Other sets of that way drain, because a lookup that merges in every
-  // other cycle would otherwise keep them queued and hold the free count
-  // below the arbiter's stall.
-  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_drainable
-    assign drainable[entry] = valid[entry]
-                              && !(lookup_may_write && decided_match[entry] && entry_way[entry] == lookup_way);
-  end
+  assign drainable = dirty;
 
   always_comb begin
     drain_request = '0;
@@ -135,9 +107,36 @@ module roc_presence_wq
   end
 
   // ------------------------------------------------------------------------
+  // Rows of the set in stage 1
+  // ------------------------------------------------------------------------
+
+  // A row that drains at this edge is clean at the decision, so its merge
+  // needs a free entry again.
+  logic [DEPTH-1:0] next_match;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_next
+    assign next_match[entry] = valid[entry] && entry_set[entry] == next_set;
+  end
+
+  always_comb begin
+    next_queued = '0;
+    next_dirty  = '0;
+    next_kept   = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (next_match[entry]) begin
+        next_queued[entry_way[entry]] = 1'b1;
+        next_dirty[entry_way[entry]]  = dirty[entry];
+        next_kept[entry_way[entry]]   = dirty[entry] && !drained[entry];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
   // Write, merged by set and way
   // ------------------------------------------------------------------------
 
+  // A new row takes an empty entry, else the lowest clean one. The
+  // arbiter's stall counts entries that are not dirty, so one is left.
   logic [DEPTH-1:0] fill;
   logic [DEPTH-1:0] dropped;
   logic             merge;
@@ -149,6 +148,11 @@ module roc_presence_wq
     if (write && merge) begin
       fill = lookup_match;
     end else if (write) begin
+      for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+        if (!dirty[entry]) begin
+          fill = DEPTH'(1) << entry;
+        end
+      end
       for (int entry = DEPTH - 1; entry >= 0; entry--) begin
         if (!valid[entry]) begin
           fill = DEPTH'(1) << entry;
@@ -180,8 +184,10 @@ module roc_presence_wq
     if (!rst_n || fill != '0 || drained != '0 || dropped != '0) begin
       if (!rst_n) begin
         valid <= '0;
+        dirty <= '0;
       end else begin
-        valid <= (valid & ~drained & ~dropped) | fill;
+        valid <= (valid & ~dropped) | fill;
+        dirty <= (dirty & ~drained & ~dropped) | fill;
       end
     end
   end
@@ -189,10 +195,10 @@ module roc_presence_wq
   always_comb begin
     free_count = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      free_count = free_count + 3'(!valid[entry]);
+      free_count = free_count + 3'(!dirty[entry]);
     end
   end
 
-  assign busy = valid != '0;
+  assign busy = dirty != '0;
 
 endmodule

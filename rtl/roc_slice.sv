@@ -287,7 +287,6 @@ module roc_slice
   logic [3:0][63:0]        wq_drain_vector;
   logic [SET_W-1:0]        wq_set;
   logic [1:0]              wq_way;
-  logic                    wq_may_write;
   logic                    wq_write;
   logic [63:0]             wq_vector;
   logic                    wq_drop;
@@ -296,6 +295,8 @@ module roc_slice
   logic [3:0]              wq_way_busy;
   logic [SET_W-1:0]        wq_next_set;
   logic [3:0]              wq_next_queued;
+  logic [3:0]              wq_next_dirty;
+  logic [3:0]              wq_next_kept;
 
   // Answers and events
   logic                   response_push;
@@ -515,7 +516,6 @@ module roc_slice
     .wq_drain_vector     (wq_drain_vector),
     .wq_set              (wq_set),
     .wq_way              (wq_way),
-    .wq_may_write        (wq_may_write),
     .wq_write            (wq_write),
     .wq_vector           (wq_vector),
     .wq_drop             (wq_drop),
@@ -524,6 +524,8 @@ module roc_slice
     .wq_way_busy         (wq_way_busy),
     .wq_next_set         (wq_next_set),
     .wq_next_queued      (wq_next_queued),
+    .wq_next_dirty       (wq_next_dirty),
+    .wq_next_kept        (wq_next_kept),
     .response_push       (response_push),
     .response_data       (response_data),
     .event_grant         (event_grant),
@@ -752,11 +754,12 @@ module roc_slice
     .rst_n            (rst_n),
     .lookup_set       (wq_set),
     .lookup_way       (wq_way),
-    .lookup_may_write (wq_may_write),
     .bypass_hit       (wq_bypass_hit),
     .bypass_vector    (wq_bypass_vector),
     .next_set         (wq_next_set),
     .next_queued      (wq_next_queued),
+    .next_dirty       (wq_next_dirty),
+    .next_kept        (wq_next_kept),
     .write            (wq_write),
     .write_vector     (wq_vector),
     .drop             (wq_drop),
