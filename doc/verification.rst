@@ -253,11 +253,12 @@ Run                  Content
                      half of them after the slice has stopped its clock; prints
                      ``hit_latency_cycles``; acquire answers, a line done and a snoop
                      each reach an idle slice alone; then the lookup rate of slice 3
-                     for streams into one region, two regions of one set, and the
-                     first regions of two, three, four and eight sets; then a stream
-                     into eight regions in six sets of slice 0, whose rows
-                     outnumber the presence write queue's entries, and a recall of
-                     each region
+                     for streams into one region, two regions of one set, the first
+                     regions of two, three and four sets in one way, retries of a
+                     held line among hits to those four rows, and the first regions
+                     of eight sets; then a stream into eight regions in six sets of
+                     slice 0, six of them in way 0, whose rows outnumber the
+                     presence write queue's entries, and a recall of each region
 ``test=core_reset``  core reset alone for 60 cycles in full traffic with snoops
                      and commands parked in every slice, pass-through traffic, a
                      register read during the reset, the flush finished 420 cycles
@@ -285,7 +286,7 @@ Run                  Content
                      one line per cycle and its recall, delayed back-invalidate
                      answers with a late answer of the first recall during a second
                      recall of the same way, commands timed around the end of a
-                     recall, a recall that waits for a held line done, hits to way 0
+                     recall, a recall that waits for a held line done, hits to way 2
                      of eight sets and their recalls; in every slice, all four ways
                      of two sets with lines and a snoop of each at once with slow
                      snoop response credits and late back-invalidate answers; in
@@ -436,23 +437,42 @@ in which the command is valid and ready on its port to the first cycle in
 which its grant is valid. Every hit is alone in the block. The run fails if
 any hit takes more than 9 cycles.
 
-The lookup rate is measured at slice 3 in six streams, into one region, two
-regions of one set, and the first regions of two, three, four and eight sets.
-No set of a stream was used before in the run, and the sets of the last three
-streams lie 17 apart. Both ports offer a command in every cycle, the *k*-th
-command of a stream into *n* regions is for line (*k* / *n*) mod 64 of region
-*k* mod *n*, and each line done is sent 10 cycles after its grant. The first
-200 grants fill the pipeline and the queues, and the next 3,000 must be
-answered within 3,002 cycles. The stream meets no acquire, snoop or recall,
-and the response queue and credits sustain one lookup per cycle, so no idle
-cycle is due.
+The lookup rate is measured at slice 3 in seven streams, into one region, two
+regions of one set, the first regions of two, three and four sets in one way,
+the four rows of that last stream with retries, and the first regions of
+eight sets. No set of a stream was used before in the run. The sets of a
+stream in one way lie 4 apart, so its first regions share a way (slice
+datasheet, section 4.2), and the eight sets lie 17 apart, so their first
+regions take the four ways in turn. Both ports offer a command in every
+cycle, the *k*-th command of a stream into *n* regions is for line (*k* / *n*)
+mod 64 of region *k* mod *n*, and each line done is sent 10 cycles after its
+grant. The first 200 answers fill the pipeline and the queues, and the next
+3,000 must be answered within 3,002 cycles. The stream meets no acquire,
+snoop or recall, and the response queue and credits sustain one lookup per
+cycle, so no idle cycle is due.
+
+The stream with retries tests the rule that a lookup whose row the presence
+write queue holds dirty at the edge that ends stage 1 does not read the
+presence SRAM (slice datasheet, section 4.7). A line of a new region in way
+0 is granted and held first. Its row takes the lowest queue entry, because
+every entry is clean, and the fourth region's row takes that entry back at
+its first hit. The queue then holds the four rows of way 2 and not the held
+line's row. Every twelfth command is for the held line and is answered
+``retry``, which leaves a lookup in stage 2 that may bring a new row. Both
+ports send the same region in each pair of commands but the retry's, so the
+hits just before and after each retry use one row, which is dirty at the
+second of them. No hit of the stream may then read the SRAM of way 2, every
+dirty row drains in the cycle after its write, and the stream must run at one
+lookup per cycle. A slice that reads the SRAM for a dirty row keeps the rows
+of way 2 from draining and stalls on the queue.
 
 After the rate streams, 80 commands go to eight regions of slice 0 in six
-sets, in an order taken from a 16-bit LFSR with a fixed start, and their
-eight rows outnumber the four entries of the presence write queue. Every
-region is then recalled, and the recalls must send one back-invalidate for
-each line that the accelerator holds (interface specification, section 3.3),
-a count that a lost queued row fails.
+sets 4 apart, in an order taken from a 16-bit LFSR with a fixed start. Six
+rows are in way 0 and two in way 1, and the eight rows outnumber the four
+entries of the presence write queue, so clean entries give way to new rows.
+Every region is then recalled, and the recalls must send one back-invalidate
+for each line that the accelerator holds (interface specification, section
+3.3), a count that a lost queued row fails.
 
 While a list is replayed, the arbiter takes one replay every two cycles and
 gives the other cycles to the two input queues in turn (slice datasheet,
@@ -518,9 +538,10 @@ R2-02    crossings run (a recall waits for a held line done), and the check that
          no back-invalidate is sent for a line with an outstanding grant
 R2-03    core reset run (lines held at the reset, flush finished after the tag
          arrays are written, regions acquired again)
-R2-04    crossings run (hits to way 0 of eight sets at one per cycle, then a
+R2-04    crossings run (hits to way 2 of eight sets at one per cycle, then a
          recall of each that must find every line); latency run (one lookup
-         per cycle in streams over the first regions of two to eight sets)
+         per cycle in streams into up to four rows of one way, with and
+         without retries, and over the first regions of eight sets)
 R2-05    axil_reset run (both resets released together, then ``IDLE_EN`` must
          read its reset value)
 R2-06    crossings run (63 lines into one slice within 75 cycles), gather run
@@ -752,6 +773,20 @@ snoop. Steps for them were added at ``2b50b50`` and ``271fb7b``: a parity
 error planted in the tag SRAM model under a lookup and under a command parked
 behind its region's list (errors run), and a core reset of one cycle in test
 mode (BIST run).
+
+The draw on the RTL of ``fbadfe7``, whose presence write queue keeps drained
+rows as clean copies, left two survivors. In the slice, mutant 21 holds
+``wq_next_dirty[2]`` at 0 where a lookup decides whether to read the presence
+SRAM, so a dirty queued row of way 2 is read whenever stage 2 may bring a new
+row. The vector still comes from the queue, and only the drains of way 2 are
+lost. The bench does not reach inside the design, so the stream with retries
+of section 5 checks the rule by its lookup rate, and on the saved mutated
+netlist it reads 0.923 lookups per cycle. In the top, mutant 11 inverts the
+drain condition of slice 6's queue. With that stream added and the queue
+steps of the latency and crossings runs moved to sets of one way, the latency
+run catches the slice's mutant 21 and the crossings run the top's mutant 11.
+The slice then catches 29 of 30 and 20 of 20, with mutant 13 the only
+survivor, and the top 30 of 30 and 20 of 20.
 
 The second BIST run found a miss in the RTL. With ``IDLE_EN`` at its reset
 value a slice's root gate closed once ``bist_en`` fell, so its BIST engine

@@ -95,27 +95,36 @@
   localparam int RATE_WINDOW = 3000;
   localparam int RATE_SPAN   = 3002;
 
-  task automatic lookup_rate(int slice, logic [REGION_W-1:0] regions[], string what);
+  // Order value -1 is a command for the held line, answered retry
+  task automatic rate_stream(int slice, logic [REGION_W-1:0] regions[], int order[$],
+                             logic [LINE_W-1:0] held_line, string what);
     int handles[$];
     longint times[$];
     longint span;
+    int lines[];
     int count;
 
-    foreach (regions[index])
-      own_region(index % 2, regions[index], what);
-    wait_quiet(300, what);
-
-    // Stream
+    lines = new[regions.size()];
     link.line_done_min = 10;
     link.line_done_max = 10;
     count = RATE_WARMUP + RATE_WINDOW + 8;
-    for (int step = 0; step < count; step++)
-      handles.push_back(link.send(step % 2, OP_WRITE,
-                                  {regions[step % regions.size()], 6'((step / regions.size()) % 64)}, 0, 0));
-    foreach (handles[index]) begin
-      wait_answer(handles[index], 1200, what);
-      expect_status(handles[index], int'(STATUS_GRANTED), what);
-      times.push_back(link.answered_at[handles[index]]);
+    for (int step = 0; step < count; step++) begin
+      int pick;
+      pick = order[step % order.size()];
+      if (pick < 0) begin
+        handles.push_back(link.send(step % 2, OP_WRITE, held_line, 0, 0));
+      end else begin
+        handles.push_back(link.send(step % 2, OP_WRITE, {regions[pick], 6'(lines[pick] % 64)}, 0, 0));
+        lines[pick]++;
+      end
+    end
+    for (int step = 0; step < count; step++) begin
+      wait_answer(handles[step], 1200, what);
+      if (order[step % order.size()] < 0)
+        expect_status(handles[step], int'(STATUS_RETRY), what);
+      else
+        expect_status(handles[step], int'(STATUS_GRANTED), what);
+      times.push_back(link.answered_at[handles[step]]);
     end
     link.line_done_min = 20;
     link.line_done_max = 60;
@@ -123,55 +132,94 @@
     // Rate over the window
     times.sort();
     span = times[RATE_WARMUP + RATE_WINDOW] - times[RATE_WARMUP];
-    $display("lookup rate: slice %0d, %s: %0d grants in %0d cycles, %0.3f per cycle",
+    $display("lookup rate: slice %0d, %s: %0d answers in %0d cycles, %0.3f per cycle",
              slice, what, RATE_WINDOW, span, real'(RATE_WINDOW) / span);
     if (span > RATE_SPAN)
-      fail($sformatf("lookup rate, %s: %0d grants of slice %0d took %0d cycles (%0.3f per cycle), over %0d; a slice does one lookup per cycle (11)",
+      fail($sformatf("lookup rate, %s: %0d answers of slice %0d took %0d cycles (%0.3f per cycle), over %0d; a slice does one lookup per cycle (11)",
                      what, RATE_WINDOW, slice, span, real'(RATE_WINDOW) / span, RATE_SPAN));
+  endtask
+
+  task automatic lookup_rate(int slice, logic [REGION_W-1:0] regions[], string what);
+    int order[$];
+    foreach (regions[index]) begin
+      own_region(index % 2, regions[index], what);
+      order.push_back(index);
+    end
+    wait_quiet(300, what);
+    rate_stream(slice, regions, order, '0, what);
     wait_quiet(300, what);
   endtask
 
-  // One new region in each of the sets first, first + 17 and so on
+  // Retries of a held line among hits to owned regions
+  task automatic retry_rate(int slice, logic [REGION_W-1:0] held, logic [REGION_W-1:0] regions[], int order[$],
+                            string what);
+    int held_handle;
+    held_handle = link.send(0, OP_WRITE, {held, 6'd5}, 0, 1, 1);
+    wait_answer(held_handle, 600, what);
+    expect_status(held_handle, int'(STATUS_GRANTED), what);
+    cycles(20);
+    rate_stream(slice, regions, order, {held, 6'd5}, what);
+    link.release_line_done(held_handle);
+    wait_quiet(300, what);
+  endtask
+
+  // Sets 17 apart, so the first regions take the four ways in turn
   function automatic void first_of_sets(int slice, int first, ref logic [REGION_W-1:0] regions[]);
     foreach (regions[index])
       regions[index] = fresh(slice, first + 17 * index);
+  endfunction
+
+  // Sets 4 apart, so the first regions take one way
+  function automatic void first_in_one_way(int slice, int first, ref logic [REGION_W-1:0] regions[]);
+    foreach (regions[index])
+      regions[index] = fresh(slice, first + 4 * index);
   endfunction
 
   // No set below was used before in the run, so every region is the first of
   // its set but the second one of set 63.
   task automatic lookup_rates(int slice);
     logic [REGION_W-1:0] one[1];
-    logic [REGION_W-1:0] two_sets[2];
     logic [REGION_W-1:0] one_set[2];
     logic [REGION_W-1:0] regions[];
+    logic [REGION_W-1:0] held;
 
     one[0] = fresh(slice, 60);
     lookup_rate(slice, one, "one region");
 
-    foreach (two_sets[index])
-      two_sets[index] = fresh(slice, 61 + index);
-    lookup_rate(slice, two_sets, "two regions, first of two sets");
+    regions = new[2];
+    first_in_one_way(slice, 61, regions);
+    lookup_rate(slice, regions, "two regions, first of two sets in way 1");
 
     foreach (one_set[index])
       one_set[index] = fresh(slice, 63);
     lookup_rate(slice, one_set, "two regions of one set");
 
     regions = new[3];
-    first_of_sets(slice, 64, regions);
-    lookup_rate(slice, regions, "three regions, first of three sets");
+    first_in_one_way(slice, 64, regions);
+    lookup_rate(slice, regions, "three regions, first of three sets in way 0");
 
     regions = new[4];
-    first_of_sets(slice, 65, regions);
-    lookup_rate(slice, regions, "four regions, first of four sets");
+    first_in_one_way(slice, 66, regions);
+    lookup_rate(slice, regions, "four regions, first of four sets in way 2");
+
+    // Retries among the four rows of way 2, which the queue now holds. The
+    // held line's row takes the lowest entry and loses it to the displaced
+    // row at that row's first hit, so every retry misses the queue. Both
+    // ports send one row in each pair but the retry's, so in either turn of
+    // the ports the hit after a retry finds its row dirty and reads no SRAM.
+    held = fresh(slice, 80);
+    retry_rate(slice, held, regions, '{3, 3, -1, 3, 3, 3, 0, 0, 1, 1, 2, 2},
+               "retries of a held line in way 0 among hits to four rows of way 2");
 
     regions = new[8];
-    first_of_sets(slice, 66, regions);
+    first_of_sets(slice, 67, regions);
     lookup_rate(slice, regions, "eight regions, first of eight sets");
   endtask
 
   // Rows of eight regions in six sets, in a pseudo-random order from a
-  // 16-bit LFSR, fill the presence write queue with more rows than it holds.
-  // The recall of each region must then back-invalidate every line granted.
+  // 16-bit LFSR, fill the presence write queue with more rows than it holds,
+  // six of them in way 0. The recall of each region must then back-invalidate
+  // every line granted.
   task automatic queue_then_recall(int slice);
     logic [REGION_W-1:0] regions[8];
     int handles[80];
@@ -180,9 +228,9 @@
     int held;
     int invalidates;
 
-    // Sets 100 and 101 take a second region in way 1
+    // Sets 100 and 104 take a second region in way 1
     foreach (regions[index]) begin
-      regions[index] = fresh(slice, 100 + index % 6);
+      regions[index] = fresh(slice, 100 + 4 * (index % 6));
       own_region(index % 2, regions[index], "queue then recall");
       lines[index] = 0;
     end
@@ -1040,12 +1088,12 @@
     wait_quiet(400, "invalidate order");
   endtask
 
-  // Hits to way 0 of eight sets, one per cycle, then a recall of each that must find every line
+  // Hits to way 2 of eight sets, one per cycle, then a recall of each that must find every line
   task automatic presence_queue();
     logic [REGION_W-1:0] regions[8];
     int handle;
     for (int index = 0; index < 8; index++) begin
-      regions[index] = fresh(2, 110 + index);
+      regions[index] = fresh(2, 126 + 4 * index);
       own_region(index % 2, regions[index], "presence queue");
     end
     wait_quiet(300, "presence queue, owned");
@@ -1131,7 +1179,7 @@
       int tags[$];
       for (int side = 0; side < 2; side++)
         for (int index = 0; index < 8; index++) begin
-          regions[side][index] = fresh(pair + 4 * side, 180 + index);
+          regions[side][index] = fresh(pair + 4 * side, 180 + 4 * index);
           handle = link.send(side, OP_WRITE, {regions[side][index], 6'd63}, index, 1);
         end
       wait_quiet(1500, "presence, acquire");
@@ -1162,11 +1210,12 @@
       int handle;
       int tags[$];
 
-      // Regions in the order they fill each set, so region k of every set takes the same way
+      // Regions in the order they fill each set. The sets are equal mod 4, so
+      // region k of every set takes way k.
       for (int order = 0; order < 4; order++) begin
         for (int set = 0; set < 5; set++)
           for (int side = 0; side < 2; side++) begin
-            regions[side][set][order] = fresh(pair + 4 * side, 240 + set);
+            regions[side][set][order] = fresh(pair + 4 * side, 236 + 4 * set);
             handle = link.send(side, OP_WRITE, {regions[side][set][order], 6'd63}, set, 1);
           end
         wait_quiet(1500, "presence every way, acquire");
