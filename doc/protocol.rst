@@ -79,14 +79,27 @@ can be selected.
 
 The registers and tables follow the pipeline table of the Malachite-ROC
 specification. The tag SRAM returns the contents from before the writes of
-the edge at which it is read, and the presence SRAM of the hit way is read at
-edge 4 with the queued bits of that way. The decision at edge 5 compares the
+the edge at which it is read. The presence SRAM of the hit way is read at
+edge 4, and the decision takes the queued row of that way instead when the
+queue holds one. The decision at edge 5 compares the
 region with the acquire table, the recall engine, the pending list and the tag
 writes of the two previous edges, and allocates the tracker entry, the
 presence write, the acquire entry and the answer. Grants decided while a
 lookup is in flight reach its tracker match. The victim choice leaves out a
 way that a granted acquire has made owned while any command parked for its
-region before the grant still waits, as the slice does.
+region before the grant still waits, as the slice does. The modelled set is
+set 0, so the victim search starts at way 0.
+
+The presence write queue follows the Malachite-ROC slice, sections 2.3 and
+4.7. Every grant writes its row, which then stays dirty in the queue until
+it drains in a cycle in which its way's SRAM is neither read nor zeroed. A
+drained entry stays as a clean copy of the row, and a new row takes an empty
+entry, else the lowest clean one. The read at edge 4 is skipped when the
+queue holds the row and either the entry is dirty or the lookup in stage 2
+cannot bring a new row. A region has one line, so a row is one bit that every
+grant sets. The model therefore checks where a grant takes its row from, and
+a grant whose row was neither read at edge 4 nor queued at the decision is
+an error.
 
 The base sizes of the pipeline model are listed below. Regions have one line
 each, so a presence vector is one bit per way.
@@ -100,24 +113,33 @@ commands outstanding            2
 tracker entries                 2
 pending list                    2       one replay per region in flight
 acquire table                   2
-presence write queue            3       merged by way
+presence write queue            3       merged by way, clean rows kept
 response queue                  4       reserved at selection
 snoop queue                     1
 tag write history               2       edges
 =============================== ======= ===========================================
 
 The base size cannot reach every hazard within five minutes, so the model is
-run at five sizes. Each variant is a sed patch of the base model, shown below.
+run at six sizes. Each variant is a sed patch of the base model, shown below.
 
-=================== ======================================== ==========================
-Run                 Change from the base                     Reaches
-=================== ======================================== ==========================
-``roc_pipeline``    none, with the liveness property         deadlock, order, stale tags
-``-wide``           3 regions, no liveness                   victim recalls
-``-stream``         3 commands outstanding, no liveness      back-to-back lookups
-``-queue``          1 queue entry, 3 commands, no liveness   the queue stall
-``-slots``          1 region, 5 commands, no liveness        a full-rate stream
-=================== ======================================== ==========================
+=================== ============================================ ===========================
+Run                 Change from the base                         Reaches
+=================== ============================================ ===========================
+``roc_pipeline``    none, with the liveness property             deadlock, order, stale tags
+``-wide``           3 regions, no liveness                       victim recalls
+``-stream``         3 commands outstanding, no liveness          back-to-back lookups
+``-queue``          1 queue entry, 3 commands, no liveness       the queue stall
+``-slots``          1 region, 5 commands, no liveness            a full-rate stream
+``-evict``          3 ways, 3 regions, 2 queue entries, snoops   eviction of a clean row
+                    of region 0 only, no liveness                behind a lookup in flight
+=================== ============================================ ===========================
+
+A new row evicts a clean entry only when the queue has fewer entries than the
+set has ways. The lookup that relies on that entry must be in flight behind
+the one that brings the row, and with one entry the stall never lets two
+lookups be in flight, so the hazard needs two entries and three ways. In the
+``-queue`` run eviction happens, but never behind a lookup in flight. The
+``-evict`` run takes snoops of one region only, to finish within the limit.
 
 2. Properties
 =============
@@ -148,6 +170,9 @@ snoop answer                                pipeline  ``held`` = 0 is never sent
 queue and slots                             pipeline  no presence queue or response queue overflow, and
                                                       a stream with the gather ready never waits for a
                                                       response slot
+presence row                                pipeline  a grant's row was read at edge 4 or is queued, a
+                                                      row has at most one queue entry, and a clean entry
+                                                      equals its SRAM row
 =========================================== ========= ===================================================
 
 3. Results
@@ -156,24 +181,28 @@ queue and slots                             pipeline  no presence queue or respo
 ``make model`` generates each checker with ``rumur --threads 4``, compiles it
 with ``cc -std=c11 -O2 -mcx16``, and runs it with a limit of 300 s. It fails
 if Rumur is missing, if a run reports an error, or if a run does not finish.
-The results of the last run, made with three threads
-(``RUMUR_FLAGS="--threads 3 --colour off"``), are shown below. Times are
-wall-clock on a 15-core machine that other jobs also used.
+The ``-evict`` run is not yet in the list of runs in the makefile. It was run
+by the same rules, with its name added to ``MODEL_RUNS`` on the command line.
+The results of the last run are shown below. Times are wall-clock on a
+15-core machine that other jobs also used.
 
-======================== ============ ============= ========
-Run                      States       Rules fired   Time
-======================== ============ ============= ========
-``roc_messages``         10,151,520   52,552,688    212 s
-``roc_pipeline``         189,593      1,427,594     41 s
-``roc_pipeline-wide``    2,038,834    15,928,777    176 s
-``roc_pipeline-stream``  3,422,451    29,660,862    235 s
-``roc_pipeline-queue``   2,308,467    22,063,026    166 s
-``roc_pipeline-slots``   673,373      5,705,000     29 s
-======================== ============ ============= ========
+========================= ============ ============= ========
+Run                       States       Rules fired   Time
+========================= ============ ============= ========
+``roc_messages``          10,151,520   52,552,688    190 s
+``roc_pipeline``          306,503      2,283,722     63 s
+``roc_pipeline-wide``     3,553,120    27,446,725    235 s
+``roc_pipeline-stream``   5,575,113    47,733,066    293 s
+``roc_pipeline-queue``    3,582,801    33,975,342    176 s
+``roc_pipeline-slots``    656,133      5,540,520     22 s
+``roc_pipeline-evict``    1,193,484    8,778,015     79 s
+========================= ============ ============= ========
 
-No run found an error. The liveness property was proved in the message model
-and in the base pipeline model. It was not checked at the four other pipeline
-sizes, because its proof there does not finish within the limit.
+No run found an error. The ``-stream`` run finished 7 s inside the limit, so
+a slower machine can fail it. The liveness property was proved in the
+message model and in the base pipeline model. It was not checked at the five
+other pipeline sizes, because its proof there does not finish within the
+limit.
 
 ``make model-faults`` applies each sed patch in ``model/murphi/faults`` to a
 model and requires the checker to report an error. The faults and the errors
@@ -197,6 +226,8 @@ Fault                           Broken rule                                     
 ``roc_pipeline-case6``          three response slots                                   response slots throttle a stream
 ``roc_pipeline-match``          tracker match misses grants decided in flight          second grant of a line
 ``roc_pipeline-drain``          recall reads presence before the tracker drains        back-invalidate for a line in an open transaction
+``roc_pipeline-evict``          at the ``-evict`` size, a clean queued row replaces    presence row neither read nor queued
+                                the read while stage 2 can bring a new row
 ``roc_pipeline-tagwrite``       victim end and acquire response block no region        snoop answered not held for an owned region
 =============================== ====================================================== ======================================================
 
@@ -278,9 +309,13 @@ each gave is in the directed cases.
   the fault drops both.
 - A freed region stays blocked until the lookups that read its tag are
   decided (section 9.2).
-- A lookup starts only while the free presence queue entries outnumber the
-  lookups in flight, and four response entries sustain one lookup per cycle
-  (Malachite-ROC specification, sections 3.3 and 3.4).
+- A lookup starts only while the presence queue entries that are not dirty
+  outnumber the entries that the lookups in flight can take, and four
+  response entries sustain one lookup per cycle (Malachite-ROC
+  specification, sections 3.3 and 3.4).
+- A clean queued row replaces the presence read only when the lookup in
+  stage 2 cannot bring a new row, because that row can evict it at the edge
+  that ends stage 1 (Malachite-ROC slice, section 4.7).
 - The tracker match includes grants decided while the lookup is in flight
   (section 9.1).
 
@@ -292,14 +327,15 @@ models take them as stated, and the slice RTL must do the same.
 
 - Back-invalidate answers never write the presence SRAM (Malachite-ROC
   specification, section 3.3). The recall end zeroes the way's presence row in
-  its own pipeline slot and drops any queued write of that way, so the queue
+  its own pipeline slot and drops the queued row of that way, so the queue
   stall counts lookups only.
 - A response entry freed by the gather at an edge can be reserved again one
   edge later at the earliest, the slower of the two cases in the Malachite-ROC
   specification, section 3.4. Three entries then give three lookups in four
   cycles, which the fault ``roc_pipeline-case6`` shows.
-- A presence queue entry drained at an edge can take the write of the decision
-  at the same edge.
+- A grant can merge into an entry that drains at the same edge, and the entry
+  stays dirty. A new row never takes an entry that drains at that edge,
+  because the entry is chosen from the state before the edge.
 - A snoop is looked up through the arbiter like a command. If the decision
   finds the region under recall, blocked by a tag write, or in an old tag read
   as being acquired, the snoop stays at the head of its queue and is looked up
@@ -334,10 +370,14 @@ effect on the properties at these sizes.
   arrive for any region, one at a time per region. An acquire response may
   arrive in the cycle after its acquire is allocated, which is sooner than the
   real round trip.
-- One line per region in the pipeline model. With it, a region's way is never
-  read in every cycle while a recall waits, so no reachable state depends on
-  the presence read bypass. The bypass is covered by the directed bench run of
+- One line per region in the pipeline model. With it, a stale row loses no
+  other line's bit, so the model checks only that a grant's row was read or
+  queued. The bits of the bypass are covered by the directed bench run of
   DR-15, not by the model.
+- A lookup that misses claims a queue entry in the model and needs no row.
+  The slice registers the claim and the use of a queued row from way 0 for
+  such a lookup, which can only drop a claim or a read for a lookup that
+  writes nothing.
 - Tag SRAM port conflicts between reads and writes in one cycle.
 - The arbiter may replay any region that is ready, so the slice's turn order
   between lists is not modelled. The deadlock property asks only that a

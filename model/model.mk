@@ -7,7 +7,7 @@ MODEL_OUT    := build/murphi
 MODEL_LIMIT  := 300
 MODEL_CC     := cc -std=c11 -O2 -mcx16
 RUMUR_FLAGS  := --threads 4 --colour off
-MODEL_RUNS   := roc_messages roc_pipeline roc_pipeline-wide roc_pipeline-stream \
+MODEL_RUNS   := roc_messages roc_pipeline roc_pipeline-wide roc_pipeline-stream roc_pipeline-evict \
                 roc_pipeline-queue roc_pipeline-slots
 MODEL_FAULTS := $(addprefix fault-,$(basename $(notdir $(wildcard $(MODEL_SRC)/faults/*.sed))))
 

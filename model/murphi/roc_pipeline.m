@@ -59,6 +59,8 @@ type
     snap  : array [way_t] of way_rec_t;
     match : boolean;
     bit   : boolean;
+    kept  : boolean;
+    takes : boolean;
   end;
 
   answer_t : record
@@ -84,8 +86,10 @@ type
   end;
 
   pwq_t : record
-    way : way_t;
-    bit : boolean;
+    valid : boolean;
+    dirty : boolean;
+    way   : way_t;
+    bit   : boolean;
   end;
 
   alloc_t : record
@@ -119,7 +123,6 @@ var
   tags          : array [way_t] of way_rec_t;
   presence      : array [way_t] of boolean;
   pwq           : array [0..PWQ_ENTRIES-1] of pwq_t;
-  pwq_count     : 0..PWQ_ENTRIES;
   tracker_valid : array [entry_t] of boolean;
   tracker_line  : array [entry_t] of region_t;
   pending       : array [slot_t] of parked_t;
@@ -192,15 +195,32 @@ begin
   return n;
 end;
 
-function pwq_free() : 0..PWQ_ENTRIES;
+function pwq_clean() : 0..PWQ_ENTRIES;
+var n : 0..PWQ_ENTRIES;
 begin
-  return PWQ_ENTRIES - pwq_count;
+  n := 0;
+  for i : 0..PWQ_ENTRIES-1 do
+    if !pwq[i].dirty then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- A lookup in stage 2 whose row stayed dirty at edge 4 merges into it
+function pwq_claims() : 0..2;
+var n : 0..2;
+begin
+  n := 0;
+  if s3.valid & (s3.kind = K_COMMAND | s3.kind = K_REPLAY) then n := n + 1; endif;
+  if s4.valid & (s4.kind = K_COMMAND | s4.kind = K_REPLAY) then
+    if !s4.kept then n := n + 1; endif;
+  endif;
+  return n;
 end;
 
 function pwq_find(w : way_t) : 0..PWQ_ENTRIES;
 begin
   for i : 0..PWQ_ENTRIES-1 do
-    if i < pwq_count then
+    if pwq[i].valid then
       if pwq[i].way = w then
         return i;
       endif;
@@ -324,6 +344,8 @@ begin
   undefine s.snap;
   undefine s.match;
   undefine s.bit;
+  undefine s.kept;
+  undefine s.takes;
 end;
 
 procedure respond(t : tag_t; s : status_t; e : entry_t);
@@ -339,30 +361,32 @@ begin
   response_count := response_count + 1;
 end;
 
-procedure pwq_remove(i : 0..PWQ_ENTRIES-1);
+procedure pwq_clear(i : 0..PWQ_ENTRIES-1);
 begin
-  for j : 0..PWQ_ENTRIES-1 do
-    if j >= i & j + 1 < pwq_count then
-      pwq[j] := pwq[j+1];
-    endif;
-  endfor;
-  undefine pwq[pwq_count-1];
-  pwq_count := pwq_count - 1;
+  pwq[i].valid := false;
+  pwq[i].dirty := false;
+  undefine pwq[i].way;
+  undefine pwq[i].bit;
 end;
 
--- Presence writes merge by way, else take a free entry
-procedure presence_write(w : way_t; b : boolean);
-var i : 0..PWQ_ENTRIES;
+-- A row merges into its entry, else takes an empty entry, else the lowest
+-- clean one. The choice uses the entries from before the edge.
+procedure presence_write(w : way_t; b : boolean; var e : 0..PWQ_ENTRIES);
 begin
-  i := pwq_find(w);
-  if i < PWQ_ENTRIES then
-    pwq[i].bit := b;
-  else
-    assert pwq_count < PWQ_ENTRIES "presence write queue overflow";
-    pwq[pwq_count].way := w;
-    pwq[pwq_count].bit := b;
-    pwq_count := pwq_count + 1;
+  e := pwq_find(w);
+  if e = PWQ_ENTRIES then
+    for i : 0..PWQ_ENTRIES-1 do
+      if e = PWQ_ENTRIES & !pwq[i].valid then e := i; endif;
+    endfor;
+    for i : 0..PWQ_ENTRIES-1 do
+      if e = PWQ_ENTRIES & !pwq[i].dirty then e := i; endif;
+    endfor;
+    assert e < PWQ_ENTRIES "presence write queue overflow";
+    pwq[e].way := w;
   endif;
+  pwq[e].valid := true;
+  pwq[e].dirty := true;
+  pwq[e].bit := b;
 end;
 
 procedure remove_parked(p : slot_t);
@@ -415,7 +439,8 @@ end;
 -- Decision at edge 5
 -- ==========================================================================
 
-procedure grant(t : tag_t; w : way_t; bit : boolean; var granted_line : region_t; var any : boolean);
+procedure grant(t : tag_t; w : way_t; var granted_line : region_t; var any : boolean;
+                var filled : 0..PWQ_ENTRIES);
 var e : entry_t;
     l : region_t;
 begin
@@ -434,16 +459,17 @@ begin
   endfor;
   tracker_valid[e] := true;
   tracker_line[e] := l;
-  if !bit then
-    presence_write(w, true);
-  endif;
+
+  -- Every grant writes its row, which has its one line set
+  presence_write(w, true, filled);
   respond(t, GRANTED, e);
   granted_line := l;
   any := true;
 end;
 
 procedure decide_command(var s : stage_t; slot : slot_t; var parks : boolean;
-                         var granted_line : region_t; var any : boolean; var made : alloc_t);
+                         var granted_line : region_t; var any : boolean; var made : alloc_t;
+                         var filled : 0..PWQ_ENTRIES);
 var r : region_t;
     hit : boolean;
     hit_way : way_t;
@@ -483,7 +509,10 @@ begin
     elsif s.match | tracker_full() then
       respond(s.tag, RETRY, 0);
     else
-      grant(s.tag, hit_way, s.bit, granted_line, any);
+      -- The row comes from the queue, else from the SRAM read at edge 4
+      assert pwq_find(hit_way) < PWQ_ENTRIES | !isundefined(s.bit)
+        "presence row neither read nor queued";
+      grant(s.tag, hit_way, granted_line, any, filled);
     endif;
     return;
   endif;
@@ -576,7 +605,7 @@ var slot_ok : boolean;
     pwq_ok  : boolean;
 begin
   slot_ok := response_count + in_flight() < RESPONSE_SLOTS;
-  pwq_ok := pwq_free() > in_flight();
+  pwq_ok := pwq_clean() > pwq_claims();
   switch pick
   case PICK_INPUT:
     return q = 0 & input_valid & slot_ok & pwq_ok;
@@ -609,7 +638,16 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
       line      : region_t;
       granted   : boolean;
       read_way  : 0..WAYS;
+      reads     : boolean;
       read_bit  : boolean;
+      may_fill  : boolean;
+      takes     : boolean;
+      kept      : boolean;
+      zero_way  : 0..WAYS;
+      drained   : array [0..PWQ_ENTRIES-1] of boolean;
+      dropped   : 0..PWQ_ENTRIES;
+      filled    : 0..PWQ_ENTRIES;
+      bit       : boolean;
       i         : 0..PWQ_ENTRIES;
       slot_ok   : boolean;
       pwq_ok    : boolean;
@@ -628,50 +666,70 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
     made.valid := false;
     undefine made.way;
     undefine made.region;
+    filled := PWQ_ENTRIES;
 
     -- Arbiter conditions from the state before the edge
     slot_ok := response_count + in_flight() < RESPONSE_SLOTS;
-    pwq_ok := pwq_free() > in_flight();
+    pwq_ok := pwq_clean() > pwq_claims();
 
-    -- Presence SRAM read of the hit way, with queue bypass
+    -- Presence SRAM read at edge 4
     read_way := WAYS;
-    read_bit := false;
+    reads := false;
+    takes := false;
+    kept := false;
+    undefine read_bit;
+    i := PWQ_ENTRIES;
     if old_s3.valid then
       if old_s3.kind = K_RECALL_READ then
         read_way := recall_way;
+        reads := true;
       elsif old_s3.kind = K_COMMAND | old_s3.kind = K_REPLAY then
         for v : way_t do
           if old_s3.snap[v].state = T_OWNED & old_s3.snap[v].region = cmd_region(old_s3.tag) then
             read_way := v;
           endif;
         endfor;
+
+        -- A clean row can give way at this edge to a new row of the lookup
+        -- being decided, so it stands in for the read only when that lookup
+        -- cannot bring one. A dirty row cannot give way.
+        if read_way < WAYS then
+          may_fill := old_s4.valid & (old_s4.kind = K_COMMAND | old_s4.kind = K_REPLAY) & !old_s4.takes;
+          i := pwq_find(read_way);
+          if i < PWQ_ENTRIES then
+            takes := pwq[i].dirty | !may_fill;
+          endif;
+          reads := !takes;
+        endif;
       endif;
-      if read_way < WAYS then
-        read_bit := pwq_covers(read_way);
+      if reads then
+        read_bit := presence[read_way];
       endif;
     endif;
 
-    -- Oldest queued write whose way is not read this cycle
-    i := PWQ_ENTRIES;
+    -- One dirty entry per way drains when its SRAM is neither read nor zeroed
+    zero_way := WAYS;
+    if old_s3.valid & old_s3.kind = K_RECALL_END then
+      zero_way := recall_way;
+    endif;
     for j : 0..PWQ_ENTRIES-1 do
-      if i = PWQ_ENTRIES & j < pwq_count then
-        if !(read_way < WAYS & pwq[j].way = read_way) then
-          i := j;
+      drained[j] := false;
+      if pwq[j].dirty then
+        if !(reads & pwq[j].way = read_way) & pwq[j].way != zero_way then
+          presence[pwq[j].way] := pwq[j].bit;
+          drained[j] := true;
         endif;
       endif;
     endfor;
     if i < PWQ_ENTRIES then
-      presence[pwq[i].way] := pwq[i].bit;
-      pwq_remove(i);
+      kept := pwq[i].dirty & !drained[i];
     endif;
 
-    -- The recall end clears its way in its own slot and drops queued bits
-    if old_s3.valid & old_s3.kind = K_RECALL_END then
-      presence[recall_way] := false;
-      i := pwq_find(recall_way);
-      if i < PWQ_ENTRIES then
-        pwq_remove(i);
-      endif;
+    -- The recall end zeroes its row in its own slot and drops the queued row
+    dropped := PWQ_ENTRIES;
+    if zero_way < WAYS then
+      presence[zero_way] := false;
+      dropped := pwq_find(zero_way);
     endif;
 
     -- Gather takes the oldest answer
@@ -706,14 +764,14 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
     if old_s4.valid then
       switch old_s4.kind
       case K_COMMAND:
-        decide_command(old_s4, 0, parks, line, granted, made);
+        decide_command(old_s4, 0, parks, line, granted, made, filled);
         if parks then
           append_parked(old_s4.tag);
         endif;
 
       case K_REPLAY:
         slot := slot_of(old_s4.tag);
-        decide_command(old_s4, slot, parks, line, granted, made);
+        decide_command(old_s4, slot, parks, line, granted, made, filled);
         if parks then
           pending[slot].replay := false;
           unkeep(cmd_region(old_s4.tag));
@@ -760,7 +818,13 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
         snoop_busy := false;
 
       case K_RECALL_READ:
-        if old_s4.bit then
+        i := pwq_find(recall_way);
+        if i < PWQ_ENTRIES then
+          bit := pwq[i].bit;
+        else
+          bit := old_s4.bit;
+        endif;
+        if bit then
           recall_phase := R_BINV;
         else
           recall_phase := R_END;
@@ -788,10 +852,27 @@ ruleset ev : EV_NONE..EV_SNOOP; x : tag_t; y : region_t;
       endswitch;
     endif;
 
-    -- Edge 4: tag compare, presence bit, and the match of a grant just decided
+    -- Drained rows stay as clean copies and the dropped row leaves, except
+    -- in an entry that the decision wrote at this edge
+    for j : 0..PWQ_ENTRIES-1 do
+      if drained[j] & j != filled then
+        pwq[j].dirty := false;
+      endif;
+    endfor;
+    if dropped < PWQ_ENTRIES & dropped != filled then
+      pwq_clear(dropped);
+    endif;
+
+    -- Edge 4: tag compare, presence read, and the match of a grant just decided
     if old_s3.valid then
       s4 := old_s3;
-      s4.bit := read_bit;
+      if reads then
+        s4.bit := read_bit;
+      endif;
+      if old_s3.kind = K_COMMAND | old_s3.kind = K_REPLAY then
+        s4.kept := kept;
+        s4.takes := takes;
+      endif;
       if granted & (old_s3.kind = K_COMMAND | old_s3.kind = K_REPLAY) then
         if cmd_region(old_s3.tag) = line then
           s4.match := true;
@@ -1014,8 +1095,9 @@ begin
     undefine tags[w].region;
     presence[w] := false;
   endfor;
-  undefine pwq;
-  pwq_count := 0;
+  for i : 0..PWQ_ENTRIES-1 do
+    pwq_clear(i);
+  endfor;
   for e : entry_t do
     tracker_valid[e] := false;
   endfor;
@@ -1059,6 +1141,16 @@ invariant "presence covers every line the accelerator holds"
         tags[w].state = T_OWNED & tags[w].region = l
         & pwq_covers(w)
       endexists
+  endforall;
+
+invariant "a queued row has one entry"
+  forall j : 0..PWQ_ENTRIES-1 do forall k : 0..PWQ_ENTRIES-1 do
+    (j < k & pwq[j].valid & pwq[k].valid) -> pwq[j].way != pwq[k].way
+  endforall endforall;
+
+invariant "a clean queue entry equals its SRAM row"
+  forall j : 0..PWQ_ENTRIES-1 do
+    (pwq[j].valid & !pwq[j].dirty) -> pwq[j].bit = presence[pwq[j].way]
   endforall;
 
 invariant "one outstanding grant per line"
