@@ -181,9 +181,7 @@ presence row                                pipeline  a grant's row was read at 
 ``make model`` generates each checker with ``rumur --threads 4``, compiles it
 with ``cc -std=c11 -O2 -mcx16``, and runs it with a limit of 300 s. It fails
 if Rumur is missing, if a run reports an error, or if a run does not finish.
-The ``-evict`` run is not yet in the list of runs in the makefile. It was run
-by the same rules, with its name added to ``MODEL_RUNS`` on the command line.
-The results of the last run are shown below. Times are wall-clock on a
+The ``-stream`` run ends close to the limit. The results of the last run are shown below. Times are wall-clock on a
 15-core machine that other jobs also used.
 
 ========================= ============ ============= ========
