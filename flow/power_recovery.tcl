@@ -129,6 +129,73 @@ if { $corner eq "ff" } {
 summary before
 
 # ------------------------------------------------------------------------------
+# Setup swaps
+# ------------------------------------------------------------------------------
+
+# Cells on paths under 0 ps go one flavour faster, RVT to LVT to SLVT, before
+# any recovery. The ECO stage plans its moves on global-route parasitics,
+# and on a slice's ECO route a clock gate's enable ended 13.5 ps short where
+# the plan had left 7.7 ps (back-eco-26). Flops, latches and clock gates
+# keep their flavour, and no cell takes a flavour that the flow does not use.
+set faster_vt {R L L SL}
+set candidate_cells [dict create]
+foreach {inst cell} $candidates {
+  if { ![regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]] } {
+    dict set candidate_cells $inst $cell
+  }
+}
+set sped [dict create]
+for { set round 0 } { $round < 10 } { incr round } {
+  set chosen [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max 0.0 \
+                  -group_path_count 10000 -endpoint_path_count 10] {
+    foreach pin [[$path path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst ne "NULL" && [dict exists $candidate_cells $inst]
+           && [dict exists $faster_vt [vt_of [[$inst getMaster] getName]]] } {
+        dict set chosen $inst [dict get $candidate_cells $inst]
+      }
+    }
+  }
+  set count 0
+  dict for {inst cell} $chosen {
+    set name [[$inst getMaster] getName]
+    set vt [vt_of $name]
+    set faster_name [string range $name 0 end-[string length $vt]][dict get $faster_vt $vt]
+    set faster [get_lib_cells -quiet */$faster_name]
+    if { [llength $faster] == 0 } {
+      continue
+    }
+    set allowed 1
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if { [string match $pattern $faster_name] } {
+        set allowed 0
+      }
+    }
+    if { !$allowed } {
+      continue
+    }
+    replace_cell $cell [lindex $faster 0]
+    dict set sped $inst 1
+    incr count
+  }
+  if { $count == 0 } {
+    break
+  }
+  refresh_parasitics
+}
+puts "Setup swaps: [dict size $sped] cells moved down in [expr { $round + 1 }] rounds"
+summary swapped
+
+# The cells sped up stay out of the recovery
+foreach inst [dict keys $sped] {
+  set index [lsearch -exact $candidates $inst]
+  if { $index >= 0 } {
+    set candidates [lreplace $candidates $index [expr { $index + 1 }]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Swap by slack, then undo swaps on paths under the margin
 # ------------------------------------------------------------------------------
 
