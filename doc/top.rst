@@ -409,10 +409,10 @@ Hold buffers                                    7,333                3,832      
 ------------------------------
 
 Each M7 strap over the rows drops to the rails through a via stack at every
-row, whose pads close M3 to M6 under the strap. The straps stand at an
-offset of 4.7 um, so that none lies within 4.8 um of the link pins on the
-west edge and the one beside the east edges of ``u_slice3`` and
-``u_slice7`` falls in their halo, where no row lies. The column channels
+rail, with one cut per level, so that its pads on M3 to M6 leave nearly
+every track under the strap open. The straps stand at an offset of
+2.0 um, which puts the first VDD strap 7.5 um from the west edge and keeps
+the static drop of the rails there within the sign-off limit. The column channels
 between the slices of a row have no rows, so the global router holds back
 0.9 of M3 and of M5 there and the long runs from the spine to the edge
 channels go up to M7.

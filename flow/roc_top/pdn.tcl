@@ -27,11 +27,17 @@ add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_sp
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -spacing $m9_strap_spacing \
   -pitch $m9_strap_pitch -offset $m9_strap_offset
 add_pdn_connect -grid core -layers {M1 M2}
-# The stacks from the rails to M7 keep their V6 cuts 0.34 um apart, as the
-# slice grid's M6 to M7 vias do: at pdngen's default the cuts stood 66 nm
-# apart (34 nm of spacing) and the top's sign-off DRC found 40,773 V6
-# spacing markers (limit 45 nm) in the windows it read (signoff-top-1)
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+# The stacks from the rails to M7 have one cut per level. With a row of cuts
+# across the strap their pads on M3 to M6 were 0.38 um wide and closed
+# those layers' tracks under the strap at every rail: the router's markers
+# gathered at the stacks of the straps nearest the west-edge link pins and
+# where the home-agent port's buses turn into the spine
+# (runs/2026-12-25-top-grid-and-channels.rst). One cut takes the M6 pad
+# from 0.394 to 0.054 um and raises the static drop of the top's own cells
+# by under a tenth (runs/2026-12-25-top-rail-stacks.rst). At pdngen's
+# default cut pitch two cuts had stood 66 nm apart, under V6's 45 nm
+# spacing (signoff-top-1).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 

@@ -207,22 +207,12 @@ set rail_width          0.018
 set m7_strap_width      0.544
 set m7_strap_spacing    4.8
 set m7_strap_pitch      10.8
-# Each M7 strap over the rows has a via stack down to the rails at every
-# row, whose pads on M3 to M6 close those layers' tracks under the strap.
-# At an offset of 2.0 um the first strap stood 2.2 um from the west edge,
-# beside the link pins, and a strap stood 2.9 um inside the home-agent
-# port's fence, beside the slices' east edges: 31 of the 36 markers that the
-# router left on back-top-route-9 were M3 wires against those two columns
-# of stacks, and no other column had one. At 4.7 um the first strap stands
-# 4.9 um from the west edge, the strap by the slices' east edges falls in
-# their halo, where no row and so no stack lies, and the next one stands
-# 4.6 um inside the fence. The first route with it (back-top-route-10) kept
-# 38 markers, none at the west edge, all at that strap's stacks where the
-# home-agent port's buses turn into the spine (x 507 to 514 um, y 160 to
-# 181 um); the ECO stage's route kept 1 there (back-top-eco-3), and a route
-# of the same tree with those stacks taken out for y 150 to 182 um kept
-# none there (scratch-top-stacks-1).
-set m7_strap_offset     4.7
+# The first strap stands 2.2 um from the west edge and the first VDD strap
+# 7.5 um. At an offset of 4.7 um the first VDD strap stood 10.2 um from it,
+# and the rails there ran far enough to their stacks for a static drop of
+# 2.279% on VDD against 1.8% (signoff-top-10, 1.695% at 2.0 um on
+# final-top-5).
+set m7_strap_offset     2.0
 set m8_strap_width      1.6
 set m8_strap_spacing    10.9
 set m8_strap_pitch      25.0
