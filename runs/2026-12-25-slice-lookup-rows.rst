@@ -87,3 +87,14 @@ with a new survivor, 21, in which the dirty term of the read skip is stuck
 at 0: the vector stays right through the bypass, and only the SRAM's port
 is used more. The testbench's check for it is described in the
 verification document, section 5.
+
+5. Layout
+=========
+
+The slice was built from synthesis by the committed flow (flow-slice-14 to
+final-slice-15) and routed with no marker. Its sign-off ends in SIGNOFF
+OPEN with 26 checks passing (signoff-slice-19): setup -10.3 ps at SS from
+``cpl1_valid[0]`` through ``busy``'s OR tree, and 95.9 ps of clock slew at
+TT on six ``snp_data`` registers behind one tree buffer, which placement
+put in two groups 90 um apart. The first run of that sign-off had no
+pending row for the slew and ended in SIGNOFF FAIL (signoff-slice-18).

@@ -62,3 +62,45 @@ by 4% to 9% against two cuts at the same offset. The slices' connections
 from their M6 pins to the M7 straps are not changed. The grid now has its
 M7 straps at 2.0 um again, where sign-off read 1.695% on VDD (at
 ``u_slice4``, final-top-5), and one-cut stacks.
+
+3. The top of the current RTL
+=============================
+
+The top was built by the committed flow from its floorplan with this grid
+and with the views of final-slice-15, the slice of the presence-queue
+repair (flow-top-44 to final-top-8). Its global route needed three rounds
+of extra iterations, after which the router took the non-default rule off
+three clock trunk nets, and ended with no overflow.
+
+=========================================== ================ ================
+Figure                                      final-top-7      final-top-8
+=========================================== ================ ================
+Straps, stacks                              4.7 um, two cuts 2.0 um, one cut
+Global route: overflow, setup at SS         2, -34.8 ps      0, -12.1 ps
+Markers after the first route               38               3
+Setup at SS after the first route           -132.6 ps        -34.8 ps
+ECO stage's plan, setup at SS               -89.3 ps         -6.0 ps
+Markers after the ECO stage's route         48               0
+Setup at SS, sign-off                       -118.5 ps        -114.4 ps
+FF hold, sign-off                           -7.5 ps, 4       -6.2 ps, 3
+VDD and VSS static drop, sign-off           2.279%, passes   1.794%, 1.561%
+DRC, LVS, routing                           fail, open, open pass
+clk port registers from their mean          56.5 ps, 65      53.6 ps, 39
+Pins over 320 ps of slew at SS              53               83
+Verdict (signoff-top-10, signoff-top-11)    FAIL, 21 pass    OPEN, 25 pass
+=========================================== ================ ================
+
+The three markers of the first route are M6 shorts against the abstract's
+obstructions at the east edges of ``u_slice3`` and ``u_slice7``, none at a
+strap's stacks, and the ECO stage's route left none. The VDD drop passes
+with 0.006% of margin, at a wire buffer 1.1 um from the west edge.
+
+The ECO stage's plan took setup from -34.8 ps to -6.0 ps on global-route
+parasitics, but the stage routes the whole top again, and its route read
+-114.4 ps: the worst path runs from ``u_slice4/hasrsp_valid`` through a
+chain of wire buffers to the home-agent port's outbound gate
+``u_ha_port/_4233_``, and one buffer of it drives 43.1 fF for 161 ps. The
+same happened on final-top-7 (-132.6 ps routed, -89.3 ps planned,
+-118.5 ps routed again). The setup swaps ahead of leakage recovery moved
+152 cells of the top one flavour faster without changing its worst path,
+whose buffers are SLVT already.
