@@ -206,7 +206,7 @@ The test command, which CI runs through `.ci/run`:
 It runs the testbench with coverage and the mutants of both levels through
 `signoff`, the slice flow through global placement with its placement,
 floorplan and scan checks, the early constraint runs of both levels, and the
-four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 2c72814 with an empty HOME, beside a sign-off run, passed in 10 minutes 56 seconds (run ci-clean-26).
+four-state reset check. Three targets run side by side. A run of the same command on a clean clone of 85c2314 with an empty HOME, beside the top's tree stage and a slice sign-off run, passed in 10 minutes 23 seconds (run ci-clean-30).
 
 Other targets:
 
